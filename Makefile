@@ -62,6 +62,9 @@ $(BUILD_DIR)/place.odb: $(BUILD_DIR)/floorplan.odb $(BUILD_DIR)/place.inputs
 	nice $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD_DIR)/logs/place.log flow/place.tcl > /dev/null
 	@grep -E "^(FIGURE|group|core_clk|rx_clk|pclk|scan_clk) " $(BUILD_DIR)/logs/place.log
 
+$(BUILD_DIR)/place.v: $(BUILD_DIR)/place.odb
+	NETLIST_DB=$< NETLIST_FILE=$@ nice $(OPENROAD) -exit -no_init -log $(BUILD_DIR)/logs/place_netlist.log flow/write_netlist.tcl > /dev/null
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
@@ -156,3 +159,4 @@ clean-flow:
 # ----------------------------------------------------------------------------
 
 -include flow/backend.mk
+include tests/scan_shift/scan_shift.mk
