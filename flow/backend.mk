@@ -16,7 +16,7 @@ BACKEND_RUN  = $(PINNED) nice $(OPENROAD) -exit -no_init -threads $(BACKEND_THRE
 export PLACE_ODB
 
 # The stage scripts read the thread count from the environment.
-$(BUILD_DIR)/cts.odb $(BUILD_DIR)/route.odb $(BUILD_DIR)/final.odb: export THREADS = $(BACKEND_THREADS)
+$(BUILD_DIR)/cts_tree.odb $(BUILD_DIR)/cts.odb $(BUILD_DIR)/route.odb $(BUILD_DIR)/final.odb: export THREADS = $(BACKEND_THREADS)
 
 .PHONY: cts route finish clock-report signoff
 
@@ -31,8 +31,11 @@ finish: $(BUILD_DIR)/final.gds $(BUILD_DIR)/route.png
 $(BUILD_DIR)/cts.inputs: FORCE
 	$(call fingerprint,$(SETTINGS) flow/cts.tcl,)
 
+$(BUILD_DIR)/cts_repair.inputs: FORCE
+	$(call fingerprint,$(SETTINGS) flow/open_corners.tcl flow/cts_repair.tcl,)
+
 $(BUILD_DIR)/route.inputs: FORCE
-	$(call fingerprint,$(SETTINGS) flow/route.tcl,)
+	$(call fingerprint,$(SETTINGS) flow/open_corners.tcl flow/route.tcl,)
 
 $(BUILD_DIR)/finish.inputs: FORCE
 	$(call fingerprint,$(SETTINGS) flow/finish.tcl,)
@@ -41,10 +44,14 @@ $(BUILD_DIR)/finish.inputs: FORCE
 # Stages
 # ----------------------------------------------------------------------------
 
-$(BUILD_DIR)/cts.odb: $(PLACE_ODB) $(BUILD_DIR)/cts.inputs
+$(BUILD_DIR)/cts_tree.odb: $(PLACE_ODB) $(BUILD_DIR)/cts.inputs
 	@mkdir -p $(BUILD_DIR)/logs
 	$(BACKEND_RUN) -log $(BUILD_DIR)/logs/cts.log flow/cts.tcl > /dev/null
 	@grep -E "^FIGURE" $(BUILD_DIR)/logs/cts.log
+
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts_tree.odb $(BUILD_DIR)/cts_repair.inputs
+	$(BACKEND_RUN) -log $(BUILD_DIR)/logs/cts_repair.log flow/cts_repair.tcl > /dev/null
+	@grep -E "^FIGURE" $(BUILD_DIR)/logs/cts_repair.log
 
 # route.tcl stops with an error at global route when the design overflows or misses setup by over 10%.
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/cts.odb $(BUILD_DIR)/route.inputs
@@ -53,7 +60,7 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/cts.odb $(BUILD_DIR)/route.inputs
 	    || { grep -E "^(FIGURE|STOP)|ERROR" $(BUILD_DIR)/logs/route.log; exit 1; }
 	@grep -E "^FIGURE" $(BUILD_DIR)/logs/route.log
 
-$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def &: $(BUILD_DIR)/route.odb $(BUILD_DIR)/finish.inputs
+$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v &: $(BUILD_DIR)/route.odb $(BUILD_DIR)/finish.inputs
 	@mkdir -p $(BUILD_DIR)/logs
 	$(BACKEND_RUN) -log $(BUILD_DIR)/logs/finish.log flow/finish.tcl > /dev/null
 	@grep -E "^FIGURE" $(BUILD_DIR)/logs/finish.log
@@ -110,6 +117,7 @@ signoff: $(BUILD_DIR)/synth.v $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds
 	$(MAKE) --no-print-directory check-floorplan check-place count xcheck
 	$(MAKE) --no-print-directory pulse-check PULSE_NETLIST=$(BUILD_DIR)/final.v
 	$(MAKE) --no-print-directory clock-report
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BUILD_DIR)/final.v
 
 # ----------------------------------------------------------------------------
 # Hand-off views

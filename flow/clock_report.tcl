@@ -66,7 +66,7 @@ if {![info exists ::env(CLOCK_MODE)]} {
     set status 0
     foreach session $sessions {
         foreach line [split [read $session] "\n"] {
-            if {[regexp {^(DOMAIN|SPLIT|SPREAD|NOTE|FAIL|FIGURE) |^Error|^\[ERROR} $line]} {
+            if {[regexp {^(DOMAIN|REGS|SPLIT|SPREAD|NOTE|FAIL|FIGURE) |^Error|^\[ERROR} $line]} {
                 lappend lines $line
             }
         }
@@ -78,6 +78,8 @@ if {![info exists ::env(CLOCK_MODE)]} {
     puts [format "%-7s %-8s %-7s %-3s %-9s %6s %10s %10s %10s %8s" \
         "" domain mode corner source sinks "min (ps)" "max (ps)" "skew (ps)" result]
     foreach line [lsort -dictionary [lsearch -all -inline $lines {DOMAIN *}]] { puts $line }
+    puts ""
+    foreach line [lsort -dictionary [lsearch -all -inline $lines {REGS *}]] { puts $line }
     puts ""
     puts [format "%-7s %-8s %-7s %-3s %12s %14s %12s %8s" "" domain mode corner "feed (ps)" "mux+gate (ps)" "tree (ps)" result]
     foreach line [lsort -dictionary [lsearch -all -inline $lines {SPLIT *}]] { puts $line }
@@ -181,6 +183,7 @@ foreach {domain mux_name gate_name sources} $domains {
     set queue  [list [[$mux findITerm Y] getNet]]
     set seen   {}
     set arrivals {}
+    set register_arrivals {}
     set unclocked {}
     while {[llength $queue]} {
         set net   [lindex $queue 0]
@@ -196,6 +199,9 @@ foreach {domain mux_name gate_name sources} $domains {
                 set arrival [pin_arrival [$inst getName] [[$iterm getMTerm] getName]]
                 if {$arrival ne ""} {
                     lappend arrivals $arrival
+                    if {![$master isBlock]} {
+                        lappend register_arrivals $arrival
+                    }
                 } else {
                     lappend unclocked [$inst getName]
                 }
@@ -234,6 +240,13 @@ foreach {domain mux_name gate_name sources} $domains {
         puts [format "FAIL %s %s %s: insertion %.1f ps over %s ps" $domain $mode $corner $latest $insertion_limit]
     }
     lappend all_arrivals {*}$arrivals
+
+    # The SRAM clocks lead their registers on purpose, so the registers' own spread is shown beside.
+    if {[llength $register_arrivals] && [llength $register_arrivals] < [llength $arrivals]} {
+        set register_skew [expr {[tcl::mathfunc::max {*}$register_arrivals] - [tcl::mathfunc::min {*}$register_arrivals]}]
+        puts [format "REGS    %-8s %-7s %-3s registers only: skew %.1f ps (information)" $domain $mode $corner $register_skew]
+        puts [format "FIGURE clock_register_skew_%s_%s_%s_ps %.1f" $domain $mode $corner $register_skew]
+    }
 
     # Insertion split: feed to the mux, mux and gate, tree below the mux
     if {$gate_name eq ""} continue

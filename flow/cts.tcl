@@ -5,6 +5,16 @@
 source flow/settings.tcl
 set_thread_count $threads
 
+# Tree settings; the environment can override them for a trial run in another build folder.
+proc cts_setting {name default} {
+    return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
+}
+set macro_clock_lead_ps [cts_setting MACRO_CLOCK_LEAD_PS 60]
+set clock_buffers  [cts_setting CTS_BUFFERS {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}]
+set balance_levels [cts_setting CTS_BALANCE_LEVELS 1]
+set cluster_size   [cts_setting CTS_CLUSTER_SIZE 24]
+set cluster_um     [cts_setting CTS_CLUSTER_DIAMETER 40]
+
 # ----------------------------------------------------------------------------
 # Views at both corners
 # ----------------------------------------------------------------------------
@@ -113,17 +123,19 @@ puts "FIGURE sram_clock_pins_moved [llength $macro_clock_pins]"
 
 # LVT buffers give the flops' flavour to the whole tree. The builder's own rule would be taken off again
 # by the repair below (ODB-0445), so trunks get their rule after the tree is built.
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set cts_start [clock seconds]
-clock_tree_synthesis \
+set cts_args [list \
     -buf_list                     $clock_buffers \
     -root_buf                     BUFx16f_ASAP7_75t_L \
     -sink_clustering_enable \
-    -sink_clustering_size         24 \
-    -sink_clustering_max_diameter 40 \
-    -balance_levels \
+    -sink_clustering_size         $cluster_size \
+    -sink_clustering_max_diameter $cluster_um \
     -apply_ndr                    none \
-    -repair_clock_nets
+    -repair_clock_nets]
+if {$balance_levels} {
+    lappend cts_args -balance_levels
+}
+clock_tree_synthesis {*}$cts_args
 puts "FIGURE cts_build_s [expr {[clock seconds] - $cts_start}]"
 
 # ----------------------------------------------------------------------------
@@ -157,12 +169,13 @@ foreach entry $macro_clock_pins {
 # Trunk rule
 # ----------------------------------------------------------------------------
 
-# Nets of the tree that drive only other clock cells carry the trunks: double width and spacing there.
+# Nets of the tree that drive only other clock cells carry the trunks: double spacing there. Wires of
+# double width on M5 gave 18 of run 04's 28 router violations (Rect Only), so the width stays single.
 set widths   {}
 set spacings {}
 foreach layer_name {M4 M5 M6 M7} {
     set layer [$tech findLayer $layer_name]
-    lappend widths   $layer_name [expr {2.0 * [$layer getWidth] / $dbu}]
+    lappend widths   $layer_name [expr {1.0 * [$layer getWidth] / $dbu}]
     lappend spacings $layer_name [expr {2.0 * [$layer getSpacing] / $dbu}]
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacings
@@ -187,7 +200,7 @@ foreach net [$block getNets] {
 puts "FIGURE clock_trunk_nets $trunk_nets"
 
 # ----------------------------------------------------------------------------
-# Propagated clocks and repair
+# Propagated clocks
 # ----------------------------------------------------------------------------
 
 # Port budgets follow the tree, so the constraints are read again once it exists.
@@ -195,37 +208,105 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 estimate_parasitics -placement
 
-report_clock_skew -setup -scenes SS
-report_clock_skew -hold  -scenes FF
-
-set repair_start [clock seconds]
-repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10
-
-# The delay cells are held back from placement repair by the *xp* pattern, and serve hold well here.
-unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
-repair_timing -hold -hold_margin 10 -max_buffer_percent 10
-puts "FIGURE cts_repair_s [expr {[clock seconds] - $repair_start}]"
-
 # ----------------------------------------------------------------------------
-# Legalization and results
+# SRAM clock pins ahead of their registers
 # ----------------------------------------------------------------------------
 
-detailed_placement
-optimize_mirroring
-check_placement -verbose
+# Every SRAM input needs 50 ps of hold, and on a leaf of the register tree each one took about five
+# delay cells. Each macro clock pin therefore gets a buffer of its own beside it, fed from the tree net
+# whose buffer stands nearest among those clocked early enough for the macro to lead its leaf by
+# macro_clock_lead_ps at SS, below the same clock gate or mux. A macro clock pin takes 25 fF: hung on a
+# tree net without its buffer, it slowed that net's other branches by up to 90 ps. The lead stays well
+# inside the 218 ps from the macro clock to its read data.
+proc clock_pin_arrival {iterm} {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    return [get_property $pin arrival_max_rise]
+}
+
+proc buffer_tree_nets {net} {
+    set nets [list $net]
+    foreach sink [$net getITerms] {
+        if {[$sink isOutputSignal]} continue
+        set inst [$sink getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+            lappend nets {*}[buffer_tree_nets $output]
+        }
+    }
+    return $nets
+}
+
+# The macro's own buffer and its wire take about macro_buffer_ps at SS.
+set macro_buffer_ps 40
+set lead_low  [expr {$macro_clock_lead_ps + $macro_buffer_ps}]
+set lead_high [expr {$lead_low + 80}]
+set pin_targets {}
+foreach entry $macro_clock_pins {
+    set iterm  [lindex $entry 0]
+    set leaf   [$iterm getNet]
+    set driver [$leaf getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set leaf_arrival [clock_pin_arrival $driver]
+
+    set top $leaf
+    while {[string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        set upper [[[$driver getInst] findITerm A] getNet]
+        if {$upper eq "NULL" || [$upper getFirstOutput] eq "NULL"} break
+        set top    $upper
+        set driver [$upper getFirstOutput]
+    }
+
+    set pin_box [$iterm getBBox]
+    set pin_x   [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y   [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set target  ""
+    set lead    0.0
+    set gap     0
+    foreach net [buffer_tree_nets $top] {
+        set net_driver [$net getFirstOutput]
+        if {$net_driver eq "NULL"} continue
+        set net_lead [expr {$leaf_arrival - [clock_pin_arrival $net_driver]}]
+        if {$net_lead < $lead_low || $net_lead > $lead_high} continue
+        lassign [[$net_driver getInst] getLocation] x y
+        set net_gap [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$target eq "" || $net_gap < $gap} {
+            set target $net
+            set lead   $net_lead
+            set gap    $net_gap
+        }
+    }
+    if {$target eq ""} {
+        set target $leaf
+    }
+    lappend pin_targets [list $iterm $target $lead $gap $pin_x $pin_y]
+}
+
+# The resizer refuses to insert on nets edited since the last estimate (EST-0104), so the pins move
+# first and the buffers follow a new estimate.
+foreach entry $pin_targets {
+    lassign $entry iterm target
+    $iterm disconnect
+    $iterm connect $target
+}
 estimate_parasitics -placement
 
-set report $build_dir/cts_timing.rpt
-report_checks -path_delay max -scenes SS -group_path_count 3 -format full_clock_expanded -digits 1 > $report
-report_checks -path_delay min -scenes FF -group_path_count 3 -format full_clock_expanded -digits 1 >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-
-foreach corner {SS FF} {
-    puts [format "FIGURE setup_wns_%s_ps %.1f" $corner [sta::worst_slack -corner $corner -max]]
-    puts [format "FIGURE setup_tns_%s_ps %.1f" $corner [sta::total_negative_slack -corner $corner -max]]
-    puts [format "FIGURE hold_wns_%s_ps %.1f"  $corner [sta::worst_slack -corner $corner -min]]
-    puts [format "FIGURE hold_tns_%s_ps %.1f"  $corner [sta::total_negative_slack -corner $corner -min]]
+set macro_buffers 0
+foreach entry $pin_targets {
+    lassign $entry iterm target lead gap pin_x pin_y
+    set inst_name [[$iterm getInst] getName]
+    set pin_name  [[$iterm getMTerm] getName]
+    set core_x [expr {min(max($pin_x, [$core_box xMin] + $dbu), [$core_box xMax] - 3 * $dbu)}]
+    set core_y [expr {min(max($pin_y, [$core_box yMin] + $dbu), [$core_box yMax] - $dbu)}]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L \
+        -load_pins   [get_pins $inst_name/$pin_name] \
+        -location    [list [expr {$core_x / double($dbu)}] [expr {$core_y / double($dbu)}]] \
+        -buffer_name macro_clock_buffer_$macro_buffers \
+        -net_name    macro_clock_$macro_buffers
+    incr macro_buffers
+    puts [format "NOTE macro clock %s/%s fed from %s, whose buffer leads the leaf by %.1f ps at SS and stands %.1f um away" \
+        $inst_name $pin_name [$target getName] $lead [expr {$gap / double($dbu)}]]
 }
-report_design_area
-
-write_db $build_dir/cts.odb
+puts "FIGURE macro_clock_buffers $macro_buffers"
+detailed_placement
+write_db $build_dir/cts_tree.odb

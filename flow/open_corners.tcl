@@ -1,0 +1,50 @@
+# ----------------------------------------------------------------------------
+# open_corners.tcl : load a checkpoint with SS and FF views
+# ----------------------------------------------------------------------------
+
+source flow/settings.tcl
+set_thread_count $threads
+
+# ----------------------------------------------------------------------------
+# Views at both corners
+# ----------------------------------------------------------------------------
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+source $platform_dir/liberty_suppressions.tcl
+
+# The SRAM views are typical only, so both corners read them.
+define_corners SS FF
+foreach corner {SS FF} {
+    foreach lib [concat $cell_libs($corner) $macro_libs] {
+        read_liberty -corner $corner $lib
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Checkpoint and constraints
+# ----------------------------------------------------------------------------
+
+read_db $checkpoint
+set ::clock_tree_built 1
+read_sdc $sdc_file
+
+# ----------------------------------------------------------------------------
+# Parasitics and derates
+# ----------------------------------------------------------------------------
+
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+
+set_timing_derate -early [expr {1.0 - $ocv_derate}] -cell_delay
+set_timing_derate -late  [expr {1.0 + $ocv_derate}] -cell_delay
+set_timing_derate -early [expr {1.0 - $ocv_derate}] -net_delay
+set_timing_derate -late  [expr {1.0 + $ocv_derate}] -net_delay
+foreach macro $macro_names {
+    set_timing_derate -early [expr {1.0 - $sram_derate}] -cell_delay [get_lib_cells */$macro]
+    set_timing_derate -late  [expr {1.0 + $sram_derate}] -cell_delay [get_lib_cells */$macro]
+}
+
+set_dont_use $repair_dont_use
