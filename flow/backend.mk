@@ -13,15 +13,21 @@ PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/asap7
 PINNED      := $(if $(PIN_CPUS),taskset -c $(PIN_CPUS))
 BACKEND_RUN  = $(PINNED) nice $(OPENROAD) -exit -no_init -threads $(BACKEND_THREADS)
 
+# The first full pass is routed down to -200 ps of setup at global route so that every miss is measured;
+# an empty value restores the script's floor of 10% of the core period.
+ROUTE_SETUP_FLOOR_PS ?= -200
+
 export PLACE_ODB
+export ROUTE_SETUP_FLOOR_PS
 
 # The stage scripts read the thread count from the environment.
-$(BUILD_DIR)/cts_tree.odb $(BUILD_DIR)/cts.odb $(BUILD_DIR)/route.odb $(BUILD_DIR)/final.odb: export THREADS = $(BACKEND_THREADS)
+$(BUILD_DIR)/cts_tree.odb $(BUILD_DIR)/cts.odb $(BUILD_DIR)/global_route.odb $(BUILD_DIR)/route.odb $(BUILD_DIR)/eco.odb $(BUILD_DIR)/final.odb: export THREADS = $(BACKEND_THREADS)
 
-.PHONY: cts route finish clock-report signoff
+.PHONY: cts route eco finish clock-report signoff
 
 cts:    $(BUILD_DIR)/cts.odb
 route:  $(BUILD_DIR)/route.odb
+eco:    $(BUILD_DIR)/eco.odb
 finish: $(BUILD_DIR)/final.gds $(BUILD_DIR)/route.png
 
 # ----------------------------------------------------------------------------
@@ -34,8 +40,14 @@ $(BUILD_DIR)/cts.inputs: FORCE
 $(BUILD_DIR)/cts_repair.inputs: FORCE
 	$(call fingerprint,$(SETTINGS) flow/open_corners.tcl flow/cts_repair.tcl,)
 
+$(BUILD_DIR)/global_route.inputs: FORCE
+	$(call fingerprint,$(SETTINGS) flow/open_corners.tcl flow/global_route.tcl,$(ROUTE_SETUP_FLOOR_PS))
+
 $(BUILD_DIR)/route.inputs: FORCE
 	$(call fingerprint,$(SETTINGS) flow/open_corners.tcl flow/route.tcl,)
+
+$(BUILD_DIR)/eco.inputs: FORCE
+	$(call fingerprint,$(SETTINGS) flow/open_corners.tcl flow/eco.tcl constraints/flow_shift_ports.sdc,)
 
 $(BUILD_DIR)/finish.inputs: FORCE
 	$(call fingerprint,$(SETTINGS) flow/finish.tcl,)
@@ -53,14 +65,22 @@ $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts_tree.odb $(BUILD_DIR)/cts_repair.inputs
 	$(BACKEND_RUN) -log $(BUILD_DIR)/logs/cts_repair.log flow/cts_repair.tcl > /dev/null
 	@grep -E "^FIGURE" $(BUILD_DIR)/logs/cts_repair.log
 
-# route.tcl stops with an error at global route when the design overflows or misses setup by over 10%.
-$(BUILD_DIR)/route.odb: $(BUILD_DIR)/cts.odb $(BUILD_DIR)/route.inputs
+# global_route.tcl stops with an error when the design overflows or misses setup by more than the floor.
+$(BUILD_DIR)/global_route.odb: $(BUILD_DIR)/cts.odb $(BUILD_DIR)/global_route.inputs
 	@mkdir -p $(BUILD_DIR)/logs
-	$(BACKEND_RUN) -log $(BUILD_DIR)/logs/route.log flow/route.tcl > /dev/null \
-	    || { grep -E "^(FIGURE|STOP)|ERROR" $(BUILD_DIR)/logs/route.log; exit 1; }
+	$(BACKEND_RUN) -log $(BUILD_DIR)/logs/global_route.log flow/global_route.tcl > /dev/null \
+	    || { grep -E "^(FIGURE|STOP)|ERROR" $(BUILD_DIR)/logs/global_route.log; exit 1; }
+	@grep -E "^FIGURE" $(BUILD_DIR)/logs/global_route.log
+
+$(BUILD_DIR)/route.odb: $(BUILD_DIR)/global_route.odb $(BUILD_DIR)/route.inputs
+	$(BACKEND_RUN) -log $(BUILD_DIR)/logs/route.log flow/route.tcl > /dev/null
 	@grep -E "^FIGURE" $(BUILD_DIR)/logs/route.log
 
-$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v &: $(BUILD_DIR)/route.odb $(BUILD_DIR)/finish.inputs
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb $(BUILD_DIR)/eco.inputs
+	$(BACKEND_RUN) -log $(BUILD_DIR)/logs/eco.log flow/eco.tcl > /dev/null
+	@grep -E "^FIGURE" $(BUILD_DIR)/logs/eco.log
+
+$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v &: $(BUILD_DIR)/eco.odb $(BUILD_DIR)/finish.inputs
 	@mkdir -p $(BUILD_DIR)/logs
 	$(BACKEND_RUN) -log $(BUILD_DIR)/logs/finish.log flow/finish.tcl > /dev/null
 	@grep -E "^FIGURE" $(BUILD_DIR)/logs/finish.log

@@ -1,0 +1,124 @@
+# ----------------------------------------------------------------------------
+# eco.tcl : timing repair on the routed database
+# ----------------------------------------------------------------------------
+
+set checkpoint $::env(BUILD_DIR)/route.odb
+source flow/open_corners.tcl
+
+read_sdc constraints/flow_shift_ports.sdc
+
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment M2    0.45
+set_global_routing_layer_adjustment M3    0.35
+set_global_routing_layer_adjustment M4-M7 0.20
+
+# ----------------------------------------------------------------------------
+# Extracted timing
+# ----------------------------------------------------------------------------
+
+# The timer reads extracted parasitics only from SPEF, so the extraction goes out and back in.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/eco_before.spef
+read_spef $build_dir/eco_before.spef
+foreach corner {SS FF} {
+    puts [format "FIGURE eco_before_setup_wns_%s_ps %.1f" $corner [sta::worst_slack -corner $corner -max]]
+    puts [format "FIGURE eco_before_hold_wns_%s_ps %.1f"  $corner [sta::worst_slack -corner $corner -min]]
+}
+
+# ----------------------------------------------------------------------------
+# Snapshot
+# ----------------------------------------------------------------------------
+
+foreach inst [$block getInsts] {
+    set before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Slew and capacitance first. Rebuffering and cloning on a routed database stop with RSZ-0074 (no tree
+# from the global routes), so setup is repaired by sizing and threshold swaps only.
+# The scan flops come from the swap as SDFHx1, which drove 29 fF of cross-stream wire at 282 ps of slew
+# in the first routed pass. Their larger sizes are released here.
+unset_dont_use [get_lib_cells {SDFHx2_ASAP7_75t_* SDFHx3_ASAP7_75t_* SDFHx4_ASAP7_75t_*}]
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 5 \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+repair_timing -hold -hold_margin 5 -max_buffer_percent 2
+
+# Unchanged cells are locked while the new and resized ones are legalized, so that only those move.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists before($name)]} continue
+    if {[lindex $before($name) 1] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# ----------------------------------------------------------------------------
+# Routes
+# ----------------------------------------------------------------------------
+
+set changed_insts 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists before($name)] || [lrange $before($name) 0 1] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        incr changed_insts
+    }
+}
+puts "FIGURE eco_changed_instances $changed_insts"
+
+global_route -end_incremental -congestion_report_file $build_dir/congestion_eco.rpt
+
+# Routing only the changed nets stopped the router on a broken connection of an untouched net
+# (checkConnectivity, apb_psel). Every signal wire is therefore taken off and routed again from the
+# updated guides, which costs one full detailed route.
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+set stage_start [clock seconds]
+detailed_route \
+    -output_drc      $build_dir/eco_drc.rpt \
+    -droute_end_iter 64 \
+    -verbose         1
+puts "FIGURE eco_detailed_route_s [expr {[clock seconds] - $stage_start}]"
+
+set drc_report [open $build_dir/eco_drc.rpt r]
+set markers [regexp -all -line {^\s*violation type:} [read $drc_report]]
+close $drc_report
+puts "FIGURE eco_router_violations $markers"
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/eco_after.spef
+read_spef $build_dir/eco_after.spef
+foreach corner {SS FF} {
+    puts [format "FIGURE eco_after_setup_wns_%s_ps %.1f" $corner [sta::worst_slack -corner $corner -max]]
+    puts [format "FIGURE eco_after_hold_wns_%s_ps %.1f"  $corner [sta::worst_slack -corner $corner -min]]
+}
+set report $build_dir/eco_timing.rpt
+report_checks -path_delay max -scenes SS -group_path_count 3 -format full_clock_expanded -digits 1 > $report
+report_checks -path_delay min -scenes FF -group_path_count 3 -format full_clock_expanded -digits 1 >> $report
+
+write_db $build_dir/eco.odb

@@ -1,0 +1,92 @@
+# ----------------------------------------------------------------------------
+# global_route.tcl : global route and repair on its parasitics
+# ----------------------------------------------------------------------------
+
+set checkpoint $::env(BUILD_DIR)/cts.odb
+source flow/open_corners.tcl
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# M2 and M3 carry the pin access under the rails, so they keep more spare tracks than the upper layers.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment M2    0.45
+set_global_routing_layer_adjustment M3    0.35
+set_global_routing_layer_adjustment M4-M7 0.20
+
+# Global route fails with GRT-0116 when overflow remains, and the congestion report then holds its places.
+set stage_start [clock seconds]
+set routed [expr {![catch {
+    global_route \
+        -congestion_iterations    100 \
+        -congestion_report_file   $build_dir/congestion.rpt \
+        -critical_nets_percentage 10 \
+        -verbose
+} message]}]
+puts "FIGURE global_route_s [expr {[clock seconds] - $stage_start}]"
+if {!$routed} {
+    puts "STOP at global route: $message"
+    exit 1
+}
+puts "FIGURE global_route_overflow 0"
+
+# ----------------------------------------------------------------------------
+# Repair at global route
+# ----------------------------------------------------------------------------
+
+# Hold is repaired again on global-route parasitics, since the chain heads behind scan_in missed it by
+# 63.6 ps in run 05 after the tree had met it on placement estimates.
+estimate_parasitics -global_routing
+foreach corner {SS FF} {
+    puts [format "FIGURE global_route_before_repair_setup_wns_%s_ps %.1f" $corner [sta::worst_slack -corner $corner -max]]
+    puts [format "FIGURE global_route_before_repair_hold_wns_%s_ps %.1f"  $corner [sta::worst_slack -corner $corner -min]]
+}
+
+# The repair works on the full global routes, and the incremental router then follows the legalizer's
+# moves. A trial that opened the incremental router ahead of the repair, in two rounds, ended at
+# -273.5 ps of setup at SS, against -158.3 ps this way.
+set stage_start [clock seconds]
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+repair_timing -hold -hold_margin 5 -max_buffer_percent 3
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/congestion_incremental.rpt
+puts "FIGURE global_route_repair_s [expr {[clock seconds] - $stage_start}]"
+
+# ----------------------------------------------------------------------------
+# Timing at global route
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+
+set report $build_dir/global_route_timing.rpt
+report_checks -path_delay max -scenes SS -group_path_count 3 -format full_clock_expanded -digits 1 > $report
+report_checks -path_delay min -scenes FF -group_path_count 3 -format full_clock_expanded -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+foreach corner {SS FF} {
+    puts [format "FIGURE global_route_setup_wns_%s_ps %.1f" $corner [sta::worst_slack -corner $corner -max]]
+    puts [format "FIGURE global_route_setup_tns_%s_ps %.1f" $corner [sta::total_negative_slack -corner $corner -max]]
+    puts [format "FIGURE global_route_hold_wns_%s_ps %.1f"  $corner [sta::worst_slack -corner $corner -min]]
+}
+set setup_wns [sta::worst_slack -max]
+
+# Setup usually comes out 20 to 45 ps better after detailed routing than here, so a design within 10% of
+# the core period is routed and anything worse goes back to repair first. ROUTE_SETUP_FLOOR_PS moves the
+# floor for a pass that is routed only to be measured.
+set setup_floor [expr {-0.10 * $core_period_ps}]
+if {[info exists ::env(ROUTE_SETUP_FLOOR_PS)] && $::env(ROUTE_SETUP_FLOOR_PS) ne ""} {
+    set setup_floor $::env(ROUTE_SETUP_FLOOR_PS)
+}
+if {$setup_wns < $setup_floor} {
+    puts [format "STOP at global route: setup WNS %.1f ps against a floor of %.1f ps" $setup_wns $setup_floor]
+    exit 1
+}
+
+write_guides $build_dir/route.guide
+write_db $build_dir/global_route.odb
