@@ -113,6 +113,13 @@ set_false_path -hold -from [get_ports {core_rst_n rx_rst_n presetn}]
 set_max_delay 5888 -ignore_clock_latency -from [get_ports {test_trigger scan_in[*]}] -to [get_clocks core_clk]
 set_max_delay 6666 -ignore_clock_latency -from [get_ports {test_trigger scan_in[*]}] -to [get_clocks rx_clk]
 
+# The chain tails of the core and rx domains capture on their functional clock, and the tester reads
+# scan_out only in the shift that follows. Their bound to the port is one period of the launching clock
+# ahead of the output delay; the clock-to-clock bound below would leave them 4.1 ns short of the port's
+# own output delay.
+set_max_delay 5888 -ignore_clock_latency -from [get_clocks core_clk] -to [get_ports {scan_out[*]}] ;# core chain tails to scan_out
+set_max_delay 6666 -ignore_clock_latency -from [get_clocks rx_clk]   -to [get_ports {scan_out[*]}] ;# rx chain tails to scan_out
+
 # Cross-domain paths are not captured at speed, but keep the functional bound: the faster clock's
 # period, with no hold check between unrelated edges.
 set_max_delay 888  -ignore_clock_latency -from [get_clocks rx_clk]   -to [get_clocks core_clk]

@@ -6,10 +6,13 @@ include = "signoff/rocroi_ffd.limits.toml"
 design  = "design.json"
 patience = 4
 
+[vars]
+build = "build/rocroi_ffd"
+
 [files]
-synth = "build/rocroi_ffd/synth.v"
-odb   = "build/rocroi_ffd/final.odb"
-gds   = "build/rocroi_ffd/final.gds"
+synth = "$build/synth.v"
+odb   = "$build/final.odb"
+gds   = "$build/final.gds"
 
 # ---------------------------------------------------------------- macros
 
