@@ -100,10 +100,11 @@ $(BUILD_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	    -e 's|<base-path>.*</base-path>|<base-path>$(PLATFORM_DIR)/KLayout/</base-path>|' $< > $@
 
 # The SRAM views are abstracts without layout, so their cells stay empty in the stream.
-$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def $(BUILD_DIR)/klayout.lyt
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def $(BUILD_DIR)/klayout.lyt flow/def_for_stream.py
+	python3 flow/def_for_stream.py $(BUILD_DIR)/final.def $(BUILD_DIR)/final_stream.def
 	GDS_ALLOW_EMPTY='fake.*' $(PINNED) nice $(KLAYOUT) -zz \
 	    -rd design_name=rocroi_ffd \
-	    -rd in_def=$(BUILD_DIR)/final.def \
+	    -rd in_def=$(BUILD_DIR)/final_stream.def \
 	    -rd in_files="$(STREAM_GDS)" \
 	    -rd seal_file="" \
 	    -rd out_file=$@ \

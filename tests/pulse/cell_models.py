@@ -38,3 +38,10 @@ with open(sys.argv[1], "w") as out:
     out.write("\n".join(primitives.values()) + "\n")
     for suffix in ("R", "L", "SL"):
         out.write(modules.replace("_ASAP7_75t_R", f"_ASAP7_75t_{suffix}"))
+
+    # Taps and fillers carry no logic, and the kit has no model of them.
+    for base in ("TAPCELL", "FILLER", "FILLERxp5"):
+        for suffix in ("R", "L", "SL"):
+            name = f"{base}_ASAP7_75t_{suffix}"
+            if not re.search(rf"\bmodule\s+{name}\b", modules):
+                out.write(f"\nmodule {name};\nendmodule\n")
