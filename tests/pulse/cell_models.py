@@ -21,7 +21,8 @@ text = re.sub(r"\bspecify\b.*?\bendspecify\b", "", text, flags=re.S)
 
 
 def delayed_copies(match):
-    names = re.findall(r"delayed_(\w+)", match.group(0))
+    # Inverted copies (NAME__bar) are driven by the model's own gates.
+    names = [name for name in re.findall(r"delayed_(\w+)", match.group(0)) if not name.endswith("__bar")]
     return match.group(0) + "".join(f"\n\tassign delayed_{name} = {name};" for name in names)
 
 
