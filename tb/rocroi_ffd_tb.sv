@@ -989,15 +989,28 @@ module rocroi_ffd_tb;
   // cycle from the edge that moves them, so the gated domain clock cannot race.
   // In test mode the domain clock is scan_clk or capture pulses of core_clk,
   // so the port is watched for changes instead, with evt_ready held high.
+  // During the scan chain probe a change with evt_ready low is only counted,
+  // because on a stitched netlist the first shift edge moves the event port
+  // before scan_out can show the chains.
   bit          test_clocking   = 1'b0;
   bit          test_last_valid = 1'b0;
   logic [63:0] test_last_data  = '0;
   logic [63:0] test_words [$];
+  bit          probe_active    = 1'b0;
+  int          probe_changes   = 0;
+  string       probe_first     = "";
 
   always @(negedge core_clk) begin
     if (test_clocking) begin
       if (test_last_valid && (evt_valid !== 1'b1 || evt_data !== test_last_data)) begin
-        check(evt_ready, $sformatf("evt_valid or evt_data changed in test mode with evt_ready low: %s", event_text(test_last_data)));
+        if (probe_active && !evt_ready) begin
+          if (probe_changes == 0) begin
+            probe_first = event_text(test_last_data);
+          end
+          probe_changes++;
+        end else begin
+          check(evt_ready, $sformatf("evt_valid or evt_data changed in test mode with evt_ready low: %s", event_text(test_last_data)));
+        end
         test_words.push_back(test_last_data);
       end
       test_last_valid = (evt_valid === 1'b1);
@@ -1728,14 +1741,77 @@ module rocroi_ffd_tb;
     end
   endfunction
 
+  // ================================================================ scan chain probe
+  // The RTL ties scan_out low, while a stitched netlist shows its chain tails
+  // there in test mode. scan_in toggles on every shift edge, so each tail
+  // toggles once the pattern has passed through its chain, whatever the
+  // inversions along it. The probe runs two edges past the specification's
+  // longest chain.
+  localparam int CHAIN_LENGTH_MAX = 700;
+
+  logic [23:0] chain_high;
+  logic [23:0] chain_low;
+
+  task automatic probe_scan_chains(output bit found);
+    found      = 1'b0;
+    chain_high = '0;
+    chain_low  = '0;
+    for (int i = 0; i < CHAIN_LENGTH_MAX + 2; i++) begin
+      scan_in = {24{i[0]}};
+      @(negedge scan_clk);
+      found = found || (scan_out !== 24'd0);
+      for (int b = 0; b < 24; b++) begin
+        chain_high[b] = chain_high[b] || (scan_out[b] === 1'b1);
+        chain_low[b]  = chain_low[b] || (scan_out[b] === 1'b0);
+      end
+    end
+    scan_in = '0;
+  endtask
+
+  // Shifting has replaced the state of every domain, so all three resets are
+  // applied in func mode and the design must come back as from power-up.
+  task automatic recover_after_shift();
+    int stuck_before;
+
+    // Full reset in func mode. Whatever the port shows before the reset has
+    // acted is left unchecked and dropped.
+    ready_percent = 100;
+    @(negedge pclk);
+    test_mode = 1'b0;
+    assert_resets(1'b1, 1'b1, 1'b1);
+    @(negedge core_clk);
+    test_clocking = 1'b0;
+    test_words.delete();
+    #200;
+    release_resets(1'b1, 1'b1, 1'b1);
+    #1000;
+    $display("CHECK after shift and a full reset: registers read their reset values");
+    check_registers();
+
+    // one repeated frame pair
+    reg_write(REG_GRID, 32'h0000_0208);
+    #1000;
+    stuck_before = seen_stuck[0];
+    push(0, texture(56));
+    push(0, texture(56));
+    wait_idle();
+    drain(100000.0);
+    $display("CHECK after shift and a full reset: a repeated frame is stuck");
+    check(seen_stuck[0] == stuck_before + 1,
+          $sformatf("%0d stuck events for a repeated frame after the reset, expected 1", seen_stuck[0] - stuck_before));
+    check_registers();
+  endtask
+
   // ================================================================ test-mode clocking
   // Four events wait at the port with evt_ready low, the class event of the
   // frame before and those of two more frames. In capture mode the
   // core domain then moves only on the edge already enabled when test_mode
-  // rose and on the two pulses of each rising test_trigger. In shift mode it
-  // runs on scan_clk and drains the rest. The RTL has no scan muxes yet, so
-  // the functional logic works on either clock.
+  // rose and on the two pulses of each rising test_trigger. In shift mode the
+  // RTL, which has no scan muxes, runs its functional logic on scan_clk and
+  // drains the rest. A netlist with chains shifts them instead, which the
+  // scan shift simulation covers, so here it only has to recover.
   task automatic check_test_clocking(frame_t previous);
+    bit     chains;
     int     entry;
     int     number;
     int     shift;
@@ -1803,13 +1879,35 @@ module rocroi_ffd_tb;
     check(test_words.size() - entry == 2, "events accepted after test_trigger fell");
     check(evt_valid === 1'b1, "event port empty after the capture pulses");
 
-    // Shift mode, scan_en changing while scan_clk is low. evt_ready rises
-    // only once the mux has switched, so every acceptance needs a scan_clk edge.
-    $display("CHECK shift mode: the core domain runs on scan_clk");
-    evt_ready = 1'b0;
+    // Shift mode, scan_en changing while scan_clk is low. evt_ready stays low
+    // through the probe and rises only once the mux has switched, so every
+    // acceptance needs a scan_clk edge.
+    evt_ready     = 1'b0;
+    probe_changes = 0;
+    probe_active  = 1'b1;
     @(negedge scan_clk);
     scan_en = 1'b1;
-    @(negedge scan_clk);
+    probe_scan_chains(chains);
+
+    // The probe ends with scan_clk low, so a netlist with chains leaves shift
+    // at once and no further edge moves the port.
+    if (chains) begin
+      $display("CHECK shift mode: chain tails at scan_out, so the netlist is scan-stitched and must recover from a full reset");
+      check(chain_high == '1 && chain_low == '1,
+            $sformatf("scan_out in %0d shift edges: bits never high %h, never low %h",
+                      CHAIN_LENGTH_MAX + 2, ~chain_high, ~chain_low));
+      scan_en = 1'b0;
+      #20;
+      evt_ready    = 1'b1;
+      probe_active = 1'b0;
+      recover_after_shift();
+      return;
+    end
+
+    probe_active = 1'b0;
+    $display("CHECK shift mode: scan_out low for %0d shift edges, so the core domain runs on scan_clk", CHAIN_LENGTH_MAX + 2);
+    check(probe_changes == 0,
+          $sformatf("evt_valid or evt_data changed %0d times in shift mode with evt_ready low, first: %s", probe_changes, probe_first));
     evt_ready = 1'b1;
     #200;
     check(test_words.size() == 4 && evt_valid === 1'b0,
