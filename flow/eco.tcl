@@ -106,6 +106,10 @@ set markers [regexp -all -line {^\s*violation type:} [read $drc_report]]
 close $drc_report
 puts "FIGURE eco_router_violations $markers"
 
+# The database is written ahead of the extraction, which drops the router's patches: written after it,
+# run 08's database broke corner spacing 7,700 times in sign-off.
+write_db $build_dir/eco.odb
+
 # ----------------------------------------------------------------------------
 # Results
 # ----------------------------------------------------------------------------
@@ -121,4 +125,3 @@ set report $build_dir/eco_timing.rpt
 report_checks -path_delay max -scenes SS -group_path_count 3 -format full_clock_expanded -digits 1 > $report
 report_checks -path_delay min -scenes FF -group_path_count 3 -format full_clock_expanded -digits 1 >> $report
 
-write_db $build_dir/eco.odb
