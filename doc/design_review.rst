@@ -103,7 +103,8 @@ needed.
      - core_clk and rx_clk are defined in every mode, and scan_in has a
        commented false path to the chain heads in func.
      - signoff run --early on the placed database in CI: sdc, constrained
-       and exceptions pass in func, shift and capture at SS and FF.
+       and exceptions pass in func, shift and capture at SS and FF. The
+       full runs of runs 07 and 08 pass constrained on the routed database.
    * - R7
      - The scan_clk feed from the west edge (80 to 100 ps) plus a 300 ps core
        tree gives 370 to 400 ps of insertion in shift at the east end.
@@ -111,7 +112,9 @@ needed.
      - SS budget of 80 ps feed on its own M7 trunk, 60 ps of mux and gate,
        210 ps of tree. LVT clock buffers, unit gates one level above the
        leaves.
-     - Open: clock script on the routed database, every mode, SS and FF.
+     - make clock-report on the run-08 routed database, every mode, SS and
+       FF: not met. Shift feed 152 ps, mux and gate 53 ps, tree 307 ps
+       (core, SS); the planned trunks are not built (signoff/pending).
    * - R8
      - A registered evt_ready sees an acceptance one cycle late, so the next
        event word was already loaded and an event is sent twice.
@@ -155,14 +158,20 @@ needed.
      - Minor
      - Skew and insertion count the functional registers and macro clock
        pins below the root gate.
-     - Open: the clock script's sink list.
+     - flow/clock_report.tcl traces registers and macro clock pins below
+       each mux and leaves the controllers' flops out; it prints the
+       registers' own skew beside the figure, since the SRAM clocks lead.
    * - R13
      - Every fakeram input needs 50 ps of hold at every corner, about five
        buffers for each of 2,000 inputs.
      - Minor
-     - Write masks are tied high, macro clocks hang on the register tree,
-       and HB delay cells are counted in the instance budget.
-     - Open: hold at FF in the first full pass and the hold cell count.
+     - Write masks are tied high. Each macro clock pin has a buffer of its
+       own fed from the register tree 100 to 180 ps ahead of its leaf, so
+       the SRAMs lead their registers, and HB delay cells are counted in
+       the instance budget.
+     - Run 07: 4,183 hold buffers after the tree (run 06 stopped at its
+       6,599 cap) and 326 at global route. Hold at FF in the full sign-off
+       of runs 07 and 08 (runs/07_first_full_pass.rst).
    * - N1
      - Shift-mode skew across the core, rx and APB trees under one scan_clk
        exceeds 80 ps.

@@ -114,3 +114,23 @@ is an estimate.
      - not run
      - not run
      - 392.96 x 99.90
+   * - 07
+     - detailed route, fill, GDS, full sign-off (run-03 placement)
+     - 4
+     - 65,249 before the tree, 4,183 hold buffers after it
+     - -151.5 / -15,010 (sign-off)
+     - met
+     - -45.1 ps in func, -78.3 ps in shift, at FF
+     - 0
+     - 0
+     - 392.96 x 99.90
+   * - 08
+     - run 07 repaired on the routed database, fill, GDS, full sign-off
+     - 4
+     - 71,569 as routed
+     - -107.7 / -6,016 (sign-off)
+     - met
+     - -4.2 ps at FF (sign-off)
+     - 0
+     - 0 from the router; 35,264 in sign-off (patches dropped)
+     - 392.96 x 99.90

@@ -10,18 +10,34 @@ APB. The block is one flat level, `rocroi_ffd`, in ASAP7 at a 1.125 GHz core
 clock with 22 SRAM macros, implemented with the project's own Yosys and
 OpenROAD scripts.
 
-![Placed layout, run 02d](doc/images/place.png)
+![Routed layout, run 08](doc/images/route_run08.png)
 
-The picture is the placed block of run 02d (`make image`): history banks
-along the north edge, projection RAMs in its middle, the tile-state and
-column-partial register files in the middle of the south edge.
+The picture is the routed block of run 08 (`make finish`), metal 2 to
+metal 7: history banks along the north edge, projection RAMs in its
+middle, the tile-state and column-partial register files in the middle of
+the south edge. The placed view of run 02d is doc/images/place.png.
 
-The design is **not signed off**. No routed database of the current RTL
-exists yet. The one routed pass (run 04, on an older LANES = 8 netlist) went
-through part of the sign-off command before it was stopped. Figures below
-name their run. Run 03's placement and the bench, coverage and mutant
-figures were made from the RTL as committed here; runs 02d and 05 used the
-same RTL without the stuck-latency assertion, and run 04 an older one.
+The design is **not signed off**. Run 08 is the first routed database of
+the current RTL, taken from the run-03 placement through the clock trees,
+routing, a scripted repair on the routed database, fill and GDS, and
+through the whole sign-off command. Its verdict is SIGNOFF FAIL. Routing
+and DRC fail because the repair script extracted parasitics before it
+wrote the database, which drops the router's patches (35,264 routing and
+22,935 DRC markers in sign-off, where the router had reported none).
+eco.tcl now writes the database first, and that rerun has not been signed
+off. Gatesim, slack, clocks and electrical are open on the pending list,
+and 22 checks pass. Figures below name their run. Sign-off figures come
+from the run of commit 522a349 on run 08 (runs/07_first_full_pass.rst and
+runs/signoff.csv).
+
+## RTL freeze
+
+The RTL is frozen at commit fe7836a, the last change to rtl/. Its
+outline, measured on the run-08 layout, is a die of 392.96 x 99.90 um (die_area_um2 39,257, core area
+38,197 um2). After freeze an RTL change needs a reason from a report, a
+review row or a failing test. The setup misses of run 08 (below) are such
+a report, and the projection builder's stream select and the column
+buffers' peer reset are the first candidates for a register stage.
 
 ## Targets and results
 
@@ -34,23 +50,25 @@ measured value.
 | Stuck event latency (FIFO pop to port) | 8 core cycles | held by an RTL assertion in every bench run; a 4-cycle window fails it | RTL, core path |
 | Stuck event latency at the ports | none | 14 core cycles from the last ingress word | bench run test=workload |
 | Correlation, four streams | about 1,900 cycles at 8 lanes | 2,610 cycles at 4 lanes on a 30 x 2 grid | bench run test=workload |
-| Instances as placed | about 50,000 | 65,249 (63,311 in run 02d) | run 03 |
-| Setup at SS after placement, core_clk | within 5% (-44 ps) | +28.0 ps | run 03, ideal clocks |
-| Setup at SS after placement, rx_clk | within 5% (-83 ps) | +499.8 ps | run 03, ideal clocks |
+| Instances | about 50,000 | 65,249 placed (run 03), 71,569 routed with taps (run 08) | own count script |
+| Setup at SS, all modes | no negative slack | -107.7 ps, 229 endpoints, TNS -6.0 ns | run 08, sign-off slack |
+| Hold at FF, all modes | no negative slack | -2.7 ps in func and shift (10 endpoints), -4.2 ps in capture (13) | run 08, sign-off slack |
+| Slew | at most 320 ps | 99 pins over at SS, worst 482 ps | run 08, sign-off electrical |
 | Utilization | 52% at start | 52.0% at start, 55.1% placed | run 03 |
-| Outline | 4:1, long edges north and south | 392.96 x 99.90 um die | run 03 |
-| SLVT share | at most 28% of instances | 7.3% | run 03 |
-| Scan chains | at most 700 flops, one domain | 24 chains of 311 to 512 flops | run 03 |
+| Outline | 4:1, long edges north and south | 392.96 x 99.90 um die | run 08 |
+| SLVT share | at most 28% of instances | 7.4% | run 08, own count script |
+| Scan chains | at most 700 flops, one domain | 24 chains of 311 to 512 flops, 11,609 flops; shift simulation passes on the final netlist | run 08, make scan-shift |
+| Clock pulses per trigger | two, one period apart, no runt | pass on the final netlist | run 08, make pulse-check |
+| Clock insertion and skew per domain | 350 ps and 80 ps | core 491 / 173 ps (registers alone 83 ps), rx 519 / 156 ps, apb 267 / 41 ps, func at SS | run 08, make clock-report |
+| Insertion split at SS (core, shift) | feed 80, mux and gate 60, tree 210 ps | 152, 53 and 307 ps | run 08, make clock-report |
+| Port-register skew, clock slew | sign-off limits | rx port-register skew 104 ps (limit 83 ps); clock slew 296 ps at 29 register clock pins at TT (limit 60 ps) | run 08, sign-off clocks |
+| Routing | no violation | 0 router violations; sign-off routing fails on the lost patches, 35,264 markers in 20 rules | run 08 |
+| Power on the workload | none | 125.5 mW at TT on run test=workload | run 08, sign-off power |
+| Static IR drop | 3% per rail | 1.26% on VDD and 1.17% on VSS, ideal supplies at the M7 pins | run 08, sign-off ir |
+| DRC, LVS | clean | LVS passes; DRC on 80 of 400 windows fails on the lost patches, 22,935 markers in 5 rules | run 08 |
 | Line and branch coverage | 90% | 99.2% and 97.8% | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 | 26 of 30 and 17 of 20 | sign-off mutants |
-| Bench run time | under 40 s | 50 to 58 s (open) | sign-off bench |
-| Structure and crossings | no unlisted item | pass | sign-off, run-04 routed database |
-| Setup and hold, all modes, SS and FF | no negative slack | not met: -36.8 ps setup and -63.6 ps hold at global route | run 05 |
-| Clock insertion and skew per domain | 350 ps and 80 ps | 640 ps and 112 ps (core, SS); rx skew 194 ps | run 04, own clock script |
-| Routing | no violation | 28 violations | run 04 |
-| Static IR drop | 3% per rail | not run | open |
-| DRC | clean | not run | open |
-| LVS | clean | pass | run 04 |
+| Bench run time | under 40 s | 45 s in run 08 (39 to 57 s, depending on the load) | sign-off bench |
 
 SRAM timing rests on typical-only Liberty, so every slack that involves an
 SRAM is an estimate.
@@ -58,32 +76,44 @@ SRAM is an estimate.
 ## Status
 
 Closed: the specification and interface documents, the design-review
-record, the Python reference model and its tests, the full-size RTL, the
-self-checking testbench (all seven runs pass, with coverage and mutants
-over their bars), the sign-off SDCs of the three modes (an early sign-off
-passes sdc, constrained and exceptions), the flow through detailed
-placement with timing met at SS, the floorplan and placement checks, the
-pulse check and the four-state reset check, each seen to reject a spoiled
-input.
+record, the Python reference model and its tests, the full-size RTL (now
+frozen), the self-checking testbench with coverage and mutants over their
+bars, the sign-off SDCs of the three modes, the flow from RTL to GDS with
+one script per stage (synthesis, floorplan, placement, clock trees, global
+route, detailed route, repair on the routed database, finish), the
+hand-off views of run 08 (GDS, LEF, Liberty at SS, TT and FF, netlist,
+SPEF and the three mode SDCs, `make views`), the floorplan and placement
+checks, the four-state reset check, the pulse check and the scan shift
+simulation on the final netlist, each seen to reject a spoiled input.
 
-Open, each with its figure in signoff/pending where it has one: the
-instance count against the plan, the bench run time, the clock trees
-(insertion and skew far over budget without the planned hand-built
-trunks), hold repair after global route, a clean detailed route of the
-current RTL, and the full sign-off run with timing in every mode, power,
-IR drop and DRC. RTL freeze is not declared. The hand-off views target is
-written and has not run on a routed database. The test-mode part of the
-bench drives scan_en, so it will need rework once the final netlist, which
-has scan muxes, is simulated.
+Gate simulation of run 08 used the bench of commit 522a349, whose
+shift-mode check expected the RTL's behaviour and failed test=config on the
+final netlist. The bench now tells the RTL from a stitched netlist by
+scan_out, and all seven runs pass as gate simulation on the synthesized and
+the final netlist of run 07 (signoff --only gatesim, four starts each).
+
+Open, each with its figure in signoff/pending: setup at SS (-107.7 ps on
+long cross-stream wires in the projection builder and the correlator),
+hold at FF (a few ps on 23 endpoints), signal slew on the same long wires,
+the clock trees (insertion and skew over budget without the planned
+hand-built trunks, rx port-register skew), routing and DRC of run 08 (the lost patches), the instance
+count against the plan, and the bench run time.
 
 Known weaknesses: at LANES = 4 the specification's worst-case correlation
 bound fails for grids of 8 x 22 to 8 x 24 and 9 x 24 (a frame can then
 overrun if one stream sends at the full link rate while all four end their
-frames together). Four mutants survive: a read-data register enable and the
-correlator clock-gate enable, which change no defined output, a lane
-select that LANES = 4 never reaches, and a tag bit that no legal input
-reaches. Resets hit 12 stratified offsets of a crossing transfer per run,
-not every cycle.
+frames together). Four of the 30 mutants survive: a read-data register enable and the
+correlator clock-gate enable, which change no defined output, a lane-valid
+term that LANES = 4 never reaches, and a tag bit that no legal input
+reaches. Three of the 20 control mutants survive, two in the frame decision
+(rtl/ffd_decision.sv, lines 205 and 352) and one in the history's drop
+term (rtl/ffd_history.sv, line 80). Resets hit 12 stratified
+offsets of a crossing transfer per run, not every cycle. The sign-off DRC
+ran on 80 of the die's 400 windows. The scan shift simulation has no cell
+delays, so shift timing rests on STA in shift mode. The repair at global
+route reached -39.6 ps of setup on its own estimate, while the legalized
+and routed database read -151.5 ps, and the repair on the routed database
+may only size cells.
 
 ## Building
 
