@@ -7,7 +7,8 @@ import sys
 
 # The router ends some M2 wires with a stub of 3 database units and no extension, inside the extension
 # of the segment before it. KLayout's DEF reader then joins the path and loses the wire's end (9 wires
-# of run 08 were missing from the GDS). Dropping the stub leaves the same metal.
+# of run 08 were missing from the GDS). Dropping a stub that ends or starts a longer path leaves the
+# same metal.
 HALF_WIDTH = 9
 
 # A path may run over several lines, so the whole file is matched at once.
@@ -23,10 +24,16 @@ def stub_length(x1, y1, x2, y2):
     return None
 
 
+# A stub that is a whole path of its own stays, since dropping its point would leave no metal.
+PATH_START = re.compile(r"(ROUTED|NEW)\s+\S+\s+$")
+PATH_END   = re.compile(r"\s*(;|NEW\b|\+)")
+
+
 def drop_end(match):
     x1, y1, x2, y2 = match.groups()
     length = stub_length(x1, y1, x2, y2)
-    if length is not None and length < HALF_WIDTH:
+    alone  = PATH_START.search(match.string[max(0, match.start() - 40):match.start()])
+    if length is not None and length < HALF_WIDTH and not alone:
         drop_end.count += 1
         return f"( {x1} {y1} )"
     return match.group(0)
@@ -35,7 +42,8 @@ def drop_end(match):
 def drop_start(match):
     keyword, layer, x1, y1, x2, y2 = match.groups()
     length = stub_length(x1, y1, x2, y2)
-    if length is not None and length < HALF_WIDTH and "*" not in (x1, y1):
+    alone  = PATH_END.match(match.string, match.end())
+    if length is not None and length < HALF_WIDTH and "*" not in (x1, y1) and not alone:
         drop_start.count += 1
         x2 = x1 if x2 == "*" else x2
         y2 = y1 if y2 == "*" else y2
