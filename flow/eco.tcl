@@ -106,8 +106,8 @@ set markers [regexp -all -line {^\s*violation type:} [read $drc_report]]
 close $drc_report
 puts "FIGURE eco_router_violations $markers"
 
-# The database is written ahead of the extraction, which drops the router's patches: written after it,
-# run 08's database broke corner spacing 7,700 times in sign-off.
+# The database is written ahead of the extraction, which drops the router's patches. Written after it,
+# run 08's database showed 35,264 routing markers in sign-off, mostly corner spacing.
 write_db $build_dir/eco.odb
 
 # ----------------------------------------------------------------------------

@@ -2,15 +2,19 @@
 .. 07_first_full_pass.rst : first routed pass of the current RTL and its sign-off
 .. ----------------------------------------------------------------------------
 
-===============================================
-Runs 07 and 08: first full pass and its repair
-===============================================
+=====================================================
+Runs 07 to 09: first full pass, its repair and rerun
+=====================================================
 
 Run 07 took the run-03 placement of the committed RTL (LANES = 4) through
 the clock trees, global and detailed routing, fill and GDS, and through the
 whole sign-off command. Run 08 is run 07's routed database after the
-scripted repair of eco.tcl, filled, streamed and signed off again. All
-stages ran at 14 threads for detailed routing and 4 to 7 threads elsewhere.
+scripted repair of eco.tcl, filled, streamed and signed off again. Run 09
+repeats that repair with the database written before its extraction. Detailed
+routing ran at 14 threads in run 07, at 4 in run 08's repair and at 12 in
+run 09's, and the other stages at 4 to 8. Routes repeat only at the same
+thread count, so run 09 is rebuilt with `make route BACKEND_THREADS=14`
+and then `make finish BACKEND_THREADS=12`.
 
 Clock trees
 ===========
@@ -172,3 +176,24 @@ and the tree 307 ps, against 80, 60 and 210 ps. The count script gives
 71,569 instances with 2,558 taps and an SLVT share of 7.4%. The hand-off
 views (GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and the
 three mode SDCs) were written from the run-08 database.
+
+Run 09
+======
+
+Run 09 repeats run 08's repair with eco.tcl writing the database before
+the extraction (detailed route at 12 threads), then fill, GDS and picture
+through make. Its own extraction reads the same slack as run 08's, -107.7
+ps of setup at SS and -1.9 ps of hold at FF. The first stream of run 09
+lost 3 wires, because the stub filter also emptied 3-unit patches that the
+router had written as paths of their own. The filter now keeps those, and
+KLayout reads them without joining.
+
+Every check that reads the layout then ran on commit a01e1d9 with
+`--only size,structure,placement,equiv,crossings,grid,lvs,parasitics,
+electrical,slack,corners,macros,power,routing,ir,clocks,constrained,
+exceptions,sdc,drc` and `--record`. Routing (0 violations, 0 opens in
+70,473 nets), DRC (80 of 400 windows), LVS, power (125.5 mW), IR drop
+(1.26% on VDD, 1.17% on VSS) and the other 12 checks pass. Slack, clocks
+and electrical stay open with run 08's figures. The scan shift simulation,
+the pulse check, the clock script and the hand-off views gave the same
+results on run 09 as on run 08.

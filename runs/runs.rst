@@ -134,3 +134,13 @@ is an estimate.
      - 0
      - 0 from the router; 35,264 in sign-off (patches dropped)
      - 392.96 x 99.90
+   * - 09
+     - run 08's repair with the database written first, full layout sign-off
+     - 4
+     - 71,569 as routed
+     - -107.7 / -6,016 (sign-off)
+     - met
+     - -4.2 ps at FF (sign-off)
+     - 0
+     - 0, and 0 in sign-off
+     - 392.96 x 99.90

@@ -10,9 +10,9 @@ APB. The block is one flat level, `rocroi_ffd`, in ASAP7 at a 1.125 GHz core
 clock with 22 SRAM macros, implemented with the project's own Yosys and
 OpenROAD scripts.
 
-![Routed layout, run 08](doc/images/route_run08.png)
+![Routed layout, run 09](doc/images/route_run09.png)
 
-The picture is the routed block of run 08 (`make finish`), metal 2 to
+The picture is the routed block of run 09 (`make finish`), metal 2 to
 metal 7: history banks along the north edge, projection RAMs in its
 middle, the tile-state and column-partial register files in the middle of
 the south edge. The placed view of run 02d is doc/images/place.png.
@@ -21,23 +21,29 @@ The design is **not signed off**. Run 08 is the first routed database of
 the current RTL, taken from the run-03 placement through the clock trees,
 routing, a scripted repair on the routed database, fill and GDS, and
 through the whole sign-off command. Its verdict is SIGNOFF FAIL. Routing
-and DRC fail because the repair script extracted parasitics before it
+and DRC failed because the repair script extracted parasitics before it
 wrote the database, which drops the router's patches (35,264 routing and
 22,935 DRC markers in sign-off, where the router had reported none).
-eco.tcl now writes the database first, and that rerun has not been signed
-off. Gatesim, slack, clocks and electrical are open on the pending list,
-and 22 checks pass. Figures below name their run. Sign-off figures come
-from the run of commit 522a349 on run 08 (runs/07_first_full_pass.rst and
-runs/signoff.csv).
+Gatesim (with the bench of that commit), slack, clocks and electrical are
+open on the pending list, and 22 checks pass. Run 09 is the same repair
+with the database written first. It went through every layout and timing
+check of the command (`--only`, listed in runs/07_first_full_pass.rst):
+routing, DRC (80 of 400 windows), LVS, power, IR drop, equivalence,
+crossings, exceptions and constraints pass, and slack, clocks and
+electrical stay open with the same figures as run 08. The bench, coverage,
+mutant and RTL checks do not read the layout and were last run on run 08.
+Sign-off figures below come from run 09 on commit a01e1d9 unless they name
+run 08 (commit 522a349), and runs/signoff.csv holds them.
 
 ## RTL freeze
 
-The RTL is frozen at commit fe7836a, the last change to rtl/. Its
-outline, measured on the run-08 layout, is a die of 392.96 x 99.90 um (die_area_um2 39,257, core area
-38,197 um2). After freeze an RTL change needs a reason from a report, a
-review row or a failing test. The setup misses of run 08 (below) are such
-a report, and the projection builder's stream select and the column
-buffers' peer reset are the first candidates for a register stage.
+The RTL is frozen at commit fe7836a, the last change to rtl/. Its outline,
+measured on the run-09 layout, is a die of 392.96 x 99.90 um (die_area_um2
+39,257, core area 38,197 um2). After freeze an RTL change needs a reason
+from a report, a review row or a failing test. The setup misses of run 09
+(below) are such a report, and the projection builder's stream select and
+the column buffers' peer reset are the first candidates for a register
+stage.
 
 ## Targets and results
 
@@ -50,22 +56,22 @@ measured value.
 | Stuck event latency (FIFO pop to port) | 8 core cycles | held by an RTL assertion in every bench run; a 4-cycle window fails it | RTL, core path |
 | Stuck event latency at the ports | none | 14 core cycles from the last ingress word | bench run test=workload |
 | Correlation, four streams | about 1,900 cycles at 8 lanes | 2,610 cycles at 4 lanes on a 30 x 2 grid | bench run test=workload |
-| Instances | about 50,000 | 65,249 placed (run 03), 71,569 routed with taps (run 08) | own count script |
-| Setup at SS, all modes | no negative slack | -107.7 ps, 229 endpoints, TNS -6.0 ns | run 08, sign-off slack |
-| Hold at FF, all modes | no negative slack | -2.7 ps in func and shift (10 endpoints), -4.2 ps in capture (13) | run 08, sign-off slack |
-| Slew | at most 320 ps | 99 pins over at SS, worst 482 ps | run 08, sign-off electrical |
+| Instances | about 50,000 | 65,249 placed (run 03), 71,569 routed with taps (run 09) | own count script |
+| Setup at SS, all modes | no negative slack | -107.7 ps, 229 endpoints, TNS -6.0 ns | run 09, sign-off slack |
+| Hold at FF, all modes | no negative slack | -2.7 ps in func and shift (10 endpoints), -4.2 ps in capture (13) | run 09, sign-off slack |
+| Slew | at most 320 ps | 99 pins over at SS, worst 482 ps | run 09, sign-off electrical |
 | Utilization | 52% at start | 52.0% at start, 55.1% placed | run 03 |
-| Outline | 4:1, long edges north and south | 392.96 x 99.90 um die | run 08 |
-| SLVT share | at most 28% of instances | 7.4% | run 08, own count script |
-| Scan chains | at most 700 flops, one domain | 24 chains of 311 to 512 flops, 11,609 flops; shift simulation passes on the final netlist | run 08, make scan-shift |
-| Clock pulses per trigger | two, one period apart, no runt | pass on the final netlist | run 08, make pulse-check |
-| Clock insertion and skew per domain | 350 ps and 80 ps | core 491 / 173 ps (registers alone 83 ps), rx 519 / 156 ps, apb 267 / 41 ps, func at SS | run 08, make clock-report |
-| Insertion split at SS (core, shift) | feed 80, mux and gate 60, tree 210 ps | 152, 53 and 307 ps | run 08, make clock-report |
-| Port-register skew, clock slew | sign-off limits | rx port-register skew 104 ps (limit 83 ps); clock slew 296 ps at 29 register clock pins at TT (limit 60 ps) | run 08, sign-off clocks |
-| Routing | no violation | 0 router violations; sign-off routing fails on the lost patches, 35,264 markers in 20 rules | run 08 |
-| Power on the workload | none | 125.5 mW at TT on run test=workload | run 08, sign-off power |
-| Static IR drop | 3% per rail | 1.26% on VDD and 1.17% on VSS, ideal supplies at the M7 pins | run 08, sign-off ir |
-| DRC, LVS | clean | LVS passes; DRC on 80 of 400 windows fails on the lost patches, 22,935 markers in 5 rules | run 08 |
+| Outline | 4:1, long edges north and south | 392.96 x 99.90 um die | run 09 |
+| SLVT share | at most 28% of instances | 7.4% | run 09, own count script |
+| Scan chains | at most 700 flops, one domain | 24 chains of 311 to 512 flops, 11,609 flops; shift simulation passes on the final netlist | run 09, make scan-shift |
+| Clock pulses per trigger | two, one period apart, no runt | pass on the final netlist | run 09, make pulse-check |
+| Clock insertion and skew per domain | 350 ps and 80 ps | core 491 / 173 ps (registers alone 83 ps), rx 519 / 156 ps, apb 267 / 41 ps, func at SS | run 09, make clock-report |
+| Insertion split at SS (core, shift) | feed 80, mux and gate 60, tree 210 ps | 152, 53 and 307 ps | run 09, make clock-report |
+| Port-register skew, clock slew | sign-off limits | rx port-register skew 104 ps (limit 83 ps); clock slew 296 ps at 29 register clock pins at TT (limit 60 ps) | run 09, sign-off clocks |
+| Routing | no violation | 0 in sign-off (run 08 showed 35,264 markers, all from patches dropped by its repair script) | run 09, sign-off routing |
+| Power on the workload | none | 125.5 mW at TT on run test=workload | run 09, sign-off power |
+| Static IR drop | 3% per rail | 1.26% on VDD and 1.17% on VSS, ideal supplies at the M7 pins | run 09, sign-off ir |
+| DRC, LVS | clean | both pass; DRC ran on 80 of the 400 windows | run 09, sign-off lvs and drc |
 | Line and branch coverage | 90% | 99.2% and 97.8% | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 | 26 of 30 and 17 of 20 | sign-off mutants |
 | Bench run time | under 40 s | 45 s in run 08 (39 to 57 s, depending on the load) | sign-off bench |
@@ -81,39 +87,42 @@ frozen), the self-checking testbench with coverage and mutants over their
 bars, the sign-off SDCs of the three modes, the flow from RTL to GDS with
 one script per stage (synthesis, floorplan, placement, clock trees, global
 route, detailed route, repair on the routed database, finish), the
-hand-off views of run 08 (GDS, LEF, Liberty at SS, TT and FF, netlist,
+hand-off views of run 09 (GDS, LEF, Liberty at SS, TT and FF, netlist,
 SPEF and the three mode SDCs, `make views`), the floorplan and placement
 checks, the four-state reset check, the pulse check and the scan shift
-simulation on the final netlist, each seen to reject a spoiled input.
+simulation on the final netlist, each seen to reject a spoiled input, and
+a routed database (run 09) that is clean in sign-off routing, DRC and
+LVS.
 
 Gate simulation of run 08 used the bench of commit 522a349, whose
 shift-mode check expected the RTL's behaviour and failed test=config on the
 final netlist. The bench now tells the RTL from a stitched netlist by
 scan_out, and all seven runs pass as gate simulation on the synthesized and
-the final netlist of run 07 (signoff --only gatesim, four starts each).
+the final netlist of run 07 (signoff --only gatesim, four starts each). It
+has not been run on the netlist of run 09.
 
 Open, each with its figure in signoff/pending: setup at SS (-107.7 ps on
 long cross-stream wires in the projection builder and the correlator),
-hold at FF (a few ps on 23 endpoints), signal slew on the same long wires,
-the clock trees (insertion and skew over budget without the planned
-hand-built trunks, rx port-register skew), routing and DRC of run 08 (the lost patches), the instance
-count against the plan, and the bench run time.
+hold at FF (up to 4.2 ps on 10 to 13 endpoints a mode), signal slew on the
+same long wires, the clock trees (insertion and skew over budget without
+the planned hand-built trunks, rx port-register skew), the instance count
+against the plan, and the bench run time.
 
 Known weaknesses: at LANES = 4 the specification's worst-case correlation
 bound fails for grids of 8 x 22 to 8 x 24 and 9 x 24 (a frame can then
 overrun if one stream sends at the full link rate while all four end their
-frames together). Four of the 30 mutants survive: a read-data register enable and the
-correlator clock-gate enable, which change no defined output, a lane-valid
-term that LANES = 4 never reaches, and a tag bit that no legal input
-reaches. Three of the 20 control mutants survive, two in the frame decision
-(rtl/ffd_decision.sv, lines 205 and 352) and one in the history's drop
-term (rtl/ffd_history.sv, line 80). Resets hit 12 stratified
-offsets of a crossing transfer per run, not every cycle. The sign-off DRC
-ran on 80 of the die's 400 windows. The scan shift simulation has no cell
-delays, so shift timing rests on STA in shift mode. The repair at global
-route reached -39.6 ps of setup on its own estimate, while the legalized
-and routed database read -151.5 ps, and the repair on the routed database
-may only size cells.
+frames together). Four of the 30 mutants survive: a read-data register
+enable and the correlator clock-gate enable, which change no defined
+output, a lane-valid term that LANES = 4 never reaches, and a tag bit that
+no legal input reaches. Three of the 20 control mutants survive, two in
+the frame decision (rtl/ffd_decision.sv, lines 205 and 352) and one in the
+history's drop term (rtl/ffd_history.sv, line 80). Resets hit 12
+stratified offsets of a crossing transfer per run, not every cycle. The
+sign-off DRC ran on 80 of the die's 400 windows. The scan shift simulation
+has no cell delays, so shift timing rests on STA in shift mode. The repair
+at global route reached -39.6 ps of setup on its own estimate, while the
+legalized and routed database read -151.5 ps, and the repair on the routed
+database may only size cells.
 
 ## Building
 
@@ -130,7 +139,9 @@ repository.
 | `make check-floorplan-cases`, `make check-place-cases`, `make own-check-cases` | each own check on spoiled inputs from tests/cases, which it must reject |
 | `make xcheck`, `make pulse-check` | four-state reset check of the RTL, pulse check of the clock controllers |
 | `make count`, `make image` | instance count and SLVT share, picture of the placed layout |
-| `make cts route finish signoff views` | back end, sign-off run and hand-off views |
+| `make cts route eco finish` | clock trees, global and detailed route, repair on the routed database, fill, GDS and picture |
+| `make signoff`, `make views` | sign-off run and own checks on the final database, hand-off views |
+| `make clock-report`, `make scan-shift`, `make scan-shift-cases` | clock skew and insertion per domain and mode, scan shift simulation and its spoiled netlists |
 | `python3 -m pytest -q tests` | reference-model tests |
 | `signoff run signoff/rocroi_ffd.toml --only lock,design,bench` | the testbench on the RTL |
 | `bash .ci/run` | the continuous-integration checks |
