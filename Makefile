@@ -16,10 +16,11 @@ export THREADS LANES DESIGN_JSON BUILD_DIR
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 SETTINGS  := flow/settings.tcl flow/open.tcl constraints/flow.sdc
 
-.PHONY: synth floorplan place count check-floorplan check-floorplan-cases check-place check-place-cases xcheck pulse-check own-check-cases breakdown image clean-flow FORCE
+.PHONY: synth floorplan global_place place count check-floorplan check-floorplan-cases check-place check-place-cases xcheck pulse-check own-check-cases breakdown image clean-flow FORCE
 
 synth:           $(BUILD_DIR)/synth.v
 floorplan:       $(BUILD_DIR)/floorplan.odb
+global_place:    $(BUILD_DIR)/global_place.odb
 place:           $(BUILD_DIR)/place.odb
 
 # ----------------------------------------------------------------------------
@@ -40,8 +41,11 @@ $(BUILD_DIR)/synth.inputs: FORCE
 $(BUILD_DIR)/floorplan.inputs: FORCE
 	$(call fingerprint,$(SETTINGS) flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl,)
 
+$(BUILD_DIR)/global_place.inputs: FORCE
+	$(call fingerprint,$(SETTINGS) flow/global_place.tcl flow/pins.tcl flow/scan_stitch.tcl,)
+
 $(BUILD_DIR)/place.inputs: FORCE
-	$(call fingerprint,$(SETTINGS) flow/place.tcl flow/pins.tcl flow/scan_stitch.tcl flow/report_timing.tcl flow/count_cells.tcl,)
+	$(call fingerprint,$(SETTINGS) flow/place.tcl flow/report_timing.tcl flow/count_cells.tcl,)
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -57,8 +61,12 @@ $(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/synth.v $(BUILD_DIR)/floorplan.inputs
 	nice $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD_DIR)/logs/floorplan.log flow/floorplan.tcl > /dev/null
 	@grep -E "^(FIGURE|NOTE)" $(BUILD_DIR)/logs/floorplan.log
 
-$(BUILD_DIR)/place.odb: $(BUILD_DIR)/floorplan.odb $(BUILD_DIR)/place.inputs
+$(BUILD_DIR)/global_place.odb: $(BUILD_DIR)/floorplan.odb $(BUILD_DIR)/global_place.inputs
 	@mkdir -p $(BUILD_DIR)/logs
+	nice $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD_DIR)/logs/global_place.log flow/global_place.tcl > /dev/null
+	@grep -E "^FIGURE" $(BUILD_DIR)/logs/global_place.log
+
+$(BUILD_DIR)/place.odb: $(BUILD_DIR)/global_place.odb $(BUILD_DIR)/place.inputs
 	nice $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD_DIR)/logs/place.log flow/place.tcl > /dev/null
 	@grep -E "^(FIGURE|group|core_clk|rx_clk|pclk|scan_clk) " $(BUILD_DIR)/logs/place.log
 

@@ -62,6 +62,9 @@ puts [format "FIGURE die_um %.2f x %.2f" [um [$die dx]] [um [$die dy]]]
 if {abs($ratio / $aspect_ratio - 1.0) > 0.03} {
     fail [format "outline is %.2f:1, not %.0f:1 with the long edges north and south" $ratio $aspect_ratio]
 }
+if {abs($core_width - $core_width_um) > 0.001 || abs($core_height - $core_height_um) > 0.001} {
+    fail [format "core is %.3f x %.3f um, not the fixed %.3f x %.3f um" $core_width $core_height $core_width_um $core_height_um]
+}
 
 # ----------------------------------------------------------------------------
 # Macros

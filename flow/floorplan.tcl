@@ -12,7 +12,8 @@ set dbu   [$block getDbUnitsPerMicron]
 # Outline
 # ----------------------------------------------------------------------------
 
-# The core is sized once from the synthesized cell area and the macro area, at the starting utilization.
+# The outline is fixed since RTL freeze. A synthesis that no longer fits it at the planned utilization
+# stops here instead of growing the die.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -28,30 +29,25 @@ foreach inst [$block getInsts] {
 foreach lib [[ord::get_db] getLibs] {
     if {[$lib findSite $site_name] ne "NULL"} { set site [$lib findSite $site_name] }
 }
-set site_width  [expr {double([$site getWidth]) / $dbu}]
-set row_height  [expr {double([$site getHeight]) / $dbu}]
-set core_area   [expr {($cell_area + $macro_area) / $start_utilization}]
-set core_width  [expr {round(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]
+set site_width [expr {double([$site getWidth]) / $dbu}]
 
-# The north row of 16 macros, 8 pin channels and the north pin gap sets the least width.
-set min_channel     [expr {ceil($min_pin_channel_um / $site_width) * $site_width}]
-set north_row_width [expr {16 * 16.72 + 8 * $min_channel + $north_pin_gap_um}]
-if {$core_width < $north_row_width} {
-    puts [format "NOTE core widened from %.1f to %.1f um to hold the north macro row" $core_width $north_row_width]
-    set core_width [expr {ceil($north_row_width / $site_width) * $site_width}]
-}
-set core_height [expr {round($core_width / $aspect_ratio / $row_height) * $row_height}]
-set die_width   [expr {$core_width + 2 * $core_margin_um}]
-set die_height  [expr {$core_height + 2 * $core_margin_um}]
+set die_width   [expr {$core_width_um + 2 * $core_margin_um}]
+set die_height  [expr {$core_height_um + 2 * $core_margin_um}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width_um * $core_height_um)}]
 
 puts [format "FIGURE synth_cell_area_um2 %.1f" $cell_area]
 puts [format "FIGURE macro_area_um2 %.1f" $macro_area]
-puts [format "FIGURE core_width_um %.3f" $core_width]
-puts [format "FIGURE core_height_um %.3f" $core_height]
+puts [format "FIGURE core_width_um %.3f" $core_width_um]
+puts [format "FIGURE core_height_um %.3f" $core_height_um]
+puts [format "FIGURE start_utilization_pct %.1f" [expr {100 * $utilization}]]
+if {$utilization > $max_start_utilization} {
+    error [format "synthesized area %.1f um2 fills %.1f%% of the fixed core, over the planned %.1f%%" \
+        [expr {$cell_area + $macro_area}] [expr {100 * $utilization}] [expr {100 * $max_start_utilization}]]
+}
 
 initialize_floorplan -site $site_name \
     -die_area  [list 0 0 $die_width $die_height] \
-    -core_area [list $core_margin_um $core_margin_um [expr {$core_margin_um + $core_width}] [expr {$core_margin_um + $core_height}]]
+    -core_area [list $core_margin_um $core_margin_um [expr {$core_margin_um + $core_width_um}] [expr {$core_margin_um + $core_height_um}]]
 
 # Tracks stop at M7, the top routing layer.
 source $platform_dir/openRoad/make_tracks.tcl
@@ -126,7 +122,7 @@ set file_height      33.6
 
 # North row: six history banks at each end and the projection pairs either side of the north pin gap.
 set north_fixed [expr {12 * $history_width + 4 * $projection_width}]
-set channel     [expr {min($pin_channel_um, ($core_width - $north_fixed - $north_pin_gap_um) / 8)}]
+set channel     [expr {min($pin_channel_um, ($core_width_um - $north_fixed - $north_pin_gap_um) / 8)}]
 set channel     [expr {floor($channel / $site_width + 1e-6) * $site_width}]
 
 proc place_pair {left right x y channel} {

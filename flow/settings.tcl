@@ -64,8 +64,13 @@ set core_period_ps 888
 # Floorplan
 # ----------------------------------------------------------------------------
 
-set start_utilization  0.52
-set aspect_ratio       4.0
+# Outline of RTL freeze: 4:1 core sized at 52% from the synthesis of that commit. The check on the
+# placed database accepts 1.5 points either side, so synthesis may fill the fixed core up to 53.5%.
+set start_utilization     0.52
+set max_start_utilization 0.535
+set aspect_ratio          4.0
+set core_width_um         390.798
+set core_height_um        97.740
 set core_margin_um     1.08
 set site_name          asap7sc7p5t
 set macro_halo_um      1.08
