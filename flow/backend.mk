@@ -23,7 +23,7 @@ export ROUTE_SETUP_FLOOR_PS
 # The stage scripts read the thread count from the environment.
 $(BUILD_DIR)/cts_tree.odb $(BUILD_DIR)/cts.odb $(BUILD_DIR)/global_route.odb $(BUILD_DIR)/route.odb $(BUILD_DIR)/eco.odb $(BUILD_DIR)/final.odb: export THREADS = $(BACKEND_THREADS)
 
-.PHONY: cts route eco finish clock-report signoff
+.PHONY: cts route eco finish clock-report signoff wire-rc wire-rc-cases
 
 cts:    $(BUILD_DIR)/cts.odb
 route:  $(BUILD_DIR)/route.odb
@@ -139,6 +139,25 @@ signoff: $(BUILD_DIR)/synth.v $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds
 	$(MAKE) --no-print-directory pulse-check PULSE_NETLIST=$(BUILD_DIR)/final.v
 	$(MAKE) --no-print-directory clock-report
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BUILD_DIR)/final.v
+
+# ----------------------------------------------------------------------------
+# Wire RC fit
+# ----------------------------------------------------------------------------
+
+# The fit reads a routed database and its SS extraction from sign-off, and rewrites flow/wire_rc.tcl.
+WIRE_RC_ODB  ?= $(BUILD_DIR)/final.odb
+WIRE_RC_SPEF ?= $(SIGNOFF_DIR)/parasitics/SS.spef
+WIRE_RC_RUN  ?= run 09
+
+wire-rc:
+	@mkdir -p $(BUILD_DIR)
+	nice python3 flow/fit_wire_rc.py fit --odb $(WIRE_RC_ODB) --lengths $(BUILD_DIR)/wire_lengths.tsv \
+	    --spef $(WIRE_RC_SPEF) --run "$(WIRE_RC_RUN)" --output flow/wire_rc.tcl
+
+# A renamed and a truncated copy of the extraction must both be refused.
+wire-rc-cases:
+	@test -s $(BUILD_DIR)/wire_lengths.tsv || { echo "no $(BUILD_DIR)/wire_lengths.tsv: run make wire-rc first"; exit 1; }
+	nice tests/cases/wire_rc_foreign_spef.sh $(BUILD_DIR)/wire_lengths.tsv $(WIRE_RC_SPEF) $(BUILD_DIR)/cases/wire_rc
 
 # ----------------------------------------------------------------------------
 # Hand-off views
