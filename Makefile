@@ -14,7 +14,7 @@ OPENROAD ?= openroad
 export THREADS LANES DESIGN_JSON BUILD_DIR
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
-SETTINGS  := flow/settings.tcl flow/open.tcl constraints/flow.sdc
+SETTINGS  := flow/settings.tcl flow/open.tcl flow/wire_rc.tcl constraints/flow.sdc
 
 .PHONY: synth floorplan global_place place count check-floorplan check-floorplan-cases check-place check-place-cases xcheck pulse-check own-check-cases breakdown image clean-flow FORCE
 

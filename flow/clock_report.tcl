@@ -151,6 +151,7 @@ if {$::env(CLOCK_SPEF) ne ""} {
     read_spef $::env(CLOCK_SPEF)
 } else {
     source $platform_dir/setRC.tcl
+    source flow/wire_rc.tcl
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement
 }

@@ -34,8 +34,10 @@ read_sdc $sdc_file
 # Parasitics and derates
 # ----------------------------------------------------------------------------
 
-# Clock wires are estimated on M5, whose resistance is well below the platform's single clock figure.
+# Signal wires take the RC fitted to a routed run's extraction. Clock wires are estimated on M5, whose
+# resistance is well below the platform's single clock figure.
 source $platform_dir/setRC.tcl
+source flow/wire_rc.tcl
 set_wire_rc -clock -layer M5
 
 set_timing_derate -early [expr {1.0 - $ocv_derate}] -cell_delay

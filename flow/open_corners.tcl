@@ -36,6 +36,7 @@ read_sdc $sdc_file
 # ----------------------------------------------------------------------------
 
 source $platform_dir/setRC.tcl
+source flow/wire_rc.tcl
 set_wire_rc -clock -layer M5
 
 set_timing_derate -early [expr {1.0 - $ocv_derate}] -cell_delay
