@@ -74,6 +74,10 @@ module rocroi_ffd_tb;
   int      checks      = 0;
   logic [31:0] random_state;
 
+  // The reset sweep top drives test=reset_sweep through the tasks below and
+  // sets this flag when it has finished.
+  bit          sweep_done  = 1'b0;
+
   function automatic int random_below(int bound);
     random_state = random_state ^ (random_state << 13);
     random_state = random_state ^ (random_state >> 17);
@@ -2254,6 +2258,7 @@ module rocroi_ffd_tb;
       "malformed":   test_malformed();
       "resets":      test_resets();
       "reset_phase": test_reset_phase();
+      "reset_sweep": wait (sweep_done);
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 
