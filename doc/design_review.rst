@@ -84,8 +84,10 @@ needed.
        frame rule. RTL assertions that each Gray pointer moves one bit at a
        time, in every bench run. Bench runs test=resets (each reset alone
        mid-traffic) and test=reset_phase (12 minimum-length resets at
-       stratified offsets: empty FIFO, a record burst, a line end). Open:
-       resets at every cycle of a transfer.
+       stratified offsets: empty FIFO, a record burst, a line end). The
+       reset sweep (make reset-sweep, outside CI) steps each reset at its
+       minimum length through every cycle of the tile FIFO, configuration
+       and status transfers.
    * - R5
      - After a core reset alone the core's grid returns to 30 x 24 while rx
        still cuts 10 x 8 frames, so no frame completes.
@@ -198,8 +200,9 @@ needed.
      - Serious
      - Two plain flops follow each reset synchronizer, so every logic reset
        and stop asserts synchronously.
-     - RTL Gray one-step assertions and bench run test=reset_phase. Open:
-       resets at every offset of a crossing transfer.
+     - RTL Gray one-step assertions, bench run test=reset_phase and the
+       reset sweep (make reset-sweep), which steps every cycle of a
+       crossing transfer.
    * - S3
      - A one-bit grid epoch says only that the grid changed. After two
        changes, or a reset of one domain, the core cannot tell which grid a

@@ -576,6 +576,7 @@ module ffd_reset_sweep_tb;
     longint actual;
     longint first_edge;
     longint assert_time;
+    longint offset;
     longint issue;
     longint flip;
     string  what;
@@ -683,9 +684,12 @@ module ffd_reset_sweep_tb;
     if (hit_time[d] < 0) begin
       bench.check(1'b0, $sformatf("%s: the reset never reached the %s domain", what, domain_name[d]));
     end else begin
-      measured = int'((hit_time[d] - first_edge) / period_ps[d]);
-      bench.check((hit_time[d] - first_edge) % period_ps[d] == 0,
-                  $sformatf("%s: reset rose off the %s clock grid", what, domain_name[d]));
+      // Times pass through real nanoseconds, which can land a picosecond off
+      // the edge, so the bin is rounded with a small tolerance.
+      offset   = hit_time[d] - first_edge;
+      measured = int'((offset + ((offset >= 0) ? period_ps[d] / 2 : -period_ps[d] / 2)) / period_ps[d]);
+      offset   = offset - longint'(measured) * period_ps[d];
+      bench.check(offset >= -2 && offset <= 2, $sformatf("%s: reset rose off the %s clock grid", what, domain_name[d]));
       if (measured != bin) begin
         $display("SWEEP point %0d: reset met bin %0d", point_count, measured);
       end
@@ -820,7 +824,7 @@ module ffd_reset_sweep_tb;
 
     // coverage of every cycle of every transfer
     complete = 1'b1;
-    $display("SWEEP crossing     reset       edge  bins       points  covered");
+    $display("SWEEP crossing    reset       edge  bins          points  covered");
     for (int x = 0; x < CROSSINGS; x++) begin
       for (int k = 0; k < 4; k++) begin
         if (selected_crossing[x] && selected_kind[k]) begin
@@ -840,9 +844,11 @@ module ffd_reset_sweep_tb;
               holes = {holes, $sformatf(" %0d", bin)};
             end
           end
-          $display("SWEEP %-11s %-11s %-5s %3d..%-3d  %6d  %0d of %0d%s", crossing_name[x], kind_name[k], domain_name[d],
-                   low_bin[x][d], high_bin[x][d], count, points_covered, points_required,
-                   (holes == "") ? "" : {", missed bins", holes});
+          if (holes != "") begin
+            holes = {", missed bins", holes};
+          end
+          $display("SWEEP %-11s %-11s %-5s %-9s  %6d  %0d of %0d%s", crossing_name[x], kind_name[k], domain_name[d],
+                   $sformatf("%0d..%0d", low_bin[x][d], high_bin[x][d]), count, points_covered, points_required, holes);
           if (points_covered != points_required) begin
             complete = 1'b0;
           end
@@ -856,9 +862,11 @@ module ffd_reset_sweep_tb;
     if (failed_points == 0 && complete && total_errors == 0) begin
       $display("RESET SWEEP PASS: %0d points, every transfer cycle covered", point_count);
     end else begin
-      $display("RESET SWEEP FAIL: %0d of %0d points failed%s", failed_points, point_count,
-               complete ? "" : ", some transfer cycles not covered");
-      total_errors += complete ? 0 : 1;
+      $display("RESET SWEEP FAIL: %0d of %0d points failed", failed_points, point_count);
+      if (!complete) begin
+        $display("RESET SWEEP FAIL: some transfer cycles not covered");
+        total_errors++;
+      end
     end
     bench.errors = total_errors;
     bench.sweep_done = 1'b1;

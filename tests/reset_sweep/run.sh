@@ -64,7 +64,7 @@ for index in "${!parts[@]}"; do
     log="$build/part$index.log"
     echo "part $index: ${parts[$index]}"
     grep -E "^SWEEP (calibration|crossing|fifo|cfg_|status_|MISS|[0-9]+ points)|^RESET SWEEP|^ERROR" "$log" | head -80 || true
-    count=$(sed -n 's/^RESET SWEEP \(PASS\|FAIL\): \([0-9]*\) .*/\2/p; s/^RESET SWEEP FAIL: [0-9]* of \([0-9]*\) points.*/\1/p' "$log" | tail -1)
+    count=$(sed -n 's/^SWEEP \([0-9]*\) points,.*/\1/p' "$log" | tail -1)
     points=$(( points + ${count:-0} ))
     if ! grep -q "^RESET SWEEP PASS" "$log" || [ "$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)" != "BENCH PASS" ]; then
         result=1

@@ -116,8 +116,10 @@ enable and the correlator clock-gate enable, which change no defined
 output, a lane-valid term that LANES = 4 never reaches, and a tag bit that
 no legal input reaches. Three of the 20 control mutants survive, two in
 the frame decision (rtl/ffd_decision.sv, lines 205 and 352) and one in the
-history's drop term (rtl/ffd_history.sv, line 80). Resets hit 12
-stratified offsets of a crossing transfer per run, not every cycle. The
+history's drop term (rtl/ffd_history.sv, line 80). The bench runs
+hit 12 stratified offsets of a crossing transfer per run. Every cycle of
+five crossing transfers is stepped only by `make reset-sweep`, outside CI,
+for one seed, and resets that overlap with different edges are not swept. The
 sign-off DRC ran on 80 of the die's 400 windows. The scan shift simulation
 has no cell delays, so shift timing rests on STA in shift mode. The repair
 at global route reached -39.6 ps of setup on its own estimate, while the
@@ -142,6 +144,7 @@ repository.
 | `make cts route eco finish` | clock trees, global and detailed route, repair on the routed database, fill, GDS and picture |
 | `make signoff`, `make views` | sign-off run and own checks on the final database, hand-off views |
 | `make clock-report`, `make scan-shift`, `make scan-shift-cases` | clock skew and insertion per domain and mode, scan shift simulation and its spoiled netlists |
+| `make reset-sweep`, `make reset-sweep-cases` | minimum-length resets at every cycle of the tile FIFO, configuration and status transfers, and its spoiled RTL |
 | `python3 -m pytest -q tests` | reference-model tests |
 | `signoff run signoff/rocroi_ffd.toml --only lock,design,bench` | the testbench on the RTL |
 | `bash .ci/run` | the continuous-integration checks |
