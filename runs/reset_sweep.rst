@@ -26,17 +26,17 @@ The following table gives the transfers, from their start to the return
 that closes them, with the lengths measured on a clean transfer at the
 start of the run.
 
-============  ==========  ===============================  ===============================  ========
-Transfer      Clocks      Start                            End                              Length
-============  ==========  ===============================  ===============================  ========
-fifo          rx to core  tile record pushed               read pointer back in rx          6.7 ns
-cfg_core      apb to core request toggle (write 25 ns      acknowledge back in apb          20 ns
-                          before it)
-cfg_rx        apb to rx   request toggle (write 25 ns      acknowledge back in apb          20 ns
-                          before it)
-status_core   core to apb request toggle                   acknowledge back in core         29.3 ns
-status_rx     rx to apb   request toggle                   acknowledge back in rx           28.3 ns
-============  ==========  ===============================  ===============================  ========
+============  ============  =================================  ==========================  ========
+Transfer      Clocks        Start                              End                         Length
+============  ============  =================================  ==========================  ========
+fifo          rx to core    tile record pushed                 read pointer back in rx     6.7 ns
+cfg_core      apb to core   request toggle, 25 ns after the    acknowledge back in apb     20 ns
+                            APB write
+cfg_rx        apb to rx     request toggle, 25 ns after the    acknowledge back in apb     20 ns
+                            APB write
+status_core   core to apb   request toggle                     acknowledge back in core    29.3 ns
+status_rx     rx to apb     request toggle                     acknowledge back in rx      28.3 ns
+============  ============  =================================  ==========================  ========
 
 A lone reset is stepped on the edges of its own domain. All three resets
 together are stepped on the faster clock of the transfer. Every point
@@ -132,13 +132,13 @@ Case                Change                                      Points     Rejec
 ==================  ==========================================  =========  =============================================
 lone_fifo_clear     tile FIFO read pointer clears on a core     12 of 12   read pointer jump from 11100 to 00000,
                     reset alone                                 failed     stale records delivered
-lone_config_clear   core configuration copy and acknowledge     34 of 57   core configuration acknowledge moved while
+lone_config_clear   core configuration copy and acknowledge     33 of 56   core configuration acknowledge moved while
                     clear on a core reset alone                 failed     the core alone was in reset
 ==================  ==========================================  =========  =============================================
 
 In lone_config_clear the core asks for the configuration again, so its
 copy is correct once more by the idle check, and only the toggle check
-sees the fault. The two cases took 5 min 24 s together.
+sees the fault. The two cases took about 5.5 min together, builds included.
 
 5. Not covered
 ==============
