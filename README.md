@@ -87,10 +87,13 @@ frozen), the self-checking testbench with coverage and mutants over their
 bars, the sign-off SDCs of the three modes, the flow from RTL to GDS with
 one script per stage (synthesis, floorplan, placement, clock trees, global
 route, detailed route, repair on the routed database, finish), the
-hand-off views of run 09 (GDS, LEF, Liberty at SS, TT and FF, netlist,
-SPEF and the three mode SDCs, `make views`), the floorplan and placement
-checks, the four-state reset check, the pulse check and the scan shift
-simulation on the final netlist, each seen to reject a spoiled input, and
+hand-off views of run 09 (GDS, abstract LEF, Liberty of the functional
+mode at SS, TT and FF and of shift and capture at SS and FF, netlists with
+and without fill, SPEF and the three mode SDCs, `make views`) with the
+integration notes, each view loaded by the tool that reads it, the
+floorplan and placement checks, the four-state reset check, the pulse
+check and the scan shift simulation on the final netlist, each seen to
+reject a spoiled input, and
 a routed database (run 09) that is clean in sign-off routing, DRC and
 LVS.
 
@@ -140,7 +143,8 @@ repository.
 | `make xcheck`, `make pulse-check` | four-state reset check of the RTL, pulse check of the clock controllers |
 | `make count`, `make image` | instance count and SLVT share, picture of the placed layout |
 | `make cts route eco finish` | clock trees, global and detailed route, repair on the routed database, fill, GDS and picture |
-| `make signoff`, `make views` | sign-off run and own checks on the final database, hand-off views |
+| `make signoff`, `make views` | sign-off run and own checks on the final database, hand-off views and their load checks |
+| `make views-cases` | each view's load check on a spoiled copy, which it must reject |
 | `make clock-report`, `make scan-shift`, `make scan-shift-cases` | clock skew and insertion per domain and mode, scan shift simulation and its spoiled netlists |
 | `python3 -m pytest -q tests` | reference-model tests |
 | `signoff run signoff/rocroi_ffd.toml --only lock,design,bench` | the testbench on the RTL |
@@ -150,7 +154,7 @@ repository.
 
 | Folder | Holds |
 |---|---|
-| doc/ | specification, interface, design-review record |
+| doc/ | specification, interface, design-review record, integration notes |
 | rtl/ | SystemVerilog RTL, one module per file |
 | sim/ | simulation models of the three SRAM macros |
 | tb/ | self-checking top-level testbench |
