@@ -1,0 +1,427 @@
+.. ----------------------------------------------------------------------------
+.. integration.rst : integration notes for the chip team
+.. ----------------------------------------------------------------------------
+
+==================================
+Rocroi-FFD integration notes
+==================================
+
+1. Design
+=========
+
+Rocroi-FFD is the frozen- and stuck-frame detector of the four-camera
+deserializer hub. It is one flat hard block, rocroi_ffd, in ASAP7, with 22
+SRAM macros and four asynchronous clocks (core_clk, rx_clk, pclk and
+scan_clk). Its long south edge abuts the link aggregator, which delivers one
+32-bit ingress word per rx_clk cycle. The event port, which faces the
+vision processor's input, and the APB slave leave on the north edge, and
+the scan and test ports sit on the west edge.
+
+The hand-over is the GDS, the netlist, the constraints of the three modes
+(func, shift and capture) and the RTL of the clock controllers. The abstract,
+the timing models and the parasitics are handed over with them, so that the
+block can be placed and timed at the chip level. Port protocols, registers
+and the event word are specified in the interface document, and the block's
+behaviour in the specification.
+
+Every layout figure in these notes is read from the routed database of run
+09 (run 08's repair with the database written first, signed off on commit
+a01e1d9), which is the database of the hand-off views.
+**The design is not signed off.** Run 09 passes the layout checks of the
+sign-off (routing, DRC, LVS, IR drop), but setup at SS, hold at FF, slew and
+the clock trees are open (section 9).
+
+.. note::
+
+   **Clock figures are from run 09 and are provisional.** The clock structure
+   is being reworked, so insertion delay and skew will change. Sections 3.2
+   and 4 must be read again with the run that replaces run 09.
+
+2. Outline and pins
+===================
+
+2.1 Outline
+-----------
+
+The die is 392.958 x 99.900 um with its origin at the lower left corner,
+and the pin positions below are given in that frame (R0). Routing inside
+the block uses M1 to M7, supplies included. The abstract blocks M1 to M7
+over the whole outline, so chip-level routes may cross the block on M8 and
+M9 only. All signal pins are on the outline, on M5
+on the north and south edges and on M4 on the west edge. The east edge has
+no pins.
+
+Every signal pin is a 0.024 x 0.084 um shape (0.084 um deep into the die)
+on a 0.096 um track pitch. Pins are placed by the flow's pin placer within
+a region per edge (the free span between the macros), so the order of the
+pins within an edge follows that run's placement. The positions below are
+those of run 09 and must be taken from the LEF of each release.
+
+2.2 South edge, abutment with the aggregator
+--------------------------------------------
+
+The 39 ingress pins lie between x = 191.484 and 201.468 um, in two groups
+with a gap of 6.432 um. The following table lists them from west to east,
+with the centre of each pin.
+
+=====  ============  ==============  =====  ============  ==============
+Index  Pin           x (um)          Index  Pin           x (um)
+=====  ============  ==============  =====  ============  ==============
+1      rx_data[10]   191.484         21     rx_data[22]   193.404
+2      rx_data[2]    191.580         22     rx_data[25]   193.500
+3      rx_data[21]   191.676         23     rx_data[28]   193.596
+4      rx_data[24]   191.772         24     rx_data[26]   193.692
+5      rx_data[31]   191.868         25     rx_data[4]    193.788
+6      rx_data[12]   191.964         26     rx_data[5]    193.884
+7      rx_data[8]    192.060         27     rx_data[13]   193.980
+8      rx_data[23]   192.156         28     rx_data[17]   194.076
+9      rx_data[19]   192.252         29     rx_data[30]   194.172
+10     rx_data[27]   192.348         30     rx_data[9]    194.268
+11     rx_data[29]   192.444         31     rx_data[18]   194.364
+12     rx_data[15]   192.540         32     rx_data[0]    194.460
+13     rx_data[3]    192.636         33     rx_clk        200.892
+14     rx_data[20]   192.732         34     rx_valid      200.988
+15     rx_data[7]    192.828         35     rx_stream[1]  201.084
+16     rx_data[16]   192.924         36     rx_stream[0]  201.180
+17     rx_data[11]   193.020         37     rx_sof        201.276
+18     rx_data[14]   193.116         38     rx_rst_n      201.372
+19     rx_data[6]    193.212         39     rx_eol        201.468
+20     rx_data[1]    193.308
+=====  ============  ==============  =====  ============  ==============
+
+All 39 pins are on M5. The rx_data bits are not in bit order, because the
+pin placer put each pin near the port register that it feeds. An aggregator that
+abuts without a routing channel must present its outputs in this order.
+
+2.3 North edge, event port and APB
+----------------------------------
+
+The 151 north pins lie between x = 175.836 and 217.116 um on M5, at the
+mid-north gap between the projection RAMs. The event port (evt_valid,
+evt_data, evt_ready), the APB slave and the core_clk, pclk, core_rst_n and
+presetn pins share this span and interleave. The constant outputs
+(evt_data[53:48], [59:58], [63:62] and apb_pready) are the 11 pins at the
+west end of the span, from 175.836 to 176.796 um.
+
+2.4 West edge, scan and test
+----------------------------
+
+The 52 scan and test pins lie between y = 13.980 and 43.932 um on M4:
+scan_clk at 36.732 um, test_trigger at 37.692 um, test_mode at 37.884 um,
+scan_en at 43.836 um, the 24 scan_in pins from 41.532 to 43.740 um, and the
+24 scan_out pins spread from 13.980 to 43.932 um.
+
+3. Clocks
+=========
+
+3.1 Clock pins
+--------------
+
+The following table gives the clock pins and the root of each tree. Each
+tree starts at its pin, goes through a clock mux and, for core_clk and
+rx_clk, a root clock gate in the clock controller (section 6).
+
+========  =====  =============  ========  ===============================================
+Pin       Edge   Position (um)  Period    Drives
+========  =====  =============  ========  ===============================================
+core_clk  north  x = 215.100    888 ps    controller A, core domain in func and capture
+rx_clk    south  x = 200.892    1666 ps   controller B, rx domain in func and capture
+pclk      north  x = 213.180    10 ns     APB mux, apb domain in func
+scan_clk  west   y = 36.732     10 ns     both controllers and the APB mux in shift,
+                                          and the apb domain in capture
+========  =====  =============  ========  ===============================================
+
+3.2 Insertion delay and skew
+----------------------------
+
+The specification gives each domain at most 350 ps of insertion delay from
+its pin to a flop or macro and 80 ps of skew, in every mode, so that the
+aggregator's tree and the chip's trees can be matched to the block. Run 09
+misses both. The following table gives its figures from the project's clock
+report (make clock-report on the run-09 database), with OCV applied, from
+the pin of the clock that drives the domain in that mode.
+
+=======  =======  ========  ==================  ==================  ===========
+Domain   Mode     Source    Insertion SS (ps)   Insertion FF (ps)   Skew SS/FF
+=======  =======  ========  ==================  ==================  ===========
+rx       func     rx_clk    362.4 to 518.6      223.6 to 368.9      156.2/145.3
+core     func     core_clk  318.2 to 491.1      181.4 to 309.3      172.9/127.9
+apb      func     pclk      226.5 to 267.2      129.1 to 168.4      40.6/39.4
+rx       shift    scan_clk  401.4 to 557.6      264.9 to 410.2      156.2/145.3
+core     shift    scan_clk  367.6 to 512.0      224.5 to 334.1      144.4/109.5
+apb      shift    scan_clk  335.8 to 376.4      208.5 to 247.8      40.6/39.4
+=======  =======  ========  ==================  ==================  ===========
+
+Capture gives the func figures for rx and core, and the shift figures for
+apb. In shift the core figures cover 6,056 of the domain's 7,720 sinks,
+because 1,664 of them have no clock arrival in that mode (section 9).
+Within the core domain the SRAM clock pins lead the registers by
+design (each has its own buffer that is tapped earlier from the tree), and
+the registers alone have 83.2 ps of skew at SS. The clock controllers' own
+flops are not sinks of the trees and are not counted.
+
+The port budgets of section 4 count from the mean clock arrival at the
+domain's registers, midway between early and late. In run 09, func mode,
+that arrival is the following.
+
+========  ============  ============  ============
+Clock     SS (ps)       TT (ps)       FF (ps)
+========  ============  ============  ============
+rx_clk    338.4         264.5         223.8
+core_clk  389.6         292.6         238.9
+pclk      210.0         158.0         129.5
+========  ============  ============  ============
+
+The aggregator's tree must match the rx_clk arrival at its corner, so that
+its launch and the block's capture see the same clock. Against the
+specified 350 ps the rx registers of run 09 arrive up to 168.6 ps later at
+SS, and the sign-off reports 104 ps of skew among the rx port registers
+(limit 83 ps). Until the rework closes, the aggregator should expect the
+spread of the table above.
+
+4. Port timing
+==============
+
+Every budget counts from the mean clock arrival at the registers (section
+3.2). Every port is driven by BUFx2_ASAP7_75t_R and loaded with 4 fF in the
+block's constraints. The following table gives the budgets of the func mode.
+
+==================================  ========  ==================================
+Ports                               Clock     Budget
+==================================  ========  ==================================
+rx_valid, rx_data, rx_stream,       rx_clk    valid from 670 ps after the
+rx_sof, rx_eol                                clock, held 40 ps after the
+                                              next edge
+evt_valid, evt_data                 core_clk  445 ps outside the block
+evt_ready                           core_clk  arrives 400 ps after the clock
+apb_psel, apb_penable, apb_pwrite,  pclk      arrive 5.0 ns after the clock
+apb_paddr, apb_pwdata
+apb_prdata, apb_pready,             pclk      5.5 ns outside the block
+apb_pslverr
+scan_in, scan_en, test_trigger,     scan_clk  half the scan_clk period
+scan_out (shift and capture)
+==================================  ========  ==================================
+
+In shift every data port is timed against scan_clk at half its period, and
+in capture the APB ports count from scan_clk. evt_ready is not registered.
+It drives the load enable of the event output register directly.
+
+The resets and test_trigger are asynchronous. Each enters a two-flop
+synchronizer on its own domain clock, and the constraints bound only its
+delay to the first stage (one period of the receiving clock). test_mode is
+a static select, held for the whole of a test.
+
+5. Reset
+========
+
+Each domain has its own reset port, synchronizer and minimum length. A reset
+port must be held low for at least 8 pclk periods (80 ns) with all three
+functional clocks running, which is long enough for every handshake that a
+reset must clear. The following table gives that length in each domain's
+own cycles.
+
+==========  ========  ==============  ==========================================
+Reset       Domain    Minimum length  While asserted
+==========  ========  ==============  ==========================================
+rx_rst_n    rx        48 rx_clk       ingress words are dropped
+core_rst_n  core      90 core_clk     evt_valid is low
+presetn     apb       8 pclk          registers return to their reset values
+==========  ========  ==============  ==========================================
+
+The resets need no order. Each may be asserted and released alone or
+together with the others, in mid-traffic, and the specification (section
+3.3) gives what each does. At power-up all three must be asserted together,
+because the crossing state (FIFO pointers, line pointers, handshake toggles)
+is cleared only while both of its domains are in reset. An APB access to a
+register of the rx or core domain while that domain is in reset, and for a
+few pclk cycles after presetn rises, completes with apb_pslverr. Software can poll
+RESET_STATUS (0x018) before it writes the configuration. A domain that
+leaves reset takes the whole configuration again and stays idle until its
+next frame start, so ingress traffic may run through every reset.
+
+In test mode the synchronizers are bypassed to the ports, and the tester
+holds the resets during capture.
+
+6. Test mode
+============
+
+6.1 Clock controllers
+---------------------
+
+Controllers A (core_clk) and B (rx_clk) are the same module. Each has a
+root clock gate with a registered enable and a mux to scan_clk that is
+selected when test_mode and scan_en are both 1. In func mode the gate is
+open. In capture mode a rising edge of test_trigger, synchronized by two
+flops on the raw functional clock, opens the gate for exactly two
+functional cycles, and the gate's latch keeps both pulses whole. The apb
+domain's clock is a mux of pclk and scan_clk, selected by test_mode alone,
+so in test mode the apb domain runs on scan_clk in shift and in capture.
+
+6.2 Sequence
+------------
+
+The tester drives the following sequence. core_clk and rx_clk must run
+throughout, because the capture pulses are cut from them, and pclk is not
+used.
+
+1. Set test_mode to 1 with scan_en at 0, and hold it there. The trigger
+   synchronizers are held in reset while test_mode is 0.
+2. With scan_clk low, set scan_en to 1, then run scan_clk to shift the 24
+   chains (scan_in to scan_out). Run 09 has 24 chains of 311 to 512 flops,
+   11,609 flops in all, each within one domain.
+3. Stop scan_clk low and set scan_en to 0. The gates are closed, so no
+   functional pulse leaves.
+4. Raise test_trigger. Each controller passes two pulses of its functional
+   clock, one period apart (888 ps for core, 1666 ps for rx). test_trigger
+   must stay high until both synchronizers have sampled it, which takes
+   more than one rx_clk period, and low as long before the next trigger.
+   The pulse check on the final netlist of run 09 holds it high for 40 ns
+   and low for at least 20 ns between triggers.
+5. Pulse scan_clk once to capture the apb domain, if it is to be tested.
+6. With scan_clk low, set scan_en to 1 and shift the result out while the
+   next pattern shifts in.
+
+scan_en must change only while scan_clk is low and the root gates are
+closed, so that no runt pulse enters or leaves shift. Paths between domains
+are not captured at speed, so the pattern generator must mask them. scan_out
+is low whenever test_mode is 0.
+
+6.3 Controllers' RTL
+--------------------
+
+The following RTL is handed over with the block, so that the chip's test
+controller and its pattern generator can model the clocking.
+
+=====================  ===========================================================
+File                   Contents
+=====================  ===========================================================
+rtl/ffd_clk_ctrl.sv    controller: trigger synchronizer, two-pulse enable, root
+                       gate and scan mux
+rtl/ffd_clk_mux.sv     clock mux on a kit AO22 cell and an inverter
+rtl/ffd_icg.sv         clock gate wrapper on the kit's ICG cell
+rtl/ffd_sync.sv        two-flop synchronizer wrapper
+rtl/ffd_reset_sync.sv  reset synchronizer on DFFASRHQN flops, bypassed in test
+                       mode
+=====================  ===========================================================
+
+7. Supplies
+===========
+
+The block has one supply, VDD, and one ground, VSS. Both are pins on M7,
+as 36 vertical straps each, 0.544 um wide at a 10.8 um pitch, from
+y = 1.071 um to 98.829 um (VDD) and 98.937 um (VSS). The first VSS strap
+starts at x = 2.808 um and the first VDD strap at 3.896 um. The IR-drop
+figure below holds every strap at the ideal supply, so the chip grid must
+connect to all of them from M8.
+
+Static IR drop was checked in the sign-off of run 09 with ideal supplies at
+the M7 pins, 1.5 mW for each 256 x 64 RAM and 1.0 mW for each 128 x 64
+macro. It reads 1.26% on VDD and 1.17% on VSS against the specification's
+3% per rail. The drop of the chip grid up to the M7 pins adds to these
+figures, so the chip's share of its own budget must allow for them. Power
+on the sustained workload is 125.5 mW at TT (run 09, sign-off power).
+
+8. Views
+========
+
+The views are written by make views from the final database and named by
+the block. The command loads every view in the tool that reads it and fails
+when one does not load. The following table lists the views of run 09.
+
+=========================  ========  ======  =======  ============  ===================
+File                       View      Corner  Mode     Size (bytes)  Loaded in
+=========================  ========  ======  =======  ============  ===================
+rocroi_ffd.gds             GDS       -       -        125,581,764   KLayout
+rocroi_ffd.lef             abstract  -       -        41,090        OpenROAD, small top
+rocroi_ffd.v               netlist   -       -        9,065,293     OpenSTA
+rocroi_ffd_physical.v      netlist   -       -        37,673,671    OpenROAD
+rocroi_ffd_func_SS.lib     Liberty   SS      func     158,547       OpenROAD, small top
+rocroi_ffd_func_TT.lib     Liberty   TT      func     158,468       OpenROAD, small top
+rocroi_ffd_func_FF.lib     Liberty   FF      func     158,341       OpenROAD, small top
+rocroi_ffd_shift_SS.lib    Liberty   SS      shift    188,101       OpenROAD, small top
+rocroi_ffd_shift_FF.lib    Liberty   FF      shift    187,776       OpenROAD, small top
+rocroi_ffd_capture_SS.lib  Liberty   SS      capture  191,721       OpenROAD, small top
+rocroi_ffd_capture_FF.lib  Liberty   FF      capture  191,429       OpenROAD, small top
+rocroi_ffd_SS.spef         SPEF      SS      -        133,450,648   OpenSTA
+rocroi_ffd_TT.spef         SPEF      TT      -        133,450,648   OpenSTA
+rocroi_ffd_FF.spef         SPEF      FF      -        133,450,648   OpenSTA
+rocroi_ffd_func.sdc        SDC       SS, FF  func     6,287         OpenSTA
+rocroi_ffd_shift.sdc       SDC       SS, FF  shift    4,079         OpenSTA
+rocroi_ffd_capture.sdc     SDC       SS, FF  capture  7,196         OpenSTA
+=========================  ========  ======  =======  ============  ===================
+
+SS is 0.63 V and 100 C, TT 0.70 V and 25 C, FF 0.77 V and 0 C. The GDS is
+the filled, streamed layout that the sign-off DRC and LVS read. The netlist
+rocroi_ffd.v leaves out the fill and tap cells and is the one for
+simulation and timing. rocroi_ffd_physical.v keeps them, with the supply
+connections, for LVS. The test modes are modelled at the corners where they
+are signed off, because their port timing differs from the func mode (every
+port against scan_clk in shift, the APB ports against scan_clk in capture).
+
+The timing models are written in one session per corner from the mode's
+SDC without its driving cell, because the model would otherwise count the
+clock port's driver into every arc. Their arcs carry no on-chip variation,
+so the chip's constraints must derate the block's instance. Each model has
+been placed as a macro in a small top and timed there against the block's
+own budgets. Setup and hold at every input and setup at every output read
+the block's slack within 1.41 ps. A model holds one clock-to-output table,
+taken from the latest path, so hold at an output reads up to 36.3 ps more
+slack at the top than in the block (33.2 ps in func at SS, 19.0 ps at FF).
+The chip's output hold checks at this block must allow for that. Ports
+bounded by exceptions rather than budgets (the resets, test_trigger,
+scan_in, and scan_out in capture) are not compared. SRAM timing rests on
+typical-only Liberty, so every figure that involves an SRAM is an estimate.
+ASAP7 has one extraction rule set, so the three SPEF files hold the same
+parasitics.
+
+The SDCs are the sign-off constraints as they stand. They source the
+sign-off tool's clock-arrival helper (/opt/signoff/sdc.tcl), which sets each
+port budget against the mean arrival at the registers on the routed
+database.
+
+9. Known weaknesses and open items
+==================================
+
+The following items were open in the pending list (signoff/pending) when
+these notes were written. Each figure is from the routed databases of runs
+08 and 09, which time alike.
+
+=====================  =======================================================
+Item                   Status
+=====================  =======================================================
+slack                  setup at SS misses by up to 107.7 ps on 229 endpoints
+                       (TNS 6.0 ns), on long cross-stream wires in the
+                       projection builder and the correlator. Hold at FF misses
+                       by up to 4.2 ps on 10 to 13 endpoints a mode
+electrical             99 signal pins over the 320 ps slew limit at SS (worst
+                       482 ps), on the same wires
+clocks                 rx_clk port-register skew 104 ps against 83 ps, and
+                       clock slew 296 ps against 60 ps at 29 register clock
+                       pins at TT
+clock tree             insertion and skew over 350 and 80 ps in the rx and
+                       core domains, and apb insertion over 350 ps in shift
+                       and capture at SS (section 3.2). The hand-built
+                       trunks of the plan are not built yet
+placed instances       71,569 instances as routed with taps, against the
+                       planned 50,000
+bench run time         39 to 57 s against the 40 s aim
+=====================  =======================================================
+
+The following weaknesses are known besides.
+
+* The south pin order is the pin placer's, not a fixed order agreed with the
+  aggregator, and it can change between runs.
+* At LANES = 4 the worst-case correlation bound fails for grids of 8 x 22 to
+  8 x 24 and 9 x 24, where a frame can overrun if one stream sends at the
+  full link rate while all four end their frames together.
+* In shift, 1,664 sinks of the core domain have no clock arrival in the
+  clock report (the first is u_core_path.u_correlator.difference[62]), so
+  the core figures in shift leave them out. The cause has not been traced.
+* The timing models carry no on-chip variation, and their output hold is
+  optimistic by up to 36.3 ps (section 8).
+* The SDCs source the sign-off tool's clock-arrival helper, so they load
+  only where that helper is installed.
+* Sign-off DRC ran on 80 of the die's 400 windows.
+* Gate simulation has not been run on the netlist of run 09. It passed on
+  the synthesized and final netlists of run 07.
+* Four of the 30 mutants and three of the 20 control mutants survive.
