@@ -60,7 +60,8 @@ for run in $runs; do
     corner=${run%:*}
     edge=${run#*:}
     python3 "$here/sdf_for_sim.py" "$build/sdf/$corner.sdf" "$build/sim/${corner}_$edge.sdf" --edge "$edge" \
-        --ocv "$ocv" --macros $macros --keep "$build/sim/clock_cells.txt" --leaves "$build/sdf/$corner.leaves"
+        --ocv "$ocv" --macros $macros --keep "$build/sim/clock_cells.txt" \
+        --leaves "$build/sdf/SS.leaves" "$build/sdf/FF.leaves"
 done
 
 # ----------------------------------------------------------------------------
