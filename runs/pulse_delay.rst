@@ -76,22 +76,22 @@ narrowest pulses and the spacing over all probes of each domain, from the
 func, capture and shift phases, with the largest latency from the clock port
 to a probed leaf.
 
-===========  ======  ============  ===========  =============  ============
-Corner       Domain  High min (ps)  Low min (ps)  Spacing (ps)  Latency (ps)
-===========  ======  ============  ===========  =============  ============
-SS high      core    387.2         453.3        888.0          491.1
-SS low       core    464.7         360.4        888.0          420.6
-FF high      core    406.9         451.2        888.0          309.4
-FF low       core    453.8         396.9        888.0          268.1
-SS high      rx      778.7         844.3        1666.0         518.6
-SS low       rx      852.3         713.9        1666.0         434.9
-FF high      rx      800.2         840.3        1666.0         368.9
-FF low       rx      842.3         737.1        1666.0         308.6
-SS high      apb     4966.6        5011.6       10000.0        267.2
-SS low       apb     5013.4        4957.4       10000.0        229.5
-FF high      apb     4983.1        5004.4       10000.0        168.5
-FF low       apb     5007.7        4970.4       10000.0        146.0
-===========  ======  ============  ===========  =============  ============
+=======  ======  =============  ============  ============  ============
+Corner   Domain  High min (ps)  Low min (ps)  Spacing (ps)  Latency (ps)
+=======  ======  =============  ============  ============  ============
+SS high  core    387.2          453.3         888.0         491.1
+SS low   core    464.7          360.4         888.0         420.6
+FF high  core    406.9          451.2         888.0         309.4
+FF low   core    453.8          396.9         888.0         268.1
+SS high  rx      778.7          844.3         1666.0        518.6
+SS low   rx      852.3          713.9         1666.0        434.9
+FF high  rx      800.2          840.3         1666.0        368.9
+FF low   rx      842.3          737.1         1666.0        308.6
+SS high  apb     4966.6         5011.6        10000.0       267.2
+SS low   apb     5013.4         4957.4        10000.0       229.5
+FF high  apb     4983.1         5004.4        10000.0       168.5
+FF low   apb     5007.7         4970.4        10000.0       146.0
+=======  ======  =============  ============  ============  ============
 
 In shift every domain showed 4,942.8 ps or more high and 4,867.3 ps or more
 low at SS, with spacing of exactly 10,000 ps, and no pulse at either root
