@@ -169,3 +169,4 @@ clean-flow:
 -include flow/backend.mk
 include tests/scan_shift/scan_shift.mk
 include tests/reset_sweep/reset_sweep.mk
+include tests/pulse/pulse_delay.mk
