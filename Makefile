@@ -28,11 +28,12 @@ place:           $(BUILD_DIR)/place.odb
 # ----------------------------------------------------------------------------
 
 # A stage reruns when the content of its inputs or its variables changes. Each fingerprint file is
-# rewritten only when its hash differs, so its date moves only then.
+# rewritten only when its hash differs, so its date moves only then. The new hash goes to a file of
+# the shell's own, because CI runs several makes on one build folder side by side.
 define fingerprint
 	@mkdir -p $(@D)
-	@{ echo "$(2)"; cat $(1); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; { echo "$(2)"; cat $(1); } | sha256sum > $$new; \
+	    if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 $(BUILD_DIR)/synth.inputs: FORCE
