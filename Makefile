@@ -71,6 +71,9 @@ $(BUILD_DIR)/place.odb: $(BUILD_DIR)/global_place.odb $(BUILD_DIR)/place.inputs
 	nice $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD_DIR)/logs/place.log flow/place.tcl > /dev/null
 	@grep -E "^(FIGURE|group|core_clk|rx_clk|pclk|scan_clk) " $(BUILD_DIR)/logs/place.log
 
+$(BUILD_DIR)/global_place.v: $(BUILD_DIR)/global_place.odb
+	NETLIST_DB=$< NETLIST_FILE=$@ nice $(OPENROAD) -exit -no_init -log $(BUILD_DIR)/logs/global_place_netlist.log flow/write_netlist.tcl > /dev/null
+
 $(BUILD_DIR)/place.v: $(BUILD_DIR)/place.odb
 	NETLIST_DB=$< NETLIST_FILE=$@ nice $(OPENROAD) -exit -no_init -log $(BUILD_DIR)/logs/place_netlist.log flow/write_netlist.tcl > /dev/null
 
@@ -78,33 +81,41 @@ $(BUILD_DIR)/place.v: $(BUILD_DIR)/place.odb
 # Checks
 # ----------------------------------------------------------------------------
 
+# The checks read the placed database. CI gives CHECK_STAGE=global_place, whose database has no
+# repair cells yet, and the scripts then name their figures for that stage.
+CHECK_STAGE ?= place
+CHECK_DB    ?= $(BUILD_DIR)/$(CHECK_STAGE).odb
+
+export CHECK_STAGE CHECK_DB
+
 # Unconstrained endpoints, SDC names that match nothing, illegal macros and open supplies fail.
 CHECK_LOG ?= $(BUILD_DIR)/logs/check_place.log
 
-check-place: $(BUILD_DIR)/place.odb
+check-place: $(CHECK_DB)
 	nice $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(CHECK_LOG) flow/check_place.tcl > /dev/null \
 	    || { grep -E "^(FAIL|PLACE)" $(CHECK_LOG); exit 1; }
 	@! grep -E "WARNING STA-[0-9]+.* not found" $(CHECK_LOG)
 	@grep -E "^(ok|PLACE)" $(CHECK_LOG)
 
 # The placement check must reject an open supply pin and an SDC name that matches nothing.
-check-place-cases: $(BUILD_DIR)/place.odb
+check-place-cases: $(CHECK_DB)
 	@mkdir -p $(BUILD_DIR)/cases
 	SCRATCH_DB=$(BUILD_DIR)/cases/open_supply.odb nice $(OPENROAD) -exit -no_init tests/cases/place/open_supply.tcl > $(BUILD_DIR)/cases/open_supply.log 2>&1
-	! CHECK_DB=$(BUILD_DIR)/cases/open_supply.odb $(MAKE) --no-print-directory check-place CHECK_LOG=$(BUILD_DIR)/cases/open_supply.check.log
+	! $(MAKE) --no-print-directory check-place CHECK_DB=$(BUILD_DIR)/cases/open_supply.odb CHECK_LOG=$(BUILD_DIR)/cases/open_supply.check.log
 	@grep "^FAIL supply pin" $(BUILD_DIR)/cases/open_supply.check.log
 	! FLOW_SDC=tests/cases/place/unmatched_name.sdc $(MAKE) --no-print-directory check-place CHECK_LOG=$(BUILD_DIR)/cases/unmatched_name.check.log
+	@grep "WARNING STA-[0-9]*.*rx_missing.* not found" $(BUILD_DIR)/cases/unmatched_name.check.log
 
-count: $(BUILD_DIR)/place.odb
+count: $(CHECK_DB)
 	nice $(OPENROAD) -exit -no_init -threads $(THREADS) flow/count_cells.tcl 2>&1 | grep "^FIGURE"
 
-check-floorplan: $(BUILD_DIR)/place.odb
+check-floorplan: $(CHECK_DB)
 	nice $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD_DIR)/logs/check_floorplan.log flow/check_floorplan.tcl > /dev/null \
 	    || { grep -E "^(FAIL|FLOORPLAN)" $(BUILD_DIR)/logs/check_floorplan.log; exit 1; }
 	@grep -E "^(FIGURE|scan chain|FLOORPLAN)" $(BUILD_DIR)/logs/check_floorplan.log
 
-# Each case under tests/cases spoils a copy of the placed database, and the check must reject it.
-check-floorplan-cases: $(BUILD_DIR)/place.odb
+# Each case under tests/cases spoils a copy of the checked database, and the check must reject it.
+check-floorplan-cases: $(CHECK_DB)
 	@mkdir -p $(BUILD_DIR)/cases
 	@for case in tests/cases/*.tcl; do \
 	    name=$$(basename $$case .tcl); \

@@ -2,7 +2,8 @@
 # check_floorplan.tcl : placed design against floorplan and scan targets
 # ----------------------------------------------------------------------------
 
-set checkpoint [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$::env(BUILD_DIR)/place.odb"}]
+set stage      [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "place"}]
+set checkpoint [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$::env(BUILD_DIR)/$stage.odb"}]
 source flow/open.tcl
 
 set block [ord::get_db_block]
@@ -51,7 +52,13 @@ set synth_area [expr {$synth_area + $macro_area}]
 set start_pct [expr {100.0 * $synth_area / $core_area}]
 set final_pct [expr {100.0 * $placed_area / $core_area}]
 puts [format "FIGURE start_utilization_pct %.1f" $start_pct]
-puts [format "FIGURE final_utilization_pct %.1f" $final_pct]
+
+# Global placement has no port buffers or repair cells yet, so its area is not the final one.
+if {$stage eq "global_place"} {
+    puts [format "FIGURE utilization_before_repair_pct %.1f" $final_pct]
+} else {
+    puts [format "FIGURE final_utilization_pct %.1f" $final_pct]
+}
 if {abs($start_pct - 100.0 * $start_utilization) > 1.5} {
     fail [format "starting utilization %.1f%% is not %.0f%%" $start_pct [expr {100.0 * $start_utilization}]]
 }

@@ -2,7 +2,8 @@
 # check_place.tcl : constraint, macro and supply checks of the placed design
 # ----------------------------------------------------------------------------
 
-set checkpoint [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$::env(BUILD_DIR)/place.odb"}]
+set stage      [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "place"}]
+set checkpoint [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$::env(BUILD_DIR)/$stage.odb"}]
 source flow/open.tcl
 estimate_parasitics -placement
 

@@ -2,9 +2,13 @@
 # count_cells.tcl : placed standard cells and macros
 # ----------------------------------------------------------------------------
 
+# Global placement comes before repair, so its count lacks the port buffers and repair cells.
+set stage_suffix ""
 if {[[ord::get_db] getChip] eq "NULL"} {
     source flow/settings.tcl
-    read_db $::env(BUILD_DIR)/place.odb
+    set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "place"}]
+    read_db [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$::env(BUILD_DIR)/$stage.odb"}]
+    if {$stage eq "global_place"} { set stage_suffix _before_repair }
 }
 
 # Taps count as placed cells, fill and decap do not.
@@ -33,8 +37,8 @@ foreach inst [$block getInsts] {
     incr cells
 }
 
-puts "FIGURE placed_instances $cells"
+puts "FIGURE placed_instances$stage_suffix $cells"
 puts "FIGURE placed_taps $taps"
 puts "FIGURE placed_macros $macros"
 puts "FIGURE placed_fill_excluded $fill"
-puts [format "FIGURE slvt_pct %.1f" [expr {100.0 * $slvt / max(1, $cells)}]]
+puts [format "FIGURE slvt_pct$stage_suffix %.1f" [expr {100.0 * $slvt / max(1, $cells)}]]

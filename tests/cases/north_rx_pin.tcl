@@ -4,7 +4,7 @@
 
 # The floorplan check must reject this copy, since ingress pins belong on the south edge.
 # expected failure: port rx_valid is not on the south edge
-read_db $::env(BUILD_DIR)/place.odb
+read_db $::env(CHECK_DB)
 
 set block [ord::get_db_block]
 set die   [$block getDieArea]

@@ -4,7 +4,7 @@
 
 # The floorplan check must reject this copy, since R180 is not an allowed orientation.
 # expected failure: is R180, not R0 or MY
-read_db $::env(BUILD_DIR)/place.odb
+read_db $::env(CHECK_DB)
 
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {

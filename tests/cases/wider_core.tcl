@@ -4,7 +4,7 @@
 
 # The floorplan check must reject this copy, since the outline is fixed since RTL freeze.
 # expected failure: not the fixed
-read_db $::env(BUILD_DIR)/place.odb
+read_db $::env(CHECK_DB)
 
 set block [ord::get_db_block]
 set core  [$block getCoreArea]

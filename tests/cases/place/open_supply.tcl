@@ -4,7 +4,7 @@
 
 # The placement check must reject this copy.
 # expected failure: is not on a POWER net
-read_db $::env(BUILD_DIR)/place.odb
+read_db $::env(CHECK_DB)
 
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
