@@ -98,9 +98,13 @@ set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
 set channel  [expr {int(round($min_pin_channel_um * $dbu))}]
 set halo     [expr {int(round($macro_halo_um * $dbu)) - 1}]
 
+# Global placement leaves the movable cells off their rows, so there only fixed cells are held to
+# the keep-outs. The rows, checked below, keep the legalized cells out.
 set cells {}
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} { lappend cells [box_of $inst] }
+    if {[[$inst getMaster] isBlock]} continue
+    if {$stage eq "global_place" && ![$inst isFixed]} continue
+    lappend cells [box_of $inst]
 }
 
 foreach macro $macros {

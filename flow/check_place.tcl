@@ -80,12 +80,20 @@ if {$open_supplies > 0} {
     puts "ok   every supply pin is on its supply net"
 }
 
+# Cells of a global placement are off their rows, so their rail pins cannot meet the followpins yet.
+# There the grid is checked without its instances.
+set grid_options {}
+set grid_scope "grid and cells"
+if {$stage eq "global_place"} {
+    set grid_options -floorplanning
+    set grid_scope "grid alone"
+}
 foreach net {VDD VSS} {
-    if {[catch {check_power_grid -net $net} message]} {
+    if {[catch {check_power_grid -net $net {*}$grid_options} message]} {
         puts "FAIL power grid of $net: $message"
         incr failures
     } else {
-        puts "ok   power grid of $net is connected"
+        puts "ok   power grid of $net is connected ($grid_scope)"
     }
 }
 
