@@ -134,8 +134,9 @@ repository.
 
 | Command | Does |
 |---|---|
-| `make place` | synthesis, floorplan, power grid, scan swap, placement and stitching, SS timing report |
-| `make check-floorplan`, `make check-place` | floorplan, scan, constraint, macro and supply checks of the placed design |
+| `make global_place` | synthesis, floorplan, power grid, scan swap, global placement and scan stitching |
+| `make place` | repair and detailed placement, SS timing report |
+| `make check-floorplan`, `make check-place` | floorplan, scan, constraint, macro and supply checks of the placed design (of the global placement with `CHECK_STAGE=global_place`) |
 | `make check-floorplan-cases`, `make check-place-cases`, `make own-check-cases` | each own check on spoiled inputs from tests/cases, which it must reject |
 | `make xcheck`, `make pulse-check` | four-state reset check of the RTL, pulse check of the clock controllers |
 | `make count`, `make image` | instance count and SLVT share, picture of the placed layout |
@@ -145,6 +146,56 @@ repository.
 | `python3 -m pytest -q tests` | reference-model tests |
 | `signoff run signoff/rocroi_ffd.toml --only lock,design,bench` | the testbench on the RTL |
 | `bash .ci/run` | the continuous-integration checks |
+
+## Continuous integration
+
+Every landing runs `bash .ci/run` in a clean checkout. The script installs
+pytest, takes the flow through global placement (`make global_place`),
+checks global_place.odb and its netlist, and runs the function checks of the
+sign-off command beside the flow. The RTL checks run beside floorplan and
+global placement, and the checks of the global placement run together.
+Each part writes its own log in build/ci/logs, which is printed when the
+part fails. The script fails when any part fails, and a failed flow stage
+fails every part that needs its output.
+
+The following table lists the parts with their times in one run from a
+clean clone on this machine. That run used `CI_THREADS=6` on six cores
+while other jobs loaded the machine (load average 15 to 22 on 15 cores).
+CI itself uses eight threads.
+
+| Part | Runs | Time (s) |
+|---|---|---|
+| function | `signoff run --only lock,design,bench,coverage,mutants` (mutants 1,759 s) | 1,760 |
+| model | reference-model tests | 1 |
+| xcheck, pulse-check, own-check-cases | four-state reset check, pulse check on synth.v, both checks on their spoiled inputs | 1, 15, 26 |
+| synth, floorplan, global_place, netlist | the flow to global_place.odb and its netlist | 126, 32, 606, 2 |
+| check-place, check-place-cases | unconstrained endpoints, constraint names that match nothing, illegal macros, unconnected supplies | 104, 188 |
+| check-floorplan, check-floorplan-cases | utilization, outline, keep-outs, pin sides, macro orientation, routing layers, scan chains | 53, 169 |
+| count | instance count and SLVT share before repair | 4 |
+| scan-shift, scan-shift-cases | scan shift simulation of the global-placement netlist and of its two spoiled copies | 366, 368 |
+| early | `signoff run --early` on global_place.odb | 469 |
+
+The run took 29.4 minutes. The mutant check is the longest path, and the
+flow with its checks ended after 20.6 minutes. The mutant check repeats the
+bench runs for each mutant, so its time follows the bench's run time (44 s
+for all runs in that run, against a budget of 40 s), and a shorter bench
+would bring CI nearer its 20-minute aim.
+
+Detailed placement (`make place`, with the port buffers, repair and
+legalization) and every later stage run outside CI, in `make signoff`,
+which also repeats check-floorplan, check-place and count on place.odb.
+Three checks read the global placement differently, because its movable
+cells are not legalized and no repair has run yet:
+
+- Keep-outs are held by the rows, which must stay out of every macro
+  keep-out, and by the fixed taps. That no legalized cell lies in a
+  keep-out is checked on place.odb alone.
+- Every supply pin must be on its supply net, and the power grid must be
+  connected without its cells (`check_power_grid -floorplanning`). That
+  each cell's rail pins meet the grid is checked on place.odb alone.
+- Utilization and instance count are figures before repair
+  (utilization_before_repair_pct, placed_instances_before_repair). The
+  final utilization and the placed count come from place.odb.
 
 ## Contents
 
