@@ -81,8 +81,9 @@ $(BUILD_DIR)/place.v: $(BUILD_DIR)/place.odb
 # Checks
 # ----------------------------------------------------------------------------
 
-# The checks read the placed database. CI gives CHECK_STAGE=global_place, whose database has no
-# repair cells yet, and the scripts then name their figures for that stage.
+# The checks read the placed database. CI gives CHECK_STAGE=global_place, whose cells are neither
+# repaired nor legalized, and the scripts then judge keep-outs and the power grid without the movable
+# cells and name their utilization and count as before repair.
 CHECK_STAGE ?= place
 CHECK_DB    ?= $(BUILD_DIR)/$(CHECK_STAGE).odb
 
