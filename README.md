@@ -176,10 +176,12 @@ CI itself uses eight threads.
 | early | `signoff run --early` on global_place.odb | 469 |
 
 The run took 29.4 minutes. The mutant check is the longest path, and the
-flow with its checks ended after 20.6 minutes. The mutant check repeats the
-bench runs for each mutant, so its time follows the bench's run time (44 s
-for all runs in that run, against a budget of 40 s), and a shorter bench
-would bring CI nearer its 20-minute aim.
+flow with its checks ended after 20.6 minutes. Run alone on the same six
+cores, the function group took 18.5 minutes, and most of the difference
+comes from the flow and the mutant check sharing six cores. The mutant
+check repeats the bench runs for each mutant, so its time follows the
+bench's run time (44 s for all runs in that run, against a budget of 40 s),
+and a shorter bench would bring CI nearer its 20-minute aim.
 
 Detailed placement (`make place`, with the port buffers, repair and
 legalization) and every later stage run outside CI, in `make signoff`,
