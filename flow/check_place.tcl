@@ -2,7 +2,8 @@
 # check_place.tcl : constraint, macro and supply checks of the placed design
 # ----------------------------------------------------------------------------
 
-set checkpoint [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$::env(BUILD_DIR)/place.odb"}]
+set stage      [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "place"}]
+set checkpoint [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$::env(BUILD_DIR)/$stage.odb"}]
 source flow/open.tcl
 estimate_parasitics -placement
 
@@ -79,12 +80,20 @@ if {$open_supplies > 0} {
     puts "ok   every supply pin is on its supply net"
 }
 
+# Cells of a global placement are off their rows, so their rail pins cannot meet the followpins yet.
+# There the grid is checked without its instances.
+set grid_options {}
+set grid_scope "grid and cells"
+if {$stage eq "global_place"} {
+    set grid_options -floorplanning
+    set grid_scope "grid alone"
+}
 foreach net {VDD VSS} {
-    if {[catch {check_power_grid -net $net} message]} {
+    if {[catch {check_power_grid -net $net {*}$grid_options} message]} {
         puts "FAIL power grid of $net: $message"
         incr failures
     } else {
-        puts "ok   power grid of $net is connected"
+        puts "ok   power grid of $net is connected ($grid_scope)"
     }
 }
 
