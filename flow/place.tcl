@@ -12,9 +12,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Repair
 # ----------------------------------------------------------------------------
 
+# The longest nets were routed at 1.5 times their Steiner length in run 09, so slew and capacitance are
+# repaired with a margin.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 
 detailed_placement
 estimate_parasitics -placement

@@ -99,9 +99,13 @@ set scan_skip_patterns {*.stage1_reg u_core_ctrl.* u_rx_ctrl.*}
 # ----------------------------------------------------------------------------
 
 set place_density          0.62
+set port_region_um         8.0
 set repair_max_utilization 70
 set repair_setup_margin_ps 30
-set repair_dont_use        {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASRHQN*}
+# Scan flops may be sized within the SDFH family that the scan swap uses.
+set repair_dont_use        {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFASRHQN*}
+set repair_slew_margin     20
+set repair_cap_margin      20
 set signal_layers          M2-M7
 set clock_layers           M4-M7
 
