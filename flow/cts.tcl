@@ -9,11 +9,19 @@ set_thread_count $threads
 proc cts_setting {name default} {
     return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
 }
-set macro_clock_lead_ps [cts_setting MACRO_CLOCK_LEAD_PS 60]
-set clock_buffers  [cts_setting CTS_BUFFERS {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}]
+set macro_clock_lead_ps [cts_setting MACRO_CLOCK_LEAD_PS 30]
+set clock_vt       [cts_setting CTS_VT SL]
+set clock_buffers  {}
+foreach size {BUFx4 BUFx8 BUFx12 BUFx16f} {
+    lappend clock_buffers ${size}_ASAP7_75t_$clock_vt
+}
+set root_buffer    BUFx16f_ASAP7_75t_$clock_vt
 set balance_levels [cts_setting CTS_BALANCE_LEVELS 1]
-set cluster_size   [cts_setting CTS_CLUSTER_SIZE 24]
-set cluster_um     [cts_setting CTS_CLUSTER_DIAMETER 40]
+set cluster_size   [cts_setting CTS_CLUSTER_SIZE 32]
+set cluster_um     [cts_setting CTS_CLUSTER_DIAMETER 30]
+set buffer_um      [cts_setting CTS_BUFFER_DISTANCE 60]
+set strip_feeds    [cts_setting CTS_STRIP_FEEDS 1]
+set feed_repeaters [cts_setting CTS_FEED_REPEATERS 2]
 
 # ----------------------------------------------------------------------------
 # Views at both corners
@@ -38,6 +46,7 @@ read_db $checkpoint
 read_sdc $sdc_file
 
 source $platform_dir/setRC.tcl
+source flow/wire_rc.tcl
 set_wire_rc -clock -layer M5
 
 set_timing_derate -early [expr {1.0 - $ocv_derate}] -cell_delay
@@ -59,18 +68,19 @@ set tech  [ord::get_db_tech]
 # Controller cells and clock pin buffers
 # ----------------------------------------------------------------------------
 
-# The wrappers instantiate RVT cells. Their LVT twins of the same function take about 100 ps off the
-# gate and mux at SS.
+# The wrappers instantiate RVT cells. Their twins in the tree's flavour take over 100 ps off the gate
+# and mux at SS.
 set db  [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 foreach {inst_name master_name} {
-    u_core_ctrl.u_gate.u_cell ICGx2_ASAP7_75t_L
-    u_rx_ctrl.u_gate.u_cell   ICGx2_ASAP7_75t_L
-    u_core_ctrl.u_mux.u_cell  AO22x2_ASAP7_75t_L
-    u_rx_ctrl.u_mux.u_cell    AO22x2_ASAP7_75t_L
-    u_apb_mux.u_cell          AO22x2_ASAP7_75t_L
+    u_core_ctrl.u_gate.u_cell            ICGx2
+    u_rx_ctrl.u_gate.u_cell              ICGx2
+    u_core_path.u_correlator_gate.u_cell ICGx2
+    u_core_ctrl.u_mux.u_cell             AO22x2
+    u_rx_ctrl.u_mux.u_cell               AO22x2
+    u_apb_mux.u_cell                     AO22x2
 } {
-    [$block findInst $inst_name] swapMaster [$db findMaster $master_name]
+    [$block findInst $inst_name] swapMaster [$db findMaster ${master_name}_ASAP7_75t_$clock_vt]
 }
 
 # A buffer at each clock pin keeps the port's driver off the long wire to the controllers.
@@ -81,8 +91,29 @@ foreach port {core_clk rx_clk pclk scan_clk} {
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     set x [expr {min(max($x, [$core_box xMin] / double($dbu) + 1), [$core_box xMax] / double($dbu) - 3)}]
     set y [expr {min(max($y, [$core_box yMin] / double($dbu) + 1), [$core_box yMax] / double($dbu) - 1)}]
-    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net $port -location [list $x $y] \
+    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_$clock_vt -net $port -location [list $x $y] \
         -buffer_name ${port}_pin_buffer -net_name ${port}_pin
+}
+
+# A unit clock gate far from its controller starts its branch late, and the builder then delays the whole
+# domain to match: seven delay buffers after the core mux in one trial. Each unit gate is moved beside
+# its domain's mux, so that its branch starts at the root. Its enable comes from a register and has a
+# whole cycle to cross.
+foreach {gate_name mux_name} {u_core_path.u_correlator_gate.u_cell u_core_ctrl.u_mux.u_cell} {
+    lassign [[$block findInst $mux_name] getLocation] x y
+    set gate [$block findInst $gate_name]
+    $gate setLocation $x [expr {$y + [[$gate getMaster] getHeight]}]
+    $gate setPlacementStatus PLACED
+}
+
+# The builder roots each tree at its sinks' centre, which the mux reached over up to 60 um of wire. A
+# root buffer beside each mux drives that wire.
+foreach mux_name {u_core_ctrl.u_mux.u_cell u_rx_ctrl.u_mux.u_cell u_apb_mux.u_cell} {
+    set mux [$block findInst $mux_name]
+    lassign [$mux getLocation] x y
+    insert_buffer -buffer_cell BUFx24_ASAP7_75t_$clock_vt -net [get_nets -of_objects [get_pins $mux_name/Y]] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name [string map {.u_cell {} . _} $mux_name]_root -net_name [string map {.u_cell {} . _} $mux_name]_root
 }
 detailed_placement
 
@@ -121,22 +152,177 @@ puts "FIGURE sram_clock_pins_moved [llength $macro_clock_pins]"
 # Clock trees
 # ----------------------------------------------------------------------------
 
-# LVT buffers give the flops' flavour to the whole tree. The builder's own rule would be taken off again
-# by the repair below (ODB-0445), so trunks get their rule after the tree is built.
+# The tree is built of SLVT buffers, which take about a quarter off each stage at SS against LVT and
+# bring the insertion within 350 ps. The builder's own rule would be taken off again by the repair
+# below (ODB-0445), so trunks get their rule after the tree is built.
 set cts_start [clock seconds]
 set cts_args [list \
     -buf_list                     $clock_buffers \
-    -root_buf                     BUFx16f_ASAP7_75t_L \
+    -root_buf                     $root_buffer \
     -sink_clustering_enable \
     -sink_clustering_size         $cluster_size \
     -sink_clustering_max_diameter $cluster_um \
+    -distance_between_buffers     $buffer_um \
     -apply_ndr                    none \
     -repair_clock_nets]
 if {$balance_levels} {
     lappend cts_args -balance_levels
 }
+
+# Most rx sinks lie west of the root. With the builder's default balance of sink counts between branches,
+# west clusters hung on east branches 100 um away; a looser balance took the rx insertion from 392 to
+# 359 ps at SS in a trial on run 10's placement.
+lappend cts_args -clustering_unbalance_ratio [cts_setting CTS_UNBALANCE_RATIO 0.85]
+lappend cts_args {*}[cts_setting CTS_EXTRA {}]
 clock_tree_synthesis {*}$cts_args
 puts "FIGURE cts_build_s [expr {[clock seconds] - $cts_start}]"
+
+# ----------------------------------------------------------------------------
+# Leaf split
+# ----------------------------------------------------------------------------
+
+# The builder puts the sinks left over from clustering into one last leaf, wherever they stand. One such
+# leaf spanned 160 um, and another gave 296 ps of clock slew in run 09. The sinks of a leaf wider than
+# two clusters are split into strips of one cluster's width, and each strip beyond the first gets a buffer
+# of its own on the leaf's parent net, so that it stays at the leaf's depth.
+set split_leaves 0
+set split_buffers 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend sinks [list $iterm $x $y]
+        }
+    }
+    if {[llength $sinks] < 2} continue
+    set sinks [lsort -integer -index 1 $sinks]
+    set low  [lindex $sinks 0 1]
+    set high [lindex $sinks end 1]
+    if {$high - $low <= 2 * $cluster_um * $dbu} continue
+    set parent [[[$driver getInst] findITerm A] getNet]
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+
+    # Strips of one cluster width from the west; the strip holding the driver keeps it.
+    set strips {}
+    foreach sink $sinks {
+        dict lappend strips [expr {int(([lindex $sink 1] - $low) / ($cluster_um * $dbu))}] $sink
+    }
+    set own [expr {int(($driver_x - $low) / ($cluster_um * $dbu))}]
+    foreach strip [dict keys $strips] {
+        if {$strip == $own} continue
+        set members [dict get $strips $strip]
+        set sum_x 0
+        set sum_y 0
+        foreach member $members {
+            set sum_x [expr {$sum_x + [lindex $member 1]}]
+            set sum_y [expr {$sum_y + [lindex $member 2]}]
+        }
+        set name   "clock_split_${split_buffers}"
+        set buffer [odb::dbInst_create $block [[$driver getInst] getMaster] $name]
+        set output [odb::dbNet_create $block ${name}_net]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $parent
+        [$buffer findITerm Y] connect $output
+        foreach member $members {
+            set iterm [lindex $member 0]
+            $iterm disconnect
+            $iterm connect $output
+        }
+        $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+        $buffer setPlacementStatus PLACED
+        incr split_buffers
+    }
+    incr split_leaves
+}
+puts "FIGURE clock_leaves_split $split_leaves"
+puts "FIGURE clock_split_buffers $split_buffers"
+if {$split_buffers} {
+    global_connect
+    detailed_placement
+}
+
+# ----------------------------------------------------------------------------
+# Feeds above the muxes
+# ----------------------------------------------------------------------------
+
+# The builder also buffers the nets from the pin buffers to the controllers, which hold only a root gate,
+# a mux input and a few controller flops beside them, and delays those flops by a chain of eight buffers
+# to the depth of the tree. The controller flops belong on the raw clock beside the gate, and the other
+# buffers add stages to every sink, so all of them are taken out again.
+proc pin_net {port} {
+    set block [ord::get_db_block]
+    foreach sink [[[$block findBTerm $port] getNet] getITerms] {
+        if {[$sink isInputSignal]} {
+            return [[[$sink getInst] findITerm Y] getNet]
+        }
+    }
+    error "no pin buffer on $port"
+}
+
+proc feed_buffers {net} {
+    set found {}
+    foreach sink [$net getITerms] {
+        if {[$sink isOutputSignal]} continue
+        set inst [$sink getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        lappend found [$inst getName]
+        lappend found {*}[feed_buffers [[$inst findITerm Y] getNet]]
+    }
+    return $found
+}
+
+if {$strip_feeds} {
+    set stripped {}
+    foreach port {core_clk rx_clk pclk scan_clk} {
+        lappend stripped {*}[feed_buffers [pin_net $port]]
+    }
+    if {[llength $stripped]} {
+        remove_buffers {*}$stripped
+    }
+    puts "FIGURE feed_buffers_removed [llength $stripped]"
+}
+
+# scan_clk enters on the west edge, about 200 um from the three muxes in the middle. Its feed is a
+# straight line of repeaters at equal steps on the trunk rule, so that its delay does not depend on the
+# builder.
+set scan_net  [pin_net scan_clk]
+set mux_x 0
+set mux_y 0
+set mux_count 0
+foreach sink [$scan_net getITerms] {
+    if {[$sink isOutputSignal]} continue
+    lassign [[$sink getInst] getLocation] x y
+    set mux_x [expr {$mux_x + $x}]
+    set mux_y [expr {$mux_y + $y}]
+    incr mux_count
+}
+set mux_x [expr {$mux_x / double($mux_count) / $dbu}]
+set mux_y [expr {$mux_y / double($mux_count) / $dbu}]
+lassign [[[$scan_net getFirstOutput] getInst] getLocation] start_x start_y
+set start_x [expr {$start_x / double($dbu)}]
+set start_y [expr {$start_y / double($dbu)}]
+set feed_net $scan_net
+for {set step 1} {$step <= $feed_repeaters} {incr step} {
+    set fraction [expr {double($step) / ($feed_repeaters + 1)}]
+    set x [expr {$start_x + $fraction * ($mux_x - $start_x)}]
+    set y [expr {$start_y + $fraction * ($mux_y - $start_y)}]
+    set loads {}
+    foreach sink [$feed_net getITerms] {
+        if {![$sink isOutputSignal]} {
+            lappend loads [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]]
+            set last_load $sink
+        }
+    }
+    estimate_parasitics -placement
+    insert_buffer -buffer_cell $root_buffer -load_pins $loads -location [list $x $y] \
+        -buffer_name scan_clk_feed_$step -net_name scan_clk_feed_$step
+    set feed_net [$last_load getNet]
+    puts [format "NOTE scan_clk feed repeater %d at (%.1f, %.1f)" $step $x $y]
+}
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins onto the register tree
@@ -209,104 +395,222 @@ read_sdc $sdc_file
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# SRAM clock pins ahead of their registers
+# SRAM clock pins
 # ----------------------------------------------------------------------------
 
-# Every SRAM input needs 50 ps of hold, and on a leaf of the register tree each one took about five
-# delay cells. Each macro clock pin therefore gets a buffer of its own beside it, fed from the tree net
-# whose buffer stands nearest among those clocked early enough for the macro to lead its leaf by
-# macro_clock_lead_ps at SS, below the same clock gate or mux. A macro clock pin takes 25 fF: hung on a
-# tree net without its buffer, it slowed that net's other branches by up to 90 ps. The lead stays well
-# inside the 218 ps from the macro clock to its read data.
-proc clock_pin_arrival {iterm} {
-    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    return [get_property $pin arrival_max_rise]
-}
+# Every SRAM input needs 50 ps of hold. Each macro clock pin gets a buffer of its own beside it, fed
+# from the tree net macro_feed_levels above its nearest leaf, and the balancing below sets it
+# macro_clock_lead_ps ahead of its registers, inside the domain's skew window. A macro clock pin takes
+# 25 fF, which slowed the other branches of a tree net by up to 90 ps when hung on it directly.
+set macro_feed_levels [cts_setting MACRO_FEED_LEVELS 2]
 
-proc buffer_tree_nets {net} {
-    set nets [list $net]
-    foreach sink [$net getITerms] {
-        if {[$sink isOutputSignal]} continue
-        set inst [$sink getInst]
-        if {![string match BUF* [[$inst getMaster] getName]]} continue
-        set output [[$inst findITerm Y] getNet]
-        if {$output ne "NULL"} {
-            lappend nets {*}[buffer_tree_nets $output]
-        }
+proc upper_net {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        return $net
     }
-    return $nets
+    set upper [[[$driver getInst] findITerm A] getNet]
+    return [expr {$upper eq "NULL" ? $net : $upper}]
 }
 
-# The macro's own buffer and its wire take about macro_buffer_ps at SS.
-set macro_buffer_ps 40
-set lead_low  [expr {$macro_clock_lead_ps + $macro_buffer_ps}]
-set lead_high [expr {$lead_low + 80}]
-set pin_targets {}
+set pin_feeds {}
 foreach entry $macro_clock_pins {
-    set iterm  [lindex $entry 0]
-    set leaf   [$iterm getNet]
-    set driver [$leaf getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set leaf_arrival [clock_pin_arrival $driver]
-
-    set top $leaf
-    while {[string match BUF* [[[$driver getInst] getMaster] getName]]} {
-        set upper [[[$driver getInst] findITerm A] getNet]
-        if {$upper eq "NULL" || [$upper getFirstOutput] eq "NULL"} break
-        set top    $upper
-        set driver [$upper getFirstOutput]
+    set iterm [lindex $entry 0]
+    set feed  [$iterm getNet]
+    for {set level 0} {$level < $macro_feed_levels} {incr level} {
+        set feed [upper_net $feed]
     }
-
-    set pin_box [$iterm getBBox]
-    set pin_x   [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set pin_y   [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    set target  ""
-    set lead    0.0
-    set gap     0
-    foreach net [buffer_tree_nets $top] {
-        set net_driver [$net getFirstOutput]
-        if {$net_driver eq "NULL"} continue
-        set net_lead [expr {$leaf_arrival - [clock_pin_arrival $net_driver]}]
-        if {$net_lead < $lead_low || $net_lead > $lead_high} continue
-        lassign [[$net_driver getInst] getLocation] x y
-        set net_gap [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$target eq "" || $net_gap < $gap} {
-            set target $net
-            set lead   $net_lead
-            set gap    $net_gap
-        }
-    }
-    if {$target eq ""} {
-        set target $leaf
-    }
-    lappend pin_targets [list $iterm $target $lead $gap $pin_x $pin_y]
-}
-
-# The resizer refuses to insert on nets edited since the last estimate (EST-0104), so the pins move
-# first and the buffers follow a new estimate.
-foreach entry $pin_targets {
-    lassign $entry iterm target
     $iterm disconnect
-    $iterm connect $target
+    $iterm connect $feed
+    lappend pin_feeds [list $iterm $feed]
 }
-estimate_parasitics -placement
 
-set macro_buffers 0
-foreach entry $pin_targets {
-    lassign $entry iterm target lead gap pin_x pin_y
+# The resizer refuses to insert on nets edited since the last estimate (EST-0104).
+estimate_parasitics -placement
+set macro_sinks {}
+foreach entry $pin_feeds {
+    lassign $entry iterm feed
     set inst_name [[$iterm getInst] getName]
     set pin_name  [[$iterm getMTerm] getName]
-    set core_x [expr {min(max($pin_x, [$core_box xMin] + $dbu), [$core_box xMax] - 3 * $dbu)}]
-    set core_y [expr {min(max($pin_y, [$core_box yMin] + $dbu), [$core_box yMax] - $dbu)}]
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L \
+    set box [$iterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core_box xMin] + $dbu), [$core_box xMax] - 3 * $dbu)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core_box yMin] + $dbu), [$core_box yMax] - $dbu)}]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_$clock_vt \
         -load_pins   [get_pins $inst_name/$pin_name] \
-        -location    [list [expr {$core_x / double($dbu)}] [expr {$core_y / double($dbu)}]] \
-        -buffer_name macro_clock_buffer_$macro_buffers \
-        -net_name    macro_clock_$macro_buffers
-    incr macro_buffers
-    puts [format "NOTE macro clock %s/%s fed from %s, whose buffer leads the leaf by %.1f ps at SS and stands %.1f um away" \
-        $inst_name $pin_name [$target getName] $lead [expr {$gap / double($dbu)}]]
+        -location    [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name macro_clock_buffer \
+        -net_name    macro_clock
+    dict set macro_sinks $inst_name/$pin_name 1
+    puts "NOTE macro clock $inst_name/$pin_name fed from [$feed getName]"
 }
-puts "FIGURE macro_clock_buffers $macro_buffers"
+puts "FIGURE macro_clock_buffers [dict size $macro_sinks]"
+
+# ----------------------------------------------------------------------------
+# Tree balancing
+# ----------------------------------------------------------------------------
+
+# The builder leaves whole subtrees of a domain up to 80 ps apart at SS. Each round measures every
+# subtree against the domain's late edge (a high quantile of its leaves) and delays the highest subtree
+# that is early as a whole by one buffer stage a step, inserted on its own net so that no other branch
+# is touched. Leaves that are early by less than a stage get a slower twin of their driver. Late leaves
+# stay as they are, so insertion does not grow. The SRAM clock buffers are set the lead ahead.
+set balance_rounds   [cts_setting CTS_BALANCE_ROUNDS 4]
+set balance_quantile [cts_setting CTS_BALANCE_QUANTILE 0.9]
+set stage_ps         26.0
+set balance_buffer   BUFx16f_ASAP7_75t_$clock_vt
+
+# Slower twins of a leaf driver and the delay they add at SS, measured on BUFx16f with 33 flops
+set twin_delays {L 8 R 17}
+
+proc pin_arrival {iterm} {
+    set value [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+    if {![string is double -strict $value] || abs($value) > 1e20} {
+        return ""
+    }
+    return $value
+}
+
+proc is_sink {iterm} {
+    set master [[$iterm getInst] getMaster]
+    return [expr {[$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]])}]
+}
+
+# Latest arrival below a net, and the goal of its earliest-needing sink, recorded for every net
+proc measure_tree {net target lead macro_sinks} {
+    set latest ""
+    set goal   $target
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_sink $iterm]} {
+            set arrival [pin_arrival $iterm]
+            if {$arrival eq ""} continue
+            if {[dict exists $macro_sinks [$inst getName]/[[$iterm getMTerm] getName]]} {
+                set goal [expr {min($goal, $target - $lead)}]
+            }
+            set latest [expr {$latest eq "" ? $arrival : max($latest, $arrival)}]
+            continue
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lassign [measure_tree [$output getNet] $target $lead $macro_sinks] child_latest child_goal
+                if {$child_latest eq ""} continue
+                set latest [expr {$latest eq "" ? $child_latest : max($latest, $child_latest)}]
+                set goal   [expr {min($goal, $child_goal)}]
+            }
+        }
+    }
+    if {$latest ne ""} {
+        set ::tree_early([$net getId]) [expr {$goal - $latest}]
+    }
+    return [list $latest $goal]
+}
+
+proc leaf_arrivals {net macro_sinks} {
+    set arrivals {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_sink $iterm]} {
+            set arrival [pin_arrival $iterm]
+            if {$arrival ne "" && ![dict exists $macro_sinks [$inst getName]/[[$iterm getMTerm] getName]]} {
+                lappend arrivals $arrival
+            }
+            continue
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend arrivals {*}[leaf_arrivals [$output getNet] $macro_sinks]
+            }
+        }
+    }
+    return $arrivals
+}
+
+# The highest nets that are early as a whole by at least one stage, and leaf nets early by less
+proc early_nets {net stage} {
+    set early [expr {[info exists ::tree_early([$net getId])] ? $::tree_early([$net getId]) : 0}]
+    if {$early >= $stage} {
+        return [list [list $net $early]]
+    }
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [is_sink $iterm]} continue
+        foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend found {*}[early_nets [$output getNet] $stage]
+            }
+        }
+    }
+    if {[llength $found] == 0 && $early > 4} {
+        lappend found [list $net $early]
+    }
+    return $found
+}
+
+# The clocks are balanced as in func mode. With test_mode and scan_en free, the select inputs' port
+# delays would pass through the muxes as arrivals at every clock pin.
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+set balance_buffers 0
+set balance_swaps   0
+for {set round 1} {$round <= $balance_rounds} {incr round} {
+    estimate_parasitics -placement
+    set delays {}
+    foreach mux_name {u_core_ctrl.u_mux.u_cell u_rx_ctrl.u_mux.u_cell u_apb_mux.u_cell} {
+        set root     [[[$block findInst $mux_name] findITerm Y] getNet]
+        set arrivals [lsort -real [leaf_arrivals $root $macro_sinks]]
+        if {$round == 1} {
+            set late_edge($mux_name) [lindex $arrivals [expr {int($balance_quantile * ([llength $arrivals] - 1))}]]
+        }
+        set target $late_edge($mux_name)
+        array unset ::tree_early
+        measure_tree $root $target $macro_clock_lead_ps $macro_sinks
+        set found [early_nets $root $stage_ps]
+        lappend delays {*}$found
+        puts [format "NOTE balance round %d %s: late edge %.1f ps, earliest %.1f ps, %d nets to delay" \
+            $round $mux_name $target [lindex $arrivals 0] [llength $found]]
+    }
+    if {[llength $delays] == 0} break
+
+    # Buffers go in ahead of the swaps, since the resizer refuses to insert next to a swapped cell
+    # until the parasitics are estimated again (EST-0104).
+    set delays [lsort -real -decreasing -index 1 $delays]
+    foreach entry $delays {
+        lassign $entry net early
+        set driver [[$net getFirstOutput] getInst]
+        if {$early >= $stage_ps} {
+            lassign [$driver getLocation] x y
+            for {set step 0} {$step < int($early / $stage_ps)} {incr step} {
+                set loads {}
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isInputSignal]} {
+                        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                    }
+                }
+                insert_buffer -buffer_cell $balance_buffer -load_pins $loads \
+                    -location    [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                    -buffer_name clock_balance \
+                    -net_name    clock_balance
+                set net [[$driver findITerm Y] getNet]
+                incr balance_buffers
+            }
+        } elseif {[regexp {^(BUF\w+_ASAP7_75t_)(\w+)$} [[$driver getMaster] getName] -> base flavour]} {
+            set needed [expr {$early + ([dict exists $twin_delays $flavour] ? [dict get $twin_delays $flavour] : 0)}]
+            set chosen $flavour
+            foreach {twin delay} $twin_delays {
+                if {$delay <= $needed + 4} {
+                    set chosen $twin
+                }
+            }
+            if {$chosen ne $flavour && [$db findMaster $base$chosen] ne "NULL"} {
+                $driver swapMaster [$db findMaster $base$chosen]
+                incr balance_swaps
+            }
+        }
+    }
+}
+unset_case_analysis [get_ports {test_mode scan_en}]
+puts "FIGURE clock_balance_buffers $balance_buffers"
+puts "FIGURE clock_balance_swaps $balance_swaps"
 detailed_placement
 write_db $build_dir/cts_tree.odb
