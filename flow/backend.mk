@@ -13,9 +13,9 @@ PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/asap7
 PINNED      := $(if $(PIN_CPUS),taskset -c $(PIN_CPUS))
 BACKEND_RUN  = $(PINNED) nice $(OPENROAD) -exit -no_init -threads $(BACKEND_THREADS)
 
-# The first full pass is routed down to -200 ps of setup at global route so that every miss is measured;
-# an empty value restores the script's floor of 10% of the core period.
-ROUTE_SETUP_FLOOR_PS ?= -200
+# Detailed routing starts only with setup within 15 ps at global route. A pass that is routed only to be
+# measured can lower the floor; an empty value gives the script's floor of 10% of the core period.
+ROUTE_SETUP_FLOOR_PS ?= -15
 
 export PLACE_ODB
 export ROUTE_SETUP_FLOOR_PS
@@ -132,13 +132,19 @@ clock-report: $(BUILD_DIR)/final.odb
 	CLOCK_DB=$(BUILD_DIR)/final.odb $(PINNED) nice $(OPENROAD) -exit -no_init flow/clock_report.tcl \
 	    > $(BUILD_DIR)/clock_report.txt; status=$$?; grep -v "^FIGURE" $(BUILD_DIR)/clock_report.txt; exit $$status
 
-# The sign-off command, then the project's own checks of the targets that it does not measure.
+# The sign-off command, then the project's own checks of the targets that it does not measure. Every
+# check runs even when one before it fails, and the target fails if any did.
 signoff: $(BUILD_DIR)/synth.v $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds
-	$(PINNED) nice $(SIGNOFF) run signoff/rocroi_ffd.toml --out $(SIGNOFF_DIR) -j $(BACKEND_THREADS)
-	$(MAKE) --no-print-directory check-floorplan check-place count xcheck
-	$(MAKE) --no-print-directory pulse-check PULSE_NETLIST=$(BUILD_DIR)/final.v
-	$(MAKE) --no-print-directory clock-report
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BUILD_DIR)/final.v
+	@status=0; \
+	$(PINNED) nice $(SIGNOFF) run signoff/rocroi_ffd.toml --out $(SIGNOFF_DIR) -j $(BACKEND_THREADS) || status=1; \
+	$(MAKE) --no-print-directory check-floorplan check-place count xcheck || status=1; \
+	$(MAKE) --no-print-directory pulse-check PULSE_NETLIST=$(BUILD_DIR)/final.v || status=1; \
+	$(MAKE) --no-print-directory clock-report || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BUILD_DIR)/final.v || status=1; \
+	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(BUILD_DIR)/final.v || status=1; \
+	$(MAKE) --no-print-directory pulse-delay-check PULSE_SPEF_SS=$(SIGNOFF_DIR)/parasitics/SS.spef \
+	    PULSE_SPEF_FF=$(SIGNOFF_DIR)/parasitics/FF.spef || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Wire RC fit
