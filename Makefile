@@ -183,3 +183,4 @@ clean-flow:
 include tests/scan_shift/scan_shift.mk
 include tests/reset_sweep/reset_sweep.mk
 include tests/pulse/pulse_delay.mk
+include flow/count_units.mk
