@@ -2,7 +2,7 @@
 # Makefile : Rocroi-FFD implementation flow
 # ----------------------------------------------------------------------------
 
-# Four correlator lanes come nearest the planned 50,000 placed instances.
+# Four correlator lanes, the lowest count that the design accepts
 THREADS     ?= 6
 LANES       ?= 4
 DESIGN_JSON ?= design.json

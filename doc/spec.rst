@@ -26,7 +26,7 @@ enough other streams are moving, and parked otherwise. Results leave on a
 64-bit valid/ready event port and are readable over APB.
 
 The block is one flat level, rocroi_ffd, in ASAP7 at a 1.125 GHz core clock,
-with 22 SRAM macros and about 50,000 instances as placed.
+with 22 SRAM macros and 65,629 instances as placed (section 7.4).
 
 2. Clocks, domains and modes
 ============================
@@ -340,9 +340,9 @@ image, whose sums are all equal, gives no valid shift. The row vector of a
 The hardware spreads the 17 x N (bin, shift) pairs of a vector over LANES
 absolute-difference units. Four streams at 30 x 24 take about 14,700 /
 LANES cycles plus overhead, about 1,900 core cycles at 8 lanes. LANES may be
-4 to 16 and is 4 in this design, because a lane is worth only about 300
-placed cells and 4 comes nearest the planned 50,000 instances. Four streams
-at 30 x 24 then take about 4,000 cycles.
+4 to 16 and is 4 in this design, the lowest value, because the block is
+over its first size estimate even there (section 7.4). Four streams at
+30 x 24 then take about 4,000 cycles.
 The correlator has priority over column accumulation on a projection RAM,
 and accumulation of a stream's new frame waits until the correlator has read
 that stream's old bank.
@@ -491,6 +491,94 @@ below the mux.
 --------------------
 
 Macro area is 11,556 um2. The outline is 4:1 with the long edges north and
-south, sized at 52% utilization from the first synthesis. Routing uses M1
-to M7. SLVT cells are at most 28% of instances. Static IR drop is at most 3%
-per rail with 1.5 mW for each 256 x 64 RAM and 1.0 mW for each 128 x 64.
+south, sized at 52% utilization from the synthesis of RTL freeze (section
+8.1). Routing uses M1 to M7. SLVT cells are at most 28% of instances. Static
+IR drop is at most 3% per rail with 1.5 mW for each 256 x 64 RAM and 1.0 mW
+for each 128 x 64.
+
+7.4 Size
+--------
+
+The planned size of the block is its measured count at LANES = 4: 65,629
+instances as placed (standard cells after placement and repair, taps
+included, fill excluded) and 22 SRAM macros, in run 10 placement. The
+clock trees and hold repair bring it to 71,480 instances in run 12 clock
+tree. These counts replace the plan's estimate of about 50,000 instances
+as placed, which assumed about 38,000 synthesized cells. LANES = 4 is the
+lowest lane count that the design accepts, and a lane is worth only about
+300 placed cells, so the sizing parameter has nothing left to give. The
+estimate also did not count the hold cells at the SRAM inputs or the clock
+tree cells, and every one of the 11,673 flops is a scan flop, with 24
+scan-out gates added at stitching. The count is neither padded nor cut to
+meet a figure.
+
+The run 10 synthesis (one flat netlist) has 62,857 cells, the 22 macros
+included. The floorplan stage removes the buffers that synthesis inserted,
+and placement repair buffers the nets again from the placed loads.
+
+The following table gives the size of each unit. The synthesized column is
+from a synthesis that keeps the hierarchy (`make breakdown`, LANES = 4),
+which optimizes no logic across unit boundaries and buffers each unit on its
+own, so its total of 71,165 cells (macros included) is above the flat
+netlist's. The placed columns are from run 10 placement (`make count-units`
+on its place.odb). Run 12 clock tree has the same unit figures, because its
+repair adds cells only in the classes of the next table.
+
+==================================  ===========  ======  ======  ======  ======
+Unit                                Synthesized  Placed  Placed  Placed  Macros
+                                          cells   logic   flops   cells
+==================================  ===========  ======  ======  ======  ======
+Unpacker                                  2,121   1,233     331   1,564       0
+Stream accumulators (4)                   9,775   5,579   1,025   6,604       0
+Tile state                                1,483     834     105     939       2
+Record merge (rx path)                      369     316      83     399       0
+Tile FIFO                                 5,946   3,862   1,455   5,317       0
+Column buffers (4)                        2,980   1,918     595   2,513       4
+History engines (4)                      15,456   9,511   2,846  12,357      12
+Bin feed (2)                              1,606   1,073     260   1,333       0
+Projection builder                        6,441   4,299     914   5,213       4
+Correlator                               10,994   8,464   1,404   9,868       0
+Decision                                  4,761   3,831   1,048   4,879       0
+Event queues (2)                          1,967     915     374   1,289       0
+Configuration and status crossings        4,999   2,604   1,058   3,662       0
+APB registers                             1,512   1,150     100   1,250       0
+Clock controllers                            42      30      10      40       0
+Reset synchronizers                          60      20      23      43       0
+Top glue                                    631     116      42     158       0
+Total                                    71,143  45,755  11,673  57,428      22
+==================================  ===========  ======  ======  ======  ======
+
+The synthesized column counts standard cells only. The SRAM wrappers' pin
+registers are counted with the unit that holds the macro. Top glue is the
+core path's record head and pending configuration, the few cells of the top
+level and the scan-out gates.
+Mapped logic loses its unit's name when the netlist is flattened, so the
+count script gives such a cell the unit of the net that it drives when that
+net kept a unit's name (1,776 cells in run 10), and otherwise the unit that
+most of its loads belong to (43,455 cells). A cell at a unit boundary can
+therefore be counted with the unit that it feeds, and a register at a
+unit's output is counted with the unit that drives it.
+
+The following table gives the cells outside the units, which the count
+script reports apart. Fill and decap cells are not counted as instances.
+
+=======================  ===============  ===============
+Class                    Run 10           Run 12
+                         placement        clock tree
+=======================  ===============  ===============
+Unit cells               57,428           57,428
+Taps and end caps        2,558            2,558
+Repair buffers           5,643            5,662
+Clock tree cells         0                782
+Hold cells               0                5,050
+Placed instances         65,629           71,480
+SRAM macros              22               22
+Fill and decap           0                0
+=======================  ===============  ===============
+
+Repair buffers are those of placement and timing repair (names place,
+rebuffer, split, wire, load_slew, clone) and the port buffers (input,
+output). Clock tree cells are the builder's buffers and dummy loads, the
+clock pin, root, feed, balance, split and SRAM clock buffers of section 9.
+Hold cells are the HB delay cells and hold buffers of the repair after the
+tree.

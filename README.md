@@ -56,7 +56,7 @@ measured value.
 | Stuck event latency (FIFO pop to port) | 8 core cycles | held by an RTL assertion in every bench run; a 4-cycle window fails it | RTL, core path |
 | Stuck event latency at the ports | none | 14 core cycles from the last ingress word | bench run test=workload |
 | Correlation, four streams | about 1,900 cycles at 8 lanes | 2,610 cycles at 4 lanes on a 30 x 2 grid | bench run test=workload |
-| Instances | about 50,000 | 65,249 placed (run 03), 71,569 routed with taps (run 09) | own count script |
+| Instances | measured count at LANES = 4, which replaces the first estimate of about 50,000 | 65,629 placed (run 10), 71,480 with clock trees and hold cells (run 12), 71,569 routed with taps (run 09); by unit in the specification, section 7.4 | make count-units |
 | Setup at SS, all modes | no negative slack | -107.7 ps, 229 endpoints, TNS -6.0 ns | run 09, sign-off slack |
 | Hold at FF, all modes | no negative slack | -2.7 ps in func and shift (10 endpoints), -4.2 ps in capture (13) | run 09, sign-off slack |
 | Slew | at most 320 ps | 99 pins over at SS, worst 482 ps | run 09, sign-off electrical |
@@ -145,6 +145,7 @@ repository.
 | `make check-floorplan-cases`, `make check-place-cases`, `make own-check-cases` | each own check on spoiled inputs from tests/cases, which it must reject |
 | `make xcheck`, `make pulse-check` | four-state reset check of the RTL, pulse check of the clock controllers |
 | `make count`, `make image` | instance count and SLVT share, picture of the placed layout |
+| `make count-units`, `make count-units-cases` | instances by unit, taps, tree, hold and repair cells (`UNITS_DB` names the database), and its spoiled copies |
 | `make cts route eco finish` | clock trees, global and detailed route, repair on the routed database, fill, GDS and picture |
 | `make signoff`, `make views` | sign-off run and own checks on the final database, hand-off views and their load checks |
 | `make views-cases` | each view's load check on a spoiled copy, which it must reject |
