@@ -582,3 +582,132 @@ output). Clock tree cells are the builder's buffers and dummy loads, the
 clock pin, root, feed, balance, split and SRAM clock buffers of section 9.
 Hold cells are the HB delay cells and hold buffers of the repair after the
 tree.
+
+8. Floorplan
+============
+
+8.1 Outline
+-----------
+
+The die is 392.96 x 99.90 um and the core 390.798 x 97.740 um (38,197 um2),
+inset 1.08 um from the die edge on every side. The core is 4:1 with its long
+edges north and south. It was sized at RTL freeze (commit fe7836a) for 52%
+start utilization of that commit's synthesis, cells and macros together, and
+has been fixed since. A later synthesis that would fill more than 53.5% of
+the core stops the floorplan stage instead of growing the die, and the check
+of the placed database accepts 52% with 1.5 points either side. The
+synthesis of run 10 fills 52.0% of the core (19,857 um2 of cells and macros,
+by their LEF outlines).
+
+The floorplan of run 10 placement is shown below, north at the top. H are
+the history banks by stream, P the projection RAMs, X the two-clock
+column-buffer files and S the tile-state files.
+
+::
+
+    north   H0 H0 H0 H1 H1 H1  P0 P1  [event, APB, core_clk, pclk]  P2 P3  H2 H2 H2 H3 H3 H3
+    west    [scan and test]
+    south                         S0  X0 X1  [rx]  X2 X3  S1
+
+8.2 Macro placement
+-------------------
+
+Data enters at the south edge and leaves at the north edge, so the core
+domain memories form the north row and the rx domain memories the south row.
+Every macro has its signal pins on its left edge (M4). Macros are therefore
+placed in mirrored pairs, MY on the left and R0 on the right, whose pin
+edges face a shared channel of 9.99 um (10 um on the site grid, at least
+8 um). Neighbouring pairs abut back to back. The north row hangs one M4 pitch
+below the core edge, because macro placement snaps the pins onto the M4
+tracks.
+
+The following table gives each macro's place in run 10 placement (x from the
+die's west edge).
+
+===========================  ======  ==========  =========================
+Macros                       Row     Orient      x (um)
+===========================  ======  ==========  =========================
+History, streams 0 and 1     north   MY and R0   1.08 to 131.37, 3 pairs
+Projection RAMs 0 and 1      north   MY, R0      131.37 to 174.80
+North pin gap                north               174.80 to 218.16
+Projection RAMs 2 and 3      north   MY, R0      218.16 to 261.59
+History, streams 2 and 3     north   MY and R0   261.59 to 391.88, 3 pairs
+Tile state 0                 south   MY          155.41 to 163.77
+Column buffers 0 and 1       south   R0, MY      173.76 to 190.48
+rx pin gap                   south               190.48 to 202.52
+Column buffers 2 and 3       south   R0, MY      202.52 to 219.24
+Tile state 1                 south   R0          229.23 to 237.59
+===========================  ======  ==========  =========================
+
+The history banks of streams 0 and 1 take the west end of the north row and
+those of streams 2 and 3 the east end, each stream's three banks side by
+side. The projection RAMs stand either side of the north pin gap, in the
+middle of the north row and above the column-buffer files from which the
+projection builder accumulates. In the south row the tile-state files face
+the outer column-buffer files across a channel, and column buffers 1 and 2
+face the rx pins across the 12.04 um gap between them. Every macro is fixed
+before placement and has a 1.08 um keep-out for rows and taps. The macros
+block M1 to M4, so M5 to M7 route over them.
+
+8.3 rx port registers
+---------------------
+
+The ingress ports must be captured on one rx_clk edge within the
+specification's port-register skew (5% of the period, 83 ps). The 37
+registers that the rx data ports reach through logic are therefore held in
+one region of 26.0 x 8.0 um, directly above the middle column-buffer files
+at y = 35.8 um, spanning the rx pins with 8 um to spare on each side. The
+gap between column buffers 1 and 2 is too narrow for rows, so the region
+starts above the files. One branch of the rx tree can then clock every port
+register.
+
+8.4 Pins
+--------
+
+The following table gives the pin sides and their spans in run 10 placement.
+
+======  =============================================  =====  ======  ======================
+Side    Ports                                          Pins   Layer   Span (um)
+======  =============================================  =====  ======  ======================
+north   evt_*, apb_*, core_clk, core_rst_n, pclk,      151    M5      x = 175.8 to 217.1
+        presetn
+south   rx_*                                           39     M5      x = 191.5 to 201.5
+west    scan_*, test_*                                 52     M4      y = 14.0 to 43.9
+======  =============================================  =====  ======  ======================
+
+North and south pins stay within the free span between the macros nearest
+the middle of their edge. The west pins take the middle of the free span
+below the history banks, at most 30 um of it, away from the core's corner.
+Pins are at least two tracks apart. A first global placement without the
+ports lets each pin move to its cells within its region, and the pins are
+then placed again.
+
+8.5 Power grid
+--------------
+
+The grid is one voltage domain with VDD and VSS. The following table gives
+its layers.
+
+=====  ===========================  ==========  ============  ==========
+Layer  Use                          Width (um)  Spacing (um)  Pitch (um)
+=====  ===========================  ==========  ============  ==========
+M1     rails along the rows         0.018
+M2     rails along the rows         0.018
+M5     straps                       0.120       0.072         5.4
+M6     straps                       0.288       0.096         5.4
+M7     straps, block supply pins    0.544       0.544         10.8
+=====  ===========================  ==========  ============  ==========
+
+Vias connect M1 to M2, M2 to M5, M5 to M6 and M6 to M7. The V6 arrays are
+set to a cut pitch of 0.08 um, because the default arrays place their cuts
+closer than the DRC deck allows. The macro supply pins are M4 bars across
+each macro and are reached from the M5 straps that pass over it. The block's
+supply pins are the M7 straps.
+
+8.6 Rows, taps and placement
+----------------------------
+
+Rows fill the core outside the macro keep-outs, and rows shorter than 14 um
+are removed. TAPCELL_ASAP7_75t_L is placed every 25 um along each row and as
+the end cap of every row (2,558 in run 10 placement). Global placement runs
+at a target density of 0.62, timing-driven and routability-driven.
