@@ -482,10 +482,9 @@ Timing closes at SS against 888 ps for core_clk with SRAM reads of 240 ps
 after derate. Every macro has registers on its address, data and control
 inputs and on its read data, placed at its pins. Per domain and mode the
 tree has at most 80 ps of skew and 350 ps of insertion delay from pin to
-flop or macro. Shift binds, since scan_clk enters on the west edge about
-220 um from the mid-edge muxes, so the insertion budget at SS is split into
-at most 80 ps of scan_clk feed, 60 ps of mux and gate, and 210 ps of tree
-below the mux.
+flop or macro, at SS and FF. Shift binds, since scan_clk enters on the west
+edge about 220 um from the mid-edge muxes, so the insertion budget is split
+along the clock path (section 9.6).
 
 7.3 Area and outline
 --------------------
@@ -711,3 +710,164 @@ Rows fill the core outside the macro keep-outs, and rows shorter than 14 um
 are removed. TAPCELL_ASAP7_75t_L is placed every 25 um along each row and as
 the end cap of every row (2,558 in run 10 placement). Global placement runs
 at a target density of 0.62, timing-driven and routability-driven.
+
+9. Clock structure
+==================
+
+9.1 Trees
+---------
+
+Each functional domain has one clock tree below its controller's mux, and
+scan_clk reaches all three muxes. The three muxes stand together near the
+middle of the core (about x = 211 um, y = 47 um in run 12 clock tree). The
+sinks of a tree are the domain's functional registers and SRAM clock pins.
+The controller flops on the raw clock (section 2.4) are not sinks. The
+following table gives the trees of run 12 clock tree.
+
+======  ========  ===============================  ==========
+Domain  Pin       Root                             Sinks
+======  ========  ===============================  ==========
+core    core_clk  controller A mux                 7,720
+rx      rx_clk    controller B mux                 3,340
+apb     pclk      APB clock mux                    631
+======  ========  ===============================  ==========
+
+9.2 Pins, controllers and the scan_clk feed
+-------------------------------------------
+
+A BUFx16f buffer stands inside the core at each of the four clock pins, so
+that the port's driver does not see the long wire to the controllers. The
+controllers' root gates (ICGx2), their muxes and the APB mux (AO22x2) are
+SLVT cells, which take over 100 ps off gate and mux at SS compared with the
+RVT cells of the wrappers. The tree builder also buffers the nets from the pin
+buffers to the controllers. Those buffers are removed after the build (20 in
+run 12), so that the controller flops stay on the raw clock beside their
+gate.
+
+scan_clk enters on the west edge at y = 36.7 um, about 200 um from the three
+muxes. Its feed is a straight line of two BUFx16f repeaters at equal steps
+from the pin buffer towards the mean position of the muxes, on the trunk
+rule of section 9.3, so that its delay does not depend on the tree builder.
+
+9.3 Tree
+--------
+
+The correlator's clock gate, the one unit clock gate of the design, is moved
+beside the core mux. A unit gate far from its mux starts its branch late,
+and the builder then delays the whole domain to match. The gate's enable
+comes from a register and has a whole cycle to reach it. A BUFx24 root
+buffer beside each mux drives the wire, up to 60 um long, to the root that
+the builder places at its sinks' centre.
+
+The trees are built of SLVT buffers (BUFx4, BUFx8, BUFx12 and BUFx16f, with
+a BUFx16f at the root), which are about a quarter faster per stage at SS
+than LVT and bring the insertion delay near its budget. The SLVT share of
+run 12 clock tree is 8.1% of instances. Sinks are clustered up to 32 to a
+leaf within 30 um, buffers are at most 60 um apart, and the levels are
+balanced. The builder leaves the sinks that clustering did not take in one
+last leaf, wherever they stand. A leaf whose sinks span more than two
+cluster widths is therefore cut into strips of 30 um, and every strip except
+the driver's own gets a copy of the leaf driver on the leaf's parent net, so
+that it stays at the leaf's depth (7 leaves and 14 buffers in run 12).
+
+Clock nets route on M4 to M7. Nets of the tree that drive only clock cells
+carry the trunks and get double spacing at single width (71 nets in run 12).
+
+9.4 Balancing
+-------------
+
+The builder leaves whole subtrees up to 80 ps apart at SS. After the build,
+each domain is balanced in func mode against its late edge, the 90th
+percentile of its leaf arrivals. A subtree that is early as a whole by at
+least one buffer stage (26 ps) is delayed by BUFx16f stages on its own net,
+so that no other branch is touched. A leaf that is early by less gets a
+slower twin of its driver (LVT about 8 ps, RVT about 17 ps slower than
+SLVT). Late leaves are left as they are, so the insertion delay does not
+grow. The SRAM clock pins are balanced to 30 ps ahead of the late edge. Up
+to four rounds are run (100 buffers and 350 swaps in run 12).
+
+9.5 SRAM clock pins
+-------------------
+
+The tree builder would put the 28 SRAM clock pins on a tree of their own,
+clocked well ahead of their registers. They are taken off before the build,
+and afterwards each gets a BUFx4 buffer of its own beside the pin, fed from
+the tree net two levels above the leaf nearest the pin. The buffer is needed
+because an SRAM clock pin takes 25 fF, which slowed the other branches of a
+tree net by up to 90 ps when hung on it directly.
+
+Every SRAM input needs 50 ps of hold at every corner. The SRAM clock pins
+lead their registers by 30 ps, inside the domain's skew window, which adds
+30 ps to the hold margin of every macro input. The lead costs the same 30 ps
+of setup on the input paths, each of which starts at a register at the
+macro's pins, and gives it to the read-data paths. The HB delay cells of the
+hold repair after the tree supply the rest. That repair runs at SS and FF
+together with a 10 ps margin, and in run 12 it inserted 5,050 hold cells
+over the whole design.
+
+9.6 Budget
+----------
+
+The limits of section 7.2 hold per domain and mode at SS and FF: 350 ps of
+insertion delay and 80 ps of skew, on the domain's functional registers and
+SRAM clock pins, from the pin of the clock that drives them in that mode.
+The following table splits the insertion delay at SS along the clock path.
+It binds in shift, where scan_clk crosses from the west edge.
+
+=========================================  ===========
+Part of the clock path                     Budget (ps)
+=========================================  ===========
+scan_clk feed, pin to mux                  80
+mux and root gate                          60
+tree below the mux, to the farthest sink   210
+=========================================  ===========
+
+9.7 Measured trees
+------------------
+
+The following table gives insertion delay and skew per domain and mode on
+run 12, clock tree, placement parasitics (the project's clock script on the
+tree before its repair). Capture gives the same figures as func in the core
+and rx domains, and as shift in the apb domain, which capture clocks with
+scan_clk.
+
+======  =======  ========  =====  ==============  =========  ==============  =========
+Domain  Mode     Source    Sinks  Insertion SS    Skew SS    Insertion FF    Skew FF
+                                  (ps)            (ps)       (ps)            (ps)
+======  =======  ========  =====  ==============  =========  ==============  =========
+core    func     core_clk  7,720  380.6           46.1       266.6           42.4
+core    shift    scan_clk  6,056  425.3           39.7       303.4           41.7
+rx      func     rx_clk    3,340  392.4           58.1       291.3           79.6
+rx      shift    scan_clk  3,340  423.9           58.1       327.3           79.6
+apb     func     pclk      631    208.6           15.5       142.1           20.1
+apb     shift    scan_clk  631    285.7           15.5       200.5           20.1
+======  =======  ========  =====  ==============  =========  ==============  =========
+
+The following table splits the insertion delay of the same run.
+
+======  =======  ==============  ==============  ==============
+Domain  Mode     Feed SS / FF    Mux and gate    Tree SS / FF
+                 (ps)            SS / FF (ps)    (ps)
+======  =======  ==============  ==============  ==============
+core    func                     41.9 / 26.1     290.8 / 206.2
+core    shift    115.6 / 82.8    25.3 / 15.1     284.4 / 205.5
+rx      func                     38.4 / 23.6     283.2 / 229.5
+rx      shift    115.6 / 82.8    25.2 / 15.0     283.2 / 229.5
+======  =======  ==============  ==============  ==============
+
+Skew is within 80 ps in every domain, mode and corner, the largest being
+79.6 ps in rx at FF. The apb domain meets every limit. In the core and rx
+domains the insertion delay at SS is over 350 ps in every mode (380.6 to
+425.3 ps), the tree below the mux is over 210 ps at SS (283.2 to 290.8 ps)
+and in rx also at FF (229.5 ps), and the scan_clk feed is over 80 ps at both
+corners. The clock script lists 19 items over their limits. In shift, 1,664
+core sinks had no clock arrival, the first of them a correlator register, so
+the core shift figures cover 6,056 of 7,720 sinks. That number equals the
+flops of the correlator and its bin feeds, which sit behind the unit clock
+gate. Its test enable is held at 1 in shift, and the timer passes no clock
+edge through an ASAP7 clock gate whose enable is held at 1 by case analysis,
+so the shift skew of those registers is not measured here. After the repair,
+hold slack on placement parasitics was +10.3 ps at SS and +5.0 ps at FF.
+
+These figures are estimates on placement parasitics. In the record of run
+12, the figures of its routed closure database replace them.
