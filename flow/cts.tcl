@@ -96,14 +96,71 @@ foreach port {core_clk rx_clk pclk scan_clk} {
 }
 
 # A unit clock gate far from its controller starts its branch late, and the builder then delays the whole
-# domain to match: seven delay buffers after the core mux in one trial. Each unit gate is moved beside
-# its domain's mux, so that its branch starts at the root. Its enable comes from a register and has a
-# whole cycle to cross.
+# domain to match: seven delay buffers after the core mux in one trial. With clone_gates set, the gate is
+# copied once for each group of its registers, so that every copy sits one level above its leaf as a
+# sink of the domain's tree; otherwise the gate is moved beside its domain's mux, so that its branch
+# starts at the root. The enable comes from a register and has a whole cycle to cross.
+set clone_gates [cts_setting CTS_CLONE_GATES 1]
+set gate_clones 0
 foreach {gate_name mux_name} {u_core_path.u_correlator_gate.u_cell u_core_ctrl.u_mux.u_cell} {
-    lassign [[$block findInst $mux_name] getLocation] x y
     set gate [$block findInst $gate_name]
-    $gate setLocation $x [expr {$y + [[$gate getMaster] getHeight]}]
-    $gate setPlacementStatus PLACED
+    if {!$clone_gates} {
+        lassign [[$block findInst $mux_name] getLocation] x y
+        $gate setLocation $x [expr {$y + [[$gate getMaster] getHeight]}]
+        $gate setPlacementStatus PLACED
+        continue
+    }
+
+    # Groups: strips of one cluster width, cut along y into runs of at most one cluster
+    set strips {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        dict lappend strips [expr {int($x / ($cluster_um * $dbu))}] [list $iterm $x $y]
+    }
+    set groups {}
+    foreach strip [dict keys $strips] {
+        set members [lsort -integer -index 2 [dict get $strips $strip]]
+        set count   [expr {int(ceil([llength $members] / double($cluster_size)))}]
+        set size    [expr {int(ceil([llength $members] / double($count)))}]
+        for {set first 0} {$first < [llength $members]} {incr first $size} {
+            lappend groups [lrange $members $first [expr {$first + $size - 1}]]
+        }
+    }
+
+    set first_group 1
+    foreach group $groups {
+        set sum_x 0
+        set sum_y 0
+        foreach member $group {
+            set sum_x [expr {$sum_x + [lindex $member 1]}]
+            set sum_y [expr {$sum_y + [lindex $member 2]}]
+        }
+        if {$first_group} {
+            set copy $gate
+            set first_group 0
+        } else {
+            set copy [odb::dbInst_create $block [$gate getMaster] ${gate_name}_copy$gate_clones]
+            foreach pin {CLK ENA SE} {
+                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            set output [odb::dbNet_create $block ${gate_name}_copy${gate_clones}_clk]
+            $output setSigType CLOCK
+            [$copy findITerm GCLK] connect $output
+            foreach member $group {
+                set iterm [lindex $member 0]
+                $iterm disconnect
+                $iterm connect $output
+            }
+            incr gate_clones
+        }
+        $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $copy setPlacementStatus PLACED
+    }
+}
+puts "FIGURE unit_gate_copies $gate_clones"
+if {$gate_clones} {
+    global_connect
 }
 
 # The builder roots each tree at its sinks' centre, which the mux reached over up to 60 um of wire. A
@@ -577,7 +634,9 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
     set delays [lsort -real -decreasing -index 1 $delays]
     foreach entry $delays {
         lassign $entry net early
-        set driver [[$net getFirstOutput] getInst]
+        set output [$net getFirstOutput]
+        if {$output eq "NULL"} continue
+        set driver [$output getInst]
         if {$early >= $stage_ps} {
             lassign [$driver getLocation] x y
             for {set step 0} {$step < int($early / $stage_ps)} {incr step} {
@@ -591,7 +650,7 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
                     -location    [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
                     -buffer_name clock_balance \
                     -net_name    clock_balance
-                set net [[$driver findITerm Y] getNet]
+                set net [$output getNet]
                 incr balance_buffers
             }
         } elseif {[regexp {^(BUF\w+_ASAP7_75t_)(\w+)$} [[$driver getMaster] getName] -> base flavour]} {
