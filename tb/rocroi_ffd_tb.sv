@@ -1489,6 +1489,16 @@ module rocroi_ffd_tb;
     wait_frames(1, 1);
     wait_position(1, 70, 0);
     reg_write(REG_STATIC, 32'h0008_000E);
+
+    // Between the tile rows of the third frames the engines hold part counts,
+    // and the status must still show the second frames (stream 2: rep 0, mov 15).
+    wait_frames(2, 2);
+    wait_position(2, 100, 0);
+    $display("CHECK STREAMn_TILES in the middle of a frame: counts of the last decided frame");
+    for (int s = 0; s < 4; s++) begin
+      reg_expect(REG_STREAM + 12'(16 * s) + 12'h4, {6'd0, st_mov[s][9:0], 6'd0, st_rep[s][9:0]}, '1,
+                 $sformatf("STREAM%0d_TILES in the middle of a frame", s));
+    end
     wait_idle();
     drain(100000.0);
     $display("CHECK design review R2: one-pixel change, A B A and A B B at 8 x 2 back to back; R1: sub-block means");
@@ -1626,6 +1636,18 @@ module rocroi_ffd_tb;
     check(seen_class[2][CLASS_FROZEN] - phase_start[2][CLASS_FROZEN] >= 1, "stream 2 not frozen beside two moving streams");
     $display("CHECK design review R11: four streams end each frame together, no overrun");
     check_registers();
+
+    // FROZEN_K 15 for one more static frame of stream 3. No stream has run
+    // that long, so the frame is parked, while the K of the frame classified
+    // before it would make it frozen.
+    check(c_run[0] >= k && c_run[1] >= k, $sformatf("model: run counts %0d and %0d under FROZEN_K", c_run[0], c_run[1]));
+    reg_write(REG_FROZEN, 32'h0000_0F02);
+    snapshot_class(phase_start);
+    push(3, texture(44, 0, 0, 3));
+    wait_idle();
+    drain(100000.0);
+    $display("CHECK FROZEN_K written between two streams' frames applies to the next frame alone");
+    check(seen_class[3][CLASS_PARKED] - phase_start[3][CLASS_PARKED] == 1, "stream 3 not parked with FROZEN_K 15");
   endtask
 
   // ================================================================ configuration and grid
@@ -2108,6 +2130,26 @@ module rocroi_ffd_tb;
       reg_write(REG_GRID, 32'h0000_0208);
       clear_errors();
     end
+
+    // An rx reset after stream 2's first tile row has reached its history
+    // engine raises INCOMPLETE once. Tile 0 of the next frame must not raise
+    // it again.
+    $display("CHECK rx_rst_n alone after a tile row: INCOMPLETE once, not again at the next frame");
+    push(2, texture(96));
+    wait_position(2, 68, 0);
+    assert_resets(1'b1, 1'b0, 1'b0);
+    #100;
+    release_resets(1'b1, 1'b0, 1'b0);
+    cut_frames();
+    check(err_bits[10], "model: rx reset after a tile row without INCOMPLETE");
+    repeat (40) @(posedge pclk);
+    reg_expect(REG_ERROR, {19'd0, err_bits}, {19'd0, ~err_mask}, "ERROR after an rx reset after a tile row");
+    clear_errors();
+    push(2, texture(96));
+    wait_position(2, 68, 0);
+    repeat (40) @(posedge pclk);
+    reg_expect(REG_ERROR, {19'd0, err_bits}, '1, "ERROR after the first tile row of the next frame");
+    wait_idle();
     check_registers();
   endtask
 
