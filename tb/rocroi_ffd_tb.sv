@@ -2150,6 +2150,28 @@ module rocroi_ffd_tb;
     repeat (40) @(posedge pclk);
     reg_expect(REG_ERROR, {19'd0, err_bits}, '1, "ERROR after the first tile row of the next frame");
     wait_idle();
+
+    // An rx reset 9 ns after the last word of stream 2's third frame since the
+    // last rx reset (tag 3). The engine has all of its records by then, so the
+    // stuck event is sent, while the reset discards the last column line, so
+    // the class event and INCOMPLETE are left open. The first frame after the
+    // reset (tag 1) is shifted by two bins and must not lend its shift to
+    // that class event. Resets from about 4 to 16 ns after the word hit this
+    // window, and from about 26 ns on the frame is correlated in full.
+    $display("CHECK rx_rst_n after a frame's last word: no other frame's shift in its class event");
+    push(2, texture(96));
+    push(2, texture(96));
+    wait_frames(2, g_frames_done[2] + 2);
+    outcomes[2][outcomes[2].size() - 1].droppable = 1'b1;
+    err_mask[10] = 1'b1;
+    #9.0;
+    assert_resets(1'b1, 1'b0, 1'b0);
+    #100;
+    release_resets(1'b1, 1'b0, 1'b0);
+    push(2, texture(96, 32));
+    wait_idle();
+    drain(100000.0);
+    check(seen_stuck[2] > 0, "stream 2: no stuck event for the frame before the rx reset");
     check_registers();
   endtask
 
