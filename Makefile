@@ -168,3 +168,4 @@ clean-flow:
 
 -include flow/backend.mk
 include tests/scan_shift/scan_shift.mk
+include tests/formal/formal.mk

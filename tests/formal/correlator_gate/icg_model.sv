@@ -1,0 +1,23 @@
+// ----------------------------------------------------------------------------
+// icg_model.sv : clock gate cell for the gate proof
+// ----------------------------------------------------------------------------
+
+// The enable is latched while CLK is low, as in the kit's ICG cell.
+module ICGx1_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latch;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latch = ENA || SE;
+    end
+  end
+
+  assign GCLK = CLK && enable_latch;
+
+endmodule

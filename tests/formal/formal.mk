@@ -1,0 +1,30 @@
+# ----------------------------------------------------------------------------
+# formal.mk : equivalence proofs of surviving mutants
+# ----------------------------------------------------------------------------
+
+FORMAL_DIR    ?= $(BUILD_DIR)/formal
+FORMAL_PROOFS := lane_valid correlator_gate column_read
+
+.PHONY: formal formal-cases
+
+# Each proof must end in PASS. An undecided proof or a time-out fails.
+formal:
+	@mkdir -p $(FORMAL_DIR)
+	@for proof in $(FORMAL_PROOFS); do \
+	    tests/formal/run.sh $$proof $(FORMAL_DIR)/$$proof || exit 1; \
+	done
+
+# Each proof must reject a mutation that changes an output.
+formal-cases:
+	@mkdir -p $(FORMAL_DIR)/cases
+	@for proof in $(FORMAL_PROOFS); do \
+	    for case in tests/cases/formal/$$proof*.mutation; do \
+	        name=$$(basename $$case .mutation); \
+	        if tests/formal/run.sh $$proof $(FORMAL_DIR)/cases/$$name $$case; then \
+	            echo "case $$name: the proof passed a mutation that changes an output"; exit 1; \
+	        fi; \
+	        grep -q "DONE (FAIL" $(FORMAL_DIR)/cases/$$name/sby.log \
+	            || { echo "case $$name: no counterexample"; exit 1; }; \
+	        echo "case $$name: rejected"; \
+	    done; \
+	done
