@@ -163,75 +163,71 @@ module correlator_gate_miter (
   assign count = u_original.count;
 
   always_comb begin
-    begin
-      assert (state <= FINISH);
-      assert ((u_original.flight_old & ~u_original.flight_valid) == 3'd0);
-      assert (u_original.result_valid == u_original.job_done);
-      if (u_original.job_done) begin
-        assert (state == IDLE);
+    assert (state <= FINISH);
+    assert ((u_original.flight_old & ~u_original.flight_valid) == 3'd0);
+    assert (u_original.result_valid == u_original.job_done);
+    if (u_original.job_done) begin
+      assert (state == IDLE);
+    end
+    if ((state == IDLE) && !u_original.job_done) begin
+      assert (!u_original.vector);
+    end
+    if (state == NORM) begin
+      for (int n = 0; n < 5; n++) begin
+        assert (u_original.norm_valid[n] == ((count > 5'(n)) && (count - 5'(n) - 5'd1 < 5'd17)));
       end
-      if ((state == IDLE) && !u_original.job_done) begin
-        assert (!u_original.vector);
-      end
-      if (state == NORM) begin
-        for (int n = 0; n < 5; n++) begin
-          assert (u_original.norm_valid[n] == ((count > 5'(n)) && (count - 5'(n) - 5'd1 < 5'd17)));
-        end
-      end else begin
-        assert (u_original.norm_valid == 5'd0);
-      end
-      if (state == DRAIN) begin
-        assert ((count == 5'd0) || (!u_original.lane_valid && !u_original.flight_valid[0]));
-        assert ((count <= 5'd1) || (!u_original.difference_valid && (u_original.flight_valid[1:0] == 2'd0)));
-        assert ((count <= 5'd2) || (u_original.flight_valid == 3'd0));
-      end
-      if ((state == IDLE) || (state == SETUP) || (state == NORM) || (state == FINISH)) begin
-        assert (u_original.flight_valid == 3'd0);
-      end
-      if ((state == IDLE) || (state == SETUP) || (state == PRIME) || (state == NORM) || (state == FINISH)) begin
-        assert (!u_original.lane_valid && !u_original.difference_valid);
-      end
+    end else begin
+      assert (u_original.norm_valid == 5'd0);
+    end
+    if (state == DRAIN) begin
+      assert ((count == 5'd0) || (!u_original.lane_valid && !u_original.flight_valid[0]));
+      assert ((count <= 5'd1) || (!u_original.difference_valid && (u_original.flight_valid[1:0] == 2'd0)));
+      assert ((count <= 5'd2) || (u_original.flight_valid == 3'd0));
+    end
+    if ((state == IDLE) || (state == SETUP) || (state == NORM) || (state == FINISH)) begin
+      assert (u_original.flight_valid == 3'd0);
+    end
+    if ((state == IDLE) || (state == SETUP) || (state == PRIME) || (state == NORM) || (state == FINISH)) begin
+      assert (!u_original.lane_valid && !u_original.difference_valid);
     end
   end
 
   // ------------------------------------------------------------- equal state and outputs
   always_comb begin
-    begin
 `include "equal.svh"
-      if (u_original.lane_valid) begin
-        assert (u_original.lane_cur == u_mutant.lane_cur);
-        assert (u_original.lane_old == u_mutant.lane_old);
-        assert (u_original.lane_ok == u_mutant.lane_ok);
-      end
-      if (u_original.difference_valid) begin
-        assert (u_original.difference == u_mutant.difference);
-      end
-      if (u_original.norm_valid[0]) begin
-        assert (u_original.visit_sum == u_mutant.visit_sum);
-        assert (u_original.visit_overlap == u_mutant.visit_overlap);
-      end
-      if (u_original.norm_valid[1]) begin
-        assert (u_original.multiplicand == u_mutant.multiplicand);
-        assert (u_original.multiplicand_triple == u_mutant.multiplicand_triple);
-        assert (u_original.multiplier == u_mutant.multiplier);
-      end
-      if (u_original.norm_valid[2]) begin
-        assert (u_original.product_quarter == u_mutant.product_quarter);
-      end
-      if (u_original.norm_valid[3]) begin
-        assert (u_original.product_half == u_mutant.product_half);
-      end
-      if (u_original.norm_valid[4]) begin
-        assert (u_original.norm == u_mutant.norm);
-      end
-      for (int n = 0; n < 5; n++) begin
-        if (u_original.norm_valid[n]) begin
-          assert (u_original.norm_shift[n] == u_mutant.norm_shift[n]);
-          assert (u_original.norm_qualifies[n] == u_mutant.norm_qualifies[n]);
-        end
-      end
-      assert (original == mutant);
+    if (u_original.lane_valid) begin
+      assert (u_original.lane_cur == u_mutant.lane_cur);
+      assert (u_original.lane_old == u_mutant.lane_old);
+      assert (u_original.lane_ok == u_mutant.lane_ok);
     end
+    if (u_original.difference_valid) begin
+      assert (u_original.difference == u_mutant.difference);
+    end
+    if (u_original.norm_valid[0]) begin
+      assert (u_original.visit_sum == u_mutant.visit_sum);
+      assert (u_original.visit_overlap == u_mutant.visit_overlap);
+    end
+    if (u_original.norm_valid[1]) begin
+      assert (u_original.multiplicand == u_mutant.multiplicand);
+      assert (u_original.multiplicand_triple == u_mutant.multiplicand_triple);
+      assert (u_original.multiplier == u_mutant.multiplier);
+    end
+    if (u_original.norm_valid[2]) begin
+      assert (u_original.product_quarter == u_mutant.product_quarter);
+    end
+    if (u_original.norm_valid[3]) begin
+      assert (u_original.product_half == u_mutant.product_half);
+    end
+    if (u_original.norm_valid[4]) begin
+      assert (u_original.norm == u_mutant.norm);
+    end
+    for (int n = 0; n < 5; n++) begin
+      if (u_original.norm_valid[n]) begin
+        assert (u_original.norm_shift[n] == u_mutant.norm_shift[n]);
+        assert (u_original.norm_qualifies[n] == u_mutant.norm_qualifies[n]);
+      end
+    end
+    assert (original == mutant);
   end
 
 endmodule

@@ -1,0 +1,186 @@
+.. ----------------------------------------------------------------------------
+.. mutants.rst : surviving mutants of the sign-off mutation check
+.. ----------------------------------------------------------------------------
+
+=============================================
+Mutants: better tests and equivalence proofs
+=============================================
+
+1. Starting point
+=================
+
+The sign-off mutation check draws 30 mutants over all modules and 20 more
+in control logic, and the bench must catch 26 and 14 of them. On the
+frozen RTL the bench caught 26 of 30 and 17 of 20. The draw depends only
+on the RTL text, so the unchanged RTL gives the same 50 mutants in every
+run. The seven survivors were:
+
+=====  ==================================  =====================================================
+No.    Place                               Mutation (sign-off's own wording, shortened)
+=====  ==================================  =====================================================
+12     ``rtl/ffd_rf_2p128.sv:59``          stream 3's column-buffer file: read_pending stuck at
+                                           1 as the enable of ``read_data <= macro_data``
+19     ``rtl/ffd_icg.sv:12``               correlator clock gate: ``enable`` stuck at 1 at the
+                                           cell's ENA pin (line 14)
+29     ``rtl/ffd_correlator.sv:234``       ``cur1_ok`` stuck at 1 in ``cur1_ok &&
+                                           window_ok[first_shift + l - 16]`` (lane_ok)
+30     ``rtl/ffd_unpack.sv:131``           bit 1 of ``tag[port_stream] + 2'd1`` stuck at 0
+                                           (tag_now)
+98     ``rtl/ffd_decision.sv:352``         ``frame_done[s] && frame_decided[s]`` inverted as the
+                                           enable of stream 2's last_moving
+100    ``rtl/ffd_history.sv:80``           ``rx_reset || drop`` stuck at 0 in ``rx_reset || drop
+                                           || restart`` (stream 2's abort)
+103    ``rtl/ffd_decision.sv:205``         ``picked_valid`` inverted as the enable of
+                                           scored_frozen_k
+=====  ==================================  =====================================================
+
+2. Better tests
+===============
+
+Four survivors change an output that the specification defines, and each
+now fails a bench run. The bench changes are checks inside existing runs.
+
+Mutant 98 copies the engine's running count of moving tiles into the mov
+field of STREAM2_TILES whenever no decided frame ends, so the field shows a
+part count in the middle of a frame. The bench read it only at idle, when the running count
+equals the last frame's. test=stuck now reads STREAMn_TILES of every stream
+between the tile rows of the third frames. Stream 2 must still read rep 0
+and mov 15 of frame 2 (B after A), and the mutant reads mov 0.
+
+Mutant 103 loads FROZEN_K of the classification pipeline one frame late,
+so a frame is classified with the FROZEN_K of the frame classified before
+it. Every run kept FROZEN_K constant. test=scenes now writes FROZEN_K 15
+after its two moving streams have run K frames and sends one more static
+frame on stream 3, which must be parked. The mutant classifies it with the
+old K of 2 and reports frozen.
+
+Mutant 100 stops an rx reset from aborting the history engine's frame in
+progress, so the engine aborts only when tile 0 of the next frame arrives
+and raises INCOMPLETE a second time. The bench reset mid-frame only before
+the first tile row reached the engine, or read ERROR before it was cleared.
+test=resets now resets rx after stream 2's first tile row, clears ERROR and
+reads it again after the first tile row of the next frame, which must find
+INCOMPLETE clear.
+
+Mutant 30 makes the frame tag count modulo 2. It was listed as changing no
+defined output, but an rx reset between a frame's last tile record and the
+end of its last column line reaches it. The engine decides the frame and
+waits for its correlation, which never comes because the reset discards
+the line. Tags restart at 0 after the reset, so the first frame after it
+carries tag 1, and with two-bit tags it only matches a waiting frame of
+tag 1. test=resets now cuts stream 2's third frame after a reset (tag 3)
+9 ns after its last word and then sends a frame shifted by two bins. The
+stuck event of the cut frame must arrive, and its class event may be lost,
+but the mutant sends it with the shifted frame's x = -2 instead of 0. The
+window was found by simulation: resets 4 to 16 ns after the word hit it,
+and from about 26 ns the frame is correlated in full. Seeds 1, 2 and 3 all
+kill the mutant.
+
+The following table gives each new check and the run that kills the mutant.
+
+======  ==============  ==============================================================
+No.     Run             Check
+======  ==============  ==============================================================
+98      test=stuck      STREAMn_TILES in the middle of a frame
+103     test=scenes     FROZEN_K written between two streams' frames
+100     test=resets     ERROR after the first tile row of the next frame
+30      test=resets     stream 2 frame 3: shift of its class event
+======  ==============  ==============================================================
+
+3. Equivalence proofs
+=====================
+
+The three other survivors change no output, and each is shown equivalent by
+an SBY proof in ``tests/formal/<name>/``. ``tests/formal/mutate.py`` makes
+the mutated module from the RTL file by the edit in the proof's
+``mutation`` file, renamed with ``_mutant``, and stops when the edited text
+is not found exactly once on its line. A miter drives the original and the
+mutated design with the same inputs and asserts that every output agrees in
+every cycle. Both copies start from zeros with reset high in the first
+cycle. ``tests/formal/state.sh`` lists every register of the module and
+asserts that both copies hold the same value, which makes equal state the
+induction hypothesis. Registers that the proof lists as unequal are
+compared only where they are read. Invariants of the original then carry the argument
+for the mutated term. The cone holds the correlator's 23-bit sums and
+64-bit RAM data, so the proofs run on smtbmc with z3 (k-induction). The following table
+gives each proof, its induction depth and its time on one thread.
+
+==================  ====  ====================================================  =====  =======
+Proof               No.   Level and argument                                    Depth  Time
+==================  ====  ====================================================  =====  =======
+lane_valid          29    correlator at LANES = 4. A lane wraps to bin i + 1    2      115 s
+                          only at first_shift 14 to 16, and the invariants
+                          tie first_shift to the position modulo 4, so this
+                          never happens at the last position, which is
+                          3 mod 4 because a vector holds 4 x COLS or 4 x ROWS
+                          bins. Then cur1 is always valid there.
+correlator_gate     19    the correlator behind its ICG, against one on the     6      117 s
+                          free-running clock (multiclock, with a latch model
+                          of the ICG). With the gate closed the correlator is
+                          idle with its pipelines empty, and the extra edges
+                          reload only lane, difference and normalization
+                          registers that are read again only after a job has
+                          refilled them.
+column_read         12    projection builder with its four column-buffer        8      18 s
+                          files. The builder reads a file word three cycles
+                          after the request (META step 2, odd WORDS steps),
+                          when both copies have just loaded the same macro
+                          word, and never at another time.
+==================  ====  ====================================================  =====  =======
+
+``make formal`` runs the three proofs and fails unless each ends in PASS,
+and an undecided proof or a time-out fails. ``make formal-cases`` runs each
+proof on a mutation from ``tests/cases/formal/`` that does change an
+output, and each must end in FAIL with a counterexample. The following
+table gives the cases and the step of the first failed assertion.
+
+=============================  ======================================================  ============
+Case                           Mutation                                                Result
+=============================  ======================================================  ============
+lane_valid_reset               the correlator's read order starts on the current       step 1
+                               vector (prefer_old resets to 0)
+correlator_gate_closed         the clock gate never opens                              step 3
+column_read_early              stream 3's read data loads on read_q, a cycle early     step 7
+=============================  ======================================================  ============
+
+The proofs assume what the design around the module guarantees. The
+correlator proofs take COLS 8 to 30 and ROWS 2 to 24 with each job, as the
+GRID register allows. The column-read proof cuts the macros and gives both
+copies the same free word from each in every cycle, which covers any read
+data and the undefined output between reads; the register equality makes
+the macro pins equal in both copies. Its write sides are tied off, because
+they reach only the cut macros. An index past the end of a vector reads 0
+in both copies. The ICG model is the project's own latch and AND, written
+from the cell's function.
+
+4. Results
+==========
+
+The following table compares the sign-off mutation check before and after,
+with `signoff run signoff/rocroi_ffd.toml --only bench,coverage,mutants -j 2`.
+
+===========================  ================  ================
+Figure                       Before            After
+===========================  ================  ================
+all modules                  26 of 30          27 of 30
+control logic                17 of 20          20 of 20
+line and branch coverage     99.2% and 97.8%   99.2% and 97.8%
+bench simulated time         7.06 ms           7.37 ms
+===========================  ================  ================
+
+The sign-off command still counts mutants 12, 19 and 29 as survivors,
+because its own proof, which cuts instances and compares the whole block,
+does not decide them within its minute. They are settled by the proofs
+above. The bench's simulated time grew by 0.31 ms (4.4%), worth about 2 s
+of the 45 s that run 08 measured. In this run the seven runs took 65 s
+on a machine with a load average of about 21 on 15 cores.
+
+5. Open points
+==============
+
+Mutant 30 shows a weakness of the RTL that the bench does not test. A frame
+whose tag is 1 (the fifth, ninth and so on after an rx reset) and whose last
+column line an rx reset discards would take the shift of the first frame
+after the reset, because that frame also carries tag 1. The bench cuts a
+frame of tag 3, where the RTL is right. The RTL is frozen, so this is
+listed and not changed.

@@ -31,7 +31,8 @@ check of the command (`--only`, listed in runs/07_first_full_pass.rst):
 routing, DRC (80 of 400 windows), LVS, power, IR drop, equivalence,
 crossings, exceptions and constraints pass, and slack, clocks and
 electrical stay open with the same figures as run 08. The bench, coverage,
-mutant and RTL checks do not read the layout and were last run on run 08.
+mutant and RTL checks do not read the layout and were last run on run 08,
+and the bench, coverage and mutants again with the mutant tests.
 Sign-off figures below come from run 09 on commit a01e1d9 unless they name
 run 08 (commit 522a349), and runs/signoff.csv holds them.
 
@@ -73,8 +74,8 @@ measured value.
 | Static IR drop | 3% per rail | 1.26% on VDD and 1.17% on VSS, ideal supplies at the M7 pins | run 09, sign-off ir |
 | DRC, LVS | clean | both pass; DRC ran on 80 of the 400 windows | run 09, sign-off lvs and drc |
 | Line and branch coverage | 90% | 99.2% and 97.8% | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 | 26 of 30 and 17 of 20 | sign-off mutants |
-| Bench run time | under 40 s | 45 s in run 08 (39 to 57 s, depending on the load) | sign-off bench |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30 and 20 of 20; the 3 survivors are proven equivalent | sign-off mutants, make formal |
+| Bench run time | under 40 s | 45 s in run 08 (39 to 57 s, depending on the load); 65 s at a load average of 21 with the mutant tests, which add 4.4% of simulated time | sign-off bench |
 
 SRAM timing rests on typical-only Liberty, so every slack that involves an
 SRAM is an estimate.
@@ -111,12 +112,12 @@ against the plan, and the bench run time.
 Known weaknesses: at LANES = 4 the specification's worst-case correlation
 bound fails for grids of 8 x 22 to 8 x 24 and 9 x 24 (a frame can then
 overrun if one stream sends at the full link rate while all four end their
-frames together). Four of the 30 mutants survive: a read-data register
-enable and the correlator clock-gate enable, which change no defined
-output, a lane-valid term that LANES = 4 never reaches, and a tag bit that
-no legal input reaches. Three of the 20 control mutants survive, two in
-the frame decision (rtl/ffd_decision.sv, lines 205 and 352) and one in the
-history's drop term (rtl/ffd_history.sv, line 80). Resets hit 12
+frames together). Three of the 30 mutants survive the bench: a read-data
+register enable, the correlator clock-gate enable and a lane-valid term
+that LANES = 4 never reaches. `make formal` proves each equivalent to the
+RTL, but the sign-off command still counts them (runs/mutants.rst). An rx
+reset that discards the last column line of a frame with tag 1 lets that
+frame take the shift of the first frame after the reset. Resets hit 12
 stratified offsets of a crossing transfer per run, not every cycle. The
 sign-off DRC ran on 80 of the die's 400 windows. The scan shift simulation
 has no cell delays, so shift timing rests on STA in shift mode. The repair
@@ -142,6 +143,7 @@ repository.
 | `make cts route eco finish` | clock trees, global and detailed route, repair on the routed database, fill, GDS and picture |
 | `make signoff`, `make views` | sign-off run and own checks on the final database, hand-off views |
 | `make clock-report`, `make scan-shift`, `make scan-shift-cases` | clock skew and insertion per domain and mode, scan shift simulation and its spoiled netlists |
+| `make formal`, `make formal-cases` | equivalence proofs of the surviving mutants, and each proof on a mutation it must reject |
 | `python3 -m pytest -q tests` | reference-model tests |
 | `signoff run signoff/rocroi_ffd.toml --only lock,design,bench` | the testbench on the RTL |
 | `bash .ci/run` | the continuous-integration checks |
