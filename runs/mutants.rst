@@ -100,10 +100,11 @@ every cycle. Both copies start from zeros with reset high in the first
 cycle. ``tests/formal/state.sh`` lists every register of the module and
 asserts that both copies hold the same value, which makes equal state the
 induction hypothesis. Registers that the proof lists as unequal are
-compared only where they are read. Invariants of the original then carry the argument
-for the mutated term. The cone holds the correlator's 23-bit sums and
-64-bit RAM data, so the proofs run on smtbmc with z3 (k-induction). The following table
-gives each proof, its induction depth and its time on one thread.
+compared only where they are read. Invariants of the original then carry
+the argument for the mutated term. The cone holds the correlator's 23-bit
+sums and 64-bit RAM data, so the proofs run on smtbmc with z3
+(k-induction). The following table gives each proof, its induction depth
+and its time on one thread.
 
 ==================  ====  ====================================================  =====  =======
 Proof               No.   Level and argument                                    Depth  Time
