@@ -56,6 +56,20 @@ repair_timing -hold -hold_margin 5 -max_buffer_percent 3
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/congestion_incremental.rpt
+
+# The legalizer's moves and the incremental reroute cost setup again: run 11's repair had reached
+# -33.4 ps at SS, and the rerouted database read -406.4 ps, with a gate on a detoured net at 394 ps.
+# A second repair works on the rerouted nets.
+estimate_parasitics -global_routing
+foreach corner {SS FF} {
+    puts [format "FIGURE global_route_rerouted_setup_wns_%s_ps %.1f" $corner [sta::worst_slack -corner $corner -max]]
+}
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 5
+repair_timing -hold -hold_margin 5 -max_buffer_percent 1
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/congestion_incremental_second.rpt
 puts "FIGURE global_route_repair_s [expr {[clock seconds] - $stage_start}]"
 
 # ----------------------------------------------------------------------------
