@@ -61,8 +61,14 @@ module ffd_correlator #(
   logic [6:0] vector_length;
   logic [4:0] words;
 
-  assign vector_length = vector ? {rows, 2'b00} : {cols, 2'b00};
-  assign words         = vector ? rows : cols;
+  // The vector's length gates the window's shift enable, so it comes from a register. SETUP
+  // loads it one cycle before PRIME first reads it, and it holds until the next SETUP.
+  always_ff @(posedge clk) begin
+    if (state == SETUP) begin
+      vector_length <= vector ? {rows, 2'b00} : {cols, 2'b00};
+      words         <= vector ? rows : cols;
+    end
+  end
 
   assign job_start = (state == IDLE) && job_valid;
   assign busy      = (state != IDLE) || job_done;

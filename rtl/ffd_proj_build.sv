@@ -68,8 +68,30 @@ module ffd_proj_build
   logic [6:0] write_end;
 
   assign eligible = line_valid[scan] && !correlation_pending[scan] && !rx_reset;
-  assign partials = line_read_data[stream];
   assign meta     = partials[$bits(line_meta_t)-1:0];
+
+  // ------------------------------------------------------------- column buffer select
+  // Each column buffer has its own copy of the stream select, loaded with stream and driving
+  // only that buffer's read data and read request. The copies sit at the buffers on the south
+  // edge, so the wire north carries registered read data instead of a select that went south first.
+  logic [STREAMS-1:0] read_select;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_select <= STREAMS'(1);
+    end else if ((state == IDLE) && eligible) begin
+      for (int s = 0; s < STREAMS; s++) begin
+        read_select[s] <= (scan == 2'(s));
+      end
+    end
+  end
+
+  always_comb begin
+    partials = '0;
+    for (int s = 0; s < STREAMS; s++) begin
+      partials = partials | (line_read_data[s] & {64{read_select[s]}});
+    end
+  end
 
   logic meta_start;
   logic meta_continue;
@@ -179,12 +201,14 @@ module ffd_proj_build
   always_comb begin
     line_read      = '0;
     line_read_word = '0;
-    if ((state == IDLE) && eligible) begin
-      line_read[scan]      = 1'b1;
-      line_read_word[scan] = 5'd31;
-    end else if (column_read) begin
-      line_read[stream]      = 1'b1;
-      line_read_word[stream] = read_word;
+    for (int s = 0; s < STREAMS; s++) begin
+      if ((state == IDLE) && eligible && (scan == 2'(s))) begin
+        line_read[s]      = 1'b1;
+        line_read_word[s] = 5'd31;
+      end else if (column_read && read_select[s]) begin
+        line_read[s]      = 1'b1;
+        line_read_word[s] = read_word;
+      end
     end
   end
 
@@ -356,6 +380,8 @@ module ffd_proj_build
   assert property (@(posedge clk) disable iff (reset) !(frame_end && (job_count == 3'd4)));
   assert property (@(posedge clk) disable iff (reset)
                    !(correlator_busy && (state == WORDS) && (stream == correlator_stream)));
+  select_copies: assert property (@(posedge clk) disable iff (reset)
+                   read_select == (STREAMS'(1) << stream));
 
   // ------------------------------------------------------------- projection RAMs
   for (genvar s = 0; s < STREAMS; s++) begin : gen_stream
