@@ -517,4 +517,8 @@ module ffd_correlator #(
   assign result_tag     = tag;
   assign result_has_old = has_old;
 
+  length_loaded: assert property (@(posedge clk) disable iff (reset)
+    !(state inside {PRIME, RUN, DRAIN, NORM}) ||
+    ((vector_length == (vector ? {rows, 2'b00} : {cols, 2'b00})) && (words == (vector ? rows : cols))));
+
 endmodule
