@@ -148,8 +148,11 @@ module ffd_col_buffer (
   end
 
   // ------------------------------------------------------------- register file
-  // Slot s holds words 32 x s to 32 x s + 31.
-  ffd_rf_2p128 u_file (
+  // Slot s holds words 32 x s to 32 x s + 31. Read data is zero except in the cycle after
+  // a word arrives, so the core can OR the four buffers' words without a select.
+  ffd_rf_2p128 #(
+    .HOLD_READ_DATA (1'b0)
+  ) u_file (
     .write_clk     (wr_clk),
     .write_reset   (wr_reset),
     .write         (write && wr_open),

@@ -70,26 +70,13 @@ module ffd_proj_build
   assign eligible = line_valid[scan] && !correlation_pending[scan] && !rx_reset;
   assign meta     = partials[$bits(line_meta_t)-1:0];
 
-  // ------------------------------------------------------------- column buffer select
-  // Each column buffer has its own copy of the stream select, loaded with stream and driving
-  // only that buffer's read data and read request. The copies sit at the buffers on the south
-  // edge, so the wire north carries registered read data instead of a select that went south first.
-  logic [STREAMS-1:0] read_select;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      read_select <= STREAMS'(1);
-    end else if ((state == IDLE) && eligible) begin
-      for (int s = 0; s < STREAMS; s++) begin
-        read_select[s] <= (scan == 2'(s));
-      end
-    end
-  end
-
+  // A column buffer drives its read data only in the cycle after the word arrives, so the
+  // four buffers are ORed without the stream select. The select would otherwise run to the
+  // south edge and the selected word back north within one cycle.
   always_comb begin
     partials = '0;
     for (int s = 0; s < STREAMS; s++) begin
-      partials = partials | (line_read_data[s] & {64{read_select[s]}});
+      partials = partials | line_read_data[s];
     end
   end
 
@@ -201,14 +188,12 @@ module ffd_proj_build
   always_comb begin
     line_read      = '0;
     line_read_word = '0;
-    for (int s = 0; s < STREAMS; s++) begin
-      if ((state == IDLE) && eligible && (scan == 2'(s))) begin
-        line_read[s]      = 1'b1;
-        line_read_word[s] = 5'd31;
-      end else if (column_read && read_select[s]) begin
-        line_read[s]      = 1'b1;
-        line_read_word[s] = read_word;
-      end
+    if ((state == IDLE) && eligible) begin
+      line_read[scan]      = 1'b1;
+      line_read_word[scan] = 5'd31;
+    end else if (column_read) begin
+      line_read[stream]      = 1'b1;
+      line_read_word[stream] = read_word;
     end
   end
 
@@ -380,8 +365,10 @@ module ffd_proj_build
   assert property (@(posedge clk) disable iff (reset) !(frame_end && (job_count == 3'd4)));
   assert property (@(posedge clk) disable iff (reset)
                    !(correlator_busy && (state == WORDS) && (stream == correlator_stream)));
-  select_copies: assert property (@(posedge clk) disable iff (reset)
-                   read_select == (STREAMS'(1) << stream));
+
+  // Every word that the sequencer takes was read three cycles earlier from its own stream alone.
+  read_three_before: assert property (@(posedge clk) disable iff (reset)
+    !(((state == META) && (step == 7'd2)) || partial_ready) || ($past(line_read, 3) == (STREAMS'(1) << stream)));
 
   // ------------------------------------------------------------- projection RAMs
   for (genvar s = 0; s < STREAMS; s++) begin : gen_stream

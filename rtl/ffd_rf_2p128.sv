@@ -2,7 +2,9 @@
 // ffd_rf_2p128.sv : registered wrapper of the 128x64 two-port register file
 // ----------------------------------------------------------------------------
 
-module ffd_rf_2p128 (
+module ffd_rf_2p128 #(
+  parameter bit HOLD_READ_DATA = 1'b1
+) (
   input  logic        write_clk,
   input  logic        write_reset,
   input  logic        write,
@@ -57,6 +59,8 @@ module ffd_rf_2p128 (
     end
     if (read_pending) begin
       read_data <= macro_data;
+    end else if (!HOLD_READ_DATA) begin
+      read_data <= '0;
     end
   end
 
