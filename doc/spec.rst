@@ -480,18 +480,18 @@ gives six times the slack.
 
 Timing closes at SS against 888 ps for core_clk with SRAM reads of 240 ps
 after derate. Every macro has registers on its address, data and control
-inputs and on its read data, placed at its pins. Two long paths are cut by
-copied or preloaded registers instead of pipeline stages, so no cycle count
-depends on them. Each column buffer has its own copy of the projection
-builder's stream select, which gates that buffer's read data and read
-request, so the read data crosses the block from registers. The correlator
-loads each vector's length into a register when it sets the vector up,
-because the length gates the shift enable of the whole bin window. Per
-domain and mode the tree has at most 80 ps of skew and 350 ps of insertion
-delay from pin to flop or macro. Shift binds, since scan_clk enters on the
-west edge about 220 um from the mid-edge muxes, so the insertion budget at
-SS is split into at most 80 ps of scan_clk feed, 60 ps of mux and gate, and
-210 ps of tree below the mux.
+inputs and on its read data, placed at its pins. Two long paths are cut
+without a pipeline stage, so no cycle count depends on them. A column
+buffer's read data register reads zero except in the cycle after a word
+arrives, which is the cycle in which the core takes it, so the core combines
+the four buffers by OR and its stream select stays on the north side. The
+correlator loads each vector's length into a register when it sets the
+vector up, because the length gates the shift enable of the whole bin
+window. Per domain and mode the tree has at most 80 ps of skew and 350 ps of
+insertion delay from pin to flop or macro. Shift binds, since scan_clk
+enters on the west edge about 220 um from the mid-edge muxes, so the
+insertion budget at SS is split into at most 80 ps of scan_clk feed, 60 ps
+of mux and gate, and 210 ps of tree below the mux.
 
 7.3 Area and outline
 --------------------
