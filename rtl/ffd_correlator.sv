@@ -58,14 +58,17 @@ module ffd_correlator #(
   logic [4:0] rows;
   logic [1:0] tag;
   logic       vector;
+  logic [6:0] setup_length;
   logic [6:0] vector_length;
   logic [4:0] words;
+
+  assign setup_length = vector ? {rows, 2'b00} : {cols, 2'b00};
 
   // The vector's length gates the window's shift enable, so it comes from a register. SETUP
   // loads it one cycle before PRIME first reads it, and it holds until the next SETUP.
   always_ff @(posedge clk) begin
     if (state == SETUP) begin
-      vector_length <= vector ? {rows, 2'b00} : {cols, 2'b00};
+      vector_length <= setup_length;
       words         <= vector ? rows : cols;
     end
   end
@@ -172,28 +175,34 @@ module ffd_correlator #(
   logic                    advance;
   logic                    old_ready;
   logic                    cur_ready;
+  logic                    old_exhausted;
+  logic                    cur_exhausted;
   logic                    prime_step;
   logic                    run_step;
   logic                    shift_old;
   logic                    shift_cur;
 
   assign advance    = ({1'b0, first_shift} + 6'(LANES)) >= 6'(SHIFTS);
-  assign old_ready  = (old_next >= {1'b0, vector_length}) || old_available;
-  assign cur_ready  = (cur_next >= {1'b0, vector_length}) || cur_available;
+  assign old_ready  = old_exhausted || old_available;
+  assign cur_ready  = cur_exhausted || cur_available;
   assign prime_step = (state == PRIME) && old_ready && ((count >= 5'd2) || cur_ready);
   assign run_step   = (state == RUN) && (!advance || (old_ready && cur_ready));
   assign shift_old  = prime_step || (run_step && advance);
   assign shift_cur  = (prime_step && (count < 5'd2)) || (run_step && advance);
-  assign old_pop    = shift_old && (old_next < {1'b0, vector_length});
-  assign cur_pop    = shift_cur && (cur_next < {1'b0, vector_length});
+  assign old_pop    = shift_old && !old_exhausted;
+  assign cur_pop    = shift_cur && !cur_exhausted;
 
+  // Each feed's end of vector is compared one step ahead and kept in a register, so that no
+  // comparison stands in front of the window's shift enable.
   always_ff @(posedge clk) begin
     if (state == SETUP) begin
-      window_ok <= '0;
-      cur0_ok   <= 1'b0;
-      cur1_ok   <= 1'b0;
-      cur_next  <= 8'd0;
-      old_next  <= 8'd0;
+      window_ok     <= '0;
+      cur0_ok       <= 1'b0;
+      cur1_ok       <= 1'b0;
+      cur_next      <= 8'd0;
+      old_next      <= 8'd0;
+      old_exhausted <= (setup_length == 7'd0);
+      cur_exhausted <= (setup_length == 7'd0);
     end else begin
       if (shift_old) begin
         window[WINDOW-2:0]    <= window[WINDOW-1:1];
@@ -201,13 +210,15 @@ module ffd_correlator #(
         window[WINDOW-1]      <= old_bin;
         window_ok[WINDOW-1]   <= old_pop;
         old_next              <= old_next + 8'd1;
+        old_exhausted         <= (8'(old_next + 8'd1) >= {1'b0, vector_length});
       end
       if (shift_cur) begin
-        cur0     <= cur1;
-        cur0_ok  <= cur1_ok;
-        cur1     <= cur_bin;
-        cur1_ok  <= cur_pop;
-        cur_next <= cur_next + 8'd1;
+        cur0          <= cur1;
+        cur0_ok       <= cur1_ok;
+        cur1          <= cur_bin;
+        cur1_ok       <= cur_pop;
+        cur_next      <= cur_next + 8'd1;
+        cur_exhausted <= (8'(cur_next + 8'd1) >= {1'b0, vector_length});
       end
     end
   end
@@ -519,6 +530,11 @@ module ffd_correlator #(
 
   length_loaded: assert property (@(posedge clk) disable iff (reset)
     !(state inside {PRIME, RUN, DRAIN, NORM}) ||
-    ((vector_length == (vector ? {rows, 2'b00} : {cols, 2'b00})) && (words == (vector ? rows : cols))));
+    ((vector_length == setup_length) && (words == (vector ? rows : cols))));
+
+  feeds_exhausted: assert property (@(posedge clk) disable iff (reset)
+    !(state inside {PRIME, RUN, DRAIN, NORM}) ||
+    ((old_exhausted == (old_next >= {1'b0, vector_length})) &&
+     (cur_exhausted == (cur_next >= {1'b0, vector_length}))));
 
 endmodule
