@@ -21,7 +21,9 @@ The architecture plan was reviewed before design work by reviewers who had
 only the requirements and the plan. They worked concrete cases through it and
 reported only faults that they could show. A second review of the
 specification found five more faults, all of them fixed in the
-specification. Each fix in the table below is in the specification.
+specification. Each fix in the table below is in the specification. Rows
+from T1 on record changes to the RTL after its freeze, each with the report
+that asked for it.
 
 2. Findings
 ===========
@@ -231,3 +233,27 @@ needed.
        Bench run test=config (presetn alone: defaults read back, an 8 x 2
        frame gets FRAME_ERR on the default grid, the core uses the default
        ACT_THRESH).
+   * - T1
+     - Setup at SS on the routed database of run 09 misses by up to
+       107.7 ps. The projection builder's stream select register drives the
+       select of the four column buffers' read data on the south edge, and
+       the selected word returns north to the partial adders, the row sums
+       and the line sequencer in the same cycle (132 endpoints). In the
+       correlator the vector flag is decoded into the vector length and
+       compared with each feed's bin count in front of the shift enable of
+       the bin window, about 300 flops (78 endpoints).
+     - Serious
+     - A column buffer's read data register reads zero except in the cycle
+       after a word arrives, and the projection builder ORs the four
+       buffers, so its stream select stays on the north side. The
+       correlator holds the vector length and each feed's end of vector in
+       registers. No cycle count changes.
+     - RTL assertions in every bench run: each word that the sequencer
+       takes was read three cycles earlier from its own stream alone, and
+       the correlator's registers equal the values that they replace from
+       PRIME to NORM. Bench 13 of 13 with correlation and stuck latency
+       cycles unchanged (2,610 and 14), coverage 99.2% of lines and 97.8%
+       of branches, mutants 28 of 30 and 17 of 20. Placement of this RTL:
+       core_clk +32.0 ps (run 03: +28.0 ps), worst window path +157.3 ps
+       (+50.7 ps). Open: clock trees, routing and sign-off timing of this
+       RTL.

@@ -485,8 +485,8 @@ without a pipeline stage, so no cycle count depends on them. A column
 buffer's read data register reads zero except in the cycle after a word
 arrives, which is the cycle in which the core takes it, so the core combines
 the four buffers by OR and its stream select stays on the north side. The
-correlator loads each vector's length into a register when it sets the
-vector up, because the length gates the shift enable of the whole bin
+correlator holds each vector's length, and whether each feed has given its
+last bin, in registers, because both gate the shift enable of the whole bin
 window. Per domain and mode the tree has at most 80 ps of skew and 350 ps of
 insertion delay from pin to flop or macro. Shift binds, since scan_clk
 enters on the west edge about 220 um from the mid-edge muxes, so the

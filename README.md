@@ -37,13 +37,18 @@ run 08 (commit 522a349), and runs/signoff.csv holds them.
 
 ## RTL freeze
 
-The RTL is frozen at commit fe7836a, the last change to rtl/. Its outline,
-measured on the run-09 layout, is a die of 392.96 x 99.90 um (die_area_um2
-39,257, core area 38,197 um2). After freeze an RTL change needs a reason
-from a report, a review row or a failing test. The setup misses of run 09
-(below) are such a report, and the projection builder's stream select and
-the column buffers' peer reset are the first candidates for a register
-stage.
+The RTL was frozen at commit fe7836a. Its outline, measured on the run-09
+layout, is a die of 392.96 x 99.90 um (die_area_um2 39,257, core area
+38,197 um2). After freeze an RTL change needs a reason from a report, a
+review row or a failing test. The setup misses of run 09 (below) are such a
+report, and row T1 of the design-review record answers them without a
+change of cycle counts. The column buffers drive their read data only in
+the cycle after it arrives, so the projection builder ORs the four buffers
+and its stream select no longer runs to the south edge, and the correlator
+keeps the comparisons in front of its window's shift enable in registers.
+This RTL is placed (core_clk +32.0 ps, 64,263 instances) but not yet
+routed, so the results below are still those of run 09. The column
+buffers' peer reset remains a candidate for a register stage.
 
 ## Targets and results
 
@@ -73,7 +78,7 @@ measured value.
 | Static IR drop | 3% per rail | 1.26% on VDD and 1.17% on VSS, ideal supplies at the M7 pins | run 09, sign-off ir |
 | DRC, LVS | clean | both pass; DRC ran on 80 of the 400 windows | run 09, sign-off lvs and drc |
 | Line and branch coverage | 90% | 99.2% and 97.8% | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 | 26 of 30 and 17 of 20 | sign-off mutants |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30 and 17 of 20 (RTL of row T1) | sign-off mutants |
 | Bench run time | under 40 s | 45 s in run 08 (39 to 57 s, depending on the load) | sign-off bench |
 
 SRAM timing rests on typical-only Liberty, so every slack that involves an
@@ -111,18 +116,17 @@ against the plan, and the bench run time.
 Known weaknesses: at LANES = 4 the specification's worst-case correlation
 bound fails for grids of 8 x 22 to 8 x 24 and 9 x 24 (a frame can then
 overrun if one stream sends at the full link rate while all four end their
-frames together). Four of the 30 mutants survive: a read-data register
-enable and the correlator clock-gate enable, which change no defined
-output, a lane-valid term that LANES = 4 never reaches, and a tag bit that
-no legal input reaches. Three of the 20 control mutants survive, two in
-the frame decision (rtl/ffd_decision.sv, lines 205 and 352) and one in the
-history's drop term (rtl/ffd_history.sv, line 80). Resets hit 12
-stratified offsets of a crossing transfer per run, not every cycle. The
-sign-off DRC ran on 80 of the die's 400 windows. The scan shift simulation
-has no cell delays, so shift timing rests on STA in shift mode. The repair
-at global route reached -39.6 ps of setup on its own estimate, while the
-legalized and routed database read -151.5 ps, and the repair on the routed
-database may only size cells.
+frames together). Two of the 30 mutants survive on the RTL of row T1: the
+correlator clock-gate enable, which changes no defined output, and a
+lane-valid term that LANES = 4 never reaches. Three of the 20 control
+mutants survive, two in the frame decision (rtl/ffd_decision.sv, lines 205
+and 352) and one in the history's drop term (rtl/ffd_history.sv, line 80).
+Resets hit 12 stratified offsets of a crossing transfer per run, not every
+cycle. The sign-off DRC ran on 80 of the die's 400 windows. The scan shift
+simulation has no cell delays, so shift timing rests on STA in shift mode.
+The repair at global route reached -39.6 ps of setup on its own estimate,
+while the legalized and routed database read -151.5 ps, and the repair on
+the routed database may only size cells.
 
 ## Building
 
