@@ -529,11 +529,11 @@ module ffd_correlator #(
   assign result_has_old = has_old;
 
   length_loaded: assert property (@(posedge clk) disable iff (reset)
-    !(state inside {PRIME, RUN, DRAIN, NORM}) ||
+    (state == IDLE) || (state == SETUP) || (state == FINISH) ||
     ((vector_length == setup_length) && (words == (vector ? rows : cols))));
 
   feeds_exhausted: assert property (@(posedge clk) disable iff (reset)
-    !(state inside {PRIME, RUN, DRAIN, NORM}) ||
+    (state == IDLE) || (state == SETUP) || (state == FINISH) ||
     ((old_exhausted == (old_next >= {1'b0, vector_length})) &&
      (cur_exhausted == (cur_next >= {1'b0, vector_length}))));
 
