@@ -480,11 +480,17 @@ gives six times the slack.
 
 Timing closes at SS against 888 ps for core_clk with SRAM reads of 240 ps
 after derate. Every macro has registers on its address, data and control
-inputs and on its read data, placed at its pins. Per domain and mode the
-tree has at most 80 ps of skew and 350 ps of insertion delay from pin to
-flop or macro, at SS and FF. Shift binds, since scan_clk enters on the west
-edge about 220 um from the mid-edge muxes, so the insertion budget is split
-along the clock path (section 9.6).
+inputs and on its read data, placed at its pins. Two long paths are cut
+without a pipeline stage, so no cycle count depends on them. A column
+buffer's read data register reads zero except in the cycle after a word
+arrives, which is the cycle in which the core takes it, so the core combines
+the four buffers by OR and its stream select stays on the north side. The
+correlator holds each vector's length, and whether each feed has given its
+last bin, in registers, because both gate the shift enable of the whole bin
+window. Per domain and mode the tree has at most 80 ps of skew and 350 ps of
+insertion delay from pin to flop or macro, at SS and FF. Shift binds, since
+scan_clk enters on the west edge about 220 um from the mid-edge muxes, so the
+insertion budget is split along the clock path (section 9.6).
 
 7.3 Area and outline
 --------------------

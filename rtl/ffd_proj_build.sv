@@ -68,8 +68,17 @@ module ffd_proj_build
   logic [6:0] write_end;
 
   assign eligible = line_valid[scan] && !correlation_pending[scan] && !rx_reset;
-  assign partials = line_read_data[stream];
   assign meta     = partials[$bits(line_meta_t)-1:0];
+
+  // A column buffer drives its read data only in the cycle after the word arrives, so the
+  // four buffers are ORed without the stream select. The select would otherwise run to the
+  // south edge and the selected word back north within one cycle.
+  always_comb begin
+    partials = '0;
+    for (int s = 0; s < STREAMS; s++) begin
+      partials = partials | line_read_data[s];
+    end
+  end
 
   logic meta_start;
   logic meta_continue;
@@ -356,6 +365,10 @@ module ffd_proj_build
   assert property (@(posedge clk) disable iff (reset) !(frame_end && (job_count == 3'd4)));
   assert property (@(posedge clk) disable iff (reset)
                    !(correlator_busy && (state == WORDS) && (stream == correlator_stream)));
+
+  // Every word that the sequencer takes was read three cycles earlier from its own stream alone.
+  read_three_before: assert property (@(posedge clk) disable iff (reset)
+    !(((state == META) && (step == 7'd2)) || partial_ready) || ($past(line_read, 3) == (STREAMS'(1) << stream)));
 
   // ------------------------------------------------------------- projection RAMs
   for (genvar s = 0; s < STREAMS; s++) begin : gen_stream

@@ -38,13 +38,18 @@ run 08 (commit 522a349), and runs/signoff.csv holds them.
 
 ## RTL freeze
 
-The RTL is frozen at commit fe7836a, the last change to rtl/. Its outline,
-measured on the run-09 layout, is a die of 392.96 x 99.90 um (die_area_um2
-39,257, core area 38,197 um2). After freeze an RTL change needs a reason
-from a report, a review row or a failing test. The setup misses of run 09
-(below) are such a report, and the projection builder's stream select and
-the column buffers' peer reset are the first candidates for a register
-stage.
+The RTL was frozen at commit fe7836a. Its outline, measured on the run-09
+layout, is a die of 392.96 x 99.90 um (die_area_um2 39,257, core area
+38,197 um2). After freeze an RTL change needs a reason from a report, a
+review row or a failing test. The setup misses of run 09 (below) are such a
+report, and row T1 of the design-review record answers them without a
+change of cycle counts. The column buffers drive their read data only in
+the cycle after it arrives, so the projection builder ORs the four buffers
+and its stream select no longer runs to the south edge, and the correlator
+keeps the comparisons in front of its window's shift enable in registers.
+This RTL is placed (core_clk +32.0 ps, 64,263 instances) but not yet
+routed, so the results below are still those of run 09. The column
+buffers' peer reset remains a candidate for a register stage.
 
 ## Targets and results
 
