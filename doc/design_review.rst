@@ -23,7 +23,8 @@ reported only faults that they could show. A second review of the
 specification found five more faults, all of them fixed in the
 specification. Each fix in the table below is in the specification. Rows
 from T1 on record changes to the RTL after its freeze, each with the report
-that asked for it.
+that asked for it. Rows T1a and T1b are faults found when the change of
+row T1 was checked (section 3).
 
 2. Findings
 ===========
@@ -260,3 +261,139 @@ needed.
        core_clk +32.0 ps (run 03: +28.0 ps), worst window path +157.3 ps
        (+50.7 ps). Open: clock trees, routing and sign-off timing of this
        RTL.
+   * - T1a
+     - On the RTL of row T1, make formal and make formal-cases stop before
+       any proof starts. The mutation files name lines that the change
+       moved: ffd_correlator.sv line 234 (proof lane_valid, now line 251)
+       and line 111 (case lane_valid_reset, now line 120), and
+       ffd_rf_2p128.sv line 58 (proof column_read and case
+       column_read_early, now line 60). The column_read harness also
+       instantiates ffd_rf_2p128 with HOLD_READ_DATA at its default of 1,
+       so it no longer models the column buffers. The README's statement
+       that the three surviving mutants are proven equivalent rests on the
+       RTL before the change, whose mutant draw differs.
+     - Minor
+     - None in the RTL. The proofs must be pointed at the mutants that
+       survive the new draw, and the column_read proof rebuilt with
+       HOLD_READ_DATA = 0 or withdrawn if its mutant is now killed.
+     - Open: make formal and make formal-cases on the RTL of row T1.
+   * - T1b
+     - Section 7.1 and row R11 give 8 x 22 to 8 x 24 and 9 x 24 as the grids
+       at which the worst-case correlation queue of four jobs exceeds the
+       four-line slack of 240 x COLS + 60 core cycles at LANES = 4, from a
+       bound taken before overhead. In the bench a job takes
+       17 x (COLS + ROWS) + 87 cycles. With the 87 cycles the queue also
+       exceeds the slack at 8 x 17 to 8 x 21, 9 x 19 to 9 x 23, 10 x 22 to
+       10 x 24 and 11 x 24 (2,048 cycles against 1,980 at 8 x 17). The
+       change of row T1 leaves these figures as they were.
+     - Minor
+     - None in the RTL, as for R11. The list of grids in section 7.1 must
+       include the overhead.
+     - Open: no run reaches the worst case at these grids.
+
+3. Review of row T1
+===================
+
+The change of row T1 (merge d04c540, against the RTL of 8bda7e6) was
+checked against the specification and the customer requirements without a
+change to the RTL. Besides reading the RTL, the testbench of d04c540 was
+compiled twice under Verilator 5.046, once with the RTL before the change
+and once with the RTL after it, with a trace module bound into the
+testbench. It logged every column-buffer read and release, every word that
+the projection builder took, every correlator cycle outside IDLE with its
+shift enables, pops and feed counters, each correlator result and each
+accepted event word. This A/B comparison ran the seven bench runs of seed 1
+once and is not kept as a test. The traces of the two versions are
+identical in every run.
+
+The following table gives each check, its method and its result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - Check
+     - Method
+     - Result
+   * - Bench
+     - signoff run --only bench on d04c540.
+     - 13 of 13 pass. correlation_cycles 2,610 and stuck_latency_cycles 14
+       (from the last ingress word), as row T1 states. make xcheck passes
+       (200 samples of the control outputs known).
+   * - Stuck-event latency, 8 core cycles from the pop of the last tile
+       record with evt_ready high
+     - Trace of every stuck event, counting core edges from the pop of the
+       stream's own last record to the first edge with evt_valid high. RTL
+       assertion stuck_within_budget in every run.
+     - 6 cycles for each of the 24 stuck events that found the port idle
+       with evt_ready high, before and after the change, which matches the
+       budget of section 4.8 (event register loaded in cycle 5). The six
+       other events waited behind words held by evt_ready low. The change
+       touches no unit on this path. Note that the assertion accepts the
+       pop of any stream's last record, so a late event of one stream can
+       pass while another stream's frame ends.
+   * - Correlation budget
+     - Cycles of each job from the trace, against COLS and ROWS, and the
+       A/B comparison of every correlator cycle.
+     - A job takes 17 x (COLS + ROWS) + 87 cycles at LANES = 4 (257 at
+       8 x 2, 291 at 10 x 2, 631 at 30 x 2), the same before and after.
+       By this count four streams at 30 x 24 take 4,020 cycles (3.6 us)
+       against a frame
+       time of 16.7 ms at 60 fps. Against the four-line slack of section
+       7.1 the worst case fails for more grids than that section lists
+       (T1b).
+   * - Column-partial timing against the read cadence
+     - Word schedule of the projection builder, and the A/B comparison of
+       every word taken (value and cycle).
+     - Reads go out on even WORDS steps and each word is taken three
+       cycles later on the odd step into scaled and partial_sum, which the
+       column write uses on the next even step. The metadata word is taken
+       and registered at META step 2. No logic reads partials or meta in
+       any other cycle, so nothing relied on the held value. The 148,910
+       words taken in the seven runs agree in value and cycle. A line takes
+       2 x COLS + 10 core cycles (up to 2 x COLS + 14 at a row end), 70 to
+       74 at 30 columns where section 7.1 gives about 60, against 60 x COLS
+       core cycles per line at the full link rate. Setup of the new path
+       after routing was not checked.
+   * - One reader of the column buffers' read data, HOLD_READ_DATA = 0
+     - RTL of the register file, column buffer, top level and builder
+       under each reset. The trace counted takes at which another buffer's
+       read data was not zero. A copy with HOLD_READ_DATA = 1, and one
+       spoiled copy for each new assertion.
+     - line_read_data reaches only the builder. line_read is one-hot and a
+       buffer's read data is not zero only three cycles after its own
+       read, so at a take only the stream's own buffer can show a word.
+       Every read is taken except those that a reset cuts. Core reset
+       clears read_q and read_pending of every buffer together with the
+       builder, and read data is zero from the second reset edge. An rx
+       reset alone stops the builder one cycle after rx_reset_in_core
+       rises, so a read issued in that cycle arrives untaken, and no read
+       follows until two cycles after the reset falls (reset_fall and
+       discard hold line_valid low). Grids of 8 to 30 columns read words 0
+       to COLS - 1 and word 31. No take met a word of another buffer (0 of
+       148,910, against most takes before the change, when data was held).
+       With HOLD_READ_DATA = 1 all seven runs fail. read_three_before fails
+       when the builder reads two buffers at once, and feeds_exhausted
+       fails when its compare uses > in place of >=. read_three_before
+       checks the builder's own schedule, not that the other buffers read
+       zero.
+   * - Registered vector length and end-of-vector flags
+     - RTL of the correlator, and the A/B comparison of the pops, shift
+       enables and feed counters in every cycle.
+     - vector changes only on the edge into SETUP (to 0 in IDLE, to 1 at
+       the end of the column vector's NORM), so vector_length and words
+       loaded in SETUP equal the replaced expressions in PRIME to NORM,
+       the only states whose results use them. The flags are loaded in
+       SETUP with the value of 0 >= length and on each shift from the same
+       8-bit sum that becomes the counter, so they equal the replaced
+       compares whether or not the counter wraps. old_next reaches at most
+       10 + 120 = 130 and cur_next 2 + 120 = 122, so neither wraps. Both
+       new assertions held in every run.
+   * - Mutant equivalence proofs
+     - make formal and make formal-cases on d04c540.
+     - Both stop in mutate.py before a proof starts (T1a).
+   * - Not checked
+     -
+     - Coverage, mutants and the placement figures of row T1 were not run
+       again. Clock trees, routing and sign-off timing of this RTL are
+       open, as row T1 states.
