@@ -338,10 +338,9 @@ The following table gives each check, its method and its result.
      - A job takes 17 x (COLS + ROWS) + 87 cycles at LANES = 4 (257 at
        8 x 2, 291 at 10 x 2, 631 at 30 x 2), the same before and after.
        By this count four streams at 30 x 24 take 4,020 cycles (3.6 us)
-       against a frame
-       time of 16.7 ms at 60 fps. Against the four-line slack of section
-       7.1 the worst case fails for more grids than that section lists
-       (T1b).
+       against a frame time of 16.7 ms at 60 fps. Against the four-line
+       slack of section 7.1 the worst case fails for more grids than that
+       section lists (T1b).
    * - Column-partial timing against the read cadence
      - Word schedule of the projection builder, and the A/B comparison of
        every word taken (value and cycle).
