@@ -83,6 +83,20 @@ foreach {inst_name master_name} {
     [$block findInst $inst_name] swapMaster [$db findMaster ${master_name}_ASAP7_75t_$clock_vt]
 }
 
+# The placer pulls the controllers toward the scan_clk pin on the west edge: run 12's stood 80 um west of
+# the middle, which cost about 90 ps of insertion in every domain. They are moved to the middle of the
+# core, where each tree has its root, and legalized there.
+set core_box [$block getCoreArea]
+set middle_x [expr {([$core_box xMin] + [$core_box xMax]) / 2}]
+set middle_y [expr {([$core_box yMin] + [$core_box yMax]) / 2}]
+foreach inst [$block getInsts] {
+    if {[regexp {^(u_core_ctrl|u_rx_ctrl|u_apb_mux)\.} [$inst getName]]} {
+        $inst setLocation $middle_x $middle_y
+        $inst setPlacementStatus PLACED
+    }
+}
+detailed_placement
+
 # A buffer at each clock pin keeps the port's driver off the long wire to the controllers.
 set core_box [$block getCoreArea]
 foreach port {core_clk rx_clk pclk scan_clk} {
@@ -506,170 +520,7 @@ puts "FIGURE macro_clock_buffers [dict size $macro_sinks]"
 # Tree balancing
 # ----------------------------------------------------------------------------
 
-# The builder leaves whole subtrees of a domain up to 80 ps apart at SS. Each round measures every
-# subtree against the domain's late edge (a high quantile of its leaves) and delays the highest subtree
-# that is early as a whole by one buffer stage a step, inserted on its own net so that no other branch
-# is touched. Leaves that are early by less than a stage get a slower twin of their driver. Late leaves
-# stay as they are, so insertion does not grow. The SRAM clock buffers are set the lead ahead.
-set balance_rounds   [cts_setting CTS_BALANCE_ROUNDS 4]
-set balance_quantile [cts_setting CTS_BALANCE_QUANTILE 0.9]
-set stage_ps         26.0
-set balance_buffer   BUFx16f_ASAP7_75t_$clock_vt
-
-# Slower twins of a leaf driver and the delay they add at SS, measured on BUFx16f with 33 flops
-set twin_delays {L 8 R 17}
-
-proc pin_arrival {iterm} {
-    set value [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
-    if {![string is double -strict $value] || abs($value) > 1e20} {
-        return ""
-    }
-    return $value
-}
-
-proc is_sink {iterm} {
-    set master [[$iterm getInst] getMaster]
-    return [expr {[$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]])}]
-}
-
-# Latest arrival below a net, and the goal of its earliest-needing sink, recorded for every net
-proc measure_tree {net target lead macro_sinks} {
-    set latest ""
-    set goal   $target
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {[is_sink $iterm]} {
-            set arrival [pin_arrival $iterm]
-            if {$arrival eq ""} continue
-            if {[dict exists $macro_sinks [$inst getName]/[[$iterm getMTerm] getName]]} {
-                set goal [expr {min($goal, $target - $lead)}]
-            }
-            set latest [expr {$latest eq "" ? $arrival : max($latest, $arrival)}]
-            continue
-        }
-        foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                lassign [measure_tree [$output getNet] $target $lead $macro_sinks] child_latest child_goal
-                if {$child_latest eq ""} continue
-                set latest [expr {$latest eq "" ? $child_latest : max($latest, $child_latest)}]
-                set goal   [expr {min($goal, $child_goal)}]
-            }
-        }
-    }
-    if {$latest ne ""} {
-        set ::tree_early([$net getId]) [expr {$goal - $latest}]
-    }
-    return [list $latest $goal]
-}
-
-proc leaf_arrivals {net macro_sinks} {
-    set arrivals {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {[is_sink $iterm]} {
-            set arrival [pin_arrival $iterm]
-            if {$arrival ne "" && ![dict exists $macro_sinks [$inst getName]/[[$iterm getMTerm] getName]]} {
-                lappend arrivals $arrival
-            }
-            continue
-        }
-        foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                lappend arrivals {*}[leaf_arrivals [$output getNet] $macro_sinks]
-            }
-        }
-    }
-    return $arrivals
-}
-
-# The highest nets that are early as a whole by at least one stage, and leaf nets early by less
-proc early_nets {net stage} {
-    set early [expr {[info exists ::tree_early([$net getId])] ? $::tree_early([$net getId]) : 0}]
-    if {$early >= $stage} {
-        return [list [list $net $early]]
-    }
-    set found {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal] || [is_sink $iterm]} continue
-        foreach output [[$iterm getInst] getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                lappend found {*}[early_nets [$output getNet] $stage]
-            }
-        }
-    }
-    if {[llength $found] == 0 && $early > 4} {
-        lappend found [list $net $early]
-    }
-    return $found
-}
-
-# The clocks are balanced as in func mode. With test_mode and scan_en free, the select inputs' port
-# delays would pass through the muxes as arrivals at every clock pin.
-set_case_analysis 0 [get_ports {test_mode scan_en}]
-set balance_buffers 0
-set balance_swaps   0
-for {set round 1} {$round <= $balance_rounds} {incr round} {
-    estimate_parasitics -placement
-    set delays {}
-    foreach mux_name {u_core_ctrl.u_mux.u_cell u_rx_ctrl.u_mux.u_cell u_apb_mux.u_cell} {
-        set root     [[[$block findInst $mux_name] findITerm Y] getNet]
-        set arrivals [lsort -real [leaf_arrivals $root $macro_sinks]]
-        if {$round == 1} {
-            set late_edge($mux_name) [lindex $arrivals [expr {int($balance_quantile * ([llength $arrivals] - 1))}]]
-        }
-        set target $late_edge($mux_name)
-        array unset ::tree_early
-        measure_tree $root $target $macro_clock_lead_ps $macro_sinks
-        set found [early_nets $root $stage_ps]
-        lappend delays {*}$found
-        puts [format "NOTE balance round %d %s: late edge %.1f ps, earliest %.1f ps, %d nets to delay" \
-            $round $mux_name $target [lindex $arrivals 0] [llength $found]]
-    }
-    if {[llength $delays] == 0} break
-
-    # Buffers go in ahead of the swaps, since the resizer refuses to insert next to a swapped cell
-    # until the parasitics are estimated again (EST-0104).
-    set delays [lsort -real -decreasing -index 1 $delays]
-    foreach entry $delays {
-        lassign $entry net early
-        set output [$net getFirstOutput]
-        if {$output eq "NULL"} continue
-        set driver [$output getInst]
-        if {$early >= $stage_ps} {
-            lassign [$driver getLocation] x y
-            for {set step 0} {$step < int($early / $stage_ps)} {incr step} {
-                set loads {}
-                foreach iterm [$net getITerms] {
-                    if {[$iterm isInputSignal]} {
-                        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-                    }
-                }
-                insert_buffer -buffer_cell $balance_buffer -load_pins $loads \
-                    -location    [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-                    -buffer_name clock_balance \
-                    -net_name    clock_balance
-                set net [$output getNet]
-                incr balance_buffers
-            }
-        } elseif {[regexp {^(BUF\w+_ASAP7_75t_)(\w+)$} [[$driver getMaster] getName] -> base flavour]} {
-            set needed [expr {$early + ([dict exists $twin_delays $flavour] ? [dict get $twin_delays $flavour] : 0)}]
-            set chosen $flavour
-            foreach {twin delay} $twin_delays {
-                if {$delay <= $needed + 4} {
-                    set chosen $twin
-                }
-            }
-            if {$chosen ne $flavour && [$db findMaster $base$chosen] ne "NULL"} {
-                $driver swapMaster [$db findMaster $base$chosen]
-                incr balance_swaps
-            }
-        }
-    }
-}
-unset_case_analysis [get_ports {test_mode scan_en}]
-puts "FIGURE clock_balance_buffers $balance_buffers"
-puts "FIGURE clock_balance_swaps $balance_swaps"
+set balance_parasitics placement
+source flow/clock_balance.tcl
 detailed_placement
 write_db $build_dir/cts_tree.odb
