@@ -158,6 +158,25 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
         if {$early >= $stage_ps} {
             lassign [$driver getLocation] x y
             for {set step 0} {$step < int($early / $stage_ps)} {incr step} {
+                if {$balance_parasitics eq "global_routing"} {
+                    # insert_buffer stopped here with a floating-point exception in the legalizer
+                    # (pointOffMacro), so the buffer is made and wired in the database.
+                    set buffer [odb::dbInst_create $block [$db findMaster $balance_buffer] clock_balance_gr_$balance_buffers]
+                    set moved  [odb::dbNet_create $block clock_balance_gr_${balance_buffers}_net]
+                    $moved setSigType CLOCK
+                    foreach iterm [$net getITerms] {
+                        if {[$iterm isInputSignal]} {
+                            $iterm disconnect
+                            $iterm connect $moved
+                        }
+                    }
+                    [$buffer findITerm A] connect $net
+                    [$buffer findITerm Y] connect $moved
+                    $buffer setLocation $x $y
+                    $buffer setPlacementStatus PLACED
+                    incr balance_buffers
+                    continue
+                }
                 set loads {}
                 foreach iterm [$net getITerms] {
                     if {[$iterm isInputSignal]} {
@@ -186,6 +205,7 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
         }
     }
     if {$balance_parasitics eq "global_routing"} {
+        global_connect
         global_route -start_incremental
         detailed_placement
         global_route -end_incremental

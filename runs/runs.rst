@@ -144,3 +144,23 @@ is an estimate.
      - 0
      - 0, and 0 in sign-off
      - 392.96 x 99.90
+   * - 10
+     - wire RC fitted to run 09's extraction (analysis, no database)
+     - 4
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+   * - 11
+     - frozen RTL through the closure flow's placement, tree and global route, stopped at the floor
+     - 4
+     - 65,629 placed, 71,480 with the tree and 5,050 hold cells
+     - -9.2 placed (ideal clocks); -406.4 / -44,890 after the global-route repair
+     - +499.6 placed
+     - +5.0 ps at FF after the tree
+     - 0
+     - not run
+     - 392.96 x 99.90
