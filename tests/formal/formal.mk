@@ -14,9 +14,19 @@ formal:
 	    tests/formal/run.sh $$proof $(FORMAL_DIR)/$$proof || exit 1; \
 	done
 
-# Each proof must reject a mutation that changes an output.
+# Each proof must reject a mutation that changes an output, and mutate.py an
+# edit that is not anchored on text found exactly once.
 formal-cases:
 	@mkdir -p $(FORMAL_DIR)/cases
+	@for case in tests/cases/formal/mutate_*.mutation; do \
+	    name=$$(basename $$case .mutation); \
+	    if python3 tests/formal/mutate.py $$case $(FORMAL_DIR)/cases/$$name.sv > $(FORMAL_DIR)/cases/$$name.log 2>&1; then \
+	        echo "case $$name: mutate.py accepted the edit"; exit 1; \
+	    fi; \
+	    grep -q "^mutate: " $(FORMAL_DIR)/cases/$$name.log \
+	        || { echo "case $$name: mutate.py stopped without its message"; cat $(FORMAL_DIR)/cases/$$name.log; exit 1; }; \
+	    echo "case $$name: rejected, $$(cat $(FORMAL_DIR)/cases/$$name.log)"; \
+	done
 	@for proof in $(FORMAL_PROOFS); do \
 	    for case in tests/cases/formal/$$proof*.mutation; do \
 	        name=$$(basename $$case .mutation); \

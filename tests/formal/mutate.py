@@ -3,8 +3,9 @@
 # mutate.py : mutated copy of one RTL module for an equivalence proof
 # ----------------------------------------------------------------------------
 # usage: mutate.py MUTATION OUTPUT
-# The replaced text must occur exactly once on its line, so an edit that no
-# longer matches the RTL stops the proof instead of comparing the design with
+# The edit is anchored on the text it replaces, which must occur exactly once
+# in the file. A line number would silently point at other code once the RTL
+# moves, and an edit that no longer matches would compare the design with
 # itself.
 
 import re
@@ -20,9 +21,11 @@ def read_mutation(path):
                 continue
             key, _, value = line.partition("=")
             fields[key.strip()] = value.strip()
-    for key in ("file", "line", "from", "to"):
-        if key not in fields:
+    for key in ("file", "from", "to"):
+        if not fields.get(key):
             sys.exit(f"mutate: {path} has no '{key}'")
+    if "line" in fields:
+        sys.exit(f"mutate: {path} names a line; anchor the edit on its text")
     return fields
 
 
@@ -30,29 +33,29 @@ def main():
     if len(sys.argv) != 3:
         sys.exit("usage: mutate.py MUTATION OUTPUT")
     mutation = read_mutation(sys.argv[1])
+    source, before, after = mutation["file"], mutation["from"], mutation["to"]
 
-    with open(mutation["file"]) as handle:
-        lines = handle.readlines()
-    number = int(mutation["line"])
-    if number < 1 or number > len(lines):
-        sys.exit(f"mutate: {mutation['file']} has no line {number}")
+    with open(source) as handle:
+        text = handle.read()
 
-    original = lines[number - 1]
-    if original.count(mutation["from"]) != 1:
-        sys.exit(f"mutate: '{mutation['from']}' is not found exactly once on "
-                 f"{mutation['file']}:{number}: {original.strip()}")
-    lines[number - 1] = original.replace(mutation["from"], mutation["to"])
+    found = text.count(before)
+    if found != 1:
+        sys.exit(f"mutate: '{before}' is found {found} times in {source}, not once")
+    position = text.index(before)
+    number = text.count("\n", 0, position) + 1
+    original = text.splitlines()[number - 1]
+    text = text.replace(before, after)
+    mutated = text.splitlines()[number - 1]
 
     # rename the module so that both versions can be read together
-    text = "".join(lines)
     text, renamed = re.subn(r"^module\s+(\w+)", r"module \1_mutant", text, count=1, flags=re.M)
     if renamed != 1:
-        sys.exit(f"mutate: no module header in {mutation['file']}")
+        sys.exit(f"mutate: no module header in {source}")
 
     with open(sys.argv[2], "w") as handle:
         handle.write(text)
-    print(f"mutate: {mutation['file']}:{number}: {original.strip()}")
-    print(f"mutate:   now {lines[number - 1].strip()}")
+    print(f"mutate: {source}:{number}: {original.strip()}")
+    print(f"mutate:   now {mutated.strip()}")
 
 
 main()

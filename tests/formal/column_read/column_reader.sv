@@ -2,8 +2,9 @@
 // column_reader.sv : projection builder and its four column-buffer files
 // ----------------------------------------------------------------------------
 
-// Read side as in the column buffer and the top level. Writes only reach
-// the cut macros, so they are tied off.
+// Read side as in the column buffer and the top level, with read data
+// cleared between reads as the column buffer sets it. Writes only reach the
+// cut macros, so they are tied off.
 module column_reader #(
   parameter bit MUTANT = 1'b0
 ) (
@@ -58,7 +59,9 @@ module column_reader #(
 
   for (genvar s = 0; s < 4; s++) begin : gen_file
     if (MUTANT && (s == 3)) begin : gen_select
-      ffd_rf_2p128_mutant u_file (
+      ffd_rf_2p128_mutant #(
+        .HOLD_READ_DATA (1'b0)
+      ) u_file (
         .write_clk     (clk),
         .write_reset   (reset),
         .write         (1'b0),
@@ -71,7 +74,9 @@ module column_reader #(
         .read_data     (line_read_data[s])
       );
     end else begin : gen_select
-      ffd_rf_2p128 u_file (
+      ffd_rf_2p128 #(
+        .HOLD_READ_DATA (1'b0)
+      ) u_file (
         .write_clk     (clk),
         .write_reset   (reset),
         .write         (1'b0),

@@ -190,6 +190,16 @@ module correlator_gate_miter (
     if ((state == IDLE) || (state == SETUP) || (state == PRIME) || (state == NORM) || (state == FINISH)) begin
       assert (!u_original.lane_valid && !u_original.difference_valid);
     end
+
+    // The correlator's own length checks are sampled only at edges of its
+    // clock, too few of which fall in the induction window, so they are
+    // repeated here for every step.
+    if ((state != IDLE) && (state != SETUP) && (state != FINISH)) begin
+      assert (u_original.vector_length == u_original.setup_length);
+      assert (u_original.words == (u_original.vector ? u_original.rows : u_original.cols));
+      assert (u_original.old_exhausted == (u_original.old_next >= {1'b0, u_original.vector_length}));
+      assert (u_original.cur_exhausted == (u_original.cur_next >= {1'b0, u_original.vector_length}));
+    end
   end
 
   // ------------------------------------------------------------- equal state and outputs
