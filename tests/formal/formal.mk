@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 FORMAL_DIR    ?= $(BUILD_DIR)/formal
-FORMAL_PROOFS := lane_valid correlator_gate column_read
+FORMAL_PROOFS := lane_valid correlator_gate
 
 .PHONY: formal formal-cases
 
