@@ -273,10 +273,14 @@ needed.
        that the three surviving mutants are proven equivalent rests on the
        RTL before the change, whose mutant draw differs.
      - Minor
-     - None in the RTL. The proofs must be pointed at the mutants that
-       survive the new draw, and the column_read proof rebuilt with
-       HOLD_READ_DATA = 0 or withdrawn if its mutant is now killed.
-     - Open: make formal and make formal-cases on the RTL of row T1.
+     - None in the RTL. Every mutation now names the text it replaces, which
+       must occur exactly once. The new draw leaves mutants 19 and 29, which
+       the gate and lane-valid proofs settle. Mutant 12 is now caught by the
+       bench, and its proof, which fails with HOLD_READ_DATA = 0, was
+       withdrawn.
+     - make formal and make formal-cases on the RTL of row T1, and the
+       mutation check of the function group on commit d04c540 ("Mutants:
+       better tests and equivalence proofs", section 5).
    * - T1b
      - Section 7.1 and row R11 give 8 x 22 to 8 x 24 and 9 x 24 as the grids
        at which the worst-case correlation queue of four jobs exceeds the

@@ -90,72 +90,77 @@ No.     Run             Check
 3. Equivalence proofs
 =====================
 
-The three other survivors change no output, and each is shown equivalent by
-an SBY proof in ``tests/formal/<name>/``. ``tests/formal/mutate.py`` makes
-the mutated module from the RTL file by the edit in the proof's
-``mutation`` file, renamed with ``_mutant``, and stops when the edited text
-is not found exactly once on its line. A miter drives the original and the
-mutated design with the same inputs and asserts that every output agrees in
-every cycle. Both copies start from zeros with reset high in the first
-cycle. ``tests/formal/state.sh`` lists every register of the module and
-asserts that both copies hold the same value, which makes equal state the
-induction hypothesis. Registers that the proof lists as unequal are
+Mutants 19 and 29 change no output, and each is shown equivalent by an SBY
+proof in ``tests/formal/<name>/``. Mutant 12 had a third proof until the
+register-free cut (section 5). ``tests/formal/mutate.py`` makes the
+mutated module from the RTL file by the edit in the proof's ``mutation``
+file, renamed with ``_mutant``. The edit names the text that it replaces and
+no line number, and mutate.py stops unless that text occurs exactly once in
+the file. A proof therefore keeps its place when the RTL around it moves,
+and stops when the mutated text itself changes. A miter drives the original
+and the mutated design with the same inputs and asserts that every output
+agrees in every cycle. Both copies start from zeros with reset high in the
+first cycle. ``tests/formal/state.sh`` lists every register of the module
+and asserts that both copies hold the same value, which makes equal state
+the induction hypothesis. Registers that the proof lists as unequal are
 compared only where they are read. Invariants of the original then carry
 the argument for the mutated term. The cone holds the correlator's 23-bit
 sums and 64-bit RAM data, so the proofs run on smtbmc with z3
 (k-induction). The following table gives each proof, its induction depth
-and its time on one thread.
+and its time on one thread in `make formal` on the RTL of commit d04c540.
 
 ==================  ====  ====================================================  =====  =======
 Proof               No.   Level and argument                                    Depth  Time
 ==================  ====  ====================================================  =====  =======
-lane_valid          29    correlator at LANES = 4. A lane wraps to bin i + 1    2      115 s
+lane_valid          29    correlator at LANES = 4. A lane wraps to bin i + 1    2      140 s
                           only at first_shift 14 to 16, and the invariants
                           tie first_shift to the position modulo 4, so this
                           never happens at the last position, which is
                           3 mod 4 because a vector holds 4 x COLS or 4 x ROWS
                           bins. Then cur1 is always valid there.
-correlator_gate     19    the correlator behind its ICG, against one on the     6      117 s
+correlator_gate     19    the correlator behind its ICG, against one on the     6      189 s
                           free-running clock (multiclock, with a latch model
                           of the ICG). With the gate closed the correlator is
                           idle with its pipelines empty, and the extra edges
                           reload only lane, difference and normalization
                           registers that are read again only after a job has
                           refilled them.
-column_read         12    projection builder with its four column-buffer        8      18 s
-                          files. The builder reads a file word three cycles
-                          after the request (META step 2, odd WORDS steps),
-                          when both copies have just loaded the same macro
-                          word, and never at another time.
 ==================  ====  ====================================================  =====  =======
 
-``make formal`` runs the three proofs and fails unless each ends in PASS,
-and an undecided proof or a time-out fails. ``make formal-cases`` runs each
-proof on a mutation from ``tests/cases/formal/`` that does change an
-output, and each must end in FAIL with a counterexample. The following
-table gives the cases and the step of the first failed assertion.
+The register-free cut added two checks to the correlator, which tie the
+registered vector length and the two end-of-vector flags to the counts they
+replace. The gate proof states them again as invariants in every solver
+step. Without these invariants its induction failed on the two checks
+themselves, and the proof ended undecided after 98 s.
 
-=============================  ======================================================  ============
-Case                           Mutation                                                Result
-=============================  ======================================================  ============
-lane_valid_reset               the correlator's read order starts on the current       step 1
+``make formal`` runs the proofs and fails unless each ends in PASS, and an
+undecided proof or a time-out fails. ``make formal-cases`` runs each proof
+on a mutation from ``tests/cases/formal/`` that does change an output, and
+each must end in FAIL with a counterexample. It also gives mutate.py three
+edits that it must refuse. The following table gives the cases and their
+results on the RTL of commit d04c540.
+
+=============================  ======================================================  ====================
+Case                           Mutation or edit                                        Result
+=============================  ======================================================  ====================
+lane_valid_reset               the correlator's read order starts on the current       FAIL at step 1
                                vector (prefer_old resets to 0)
-correlator_gate_closed         the clock gate never opens                              step 3
-column_read_early              stream 3's read data loads on read_q, a cycle early     step 7
-=============================  ======================================================  ============
+correlator_gate_closed         the clock gate never opens                              FAIL at step 3
+mutate_absent                  the stream select that the register-free cut removed    stopped, 0 matches
+                               from the projection builder
+mutate_repeated                ``read_data <=``, which both loads of the register      stopped, 2 matches
+                               file's read data contain
+mutate_line                    the former column-read edit, anchored on line 58        stopped
+=============================  ======================================================  ====================
 
 The proofs assume what the design around the module guarantees. The
 correlator proofs take COLS 8 to 30 and ROWS 2 to 24 with each job, as the
-GRID register allows. The column-read proof cuts the macros and gives both
-copies the same free word from each in every cycle, which covers any read
-data and the undefined output between reads; the register equality makes
-the macro pins equal in both copies. Its write sides are tied off, because
-they reach only the cut macros. An index past the end of a vector reads 0
-in both copies. The ICG model is the project's own latch and AND, written
-from the cell's function.
+GRID register allows. An index past the end of a vector reads 0 in both
+copies. The ICG model is the project's own latch and AND, written from the
+cell's function, and its test enable is tied low (functional mode).
 
-4. Results
-==========
+4. Results on the frozen RTL
+============================
 
 The following table compares the sign-off mutation check before and after,
 with `signoff run signoff/rocroi_ffd.toml --only bench,coverage,mutants -j 2`.
@@ -171,17 +176,88 @@ bench simulated time         7.06 ms           7.37 ms
 
 The sign-off command still counts mutants 12, 19 and 29 as survivors,
 because its own proof, which cuts instances and compares the whole block,
-does not decide them within its minute. They are settled by the proofs
-above. The bench's simulated time grew by 0.31 ms (4.4%), worth about 2 s
-of the 45 s that run 08 measured. In this run the seven runs took 65 s
+does not decide them within its minute. They were settled by the proofs
+above and by a third proof, column_read, that section 5 withdraws. The
+bench's simulated time grew by 0.31 ms (4.4%), worth about 2 s of the 45 s
+that run 08 measured. In this run the seven runs took 65 s
 on a machine with a load average of about 21 on 15 cores.
 
-5. Open points
+5. Register-free cut (commit d04c540)
+=====================================
+
+The register-free cut of the cross-stream paths changed the RTL text, and
+with it the mutant draw. The function group of the sign-off command was run
+on commit d04c540 with `signoff run signoff/rocroi_ffd.toml --only
+design,bench,coverage,mutants -j 3`, and the RTL and bench that it read
+match that commit. The mutation check ended as follows.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1767 s
+           note: survivor 19 (all): rtl/ffd_icg.sv:12: u_core_path.u_correlator_gate.enable stuck at 1 at pin ENA of u_core_path.u_correlator_gate.u_cell
+           note: survivor 29 (all): rtl/ffd_correlator.sv:251: u_core_path.u_correlator.cur1_ok stuck at 1 in 'cur1_ok && window_ok[int'(first_shift) + l - 16]', in the logic of u_core_path.u_correlator.lane_ok
+
+The draw over all modules held 31 mutants. The sign-off command proved
+mutant 6 equivalent itself (a constant bit of flight_old's reset value) and
+counted the other 30, of which the bench caught 28. The bench caught all 20
+mutants in control logic. The following table gives the two survivors and
+what settles them.
+
+=====  ==============================  ========================================  ========================================
+No.    Place                           Mutation                                  Settled by
+=====  ==============================  ========================================  ========================================
+19     ``rtl/ffd_icg.sv:12``           ``enable`` stuck at 1 at the ENA pin of   proof correlator_gate, the same edit at
+                                       the correlator's clock gate               the pin (line 14)
+29     ``rtl/ffd_correlator.sv:251``   ``cur1_ok`` stuck at 1 in lane_ok         proof lane_valid, the same term
+=====  ==============================  ========================================  ========================================
+
+Both are the mutants of section 1 at their new places, so no new survivor
+remains open. Mutant 12 is drawn again and is now caught by test=resets.
+The column buffers now clear their read data between reads
+(HOLD_READ_DATA = 0), and the projection builder ORs the four buffers'
+words instead of selecting one. With the read enable of stream 3's file
+stuck at 1, that file's macro output reaches the OR in every cycle and
+spoils the words of the other streams. The column-read proof, rebuilt with
+the column buffers' parameter value, fails in its base case at step 5,
+where the builder's line register differs between the copies. It was
+withdrawn with its case column_read_early. Mutants 98, 100 and 103 are drawn
+again and caught by the checks of section 2. The tag mutant (30 of
+section 1) is not in this draw, and mutant 30 of this draw
+(``'!old_exhausted'`` stuck at 0 in the correlator) is caught by
+test=resets.
+
+The following table compares the frozen RTL after section 2 with commit
+d04c540.
+
+===========================  ====================  ====================
+Figure                       Frozen RTL            Commit d04c540
+===========================  ====================  ====================
+all modules                  27 of 30              28 of 30
+control logic                20 of 20              20 of 20
+survivors, all proven        12, 19, 29            19, 29
+line coverage                99.2%                 99.2% (1190 of 1200)
+branch coverage              97.8%                 97.8% (493 of 504)
+bench run time               65 s                  50 s
+===========================  ====================  ====================
+
+The bench run times come from different machine loads, and the load of the
+run on commit d04c540 was not recorded. `make formal` and `make
+formal-cases` pass on the RTL of commit d04c540 (section 3). The proof
+times were taken after the sign-off run had ended, with the cases running
+beside the proofs for their first 20 s.
+
+6. Open points
 ==============
 
-Mutant 30 shows a weakness of the RTL that the bench does not test. A frame
-whose tag is 1 (the fifth, ninth and so on after an rx reset) and whose last
-column line an rx reset discards would take the shift of the first frame
-after the reset, because that frame also carries tag 1. The bench cuts a
-frame of tag 3, where the RTL is right. The RTL is frozen, so this is
-listed and not changed.
+Mutant 30 of section 1 shows a weakness of the RTL that the bench does not
+test. A frame whose tag is 1 (the fifth, ninth and so on after an rx reset)
+and whose last column line an rx reset discards would take the shift of the
+first frame after the reset, because that frame also carries tag 1. The
+bench cuts a frame of tag 3, where the RTL is right. The RTL is not changed
+to kill a mutant, so this is listed.
+
+The proof harnesses restate parts of the design around the mutated module:
+the correlator's gate enable as the core path drives it, the parameter
+LANES = 4 and the grid limits. Nothing compares them with the RTL, so a
+change there must be carried into the harness by hand, as the column
+buffers' HOLD_READ_DATA was not.

@@ -79,7 +79,7 @@ measured value.
 | Static IR drop | 3% per rail | 1.26% on VDD and 1.17% on VSS, ideal supplies at the M7 pins | run 09, sign-off ir |
 | DRC, LVS | clean | both pass; DRC ran on 80 of the 400 windows | run 09, sign-off lvs and drc |
 | Line and branch coverage | 90% | 99.2% and 97.8% | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30 and 20 of 20; the 3 survivors are proven equivalent | sign-off mutants, make formal |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30 and 20 of 20 (function group on commit d04c540); the 2 survivors are proven equivalent | sign-off mutants, make formal |
 | Bench run time | under 40 s | 45 s in run 08 (39 to 57 s, depending on the load); 65 s at a load average of 21 with the mutant tests, which add 4.4% of simulated time | sign-off bench |
 
 SRAM timing rests on typical-only Liberty, so every slack that involves an
@@ -120,8 +120,8 @@ against the plan, and the bench run time.
 Known weaknesses: at LANES = 4 the specification's worst-case correlation
 bound fails for grids of 8 x 22 to 8 x 24 and 9 x 24 (a frame can then
 overrun if one stream sends at the full link rate while all four end their
-frames together). Three of the 30 mutants survive the bench: a read-data
-register enable, the correlator clock-gate enable and a lane-valid term
+frames together). Two of the 30 mutants survive the bench in the function group
+on commit d04c540: the correlator clock-gate enable and a lane-valid term
 that LANES = 4 never reaches. `make formal` proves each equivalent to the
 RTL, but the sign-off command still counts them (runs/mutants.rst). An rx
 reset that discards the last column line of a frame with tag 1 lets that
@@ -157,7 +157,7 @@ repository.
 | `make views-cases` | each view's load check on a spoiled copy, which it must reject |
 | `make clock-report`, `make scan-shift`, `make scan-shift-cases` | clock skew and insertion per domain and mode, scan shift simulation and its spoiled netlists |
 | `make reset-sweep`, `make reset-sweep-cases` | minimum-length resets at every cycle of the tile FIFO, configuration and status transfers, and its spoiled RTL |
-| `make formal`, `make formal-cases` | equivalence proofs of the surviving mutants, and each proof on a mutation it must reject |
+| `make formal`, `make formal-cases` | equivalence proofs of the surviving mutants, and each proof on a mutation it must reject (with three edits that mutate.py must refuse) |
 | `python3 -m pytest -q tests` | reference-model tests |
 | `signoff run signoff/rocroi_ffd.toml --only lock,design,bench` | the testbench on the RTL |
 | `bash .ci/run` | the continuous-integration checks |
