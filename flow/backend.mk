@@ -41,7 +41,7 @@ $(BUILD_DIR)/cts_repair.inputs: FORCE
 	$(call fingerprint,$(SETTINGS) flow/open_corners.tcl flow/cts_repair.tcl,)
 
 $(BUILD_DIR)/global_route.inputs: FORCE
-	$(call fingerprint,$(SETTINGS) flow/open_corners.tcl flow/global_route.tcl flow/clock_balance.tcl,$(ROUTE_SETUP_FLOOR_PS))
+	$(call fingerprint,$(SETTINGS) flow/open_corners.tcl flow/global_route.tcl,$(ROUTE_SETUP_FLOOR_PS))
 
 $(BUILD_DIR)/route.inputs: FORCE
 	$(call fingerprint,$(SETTINGS) flow/open_corners.tcl flow/route.tcl,)

@@ -15,7 +15,7 @@ proc balance_setting {name default} {
 set block            [ord::get_db_block]
 set db               [ord::get_db]
 set dbu              [$block getDbUnitsPerMicron]
-set balance_rounds   [balance_setting CTS_BALANCE_ROUNDS [expr {$balance_parasitics eq "global_routing" ? 2 : 4}]]
+set balance_rounds   [balance_setting CTS_BALANCE_ROUNDS 4]
 set balance_quantile [balance_setting CTS_BALANCE_QUANTILE 0.9]
 set stage_ps         26.0
 set balance_buffer   BUFx16f_ASAP7_75t_[balance_setting CTS_VT SL]
@@ -146,9 +146,7 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
     if {[llength $delays] == 0} break
 
     # Buffers go in ahead of the swaps, since the resizer refuses to insert next to a swapped cell
-    # until the parasitics are estimated again (EST-0104). On a global route, the new buffers are
-    # legalized and their nets routed before the next round, as after a repair; inserting inside the
-    # incremental mode stopped the legalizer with a floating-point exception.
+    # until the parasitics are estimated again (EST-0104).
     set delays [lsort -real -decreasing -index 1 $delays]
     foreach entry $delays {
         lassign $entry net early
@@ -158,25 +156,6 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
         if {$early >= $stage_ps} {
             lassign [$driver getLocation] x y
             for {set step 0} {$step < int($early / $stage_ps)} {incr step} {
-                if {$balance_parasitics eq "global_routing"} {
-                    # insert_buffer stopped here with a floating-point exception in the legalizer
-                    # (pointOffMacro), so the buffer is made and wired in the database.
-                    set buffer [odb::dbInst_create $block [$db findMaster $balance_buffer] clock_balance_gr_$balance_buffers]
-                    set moved  [odb::dbNet_create $block clock_balance_gr_${balance_buffers}_net]
-                    $moved setSigType CLOCK
-                    foreach iterm [$net getITerms] {
-                        if {[$iterm isInputSignal]} {
-                            $iterm disconnect
-                            $iterm connect $moved
-                        }
-                    }
-                    [$buffer findITerm A] connect $net
-                    [$buffer findITerm Y] connect $moved
-                    $buffer setLocation $x $y
-                    $buffer setPlacementStatus PLACED
-                    incr balance_buffers
-                    continue
-                }
                 set loads {}
                 foreach iterm [$net getITerms] {
                     if {[$iterm isInputSignal]} {
@@ -203,12 +182,6 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
                 incr balance_swaps
             }
         }
-    }
-    if {$balance_parasitics eq "global_routing"} {
-        global_connect
-        global_route -start_incremental
-        detailed_placement
-        global_route -end_incremental
     }
 }
 unset_case_analysis [get_ports {test_mode scan_en}]

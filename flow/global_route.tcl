@@ -45,24 +45,6 @@ foreach corner {SS FF} {
     puts [format "FIGURE global_route_before_repair_hold_wns_%s_ps %.1f"  $corner [sta::worst_slack -corner $corner -min]]
 }
 
-# ----------------------------------------------------------------------------
-# Clock balance on the global routes
-# ----------------------------------------------------------------------------
-
-# The tree is balanced on placement estimates. On run 11's global routes the rx subtrees west of the root
-# spread to 137 ps and hold read -87.7 ps at FF, so the subtrees are balanced again on these parasitics.
-set balance_parasitics global_routing
-source flow/clock_balance.tcl
-estimate_parasitics -global_routing
-foreach corner {SS FF} {
-    puts [format "FIGURE global_route_balanced_setup_wns_%s_ps %.1f" $corner [sta::worst_slack -corner $corner -max]]
-    puts [format "FIGURE global_route_balanced_hold_wns_%s_ps %.1f"  $corner [sta::worst_slack -corner $corner -min]]
-}
-
-# ----------------------------------------------------------------------------
-# Repair at global route, continued
-# ----------------------------------------------------------------------------
-
 # The repair works on the full global routes, and the incremental router then follows the legalizer's
 # moves. A trial that opened the incremental router ahead of the repair, in two rounds, ended at
 # -273.5 ps of setup at SS, against -158.3 ps this way.
