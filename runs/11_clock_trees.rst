@@ -145,3 +145,28 @@ and +5.0 ps of hold with 1,235 hold buffers, but after legalization and the
 incremental reroute setup read -406.4 ps, with an OA211 on a detoured net at
 394 ps, and the stage stopped at its floor. global_route.tcl now repairs a
 second time on the rerouted nets.
+
+5 Balancing on global routes, and the controllers
+=================================================
+
+The project's clock script, run on run 11's tree with global-route
+parasitics, put the core domain at 338.8 to 397.8 ps and the rx domain at
+360.9 to 498.0 ps at SS: on the global routes the west rx subtrees of trial
+r12 spread to 137 ps, which is where the -87.7 ps of hold came from. A
+second balancing on global-route parasitics was tried twice, and both tries
+stopped the tool.
+
+- insert_buffer after global route stopped with a floating-point exception
+  in the legalizer (pointOffMacro, called from insertBufferPostProcess),
+  outside and inside the incremental router's mode.
+- Buffers made and wired in the database stopped the incremental router with
+  a segmentation fault (addDirtyNet, called from the legalizer).
+
+The balancing therefore runs on placement estimates only, and the flow
+relies on the unbalance ratio of trial i1, which kept the rx clusters on
+their own side.
+
+Run 12's first placement put the three controllers 80 um west of the middle,
+pulled toward the scan_clk pin, and its tree then read 435.6 ps at the core
+domain's late edge. cts.tcl now moves the controllers to the middle of the
+core before the tree, which took the late edge to 363.2 ps.
