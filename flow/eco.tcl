@@ -48,7 +48,8 @@ repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 5 \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
-# Sign-off read run 09's hold 6 to 9 ps below this repair's own figure, mode by mode, so the margin is 12 ps.
+# With a 5 ps margin, run 09's repair ended at -1.9 ps of hold at FF after the reroute, and sign-off read
+# -2.7 to -4.2 ps, so the margin is 12 ps.
 repair_timing -hold -hold_margin 12 -max_buffer_percent 2
 
 # Unchanged cells are locked while the new and resized ones are legalized, so that only those move.
