@@ -504,53 +504,52 @@ for each 128 x 64.
 7.4 Size
 --------
 
-The planned size of the block is its measured count at LANES = 4: 65,629
+The planned size of the block is its measured count at LANES = 4: 63,815
 instances as placed (standard cells after placement and repair, taps
-included, fill excluded) and 22 SRAM macros, in run 10 placement. The
-clock trees and hold repair bring it to 71,480 instances in run 12 clock
-tree. These counts replace the plan's estimate of about 50,000 instances
-as placed, which assumed about 38,000 synthesized cells. LANES = 4 is the
-lowest lane count that the design accepts, and a lane is worth only about
-300 placed cells, so the sizing parameter has nothing left to give. The
-estimate also did not count the hold cells at the SRAM inputs or the clock
-tree cells, and every one of the 11,673 flops is a scan flop, with 24
-scan-out gates added at stitching. The count is neither padded nor cut to
-meet a figure.
+included, fill excluded) and 22 SRAM macros, in run 12. The clock trees
+and hold repair bring it to 69,091 instances. These counts replace the
+plan's estimate of about 50,000 instances as placed, which assumed about
+38,000 synthesized cells. LANES = 4 is the lowest lane count that the
+design accepts, and a lane is worth only about 300 placed cells, so the
+sizing parameter has nothing left to give. The estimate also did not count
+the hold cells or the clock tree cells, and every one of the 11,680 flops of
+the units is a scan flop. The count is neither padded nor cut to meet a
+figure.
 
-The run 10 synthesis (one flat netlist) has 62,857 cells, the 22 macros
-included. The floorplan stage removes the buffers that synthesis inserted,
-and placement repair buffers the nets again from the placed loads.
+The run 12 synthesis (one flat netlist) has 61,906 cells, the 22 macros
+included. The floorplan stage removes the 5,910 buffers that synthesis
+inserted, and placement repair buffers the nets again from the placed loads.
 
 The following table gives the size of each unit. The synthesized column is
-from a synthesis that keeps the hierarchy (`make breakdown`, LANES = 4),
-which optimizes no logic across unit boundaries and buffers each unit on its
-own, so its total of 71,165 cells (macros included) is above the flat
-netlist's. The placed columns are from run 10 placement (`make count-units`
-on its place.odb). Run 12 clock tree has the same unit figures, because its
-repair adds cells only in the classes of the next table.
+from a synthesis that keeps the hierarchy (`make breakdown`, LANES = 4) of
+the RTL of freeze (commit fe7836a), before design-review row T1. It
+optimizes no logic across unit boundaries and buffers each unit on its own,
+so its total of 71,165 cells (macros included) is above the flat netlist's.
+The placed columns are from run 12's placement (`make count-units` on its
+place.odb).
 
 ==================================  ===========  ======  ======  ======  ======
 Unit                                Synthesized  Placed  Placed  Placed  Macros
                                           cells   logic   flops   cells
 ==================================  ===========  ======  ======  ======  ======
-Unpacker                                  2,121   1,233     331   1,564       0
-Stream accumulators (4)                   9,775   5,579   1,025   6,604       0
-Tile state                                1,483     834     105     939       2
-Record merge (rx path)                      369     316      83     399       0
-Tile FIFO                                 5,946   3,862   1,455   5,317       0
-Column buffers (4)                        2,980   1,918     595   2,513       4
-History engines (4)                      15,456   9,511   2,846  12,357      12
-Bin feed (2)                              1,606   1,073     260   1,333       0
-Projection builder                        6,441   4,299     914   5,213       4
-Correlator                               10,994   8,464   1,404   9,868       0
-Decision                                  4,761   3,831   1,048   4,879       0
-Event queues (2)                          1,967     915     374   1,289       0
-Configuration and status crossings        4,999   2,604   1,058   3,662       0
-APB registers                             1,512   1,150     100   1,250       0
+Unpacker                                  2,121   1,237     331   1,568       0
+Stream accumulators (4)                   9,775   5,248   1,025   6,273       0
+Tile state                                1,483     840     105     945       2
+Record merge (rx path)                      369     312      83     395       0
+Tile FIFO                                 5,946   3,845   1,455   5,300       0
+Column buffers (4)                        2,980   1,626     595   2,221       4
+History engines (4)                      15,456   9,520   2,846  12,366      12
+Bin feed (2)                              1,606   1,007     260   1,267       0
+Projection builder                        6,441   4,071     914   4,985       4
+Correlator                               10,994   8,418   1,411   9,829       0
+Decision                                  4,761   3,886   1,048   4,934       0
+Event queues (2)                          1,967     913     374   1,287       0
+Configuration and status crossings        4,999   2,607   1,058   3,665       0
+APB registers                             1,512   1,122     100   1,222       0
 Clock controllers                            42      30      10      40       0
 Reset synchronizers                          60      20      23      43       0
 Top glue                                    631     116      42     158       0
-Total                                    71,143  45,755  11,673  57,428      22
+Total                                    71,143  44,818  11,680  56,498      22
 ==================================  ===========  ======  ======  ======  ======
 
 The synthesized column counts standard cells only. The SRAM wrappers' pin
@@ -559,7 +558,7 @@ core path's record head and pending configuration, the few cells of the top
 level and the scan-out gates.
 Mapped logic loses its unit's name when the netlist is flattened, so the
 count script gives such a cell the unit of the net that it drives when that
-net kept a unit's name (1,776 cells in run 10), and otherwise the unit that
+net kept a unit's name (1,776 cells in run 11's placement), and otherwise the unit that
 most of its loads belong to (43,455 cells). A cell at a unit boundary can
 therefore be counted with the unit that it feeds, and a register at a
 unit's output is counted with the unit that drives it.
@@ -568,15 +567,15 @@ The following table gives the cells outside the units, which the count
 script reports apart. Fill and decap cells are not counted as instances.
 
 =======================  ===============  ===============
-Class                    Run 10           Run 12
+Class                    Run 12           Run 12
                          placement        clock tree
 =======================  ===============  ===============
-Unit cells               57,428           57,428
+Unit cells               56,498           56,552
 Taps and end caps        2,558            2,558
-Repair buffers           5,643            5,662
-Clock tree cells         0                782
-Hold cells               0                5,050
-Placed instances         65,629           71,480
+Repair buffers           4,759            4,760
+Clock tree cells         0                1,143
+Hold cells               0                4,078
+Placed instances         63,815           69,091
 SRAM macros              22               22
 Fill and decap           0                0
 =======================  ===============  ===============
@@ -585,7 +584,7 @@ Repair buffers are those of placement and timing repair (names place,
 rebuffer, split, wire, load_slew, clone) and the port buffers (input,
 output). Clock tree cells are the builder's buffers and dummy loads, the
 clock pin, root, feed, balance, split and SRAM clock buffers of section 9.
-Hold cells are the HB delay cells and hold buffers of the repair after the
+Hold cells are the buffers and HB delay cells of the hold repair after the
 tree.
 
 8. Floorplan
@@ -724,16 +723,16 @@ at a target density of 0.62, timing-driven and routability-driven.
 ---------
 
 Each functional domain has one clock tree below its controller's mux, and
-scan_clk reaches all three muxes. The three muxes stand together near the
-middle of the core (about x = 211 um, y = 47 um in run 12 clock tree). The
+scan_clk reaches all three muxes. The three muxes stand together in the
+middle of the core, where the controllers are moved before the tree. The
 sinks of a tree are the domain's functional registers and SRAM clock pins.
 The controller flops on the raw clock (section 2.4) are not sinks. The
-following table gives the trees of run 12 clock tree.
+following table gives the trees of run 12.
 
 ======  ========  ===============================  ==========
 Domain  Pin       Root                             Sinks
 ======  ========  ===============================  ==========
-core    core_clk  controller A mux                 7,720
+core    core_clk  controller A mux                 7,727
 rx      rx_clk    controller B mux                 3,340
 apb     pclk      APB clock mux                    631
 ======  ========  ===============================  ==========
@@ -746,9 +745,10 @@ that the port's driver does not see the long wire to the controllers. The
 controllers' root gates (ICGx2), their muxes and the APB mux (AO22x2) are
 SLVT cells, which take over 100 ps off gate and mux at SS compared with the
 RVT cells of the wrappers. The tree builder also buffers the nets from the pin
-buffers to the controllers. Those buffers are removed after the build (20 in
+buffers to the controllers. Those buffers are removed after the build (19 in
 run 12), so that the controller flops stay on the raw clock beside their
-gate.
+gate. The placer pulls the controllers toward the scan_clk pin on the west
+edge, so they are moved to the middle of the core before the tree is built.
 
 scan_clk enters on the west edge at y = 36.7 um, about 200 um from the three
 muxes. Its feed is a straight line of two BUFx16f repeaters at equal steps
@@ -758,26 +758,28 @@ rule of section 9.3, so that its delay does not depend on the tree builder.
 9.3 Tree
 --------
 
-The correlator's clock gate, the one unit clock gate of the design, is moved
-beside the core mux. A unit gate far from its mux starts its branch late,
-and the builder then delays the whole domain to match. The gate's enable
-comes from a register and has a whole cycle to reach it. A BUFx24 root
+The correlator's clock gate, the one unit clock gate of the design, is
+copied once for each group of up to 32 of its registers, and each copy
+stands at its group, one level above the leaves. A single gate far from the
+mux would start its branch late, and the builder then delays the whole
+domain to match. The copies share the gate's enable, which comes from a
+register and has a whole cycle to reach them. A BUFx24 root
 buffer beside each mux drives the wire, up to 60 um long, to the root that
 the builder places at its sinks' centre.
 
 The trees are built of SLVT buffers (BUFx4, BUFx8, BUFx12 and BUFx16f, with
 a BUFx16f at the root), which are about a quarter faster per stage at SS
 than LVT and bring the insertion delay near its budget. The SLVT share of
-run 12 clock tree is 8.1% of instances. Sinks are clustered up to 32 to a
+run 12's tree is 4.7% of instances. Sinks are clustered up to 32 to a
 leaf within 30 um, buffers are at most 60 um apart, and the levels are
 balanced. The builder leaves the sinks that clustering did not take in one
 last leaf, wherever they stand. A leaf whose sinks span more than two
 cluster widths is therefore cut into strips of 30 um, and every strip except
 the driver's own gets a copy of the leaf driver on the leaf's parent net, so
-that it stays at the leaf's depth (7 leaves and 14 buffers in run 12).
+that it stays at the leaf's depth (5 leaves and 9 buffers in run 12).
 
 Clock nets route on M4 to M7. Nets of the tree that drive only clock cells
-carry the trunks and get double spacing at single width (71 nets in run 12).
+carry the trunks and get double spacing at single width (175 nets in run 12).
 
 9.4 Balancing
 -------------
@@ -790,7 +792,9 @@ so that no other branch is touched. A leaf that is early by less gets a
 slower twin of its driver (LVT about 8 ps, RVT about 17 ps slower than
 SLVT). Late leaves are left as they are, so the insertion delay does not
 grow. The SRAM clock pins are balanced to 30 ps ahead of the late edge. Up
-to four rounds are run (100 buffers and 350 swaps in run 12).
+to four rounds are run (96 buffers and 584 swaps in run 12). The balancing
+runs on placement parasitics only: on global routes, inserting a buffer
+stopped the tool (run 11).
 
 9.5 SRAM clock pins
 -------------------
@@ -808,8 +812,8 @@ lead their registers by 30 ps, inside the domain's skew window, which adds
 of setup on the input paths, each of which starts at a register at the
 macro's pins, and gives it to the read-data paths. The HB delay cells of the
 hold repair after the tree supply the rest. That repair runs at SS and FF
-together with a 10 ps margin, and in run 12 it inserted 5,050 hold cells
-over the whole design.
+together with a 10 ps margin, and in run 12 it left 4,078 hold buffers over
+the whole design, against 4,183 in run 07.
 
 9.6 Budget
 ----------
