@@ -184,4 +184,5 @@ include tests/scan_shift/scan_shift.mk
 include tests/reset_sweep/reset_sweep.mk
 include tests/pulse/pulse_delay.mk
 include flow/count_units.mk
+include flow/unit_image.mk
 include tests/formal/formal.mk

@@ -318,4 +318,24 @@ if {$failures} {
     puts "FAIL $failures instances unclassified or counted twice"
     exit 1
 }
+
+# ----------------------------------------------------------------------------
+# Instance list
+# ----------------------------------------------------------------------------
+
+if {[info exists ::env(UNITS_TSV)] && $::env(UNITS_TSV) ne ""} {
+    set dbu  [$block getDbUnitsPerMicron]
+    set file [open $::env(UNITS_TSV) w]
+    foreach inst [$block getInsts] {
+        set id [$inst getId]
+        set unit [expr {[info exists ::inst_unit($id)] ? $::inst_unit($id) : $::resolved($id)}]
+        set kind [expr {[[$inst getMaster] isBlock] ? "macro" : "cell"}]
+        set box  [$inst getBBox]
+        puts $file [format "%s\t%s\t%.3f\t%.3f\t%.3f\t%.3f\t%s" [string map {\\ {}} [$inst getName]] $unit \
+            [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+            [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}] $kind]
+    }
+    close $file
+    puts "NOTE instances by unit written to $::env(UNITS_TSV)"
+}
 puts "UNITS OK $instances instances, each in exactly one class"
