@@ -49,8 +49,11 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 5 \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 # With a 5 ps margin, run 09's repair ended at -1.9 ps of hold at FF after the reroute, and sign-off read
-# -2.7 to -4.2 ps, so the margin is 12 ps.
-repair_timing -hold -hold_margin 12 -max_buffer_percent 2
+# -2.7 to -4.2 ps, so the margin is 12 ps. Run 12 reached the cap of 2% there (RSZ-0060, which ends
+# the session) with 2,310 endpoints to repair, so the cap is 5% and reaching it no longer stops the stage.
+if {[catch {repair_timing -hold -hold_margin 12 -max_buffer_percent 5} message]} {
+    puts "NOTE hold repair stopped: $message"
+}
 
 # Unchanged cells are locked while the new and resized ones are legalized, so that only those move.
 set locked {}
