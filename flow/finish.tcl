@@ -37,6 +37,22 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 # ----------------------------------------------------------------------------
+# Net names
+# ----------------------------------------------------------------------------
+
+# The resizer names inserted buffers and their nets from one counter, so a net can take an instance's
+# name. A Verilog module has one namespace for both, and Yosys refused run 12's netlist for 95 such nets,
+# so each is renamed.
+set renamed 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename [$net getName]_net
+        incr renamed
+    }
+}
+puts "FIGURE nets_renamed $renamed"
+
+# ----------------------------------------------------------------------------
 # Final views
 # ----------------------------------------------------------------------------
 
