@@ -10,46 +10,36 @@ APB. The block is one flat level, `rocroi_ffd`, in ASAP7 at a 1.125 GHz core
 clock with 22 SRAM macros, implemented with the project's own Yosys and
 OpenROAD scripts.
 
-![Routed layout, run 09](doc/images/route_run09.png)
+![Run 12 by unit, with the clock tree](doc/images/units_run12.png)
 
-The picture is the routed block of run 09 (`make finish`), metal 2 to
-metal 7: history banks along the north edge, projection RAMs in its
-middle, the tile-state and column-partial register files in the middle of
-the south edge. The placed view of run 02d is doc/images/place.png.
+The picture is the routed block of run 12 (`make unit-image`): standard
+cells coloured by unit, the SRAM macros hatched in their unit's colour
+(history banks along the north edge, projection RAMs in its middle, the
+tile-state and column-buffer register files in the middle of the south
+edge), the clock tree's cells in black and its routed wires in red. The
+wires alone are doc/images/route_run12.png.
 
-The design is **not signed off**. Run 08 is the first routed database of
-the current RTL, taken from the run-03 placement through the clock trees,
-routing, a scripted repair on the routed database, fill and GDS, and
-through the whole sign-off command. Its verdict is SIGNOFF FAIL. Routing
-and DRC failed because the repair script extracted parasitics before it
-wrote the database, which drops the router's patches (35,264 routing and
-22,935 DRC markers in sign-off, where the router had reported none).
-Gatesim (with the bench of that commit), slack, clocks and electrical are
-open on the pending list, and 22 checks pass. Run 09 is the same repair
-with the database written first. It went through every layout and timing
-check of the command (`--only`, listed in runs/07_first_full_pass.rst):
-routing, DRC (80 of 400 windows), LVS, power, IR drop, equivalence,
-crossings, exceptions and constraints pass, and slack, clocks and
-electrical stay open with the same figures as run 08. The bench, coverage,
-mutant and RTL checks do not read the layout and were last run on run 08,
-and the bench, coverage and mutants again with the mutant tests.
-Sign-off figures below come from run 09 on commit a01e1d9 unless they name
-run 08 (commit 522a349), and runs/signoff.csv holds them.
+The design is **not signed off**. Run 12 is the closure run: the RTL of
+design-review row T1 (commit d04c540) through the closure flow, from
+synthesis to a filled, streamed database, and through the whole sign-off
+command on commit SIGNOFF_COMMIT. SIGNOFF_SUMMARY The figures below come
+from run 12 unless they name another run, and runs/12_closure.rst holds its
+record.
 
 ## RTL freeze
 
-The RTL was frozen at commit fe7836a. Its outline, measured on the run-09
-layout, is a die of 392.96 x 99.90 um (die_area_um2 39,257, core area
-38,197 um2). After freeze an RTL change needs a reason from a report, a
-review row or a failing test. The setup misses of run 09 (below) are such a
-report, and row T1 of the design-review record answers them without a
-change of cycle counts. The column buffers drive their read data only in
-the cycle after it arrives, so the projection builder ORs the four buffers
-and its stream select no longer runs to the south edge, and the correlator
-keeps the comparisons in front of its window's shift enable in registers.
-This RTL is placed (core_clk +32.0 ps, 64,263 instances) but not yet
-routed, so the results below are still those of run 09. The column
-buffers' peer reset remains a candidate for a register stage.
+The RTL was frozen at commit fe7836a, and its outline is fixed since: a die
+of 392.96 x 99.90 um (die_area_um2 39,257, core 390.798 x 97.740 um). The
+floorplan stops, rather than grows, when a synthesis fills more than 53.5%
+of the fixed core (run 12: 51.7%). After freeze an RTL change needs a reason
+from a report, a review row or a failing test. The setup misses of run 09
+were such a report, and row T1 of the design-review record answers them
+without a change of cycle counts. The column buffers drive their read data
+only in the cycle after it arrives, so the projection builder ORs the four
+buffers and its stream select no longer runs to the south edge, and the
+correlator keeps the comparisons in front of its window's shift enable in
+registers. A review by an engineer who did not make the change found no
+defect (design-review section 3).
 
 ## Targets and results
 
@@ -62,25 +52,28 @@ measured value.
 | Stuck event latency (FIFO pop to port) | 8 core cycles | held by an RTL assertion in every bench run; a 4-cycle window fails it | RTL, core path |
 | Stuck event latency at the ports | none | 14 core cycles from the last ingress word | bench run test=workload |
 | Correlation, four streams | about 1,900 cycles at 8 lanes | 2,610 cycles at 4 lanes on a 30 x 2 grid | bench run test=workload |
-| Instances | measured count at LANES = 4, which replaces the first estimate of about 50,000 | 65,629 placed (run 10), 71,480 with clock trees and hold cells (run 12), 71,569 routed with taps (run 09); by unit in the specification, section 7.4 | make count-units |
-| Setup at SS, all modes | no negative slack | -107.7 ps, 229 endpoints, TNS -6.0 ns | run 09, sign-off slack |
-| Hold at FF, all modes | no negative slack | -2.7 ps in func and shift (10 endpoints), -4.2 ps in capture (13) | run 09, sign-off slack |
-| Slew | at most 320 ps | 99 pins over at SS, worst 482 ps | run 09, sign-off electrical |
-| Utilization | 52% at start | 52.0% at start, 55.1% placed | run 03 |
-| Outline | 4:1, long edges north and south | 392.96 x 99.90 um die | run 09 |
-| SLVT share | at most 28% of instances | 7.4% | run 09, own count script |
-| Scan chains | at most 700 flops, one domain | 24 chains of 311 to 512 flops, 11,609 flops; shift simulation passes on the final netlist | run 09, make scan-shift |
-| Clock pulses per trigger | two, one period apart, no runt | pass on the final netlist | run 09, make pulse-check |
-| Clock insertion and skew per domain | 350 ps and 80 ps | core 491 / 173 ps (registers alone 83 ps), rx 519 / 156 ps, apb 267 / 41 ps, func at SS | run 09, make clock-report |
-| Insertion split at SS (core, shift) | feed 80, mux and gate 60, tree 210 ps | 152, 53 and 307 ps | run 09, make clock-report |
-| Port-register skew, clock slew | sign-off limits | rx port-register skew 104 ps (limit 83 ps); clock slew 296 ps at 29 register clock pins at TT (limit 60 ps) | run 09, sign-off clocks |
-| Routing | no violation | 0 in sign-off (run 08 showed 35,264 markers, all from patches dropped by its repair script) | run 09, sign-off routing |
-| Power on the workload | none | 125.5 mW at TT on run test=workload | run 09, sign-off power |
-| Static IR drop | 3% per rail | 1.26% on VDD and 1.17% on VSS, ideal supplies at the M7 pins | run 09, sign-off ir |
-| DRC, LVS | clean | both pass; DRC ran on 80 of the 400 windows | run 09, sign-off lvs and drc |
-| Line and branch coverage | 90% | 99.2% and 97.8% | sign-off coverage |
+| Instances | measured count at LANES = 4, which replaces the first estimate of about 50,000 | 63,815 placed, 69,091 with the tree and its hold cells, 72,200 routed (taps included, 417,744 fill cells apart); by unit in the specification, section 7.4 | run 12, make count-units |
+| Setup at SS, all modes | no negative slack | S_SETUP | run 12, sign-off slack |
+| Hold at FF, all modes | no negative slack | S_HOLD | run 12, sign-off slack |
+| Slew | at most 320 ps | S_SLEW | run 12, sign-off electrical |
+| Utilization | 52% at start | 51.7% at start, 54.3% placed | run 12, make check-floorplan |
+| Outline | 4:1, long edges north and south, fixed since freeze | 392.96 x 99.90 um die | run 12 |
+| SLVT share | at most 28% of instances | S_SLVT | run 12, own count script |
+| Scan chains | at most 700 flops, one domain | 24 chains of 311 to 513 flops, 11,616 flops; the shift simulation passes on the final netlist (6,864 bits compared) | run 12, make scan-shift |
+| Clock pulses per trigger | two, one period apart, no runt | pass on the final netlist without delays; S_PULSEDELAY | run 12, make pulse-check, make pulse-delay-check |
+| Four-state reset check | no unknown output after reset | pass on the RTL and on the final netlist | run 12, make xcheck, make xcheck-netlist |
+| Clock skew per domain | 80 ps, every mode, SS and FF | core 65.1 ps (registers alone 59.6), rx 52.7 ps, apb 20.2 ps at SS; 52.9, 54.7 and 16.8 ps at FF | run 12, make clock-report |
+| Clock insertion per domain | 350 ps, every mode, SS and FF | core 373.6 ps in func and 417.4 ps in shift, rx 352.3 and 374.2 ps, apb 197.4 and 260.4 ps at SS; all within 350 ps at FF (core 295.2 ps in shift) | run 12, make clock-report |
+| Insertion split at SS (core, shift) | feed 80, mux and gate 60, tree 210 ps | 99.9, 24.9 and 292.6 ps | run 12, make clock-report |
+| Port-register skew, clock slew | sign-off limits | S_CLOCKS | run 12, sign-off clocks |
+| Routing | no violation | S_ROUTING | run 12, sign-off routing |
+| Power on the workload | none | S_POWER | run 12, sign-off power |
+| Static IR drop | 3% per rail | S_IR | run 12, sign-off ir |
+| DRC, LVS | clean | S_DRCLVS | run 12, sign-off lvs and drc |
+| Equivalence, RTL, crossings, gate simulation | pass | S_LOGIC | run 12, sign-off |
+| Line and branch coverage | 90% | 99.2% and 97.8% | function group on commit d04c540 |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30 and 20 of 20 (function group on commit d04c540); the 2 survivors are proven equivalent | sign-off mutants, make formal |
-| Bench run time | under 40 s | 45 s in run 08 (39 to 57 s, depending on the load); 65 s at a load average of 21 with the mutant tests, which add 4.4% of simulated time | sign-off bench |
+| Bench run time | under 40 s | 50 s (function group on commit d04c540); 39 to 65 s in earlier runs, depending on the load | sign-off bench |
 
 SRAM timing rests on typical-only Liberty, so every slack that involves an
 SRAM is an estimate.
