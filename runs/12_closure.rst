@@ -83,3 +83,95 @@ by sizing to +5.2 ps. After the full reroute and extraction, the flow read
 
 Hold cells: 4,078 after the tree (run 07: 4,183), 358 at global route and
 2,648 on the routed database.
+
+3 Clock trees on the routed database
+====================================
+
+The following table gives the project's clock script on run 12's routed
+database, extracted (`make clock-report`), func mode unless it says
+otherwise. The skew includes the SRAM clock pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - SS min to max (ps)
+     - SS skew (ps)
+     - FF min to max (ps)
+     - FF skew (ps)
+   * - core
+     - 308.4 to 373.6
+     - 65.1 (registers alone 59.6)
+     - 208.0 to 260.9
+     - 52.9
+   * - core, shift
+     - 352.3 to 417.4
+     - 65.1
+     - 242.3 to 295.2
+     - 52.9
+   * - rx
+     - 299.5 to 352.3
+     - 52.7 (registers alone 50.7)
+     - 186.8 to 241.5
+     - 54.7
+   * - rx, shift
+     - 321.5 to 374.2
+     - 52.7
+     - 214.4 to 269.1
+     - 54.7
+   * - apb
+     - 177.2 to 197.4
+     - 20.2
+     - 113.9 to 130.7
+     - 16.8
+
+Against run 09 (core 491.1 ps and 172.9 ps, rx 518.6 and 156.2 ps at SS),
+skew is within 80 ps in every domain, mode and corner, and every figure
+meets its limit at FF. At SS the insertion stays over 350 ps in the core
+domain (373.6 ps in func and capture, 417.4 ps in shift) and in rx (352.3
+and 374.2 ps). The split at SS in shift is 99.9 ps of scan_clk feed, 24.9
+ps of mux and 292.6 ps of tree (core) or 249.4 ps (rx), against the plan's
+80, 60 and 210 ps. The script lists these 14 items over their limits, all
+at SS. In shift, the registers behind the correlator's gate copies show no
+clock arrival, because the timer passes no edge through an ASAP7 clock
+gate whose enable is held at 1, so the core figures in shift cover 6,056 of
+7,727 sinks.
+
+4 Own checks on the final netlist
+=================================
+
+The resizer names inserted buffers and their nets from one counter, and 95
+nets of the first final database had an instance's name. Yosys refused its
+netlist, so the sign-off checks that read the netlist (rtl, structure,
+crossings, equiv) stopped with an error, and Icarus refused it too.
+finish.tcl now renames such nets. It was run again on the repaired
+database into a second build folder (the fill is the same, 417,744 cells,
+and 95 nets were renamed), the GDS was streamed again from it, and every
+check below and the sign-off run read that database or its netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift simulation (make scan-shift)
+     - pass: 24 chains, 11,616 flops, 6,864 bits compared
+   * - pulse check without delays (make pulse-check)
+     - pass
+   * - pulse check with SDF delays at SS and FF (make pulse-delay-check)
+     - pass, 307 s; narrowest core pulse 406.9 ps high and 357.4 ps low at
+       SS against the runt limit of 355.2 ps, spacing 888.0 ps
+   * - four-state check of the final netlist (make xcheck-netlist)
+     - pass: 200 samples known
+   * - floorplan, placement and count checks on place.odb
+     - pass: start utilization 51.7%, placed 54.3%, 24 chains
+   * - count by unit (make count-units on the final database)
+     - 72,200 instances: 56,552 in the units, 2,558 taps, 1,143 tree
+       cells, 7,084 hold buffers, 4,863 repair buffers; 417,744 fill cells
+       apart
+   * - clock script (make clock-report)
+     - fail: 14 items over their limits, all at SS (section 3)
+
+The scan shift, pulse and four-state checks ran on a netlist written from
+the first final database with the same renaming (flow/write_netlist.tcl),
+which is byte for byte the netlist of the renamed database.

@@ -164,3 +164,13 @@ is an estimate.
      - 0
      - not run
      - 392.96 x 99.90
+   * - 12
+     - RTL of row T1 through the closure flow, full sign-off
+     - 4
+     - 63,815 placed, 72,200 routed
+     - +31.1 placed (ideal clocks), +5.5 at global route, +12.6 after the repair on the routed database (flow); RUN12_SIGNOFF_SETUP
+     - met
+     - +0.3 ps at FF (flow); RUN12_SIGNOFF_HOLD
+     - 0
+     - 0 from the router; RUN12_SIGNOFF_DRC
+     - 392.96 x 99.90
