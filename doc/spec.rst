@@ -750,10 +750,11 @@ run 12), so that the controller flops stay on the raw clock beside their
 gate. The placer pulls the controllers toward the scan_clk pin on the west
 edge, so they are moved to the middle of the core before the tree is built.
 
-scan_clk enters on the west edge at y = 36.7 um, about 200 um from the three
-muxes. Its feed is a straight line of two BUFx16f repeaters at equal steps
-from the pin buffer towards the mean position of the muxes, on the trunk
-rule of section 9.3, so that its delay does not depend on the tree builder.
+scan_clk enters on the west edge, at y = 43.7 um in run 12, about 200 um
+from the three muxes. Its feed is a straight line of two BUFx16f repeaters
+at equal steps from the pin buffer towards the mean position of the muxes,
+on the trunk rule of section 9.3, so that its delay does not depend on the
+tree builder.
 
 9.3 Tree
 --------
@@ -836,48 +837,55 @@ tree below the mux, to the farthest sink   210
 ------------------
 
 The following table gives insertion delay and skew per domain and mode on
-run 12, clock tree, placement parasitics (the project's clock script on the
-tree before its repair). Capture gives the same figures as func in the core
-and rx domains, and as shift in the apb domain, which capture clocks with
-scan_clk.
+the routed database of run 12, with extracted parasitics (the project's
+clock script, make clock-report). Insertion is the latest arrival at a sink
+from the source pin. The report was taken before the final net rename,
+which changed no wire or cell, so it stands for the final database. Capture
+gives the same figures as func in the core and rx domains, and as shift in
+the apb domain, which capture clocks with scan_clk.
 
 ======  =======  ========  =====  ==============  =========  ==============  =========
 Domain  Mode     Source    Sinks  Insertion SS    Skew SS    Insertion FF    Skew FF
                                   (ps)            (ps)       (ps)            (ps)
 ======  =======  ========  =====  ==============  =========  ==============  =========
-core    func     core_clk  7,720  380.6           46.1       266.6           42.4
-core    shift    scan_clk  6,056  425.3           39.7       303.4           41.7
-rx      func     rx_clk    3,340  392.4           58.1       291.3           79.6
-rx      shift    scan_clk  3,340  423.9           58.1       327.3           79.6
-apb     func     pclk      631    208.6           15.5       142.1           20.1
-apb     shift    scan_clk  631    285.7           15.5       200.5           20.1
+core    func     core_clk  7,727  373.6           65.1       260.9           52.9
+core    shift    scan_clk  6,056  417.4           65.1       295.2           52.9
+rx      func     rx_clk    3,340  352.3           52.7       241.5           54.7
+rx      shift    scan_clk  3,340  374.2           52.7       269.1           54.7
+apb     func     pclk      631    197.4           20.2       130.7           16.8
+apb     shift    scan_clk  631    260.4           20.2       178.6           16.8
 ======  =======  ========  =====  ==============  =========  ==============  =========
 
-The following table splits the insertion delay of the same run.
+The following table splits the insertion delay of run 12 along the clock
+path of section 9.6.
 
 ======  =======  ==============  ==============  ==============
 Domain  Mode     Feed SS / FF    Mux and gate    Tree SS / FF
                  (ps)            SS / FF (ps)    (ps)
 ======  =======  ==============  ==============  ==============
-core    func                     41.9 / 26.1     290.8 / 206.2
-core    shift    115.6 / 82.8    25.3 / 15.1     284.4 / 205.5
-rx      func                     38.4 / 23.6     283.2 / 229.5
-rx      shift    115.6 / 82.8    25.2 / 15.0     283.2 / 229.5
+core    func                     41.1 / 25.5     292.6 / 209.0
+core    shift    99.9 / 71.3     24.9 / 14.9     292.6 / 209.0
+rx      func                     40.6 / 24.8     249.4 / 182.8
+rx      shift    99.9 / 71.3     24.9 / 15.0     249.4 / 182.8
 ======  =======  ==============  ==============  ==============
 
 Skew is within 80 ps in every domain, mode and corner, the largest being
-79.6 ps in rx at FF. The apb domain meets every limit. In the core and rx
-domains the insertion delay at SS is over 350 ps in every mode (380.6 to
-425.3 ps), the tree below the mux is over 210 ps at SS (283.2 to 290.8 ps)
-and in rx also at FF (229.5 ps), and the scan_clk feed is over 80 ps at both
-corners. The clock script lists 19 items over their limits. In shift, 1,664
-core sinks had no clock arrival, the first of them a correlator register, so
-the core shift figures cover 6,056 of 7,720 sinks. That number equals the
-flops of the correlator and its bin feeds, which sit behind the unit clock
-gate. Its test enable is held at 1 in shift, and the timer passes no clock
-edge through an ASAP7 clock gate whose enable is held at 1 by case analysis,
-so the shift skew of those registers is not measured here. After the repair,
-hold slack on placement parasitics was +10.3 ps at SS and +5.0 ps at FF.
+65.1 ps in core at SS. The registers alone have 59.6 ps of skew in core and
+50.7 ps in rx at SS. At FF every figure is within its limit, with at most
+295.2 ps of insertion (core, shift), 209.0 ps of tree, 71.3 ps of feed and
+25.5 ps of mux and gate. The apb domain meets every limit at both corners.
 
-These figures are estimates on placement parasitics. In the record of run
-12, the figures of its routed closure database replace them.
+At SS the core and rx domains are over their limits in every mode. The
+insertion delay is 352.3 to 417.4 ps against 350 ps, the tree below the mux
+is 249.4 ps in rx and 292.6 ps in core against 210 ps, and the scan_clk feed
+is 99.9 ps against 80 ps. Mux and gate stay within 60 ps. The clock script
+lists 14 items over their limits, all at SS.
+
+In shift, 1,671 core sinks have no clock arrival at either corner, the first
+of them u_core_path.u_correlator.window[262]_reg, so the core shift figures
+cover 6,056 of 7,727 sinks. The routed database has exactly 1,671 registers
+below the correlator's clock gate and its 54 copies. The gate's test enable
+is held at 1 in shift,
+and the timer passes no clock edge through an ASAP7 clock gate whose enable
+is held at 1 by case analysis, so their shift insertion and skew are not
+measured.
