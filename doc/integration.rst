@@ -24,18 +24,11 @@ block can be placed and timed at the chip level. Port protocols, registers
 and the event word are specified in the interface document, and the block's
 behaviour in the specification.
 
-Every layout figure in these notes is read from the routed database of run
-09 (run 08's repair with the database written first, signed off on commit
-a01e1d9), which is the database of the hand-off views.
-**The design is not signed off.** Run 09 passes the layout checks of the
-sign-off (routing, DRC, LVS, IR drop), but setup at SS, hold at FF, slew and
-the clock trees are open (section 9).
-
-.. note::
-
-   **Clock figures are from run 09 and are provisional.** The clock structure
-   is being reworked, so insertion delay and skew will change. Sections 3.2
-   and 4 must be read again with the run that replaces run 09.
+The hand-off views are written from the routed database of run 12, the
+closure run of the RTL of design-review row T1, and every layout and clock
+figure in these notes is read from that database. The full sign-off run of
+run 12 is in progress. The sign-off verdict and the pending list of the
+release are in the README and signoff/pending.
 
 2. Outline and pins
 ===================
@@ -55,7 +48,8 @@ Every signal pin is a 0.024 x 0.084 um shape (0.084 um deep into the die)
 on a 0.096 um track pitch. Pins are placed by the flow's pin placer within
 a region per edge (the free span between the macros), so the order of the
 pins within an edge follows that run's placement. The positions below are
-those of run 09 and must be taken from the LEF of each release.
+read from the abstract of run 12 (rocroi_ffd.lef, written by make views) and
+must be taken from the LEF of each release.
 
 2.2 South edge, abutment with the aggregator
 --------------------------------------------
@@ -67,30 +61,31 @@ with the centre of each pin.
 =====  ============  ==============  =====  ============  ==============
 Index  Pin           x (um)          Index  Pin           x (um)
 =====  ============  ==============  =====  ============  ==============
-1      rx_data[10]   191.484         21     rx_data[22]   193.404
-2      rx_data[2]    191.580         22     rx_data[25]   193.500
-3      rx_data[21]   191.676         23     rx_data[28]   193.596
-4      rx_data[24]   191.772         24     rx_data[26]   193.692
-5      rx_data[31]   191.868         25     rx_data[4]    193.788
-6      rx_data[12]   191.964         26     rx_data[5]    193.884
-7      rx_data[8]    192.060         27     rx_data[13]   193.980
-8      rx_data[23]   192.156         28     rx_data[17]   194.076
-9      rx_data[19]   192.252         29     rx_data[30]   194.172
-10     rx_data[27]   192.348         30     rx_data[9]    194.268
-11     rx_data[29]   192.444         31     rx_data[18]   194.364
-12     rx_data[15]   192.540         32     rx_data[0]    194.460
-13     rx_data[3]    192.636         33     rx_clk        200.892
-14     rx_data[20]   192.732         34     rx_valid      200.988
-15     rx_data[7]    192.828         35     rx_stream[1]  201.084
-16     rx_data[16]   192.924         36     rx_stream[0]  201.180
-17     rx_data[11]   193.020         37     rx_sof        201.276
-18     rx_data[14]   193.116         38     rx_rst_n      201.372
-19     rx_data[6]    193.212         39     rx_eol        201.468
-20     rx_data[1]    193.308
+1      rx_data[20]   191.484         21     rx_data[11]   193.404
+2      rx_data[8]    191.580         22     rx_data[24]   193.500
+3      rx_data[31]   191.676         23     rx_data[17]   193.596
+4      rx_data[15]   191.772         24     rx_data[2]    193.692
+5      rx_data[12]   191.868         25     rx_data[3]    193.788
+6      rx_data[1]    191.964         26     rx_data[7]    193.884
+7      rx_data[6]    192.060         27     rx_data[10]   193.980
+8      rx_data[23]   192.156         28     rx_data[14]   194.076
+9      rx_data[25]   192.252         29     rx_data[16]   194.172
+10     rx_rst_n      192.348         30     rx_data[21]   194.268
+11     rx_data[26]   192.444         31     rx_data[18]   194.364
+12     rx_data[29]   192.540         32     rx_data[27]   194.460
+13     rx_data[30]   192.636         33     rx_data[0]    194.556
+14     rx_data[5]    192.732         34     rx_clk        194.652
+15     rx_data[22]   192.828         35     rx_eol        201.084
+16     rx_data[9]    192.924         36     rx_stream[1]  201.180
+17     rx_data[28]   193.020         37     rx_stream[0]  201.276
+18     rx_data[13]   193.116         38     rx_valid      201.372
+19     rx_data[4]    193.212         39     rx_sof        201.468
+20     rx_data[19]   193.308
 =====  ============  ==============  =====  ============  ==============
 
-All 39 pins are on M5. The rx_data bits are not in bit order, because the
-pin placer put each pin near the port register that it feeds. An aggregator that
+All 39 pins are on M5. The rx_data bits are not in bit order, and rx_rst_n
+sits among them, because the pin placer put each pin near the register that
+it feeds. An aggregator that
 abuts without a routing channel must present its outputs in this order.
 
 2.3 North edge, event port and APB
@@ -99,17 +94,17 @@ abuts without a routing channel must present its outputs in this order.
 The 151 north pins lie between x = 175.836 and 217.116 um on M5, at the
 mid-north gap between the projection RAMs. The event port (evt_valid,
 evt_data, evt_ready), the APB slave and the core_clk, pclk, core_rst_n and
-presetn pins share this span and interleave. The constant outputs
-(evt_data[53:48], [59:58], [63:62] and apb_pready) are the 11 pins at the
-west end of the span, from 175.836 to 176.796 um.
+presetn pins share this span and interleave. Of the constant outputs,
+evt_data[53:48], [59:58] and [63:62] are the ten pins from 180.540 to
+181.404 um, and apb_pready is at 177.276 um.
 
 2.4 West edge, scan and test
 ----------------------------
 
 The 52 scan and test pins lie between y = 13.980 and 43.932 um on M4:
-scan_clk at 36.732 um, test_trigger at 37.692 um, test_mode at 37.884 um,
-scan_en at 43.836 um, the 24 scan_in pins from 41.532 to 43.740 um, and the
-24 scan_out pins spread from 13.980 to 43.932 um.
+the 24 scan_in pins from 41.340 to 43.548 um, scan_en at 43.644 um,
+scan_clk at 43.740 um, test_mode at 43.836 um and test_trigger at
+43.932 um. The 24 scan_out pins are spread from 13.980 to 29.532 um.
 
 3. Clocks
 =========
@@ -124,10 +119,10 @@ rx_clk, a root clock gate in the clock controller (section 6).
 ========  =====  =============  ========  ===============================================
 Pin       Edge   Position (um)  Period    Drives
 ========  =====  =============  ========  ===============================================
-core_clk  north  x = 215.100    888 ps    controller A, core domain in func and capture
-rx_clk    south  x = 200.892    1666 ps   controller B, rx domain in func and capture
-pclk      north  x = 213.180    10 ns     APB mux, apb domain in func
-scan_clk  west   y = 36.732     10 ns     both controllers and the APB mux in shift,
+core_clk  north  x = 194.940    888 ps    controller A, core domain in func and capture
+rx_clk    south  x = 194.652    1666 ps   controller B, rx domain in func and capture
+pclk      north  x = 195.036    10 ns     APB mux, apb domain in func
+scan_clk  west   y = 43.740     10 ns     both controllers and the APB mux in shift,
                                           and the apb domain in capture
 ========  =====  =============  ========  ===============================================
 
@@ -135,49 +130,56 @@ scan_clk  west   y = 36.732     10 ns     both controllers and the APB mux in sh
 ----------------------------
 
 The specification gives each domain at most 350 ps of insertion delay from
-its pin to a flop or macro and 80 ps of skew, in every mode, so that the
-aggregator's tree and the chip's trees can be matched to the block. Run 09
-misses both. The following table gives its figures from the project's clock
-report (make clock-report on the run-09 database), with OCV applied, from
-the pin of the clock that drives the domain in that mode.
+its pin to a flop or macro and 80 ps of skew, in every mode at SS and FF, so
+that the aggregator's tree and the chip's trees can be matched to the block.
+Run 12 meets the skew limit in every domain, mode and corner and the
+insertion limit at FF. At SS the insertion delay of the rx and core domains
+is over 350 ps in every mode, and the apb domain is within it. The following
+table gives the figures from the project's clock report (make clock-report
+on the routed database of run 12, extracted parasitics), with OCV applied,
+from the pin of the clock that drives the domain in that mode to the
+earliest and latest sink.
 
 =======  =======  ========  ==================  ==================  ===========
 Domain   Mode     Source    Insertion SS (ps)   Insertion FF (ps)   Skew SS/FF
 =======  =======  ========  ==================  ==================  ===========
-rx       func     rx_clk    362.4 to 518.6      223.6 to 368.9      156.2/145.3
-core     func     core_clk  318.2 to 491.1      181.4 to 309.3      172.9/127.9
-apb      func     pclk      226.5 to 267.2      129.1 to 168.4      40.6/39.4
-rx       shift    scan_clk  401.4 to 557.6      264.9 to 410.2      156.2/145.3
-core     shift    scan_clk  367.6 to 512.0      224.5 to 334.1      144.4/109.5
-apb      shift    scan_clk  335.8 to 376.4      208.5 to 247.8      40.6/39.4
+rx       func     rx_clk    299.5 to 352.3      186.8 to 241.5      52.7/54.7
+core     func     core_clk  308.4 to 373.6      208.0 to 260.9      65.1/52.9
+apb      func     pclk      177.2 to 197.4      113.9 to 130.7      20.2/16.8
+rx       shift    scan_clk  321.5 to 374.2      214.4 to 269.1      52.7/54.7
+core     shift    scan_clk  352.3 to 417.4      242.3 to 295.2      65.1/52.9
+apb      shift    scan_clk  240.2 to 260.4      161.7 to 178.6      20.2/16.8
 =======  =======  ========  ==================  ==================  ===========
 
 Capture gives the func figures for rx and core, and the shift figures for
-apb. In shift the core figures cover 6,056 of the domain's 7,720 sinks,
-because 1,664 of them have no clock arrival in that mode (section 9).
-Within the core domain the SRAM clock pins lead the registers by
-design (each has its own buffer that is tapped earlier from the tree), and
-the registers alone have 83.2 ps of skew at SS. The clock controllers' own
-flops are not sinks of the trees and are not counted.
+apb. In shift the core figures cover 6,056 of the domain's 7,727 sinks,
+because the 1,671 registers below the correlator's clock gate copies have
+no clock arrival in that mode (the specification, section 9.7). The SRAM
+clock pins lead the registers by design (each has its own buffer that is
+tapped earlier from the tree), so the registers alone have less skew: 59.6
+ps at SS and 52.5 ps at FF in core, 50.7 and 49.2 ps in rx. The clock
+controllers' own flops are not sinks of the trees and are not counted.
 
 The port budgets of section 4 count from the mean clock arrival at the
-domain's registers, midway between early and late. In run 09, func mode,
-that arrival is the following.
+domain's registers. The clock report gives the registers' skew but not
+their earliest and latest arrival, so the mean arrival below is taken as
+midway between the earliest and latest sink of the table above, in func
+mode.
 
-========  ============  ============  ============
-Clock     SS (ps)       TT (ps)       FF (ps)
-========  ============  ============  ============
-rx_clk    338.4         264.5         223.8
-core_clk  389.6         292.6         238.9
-pclk      210.0         158.0         129.5
-========  ============  ============  ============
+========  ============  ============
+Clock     SS (ps)       FF (ps)
+========  ============  ============
+rx_clk    325.9         214.2
+core_clk  341.0         234.5
+pclk      187.3         122.3
+========  ============  ============
 
-The aggregator's tree must match the rx_clk arrival at its corner, so that
-its launch and the block's capture see the same clock. Against the
-specified 350 ps the rx registers of run 09 arrive up to 168.6 ps later at
-SS, and the sign-off reports 104 ps of skew among the rx port registers
-(limit 83 ps). Until the rework closes, the aggregator should expect the
-spread of the table above.
+The aggregator's tree must match the rx_clk arrival at its corner, 325.9 ps
+at SS and 214.2 ps at FF, so that its launch and the block's capture see the
+same clock. The rx sinks then arrive within 52.7 ps at SS (299.5 to 352.3
+ps) and 54.7 ps at FF (186.8 to 241.5 ps), which is the spread the
+aggregator should expect. The skew among the rx port registers is a check
+of the sign-off, and its figure for run 12 comes with the sign-off run.
 
 4. Port timing
 ==============
@@ -267,15 +269,15 @@ used.
 1. Set test_mode to 1 with scan_en at 0, and hold it there. The trigger
    synchronizers are held in reset while test_mode is 0.
 2. With scan_clk low, set scan_en to 1, then run scan_clk to shift the 24
-   chains (scan_in to scan_out). Run 09 has 24 chains of 311 to 512 flops,
-   11,609 flops in all, each within one domain.
+   chains (scan_in to scan_out). Run 12 has 24 chains of 311 to 513 flops,
+   11,616 flops in all, each within one domain.
 3. Stop scan_clk low and set scan_en to 0. The gates are closed, so no
    functional pulse leaves.
 4. Raise test_trigger. Each controller passes two pulses of its functional
    clock, one period apart (888 ps for core, 1666 ps for rx). test_trigger
    must stay high until both synchronizers have sampled it, which takes
    more than one rx_clk period, and low as long before the next trigger.
-   The pulse check on the final netlist of run 09 holds it high for 40 ns
+   The pulse check on the final netlist of run 12 holds it high for 40 ns
    and low for at least 20 ns between triggers.
 5. Pulse scan_clk once to capture the apb domain, if it is to be tested.
 6. With scan_clk low, set scan_en to 1 and shift the result out while the
@@ -314,12 +316,14 @@ starts at x = 2.808 um and the first VDD strap at 3.896 um. The IR-drop
 figure below holds every strap at the ideal supply, so the chip grid must
 connect to all of them from M8.
 
-Static IR drop was checked in the sign-off of run 09 with ideal supplies at
-the M7 pins, 1.5 mW for each 256 x 64 RAM and 1.0 mW for each 128 x 64
-macro. It reads 1.26% on VDD and 1.17% on VSS against the specification's
-3% per rail. The drop of the chip grid up to the M7 pins adds to these
-figures, so the chip's share of its own budget must allow for them. Power
-on the sustained workload is 125.5 mW at TT (run 09, sign-off power).
+The strap positions above are those of run 12. Static IR drop was last
+checked in the sign-off of run 09, with ideal supplies at the M7 pins,
+1.5 mW for each 256 x 64 RAM and 1.0 mW for each 128 x 64 macro. It read
+1.26% on VDD and 1.17% on VSS against the specification's 3% per rail, and
+power on the sustained workload was 125.5 mW at TT. The IR drop and power
+of run 12 come with its sign-off run. The drop of the chip grid up to the
+M7 pins adds to these figures, so the chip's share of its own budget must
+allow for them.
 
 8. Views
 ========
@@ -382,46 +386,27 @@ database.
 9. Known weaknesses and open items
 ==================================
 
-The following items were open in the pending list (signoff/pending) when
-these notes were written. Each figure is from the routed databases of runs
-08 and 09, which time alike.
-
-=====================  =======================================================
-Item                   Status
-=====================  =======================================================
-slack                  setup at SS misses by up to 107.7 ps on 229 endpoints
-                       (TNS 6.0 ns), on long cross-stream wires in the
-                       projection builder and the correlator. Hold at FF misses
-                       by up to 4.2 ps on 10 to 13 endpoints a mode
-electrical             99 signal pins over the 320 ps slew limit at SS (worst
-                       482 ps), on the same wires
-clocks                 rx_clk port-register skew 104 ps against 83 ps, and
-                       clock slew 296 ps against 60 ps at 29 register clock
-                       pins at TT
-clock tree             insertion and skew over 350 and 80 ps in the rx and
-                       core domains, and apb insertion over 350 ps in shift
-                       and capture at SS (section 3.2). The hand-built
-                       trunks of the plan are not built yet
-placed instances       71,569 instances as routed with taps, against the
-                       planned 50,000
-bench run time         39 to 57 s against the 40 s aim
-=====================  =======================================================
-
-The following weaknesses are known besides.
+The open items of the release, each with its figure, are in the pending
+list (signoff/pending). The following weaknesses are known besides.
 
 * The south pin order is the pin placer's, not a fixed order agreed with the
   aggregator, and it can change between runs.
 * At LANES = 4 the worst-case correlation bound fails for grids of 8 x 22 to
   8 x 24 and 9 x 24, where a frame can overrun if one stream sends at the
   full link rate while all four end their frames together.
-* In shift, 1,664 sinks of the core domain have no clock arrival in the
-  clock report (the first is u_core_path.u_correlator.difference[62]), so
-  the core figures in shift leave them out. The cause has not been traced.
+* At SS the clock trees of run 12 are over the specification's insertion
+  delay in the rx and core domains, by 2.3 ps in rx and 23.6 ps in core in
+  func mode and by up to 67.4 ps in shift (section 3.2). Skew is within its
+  limit everywhere.
+* In shift, the 1,671 core registers below the correlator's clock gate
+  copies have no clock arrival in the clock report, because the timer
+  passes no clock edge through a clock gate whose enable is held at 1, so
+  their shift insertion and skew are not measured.
 * The timing models carry no on-chip variation, and their output hold is
   optimistic by up to 36.3 ps (section 8).
 * The SDCs source the sign-off tool's clock-arrival helper, so they load
   only where that helper is installed.
-* Sign-off DRC ran on 80 of the die's 400 windows.
-* Gate simulation has not been run on the netlist of run 09. It passed on
-  the synthesized and final netlists of run 07.
-* Four of the 30 mutants and three of the 20 control mutants survive.
+* In the sign-off runs so far, DRC ran on 80 of the die's 400 windows.
+* Two of the 30 mutants survive the bench (the correlator clock-gate enable
+  and a lane-valid term that LANES = 4 never reaches). Each is proven
+  equivalent to the RTL, but the sign-off command still counts them.
