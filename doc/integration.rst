@@ -26,9 +26,9 @@ behaviour in the specification.
 
 The hand-off views are written from the routed database of run 12, the
 closure run of the RTL of design-review row T1, and every layout and clock
-figure in these notes is read from that database. The full sign-off run of
-run 12 is in progress. The sign-off verdict and the pending list of the
-release are in the README and signoff/pending.
+figure in these notes is read from that database unless it names another
+run. The full sign-off run of run 12 is in progress. The sign-off verdict
+and the pending list of the release are in the README and signoff/pending.
 
 2. Outline and pins
 ===================
