@@ -48,8 +48,9 @@ Every signal pin is a 0.024 x 0.084 um shape (0.084 um deep into the die)
 on a 0.096 um track pitch. Pins are placed by the flow's pin placer within
 a region per edge (the free span between the macros), so the order of the
 pins within an edge follows that run's placement. The positions below are
-read from the abstract of run 12 (rocroi_ffd.lef, written by make views) and
-must be taken from the LEF of each release.
+read from the DEF of run 12's final database, and the abstract written from
+it (rocroi_ffd.lef) holds the same 242 positions. They must be taken from
+the LEF of each release.
 
 2.2 South edge, abutment with the aggregator
 --------------------------------------------
@@ -329,30 +330,42 @@ allow for them.
 ========
 
 The views are written by make views from the final database and named by
-the block. The command loads every view in the tool that reads it and fails
-when one does not load. The following table lists the views of run 09.
+the block. The command then loads every view in the tool that reads it: the
+GDS in KLayout, the abstract with each timing model as a macro in a small
+top in OpenROAD, and the netlists with the SPEF of each corner and the mode
+SDCs in OpenSTA and OpenROAD. It stops at the first view that fails. The
+following table lists the views written from run 12 and the result of their
+load check.
 
-=========================  ========  ======  =======  ============  ===================
-File                       View      Corner  Mode     Size (bytes)  Loaded in
-=========================  ========  ======  =======  ============  ===================
-rocroi_ffd.gds             GDS       -       -        125,581,764   KLayout
-rocroi_ffd.lef             abstract  -       -        41,090        OpenROAD, small top
-rocroi_ffd.v               netlist   -       -        9,065,293     OpenSTA
-rocroi_ffd_physical.v      netlist   -       -        37,673,671    OpenROAD
-rocroi_ffd_func_SS.lib     Liberty   SS      func     158,547       OpenROAD, small top
-rocroi_ffd_func_TT.lib     Liberty   TT      func     158,468       OpenROAD, small top
-rocroi_ffd_func_FF.lib     Liberty   FF      func     158,341       OpenROAD, small top
-rocroi_ffd_shift_SS.lib    Liberty   SS      shift    188,101       OpenROAD, small top
-rocroi_ffd_shift_FF.lib    Liberty   FF      shift    187,776       OpenROAD, small top
-rocroi_ffd_capture_SS.lib  Liberty   SS      capture  191,721       OpenROAD, small top
-rocroi_ffd_capture_FF.lib  Liberty   FF      capture  191,429       OpenROAD, small top
-rocroi_ffd_SS.spef         SPEF      SS      -        133,450,648   OpenSTA
-rocroi_ffd_TT.spef         SPEF      TT      -        133,450,648   OpenSTA
-rocroi_ffd_FF.spef         SPEF      FF      -        133,450,648   OpenSTA
-rocroi_ffd_func.sdc        SDC       SS, FF  func     6,287         OpenSTA
-rocroi_ffd_shift.sdc       SDC       SS, FF  shift    4,079         OpenSTA
-rocroi_ffd_capture.sdc     SDC       SS, FF  capture  7,196         OpenSTA
-=========================  ========  ======  =======  ============  ===================
+=========================  ========  ======  =======  ============  ================
+File                       View      Corner  Mode     Size (bytes)  Load check
+=========================  ========  ======  =======  ============  ================
+rocroi_ffd.gds             GDS       -       -        122,169,140   KLayout, ok
+rocroi_ffd.lef             abstract  -       -        41,094        OpenROAD, failed
+rocroi_ffd.v               netlist   -       -        9,117,740     not run
+rocroi_ffd_physical.v      netlist   -       -        37,941,081    not run
+rocroi_ffd_func_SS.lib     Liberty   SS      func     158,859       OpenROAD, failed
+rocroi_ffd_func_TT.lib     Liberty   TT      func     158,704       not run
+rocroi_ffd_func_FF.lib     Liberty   FF      func     158,548       not run
+rocroi_ffd_shift_SS.lib    Liberty   SS      shift    187,818       not run
+rocroi_ffd_shift_FF.lib    Liberty   FF      shift    187,374       not run
+rocroi_ffd_capture_SS.lib  Liberty   SS      capture  191,994       not run
+rocroi_ffd_capture_FF.lib  Liberty   FF      capture  191,549       not run
+rocroi_ffd_SS.spef         SPEF      SS      -        126,037,772   not run
+rocroi_ffd_TT.spef         SPEF      TT      -        126,037,772   not run
+rocroi_ffd_FF.spef         SPEF      FF      -        126,037,772   not run
+rocroi_ffd_func.sdc        SDC       SS, FF  func     6,287         not run
+rocroi_ffd_shift.sdc       SDC       SS, FF  shift    4,079         not run
+rocroi_ffd_capture.sdc     SDC       SS, FF  capture  7,196         not run
+=========================  ========  ======  =======  ============  ================
+
+The load check of run 12 fails on its first timing model. With the abstract
+and the functional model at SS in the small top, 336 port slacks were
+compared with the block's, and four setup slacks at apb_prdata outputs
+(bits 17, 19, 22 and 25) read 2.01 to 2.86 ps less at the top, beyond the
+check's tolerance of 2 ps. The abstract itself loads with its 242 signal
+pins, 36 VDD and 36 VSS straps and blockages on M1 to M7. The other views
+were not load-checked in run 12, so they are handed over unchecked.
 
 SS is 0.63 V and 100 C, TT 0.70 V and 25 C, FF 0.77 V and 0 C. The GDS is
 the filled, streamed layout that the sign-off DRC and LVS read. The netlist
@@ -365,13 +378,16 @@ port against scan_clk in shift, the APB ports against scan_clk in capture).
 The timing models are written in one session per corner from the mode's
 SDC without its driving cell, because the model would otherwise count the
 clock port's driver into every arc. Their arcs carry no on-chip variation,
-so the chip's constraints must derate the block's instance. Each model has
-been placed as a macro in a small top and timed there against the block's
-own budgets. Setup and hold at every input and setup at every output read
-the block's slack within 1.41 ps. A model holds one clock-to-output table,
-taken from the latest path, so hold at an output reads up to 36.3 ps more
-slack at the top than in the block (33.2 ps in func at SS, 19.0 ps at FF).
-The chip's output hold checks at this block must allow for that. Ports
+so the chip's constraints must derate the block's instance. In the load
+check each model is placed as a macro in a small top and timed there
+against the block's own budgets. In run 09 setup and hold at every input
+and setup at every output read the block's slack within 1.41 ps in every
+model. In run 12 only the functional model at SS was timed, with the gaps
+given above. A model holds one clock-to-output table, taken from the latest
+path, so hold at an output reads more slack at the top than in the block,
+up to 35.21 ps in the functional model at SS of run 12 (36.3 ps over the
+models of run 09). The chip's output hold checks at this block must allow
+for that. Ports
 bounded by exceptions rather than budgets (the resets, test_trigger,
 scan_in, and scan_out in capture) are not compared. SRAM timing rests on
 typical-only Liberty, so every figure that involves an SRAM is an estimate.
@@ -402,8 +418,12 @@ list (signoff/pending). The following weaknesses are known besides.
   copies have no clock arrival in the clock report, because the timer
   passes no clock edge through a clock gate whose enable is held at 1, so
   their shift insertion and skew are not measured.
+* The load check of run 12's views fails on four apb_prdata setup slacks of
+  the functional model at SS, and the other timing models, the netlists,
+  SPEF and SDCs were not load-checked (section 8).
 * The timing models carry no on-chip variation, and their output hold is
-  optimistic by up to 36.3 ps (section 8).
+  optimistic, by up to 35.2 ps in the functional model at SS of run 12
+  (section 8).
 * The SDCs source the sign-off tool's clock-arrival helper, so they load
   only where that helper is installed.
 * In the sign-off runs so far, DRC ran on 80 of the die's 400 windows.
