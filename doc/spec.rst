@@ -770,10 +770,10 @@ the builder places at its sinks' centre.
 
 The trees are built of SLVT buffers (BUFx4, BUFx8, BUFx12 and BUFx16f, with
 a BUFx16f at the root), which are about a quarter faster per stage at SS
-than LVT and bring the insertion delay near its budget. The SLVT share of
-run 12's tree is 4.7% of instances. Sinks are clustered up to 32 to a
-leaf within 30 um, buffers are at most 60 um apart, and the levels are
-balanced. The builder leaves the sinks that clustering did not take in one
+than LVT and bring the insertion delay near its budget. Before the tree,
+SLVT cells were 4.7% of run 12's placed instances. Sinks are clustered up
+to 32 to a leaf within 30 um, buffers are at most 60 um apart, and the
+levels are balanced. The builder leaves the sinks that clustering did not take in one
 last leaf, wherever they stand. A leaf whose sinks span more than two
 cluster widths is therefore cut into strips of 30 um, and every strip except
 the driver's own gets a copy of the leaf driver on the leaf's parent net, so
