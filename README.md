@@ -12,8 +12,9 @@ OpenROAD scripts.
 
 ![Run 12 by unit, with the clock tree](doc/images/units_run12.png)
 
-The picture is the routed block of run 12 (`make unit-image`): standard
-cells coloured by unit, the SRAM macros hatched in their unit's colour
+The picture is run 12's routed block before the repair on it (`make
+unit-image` on route.odb; fill would hide the colours): standard cells
+coloured by unit, the SRAM macros hatched in their unit's colour
 (history banks along the north edge, projection RAMs in its middle, the
 tile-state and column-buffer register files in the middle of the south
 edge), the clock tree's cells in black and its routed wires in red. The
@@ -81,52 +82,61 @@ SRAM is an estimate.
 ## Status
 
 Closed: the specification and interface documents, the design-review
-record, the Python reference model and its tests, the full-size RTL (now
-frozen), the self-checking testbench with coverage and mutants over their
-bars, the sign-off SDCs of the three modes, the flow from RTL to GDS with
-one script per stage (synthesis, floorplan, placement, clock trees, global
-route, detailed route, repair on the routed database, finish), the
-hand-off views of run 09 (GDS, abstract LEF, Liberty of the functional
-mode at SS, TT and FF and of shift and capture at SS and FF, netlists with
-and without fill, SPEF and the three mode SDCs, `make views`) with the
-integration notes, each view loaded by the tool that reads it, the
-floorplan and placement checks, the four-state reset check, the pulse
-check and the scan shift simulation on the final netlist, each seen to
-reject a spoiled input, and
-a routed database (run 09) that is clean in sign-off routing, DRC and
-LVS.
+record, the Python reference model and its tests, the full-size RTL (frozen,
+with the reasoned change of row T1), the self-checking testbench with
+coverage and mutants over their bars, the sign-off SDCs of the three modes,
+and the flow from RTL to GDS with one script per stage (synthesis,
+floorplan, global placement, placement, clock trees, global route, detailed
+route, repair on the routed database, finish). Run 12 meets setup in every
+mode and corner in sign-off, with 0 routing violations from the router.
+Clock skew is within 80 ps in every domain, mode and corner, the SRAM clock
+pins included, and the rx port registers sit in one region over the south
+pins. The own checks pass on run 12's final netlist: scan shift simulation,
+pulse check with and without SDF delays, four-state reset check,
+floorplan, placement and count checks, each seen to reject a spoiled input.
+The minimum-length reset sweep (`make reset-sweep`, 510 points, 592 s) and
+the equivalence proofs of the two surviving mutants (`make formal`) pass.
 
-Gate simulation of run 08 used the bench of commit 522a349, whose
-shift-mode check expected the RTL's behaviour and failed test=config on the
-final netlist. The bench now tells the RTL from a stitched netlist by
-scan_out, and all seven runs pass as gate simulation on the synthesized and
-the final netlist of run 07 (signoff --only gatesim, four starts each). It
-has not been run on the netlist of run 09.
+OPEN_ITEMS
 
-Open, each with its figure in signoff/pending: setup at SS (-107.7 ps on
-long cross-stream wires in the projection builder and the correlator),
-hold at FF (up to 4.2 ps on 10 to 13 endpoints a mode), signal slew on the
-same long wires, the clock trees (insertion and skew over budget without
-the planned hand-built trunks, rx port-register skew), the instance count
-against the plan, and the bench run time.
+Known weaknesses: the clock structure meets skew but not insertion at SS.
+The hand-built trunks of the plan (scan_clk on an M7 trunk, a core trunk
+under the history banks) are not built: scan_clk is fed by a line of two
+repeaters at computed points, and the trees come from the builder with a
+balancing of their subtrees on placement parasitics, which could not run on
+global routes (runs/11_clock_trees.rst). In shift the timer passes no clock
+through the correlator's gate copies, so 1,671 core sinks are not in the
+clock script's shift figures. The narrowest core_clk low pulse of the
+delayed pulse check is 357.4 ps at SS against its 355.2 ps runt limit. At
+LANES = 4 the specification's worst-case correlation bound fails for grids
+of 8 x 22 to 8 x 24 and 9 x 24, and with the measured overhead of 87 cycles a
+job also for 8 x 17 to 8 x 21, 9 x 19 to 9 x 23, 10 x 22 to 10 x 24 and
+11 x 24 (design-review finding T1b). Two of the 30 mutants survive the bench
+in the function group on commit d04c540: the correlator clock-gate enable
+and a lane-valid term that LANES = 4 never reaches. `make formal` proves
+each equivalent to the RTL, but the sign-off command still counts them
+(runs/mutants.rst). An rx reset that discards the last column line of a
+frame with tag 1 lets that frame take the shift of the first frame after
+the reset. Every cycle of five crossing transfers is stepped only by `make
+reset-sweep`, outside CI, for one seed, and resets that overlap with
+different edges are not swept. The sign-off DRC runs on a sample of the
+die's windows. The scan shift simulation has no cell delays, so shift
+timing rests on STA in shift mode. The south pin order follows the pin
+placer and is not yet agreed with the aggregator. The repair on the routed
+database sizes cells and adds hold buffers, and a full reroute follows it.
 
-Known weaknesses: at LANES = 4 the specification's worst-case correlation
-bound fails for grids of 8 x 22 to 8 x 24 and 9 x 24 (a frame can then
-overrun if one stream sends at the full link rate while all four end their
-frames together). Two of the 30 mutants survive the bench in the function group
-on commit d04c540: the correlator clock-gate enable and a lane-valid term
-that LANES = 4 never reaches. `make formal` proves each equivalent to the
-RTL, but the sign-off command still counts them (runs/mutants.rst). An rx
-reset that discards the last column line of a frame with tag 1 lets that
-frame take the shift of the first frame after the reset. The bench runs
-hit 12 stratified offsets of a crossing transfer per run. Every cycle of
-five crossing transfers is stepped only by `make reset-sweep`, outside CI,
-for one seed, and resets that overlap with different edges are not swept. The
-sign-off DRC ran on 80 of the die's 400 windows. The scan shift simulation
-has no cell delays, so shift timing rests on STA in shift mode. The repair
-at global route reached -39.6 ps of setup on its own estimate, while the
-legalized and routed database read -151.5 ps, and the repair on the routed
-database may only size cells.
+## Release 1.0
+
+Release 1.0 is the landing commit of this README, with run 12's database.
+RELEASE_VERDICT The views (`make views` on run 12's final database) are
+the GDS, the abstract LEF (pins on their edges, M1 to M7 blocked, supplies
+on M7), Liberty of the functional mode at SS, TT and FF and of shift and
+capture at SS and FF, the netlist with and without fill and taps, SPEF at
+SS, TT and FF, and the SDCs of func, shift and capture. The controllers' RTL
+(rtl/ffd_clk_ctrl.sv, ffd_clk_mux.sv, ffd_icg.sv, ffd_sync.sv,
+ffd_reset_sync.sv) is part of the hand-over. doc/integration.rst gives the
+abutment, clocks, resets, test sequence, supplies and views. VIEWS_STATUS
+The pending list of the release is signoff/pending.
 
 ## Building
 
