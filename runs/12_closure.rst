@@ -175,3 +175,53 @@ check below and the sign-off run read that database or its netlist.
 The scan shift, pulse and four-state checks ran on a netlist written from
 the first final database with the same renaming (flow/write_netlist.tcl),
 which is byte for byte the netlist of the renamed database.
+
+5 Sign-off
+==========
+
+The sign-off command ran on the renamed database with `--record` on commit
+2fc2ab6 (runs/signoff.csv). Its verdict is SIGNOFF FAIL: 24 checks pass,
+slack and electrical are open, and rtl and clocks fail. The following
+table gives the checks that decide the verdict.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - open, 61 of 63 items: setup met everywhere (worst +4.5 ps in func at
+       SS); hold met in func and capture (worst +7.3 ps at FF); in shift
+       -6.4 ps at TT (6 endpoints) and -15.7 ps at FF (21), from rx_eol and
+       the other rx inputs to the rx port registers' D pins
+   * - electrical
+     - open, 10 of 19 items: slew over 320 ps on 3 pins at SS (351 ps), 20
+       at TT (331 ps) and 27 at FF (356 ps)
+   * - clocks
+     - fail on one item only: the pending row of run 09 had nothing left
+       under it. Every measured item passes: rx port-register skew 9.3 ps
+       (limit 83 ps), core 22.5 ps (limit 44.4 ps), clock slew 59.0 ps at TT
+       (limit 60 ps) over 11,680 pins
+   * - rtl
+     - fail: 1,415 of 11,745 registers' next states and 16 inputs of one
+       tile-state file differ from the RTL, with 89 registers of the RTL and
+       48 of the netlist left without a partner. The cause is not found.
+       Run 08 passed this check on the frozen RTL, and run 12 passes equiv
+       (synthesis to final netlist) and gatesim
+   * - equiv, crossings, structure, gatesim, bench, coverage, mutants
+     - pass (gatesim 14 of 14 items)
+   * - routing, drc, lvs, grid, ir, power, placement, parasitics, corners
+     - pass: IR drop 1.26%, power 126.2 mW at TT, DRC on 80 of 400 windows
+
+The pending row of clocks was removed after the run, and `--only clocks`
+was started again on the same database; its result is in the README if it
+finished before the landing.
+
+6 Not run
+=========
+
+`make signoff` was not run from a clean checkout, since a rebuild takes
+longer than the session had left. The views were written from run 12's
+final database (`make views`); the three SS Liberty models miss the load
+check's 2 ps tolerance by up to 0.86 ps at four apb_prdata outputs, and
+every other view loads.

@@ -168,9 +168,9 @@ is an estimate.
      - RTL of row T1 through the closure flow, full sign-off
      - 4
      - 63,815 placed, 72,200 routed
-     - +31.1 placed (ideal clocks), +5.5 at global route, +12.6 after the repair on the routed database (flow); RUN12_SIGNOFF_SETUP
+     - +31.1 placed (ideal clocks), +5.5 at global route, +12.6 after the repair on the routed database (flow); +4.5 / 0 (sign-off, func at SS)
      - met
-     - +0.3 ps at FF (flow); RUN12_SIGNOFF_HOLD
+     - +0.3 ps at FF (flow); -15.7 ps at FF in shift, 21 rx input-port endpoints (sign-off); func and capture met
      - 0
-     - 0 from the router; RUN12_SIGNOFF_DRC
+     - 0 from the router; 0 in sign-off routing, DRC pass (80 of 400 windows)
      - 392.96 x 99.90

@@ -23,7 +23,14 @@ wires alone are doc/images/route_run12.png.
 The design is **not signed off**. Run 12 is the closure run: the RTL of
 design-review row T1 (commit d04c540) through the closure flow, from
 synthesis to a filled, streamed database, and through the whole sign-off
-command on commit SIGNOFF_COMMIT. SIGNOFF_SUMMARY The figures below come
+command on commit 2fc2ab6 (`signoff run --record`, runs/signoff.csv). Its verdict is
+SIGNOFF FAIL: 24 checks pass, among them equivalence, crossings, gate
+simulation, routing, DRC, LVS, IR drop and power. Slack is open on 21 hold
+endpoints in shift mode only (setup is met in every mode and corner),
+electrical on up to 27 pins of slew over 320 ps, and rtl fails with a cause
+not yet found. Clocks failed only because its pending row was stale: every
+item passes, rx port-register skew and clock slew included, and the row is
+gone. The figures below come
 from run 12 unless they name another run, and runs/12_closure.rst holds its
 record.
 
@@ -54,24 +61,24 @@ measured value.
 | Stuck event latency at the ports | none | 14 core cycles from the last ingress word | bench run test=workload |
 | Correlation, four streams | about 1,900 cycles at 8 lanes | 2,610 cycles at 4 lanes on a 30 x 2 grid | bench run test=workload |
 | Instances | measured count at LANES = 4, which replaces the first estimate of about 50,000 | 63,815 placed, 69,091 with the tree and its hold cells, 72,200 routed (taps included, 417,744 fill cells apart); by unit in the specification, section 7.4 | run 12, make count-units |
-| Setup at SS, all modes | no negative slack | S_SETUP | run 12, sign-off slack |
-| Hold at FF, all modes | no negative slack | S_HOLD | run 12, sign-off slack |
-| Slew | at most 320 ps | S_SLEW | run 12, sign-off electrical |
+| Setup at SS, all modes | no negative slack | met in every mode and corner: worst +4.5 ps in func and capture at SS, +310.3 ps in shift at SS (run 09: -107.7 ps) | run 12, sign-off slack |
+| Hold at FF, all modes | no negative slack | met in func and capture (worst +7.3 ps at FF); in shift -6.4 ps at TT (6 endpoints) and -15.7 ps at FF (21), all from the rx input ports to the rx port registers | run 12, sign-off slack |
+| Slew | at most 320 ps | 3 pins over at SS (worst 351 ps), 20 at TT (331 ps), 27 at FF (356 ps); run 09 had 99 at SS, worst 482 ps | run 12, sign-off electrical |
 | Utilization | 52% at start | 51.7% at start, 54.3% placed | run 12, make check-floorplan |
 | Outline | 4:1, long edges north and south, fixed since freeze | 392.96 x 99.90 um die | run 12 |
-| SLVT share | at most 28% of instances | S_SLVT | run 12, own count script |
+| SLVT share | at most 28% of instances | 5.1% of the 72,200 routed instances (4.7% placed) | run 12, own count script |
 | Scan chains | at most 700 flops, one domain | 24 chains of 311 to 513 flops, 11,616 flops; the shift simulation passes on the final netlist (6,864 bits compared) | run 12, make scan-shift |
-| Clock pulses per trigger | two, one period apart, no runt | pass on the final netlist without delays; S_PULSEDELAY | run 12, make pulse-check, make pulse-delay-check |
+| Clock pulses per trigger | two, one period apart, no runt | pass on the final netlist without delays; with SDF delays at SS and FF, narrowest core pulse 406.9 ps high and 357.4 ps low against the 355.2 ps runt limit, spacing one period | run 12, make pulse-check, make pulse-delay-check |
 | Four-state reset check | no unknown output after reset | pass on the RTL and on the final netlist | run 12, make xcheck, make xcheck-netlist |
 | Clock skew per domain | 80 ps, every mode, SS and FF | core 65.1 ps (registers alone 59.6), rx 52.7 ps, apb 20.2 ps at SS; 52.9, 54.7 and 16.8 ps at FF | run 12, make clock-report |
 | Clock insertion per domain | 350 ps, every mode, SS and FF | core 373.6 ps in func and 417.4 ps in shift, rx 352.3 and 374.2 ps, apb 197.4 and 260.4 ps at SS; all within 350 ps at FF (core 295.2 ps in shift) | run 12, make clock-report |
 | Insertion split at SS (core, shift) | feed 80, mux and gate 60, tree 210 ps | 99.9, 24.9 and 292.6 ps | run 12, make clock-report |
-| Port-register skew, clock slew | sign-off limits | S_CLOCKS | run 12, sign-off clocks |
-| Routing | no violation | S_ROUTING | run 12, sign-off routing |
-| Power on the workload | none | S_POWER | run 12, sign-off power |
-| Static IR drop | 3% per rail | S_IR | run 12, sign-off ir |
-| DRC, LVS | clean | S_DRCLVS | run 12, sign-off lvs and drc |
-| Equivalence, RTL, crossings, gate simulation | pass | S_LOGIC | run 12, sign-off |
+| Port-register skew, clock slew | sign-off limits | rx port-register skew 9.3 ps (limit 83 ps; run 09: 104 ps); clock slew 59.0 ps at TT (limit 60 ps; run 09: 296 ps); every item of sign-off clocks passes | run 12, sign-off clocks |
+| Routing | no violation | 0 violations in sign-off | run 12, sign-off routing |
+| Power on the workload | none | 126.2 mW at TT on run test=workload | run 12, sign-off power |
+| Static IR drop | 3% per rail | 1.26% (8.8 mV), ideal supplies at the M7 pins | run 12, sign-off ir |
+| DRC, LVS | clean | both pass; DRC ran on 80 of the 400 windows | run 12, sign-off lvs and drc |
+| Equivalence, RTL, crossings, gate simulation | pass | equiv, crossings, structure and gatesim (seven runs on the synthesized and the final netlist) pass; rtl fails (1,415 registers differ, cause not found) | run 12, sign-off |
 | Line and branch coverage | 90% | 99.2% and 97.8% | function group on commit d04c540 |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30 and 20 of 20 (function group on commit d04c540); the 2 survivors are proven equivalent | sign-off mutants, make formal |
 | Bench run time | under 40 s | 50 s (function group on commit d04c540); 39 to 65 s in earlier runs, depending on the load | sign-off bench |
@@ -97,7 +104,19 @@ floorplan, placement and count checks, each seen to reject a spoiled input.
 The minimum-length reset sweep (`make reset-sweep`, 510 points, 592 s) and
 the equivalence proofs of the two surviving mutants (`make formal`) pass.
 
-OPEN_ITEMS
+Open, each with its figure in signoff/pending: hold in shift mode from the
+rx input ports to the rx port registers (up to 15.7 ps at FF on 21
+endpoints), signal slew over 320 ps (27 pins at FF, worst 356 ps), the rtl
+check of the final netlist against the RTL (cause not found), the clock
+trees' insertion delay at SS (core 373.6 ps in func and 417.4 ps in shift,
+rx 352.3 and 374.2 ps, against 350 ps; feed and tree over the plan's
+split), and the bench run time (50 s against 40 s). The SS Liberty views
+fail their load check by 2.0 to 2.9 ps at four apb_prdata outputs against
+the check's 2 ps tolerance (`make views`; the TT and FF views pass).
+`make signoff` has not been run from a clean checkout: run 12 was built in
+stages with `make finish`, its finish stage was run again on the repaired
+database after the net-name fix, and the sign-off command and the own
+checks were run on that database by hand.
 
 Known weaknesses: the clock structure meets skew but not insertion at SS.
 The hand-built trunks of the plan (scan_clk on an M7 trunk, a core trunk
@@ -128,14 +147,16 @@ database sizes cells and adds hold buffers, and a full reroute follows it.
 ## Release 1.0
 
 Release 1.0 is the landing commit of this README, with run 12's database.
-RELEASE_VERDICT The views (`make views` on run 12's final database) are
+It is not signed off: the sign-off verdict of run 12 is SIGNOFF FAIL, with
+the items above. The views (`make views` on run 12's final database) are
 the GDS, the abstract LEF (pins on their edges, M1 to M7 blocked, supplies
 on M7), Liberty of the functional mode at SS, TT and FF and of shift and
 capture at SS and FF, the netlist with and without fill and taps, SPEF at
 SS, TT and FF, and the SDCs of func, shift and capture. The controllers' RTL
 (rtl/ffd_clk_ctrl.sv, ffd_clk_mux.sv, ffd_icg.sv, ffd_sync.sv,
 ffd_reset_sync.sv) is part of the hand-over. doc/integration.rst gives the
-abutment, clocks, resets, test sequence, supplies and views. VIEWS_STATUS
+abutment, clocks, resets, test sequence, supplies and views. Every view loads in its consuming tool except the three SS Liberty models,
+which miss the check's 2 ps tolerance as stated above.
 The pending list of the release is signoff/pending.
 
 ## Building
