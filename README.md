@@ -214,9 +214,10 @@ CI itself uses eight threads.
 | scan-shift, scan-shift-cases | scan shift simulation of the global-placement netlist and of its two spoiled copies | 366, 368 |
 | early | `signoff run --early` on global_place.odb | 469 |
 
-A later run from a clean clone of commit 3d9024a, with an empty HOME and
-`CI_THREADS=6` while a detailed route of 12 threads ran beside it, passed
-all 17 parts in 1,278 s (21.3 minutes). The run of the table took 29.4
+Later runs from clean clones, with an empty HOME, passed all 17 parts: commit
+3d9024a in 1,278 s (21.3 minutes) at `CI_THREADS=6` while a detailed route of
+12 threads ran beside it, and commit 4da802f in 1,219 s (20.3 minutes) at
+`CI_THREADS=4` beside the sign-off run of run 12. The run of the table took 29.4
 minutes. The mutant check is the longest path, and the
 flow with its checks ended after 20.6 minutes. Run alone on the same six
 cores, the function group took 18.5 minutes, and most of the difference
