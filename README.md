@@ -111,8 +111,9 @@ check of the final netlist against the RTL (cause not found), the clock
 trees' insertion delay at SS (core 373.6 ps in func and 417.4 ps in shift,
 rx 352.3 and 374.2 ps, against 350 ps; feed and tree over the plan's
 split), and the bench run time (50 s against 40 s). The SS Liberty views
-fail their load check by 2.0 to 2.9 ps at four apb_prdata outputs against
-the check's 2 ps tolerance (`make views`; the TT and FF views pass).
+fail their load check: in a small top they read four apb_prdata outputs 2.0
+to 2.9 ps from the block's own slack, over the check's 2 ps tolerance (`make
+views`; the TT and FF views pass).
 `make signoff` has not been run from a clean checkout: run 12 was built in
 stages with `make finish`, its finish stage was run again on the repaired
 database after the net-name fix, and the sign-off command and the own
