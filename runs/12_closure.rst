@@ -213,9 +213,8 @@ table gives the checks that decide the verdict.
    * - routing, drc, lvs, grid, ir, power, placement, parasitics, corners
      - pass: IR drop 1.26%, power 126.2 mW at TT, DRC on 80 of 400 windows
 
-The pending row of clocks was removed after the run, and `--only clocks`
-was started again on the same database; its result is in the README if it
-finished before the landing.
+The pending row of clocks was removed after the run, and `signoff run
+--only clocks` on the same database then passed all 27 items.
 
 6 Not run
 =========

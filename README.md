@@ -28,9 +28,9 @@ SIGNOFF FAIL: 24 checks pass, among them equivalence, crossings, gate
 simulation, routing, DRC, LVS, IR drop and power. Slack is open on 21 hold
 endpoints in shift mode only (setup is met in every mode and corner),
 electrical on up to 27 pins of slew over 320 ps, and rtl fails with a cause
-not yet found. Clocks failed only because its pending row was stale: every
-item passes, rx port-register skew and clock slew included, and the row is
-gone. The figures below come
+not yet found. Clocks failed only because its pending row was stale: with the
+row gone, `signoff run --only clocks` on the same database passes all 27
+items, rx port-register skew and clock slew included. The figures below come
 from run 12 unless they name another run, and runs/12_closure.rst holds its
 record.
 
