@@ -69,9 +69,13 @@ module ffd_correlator #(
   always_ff @(posedge clk) begin
     if (state == SETUP) begin
       vector_length <= setup_length;
-      words         <= vector ? rows : cols;
     end
   end
+
+  // The word count is read from the length register. A register of its own would hold the
+  // same bits, and synthesis merges such copies into one, which leaves the RTL's copy with no
+  // register of the netlist to compare against.
+  assign words = vector_length[6:2];
 
   assign job_start = (state == IDLE) && job_valid;
   assign busy      = (state != IDLE) || job_done;
