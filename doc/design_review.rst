@@ -384,9 +384,10 @@ The following table gives each check, its method and its result.
      - RTL of the correlator, and the A/B comparison of the pops, shift
        enables and feed counters in every cycle.
      - vector changes only on the edge into SETUP (to 0 in IDLE, to 1 at
-       the end of the column vector's NORM), so vector_length and words
-       loaded in SETUP equal the replaced expressions in PRIME to NORM,
-       the only states whose results use them. The flags are loaded in
+       the end of the column vector's NORM), so vector_length loaded in
+       SETUP, and words read from its upper five bits, equal the replaced
+       expressions in PRIME to NORM, the only states whose results use
+       them. The flags are loaded in
        SETUP with the value of 0 >= length and on each shift from the same
        8-bit sum that becomes the counter, so they equal the replaced
        compares whether or not the counter wraps. old_next reaches at most

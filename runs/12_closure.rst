@@ -216,6 +216,44 @@ table gives the checks that decide the verdict.
 The pending row of clocks was removed after the run, and `signoff run
 --only clocks` on the same database then passed all 27 items.
 
+The rtl check failed on a register merge. Row T1 gave the correlator two
+registers loaded in SETUP with the same value, vector_length (7 bits) and
+words, which equals vector_length[6:2]. Neither has a reset, and both hold
+until the next SETUP, so synthesis merged words into vector_length[6:2] and
+dropped vector_length[1:0], which only ever loads 0. The check found no
+register of the netlist for words, and every register whose next state reads
+it (cur_requested, old_requested, flight_valid, flight_old, prefer_old and the
+projection RAMs' address registers) was left without a partner, which spread
+through the results of the correlator to the decision and status registers.
+A Yosys equivalence of the RTL against run 12's synthesized netlist, with the
+flops named after their registers and the projection builder's one-hot state
+mapped back to its code, proves these registers' next states as soon as the
+RTL reads words from vector_length[6:2], and no register of the netlist
+differs from the RTL in function.
+
+The correlator now reads words from vector_length[6:2] (commit 467e5d0), and
+no cycle changes. The check was repeated on run 12's final netlist against
+that RTL, as the following table gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - RTL of row T1
+     - RTL of commit 467e5d0
+   * - registers
+     - 1,415 of 11,745 differ or have no partner
+     - 11,809 of 11,810 proved, 1 on random runs
+   * - macros
+     - 16 of 2,072 inputs differ
+     - 2,072 of 2,072 proved
+   * - random runs
+     - not reached
+     - 0 differences in 64 runs of 20,000 cycles
+
+The remaining register (u_rx_path.gen_stream[1].u_stream_acc.current[52])
+rests on the random runs, as the check's note says.
+
 6 Not run
 =========
 

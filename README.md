@@ -27,10 +27,14 @@ command on commit 2fc2ab6 (`signoff run --record`, runs/signoff.csv). Its verdic
 SIGNOFF FAIL: 24 checks pass, among them equivalence, crossings, gate
 simulation, routing, DRC, LVS, IR drop and power. Slack is open on 21 hold
 endpoints in shift mode only (setup is met in every mode and corner),
-electrical on up to 27 pins of slew over 320 ps, and rtl fails with a cause
-not yet found. Clocks failed only because its pending row was stale: with the
-row gone, `signoff run --only clocks` on the same database passes all 27
-items, rx port-register skew and clock slew included. The figures below come
+electrical on up to 27 pins of slew over 320 ps, and rtl fails. Clocks failed
+only because its pending row was stale: with the row gone, `signoff run --only
+clocks` on the same database passes all 27 items, rx port-register skew and
+clock slew included. The rtl check failed because synthesis merged the
+correlator's word count register into the upper bits of its vector length
+register, which hold the same value, so the RTL's copy had no partner in the
+netlist. With the word count read from the length register (commit 467e5d0),
+`signoff run --only rtl` on run 12's final netlist passes. The figures below come
 from run 12 unless they name another run, and runs/12_closure.rst holds its
 record.
 
@@ -78,7 +82,7 @@ measured value.
 | Power on the workload | none | 126.2 mW at TT on run test=workload | run 12, sign-off power |
 | Static IR drop | 3% per rail | 1.26% (8.8 mV), ideal supplies at the M7 pins | run 12, sign-off ir |
 | DRC, LVS | clean | both pass; DRC ran on 80 of the 400 windows | run 12, sign-off lvs and drc |
-| Equivalence, RTL, crossings, gate simulation | pass | equiv, crossings, structure and gatesim (seven runs on the synthesized and the final netlist) pass; rtl fails (1,415 registers differ, cause not found) | run 12, sign-off |
+| Equivalence, RTL, crossings, gate simulation | pass | equiv, crossings, structure and gatesim (seven runs on the synthesized and the final netlist) pass; rtl passes against the RTL of commit 467e5d0 (11,809 of 11,810 registers proved, one on 64 random runs of 20,000 cycles) | run 12, sign-off |
 | Line and branch coverage | 90% | 99.2% and 97.8% | function group on commit d04c540 |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30 and 20 of 20 (function group on commit d04c540); the 2 survivors are proven equivalent | sign-off mutants, make formal |
 | Bench run time | under 40 s | 50 s (function group on commit d04c540); 39 to 65 s in earlier runs, depending on the load | sign-off bench |
@@ -106,8 +110,7 @@ the equivalence proofs of the two surviving mutants (`make formal`) pass.
 
 Open, each with its figure in signoff/pending: hold in shift mode from the
 rx input ports to the rx port registers (up to 15.7 ps at FF on 21
-endpoints), signal slew over 320 ps (27 pins at FF, worst 356 ps), the rtl
-check of the final netlist against the RTL (cause not found), the clock
+endpoints), signal slew over 320 ps (27 pins at FF, worst 356 ps), the clock
 trees' insertion delay at SS (core 373.6 ps in func and 417.4 ps in shift,
 rx 352.3 and 374.2 ps, against 350 ps; feed and tree over the plan's
 split), and the bench run time (50 s against 40 s). The SS Liberty views
