@@ -252,7 +252,15 @@ that RTL, as the following table gives.
      - 0 differences in 64 runs of 20,000 cycles
 
 The remaining register (u_rx_path.gen_stream[1].u_stream_acc.current[52])
-rests on the random runs, as the check's note says.
+rests on the random runs, as the check's note says. With the row of rtl
+removed from signoff/pending, `signoff run --only rtl` passes 7 of 7 items.
+
+On the new RTL the bench passes 13 of 13 items with 2,610 correlation and 14
+stuck latency cycles as before, coverage is 99.2% of lines and 97.8% of
+branches, mutants catch 28 of 30 and 20 of 20 with survivors 19 and 29 as
+before, and `make formal` proves both equivalent. A new synthesis of this RTL
+has the same flip-flops by name as run 12 and 71 more cells (19,495.2 against
+19,485.1 um2), so run 12's layout was not rebuilt from it.
 
 6 Not run
 =========
