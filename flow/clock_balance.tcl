@@ -162,10 +162,12 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
                         lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
                     }
                 }
+                # Buffers and nets are numbered from one counter, so a net named like the buffer
+                # could take another buffer's name, and SPEF readers then drop its parasitics.
                 insert_buffer -buffer_cell $balance_buffer -load_pins $loads \
                     -location    [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
                     -buffer_name clock_balance \
-                    -net_name    clock_balance
+                    -net_name    clock_balance_net
                 set net [$output getNet]
                 incr balance_buffers
             }

@@ -184,7 +184,7 @@ foreach mux_name {u_core_ctrl.u_mux.u_cell u_rx_ctrl.u_mux.u_cell u_apb_mux.u_ce
     lassign [$mux getLocation] x y
     insert_buffer -buffer_cell BUFx24_ASAP7_75t_$clock_vt -net [get_nets -of_objects [get_pins $mux_name/Y]] \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name [string map {.u_cell {} . _} $mux_name]_root -net_name [string map {.u_cell {} . _} $mux_name]_root
+        -buffer_name [string map {.u_cell {} . _} $mux_name]_root -net_name [string map {.u_cell {} . _} $mux_name]_root_net
 }
 detailed_placement
 
@@ -390,7 +390,7 @@ for {set step 1} {$step <= $feed_repeaters} {incr step} {
     }
     estimate_parasitics -placement
     insert_buffer -buffer_cell $root_buffer -load_pins $loads -location [list $x $y] \
-        -buffer_name scan_clk_feed_$step -net_name scan_clk_feed_$step
+        -buffer_name scan_clk_feed_$step -net_name scan_clk_feed_${step}_net
     set feed_net [$last_load getNet]
     puts [format "NOTE scan_clk feed repeater %d at (%.1f, %.1f)" $step $x $y]
 }

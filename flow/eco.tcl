@@ -5,8 +5,6 @@
 set checkpoint $::env(BUILD_DIR)/route.odb
 source flow/open_corners.tcl
 
-read_sdc constraints/flow_shift_ports.sdc
-
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment M2    0.45
@@ -20,6 +18,12 @@ set_global_routing_layer_adjustment M4-M7 0.20
 # The timer reads extracted parasitics only from SPEF, so the extraction goes out and back in.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/eco_before.spef
+read_spef $build_dir/eco_before.spef
+
+# The shift budgets take their reference pin from the clock arrivals when they are read, so they are
+# read on the extracted database and the SPEF is read again. Read ahead of the extraction, they left
+# run 12 with -15.7 ps of shift hold at FF from the rx input ports.
+read_sdc constraints/flow_shift_ports.sdc
 read_spef $build_dir/eco_before.spef
 foreach corner {SS FF} {
     puts [format "FIGURE eco_before_setup_wns_%s_ps %.1f" $corner [sta::worst_slack -corner $corner -max]]
@@ -43,8 +47,11 @@ foreach inst [$block getInsts] {
 # The scan flops come from the swap as SDFHx1, which drove 29 fF of cross-stream wire at 282 ps of slew
 # in the first routed pass. Their larger sizes are released here.
 unset_dont_use [get_lib_cells {SDFHx2_ASAP7_75t_* SDFHx3_ASAP7_75t_* SDFHx4_ASAP7_75t_*}]
+# In this two-corner session the slew check reported SS pins only, while the larger input pins of the
+# FF libraries raised run 12's worst routed slew from 351 ps there to 356 ps at FF. Slew is therefore
+# repaired with a 20% margin.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 5 \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
@@ -126,6 +133,7 @@ foreach corner {SS FF} {
     puts [format "FIGURE eco_after_setup_wns_%s_ps %.1f" $corner [sta::worst_slack -corner $corner -max]]
     puts [format "FIGURE eco_after_hold_wns_%s_ps %.1f"  $corner [sta::worst_slack -corner $corner -min]]
 }
+puts "FIGURE eco_after_slew_violations [sta::max_slew_violation_count]"
 set report $build_dir/eco_timing.rpt
 report_checks -path_delay max -scenes SS -group_path_count 3 -format full_clock_expanded -digits 1 > $report
 report_checks -path_delay min -scenes FF -group_path_count 3 -format full_clock_expanded -digits 1 >> $report
