@@ -47,10 +47,12 @@ foreach inst [$block getInsts] {
 # The scan flops come from the swap as SDFHx1, which drove 29 fF of cross-stream wire at 282 ps of slew
 # in the first routed pass. Their larger sizes are released here.
 unset_dont_use [get_lib_cells {SDFHx2_ASAP7_75t_* SDFHx3_ASAP7_75t_* SDFHx4_ASAP7_75t_*}]
-# In this two-corner session the slew check reported SS pins only, while the larger input pins of the
-# FF libraries raised run 12's worst routed slew from 351 ps there to 356 ps at FF. Slew is therefore
-# repaired with a 20% margin.
+
+# Slew is repaired with a 20% margin, since the larger input pins of the FF libraries add a few percent
+# to the routed slew at SS. The repair sees global-route estimates rather than the routed wires, so a
+# net of many loads is split as at placement (run 12: 94 loads on 9.6 kohm of routed wire, 356 ps at FF).
 global_route -start_incremental
+set_max_fanout 32 [current_design]
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 5 \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal
@@ -58,7 +60,9 @@ unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_A
 # With a 5 ps margin, run 09's repair ended at -1.9 ps of hold at FF after the reroute, and sign-off read
 # -2.7 to -4.2 ps, so the margin is 12 ps. Run 12 reached the cap of 2% there (RSZ-0060, which ends
 # the session) with 2,310 endpoints to repair, so the cap is 5% and reaching it no longer stops the stage.
-if {[catch {repair_timing -hold -hold_margin 12 -max_buffer_percent 5} message]} {
+# Hold buffers keep 10 ps of setup. A trial without that margin put a second buffer on evt_ready,
+# whose path to the event register then missed setup at SS by 1.9 ps after the reroute.
+if {[catch {repair_timing -hold -hold_margin 12 -setup_margin 10 -max_buffer_percent 5} message]} {
     puts "NOTE hold repair stopped: $message"
 }
 

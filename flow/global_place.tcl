@@ -84,7 +84,10 @@ foreach inst [dict values $port_registers] {
 puts [format "FIGURE rx_port_registers %d in %.1f x %.1f um at y %.1f um" [dict size $port_registers] \
     [expr {($pin_high - $pin_low) / double($dbu)}] $port_region_um [expr {$bottom / double($dbu)}]]
 
-global_placement -density $place_density -timing_driven -routability_driven
+# One timing-driven pass, at the start. The netlist of commit 467e5d0 sent the second pass's buffering,
+# at 20% overflow, into a placement whose wire length rose thirtyfold and did not settle in 2,000 steps.
+global_placement -density $place_density -timing_driven -routability_driven \
+    -timing_driven_net_reweight_overflow {64}
 
 # ----------------------------------------------------------------------------
 # Scan chains

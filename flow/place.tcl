@@ -14,8 +14,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # The longest nets were routed at 1.5 times their Steiner length in run 09, so slew and capacitance are
 # repaired with a margin.
+# A select net of 94 loads under one BUFx24 was routed with 9.6 kohm of wire in run 12 and reached
+# 356 ps of slew at FF, which no Steiner estimate foresaw. Fanout is held to 32.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+set_max_fanout 32 [current_design]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 
 detailed_placement
