@@ -51,7 +51,10 @@ only in the cycle after it arrives, so the projection builder ORs the four
 buffers and its stream select no longer runs to the south edge, and the
 correlator keeps the comparisons in front of its window's shift enable in
 registers. A review by an engineer who did not make the change found no
-defect (design-review section 3).
+defect (design-review section 3). Run 12's rtl check was the next such
+report: the correlator's word count is read from the upper bits of its
+vector length register (commit 467e5d0), since synthesis had merged the two
+registers and left the RTL's copy without a partner.
 
 ## Targets and results
 
