@@ -341,31 +341,30 @@ load check.
 File                       View      Corner  Mode     Size (bytes)  Load check
 =========================  ========  ======  =======  ============  ================
 rocroi_ffd.gds             GDS       -       -        122,169,140   KLayout, ok
-rocroi_ffd.lef             abstract  -       -        41,094        OpenROAD, failed
-rocroi_ffd.v               netlist   -       -        9,117,740     not run
-rocroi_ffd_physical.v      netlist   -       -        37,941,081    not run
-rocroi_ffd_func_SS.lib     Liberty   SS      func     158,859       OpenROAD, failed
-rocroi_ffd_func_TT.lib     Liberty   TT      func     158,704       not run
-rocroi_ffd_func_FF.lib     Liberty   FF      func     158,548       not run
-rocroi_ffd_shift_SS.lib    Liberty   SS      shift    187,818       not run
-rocroi_ffd_shift_FF.lib    Liberty   FF      shift    187,374       not run
-rocroi_ffd_capture_SS.lib  Liberty   SS      capture  191,994       not run
-rocroi_ffd_capture_FF.lib  Liberty   FF      capture  191,549       not run
-rocroi_ffd_SS.spef         SPEF      SS      -        126,037,772   not run
-rocroi_ffd_TT.spef         SPEF      TT      -        126,037,772   not run
-rocroi_ffd_FF.spef         SPEF      FF      -        126,037,772   not run
-rocroi_ffd_func.sdc        SDC       SS, FF  func     6,287         not run
-rocroi_ffd_shift.sdc       SDC       SS, FF  shift    4,079         not run
-rocroi_ffd_capture.sdc     SDC       SS, FF  capture  7,196         not run
+rocroi_ffd.lef             abstract  -       -        41,094        OpenROAD, ok
+rocroi_ffd.v               netlist   -       -        9,117,740     OpenSTA, ok
+rocroi_ffd_physical.v      netlist   -       -        37,941,081    OpenROAD, ok
+rocroi_ffd_func_SS.lib     Liberty   SS      func     158,859       OpenROAD, ok
+rocroi_ffd_func_TT.lib     Liberty   TT      func     158,704       OpenROAD, ok
+rocroi_ffd_func_FF.lib     Liberty   FF      func     158,548       OpenROAD, ok
+rocroi_ffd_shift_SS.lib    Liberty   SS      shift    187,818       OpenROAD, ok
+rocroi_ffd_shift_FF.lib    Liberty   FF      shift    187,374       OpenROAD, ok
+rocroi_ffd_capture_SS.lib  Liberty   SS      capture  191,994       OpenROAD, ok
+rocroi_ffd_capture_FF.lib  Liberty   FF      capture  191,549       OpenROAD, ok
+rocroi_ffd_SS.spef         SPEF      SS      -        126,037,772   OpenSTA, ok
+rocroi_ffd_TT.spef         SPEF      TT      -        126,037,772   OpenSTA, ok
+rocroi_ffd_FF.spef         SPEF      FF      -        126,037,772   OpenSTA, ok
+rocroi_ffd_func.sdc        SDC       SS, FF  func     6,287         OpenSTA, ok
+rocroi_ffd_shift.sdc       SDC       SS, FF  shift    4,079         OpenSTA, ok
+rocroi_ffd_capture.sdc     SDC       SS, FF  capture  7,196         OpenSTA, ok
 =========================  ========  ======  =======  ============  ================
 
-The load check of run 12 fails on its first timing model. With the abstract
-and the functional model at SS in the small top, 336 port slacks were
-compared with the block's, and four setup slacks at apb_prdata outputs
-(bits 17, 19, 22 and 25) read 2.01 to 2.86 ps less at the top, beyond the
-check's tolerance of 2 ps. The abstract itself loads with its 242 signal
-pins, 36 VDD and 36 VSS straps and blockages on M1 to M7. The other views
-were not load-checked in run 12, so they are handed over unchecked.
+Every view of run 12 passes its load check. The abstract loads with its 242
+signal pins, 36 VDD and 36 VSS straps and blockages on M1 to M7. With the
+abstract and a timing model in the small top, the port slacks (336 in func
+and capture, 422 in shift) read the block's within 0.40 ps in every model,
+against the check's tolerance of 2 ps. Each SPEF annotates every driver
+that has a load, and the physical netlist links with no supply pin open.
 
 SS is 0.63 V and 100 C, TT 0.70 V and 25 C, FF 0.77 V and 0 C. The GDS is
 the filled, streamed layout that the sign-off DRC and LVS read. The netlist
@@ -380,14 +379,12 @@ SDC without its driving cell, because the model would otherwise count the
 clock port's driver into every arc. Their arcs carry no on-chip variation,
 so the chip's constraints must derate the block's instance. In the load
 check each model is placed as a macro in a small top and timed there
-against the block's own budgets. In run 09 setup and hold at every input
-and setup at every output read the block's slack within 1.41 ps in every
-model. In run 12 only the functional model at SS was timed, with the gaps
-given above. A model holds one clock-to-output table, taken from the latest
-path, so hold at an output reads more slack at the top than in the block,
-up to 35.21 ps in the functional model at SS of run 12 (36.3 ps over the
-models of run 09). The chip's output hold checks at this block must allow
-for that. Ports
+against the block's own budgets. Setup and hold at every input and setup
+at every output read the block's slack within the figure given above. A
+model holds one clock-to-output table, taken from the latest path, so hold
+at an output reads more slack at the top than in the block, up to 34.68 ps
+in the SS models of run 12. The chip's output hold checks at this block
+must allow for that. Ports
 bounded by exceptions rather than budgets (the resets, test_trigger,
 scan_in, and scan_out in capture) are not compared. SRAM timing rests on
 typical-only Liberty, so every figure that involves an SRAM is an estimate.
@@ -418,12 +415,8 @@ list (signoff/pending). The following weaknesses are known besides.
   copies have no clock arrival in the clock report, because the timer
   passes no clock edge through a clock gate whose enable is held at 1, so
   their shift insertion and skew are not measured.
-* The load check of run 12's views fails on four apb_prdata setup slacks of
-  the functional model at SS, and the other timing models, the netlists,
-  SPEF and SDCs were not load-checked (section 8).
 * The timing models carry no on-chip variation, and their output hold is
-  optimistic, by up to 35.2 ps in the functional model at SS of run 12
-  (section 8).
+  optimistic, by up to 34.7 ps in the SS models of run 12 (section 8).
 * The SDCs source the sign-off tool's clock-arrival helper, so they load
   only where that helper is installed.
 * In the sign-off runs so far, DRC ran on 80 of the die's 400 windows.

@@ -37,7 +37,14 @@ read_spef $spef
 read_sdc $check_dir/$mode.sdc
 read_spef $spef
 
+# Nothing may time the design between this read and the model. Written after a timing update, the model
+# came out 14 ps slower at apb_prdata[17] at SS.
 write_timing_model -library_name $view $views_dir/$view.lib
+
+# The model is timed with the output loads taken off, and the parasitics reduced in that pass keep no
+# load at the ports once they are put back. They are read again, or the port slack below comes out up to
+# 3.3 ps optimistic at SS.
+read_spef $spef
 
 # ----------------------------------------------------------------------------
 # Budgets and port slack for the load check

@@ -267,6 +267,78 @@ has the same flip-flops by name as run 12 and 71 more cells (19,495.2 against
 
 `make signoff` was not run from a clean checkout, since a rebuild takes
 longer than the session had left. The views were written from run 12's
-final database (`make views`); the three SS Liberty models miss the load
+final database (`make views`); the three SS Liberty models missed the load
 check's 2 ps tolerance by up to 0.86 ps at four apb_prdata outputs, and
-every other view loads.
+every other view loaded. Section 7 gives the cause and the fix.
+
+7 Port slack of the timing models
+=================================
+
+The SS models read four apb_prdata outputs (bits 17, 19, 22 and 25) 2.01 to
+2.87 ps less setup slack in the small top than in the block, over the 2 ps
+tolerance at all four in func and shift and at three in capture. The
+models were not at fault. Timed again in a fresh session with the mode's
+SDC and the SS SPEF and no derates, the block gives 3901.78 ps at
+apb_prdata[17] (arrival 462.18 ps), 0.24 ps below the top, while the block
+figure handed to the check was 3904.03 ps.
+
+That figure was taken in the same session as the model, after
+write_timing_model. The model writer takes the output loads (4 fF) off
+while it times the block, and the parasitics it reduces in that pass keep
+no load at the ports once the loads are put back. A fresh session that
+times the block first with no output load and then with 4 fF reproduces
+the handed-over figures exactly (3904.035 ps at apb_prdata[17], 3906.001 ps
+at apb_prdata[19]), and reading the SPEF again brings them back to 3901.781
+and 3902.741 ps. The error in the block's figure was largest at SS (3.26
+ps), and the TT and FF models passed only because it was smaller there (2.24
+and 1.67 ps). The other suspects were ruled out. The clock port's driving
+cell is left out on both sides, each model holds one corner, the top's 4 fF
+lies inside the load axis of the tables (1.44 to 92.16 fF), and no STA-1652
+warning was logged. The models are byte for byte the same before and after
+the fix.
+
+flow/views_liberty.tcl now reads the SPEF again after the model and before
+it takes the block's port slack. The following table gives the load check
+of every model before and after, from `make views` on run 12's final
+database with VIEWS_THREADS=2. `make views-cases` still sees each check
+reject its spoiled copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Largest gap before (ps)
+     - Largest gap after (ps)
+     - Output hold gap after (ps)
+   * - func SS
+     - 2.86, failed
+     - 0.40
+     - 34.68
+   * - func TT
+     - 1.86
+     - 0.38
+     - 25.44
+   * - func FF
+     - 1.28
+     - 0.39
+     - 21.28
+   * - shift SS
+     - 2.87, failed
+     - 0.39
+     - 34.68
+   * - shift FF
+     - 1.29
+     - 0.38
+     - 21.34
+   * - capture SS
+     - 2.86, failed
+     - 0.40
+     - 34.68
+   * - capture FF
+     - 1.29
+     - 0.38
+     - 21.28
+
+Block setup slack at the outputs moved down by up to 3.26 ps at SS, 2.24 ps
+at TT and 1.67 ps at FF, and block output hold slack up by up to 2.74 ps at
+SS. The reference clock arrivals did not change.
