@@ -31,6 +31,71 @@ foreach corner {SS FF} {
 }
 
 # ----------------------------------------------------------------------------
+# Slow nets of many loads
+# ----------------------------------------------------------------------------
+
+# The repair sees global-route estimates, which missed run 12's worst net: 94 loads under one BUFx24,
+# routed with 9.6 kohm of wire, at 356 ps of slew at FF. A fanout limit on the routed database added
+# 776 buffers and cost 85 ps of setup, so only a net whose extracted slew passes 80% of the limit is
+# split, its loads taken by position in groups of 24, each behind a buffer at their centre.
+proc split_slow_nets {} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set slow  {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] < 24} continue
+        set worst 0.0
+        foreach iterm $loads {
+            set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+            if {[string is double -strict $slew]} {
+                set worst [expr {max($worst, $slew)}]
+            }
+        }
+        if {$worst > 0.8 * 320} {
+            lappend slow [list $net $loads $worst]
+        }
+    }
+
+    set buffers 0
+    foreach entry $slow {
+        lassign $entry net loads worst
+        puts [format "NOTE split %s: %d loads, %.1f ps" [$net getName] [llength $loads] $worst]
+        set ordered {}
+        foreach iterm $loads {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend ordered [list $x $y $iterm]
+        }
+        set ordered [lsort -integer -index 0 $ordered]
+        for {set first 0} {$first < [llength $ordered]} {incr first 24} {
+            set group [lrange $ordered $first [expr {$first + 23}]]
+            set pins {}
+            set sum_x 0
+            set sum_y 0
+            foreach item $group {
+                lassign $item x y iterm
+                lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                incr sum_x $x
+                incr sum_y $y
+            }
+            set x [expr {$sum_x / double([llength $group]) / $dbu}]
+            set y [expr {$sum_y / double([llength $group]) / $dbu}]
+            insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $pins -location [list $x $y] \
+                -buffer_name slew_split -net_name slew_split_net
+            incr buffers
+        }
+    }
+    puts "FIGURE eco_slow_nets_split [llength $slow]"
+    puts "FIGURE eco_slow_net_buffers $buffers"
+}
+
+# ----------------------------------------------------------------------------
 # Snapshot
 # ----------------------------------------------------------------------------
 
@@ -49,10 +114,9 @@ foreach inst [$block getInsts] {
 unset_dont_use [get_lib_cells {SDFHx2_ASAP7_75t_* SDFHx3_ASAP7_75t_* SDFHx4_ASAP7_75t_*}]
 
 # Slew is repaired with a 20% margin, since the larger input pins of the FF libraries add a few percent
-# to the routed slew at SS. The repair sees global-route estimates rather than the routed wires, so a
-# net of many loads is split as at placement (run 12: 94 loads on 9.6 kohm of routed wire, 356 ps at FF).
+# to the routed slew at SS.
 global_route -start_incremental
-set_max_fanout 32 [current_design]
+split_slow_nets
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 5 \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal
