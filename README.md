@@ -224,7 +224,10 @@ CI itself uses eight threads.
 Later runs from clean clones, with an empty HOME, passed all 17 parts: commit
 3d9024a in 1,278 s (21.3 minutes) at `CI_THREADS=6` while a detailed route of
 12 threads ran beside it, and commit 4da802f in 1,219 s (20.3 minutes) at
-`CI_THREADS=4` beside the sign-off run of run 12. The run of the table took 29.4
+`CI_THREADS=4` beside the sign-off run of run 12, and commit ee3ae60 (the
+correlator's word count change and single-pass timing-driven placement) in
+1,857 s (31 minutes) at `CI_THREADS=3` beside a repair run of 8 threads and a
+flow run of 4. The run of the table took 29.4
 minutes. The mutant check is the longest path, and the
 flow with its checks ended after 20.6 minutes. Run alone on the same six
 cores, the function group took 18.5 minutes, and most of the difference
