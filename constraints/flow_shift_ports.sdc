@@ -19,3 +19,15 @@ set_input_delay  {*}$outside -max 5000 -add_delay $shift_inputs
 set_input_delay  {*}$outside -min 0    -add_delay $shift_inputs
 set_output_delay {*}$outside -max 5000 -add_delay $shift_outputs
 set_output_delay {*}$outside -min 0    -add_delay $shift_outputs
+
+# ----------------------------------------------------------------------------
+# Scan ports, scan_clk
+# ----------------------------------------------------------------------------
+
+# The flow's constraints give these budgets too, but are read before any extraction, so their reference
+# pin follows estimated arrivals. Run 13's sign-off then found -14.7 ps of hold at FF from scan_in[15] to
+# a chain head in the rx domain. Read here again on the extracted database, they time the same paths
+# against the extracted reference.
+set scan_ports [get_ports {scan_en test_mode scan_in[*]}]
+set_input_delay  {*}$outside -max 5000 -add_delay $scan_ports
+set_input_delay  {*}$outside -min 0    -add_delay $scan_ports

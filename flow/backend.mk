@@ -21,13 +21,14 @@ export PLACE_ODB
 export ROUTE_SETUP_FLOOR_PS
 
 # The stage scripts read the thread count from the environment.
-$(BUILD_DIR)/cts_tree.odb $(BUILD_DIR)/cts.odb $(BUILD_DIR)/global_route.odb $(BUILD_DIR)/route.odb $(BUILD_DIR)/eco.odb $(BUILD_DIR)/final.odb: export THREADS = $(BACKEND_THREADS)
+$(BUILD_DIR)/cts_tree.odb $(BUILD_DIR)/cts.odb $(BUILD_DIR)/global_route.odb $(BUILD_DIR)/route.odb $(BUILD_DIR)/eco.odb $(BUILD_DIR)/eco_fix.odb $(BUILD_DIR)/final.odb: export THREADS = $(BACKEND_THREADS)
 
-.PHONY: cts route eco finish clock-report signoff wire-rc wire-rc-cases
+.PHONY: cts route eco eco-fix finish clock-report signoff wire-rc wire-rc-cases
 
 cts:    $(BUILD_DIR)/cts.odb
 route:  $(BUILD_DIR)/route.odb
 eco:    $(BUILD_DIR)/eco.odb
+eco-fix: $(BUILD_DIR)/eco_fix.odb
 finish: $(BUILD_DIR)/final.gds $(BUILD_DIR)/route.png
 
 # ----------------------------------------------------------------------------
@@ -80,7 +81,14 @@ $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb $(BUILD_DIR)/eco.inputs
 	$(BACKEND_RUN) -log $(BUILD_DIR)/logs/eco.log flow/eco.tcl > /dev/null
 	@grep -E "^FIGURE" $(BUILD_DIR)/logs/eco.log
 
-$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v &: $(BUILD_DIR)/eco.odb $(BUILD_DIR)/finish.inputs
+$(BUILD_DIR)/eco_fix.inputs: FORCE
+	$(call fingerprint,$(SETTINGS) flow/open_corners.tcl flow/eco_fix.tcl constraints/flow_shift_ports.sdc,)
+
+$(BUILD_DIR)/eco_fix.odb: $(BUILD_DIR)/eco.odb $(BUILD_DIR)/eco_fix.inputs
+	$(BACKEND_RUN) -log $(BUILD_DIR)/logs/eco_fix.log flow/eco_fix.tcl > /dev/null
+	@grep -E "^FIGURE" $(BUILD_DIR)/logs/eco_fix.log
+
+$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v &: $(BUILD_DIR)/eco_fix.odb $(BUILD_DIR)/finish.inputs
 	@mkdir -p $(BUILD_DIR)/logs
 	$(BACKEND_RUN) -log $(BUILD_DIR)/logs/finish.log flow/finish.tcl > /dev/null
 	@grep -E "^FIGURE" $(BUILD_DIR)/logs/finish.log
