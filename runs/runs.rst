@@ -174,3 +174,23 @@ is an estimate.
      - 0
      - 0 from the router; 0 in sign-off routing, DRC pass (80 of 400 windows)
      - 392.96 x 99.90
+   * - 13
+     - run 12's routed database through the reworked repair and finish, full sign-off
+     - 4
+     - 72,279 routed
+     - +3.3 after the repair on the routed database (flow); -7.9 / -13.2 (sign-off, func at SS)
+     - met
+     - +4.6 ps at FF (flow); -14.7 ps at FF and -4.8 ps at TT in shift, 5 scan_in endpoints (sign-off); func and capture met
+     - 0
+     - 0 from the router; 0 in sign-off routing, DRC pass (80 of 400 windows)
+     - 392.96 x 99.90
+   * - 14
+     - RTL of commit 467e5d0 from synthesis, stopped at global route (DPL-0036)
+     - 4
+     - 65,345 placed
+     - +23.4 placed (ideal clocks), +11.5 after the tree, -329.3 at global route before repair
+     - met
+     - -5.6 ps at FF after the tree
+     - 0
+     - not run
+     - 392.96 x 99.90

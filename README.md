@@ -20,23 +20,19 @@ tile-state and column-buffer register files in the middle of the south
 edge), the clock tree's cells in black and its routed wires in red. The
 wires alone are doc/images/route_run12.png.
 
-The design is **not signed off**. Run 12 is the closure run: the RTL of
-design-review row T1 (commit d04c540) through the closure flow, from
-synthesis to a filled, streamed database, and through the whole sign-off
-command on commit 2fc2ab6 (`signoff run --record`, runs/signoff.csv). Its verdict is
-SIGNOFF FAIL: 24 checks pass, among them equivalence, crossings, gate
-simulation, routing, DRC, LVS, IR drop and power. Slack is open on 21 hold
-endpoints in shift mode only (setup is met in every mode and corner),
-electrical on up to 27 pins of slew over 320 ps, and rtl fails. Clocks failed
-only because its pending row was stale: with the row gone, `signoff run --only
-clocks` on the same database passes all 27 items, rx port-register skew and
-clock slew included. The rtl check failed because synthesis merged the
-correlator's word count register into the upper bits of its vector length
-register, which hold the same value, so the RTL's copy had no partner in the
-netlist. With the word count read from the length register (commit 467e5d0),
-`signoff run --only rtl` on run 12's final netlist passes. The figures below come
-from run 12 unless they name another run, and runs/12_closure.rst holds its
-record.
+The design is **not signed off**. Run 13 is the latest sign-off run: run
+12's routed database (the netlist of design-review row T1) through the
+reworked repair stage and the finish stage, and through the whole sign-off
+command on commit d1f4a49 (`signoff run --record`, runs/signoff.csv), against
+the RTL of commit 467e5d0. Its verdict is SIGNOFF FAIL, with slack as the
+only failing check: setup misses by 7.9 ps at SS in func and capture on two
+endpoints behind evt_ready, and hold in shift by 4.8 ps at TT (2 endpoints)
+and 14.7 ps at FF (3), from scan_in ports to chain heads. Every other check
+passes, 27 in all, among them rtl, equiv, crossings, gate simulation,
+electrical (no slew or capacitance over its limit at any corner), clocks,
+routing, DRC, LVS, IR drop and power. runs/13_routed_repair.rst holds its
+record, and runs/12_closure.rst that of the run it starts from. The figures
+below come from run 13 unless they name another run.
 
 ## RTL freeze
 
@@ -68,27 +64,27 @@ measured value.
 | Stuck event latency at the ports | none | 14 core cycles from the last ingress word | bench run test=workload |
 | Correlation, four streams | about 1,900 cycles at 8 lanes | 2,610 cycles at 4 lanes on a 30 x 2 grid | bench run test=workload |
 | Instances | measured count at LANES = 4, which replaces the first estimate of about 50,000 | 63,815 placed, 69,091 with the tree and its hold cells, 72,200 routed (taps included, 417,744 fill cells apart); by unit in the specification, section 7.4 | run 12, make count-units |
-| Setup at SS, all modes | no negative slack | met in every mode and corner: worst +4.5 ps in func and capture at SS, +310.3 ps in shift at SS (run 09: -107.7 ps) | run 12, sign-off slack |
-| Hold at FF, all modes | no negative slack | met in func and capture (worst +7.3 ps at FF); in shift -6.4 ps at TT (6 endpoints) and -15.7 ps at FF (21), all from the rx input ports to the rx port registers | run 12, sign-off slack |
-| Slew | at most 320 ps | 3 pins over at SS (worst 351 ps), 20 at TT (331 ps), 27 at FF (356 ps); run 09 had 99 at SS, worst 482 ps | run 12, sign-off electrical |
+| Setup at SS, all modes | no negative slack | -7.9 ps in func and capture at SS on 2 endpoints (evt_ready to evt_data[6]); met at TT and FF and in shift (run 12: +4.5 ps; run 09: -107.7 ps) | run 13, sign-off slack |
+| Hold at FF, all modes | no negative slack | met in func and capture (worst +7.0 ps at FF); in shift -4.8 ps at TT (2 endpoints) and -14.7 ps at FF (3), from scan_in ports to chain heads in the rx domain; the rx input ports of run 12's misses pass | run 13, sign-off slack |
+| Slew | at most 320 ps | no pin over at any corner: worst 285.8 ps at SS, 271.7 ps at TT, 277.8 ps at FF (run 12: 27 pins over at FF, worst 356 ps) | run 13, sign-off electrical |
 | Utilization | 52% at start | 51.7% at start, 54.3% placed | run 12, make check-floorplan |
 | Outline | 4:1, long edges north and south, fixed since freeze | 392.96 x 99.90 um die | run 12 |
 | SLVT share | at most 28% of instances | 5.1% of the 72,200 routed instances (4.7% placed) | run 12, own count script |
 | Scan chains | at most 700 flops, one domain | 24 chains of 311 to 513 flops, 11,616 flops; the shift simulation passes on the final netlist (6,864 bits compared) | run 12, make scan-shift |
 | Clock pulses per trigger | two, one period apart, no runt | pass on the final netlist without delays; with SDF delays at SS and FF, narrowest core pulse 406.9 ps high and 357.4 ps low against the 355.2 ps runt limit, spacing one period | run 12, make pulse-check, make pulse-delay-check |
 | Four-state reset check | no unknown output after reset | pass on the RTL and on the final netlist | run 12, make xcheck, make xcheck-netlist |
-| Clock skew per domain | 80 ps, every mode, SS and FF | core 65.1 ps (registers alone 59.6), rx 52.7 ps, apb 20.2 ps at SS; 52.9, 54.7 and 16.8 ps at FF | run 12, make clock-report |
-| Clock insertion per domain | 350 ps, every mode, SS and FF | core 373.6 ps in func and 417.4 ps in shift, rx 352.3 and 374.2 ps, apb 197.4 and 260.4 ps at SS; all within 350 ps at FF (core 295.2 ps in shift) | run 12, make clock-report |
-| Insertion split at SS (core, shift) | feed 80, mux and gate 60, tree 210 ps | 99.9, 24.9 and 292.6 ps | run 12, make clock-report |
-| Port-register skew, clock slew | sign-off limits | rx port-register skew 9.3 ps (limit 83 ps; run 09: 104 ps); clock slew 59.0 ps at TT (limit 60 ps; run 09: 296 ps); every item of sign-off clocks passes | run 12, sign-off clocks |
-| Routing | no violation | 0 violations in sign-off | run 12, sign-off routing |
-| Power on the workload | none | 126.2 mW at TT on run test=workload | run 12, sign-off power |
-| Static IR drop | 3% per rail | 1.26% (8.8 mV), ideal supplies at the M7 pins | run 12, sign-off ir |
-| DRC, LVS | clean | both pass; DRC ran on 80 of the 400 windows | run 12, sign-off lvs and drc |
-| Equivalence, RTL, crossings, gate simulation | pass | equiv, crossings, structure and gatesim (seven runs on the synthesized and the final netlist) pass; rtl passes against the RTL of commit 467e5d0 (11,809 of 11,810 registers proved, one on 64 random runs of 20,000 cycles) | run 12, sign-off |
-| Line and branch coverage | 90% | 99.2% and 97.8% | function group on commit d04c540 |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30 and 20 of 20 (function group on commit d04c540); the 2 survivors are proven equivalent | sign-off mutants, make formal |
-| Bench run time | under 40 s | 50 s (function group on commit d04c540); 39 to 65 s in earlier runs, depending on the load | sign-off bench |
+| Clock skew per domain | 80 ps, every mode, SS and FF | core 69.3 ps (registers alone 54.2), rx 52.1 ps, apb 17.4 ps at SS; 58.0, 54.4 and 15.5 ps at FF | run 13, make clock-report |
+| Clock insertion per domain | 350 ps, every mode, SS and FF | core 377.3 ps in func and 421.4 ps in shift, rx 352.1 and 374.2 ps, apb 195.3 and 258.4 ps at SS; all within 350 ps at FF (core 299.8 ps in shift) | run 13, make clock-report |
+| Insertion split at SS (core, shift) | feed 80, mux and gate 60, tree 210 ps | 100.0, 24.9 and 296.5 ps; the core tree is 213.4 ps at FF | run 13, make clock-report |
+| Port-register skew, clock slew | sign-off limits | rx port-register skew 9.7 ps at SS (limit 83 ps; run 09: 104 ps); clock slew 58.5 ps at TT (limit 60 ps; run 09: 296 ps); every item of sign-off clocks passes | run 13, sign-off clocks |
+| Routing | no violation | 0 violations in sign-off | run 13, sign-off routing |
+| Power on the workload | none | 126.2 mW at TT on run test=workload | run 13, sign-off power |
+| Static IR drop | 3% per rail | 1.26% (8.8 mV), ideal supplies at the M7 pins | run 13, sign-off ir |
+| DRC, LVS | clean | both pass; DRC ran on 80 of the 400 windows | run 13, sign-off lvs and drc |
+| Equivalence, RTL, crossings, gate simulation | pass | equiv, rtl (against the RTL of commit 467e5d0; 1 of 37,379 compare points rests on 20,000 random cycles), crossings, structure and gatesim (seven runs on the synthesized and the final netlist) pass | run 13, sign-off |
+| Line and branch coverage | 90% | 99.2% and 97.8% | run 13, sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30 and 20 of 20; the 2 survivors are proven equivalent | run 13, sign-off mutants, make formal |
+| Bench run time | under 40 s | 60 s in run 13's sign-off, 50 s in the function group on commit d04c540; 39 to 65 s in earlier runs, depending on the load | sign-off bench |
 
 SRAM timing rests on typical-only Liberty, so every slack that involves an
 SRAM is an estimate.
@@ -97,33 +93,41 @@ SRAM is an estimate.
 
 Closed: the specification and interface documents, the design-review
 record, the Python reference model and its tests, the full-size RTL (frozen,
-with the reasoned change of row T1), the self-checking testbench with
-coverage and mutants over their bars, the sign-off SDCs of the three modes,
-and the flow from RTL to GDS with one script per stage (synthesis,
-floorplan, global placement, placement, clock trees, global route, detailed
-route, repair on the routed database, finish). Run 12 meets setup in every
-mode and corner in sign-off, with 0 routing violations from the router.
-Clock skew is within 80 ps in every domain, mode and corner, the SRAM clock
-pins included, and the rx port registers sit in one region over the south
-pins. The own checks pass on run 12's final netlist: scan shift simulation,
-pulse check with and without SDF delays, four-state reset check,
-floorplan, placement and count checks, each seen to reject a spoiled input.
-The minimum-length reset sweep (`make reset-sweep`, 510 points, 592 s) and
-the equivalence proofs of the two surviving mutants (`make formal`) pass.
-Every hand-off view of run 12 passes its load check (`make views`), and each
+with the reasoned changes of row T1 and of the correlator's word count), the
+self-checking testbench with coverage and mutants over their bars, the
+sign-off SDCs of the three modes, and the flow from RTL to GDS with one
+script per stage (synthesis, floorplan, global placement, placement, clock
+trees, global route, detailed route, repair on the routed database, a last
+fix stage on the repaired database, finish). Run 13 passes every sign-off
+check but slack: rtl, electrical and clocks among them, with 0 routing
+violations. Clock skew is within 80 ps in every domain, mode and corner, the
+SRAM clock pins included, and the rx port registers sit in one region over
+the south pins. The own checks pass on run 13's final netlist: scan shift
+simulation, pulse check and four-state reset check; run 12's netlist passed
+the pulse check with SDF delays, and run 12's placement the floorplan,
+placement and count checks, each check seen to reject a spoiled input. The
+minimum-length reset sweep (`make reset-sweep`, 510 points, 592 s) and the
+equivalence proofs of the two surviving mutants (`make formal`) pass. Every
+hand-off view of run 12 passes its load check (`make views`), and each
 timing model, placed in a small top, reads the block's port slack within
-0.40 ps at SS, TT and FF.
+0.40 ps at SS, TT and FF. CI passes from a clean clone.
 
-Open, each with its figure in signoff/pending: hold in shift mode from the
-rx input ports to the rx port registers (up to 15.7 ps at FF on 21
-endpoints), signal slew over 320 ps (27 pins at FF, worst 356 ps), the clock
-trees' insertion delay at SS (core 373.6 ps in func and 417.4 ps in shift,
-rx 352.3 and 374.2 ps, against 350 ps; feed and tree over the plan's
-split), and the bench run time (50 s against 40 s).
-`make signoff` has not been run from a clean checkout: run 12 was built in
-stages with `make finish`, its finish stage was run again on the repaired
-database after the net-name fix, and the sign-off command and the own
-checks were run on that database by hand.
+Open, each with its figure in signoff/pending: slack (setup -7.9 ps at SS on
+two endpoints behind evt_ready, shift hold -4.8 ps at TT and -14.7 ps at FF
+on five scan_in paths), the clock trees' insertion delay at SS (core 377.3
+ps in func and 421.4 ps in shift, rx 352.1 and 374.2 ps, against 350 ps;
+feed and tree over the plan's split, and the core tree 213.4 ps at FF), and
+the bench run time (60 s in run 13's sign-off against 40 s). The fix stage
+(flow/eco_fix.tcl) answers the slack items: the scan port budgets, like the
+data port budgets before them, had taken their reference pin from estimated
+clock arrivals, and setup is sized with a 10 ps margin. Its run on run 13's
+database is recorded in runs/13_routed_repair.rst with what it reached. The
+whole flow of the current commit has not reached the end: run 14 (the RTL of
+commit 467e5d0 from synthesis) stopped at global route, where setup read
+-329.3 ps before repair and the legalizer failed on two repair buffers
+(DPL-0036), cause not yet found. `make signoff` has not been run from a
+clean checkout: run 13 was built in stages on run 12's database, and the
+sign-off command and own checks were run on its database by hand.
 
 Known weaknesses: the clock structure meets skew but not insertion at SS.
 The hand-built trunks of the plan (scan_clk on an M7 trunk, a core trunk
@@ -150,12 +154,16 @@ die's windows. The scan shift simulation has no cell delays, so shift
 timing rests on STA in shift mode. The south pin order follows the pin
 placer and is not yet agreed with the aggregator. The repair on the routed
 database sizes cells and adds hold buffers, and a full reroute follows it.
+Its slew repair judges global-route estimates, so nets of many loads are
+split only where the extraction shows them slow. The sign-off setup slack
+reads up to 11 ps below the repair's own extracted figure.
 
 ## Release 1.0
 
-Release 1.0 is the landing commit of this README, with run 12's database.
-It is not signed off: the sign-off verdict of run 12 is SIGNOFF FAIL, with
-the items above. The views (`make views` on run 12's final database) are
+Release 1.0 is the landing commit of this README, with run 13's database.
+It is not signed off: the sign-off verdict of run 13 is SIGNOFF FAIL on
+slack, with the items above. The views (`make views` on run 12's final
+database, whose ports, outline and pins run 13 keeps) are
 the GDS, the abstract LEF (pins on their edges, M1 to M7 blocked, supplies
 on M7), Liberty of the functional mode at SS, TT and FF and of shift and
 capture at SS and FF, the netlist with and without fill and taps, SPEF at
