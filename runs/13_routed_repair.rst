@@ -8,8 +8,9 @@ Run 13: repair of the routed database
 
 Run 13 takes run 12's routed database (route.odb, the netlist of the RTL of
 design-review row T1) through the reworked repair stage (flow/eco.tcl of
-commit cc98cec) and the finish stage at 8 threads: `make finish
-BACKEND_THREADS=8` with the earlier stages taken from run 12. The sign-off
+commit cc98cec), a first finish and sign-off, and then through the new fix
+stage and the finish stage again (section 6), all at 8 threads with `make
+finish BACKEND_THREADS=8` and the earlier stages taken from run 12. The sign-off
 command then ran on the final database, against the RTL of commit 467e5d0,
 whose correlator reads its word count from the vector length register. The
 rtl check proves the netlist against that RTL, since the netlist of run 12
@@ -87,7 +88,7 @@ Run 13 split seven nets, net7226 (94 loads, 314.5 ps at SS) among them, and
 the correlator gate copies' enable net (55 loads, 303.0 ps). The detailed
 route took 1,777 s and left no router violation. The final database holds
 72,279 instances besides 417,471 fill cells, and its routed wires on M2 to
-M7 are in doc/images/route_run13.png (the finish stage's picture).
+M7 are drawn, after the fix stage, in doc/images/route_run13.png (the finish stage's picture).
 
 3 Clock trees
 =============
@@ -131,10 +132,10 @@ The pulse check, the scan shift simulation (24 chains, 11,616 flops, 6,864
 bits compared) and the four-state check of the final netlist pass. The
 count by unit ran on the final database.
 
-5 Sign-off
-==========
+5 First sign-off
+================
 
-The sign-off command ran on the final database with `--record` on commit
+The sign-off command ran on the first final database with `--record` on commit
 d1f4a49, with the slack and electrical rows taken off the pending list
 (runs/signoff.csv). Its verdict is SIGNOFF FAIL: 27 checks pass and slack
 fails. The following table gives the checks that decide the verdict.
@@ -174,7 +175,66 @@ judged them against estimated arrivals, as it had judged the rx data ports
 in run 12. The worst setup reads 11.2 ps worse in sign-off (-7.9 ps) than
 in the repair's own extraction (+3.3 ps).
 
-6 Run 14
+6 Fix stage
+===========
+
+The fix stage (flow/eco_fix.tcl, commit fc9f504) starts from the repaired
+database and its extraction, reads the port budgets again on the extracted
+database (now with the scan ports), sizes for setup with a 10 ps margin,
+adds hold buffers with a 12 ps margin and 1% cap, and routes again. It
+changed 162 instances, and the final database holds 72,439 instances
+besides 417,084 fill cells. The detailed route took 1,658 s and left no router
+violation. Its own extraction reads +1.8 ps of setup at SS (+3.3 ps before)
+and +8.5 ps of hold at FF, with no slew miss. The finish stage then wrote
+the final database from it.
+
+The sign-off command ran on that database with `--record` on commit
+613faab (runs/signoff.csv now holds its figures). Its verdict is SIGNOFF
+FAIL, and slack is the only failing check: its 63 timing items all pass in
+every mode and corner, and it failed on its pending row alone, which had
+nothing left under it. The following table compares the worst figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - First final database
+     - After the fix stage
+   * - setup, func and capture at SS
+     - -7.9 ps (evt_ready to evt_data[6])
+     - +5.6 ps (history bank select)
+   * - setup at TT and FF, and in shift
+     - met
+     - met (+146.8 ps at TT, +312.0 ps in shift at SS)
+   * - hold in func and capture
+     - +7.0 ps at FF
+     - +7.6 ps at FF
+   * - hold in shift
+     - -4.8 ps at TT, -14.7 ps at FF (5 scan_in endpoints)
+     - +15.5 ps at TT (scan_in[2]), +7.6 ps at FF
+   * - slew, worst over the corners
+     - 285.8 ps
+     - 304.3 ps (apb_prdata[8]_reg/SE at SS)
+   * - clock slew at TT, rx port-register skew
+     - 58.5 ps, 9.7 ps
+     - 59.3 ps, 10.1 ps
+   * - core clock skew at SS (own clock script)
+     - 69.3 ps
+     - 73.3 ps (insertion 381.2 ps in func, 425.6 ps in shift)
+
+The remaining checks (rtl, equiv, crossings, structure, gatesim, bench,
+coverage, mutants, routing, drc, lvs, grid, ir at 1.26%, power at 126.3 mW,
+placement, parasitics, corners, clocks, electrical) pass again, 27 in all,
+and the own checks on the final netlist (pulse check, scan shift
+simulation, four-state check) pass. The clock script lists 17 items over
+their limits, the same as before the fix stage.
+
+Each full reroute moves the clock wires too. The core skew at SS has grown
+from 65.1 ps (run 12) to 69.3 ps and 73.3 ps over the two reroutes, and the
+clock slew at TT stands at 59.3 ps against 60 ps, so a further repair
+should keep the clock nets' wires.
+
+7 Run 14
 ========
 
 Run 14 took the RTL of commit 467e5d0 through the whole flow of commit

@@ -175,12 +175,22 @@ is an estimate.
      - 0 from the router; 0 in sign-off routing, DRC pass (80 of 400 windows)
      - 392.96 x 99.90
    * - 13
-     - run 12's routed database through the reworked repair and finish, full sign-off
+     - run 12's routed database through the reworked repair and a first finish, full sign-off
      - 4
      - 72,279 routed
      - +3.3 after the repair on the routed database (flow); -7.9 / -13.2 (sign-off, func at SS)
      - met
      - +4.6 ps at FF (flow); -14.7 ps at FF and -4.8 ps at TT in shift, 5 scan_in endpoints (sign-off); func and capture met
+     - 0
+     - 0 from the router; 0 in sign-off routing, DRC pass (80 of 400 windows)
+     - 392.96 x 99.90
+   * - 13, fix stage
+     - the fix stage on run 13's repaired database, finish, full sign-off
+     - 4
+     - 72,439 routed
+     - +1.8 after the fix stage (flow); +5.6 / 0 (sign-off, func at SS)
+     - met
+     - +8.5 ps at FF (flow); +7.6 ps at FF in every mode (sign-off)
      - 0
      - 0 from the router; 0 in sign-off routing, DRC pass (80 of 400 windows)
      - 392.96 x 99.90

@@ -22,17 +22,19 @@ wires alone are doc/images/route_run12.png.
 
 The design is **not signed off**. Run 13 is the latest sign-off run: run
 12's routed database (the netlist of design-review row T1) through the
-reworked repair stage and the finish stage, and through the whole sign-off
-command on commit d1f4a49 (`signoff run --record`, runs/signoff.csv), against
-the RTL of commit 467e5d0. Its verdict is SIGNOFF FAIL, with slack as the
-only failing check: setup misses by 7.9 ps at SS in func and capture on two
-endpoints behind evt_ready, and hold in shift by 4.8 ps at TT (2 endpoints)
-and 14.7 ps at FF (3), from scan_in ports to chain heads. Every other check
-passes, 27 in all, among them rtl, equiv, crossings, gate simulation,
-electrical (no slew or capacitance over its limit at any corner), clocks,
-routing, DRC, LVS, IR drop and power. runs/13_routed_repair.rst holds its
-record, and runs/12_closure.rst that of the run it starts from. The figures
-below come from run 13 unless they name another run.
+reworked repair stage, the new fix stage and the finish stage, and through
+the whole sign-off command on commit 613faab (`signoff run --record`,
+runs/signoff.csv), against the RTL of commit 467e5d0. Setup and hold are met
+in every mode and corner (worst +5.6 ps of setup at SS, +7.6 ps of hold at
+FF), no pin is over the slew or capacitance limit, and every item of
+sign-off clocks passes. The verdict is SIGNOFF FAIL only because the slack
+row of the pending list had nothing left under it: 27 checks pass, among
+them rtl, equiv, crossings, gate simulation, electrical, clocks, routing,
+DRC, LVS, IR drop and power. The own clock script still finds the insertion
+delay over 350 ps at SS (signoff/pending). runs/13_routed_repair.rst holds
+the run's record, with a first sign-off before the fix stage that failed on
+slack, and runs/12_closure.rst that of the run it starts from. The figures
+below come from run 13 after the fix stage unless they name another run.
 
 ## RTL freeze
 
@@ -64,21 +66,21 @@ measured value.
 | Stuck event latency at the ports | none | 14 core cycles from the last ingress word | bench run test=workload |
 | Correlation, four streams | about 1,900 cycles at 8 lanes | 2,610 cycles at 4 lanes on a 30 x 2 grid | bench run test=workload |
 | Instances | measured count at LANES = 4, which replaces the first estimate of about 50,000 | 63,815 placed, 69,091 with the tree and its hold cells, 72,200 routed (taps included, 417,744 fill cells apart); by unit in the specification, section 7.4 | run 12, make count-units |
-| Setup at SS, all modes | no negative slack | -7.9 ps in func and capture at SS on 2 endpoints (evt_ready to evt_data[6]); met at TT and FF and in shift (run 12: +4.5 ps; run 09: -107.7 ps) | run 13, sign-off slack |
-| Hold at FF, all modes | no negative slack | met in func and capture (worst +7.0 ps at FF); in shift -4.8 ps at TT (2 endpoints) and -14.7 ps at FF (3), from scan_in ports to chain heads in the rx domain; the rx input ports of run 12's misses pass | run 13, sign-off slack |
-| Slew | at most 320 ps | no pin over at any corner: worst 285.8 ps at SS, 271.7 ps at TT, 277.8 ps at FF (run 12: 27 pins over at FF, worst 356 ps) | run 13, sign-off electrical |
+| Setup at SS, all modes | no negative slack | met in every mode and corner: worst +5.6 ps in func and capture at SS, +312.0 ps in shift at SS (run 09: -107.7 ps) | run 13, sign-off slack |
+| Hold at FF, all modes | no negative slack | met in every mode and corner: worst +7.6 ps at FF in func, capture and shift, +15.5 ps in shift at TT (run 12: -15.7 ps in shift) | run 13, sign-off slack |
+| Slew | at most 320 ps | no pin over at any corner: worst 304.3 ps at SS, 291.8 ps at TT, 297.6 ps at FF, at a scan enable pin (run 12: 27 pins over at FF, worst 356 ps) | run 13, sign-off electrical |
 | Utilization | 52% at start | 51.7% at start, 54.3% placed | run 12, make check-floorplan |
 | Outline | 4:1, long edges north and south, fixed since freeze | 392.96 x 99.90 um die | run 12 |
 | SLVT share | at most 28% of instances | 5.1% of the 72,200 routed instances (4.7% placed) | run 12, own count script |
 | Scan chains | at most 700 flops, one domain | 24 chains of 311 to 513 flops, 11,616 flops; the shift simulation passes on the final netlist (6,864 bits compared) | run 12, make scan-shift |
 | Clock pulses per trigger | two, one period apart, no runt | pass on the final netlist without delays; with SDF delays at SS and FF, narrowest core pulse 406.9 ps high and 357.4 ps low against the 355.2 ps runt limit, spacing one period | run 12, make pulse-check, make pulse-delay-check |
 | Four-state reset check | no unknown output after reset | pass on the RTL and on the final netlist | run 12, make xcheck, make xcheck-netlist |
-| Clock skew per domain | 80 ps, every mode, SS and FF | core 69.3 ps (registers alone 54.2), rx 52.1 ps, apb 17.4 ps at SS; 58.0, 54.4 and 15.5 ps at FF | run 13, make clock-report |
-| Clock insertion per domain | 350 ps, every mode, SS and FF | core 377.3 ps in func and 421.4 ps in shift, rx 352.1 and 374.2 ps, apb 195.3 and 258.4 ps at SS; all within 350 ps at FF (core 299.8 ps in shift) | run 13, make clock-report |
-| Insertion split at SS (core, shift) | feed 80, mux and gate 60, tree 210 ps | 100.0, 24.9 and 296.5 ps; the core tree is 213.4 ps at FF | run 13, make clock-report |
-| Port-register skew, clock slew | sign-off limits | rx port-register skew 9.7 ps at SS (limit 83 ps; run 09: 104 ps); clock slew 58.5 ps at TT (limit 60 ps; run 09: 296 ps); every item of sign-off clocks passes | run 13, sign-off clocks |
+| Clock skew per domain | 80 ps, every mode, SS and FF | core 73.3 ps, rx 53.3 ps, apb 20.4 ps at SS; 61.6, 55.2 and 17.0 ps at FF | run 13, make clock-report |
+| Clock insertion per domain | 350 ps, every mode, SS and FF | core 381.2 ps in func and 425.6 ps in shift, rx 354.1 and 376.4 ps, apb 197.4 and 260.7 ps at SS; all within 350 ps at FF (core 303.3 ps in shift) | run 13, make clock-report |
+| Insertion split at SS (core, shift) | feed 80, mux and gate 60, tree 210 ps | 100.2, 24.9 and 300.5 ps; the core tree is 216.7 ps at FF | run 13, make clock-report |
+| Port-register skew, clock slew | sign-off limits | rx port-register skew 10.1 ps at SS (limit 83 ps; run 09: 104 ps); clock slew 59.3 ps at TT (limit 60 ps; run 09: 296 ps); every item of sign-off clocks passes | run 13, sign-off clocks |
 | Routing | no violation | 0 violations in sign-off | run 13, sign-off routing |
-| Power on the workload | none | 126.2 mW at TT on run test=workload | run 13, sign-off power |
+| Power on the workload | none | 126.3 mW at TT on run test=workload | run 13, sign-off power |
 | Static IR drop | 3% per rail | 1.26% (8.8 mV), ideal supplies at the M7 pins | run 13, sign-off ir |
 | DRC, LVS | clean | both pass; DRC ran on 80 of the 400 windows | run 13, sign-off lvs and drc |
 | Equivalence, RTL, crossings, gate simulation | pass | equiv, rtl (against the RTL of commit 467e5d0; 1 of 37,379 compare points rests on 20,000 random cycles), crossings, structure and gatesim (seven runs on the synthesized and the final netlist) pass | run 13, sign-off |
@@ -98,9 +100,9 @@ self-checking testbench with coverage and mutants over their bars, the
 sign-off SDCs of the three modes, and the flow from RTL to GDS with one
 script per stage (synthesis, floorplan, global placement, placement, clock
 trees, global route, detailed route, repair on the routed database, a last
-fix stage on the repaired database, finish). Run 13 passes every sign-off
-check but slack: rtl, electrical and clocks among them, with 0 routing
-violations. Clock skew is within 80 ps in every domain, mode and corner, the
+fix stage on the repaired database, finish). Run 13 meets setup and hold in
+every mode and corner in sign-off, with rtl, electrical and clocks passing
+and 0 routing violations. Clock skew is within 80 ps in every domain, mode and corner, the
 SRAM clock pins included, and the rx port registers sit in one region over
 the south pins. The own checks pass on run 13's final netlist: scan shift
 simulation, pulse check and four-state reset check; run 12's netlist passed
@@ -112,22 +114,18 @@ hand-off view of run 12 passes its load check (`make views`), and each
 timing model, placed in a small top, reads the block's port slack within
 0.40 ps at SS, TT and FF. CI passes from a clean clone.
 
-Open, each with its figure in signoff/pending: slack (setup -7.9 ps at SS on
-two endpoints behind evt_ready, shift hold -4.8 ps at TT and -14.7 ps at FF
-on five scan_in paths), the clock trees' insertion delay at SS (core 377.3
-ps in func and 421.4 ps in shift, rx 352.1 and 374.2 ps, against 350 ps;
-feed and tree over the plan's split, and the core tree 213.4 ps at FF), and
-the bench run time (60 s in run 13's sign-off against 40 s). The fix stage
-(flow/eco_fix.tcl) answers the slack items: the scan port budgets, like the
-data port budgets before them, had taken their reference pin from estimated
-clock arrivals, and setup is sized with a 10 ps margin. Its run on run 13's
-database is recorded in runs/13_routed_repair.rst with what it reached. The
-whole flow of the current commit has not reached the end: run 14 (the RTL of
-commit 467e5d0 from synthesis) stopped at global route, where setup read
--329.3 ps before repair and the legalizer failed on two repair buffers
-(DPL-0036), cause not yet found. `make signoff` has not been run from a
-clean checkout: run 13 was built in stages on run 12's database, and the
-sign-off command and own checks were run on its database by hand.
+Open, each with its figure in signoff/pending: the clock trees' insertion
+delay at SS (core 381.2 ps in func and 425.6 ps in shift, rx 354.1 and 376.4
+ps, against 350 ps; feed and tree over the plan's split, and the core tree
+216.7 ps at FF), and the bench run time (60 s in run 13's first sign-off
+against 40 s). The slack row was left on the pending list for the sign-off
+run and must go: with it gone, slack has no failing item. The whole flow of
+the current commit has not reached the end: run 14 (the RTL of commit
+467e5d0 from synthesis) stopped at global route, where setup read -329.3 ps
+before repair and the legalizer failed on two repair buffers (DPL-0036),
+cause not yet found. `make signoff` has not been run from a clean checkout:
+run 13 was built in stages on run 12's database, and the sign-off command and
+own checks were run on its database by hand.
 
 Known weaknesses: the clock structure meets skew but not insertion at SS.
 The hand-built trunks of the plan (scan_clk on an M7 trunk, a core trunk
@@ -156,13 +154,17 @@ placer and is not yet agreed with the aggregator. The repair on the routed
 database sizes cells and adds hold buffers, and a full reroute follows it.
 Its slew repair judges global-route estimates, so nets of many loads are
 split only where the extraction shows them slow. The sign-off setup slack
-reads up to 11 ps below the repair's own extracted figure.
+read up to 11 ps below the repair's own extracted figure. Each full reroute
+moves the clock wires as well: the core skew at SS grew from 65.1 ps to 73.3
+ps over run 13's two reroutes, and the clock slew at TT is 59.3 ps against
+60 ps.
 
 ## Release 1.0
 
 Release 1.0 is the landing commit of this README, with run 13's database.
 It is not signed off: the sign-off verdict of run 13 is SIGNOFF FAIL on
-slack, with the items above. The views (`make views` on run 12's final
+the stale slack row, and the clock insertion and bench run time stay
+pending. The views (`make views` on run 12's final
 database, whose ports, outline and pins run 13 keeps) are
 the GDS, the abstract LEF (pins on their edges, M1 to M7 blocked, supplies
 on M7), Liberty of the functional mode at SS, TT and FF and of shift and
