@@ -86,7 +86,7 @@ extraction.
 
 Run 13 split seven nets, net7226 (94 loads, 314.5 ps at SS) among them, and
 the correlator gate copies' enable net (55 loads, 303.0 ps). The detailed
-route took 1,777 s and left no router violation. The final database holds
+route took 1,777 s and left no router violation. The first final database holds
 72,279 instances besides 417,471 fill cells, and its routed wires on M2 to
 M7 are drawn, after the fix stage, in doc/images/route_run13.png (the finish stage's picture).
 

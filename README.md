@@ -65,7 +65,7 @@ measured value.
 | Stuck event latency (FIFO pop to port) | 8 core cycles | held by an RTL assertion in every bench run; a 4-cycle window fails it | RTL, core path |
 | Stuck event latency at the ports | none | 14 core cycles from the last ingress word | bench run test=workload |
 | Correlation, four streams | about 1,900 cycles at 8 lanes | 2,610 cycles at 4 lanes on a 30 x 2 grid | bench run test=workload |
-| Instances | measured count at LANES = 4, which replaces the first estimate of about 50,000 | 63,815 placed, 69,091 with the tree and its hold cells, 72,200 routed (taps included, 417,744 fill cells apart); by unit in the specification, section 7.4 | run 12, make count-units |
+| Instances | measured count at LANES = 4, which replaces the first estimate of about 50,000 | 63,815 placed, 69,091 with the tree and its hold cells, 72,200 routed (taps included, 417,744 fill cells apart; run 12, make count-units); 72,439 in run 13's final database; by unit in the specification, section 7.4 | runs 12 and 13 |
 | Setup at SS, all modes | no negative slack | met in every mode and corner: worst +5.6 ps in func and capture at SS, +312.0 ps in shift at SS (run 09: -107.7 ps) | run 13, sign-off slack |
 | Hold at FF, all modes | no negative slack | met in every mode and corner: worst +7.6 ps at FF in func, capture and shift, +15.5 ps in shift at TT (run 12: -15.7 ps in shift) | run 13, sign-off slack |
 | Slew | at most 320 ps | no pin over at any corner: worst 304.3 ps at SS, 291.8 ps at TT, 297.6 ps at FF, at a scan enable pin (run 12: 27 pins over at FF, worst 356 ps) | run 13, sign-off electrical |
