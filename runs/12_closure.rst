@@ -265,8 +265,8 @@ has the same flip-flops by name as run 12 and 71 more cells (19,495.2 against
 6 Not run
 =========
 
-`make signoff` was not run from a clean checkout, since a rebuild takes
-longer than the session had left. The views were written from run 12's
+`make signoff` was not run from a clean checkout, which takes a rebuild of
+about 2.5 hours from synthesis. The views were written from run 12's
 final database (`make views`); the three SS Liberty models missed the load
 check's 2 ps tolerance by up to 0.86 ps at four apb_prdata outputs, and
 every other view loaded. Section 7 gives the cause and the fix.
