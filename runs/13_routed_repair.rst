@@ -192,7 +192,9 @@ The sign-off command ran on that database with `--record` on commit
 613faab (runs/signoff.csv now holds its figures). Its verdict is SIGNOFF
 FAIL, and slack is the only failing check: its 63 timing items all pass in
 every mode and corner, and it failed on its pending row alone, which had
-nothing left under it. The following table compares the worst figures.
+nothing left under it. With the row removed, `signoff run --only slack` on
+the same database passes all 63 items. The following table compares the
+worst figures.
 
 .. list-table::
    :header-rows: 1

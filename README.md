@@ -28,7 +28,8 @@ runs/signoff.csv), against the RTL of commit 467e5d0. Setup and hold are met
 in every mode and corner (worst +5.6 ps of setup at SS, +7.6 ps of hold at
 FF), no pin is over the slew or capacitance limit, and every item of
 sign-off clocks passes. The verdict is SIGNOFF FAIL only because the slack
-row of the pending list had nothing left under it: 27 checks pass, among
+row of the pending list had nothing left under it, and with the row gone
+`signoff run --only slack` on the same database passes all 63 items: 27 checks pass, among
 them rtl, equiv, crossings, gate simulation, electrical, clocks, routing,
 DRC, LVS, IR drop and power. The own clock script still finds the insertion
 delay over 350 ps at SS (signoff/pending). runs/13_routed_repair.rst holds
@@ -118,8 +119,8 @@ Open, each with its figure in signoff/pending: the clock trees' insertion
 delay at SS (core 381.2 ps in func and 425.6 ps in shift, rx 354.1 and 376.4
 ps, against 350 ps; feed and tree over the plan's split, and the core tree
 216.7 ps at FF), and the bench run time (60 s in run 13's first sign-off
-against 40 s). The slack row was left on the pending list for the sign-off
-run and must go: with it gone, slack has no failing item. The whole flow of
+against 40 s). The slack row, left on the pending list for that sign-off
+run, is gone. The whole flow of
 the current commit has not reached the end: run 14 (the RTL of commit
 467e5d0 from synthesis) stopped at global route, where setup read -329.3 ps
 before repair and the legalizer failed on two repair buffers (DPL-0036),
