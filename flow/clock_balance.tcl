@@ -121,14 +121,57 @@ proc early_nets {net stage} {
     return $found
 }
 
+# A register that the builder hangs on a branch net beside its buffers takes that branch's early arrival,
+# and no delay on a whole net can reach it: in run 16 one history register sat on a level-4 net, 41 ps
+# ahead of every other core sink at placement and 30 ps at the routed database. Such registers, early
+# by at least one stage, get a buffer of their own, after which they stand on a leaf net like the rest.
+proc lone_sinks {net target stage macro_sinks} {
+    # A subtree that is early as a whole is delayed as one, and its registers with it.
+    if {[info exists ::tree_early([$net getId])] && $::tree_early([$net getId]) >= $stage} {
+        return {}
+    }
+    set found    {}
+    set children {}
+    set direct   {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_sink $iterm]} {
+            if {![dict exists $macro_sinks [$inst getName]/[[$iterm getMTerm] getName]]} {
+                lappend direct $iterm
+            }
+            continue
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend children [$output getNet]
+            }
+        }
+    }
+    if {[llength $children]} {
+        foreach iterm $direct {
+            set arrival [pin_arrival $iterm]
+            if {$arrival ne "" && $target - $arrival >= $stage} {
+                lappend found [list $iterm [expr {$target - $arrival}]]
+            }
+        }
+    }
+    foreach child $children {
+        lappend found {*}[lone_sinks $child $target $stage $macro_sinks]
+    }
+    return $found
+}
+
 # The clocks are balanced as in func mode. With test_mode and scan_en free, the select inputs' port
 # delays would pass through the muxes as arrivals at every clock pin.
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 set balance_buffers 0
 set balance_swaps   0
+set balance_lone    0
 for {set round 1} {$round <= $balance_rounds} {incr round} {
     estimate_parasitics -$balance_parasitics
     set delays {}
+    set lone_delays {}
     foreach mux_name {u_core_ctrl.u_mux.u_cell u_rx_ctrl.u_mux.u_cell u_apb_mux.u_cell} {
         set root     [[[$block findInst $mux_name] findITerm Y] getNet]
         set arrivals [lsort -real [leaf_arrivals $root $macro_sinks]]
@@ -139,11 +182,28 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
         array unset ::tree_early
         measure_tree $root $target $macro_lead_ps $macro_sinks
         set found [early_nets $root $stage_ps]
+        set lone  [lone_sinks $root $target $stage_ps $macro_sinks]
         lappend delays {*}$found
-        puts [format "NOTE balance round %d %s: late edge %.1f ps, earliest %.1f ps, %d nets to delay" \
-            $round $mux_name $target [lindex $arrivals 0] [llength $found]]
+        lappend lone_delays {*}$lone
+        puts [format "NOTE balance round %d %s: late edge %.1f ps, earliest %.1f ps, %d nets to delay, %d registers on branch nets" \
+            $round $mux_name $target [lindex $arrivals 0] [llength $found] [llength $lone]]
     }
-    if {[llength $delays] == 0} break
+    if {[llength $delays] == 0 && [llength $lone_delays] == 0} break
+
+    # One buffer a stage between a lone register and its branch net, beside the register
+    foreach entry $lone_delays {
+        lassign $entry iterm early
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        lassign [[$iterm getInst] getLocation] x y
+        for {set step 0} {$step < int($early / $stage_ps)} {incr step} {
+            insert_buffer -buffer_cell $balance_buffer -load_pins $pin \
+                -location    [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name clock_balance \
+                -net_name    clock_balance_net
+            incr balance_buffers
+        }
+        incr balance_lone
+    }
 
     # Buffers go in ahead of the swaps, since the resizer refuses to insert next to a swapped cell
     # until the parasitics are estimated again (EST-0104).
@@ -189,3 +249,4 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
 unset_case_analysis [get_ports {test_mode scan_en}]
 puts "FIGURE clock_balance_buffers $balance_buffers"
 puts "FIGURE clock_balance_swaps $balance_swaps"
+puts "FIGURE clock_balance_lone_registers $balance_lone"
