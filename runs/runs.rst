@@ -224,3 +224,13 @@ is an estimate.
      - 0
      - 0 from the router
      - 392.96 x 99.90
+   * - 17
+     - run 16's stages to placement, then commit edfb990 (a register on a branch net gets delay buffers of its own in the clock balance) from the clock trees, `make signoff` in a clean clone; detailed route running at this commit
+     - 4
+     - 64,539 placed
+     - +7.5 after the tree, -182.0 at global route before repair, +5.0 at the end of the stage
+     - met
+     - +2.8 ps at FF after the tree, +4.9 ps at the end of the global route stage
+     - 0
+     - not run
+     - 392.96 x 99.90

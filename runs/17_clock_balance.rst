@@ -1,0 +1,119 @@
+.. ----------------------------------------------------------------------------
+.. 17_clock_balance.rst : run 17, registers on branch nets in the clock balance
+.. ----------------------------------------------------------------------------
+
+=====================================================
+Run 17: a register on a branch net, and the core skew
+=====================================================
+
+1. Run
+------
+
+Run 17 is `make signoff THREADS=4 BACKEND_THREADS=8` in a clean clone of
+commit edfb990. Its build folder took run 16's stages up to placement: the
+stage fingerprints are taken over the content of each stage's inputs, and
+those inputs are the same in both commits, so make starts at the clock
+trees. The only change against run 16 is the clock balance
+(flow/clock_balance.tcl).
+
+2. Diagnosis
+------------
+
+The clock script on run 16's routed database reads 89.3 ps of core skew at
+SS in every mode, over the 80 ps target (run 13: 73.3 ps). Every core sink
+was listed with its arrival and the chain of buffers above it (func, SS,
+the clock script's extraction):
+
+* The earliest sink is the history register
+  `u_core_path.gen_stream[0].u_history.gen_bank[0].u_bank.write_data_q[59]_reg`
+  at 285.7 ps. The next are the SRAM clock pins at 315.8 to 319.9 ps, which
+  lead their registers by design, and then the registers from 321.5 ps. The
+  latest is 374.9 ps, so without this one register the core skew would be
+  59.1 ps.
+* The register hangs on `clknet_4_1__leaf_core_domain_clk_regs`, a branch
+  net one level above the leaves, which drives nine leaf buffers, one dummy
+  load of the builder and this register. It is therefore two stages early.
+* The same holds at placement: on run 16's tree database the register
+  reads 292.3 ps and the next sink 322.8 ps.
+
+The balance measures each net by the latest sink below it and delays a whole
+net that is early by at least a stage. The branch net's latest sink sits at
+the late edge, so the balance went down into its leaves and never saw the
+register beside them. In rounds 2 to 4 of run 16 the core's earliest sink
+stayed at 293.3 ps.
+
+3. Fix
+------
+
+Each round now also lists the registers that hang on a net which drives
+other clock cells as well, and that are early by at least one stage. Each of
+them gets one balance buffer a stage between it and its net, placed beside
+it. From then on it stands on a leaf net of its own, which the later rounds
+measure and delay like any other. A subtree that is early as a whole is
+delayed as one, and its registers are not listed.
+
+4. Result at the tree stage
+---------------------------
+
+The following table compares the two tree databases with the clock script
+(func mode, placement estimate; `CLOCK_DB` set to each run's cts.odb).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 16
+     - Run 17
+   * - Registers on branch nets given buffers
+     - none (no such step)
+     - 1 (2 buffers)
+   * - Core earliest sink after balance round 4 (balance note)
+     - 293.3 ps
+     - 335.0 ps
+   * - Core skew at SS, all sinks
+     - 72.2 ps
+     - 41.6 ps
+   * - Core skew at SS, registers only
+     - 72.2 ps
+     - 30.8 ps
+   * - Core skew at FF, all sinks
+     - 51.3 ps
+     - 42.5 ps
+   * - Core insertion at SS
+     - 364.4 ps
+     - 364.4 ps
+   * - rx skew at SS
+     - 31.2 ps
+     - 31.2 ps
+   * - Setup and hold after the tree's repair (SS, FF)
+     - +7.5 ps, -0.3 ps
+     - +7.5 ps, +2.8 ps
+
+The insertion is not changed, since the late edge is not touched.
+
+5. Global route
+---------------
+
+The global route stage ends with setup and hold met, as in run 16.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (global route stage log)
+     - Run 16
+     - Run 17
+   * - Global route time, overflow
+     - 259 s, 0
+     - 339 s, 0
+   * - Setup at SS before the first repair
+     - -164.7 ps
+     - -182.0 ps
+   * - Setup at SS before the second and third rounds
+     - -157.9 ps, -18.2 ps
+     - -111.5 ps, +5.0 ps (no third round)
+   * - Setup at SS, hold at FF at the end of the stage
+     - +5.9 ps, +5.0 ps
+     - +5.0 ps, +4.9 ps
+   * - Repair time
+     - 881 s
+     - 800 s
