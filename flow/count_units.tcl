@@ -118,7 +118,7 @@ set class_rules {
     clock_tree  {name {clkbuf* clkload* delaybuf* clock_balance* clock_split* macro_clock_buffer*
                        *_pin_buffer* *_root* scan_clk_feed*}}
     hold        {master {HB*}           name {hold*}}
-    repair      {name {place* rebuffer* split* wire* input* output* load_slew* clone* max_length*}}
+    repair      {name {place* rebuffer* split* slew_split* fanout* wire* input* output* load_slew* clone* max_length*}}
     anonymous   {name {_[0-9]*}}
 }
 puts "NOTE classes by name or master"
