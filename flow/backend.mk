@@ -21,14 +21,15 @@ export PLACE_ODB
 export ROUTE_SETUP_FLOOR_PS
 
 # The stage scripts read the thread count from the environment.
-$(BUILD_DIR)/cts_tree.odb $(BUILD_DIR)/cts.odb $(BUILD_DIR)/global_route.odb $(BUILD_DIR)/route.odb $(BUILD_DIR)/eco.odb $(BUILD_DIR)/eco_fix.odb $(BUILD_DIR)/final.odb: export THREADS = $(BACKEND_THREADS)
+$(BUILD_DIR)/cts_tree.odb $(BUILD_DIR)/cts.odb $(BUILD_DIR)/global_route.odb $(BUILD_DIR)/route.odb $(BUILD_DIR)/eco.odb $(BUILD_DIR)/eco_fix.odb $(BUILD_DIR)/eco_vt.odb $(BUILD_DIR)/final.odb: export THREADS = $(BACKEND_THREADS)
 
-.PHONY: cts route eco eco-fix finish clock-report signoff wire-rc wire-rc-cases
+.PHONY: cts route eco eco-fix eco-vt finish clock-report signoff wire-rc wire-rc-cases
 
 cts:    $(BUILD_DIR)/cts.odb
 route:  $(BUILD_DIR)/route.odb
 eco:    $(BUILD_DIR)/eco.odb
 eco-fix: $(BUILD_DIR)/eco_fix.odb
+eco-vt:  $(BUILD_DIR)/eco_vt.odb
 finish: $(BUILD_DIR)/final.gds $(BUILD_DIR)/route.png
 
 # ----------------------------------------------------------------------------
@@ -88,7 +89,29 @@ $(BUILD_DIR)/eco_fix.odb: $(BUILD_DIR)/eco.odb $(BUILD_DIR)/eco_fix.inputs
 	$(BACKEND_RUN) -log $(BUILD_DIR)/logs/eco_fix.log flow/eco_fix.tcl > /dev/null
 	@grep -E "^FIGURE" $(BUILD_DIR)/logs/eco_fix.log
 
-$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v &: $(BUILD_DIR)/eco_fix.odb $(BUILD_DIR)/finish.inputs
+# Threshold swaps only, on the last extraction; nothing is routed again.
+$(BUILD_DIR)/eco_vt.inputs: FORCE
+	$(call fingerprint,$(SETTINGS) flow/open_corners.tcl flow/eco_vt.tcl constraints/flow_shift_ports.sdc,)
+
+$(BUILD_DIR)/eco_vt.odb: $(BUILD_DIR)/eco_fix.odb $(BUILD_DIR)/eco_vt.inputs
+	$(BACKEND_RUN) -log $(BUILD_DIR)/logs/eco_vt.log flow/eco_vt.tcl > /dev/null \
+	    || { grep -E "^(FIGURE|FAIL)|ERROR" $(BUILD_DIR)/logs/eco_vt.log; exit 1; }
+	@grep -E "^FIGURE" $(BUILD_DIR)/logs/eco_vt.log
+
+# Spoiled input: with size-ups allowed, the stage must stop on its footprint check and write nothing.
+ECO_VT_CASE_DIR ?= $(BUILD_DIR)/cases/eco_vt
+.PHONY: eco-vt-case
+eco-vt-case: $(BUILD_DIR)/eco_fix.odb
+	@rm -rf $(ECO_VT_CASE_DIR); mkdir -p $(ECO_VT_CASE_DIR)/logs
+	ln -sfn $(abspath $(BUILD_DIR))/eco_fix.odb $(ECO_VT_CASE_DIR)/eco_fix.odb
+	ln -sfn $(abspath $(BUILD_DIR))/eco_fix_after.spef $(ECO_VT_CASE_DIR)/eco_fix_after.spef
+	! BUILD_DIR=$(ECO_VT_CASE_DIR) ECO_VT_SEQUENCE=sizeup,vt_swap \
+	    $(BACKEND_RUN) -log $(ECO_VT_CASE_DIR)/logs/eco_vt.log flow/eco_vt.tcl > /dev/null
+	grep -m 3 -E "^FAIL .* changed from" $(ECO_VT_CASE_DIR)/logs/eco_vt.log
+	test ! -e $(ECO_VT_CASE_DIR)/eco_vt.odb
+	@echo "eco-vt-case: the footprint check stopped the stage on size-ups"
+
+$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v &: $(BUILD_DIR)/eco_vt.odb $(BUILD_DIR)/finish.inputs
 	@mkdir -p $(BUILD_DIR)/logs
 	$(BACKEND_RUN) -log $(BUILD_DIR)/logs/finish.log flow/finish.tcl > /dev/null
 	@grep -E "^FIGURE" $(BUILD_DIR)/logs/finish.log
