@@ -117,3 +117,52 @@ The global route stage ends with setup and hold met, as in run 16.
    * - Repair time
      - 881 s
      - 800 s
+
+6. Threshold swaps on the routed database
+-----------------------------------------
+
+Run 16's repair on the routed database (eco.tcl, run 16) read -21.3 ps of
+setup at SS on its extraction before the repair. The repair estimated +1.8 ps
+after its sizing and hold buffers, and the full reroute then gave -33.5 ps.
+The worst path runs from a history register to the pop record register
+through 26 cells, one of them a hold buffer that the repair put in with
+10 ps of setup margin.
+
+A full reroute after each repair makes each repair a guess. The three
+threshold flavours of an ASAP7 cell share one abstract: the kit's LEFs
+differ only in the implant layer of the blockage (RVTN and RVTP against
+SLVTN and SLVTP, for instance). A threshold swap therefore leaves every
+wire valid, and the extraction of the last reroute still holds after it.
+flow/eco_vt.tcl is a stage between the fix stage and finish that repairs
+setup by threshold swaps only (`repair_timing -sequence vt_swap`, margin
+10 ps), routes nothing, and reads the extraction again for its figures.
+It stops, and writes no database, if any change is not a swap within one
+footprint.
+
+The following table gives the stage on run 16's repaired database
+(eco.odb and its extraction), run by hand, before the fix stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (stage log)
+     - Before
+     - After
+   * - Setup at SS
+     - -33.5 ps
+     - -5.9 ps
+   * - Hold at FF
+     - -2.6 ps
+     - -2.6 ps
+   * - Swaps, time
+     - 
+     - 93 swaps, 63 s
+   * - Pins over the slew limit (flow extraction)
+     - 1
+     - 1
+
+The remaining -5.9 ps ends at a correlator register whose path has no cell
+left to swap. `make eco-vt-case` runs the stage with size-ups allowed
+(`ECO_VT_SEQUENCE=sizeup,vt_swap`). On the same database, the stage then
+stopped on its footprint check (for example, fanout5461 changed from
+BUFx3_ASAP7_75t_SL to BUFx4f_ASAP7_75t_SL) and wrote no database.
