@@ -47,65 +47,72 @@ no pins.
 Every signal pin is a 0.024 x 0.084 um shape (0.084 um deep into the die)
 on a 0.096 um track pitch. Pins are placed by the flow's pin placer within
 a region per edge (the free span between the macros), so the order of the
-pins within an edge follows that run's placement. The positions below are
-read from the DEF of run 12's final database, and the abstract written from
-it (rocroi_ffd.lef) holds the same 242 positions. They must be taken from
-the LEF of each release.
+pins within an edge follows that run's placement. The pins are placed at
+the floorplan and again after a first global placement, and that second
+placement is final, because neither detailed placement nor routing moves a
+pin. The positions below are read from the placement of runs 16 and 17
+(commit 0a28c22), which share one floorplan and placement, and the routed
+databases of both runs hold the same 242 positions. The views of section 8
+are those of run 12, whose abstract holds run 12's positions, so the
+positions must be taken from the LEF of each release.
 
 2.2 South edge, abutment with the aggregator
 --------------------------------------------
 
 The 39 ingress pins lie between x = 191.484 and 201.468 um, in two groups
-with a gap of 6.432 um. The following table lists them from west to east,
-with the centre of each pin.
+of 37 and 2 pins with a gap of 6.432 um. The following table lists them
+from west to east, with the centre of each pin.
 
 =====  ============  ==============  =====  ============  ==============
 Index  Pin           x (um)          Index  Pin           x (um)
 =====  ============  ==============  =====  ============  ==============
-1      rx_data[20]   191.484         21     rx_data[11]   193.404
-2      rx_data[8]    191.580         22     rx_data[24]   193.500
-3      rx_data[31]   191.676         23     rx_data[17]   193.596
-4      rx_data[15]   191.772         24     rx_data[2]    193.692
-5      rx_data[12]   191.868         25     rx_data[3]    193.788
-6      rx_data[1]    191.964         26     rx_data[7]    193.884
-7      rx_data[6]    192.060         27     rx_data[10]   193.980
-8      rx_data[23]   192.156         28     rx_data[14]   194.076
-9      rx_data[25]   192.252         29     rx_data[16]   194.172
-10     rx_rst_n      192.348         30     rx_data[21]   194.268
-11     rx_data[26]   192.444         31     rx_data[18]   194.364
-12     rx_data[29]   192.540         32     rx_data[27]   194.460
-13     rx_data[30]   192.636         33     rx_data[0]    194.556
-14     rx_data[5]    192.732         34     rx_clk        194.652
-15     rx_data[22]   192.828         35     rx_eol        201.084
-16     rx_data[9]    192.924         36     rx_stream[1]  201.180
-17     rx_data[28]   193.020         37     rx_stream[0]  201.276
-18     rx_data[13]   193.116         38     rx_valid      201.372
-19     rx_data[4]    193.212         39     rx_sof        201.468
-20     rx_data[19]   193.308
+1      rx_data[12]   191.484         21     rx_data[16]   193.404
+2      rx_data[8]    191.580         22     rx_stream[0]  193.500
+3      rx_data[31]   191.676         23     rx_data[21]   193.596
+4      rx_data[20]   191.772         24     rx_data[24]   193.692
+5      rx_valid      191.868         25     rx_data[27]   193.788
+6      rx_data[6]    191.964         26     rx_data[2]    193.884
+7      rx_data[26]   192.060         27     rx_data[3]    193.980
+8      rx_data[23]   192.156         28     rx_data[7]    194.076
+9      rx_data[18]   192.252         29     rx_sof        194.172
+10     rx_data[4]    192.348         30     rx_data[11]   194.268
+11     rx_data[29]   192.444         31     rx_data[15]   194.364
+12     rx_data[30]   192.540         32     rx_data[19]   194.460
+13     rx_eol        192.636         33     rx_data[22]   194.556
+14     rx_data[5]    192.732         34     rx_data[9]    194.652
+15     rx_data[1]    192.828         35     rx_data[17]   194.748
+16     rx_data[14]   192.924         36     rx_data[28]   194.844
+17     rx_data[25]   193.020         37     rx_data[0]    194.940
+18     rx_stream[1]  193.116         38     rx_clk        201.372
+19     rx_data[10]   193.212         39     rx_rst_n      201.468
+20     rx_data[13]   193.308
 =====  ============  ==============  =====  ============  ==============
 
-All 39 pins are on M5. The rx_data bits are not in bit order, and rx_rst_n
-sits among them, because the pin placer put each pin near the register that
-it feeds. An aggregator that
-abuts without a routing channel must present its outputs in this order.
+All 39 pins are on M5. The rx_data bits are not in bit order, and rx_valid,
+rx_sof, rx_eol and rx_stream sit among them, because the pin placer put each
+pin near the register that it feeds. rx_clk and rx_rst_n form the east
+group. An aggregator that abuts without a routing channel must present its
+outputs in this order.
 
 2.3 North edge, event port and APB
 ----------------------------------
 
 The 151 north pins lie between x = 175.836 and 217.116 um on M5, at the
-mid-north gap between the projection RAMs. The event port (evt_valid,
+mid-north gap between the projection RAMs. The eleven constant outputs
+(evt_data[53:48], [59:58] and [63:62], and apb_pready) take the west end of
+the span, from 175.836 to 176.796 um. The other 140 pins lie from 203.772
+to 217.116 um, after a gap of 26.976 um. The event port (evt_valid,
 evt_data, evt_ready), the APB slave and the core_clk, pclk, core_rst_n and
-presetn pins share this span and interleave. Of the constant outputs,
-evt_data[53:48], [59:58] and [63:62] are the ten pins from 180.540 to
-181.404 um, and apb_pready is at 177.276 um.
+presetn pins share this span and interleave.
 
 2.4 West edge, scan and test
 ----------------------------
 
-The 52 scan and test pins lie between y = 13.980 and 43.932 um on M4:
-the 24 scan_in pins from 41.340 to 43.548 um, scan_en at 43.644 um,
-scan_clk at 43.740 um, test_mode at 43.836 um and test_trigger at
-43.932 um. The 24 scan_out pins are spread from 13.980 to 29.532 um.
+The 52 scan and test pins lie between y = 15.036 and 43.932 um on M4:
+test_trigger at 15.036 um, scan_clk at 15.612 um and test_mode at
+16.668 um at the south end, and the 24 scan_in pins from 41.244 to
+43.740 um, with scan_en at 43.068 um and two scan_out pins among them. The
+24 scan_out pins are spread from 28.380 to 43.932 um.
 
 3. Clocks
 =========
