@@ -504,52 +504,53 @@ for each 128 x 64.
 7.4 Size
 --------
 
-The planned size of the block is its measured count at LANES = 4: 63,815
+The planned size of the block is its measured count at LANES = 4: 64,539
 instances as placed (standard cells after placement and repair, taps
-included, fill excluded) and 22 SRAM macros, in run 12. The clock trees
-and hold repair bring it to 69,091 instances. These counts replace the
-plan's estimate of about 50,000 instances as placed, which assumed about
-38,000 synthesized cells. LANES = 4 is the lowest lane count that the
-design accepts, and a lane is worth only about 300 placed cells, so the
-sizing parameter has nothing left to give. The estimate also did not count
-the hold cells or the clock tree cells, and every one of the 11,680 flops of
-the units is a scan flop. The count is neither padded nor cut to meet a
-figure.
+included, fill excluded) and 22 SRAM macros, in the placement of runs 16 and
+17 (commit 0a28c22). In run 12 the clock trees and hold repair brought its
+63,815 placed instances to 69,091. These counts replace the plan's estimate
+of about 50,000 instances as placed, which assumed about 38,000 synthesized
+cells. LANES = 4 is the lowest lane count that the design accepts, and a
+lane is worth only about 300 placed cells, so the sizing parameter has
+nothing left to give. The estimate also did not count the hold cells or the
+clock tree cells, and 11,616 of the 11,680 flops of the units are scan flops
+in runs 16 and 17. The count is neither padded nor cut to meet a figure.
 
-The run 12 synthesis (one flat netlist) has 61,906 cells, the 22 macros
-included. The floorplan stage removes the 5,910 buffers that synthesis
-inserted, and placement repair buffers the nets again from the placed loads.
+The synthesis of runs 16 and 17 (one flat netlist) has 61,977 cells, the 22
+macros included. The floorplan stage removes the 5,829 buffers that
+synthesis inserted, and placement repair buffers the nets again from the
+placed loads.
 
 The following table gives the size of each unit. The synthesized column is
 from a synthesis that keeps the hierarchy (`make breakdown`, LANES = 4) of
 the RTL of freeze (commit fe7836a), before design-review row T1. It
 optimizes no logic across unit boundaries and buffers each unit on its own,
 so its total of 71,165 cells (macros included) is above the flat netlist's.
-The placed columns are from run 12's placement (`make count-units` on its
-place.odb).
+The placed columns are from the placement of runs 16 and 17 (commit
+0a28c22, `make count-units` on its place.odb).
 
 ==================================  ===========  ======  ======  ======  ======
 Unit                                Synthesized  Placed  Placed  Placed  Macros
                                           cells   logic   flops   cells
 ==================================  ===========  ======  ======  ======  ======
 Unpacker                                  2,121   1,237     331   1,568       0
-Stream accumulators (4)                   9,775   5,248   1,025   6,273       0
-Tile state                                1,483     840     105     945       2
-Record merge (rx path)                      369     312      83     395       0
-Tile FIFO                                 5,946   3,845   1,455   5,300       0
-Column buffers (4)                        2,980   1,626     595   2,221       4
-History engines (4)                      15,456   9,520   2,846  12,366      12
-Bin feed (2)                              1,606   1,007     260   1,267       0
-Projection builder                        6,441   4,071     914   4,985       4
-Correlator                               10,994   8,418   1,411   9,829       0
-Decision                                  4,761   3,886   1,048   4,934       0
-Event queues (2)                          1,967     913     374   1,287       0
-Configuration and status crossings        4,999   2,607   1,058   3,665       0
-APB registers                             1,512   1,122     100   1,222       0
+Stream accumulators (4)                   9,775   5,314   1,025   6,339       0
+Tile state                                1,483     833     105     938       2
+Record merge (rx path)                      369     323      83     406       0
+Tile FIFO                                 5,946   3,879   1,455   5,334       0
+Column buffers (4)                        2,980   1,632     595   2,227       4
+History engines (4)                      15,456   9,493   2,846  12,339      12
+Bin feed (2)                              1,606   1,013     260   1,273       0
+Projection builder                        6,441   4,027     914   4,941       4
+Correlator                               10,994   8,553   1,411   9,964       0
+Decision                                  4,761   3,830   1,048   4,878       0
+Event queues (2)                          1,967     915     374   1,289       0
+Configuration and status crossings        4,999   2,609   1,058   3,667       0
+APB registers                             1,512   1,146     100   1,246       0
 Clock controllers                            42      30      10      40       0
 Reset synchronizers                          60      20      23      43       0
 Top glue                                    631     116      42     158       0
-Total                                    71,143  44,818  11,680  56,498      22
+Total                                    71,143  44,970  11,680  56,650      22
 ==================================  ===========  ======  ======  ======  ======
 
 The synthesized column counts standard cells only. The SRAM wrappers' pin
@@ -558,34 +559,34 @@ core path's record head and pending configuration, the few cells of the top
 level and the scan-out gates.
 Mapped logic loses its unit's name when the netlist is flattened, so the
 count script gives such a cell the unit of the net that it drives when that
-net kept a unit's name (1,776 cells in run 11's placement), and otherwise the unit that
-most of its loads belong to (43,455 cells). A cell at a unit boundary can
-therefore be counted with the unit that it feeds, and a register at a
-unit's output is counted with the unit that drives it.
+net kept a unit's name (1,779 cells in the placement of runs 16 and 17), and
+otherwise the unit that most of its loads belong to (42,667 cells). A cell
+at a unit boundary can therefore be counted with the unit that it feeds, and
+a register at a unit's output is counted with the unit that drives it.
 
 The following table gives the cells outside the units, which the count
 script reports apart. Fill and decap cells are not counted as instances.
 
 =======================  ===============  ===============
-Class                    Run 12           Run 12
+Class                    Runs 16 and 17   Run 12
                          placement        clock tree
 =======================  ===============  ===============
-Unit cells               56,498           56,552
+Unit cells               56,650           56,552
 Taps and end caps        2,558            2,558
-Repair buffers           4,759            4,760
+Repair buffers           5,331            4,760
 Clock tree cells         0                1,143
 Hold cells               0                4,078
-Placed instances         63,815           69,091
+Placed instances         64,539           69,091
 SRAM macros              22               22
 Fill and decap           0                0
 =======================  ===============  ===============
 
 Repair buffers are those of placement and timing repair (names place,
-rebuffer, split, wire, load_slew, clone) and the port buffers (input,
-output). Clock tree cells are the builder's buffers and dummy loads, the
-clock pin, root, feed, balance, split and SRAM clock buffers of section 9.
-Hold cells are the buffers and HB delay cells of the hold repair after the
-tree.
+rebuffer, split, fanout, wire, load_slew, clone) and the port buffers
+(input, output). Clock tree cells are the builder's buffers and dummy loads,
+the clock pin, root, feed, balance, split and SRAM clock buffers of
+section 9. Hold cells are the buffers and HB delay cells of the hold repair
+after the tree.
 
 8. Floorplan
 ============
@@ -600,12 +601,14 @@ start utilization of that commit's synthesis, cells and macros together, and
 has been fixed since. A later synthesis that would fill more than 53.5% of
 the core stops the floorplan stage instead of growing the die, and the check
 of the placed database accepts 52% with 1.5 points either side. The
-synthesis of run 10 fills 52.0% of the core (19,857 um2 of cells and macros,
-by their LEF outlines).
+synthesis of runs 16 and 17 (commit 0a28c22) fills 51.8% of the core
+(19,769 um2 of cells and macros, by their LEF outlines). On their placed
+database the check reads 51.7% at the start, with the cells counted by
+their Liberty area, and 55.1% as placed.
 
-The floorplan of run 10 placement is shown below, north at the top. H are
-the history banks by stream, P the projection RAMs, X the two-clock
-column-buffer files and S the tile-state files.
+The floorplan of the placement of runs 16 and 17 (commit 0a28c22) is shown
+below, north at the top. H are the history banks by stream, P the projection
+RAMs, X the two-clock column-buffer files and S the tile-state files.
 
 ::
 
@@ -625,8 +628,9 @@ edges face a shared channel of 9.99 um (10 um on the site grid, at least
 below the core edge, because macro placement snaps the pins onto the M4
 tracks.
 
-The following table gives each macro's place in run 10 placement (x from the
-die's west edge).
+The following table gives each macro's place in the placement of runs 16
+and 17 (commit 0a28c22), which is that of run 10 (x from the die's west
+edge).
 
 ===========================  ======  ==========  =========================
 Macros                       Row     Orient      x (um)
@@ -668,7 +672,8 @@ register.
 8.4 Pins
 --------
 
-The following table gives the pin sides and their spans in run 10 placement.
+The following table gives the pin sides and their spans in the placement of
+runs 16 and 17 (commit 0a28c22).
 
 ======  =============================================  =====  ======  ======================
 Side    Ports                                          Pins   Layer   Span (um)
@@ -676,7 +681,7 @@ Side    Ports                                          Pins   Layer   Span (um)
 north   evt_*, apb_*, core_clk, core_rst_n, pclk,      151    M5      x = 175.8 to 217.1
         presetn
 south   rx_*                                           39     M5      x = 191.5 to 201.5
-west    scan_*, test_*                                 52     M4      y = 14.0 to 43.9
+west    scan_*, test_*                                 52     M4      y = 15.0 to 43.9
 ======  =============================================  =====  ======  ======================
 
 North and south pins stay within the free span between the macros nearest
@@ -713,8 +718,9 @@ supply pins are the M7 straps.
 
 Rows fill the core outside the macro keep-outs, and rows shorter than 14 um
 are removed. TAPCELL_ASAP7_75t_L is placed every 25 um along each row and as
-the end cap of every row (2,558 in run 10 placement). Global placement runs
-at a target density of 0.62, timing-driven and routability-driven.
+the end cap of every row (1,576 taps and 982 end caps, 2,558 in all, in the
+placement of runs 16 and 17). Global placement runs at a target density of
+0.62, timing-driven and routability-driven.
 
 9. Clock structure
 ==================
