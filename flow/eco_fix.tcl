@@ -35,7 +35,10 @@ foreach inst [$block getInsts] {
 # Setup by sizing and threshold swaps, since the routed database gives the buffering no tree. Run 13's
 # sign-off read -7.9 ps at SS from evt_ready, where its own extraction read +3.3 ps, so the margin is
 # 10 ps.
+# A net can come out of the first repair's reroute over the slew limit (run 16: one pin at 348 ps at
+# SS), so slew is repaired again here with the first repair's 20% margin.
 global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 5 \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]

@@ -51,6 +51,30 @@ global_route -start_incremental
 repair_timing -setup -sequence $sequence -setup_margin 10 -repair_tns 100 -max_passes 10 -skip_last_gasp
 puts "FIGURE eco_vt_repair_s [expr {[clock seconds] - $stage_start}]"
 
+# The resizer swaps the cells along a path but not its capture register, whose setup time is 4 ps
+# shorter at SS in SLVT (SDFHx1, 17.2 against 12.9 ps in run 16). Registers at endpoints still inside
+# the margin take the fastest flavour, and the swaps are undone if hold at FF gets worse below zero.
+set hold_before [sta::worst_slack -corner FF -min]
+set register_swaps {}
+foreach path [find_timing_paths -path_delay max -scenes SS -group_path_count 1000 -endpoint_path_count 1 -slack_max 10] {
+    set register [get_cells -quiet -of_objects [get_property $path endpoint]]
+    if {[llength $register] == 0} continue
+    set master [get_property $register ref_name]
+    if {![regexp {^(DFF|SDF|DHL|DLL)} $master] || ![regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} fast]} continue
+    if {[llength [get_lib_cells -quiet */$fast]] == 0} continue
+    replace_cell [get_full_name $register] $fast
+    lappend register_swaps [list [get_full_name $register] $master]
+}
+set hold_after [sta::worst_slack -corner FF -min]
+if {$hold_after < 0 && $hold_after < $hold_before} {
+    puts [format "NOTE register swaps undone: hold at FF %.1f ps against %.1f ps" $hold_after $hold_before]
+    foreach entry $register_swaps {
+        replace_cell {*}$entry
+    }
+    set register_swaps {}
+}
+puts "FIGURE eco_vt_register_swaps [llength $register_swaps]"
+
 # Every change must be a swap within one footprint, and no cell may come or go.
 set swaps 0
 set faults {}
