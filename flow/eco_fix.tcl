@@ -32,12 +32,53 @@ foreach inst [$block getInsts] {
 # Repair
 # ----------------------------------------------------------------------------
 
-# Setup by sizing and threshold swaps, since the routed database gives the buffering no tree. Run 13's
-# sign-off read -7.9 ps at SS from evt_ready, where its own extraction read +3.3 ps, so the margin is
-# 10 ps.
-# A net can come out of the first repair's reroute over the slew limit (run 16: one pin at 348 ps at
-# SS), so slew is repaired again here with the first repair's 20% margin.
 global_route -start_incremental
+
+# Raw clock repeaters
+# The controller flops sit on the raw clock beside their root gate, and the pin buffer drives that net
+# from the clock pin. In run 16 the core_clk pin lay 66 um from its controller, and five controller
+# flops saw 66.3 ps of clock slew at TT against 60 ps. Registers on a pin buffer's net that stand more
+# than 20 um from it get a repeater of their own beside them; the root gate stays on the pin net.
+set dbu [$block getDbUnitsPerMicron]
+set raw_repeaters 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match *_pin_buffer* [[$driver getInst] getName]]} continue
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set registers {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {![$iterm isInputSignal] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        lappend registers $iterm
+        incr sum_x $x
+        incr sum_y $y
+    }
+    if {[llength $registers] == 0} continue
+    set x [expr {$sum_x / double([llength $registers])}]
+    set y [expr {$sum_y / double([llength $registers])}]
+    if {abs($x - $driver_x) + abs($y - $driver_y) < 20 * $dbu} continue
+    set pins {}
+    foreach iterm $registers {
+        lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -load_pins $pins \
+        -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+        -buffer_name raw_clock_repeater -net_name raw_clock_net
+    [[lindex $registers 0] getNet] setSigType CLOCK
+    puts [format "NOTE raw clock repeater for %d registers on %s, %.1f um from its pin buffer" [llength $registers] \
+        [$net getName] [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / $dbu}]]
+    incr raw_repeaters
+}
+puts "FIGURE eco_fix_raw_clock_repeaters $raw_repeaters"
+
+# A net can come out of the first repair's reroute over the slew limit (run 16: one pin at 348 ps at
+# SS), so slew is repaired again with the first repair's 20% margin. Setup is repaired by sizing and
+# threshold swaps, since the routed database gives the buffering no tree. Run 13's sign-off read
+# -7.9 ps at SS from evt_ready, where its own extraction read +3.3 ps, so the margin is 10 ps.
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 5 \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal
