@@ -196,9 +196,35 @@ and -19.1 ps of hold at FF in its own extraction (run 12's routed database:
 -21.0 and -41.9 ps). It split 86 nets of 24 to 32 loads whose extracted
 slew passed 256 ps (171 buffers), repaired 115 nets for slew, sized 6 cells
 for setup (+1.8 ps on its estimate) and added 61 hold buffers (+11.6 ps at
-FF), 3,044 instances changed in all. Its reroute was still running when
-this record was written, so the fix stage, the finish stage, the sign-off
-command and the own checks have not run on run 16.
+FF), 3,044 instances changed in all. Its reroute (3,695 s) left no router
+violation, but its extraction read -33.5 ps of setup at SS, where the repair
+had estimated +1.8 ps, and -2.6 ps of hold at FF. The fix stage sized 29
+cells (+4.7 ps on its estimate against its 10 ps margin) and added 262 hold
+buffers, and after its own reroute (3,909 s) it read -18.4 ps of setup at SS
+and +7.0 ps of hold at FF, with one pin over the slew limit.
+
+The sign-off command then ran on the final database of run 16, through
+`make signoff` in the clean clone, which was moved from commit 0a28c22 to
+commit 6731b87 (documents only) before the repair stage resumed. Its verdict is SIGNOFF FAIL, on three checks. The
+following lines are from its report.
+
+.. code-block:: text
+
+   FAIL  electrical   10 of 19 items passed
+           fail slew/func/SS: 1 pins over; worst _079684_/A 0.3477 ns (at most 0.32)
+   FAIL  slack        61 of 63 items passed
+           fail setup/func/SS: -0.018437 ns (at least 0), u_core_path.gen_stream[3].u_history.fetch_needed_reg/QN
+           to pop_record[29]_reg/D; 45 of 24909 endpoints miss, by 0.339 ns in all
+   FAIL  clocks       24 of 27 items passed
+           fail slew/func/TT: 66.299 ps (at most 60), u_core_ctrl.trigger_sync_reg/CLK; 5 of 11680 pins over
+
+The sign-off setup slack equals the fix stage's own figure. Every other
+check that ran passed, among them routing, DRC, LVS, rtl, equiv, crossings,
+gatesim, IR drop and power. The causes and the flow changes that answer
+them are in the record of run 17: the reroutes of the two repair stages,
+the slew pin that the fix stage did not repair, and the controller flops on
+the raw core_clk net, 64.6 um from the pin buffer that drives it, since
+the pin placer put the core_clk pin at x = 212.8 um (run 12: 194.9 um).
 
 The clock script ran on run 16's routed database before that repair
 (flow/clock_report.tcl with CLOCK_DB set to route.odb). The following table compares its
