@@ -215,14 +215,14 @@ is an estimate.
      - not run
      - 392.96 x 99.90
    * - 16
-     - RTL of commit 467e5d0 from synthesis in a clean clone of commit 0a28c22; detailed route done, repair on the routed database not finished at the landing
+     - RTL of commit 467e5d0 from synthesis in a clean clone of commit 0a28c22, to sign-off (`make signoff`, SIGNOFF FAIL on slack, electrical and clocks)
      - 4
      - 64,539 placed
-     - +29.3 placed (ideal clocks), +7.5 after the tree, -164.7 at global route before repair, +5.9 at the end of the stage; -21.3 routed (flow extraction)
+     - +29.3 placed (ideal clocks), +7.5 after the tree, -164.7 at global route before repair, +5.9 at the end of the stage; -21.3 routed, -33.5 after the repair, -18.4 after the fix stage and in sign-off
      - met
-     - -0.3 ps at FF after the tree, +5.0 ps at the end of the global route stage
+     - -0.3 ps at FF after the tree, +5.0 ps at the end of the global route stage, +7.0 ps after the fix stage
      - 0
-     - 0 from the router
+     - 0 from the router; sign-off DRC passes
      - 392.96 x 99.90
    * - 17
      - run 16's stages to placement, then commit edfb990 (a register on a branch net gets delay buffers of its own in the clock balance) from the clock trees, `make signoff` in a clean clone; detailed route running at this commit
