@@ -140,7 +140,7 @@ It stops, and writes no database, if any change is not a swap within one
 footprint.
 
 The following table gives the stage on run 16's repaired database
-(eco.odb and its extraction), run by hand, before the fix stage.
+(eco.odb and its extraction), run by hand in place of the fix stage.
 
 .. list-table::
    :header-rows: 1
@@ -166,3 +166,36 @@ left to swap. `make eco-vt-case` runs the stage with size-ups allowed
 (`ECO_VT_SEQUENCE=sizeup,vt_swap`). On the same database, the stage then
 stopped on its footprint check (for example, fanout5461 changed from
 BUFx3_ASAP7_75t_SL to BUFx4f_ASAP7_75t_SL) and wrote no database.
+
+Run 16's fix stage then ended at -18.4 ps, and the stage took that database
+to -10.5 ps with 70 swaps. The path left over runs from a column buffer's
+read data register to the projection builder's partial sum, through an
+AND4x2 with 233.5 ps of delay behind a pin at 348 ps of slew. Its capture
+register was SDFHx1_ASAP7_75t_L, whose setup time is 17.2 ps at SS against
+12.9 ps for the SLVT flavour, and the resizer swaps only the cells along a
+path. The stage now also gives the capture registers of the endpoints still
+inside its margin the SLVT flavour, and undoes those swaps if hold at FF gets
+worse below zero. On the same database it then ended at -6.3 ps, with 13
+register swaps and hold at FF at +3.9 ps.
+
+7. Fix stage after run 16's sign-off
+------------------------------------
+
+Run 16's sign-off found two more misses that the fix stage can reach before
+its reroute.
+
+* One pin over the slew limit (_079684_/A, 347.7 ps at SS). The first repair
+  leaves each net within 80% of the limit, but its reroute moved this one
+  over, and the fix stage did not repair slew. It now repairs slew and
+  capacitance with the first repair's 20% margin ahead of its setup repair.
+* Clock slew of 66.3 ps at TT on five core controller flops, against 60 ps.
+  The controller flops sit on the raw clock, on the net of the core_clk pin
+  buffer, which stands at the pin (x = 212.8 um on the north edge) 64.6 um
+  from the controller. The fix stage now gives the registers of a pin
+  buffer's net a repeater of their own beside them when they stand more
+  than 20 um from it. The root gate stays on the pin net, so the insertion
+  of the tree does not change.
+
+On run 17's repaired database the repeater step placed one BUFx16f beside
+the five core controller flops (trial session on eco.odb) and none on the
+rx and APB pin nets.
