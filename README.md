@@ -207,7 +207,8 @@ repository.
 | `make xcheck`, `make pulse-check` | four-state reset check of the RTL, pulse check of the clock controllers |
 | `make count`, `make image` | instance count and SLVT share, picture of the placed layout |
 | `make count-units`, `make count-units-cases` | instances by unit, taps, tree, hold and repair cells (`UNITS_DB` names the database), and its spoiled copies |
-| `make cts route eco finish` | clock trees, global and detailed route, repair on the routed database, fill, GDS and picture |
+| `make cts route eco eco-fix eco-vt finish` | clock trees, global and detailed route, repair on the routed database, the fix stage, threshold swaps without a reroute, fill, GDS and picture |
+| `make eco-vt-case` | the threshold stage with size-ups allowed, which its footprint check must stop |
 | `make signoff`, `make views` | sign-off run and own checks on the final database, hand-off views and their load checks |
 | `make views-cases` | each view's load check on a spoiled copy, which it must reject |
 | `make clock-report`, `make scan-shift`, `make scan-shift-cases` | clock skew and insertion per domain and mode, scan shift simulation and its spoiled netlists |
