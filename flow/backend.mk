@@ -6,6 +6,8 @@ KLAYOUT         ?= klayout
 SIGNOFF         ?= signoff
 PLACE_ODB       ?= $(BUILD_DIR)/place.odb
 SIGNOFF_DIR     ?= build/backend/signoff
+# A release run gives SIGNOFF_FLAGS=--record, which writes its figures to runs/signoff.csv.
+SIGNOFF_FLAGS   ?=
 BACKEND_THREADS ?= 8
 PIN_CPUS        ?=
 PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/asap7
@@ -167,7 +169,7 @@ clock-report: $(BUILD_DIR)/final.odb
 # check runs even when one before it fails, and the target fails if any did.
 signoff: $(BUILD_DIR)/synth.v $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds
 	@status=0; \
-	$(PINNED) nice $(SIGNOFF) run signoff/rocroi_ffd.toml --out $(SIGNOFF_DIR) -j $(BACKEND_THREADS) || status=1; \
+	$(PINNED) nice $(SIGNOFF) run signoff/rocroi_ffd.toml --out $(SIGNOFF_DIR) -j $(BACKEND_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan check-place count xcheck || status=1; \
 	$(MAKE) --no-print-directory pulse-check PULSE_NETLIST=$(BUILD_DIR)/final.v || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
