@@ -7,6 +7,25 @@
 # abstract (pins, blockages and size; only the implant layer differs), so a swap keeps every wire
 # valid. This stage therefore swaps thresholds only, on the extracted parasitics of the last reroute,
 # and routes nothing: its timing after the swaps is read on the same extraction and holds as routed.
+#
+# The resizer's swaps go through its incremental global route, which takes the detailed wires off every
+# net of a swapped cell (run 17: 173 nets left open in sign-off LVS). The swaps are therefore chosen in
+# a session of their own, which writes them to a list, and this session makes them on a database that
+# the resizer has not touched.
+set plan [info exists ::env(ECO_VT_PLAN)]
+if {!$plan} {
+    set ::env(ECO_VT_PLAN) 1
+    set stage_start [clock seconds]
+    set planning [exec openroad -exit -no_init -threads $::env(THREADS) flow/eco_vt.tcl 2>@1]
+    unset ::env(ECO_VT_PLAN)
+    foreach line [split $planning "\n"] {
+        if {[regexp {^(FIGURE|NOTE|FAIL) } $line]} {
+            puts $line
+        }
+    }
+    puts "FIGURE eco_vt_plan_s [expr {[clock seconds] - $stage_start}]"
+}
+
 set checkpoint $::env(BUILD_DIR)/eco_fix.odb
 source flow/open_corners.tcl
 
@@ -24,9 +43,11 @@ set spef $build_dir/eco_fix_after.spef
 read_spef $spef
 read_sdc constraints/flow_shift_ports.sdc
 read_spef $spef
-foreach corner {SS FF} {
-    puts [format "FIGURE eco_vt_before_setup_wns_%s_ps %.1f" $corner [sta::worst_slack -corner $corner -max]]
-    puts [format "FIGURE eco_vt_before_hold_wns_%s_ps %.1f"  $corner [sta::worst_slack -corner $corner -min]]
+if {$plan} {
+    foreach corner {SS FF} {
+        puts [format "FIGURE eco_vt_before_setup_wns_%s_ps %.1f" $corner [sta::worst_slack -corner $corner -max]]
+        puts [format "FIGURE eco_vt_before_hold_wns_%s_ps %.1f"  $corner [sta::worst_slack -corner $corner -min]]
+    }
 }
 
 proc footprint {master_name} {
@@ -41,57 +62,98 @@ foreach inst [$block getInsts] {
 # Threshold swaps
 # ----------------------------------------------------------------------------
 
-# The resizer marks the nets of a swapped cell for the global router, which must therefore be open; its
-# incremental session is never closed, so no net is routed again. The margin is that of the fix stage,
-# since sign-off has read up to 11 ps below the flow's own extraction.
-# ECO_VT_SEQUENCE can name other moves, which is how the footprint check below is shown to fail.
-set sequence [expr {[info exists ::env(ECO_VT_SEQUENCE)] ? $::env(ECO_VT_SEQUENCE) : "vt_swap"}]
-set stage_start [clock seconds]
-global_route -start_incremental
-repair_timing -setup -sequence $sequence -setup_margin 10 -repair_tns 100 -max_passes 10 -skip_last_gasp
-puts "FIGURE eco_vt_repair_s [expr {[clock seconds] - $stage_start}]"
+if {$plan} {
 
-# The resizer swaps the cells along a path but not its capture register, whose setup time is 4 ps
-# shorter at SS in SLVT (SDFHx1, 17.2 against 12.9 ps in run 16). Registers at endpoints still inside
-# the margin take the fastest flavour, and the swaps are undone if hold at FF gets worse below zero.
-set hold_before [sta::worst_slack -corner FF -min]
-set register_swaps {}
-foreach path [find_timing_paths -path_delay max -scenes SS -group_path_count 1000 -endpoint_path_count 1 -slack_max 10] {
-    set register [get_cells -quiet -of_objects [get_property $path endpoint]]
-    if {[llength $register] == 0} continue
-    set master [get_property $register ref_name]
-    if {![regexp {^(DFF|SDF|DHL|DLL)} $master] || ![regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} fast]} continue
-    if {[llength [get_lib_cells -quiet */$fast]] == 0} continue
-    replace_cell [get_full_name $register] $fast
-    lappend register_swaps [list [get_full_name $register] $master]
-}
-set hold_after [sta::worst_slack -corner FF -min]
-if {$hold_after < 0 && $hold_after < $hold_before} {
-    puts [format "NOTE register swaps undone: hold at FF %.1f ps against %.1f ps" $hold_after $hold_before]
-    foreach entry $register_swaps {
-        replace_cell {*}$entry
-    }
+    # The resizer marks the nets of a swapped cell for the global router, which must therefore be open.
+    # The margin is that of the fix stage, since sign-off has read up to 11 ps below the flow's own
+    # extraction.
+    # ECO_VT_SEQUENCE can name other moves, which is how the footprint check below is shown to fail.
+    set sequence [expr {[info exists ::env(ECO_VT_SEQUENCE)] ? $::env(ECO_VT_SEQUENCE) : "vt_swap"}]
+    set stage_start [clock seconds]
+    global_route -start_incremental
+    repair_timing -setup -sequence $sequence -setup_margin 10 -repair_tns 100 -max_passes 10 -skip_last_gasp
+    puts "FIGURE eco_vt_repair_s [expr {[clock seconds] - $stage_start}]"
+
+    # The resizer swaps the cells along a path but not its capture register, whose setup time is 4 ps
+    # shorter at SS in SLVT (SDFHx1, 17.2 against 12.9 ps in run 16). Registers at endpoints still inside
+    # the margin take the fastest flavour, and the swaps are undone if hold at FF gets worse below zero.
+    set hold_before [sta::worst_slack -corner FF -min]
     set register_swaps {}
-}
-puts "FIGURE eco_vt_register_swaps [llength $register_swaps]"
+    foreach path [find_timing_paths -path_delay max -scenes SS -group_path_count 1000 -endpoint_path_count 1 -slack_max 10] {
+        set register [get_cells -quiet -of_objects [get_property $path endpoint]]
+        if {[llength $register] == 0} continue
+        set master [get_property $register ref_name]
+        if {![regexp {^(DFF|SDF|DHL|DLL)} $master] || ![regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} fast]} continue
+        if {[llength [get_lib_cells -quiet */$fast]] == 0} continue
+        replace_cell [get_full_name $register] $fast
+        lappend register_swaps [list [get_full_name $register] $master]
+    }
+    set hold_after [sta::worst_slack -corner FF -min]
+    if {$hold_after < 0 && $hold_after < $hold_before} {
+        puts [format "NOTE register swaps undone: hold at FF %.1f ps against %.1f ps" $hold_after $hold_before]
+        foreach entry $register_swaps {
+            replace_cell {*}$entry
+        }
+        set register_swaps {}
+    }
+    puts "FIGURE eco_vt_register_swaps [llength $register_swaps]"
 
-# Every change must be a swap within one footprint, and no cell may come or go.
-set swaps 0
+    set swap_list [open $build_dir/eco_vt_swaps.txt w]
+    foreach inst [$block getInsts] {
+        if {$before([$inst getName]) ne [[$inst getMaster] getName]} {
+            puts $swap_list [list [$inst getName] $before([$inst getName]) [[$inst getMaster] getName]]
+        }
+    }
+    close $swap_list
+    exit 0
+}
+
+# ----------------------------------------------------------------------------
+# Swaps on the untouched database
+# ----------------------------------------------------------------------------
+
+set db [ord::get_db]
+set swap_list [open $build_dir/eco_vt_swaps.txt r]
+set swaps_read [split [string trim [read $swap_list]] "\n"]
+close $swap_list
 set faults {}
-foreach inst [$block getInsts] {
-    set name   [$inst getName]
-    set master [[$inst getMaster] getName]
-    if {![info exists before($name)]} {
-        lappend faults "new instance $name ($master)"
+set swapped {}
+foreach entry $swaps_read {
+    if {$entry eq ""} continue
+    lassign $entry name old_master new_master
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $old_master} {
+        lappend faults "$name is not $old_master in the database"
         continue
     }
-    if {$before($name) ne $master} {
-        if {[footprint $before($name)] ne [footprint $master]} {
-            lappend faults "$name changed from $before($name) to $master"
+    if {[footprint $old_master] ne [footprint $new_master]} {
+        lappend faults "$name changed from $old_master to $new_master"
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            dict set routed [$net getName] $net
         }
-        incr swaps
+    }
+    $inst swapMaster [$db findMaster $new_master]
+    lappend swapped $inst
+}
+
+# No wire may be lost
+set lost 0
+if {[info exists routed]} {
+    dict for {name net} $routed {
+        if {[$net getWire] eq "NULL"} {
+            incr lost
+            lappend faults "net $name lost its wire"
+        }
     }
 }
+puts "FIGURE eco_vt_nets_without_wire $lost"
+
+# Every change must be a swap within one footprint, and no cell may come or go.
+set swaps [llength $swapped]
 if {[llength [array names before]] != [llength [$block getInsts]]} {
     lappend faults "instance count changed from [llength [array names before]] to [llength [$block getInsts]]"
 }
@@ -100,7 +162,7 @@ if {[llength $faults]} {
     foreach fault [lrange $faults 0 19] {
         puts "FAIL $fault"
     }
-    error "eco_vt: [llength $faults] changes are not threshold swaps, so the routes no longer hold"
+    error "eco_vt: [llength $faults] faults, so the routes no longer hold"
 }
 write_db $build_dir/eco_vt.odb
 
@@ -108,8 +170,7 @@ write_db $build_dir/eco_vt.odb
 # Results
 # ----------------------------------------------------------------------------
 
-# The resizer estimated the swapped cells' nets from global routes; the extraction is read again, since
-# no wire has moved.
+# No wire has moved, so the extraction still holds.
 read_spef $spef
 foreach corner {SS FF} {
     puts [format "FIGURE eco_vt_after_setup_wns_%s_ps %.1f" $corner [sta::worst_slack -corner $corner -max]]
