@@ -120,17 +120,18 @@ test_trigger at 15.036 um, scan_clk at 15.612 um and test_mode at
 3.1 Clock pins
 --------------
 
-The following table gives the clock pins and the root of each tree. Each
-tree starts at its pin, goes through a clock mux and, for core_clk and
-rx_clk, a root clock gate in the clock controller (section 6).
+The following table gives the clock pins of runs 16 and 17, as read from
+run 17's final database, and the root of each tree. Each tree starts at its
+pin, goes through a clock mux and, for core_clk and rx_clk, a root clock
+gate in the clock controller (section 6).
 
 ========  =====  =============  ========  ===============================================
 Pin       Edge   Position (um)  Period    Drives
 ========  =====  =============  ========  ===============================================
-core_clk  north  x = 194.940    888 ps    controller A, core domain in func and capture
-rx_clk    south  x = 194.652    1666 ps   controller B, rx domain in func and capture
-pclk      north  x = 195.036    10 ns     APB mux, apb domain in func
-scan_clk  west   y = 43.740     10 ns     both controllers and the APB mux in shift,
+core_clk  north  x = 212.796    888 ps    controller A, core domain in func and capture
+rx_clk    south  x = 201.372    1666 ps   controller B, rx domain in func and capture
+pclk      north  x = 206.844    10 ns     APB mux, apb domain in func
+scan_clk  west   y = 15.612     10 ns     both controllers and the APB mux in shift,
                                           and the apb domain in capture
 ========  =====  =============  ========  ===============================================
 
@@ -140,23 +141,25 @@ scan_clk  west   y = 43.740     10 ns     both controllers and the APB mux in sh
 The specification gives each domain at most 350 ps of insertion delay from
 its pin to a flop or macro and 80 ps of skew, in every mode at SS and FF, so
 that the aggregator's tree and the chip's trees can be matched to the block.
-Run 12 meets the skew limit in every domain, mode and corner and the
-insertion limit at FF. At SS the insertion delay of the rx and core domains
-is over 350 ps in every mode, and the apb domain is within it. The following
-table gives the figures from the project's clock report (make clock-report
-on the routed database of run 12, extracted parasitics), with OCV applied,
-from the pin of the clock that drives the domain in that mode to the
-earliest and latest sink.
+The figures of this section are from run 17's final database. Run 17 meets
+the skew limit in every domain, mode and corner, with at most 52.5 ps at SS
+and 55.2 ps at FF in core. It meets the insertion limit at FF, and at SS in
+the rx domain (315.0 ps in func and capture, 344.8 ps in shift) and in the
+apb domain. The core domain misses it at SS, with 355.1 ps in func and
+capture and 398.5 ps in shift. The following table gives the figures from
+the project's clock report (make clock-report on the final database of run
+17, extracted parasitics), with OCV applied, from the pin of the clock that
+drives the domain in that mode to the earliest and latest sink.
 
 =======  =======  ========  ==================  ==================  ===========
 Domain   Mode     Source    Insertion SS (ps)   Insertion FF (ps)   Skew SS/FF
 =======  =======  ========  ==================  ==================  ===========
-rx       func     rx_clk    299.5 to 352.3      186.8 to 241.5      52.7/54.7
-core     func     core_clk  308.4 to 373.6      208.0 to 260.9      65.1/52.9
-apb      func     pclk      177.2 to 197.4      113.9 to 130.7      20.2/16.8
-rx       shift    scan_clk  321.5 to 374.2      214.4 to 269.1      52.7/54.7
-core     shift    scan_clk  352.3 to 417.4      242.3 to 295.2      65.1/52.9
-apb      shift    scan_clk  240.2 to 260.4      161.7 to 178.6      20.2/16.8
+rx       func     rx_clk    266.5 to 315.0      172.0 to 218.7      48.6/46.7
+core     func     core_clk  302.5 to 355.1      199.1 to 254.3      52.5/55.2
+apb      func     pclk      209.7 to 228.0      141.3 to 161.2      18.4/20.0
+rx       shift    scan_clk  296.2 to 344.8      204.0 to 250.7      48.6/46.7
+core     shift    scan_clk  346.0 to 398.5      232.5 to 287.7      52.5/55.2
+apb      shift    scan_clk  275.7 to 294.0      191.9 to 211.9      18.4/20.0
 =======  =======  ========  ==================  ==================  ===========
 
 Capture gives the func figures for rx and core, and the shift figures for
@@ -164,9 +167,10 @@ apb. In shift the core figures cover 6,056 of the domain's 7,727 sinks,
 because the 1,671 registers below the correlator's clock gate copies have
 no clock arrival in that mode (the specification, section 9.7). The SRAM
 clock pins lead the registers by design (each has its own buffer that is
-tapped earlier from the tree), so the registers alone have less skew: 59.6
-ps at SS and 52.5 ps at FF in core, 50.7 and 49.2 ps in rx. The clock
-controllers' own flops are not sinks of the trees and are not counted.
+tapped earlier from the tree), so the registers alone have less skew: 39.9
+ps at SS (38.4 ps in shift) and 44.0 ps at FF in core, 38.5 and 43.5 ps in
+rx. The clock controllers' own flops are not sinks of the trees and are not
+counted.
 
 The port budgets of section 4 count from the mean clock arrival at the
 domain's registers. The clock report gives the registers' skew but not
@@ -177,15 +181,15 @@ mode.
 ========  ============  ============
 Clock     SS (ps)       FF (ps)
 ========  ============  ============
-rx_clk    325.9         214.2
-core_clk  341.0         234.5
-pclk      187.3         122.3
+rx_clk    290.8         195.4
+core_clk  328.8         226.7
+pclk      218.9         151.3
 ========  ============  ============
 
-The aggregator's tree must match the rx_clk arrival at its corner, 325.9 ps
-at SS and 214.2 ps at FF, so that its launch and the block's capture see the
-same clock. The rx sinks then arrive within 52.7 ps at SS (299.5 to 352.3
-ps) and 54.7 ps at FF (186.8 to 241.5 ps), which is the spread the
+The aggregator's tree must match the rx_clk arrival at its corner, 290.8 ps
+at SS and 195.4 ps at FF, so that its launch and the block's capture see the
+same clock. The rx sinks then arrive within 48.6 ps at SS (266.5 to 315.0
+ps) and 46.7 ps at FF (172.0 to 218.7 ps), which is the spread the
 aggregator should expect. The skew among the rx port registers is a check
 of the sign-off, and its figure for run 12 comes with the sign-off run.
 

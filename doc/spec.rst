@@ -733,7 +733,8 @@ scan_clk reaches all three muxes. The three muxes stand together in the
 middle of the core, where the controllers are moved before the tree. The
 sinks of a tree are the domain's functional registers and SRAM clock pins.
 The controller flops on the raw clock (section 2.4) are not sinks. The
-following table gives the trees of run 12.
+following table gives the trees of runs 12 and 17, which have the same
+sinks.
 
 ======  ========  ===============================  ==========
 Domain  Pin       Root                             Sinks
@@ -756,11 +757,11 @@ run 12), so that the controller flops stay on the raw clock beside their
 gate. The placer pulls the controllers toward the scan_clk pin on the west
 edge, so they are moved to the middle of the core before the tree is built.
 
-scan_clk enters on the west edge, at y = 43.7 um in run 12, about 200 um
-from the three muxes. Its feed is a straight line of two BUFx16f repeaters
-at equal steps from the pin buffer towards the mean position of the muxes,
-on the trunk rule of section 9.3, so that its delay does not depend on the
-tree builder.
+scan_clk enters on the west edge, at y = 15.612 um in runs 16 and 17
+(43.7 um in run 12), about 200 um from the three muxes. Its feed is a
+straight line of two BUFx16f repeaters at equal steps from the pin buffer
+towards the mean position of the muxes, on the trunk rule of section 9.3, so
+that its delay does not depend on the tree builder.
 
 9.3 Tree
 --------
@@ -803,6 +804,15 @@ to four rounds are run (96 buffers and 584 swaps in run 12). The balancing
 runs on placement parasitics only: on global routes, inserting a buffer
 stopped the tool (run 11).
 
+A register that the builder hangs on a branch net beside its buffers takes
+the early arrival of that branch, and no delay on a whole net can reach it.
+Each round therefore gives every such register that is early by at least
+one stage delay buffers of its own, one a stage and placed beside it, after
+which it stands on a leaf net like the other sinks. In run 16, which had no
+such step, one history register on a level-4 branch net set the core skew
+to 89.3 ps at SS on the routed database. Run 17, with the step, reads
+52.5 ps on its final database.
+
 9.5 SRAM clock pins
 -------------------
 
@@ -843,55 +853,56 @@ tree below the mux, to the farthest sink   210
 ------------------
 
 The following table gives insertion delay and skew per domain and mode on
-the routed database of run 12, with extracted parasitics (the project's
+the final database of run 17, with extracted parasitics (the project's
 clock script, make clock-report). Insertion is the latest arrival at a sink
-from the source pin. The report was taken before the final net rename,
-which changed no wire or cell, so it stands for the final database. Capture
-gives the same figures as func in the core and rx domains, and as shift in
-the apb domain, which capture clocks with scan_clk.
+from the source pin. Capture gives the same figures as func in the core
+and rx domains, and as shift in the apb domain, which capture clocks with
+scan_clk.
 
 ======  =======  ========  =====  ==============  =========  ==============  =========
 Domain  Mode     Source    Sinks  Insertion SS    Skew SS    Insertion FF    Skew FF
                                   (ps)            (ps)       (ps)            (ps)
 ======  =======  ========  =====  ==============  =========  ==============  =========
-core    func     core_clk  7,727  373.6           65.1       260.9           52.9
-core    shift    scan_clk  6,056  417.4           65.1       295.2           52.9
-rx      func     rx_clk    3,340  352.3           52.7       241.5           54.7
-rx      shift    scan_clk  3,340  374.2           52.7       269.1           54.7
-apb     func     pclk      631    197.4           20.2       130.7           16.8
-apb     shift    scan_clk  631    260.4           20.2       178.6           16.8
+core    func     core_clk  7,727  355.1           52.5       254.3           55.2
+core    shift    scan_clk  6,056  398.5           52.5       287.7           55.2
+rx      func     rx_clk    3,340  315.0           48.6       218.7           46.7
+rx      shift    scan_clk  3,340  344.8           48.6       250.7           46.7
+apb     func     pclk      631    228.0           18.4       161.2           20.0
+apb     shift    scan_clk  631    294.0           18.4       211.9           20.0
 ======  =======  ========  =====  ==============  =========  ==============  =========
 
-The following table splits the insertion delay of run 12 along the clock
+The following table splits the insertion delay of run 17 along the clock
 path of section 9.6.
 
 ======  =======  ==============  ==============  ==============
 Domain  Mode     Feed SS / FF    Mux and gate    Tree SS / FF
                  (ps)            SS / FF (ps)    (ps)
 ======  =======  ==============  ==============  ==============
-core    func                     41.1 / 25.5     292.6 / 209.0
-core    shift    99.9 / 71.3     24.9 / 14.9     292.6 / 209.0
-rx      func                     40.6 / 24.8     249.4 / 182.8
-rx      shift    99.9 / 71.3     24.9 / 15.0     249.4 / 182.8
+core    func                     40.7 / 25.4     270.0 / 198.0
+core    shift    103.1 / 74.5    25.4 / 15.2     270.0 / 198.0
+rx      func                     39.9 / 24.5     215.9 / 160.9
+rx      shift    103.2 / 74.6    25.6 / 15.3     215.9 / 160.9
 ======  =======  ==============  ==============  ==============
 
 Skew is within 80 ps in every domain, mode and corner, the largest being
-65.1 ps in core at SS. The registers alone have 59.6 ps of skew in core and
-50.7 ps in rx at SS. At FF every figure is within its limit, with at most
-295.2 ps of insertion (core, shift), 209.0 ps of tree, 71.3 ps of feed and
-25.5 ps of mux and gate. The apb domain meets every limit at both corners.
+55.2 ps in core at FF (52.5 ps at SS). The registers alone have 39.9 ps of
+skew in core (38.4 ps in shift) and 38.5 ps in rx at SS, and 44.0 ps and
+43.5 ps at FF. At FF every figure is within its limit, with at most
+287.7 ps of insertion (core, shift), 198.0 ps of tree, 74.6 ps of feed and
+25.4 ps of mux and gate. The apb domain meets every limit at both corners.
 
-At SS the core and rx domains are over their limits in every mode. The
-insertion delay is 352.3 to 417.4 ps against 350 ps, the tree below the mux
-is 249.4 ps in rx and 292.6 ps in core against 210 ps, and the scan_clk feed
-is 99.9 ps against 80 ps. Mux and gate stay within 60 ps. The clock script
-lists 14 items over their limits, all at SS.
+At SS the rx domain meets the insertion limit in every mode, with 315.0 ps
+in func and capture and 344.8 ps in shift. The core domain misses it, with
+355.1 ps in func and capture and 398.5 ps in shift against 350 ps. The tree
+below the mux is 215.9 ps in rx and 270.0 ps in core against 210 ps in every
+mode, and the scan_clk feed is 103.1 ps to the core mux and 103.2 ps to the
+rx mux against 80 ps. Mux and gate stay within 60 ps. The clock script
+lists 11 items over their limits, all at SS.
 
 In shift, 1,671 core sinks have no clock arrival at either corner, the first
-of them u_core_path.u_correlator.window[262]_reg, so the core shift figures
-cover 6,056 of 7,727 sinks. The routed database has exactly 1,671 registers
-below the correlator's clock gate and its 54 copies. The gate's test enable
-is held at 1 in shift,
-and the timer passes no clock edge through an ASAP7 clock gate whose enable
-is held at 1 by case analysis, so their shift insertion and skew are not
-measured.
+of them u_core_path.u_correlator.sum[137]_reg, so the core shift figures
+cover 6,056 of 7,727 sinks. The final database of run 17 has exactly 1,671
+registers below the correlator's clock gate and its 56 copies. The gate's
+test enable is held at 1 in shift, and the timer passes no clock edge
+through an ASAP7 clock gate whose enable is held at 1 by case analysis, so
+their shift insertion and skew are not measured.
