@@ -199,3 +199,89 @@ its reroute.
 On run 17's repaired database the repeater step placed one BUFx16f beside
 the five core controller flops (trial session on eco.odb) and none on the
 rx and APB pin nets.
+
+8. Repair stages and sign-off of run 17
+---------------------------------------
+
+The stages after detailed route ran in the clean clone as the commits above
+landed: the repair stage on commit edfb990, the fix stage (with the slew
+repair and the raw clock repeater) on commit ef35b35, the threshold stage
+and finish on commit b1e38a2, and `make signoff SIGNOFF_FLAGS=--record`
+from there. The following table gives each stage's own extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (stage log)
+     - Setup at SS
+     - Hold at FF
+     - Pins over the slew limit
+     - Notes
+   * - detailed route
+     - -14.8 ps
+     - -20.4 ps
+     - 
+     - 3,591 s, 0 router violations
+   * - repair, after its reroute
+     - -18.0 ps (estimate +0.2 ps)
+     - -2.5 ps
+     - 1
+     - 77 nets split (152 buffers), 112 nets repaired for slew, 54 hold buffers, 3,006 instances changed, reroute 4,642 s
+   * - fix stage, after its reroute
+     - -23.5 ps
+     - +8.7 ps
+     - 2
+     - one raw clock repeater, 38 nets repaired for slew (50 buffers), 26 cells sized, 270 hold buffers, reroute 3,997 s
+   * - threshold stage
+     - +2.1 ps
+     - +5.2 ps
+     - 2
+     - 70 swaps, 4 of them capture registers, no reroute
+
+Each reroute again moved setup by 5 to 18 ps against the repair's estimate,
+and the threshold stage, which routes nothing, took the last 25.6 ps back.
+
+The sign-off command on run 17's final database found the following (report
+lines):
+
+.. code-block:: text
+
+   FAIL  lvs          6 of 7 items passed
+           fail opens: 173 of 72802 nets open: _000061_ (wire7575/A on M1 at 268.038 47.286 um
+           does not reach _075867_/A), ...
+   FAIL  parasitics   0 of 3 items passed
+           fail SS: 173 of 72647 loaded nets have no or partial parasitics (unrouted or open?)
+   FAIL  electrical   10 of 19 items passed
+           fail slew/func/SS: 2 pins over; worst fanout7785/A 0.3756 ns (at most 0.32),
+           gen_stream[1].u_col_buffer.commit_reg/D 0.321 ns (at most 0.32)
+   PASS  slack        63 of 63 items passed
+
+The 173 open nets are the nets of the cells that the threshold stage
+swapped. In the fix-stage database the four nets named first have their
+wires, and in the threshold stage's database they have none. The resizer
+makes its swaps through its incremental global route, which takes the
+detailed wires off every net of a swapped cell. The threshold stage's own
+timing had read the last extraction again and so could not see it, and its
+footprint check looks at masters, not at wires. The slack item passes
+because the sign-off extraction gives those nets no wire at all, so it
+says nothing about the routed design.
+
+Fix (commit 3269026): the swaps are chosen in a planning session, which
+writes them to a list and exits, and the stage makes them with plain master
+swaps on a freshly read fix-stage database, outside the resizer. It now
+fails if any net of a swapped cell has lost its wire. On run 17's fix-stage
+database (by hand, same build) the corrected stage made the same 70 swaps,
+left no net without its wire (the four nets above keep theirs in the new
+database), and read +2.1 ps of setup at SS and +5.2 ps of hold at FF, as
+before. Finish, sign-off and the own checks have not run on that database,
+so run 17 has no valid sign-off. The two slew pins remain. Both come out of
+the fix stage's reroute, and the threshold stage does not repair slew.
+
+The clock script ran on run 17's final database (func figures at SS,
+extracted parasitics): core skew 52.5 ps (run 16: 89.3 ps) and 55.2 ps at
+FF, core insertion 355.1 ps (run 16: 374.9 ps) and 398.5 ps in shift, rx
+insertion 315.0 and 344.8 ps, 11 items over their limits (run 16: 17).
+On the corrected threshold stage's database, whose clock leaf nets keep
+their wires, the clock script gives the same figures within 0.1 ps (core
+398.6 ps in shift, rx 315.1 ps), so the clock figures of the specification
+and the integration notes stand for it.

@@ -225,12 +225,12 @@ is an estimate.
      - 0 from the router; sign-off DRC passes
      - 392.96 x 99.90
    * - 17
-     - run 16's stages to placement, then commit edfb990 (a register on a branch net gets delay buffers of its own in the clock balance) from the clock trees, `make signoff` in a clean clone; detailed route running at this commit
+     - run 16's stages to placement, then the clock balance fix (commit edfb990) and the repair, fix and threshold stages to sign-off (`make signoff`, clean clone, commit b1e38a2): SIGNOFF FAIL on LVS and parasitics (173 nets left without wires by the threshold stage, fixed in commit 3269026 and checked on the fix-stage database) and on two slew pins
      - 4
      - 64,539 placed
-     - +7.5 after the tree, -182.0 at global route before repair, +5.0 at the end of the stage
+     - +7.5 after the tree, +5.0 at the end of the global route stage, -14.8 routed, -18.0 after the repair, -23.5 after the fix stage, +2.1 after the threshold stage
      - met
-     - +2.8 ps at FF after the tree, +4.9 ps at the end of the global route stage
+     - +4.9 ps at FF at global route, -2.5 ps after the repair, +8.7 ps after the fix stage, +5.2 ps after the threshold stage
      - 0
-     - not run
+     - 0 from the router; sign-off LVS finds 173 open nets
      - 392.96 x 99.90
