@@ -10,32 +10,43 @@ APB. The block is one flat level, `rocroi_ffd`, in ASAP7 at a 1.125 GHz core
 clock with 22 SRAM macros, implemented with the project's own Yosys and
 OpenROAD scripts.
 
-![Run 12 by unit, with the clock tree](doc/images/units_run12.png)
+![Run 17 by unit, with the clock tree](doc/images/units_run17.png)
 
-The picture is run 12's routed block before the repair on it (`make
-unit-image` on route.odb; fill would hide the colours): standard cells
-coloured by unit, the SRAM macros hatched in their unit's colour
-(history banks along the north edge, projection RAMs in its middle, the
-tile-state and column-buffer register files in the middle of the south
-edge), the clock tree's cells in black and its routed wires in red. The
-wires alone are doc/images/route_run12.png.
+The picture is run 17's routed block after its last repair stage, before
+fill (`make unit-image` on eco_vt.odb; fill would hide the colours):
+standard cells coloured by unit, the SRAM macros hatched in their unit's
+colour (history banks along the north edge, projection RAMs in its middle,
+the tile-state and column-buffer register files in the middle of the south
+edge), the clock tree's cells in black and its routed wires in red. Run
+12's picture is doc/images/units_run12.png, its wires alone
+doc/images/route_run12.png.
 
-The design is **not signed off**. Run 13 is the latest sign-off run: run
+The design is **not signed off**. Release 1.0 stays run 13's database: run
 12's routed database (the netlist of design-review row T1) through the
-reworked repair stage, the new fix stage and the finish stage, and through
-the whole sign-off command on commit 613faab (`signoff run --record`,
-runs/signoff.csv), against the RTL of commit 467e5d0. Setup and hold are met
-in every mode and corner (worst +5.6 ps of setup at SS, +7.6 ps of hold at
-FF), no pin is over the slew or capacitance limit, and every item of
-sign-off clocks passes. The verdict is SIGNOFF FAIL only because the slack
-row of the pending list had nothing left under it, and with the row gone
-`signoff run --only slack` on the same database passes all 63 items: 27 checks pass, among
-them rtl, equiv, crossings, gate simulation, electrical, clocks, routing,
-DRC, LVS, IR drop and power. The own clock script still finds the insertion
-delay over 350 ps at SS (signoff/pending). runs/13_routed_repair.rst holds
-the run's record, with a first sign-off before the fix stage that failed on
-slack, and runs/12_closure.rst that of the run it starts from. The figures
-below come from run 13 after the fix stage unless they name another run.
+repair, fix and finish stages, and through the whole sign-off command on
+commit 613faab (`signoff run --record`, runs/signoff.csv), against the RTL
+of commit 467e5d0. Setup and hold are met in every mode and corner there
+(worst +5.6 ps of setup at SS, +7.6 ps of hold at FF), no pin is over the
+slew or capacitance limit, and every item of sign-off clocks passes. Its
+verdict is SIGNOFF FAIL only because the slack row of the pending list had
+nothing left under it, and with the row gone `signoff run --only slack` on
+the same database passes all 63 items: 27 checks pass, among them rtl,
+equiv, crossings, gate simulation, electrical, clocks, routing, DRC, LVS,
+IR drop and power. The own clock script finds the insertion delay over 350
+ps at SS (signoff/pending). runs/13_routed_repair.rst holds that run's
+record. The figures below come from run 13 unless they name another run.
+
+The current flow has been through `make signoff` from a clean checkout
+twice, and neither run is signed off. Run 16 (commit 0a28c22) failed on
+setup (-18.4 ps at SS), one slew pin and the clock slew of five controller
+flops. Run 17 (commit b1e38a2) fixed the clock skew (core 52.5 ps at SS,
+run 16: 89.3 ps), the controller clock slew and setup (+2.1 ps in the
+flow's extraction), but its last stage left 173 nets without wires, which
+sign-off LVS and parasitics caught, and two pins are over the slew limit.
+That stage is fixed (commit 3269026) and checked on run 17's fix-stage
+database, where it leaves every wire in place, but no sign-off has run on
+its result. runs/15_placement_and_global_route.rst and
+runs/17_clock_balance.rst hold the records of runs 14 to 17.
 
 ## RTL freeze
 
@@ -49,8 +60,8 @@ without a change of cycle counts. The column buffers drive their read data
 only in the cycle after it arrives, so the projection builder ORs the four
 buffers and its stream select no longer runs to the south edge, and the
 correlator keeps the comparisons in front of its window's shift enable in
-registers. A review by an engineer who did not make the change found no
-defect (design-review section 3). Run 12's rtl check was the next such
+registers. A review independent of the change found no defect (design-review
+section 3). Run 12's rtl check was the next such
 report: the correlator's word count is read from the upper bits of its
 vector length register (commit 467e5d0), since synthesis had merged the two
 registers and left the RTL's copy without a partner.
@@ -66,7 +77,7 @@ measured value.
 | Stuck event latency (FIFO pop to port) | 8 core cycles | held by an RTL assertion in every bench run; a 4-cycle window fails it | RTL, core path |
 | Stuck event latency at the ports | none | 14 core cycles from the last ingress word | bench run test=workload |
 | Correlation, four streams | about 1,900 cycles at 8 lanes | 2,610 cycles at 4 lanes on a 30 x 2 grid | bench run test=workload |
-| Instances | measured count at LANES = 4, which replaces the first estimate of about 50,000 | 63,815 placed, 69,091 with the tree and its hold cells, 72,200 routed (taps included, 417,744 fill cells apart; run 12, make count-units); 72,439 in run 13's final database; by unit in the specification, section 7.4 | runs 12 and 13 |
+| Instances | measured count at LANES = 4, which replaces the first estimate of about 50,000 | 63,815 placed, 69,091 with the tree and its hold cells, 72,200 routed (taps included, 417,744 fill cells apart; run 12, make count-units); 72,439 in run 13's final database; 64,539 placed in runs 16 and 17 (by unit in the specification, section 7.4) | runs 12, 13, 16 |
 | Setup at SS, all modes | no negative slack | met in every mode and corner: worst +5.6 ps in func and capture at SS, +312.0 ps in shift at SS (run 09: -107.7 ps) | run 13, sign-off slack |
 | Hold at FF, all modes | no negative slack | met in every mode and corner: worst +7.6 ps at FF in func, capture and shift, +15.5 ps in shift at TT (run 12: -15.7 ps in shift) | run 13, sign-off slack |
 | Slew | at most 320 ps | no pin over at any corner: worst 304.3 ps at SS, 291.8 ps at TT, 297.6 ps at FF, at a scan enable pin (run 12: 27 pins over at FF, worst 356 ps) | run 13, sign-off electrical |
@@ -76,9 +87,9 @@ measured value.
 | Scan chains | at most 700 flops, one domain | 24 chains of 311 to 513 flops, 11,616 flops; the shift simulation passes on the final netlist (6,864 bits compared) | run 12, make scan-shift |
 | Clock pulses per trigger | two, one period apart, no runt | pass on the final netlist without delays; with SDF delays at SS and FF, narrowest core pulse 406.9 ps high and 357.4 ps low against the 355.2 ps runt limit, spacing one period | run 12, make pulse-check, make pulse-delay-check |
 | Four-state reset check | no unknown output after reset | pass on the RTL and on the final netlist | run 12, make xcheck, make xcheck-netlist |
-| Clock skew per domain | 80 ps, every mode, SS and FF | core 73.3 ps, rx 53.3 ps, apb 20.4 ps at SS; 61.6, 55.2 and 17.0 ps at FF | run 13, make clock-report |
-| Clock insertion per domain | 350 ps, every mode, SS and FF | core 381.2 ps in func and 425.6 ps in shift, rx 354.1 and 376.4 ps, apb 197.4 and 260.7 ps at SS; all within 350 ps at FF (core 303.3 ps in shift) | run 13, make clock-report |
-| Insertion split at SS (core, shift) | feed 80, mux and gate 60, tree 210 ps | 100.2, 24.9 and 300.5 ps; the core tree is 216.7 ps at FF | run 13, make clock-report |
+| Clock skew per domain | 80 ps, every mode, SS and FF | core 73.3 ps, rx 53.3 ps, apb 20.4 ps at SS; 61.6, 55.2 and 17.0 ps at FF. Run 17: core 52.5, rx 48.6, apb 18.4 ps at SS; 55.2, 46.7 and 20.0 ps at FF (run 16: core 89.3 ps at SS) | run 13 and run 17, make clock-report |
+| Clock insertion per domain | 350 ps, every mode, SS and FF | core 381.2 ps in func and 425.6 ps in shift, rx 354.1 and 376.4 ps, apb 197.4 and 260.7 ps at SS; all within 350 ps at FF (core 303.3 ps in shift). Run 17: core 355.1 and 398.5 ps, rx 315.0 and 344.8 ps, apb 228.0 and 294.0 ps at SS; within 350 ps at FF | run 13 and run 17, make clock-report |
+| Insertion split at SS (core, shift) | feed 80, mux and gate 60, tree 210 ps | 100.2, 24.9 and 300.5 ps; the core tree is 216.7 ps at FF. Run 17: 103.1, 25.4 and 270.0 ps; core tree 198.0 ps at FF | run 13 and run 17, make clock-report |
 | Port-register skew, clock slew | sign-off limits | rx port-register skew 10.1 ps at SS (limit 83 ps; run 09: 104 ps); clock slew 59.3 ps at TT (limit 60 ps; run 09: 296 ps); every item of sign-off clocks passes | run 13, sign-off clocks |
 | Routing | no violation | 0 violations in sign-off | run 13, sign-off routing |
 | Power on the workload | none | 126.3 mW at TT on run test=workload | run 13, sign-off power |
@@ -101,7 +112,8 @@ self-checking testbench with coverage and mutants over their bars, the
 sign-off SDCs of the three modes, and the flow from RTL to GDS with one
 script per stage (synthesis, floorplan, global placement, placement, clock
 trees, global route, detailed route, repair on the routed database, a last
-fix stage on the repaired database, finish). Run 13 meets setup and hold in
+fix stage on the repaired database, threshold swaps without a reroute,
+finish). Run 13 meets setup and hold in
 every mode and corner in sign-off, with rtl, electrical and clocks passing
 and 0 routing violations. Clock skew is within 80 ps in every domain, mode and corner, the
 SRAM clock pins included, and the rx port registers sit in one region over
@@ -119,26 +131,37 @@ Open, each with its figure in signoff/pending: the clock trees' insertion
 delay at SS (core 381.2 ps in func and 425.6 ps in shift, rx 354.1 and 376.4
 ps, against 350 ps; feed and tree over the plan's split, and the core tree
 216.7 ps at FF), and the bench run time (60 s in run 13's first sign-off
-against 40 s). The slack row, left on the pending list for that sign-off
-run, is gone. The whole flow of
-the current commit has not reached the end. Run 14 (the RTL of commit
-467e5d0 from synthesis) stopped at global route, and its cause was found in
-global placement, whose two passes diverged and fell back to 24.9% and 18.5%
-overflow: the density penalty's reference was the tool's default, as large
-as the design's whole wire length. With a reference of 250 um both passes
-converge, and run 16 (`make signoff` in a clean clone of commit 0a28c22)
-routes globally with 715,987 um of wire in 259 s (run 14: 838,208 um in
-1,182 s) and meets setup and hold at global route (+5.9 ps at SS, +5.0 ps at
-FF), and its detailed route leaves no violation. Its repair on the routed
-database was still running at this landing, so run 16 has not reached
-sign-off. On its routed database the clock script reads 89.3 ps of core
-skew at SS (run 13: 73.3 ps), over the 80 ps target, while the rx tree
-now meets its 350 ps insertion (316.7 ps in func, 349.8 ps in shift). `make signoff` from a clean checkout has therefore not
-finished: run 13 was built in stages on run 12's database, and the sign-off
-command and own checks were run on its database by hand.
-runs/15_placement_and_global_route.rst holds the record of runs 14 to 16.
+against 40 s). Run 17 brings the core to 355.1 ps in func and 398.5 ps in
+shift and the rx tree within 350 ps in every mode, so the core insertion
+at SS is still open.
 
-Known weaknesses: the clock structure meets skew but not insertion at SS.
+Open beyond the pending list, from the sign-off runs of the current flow
+(runs 16 and 17, records in runs/15_placement_and_global_route.rst and
+runs/17_clock_balance.rst):
+
+- No sign-off of the current flow has passed. The corrected threshold stage
+  (commit 3269026) has not been through finish and sign-off. The next run
+  is `make signoff SIGNOFF_FLAGS=--record` in a clean clone, and it can take
+  run 17's build up to the fix stage, whose inputs are unchanged.
+- Two pins of run 17 are over the slew limit at SS (fanout7785/A at 375.6
+  ps, commit_reg/D of column buffer 1 at 321 ps), both left by the fix
+  stage's reroute.
+- The delayed pulse check fails on run 16's final netlist: the narrowest
+  core_clk low pulse at the latest register is 353.3 ps at SS and 349.2 ps
+  at FF against the runt limit of 355.2 ps (run 12: 357.4 ps, a pass). The
+  tree's rise and fall delays differ, so the low pulse narrows along the
+  tree, and run 16's tree is deeper at its latest register. It has not run
+  on run 17.
+- The record check compares a run's figures with runs/signoff.csv, which
+  holds run 13's. Run 16 failed it (cell area 10,398 against 9,987 um2), so
+  every run of the current flow must be recorded with `--record`.
+
+Known weaknesses: every repair on the routed database ends with a full
+reroute, which moved setup by 5 to 35 ps against the repair's own estimate
+in runs 16 and 17; only the threshold stage, which routes nothing, has no
+such loss. The core_clk pin lies 64.6 um from its controller in runs 16 and
+17, so the controller flops need the fix stage's repeater for their clock
+slew. The clock structure meets skew but not insertion at SS.
 The hand-built trunks of the plan (scan_clk on an M7 trunk, a core trunk
 under the history banks) are not built: scan_clk is fed by a line of two
 repeaters at computed points, and the trees come from the builder with a
@@ -189,6 +212,13 @@ ffd_reset_sync.sv) is part of the hand-over. doc/integration.rst gives the
 abutment, clocks, resets, test sequence, supplies and views. Every view
 loads in its consuming tool.
 The pending list of the release is signoff/pending.
+
+Note that the pin tables and clock figures of doc/integration.rst are now
+those of the current flow (the placement of runs 16 and 17 and run 17's
+final database), which places the pins differently from run 12: the views
+and run 13's database carry run 12's pin positions, and their clock figures
+are those of run 13 in the table above. A release of the current flow needs
+a passing sign-off first (section on status).
 
 ## Building
 
@@ -254,7 +284,8 @@ correlator's word count change and single-pass timing-driven placement) in
 1,857 s (31 minutes) at `CI_THREADS=3` beside a repair run of 8 threads and a
 flow run of 4, and commit 0a28c22 (the placement's density reference) in
 1,589 s at `CI_THREADS=4` beside a flow run of 8 threads and a global route
-of 4. The run of the table took 29.4
+of 4, and commit 25dd364 (the clock balance and the threshold stage) in
+1,499 s at `CI_THREADS=4` beside two flow runs of 8 threads. The run of the table took 29.4
 minutes. The mutant check is the longest path, and the
 flow with its checks ended after 20.6 minutes. Run alone on the same six
 cores, the function group took 18.5 minutes, and most of the difference
