@@ -25,10 +25,11 @@ and the event word are specified in the interface document, and the block's
 behaviour in the specification.
 
 The hand-off views are written from the routed database of run 12, the
-closure run of the RTL of design-review row T1, and every layout and clock
-figure in these notes is read from that database unless it names another
-run. The full sign-off run of run 12 is in progress. The sign-off verdict
-and the pending list of the release are in the README and signoff/pending.
+closure run of the RTL of design-review row T1. The pin positions of
+section 2 and the clock figures of section 3 are those of the current flow
+(the placement of runs 16 and 17 and run 17's final database), and the
+other figures name their run. The sign-off verdict and the pending list of
+the release are in the README and signoff/pending.
 
 2. Outline and pins
 ===================
