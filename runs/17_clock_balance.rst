@@ -255,6 +255,19 @@ lines):
            fail slew/func/SS: 2 pins over; worst fanout7785/A 0.3756 ns (at most 0.32),
            gen_stream[1].u_col_buffer.commit_reg/D 0.321 ns (at most 0.32)
    PASS  slack        63 of 63 items passed
+   FAIL  clocks       24 of 27 items passed
+           fail slew/func/TT: 75.765 ps (at most 60),
+           u_rx_path.gen_stream[0].u_stream_acc.word_data[14]_reg/CLK; 6 of 11680 pins over
+
+The controller flops are no longer over the clock slew limit. The six
+pins that are over sit on clock_split_5_net, a leaf of 15 registers behind
+a split buffer that the balance swapped to its slow twin (BUFx16f_ASAP7_75t_L),
+and this net keeps its wire in both databases. The balance judges delay
+alone and not the slew that a slower twin gives, which is open.
+
+The sign-off run was stopped after power (2,064 s), before macros,
+gatesim, routing, DRC, rtl, IR drop and mutants, since its database was
+known to be open. Its verdict therefore is not on record.
 
 The 173 open nets are the nets of the cells that the threshold stage
 swapped. In the fix-stage database the four nets named first have their
@@ -273,7 +286,10 @@ fails if any net of a swapped cell has lost its wire. On run 17's fix-stage
 database (by hand, same build) the corrected stage made the same 70 swaps,
 left no net without its wire (the four nets above keep theirs in the new
 database), and read +2.1 ps of setup at SS and +5.2 ps of hold at FF, as
-before. Finish, sign-off and the own checks have not run on that database,
+before. With size-ups allowed (`ECO_VT_SEQUENCE=sizeup,vt_swap`, the
+spoiled case) the corrected stage stopped on 32 faults, for example
+_094598_ changed from AND2x2_ASAP7_75t_R to AND2x4_ASAP7_75t_SL, and wrote
+no database. Finish, sign-off and the own checks have not run on that database,
 so run 17 has no valid sign-off. The two slew pins remain. Both come out of
 the fix stage's reroute, and the threshold stage does not repair slew.
 

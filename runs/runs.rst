@@ -225,7 +225,7 @@ is an estimate.
      - 0 from the router; sign-off DRC passes
      - 392.96 x 99.90
    * - 17
-     - run 16's stages to placement, then the clock balance fix (commit edfb990) and the repair, fix and threshold stages to sign-off (`make signoff`, clean clone, commit b1e38a2): SIGNOFF FAIL on LVS and parasitics (173 nets left without wires by the threshold stage, fixed in commit 3269026 and checked on the fix-stage database) and on two slew pins
+     - run 16's stages to placement, then the clock balance fix (commit edfb990) and the repair, fix and threshold stages to sign-off (`make signoff`, clean clone, commit b1e38a2): SIGNOFF FAIL on LVS and parasitics (173 nets left without wires by the threshold stage, fixed in commit 3269026 and checked on the fix-stage database) and on two slew pins and six clock pins at 75.8 ps of slew at TT; stopped after power
      - 4
      - 64,539 placed
      - +7.5 after the tree, +5.0 at the end of the global route stage, -14.8 routed, -18.0 after the repair, -23.5 after the fix stage, +2.1 after the threshold stage

@@ -42,7 +42,8 @@ setup (-18.4 ps at SS), one slew pin and the clock slew of five controller
 flops. Run 17 (commit b1e38a2) fixed the clock skew (core 52.5 ps at SS,
 run 16: 89.3 ps), the controller clock slew and setup (+2.1 ps in the
 flow's extraction), but its last stage left 173 nets without wires, which
-sign-off LVS and parasitics caught, and two pins are over the slew limit.
+sign-off LVS and parasitics caught, two pins are over the slew limit, and
+six register clock pins are over the clock slew limit at TT.
 That stage is fixed (commit 3269026) and checked on run 17's fix-stage
 database, where it leaves every wire in place, but no sign-off has run on
 its result. runs/15_placement_and_global_route.rst and
@@ -143,6 +144,9 @@ runs/17_clock_balance.rst):
   (commit 3269026) has not been through finish and sign-off. The next run
   is `make signoff SIGNOFF_FLAGS=--record` in a clean clone, and it can take
   run 17's build up to the fix stage, whose inputs are unchanged.
+- Six register clock pins of run 17 are at 75.8 ps of clock slew at TT
+  (limit 60 ps), on a leaf whose split buffer the balance swapped to its
+  slow twin; the balance does not judge slew.
 - Two pins of run 17 are over the slew limit at SS (fanout7785/A at 375.6
   ps, commit_reg/D of column buffer 1 at 321 ps), both left by the fix
   stage's reroute.
