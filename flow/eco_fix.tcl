@@ -75,6 +75,136 @@ foreach net [$block getNets] {
 }
 puts "FIGURE eco_fix_raw_clock_repeaters $raw_repeaters"
 
+# Clock leaf repeaters
+# In run 17, six rx registers stood 25 um from the rest of their leaf net (clock_split_5_net), on a
+# branch routed on M2 to M4, and saw 75.8 ps of clock slew at TT (79.0 ps at SS on the flow's
+# extraction) against 60 ps, while the driver's output slew was 14.6 ps: the branch's wire sets it,
+# so no swap of the driver can mend it. Register clock pins over CLOCK_REPEATER_SLEW_PS at SS (58 ps,
+# about 54 to 56 ps at TT on run 17's leaves) get a repeater beside them on their net, which drives
+# them alone. SRAM clock pins are not registers and keep their buffers.
+set clock_repeater_slew [expr {[info exists ::env(CLOCK_REPEATER_SLEW_PS)] ? $::env(CLOCK_REPEATER_SLEW_PS) : 58.0}]
+set slow_clock_pins {}
+set clock_sink_pins 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        incr clock_sink_pins
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        if {$slew > $clock_repeater_slew} {
+            dict lappend slow_clock_pins [[$iterm getNet] getName] [list $pin $inst $slew]
+        }
+    }
+}
+puts "FIGURE eco_fix_register_clock_pins $clock_sink_pins"
+if {$clock_sink_pins == 0} {
+    error "eco_fix: no register clock pin was read"
+}
+set clock_repeaters 0
+dict for {net_name entries} $slow_clock_pins {
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    set worst 0.0
+    foreach entry $entries {
+        lassign $entry pin inst slew
+        lassign [$inst getLocation] x y
+        lappend pins $pin
+        incr sum_x $x
+        incr sum_y $y
+        set worst [expr {max($worst, $slew)}]
+    }
+    set x [expr {$sum_x / double([llength $pins]) / $dbu}]
+    set y [expr {$sum_y / double([llength $pins]) / $dbu}]
+    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -load_pins $pins -location [list $x $y] \
+        -buffer_name clock_leaf_repeater -net_name clock_leaf_net
+    puts [format "NOTE clock leaf repeater for %d registers on %s, worst %.1f ps at SS" [llength $pins] $net_name $worst]
+    incr clock_repeaters
+}
+foreach net [$block getNets] {
+    if {[string match clock_leaf_net* [$net getName]]} {
+        $net setSigType CLOCK
+    }
+}
+puts "FIGURE eco_fix_clock_leaf_repeaters $clock_repeaters"
+
+# Slow pins on the extraction
+# The resizer judges the routed database by wire load models (EST-0027), so it leaves pins whose slew
+# comes from the routed wire: in run 17 it left fanout7785/A at 348 ps at SS behind 92 um of wire from
+# a BUFx5, whose own output was at 109 ps, and after the reroute commit_reg/D at 321 ps behind a
+# NOR2x1 whose output was at 313 ps. Pins over 80% of the 320 ps limit on the extraction are mended
+# here by their cause: where the wire adds more than 100 ps, a buffer halfway from the driver takes
+# the slow loads; where the driver's own output is over the mark, it takes its fastest flavour.
+set slew_mark [expr {0.8 * 320.0}]
+set slow_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    set output [$net getFirstOutput]
+    if {$output eq "NULL"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] == 0 || [llength $loads] >= 24} continue
+    set slow {}
+    foreach iterm $loads {
+        set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+        if {[string is double -strict $slew] && $slew > $slew_mark} {
+            lappend slow [list $iterm $slew]
+        }
+    }
+    if {[llength $slow]} {
+        lappend slow_nets [list $net $output $slow]
+    }
+}
+set wire_splits 0
+set driver_swaps 0
+foreach entry $slow_nets {
+    lassign $entry net output slow
+    set driver [$output getInst]
+    set driver_pin [get_pins [$driver getName]/[[$output getMTerm] getName]]
+    set driver_slew [get_property $driver_pin slew_max]
+    set far {}
+    set worst 0.0
+    foreach item $slow {
+        lassign $item iterm slew
+        set worst [expr {max($worst, $slew)}]
+        if {$slew - $driver_slew > 100.0} {
+            lappend far $iterm
+        }
+    }
+    if {[llength $far]} {
+        lassign [$driver getLocation] driver_x driver_y
+        set pins {}
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $far {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set x [expr {($driver_x + $sum_x / double([llength $far])) / 2.0 / $dbu}]
+        set y [expr {($driver_y + $sum_y / double([llength $far])) / 2.0 / $dbu}]
+        puts [format "NOTE wire split on %s: %d of %d loads, %.1f ps against %.1f ps at the driver" \
+            [$net getName] [llength $far] [expr {[llength [$net getITerms]] - 1}] $worst $driver_slew]
+        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -load_pins $pins -location [list $x $y] \
+            -buffer_name wire_split -net_name wire_split_net
+        incr wire_splits
+    } elseif {$driver_slew > $slew_mark && [regsub {_ASAP7_75t_(L|R)$} [[$driver getMaster] getName] {_ASAP7_75t_SL} fast]
+              && [llength [get_lib_cells -quiet */$fast]]} {
+        replace_cell [$driver getName] $fast
+        puts [format "NOTE driver %s of %s to %s: %.1f ps at its output" [$driver getName] [$net getName] $fast $driver_slew]
+        incr driver_swaps
+    }
+}
+puts "FIGURE eco_fix_wire_splits $wire_splits"
+puts "FIGURE eco_fix_slew_driver_swaps $driver_swaps"
+
 # A net can come out of the first repair's reroute over the slew limit (run 16: one pin at 348 ps at
 # SS), so slew is repaired again with the first repair's 20% margin. Setup is repaired by sizing and
 # threshold swaps, since the routed database gives the buffering no tree. Run 13's sign-off read

@@ -74,6 +74,35 @@ if {$plan} {
     repair_timing -setup -sequence $sequence -setup_margin 10 -repair_tns 100 -max_passes 10 -skip_last_gasp
     puts "FIGURE eco_vt_repair_s [expr {[clock seconds] - $stage_start}]"
 
+    # A pin over the slew limit after the reroute whose driver's own output is near the limit takes
+    # the driver's fastest flavour (run 17: commit_reg/D at 321.6 ps behind a NOR2x1 in RVT at 313.5 ps).
+    # A pin whose wire sets its slew is left for the fix stage, which splits such wires before its
+    # reroute.
+    set slew_swaps 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+        set output [$net getFirstOutput]
+        if {$output eq "NULL"} continue
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+            if {[string is double -strict $slew]} {
+                set worst [expr {max($worst, $slew)}]
+            }
+        }
+        if {$worst <= 310.0} continue
+        set driver [$output getInst]
+        set driver_slew [get_property [get_pins [$driver getName]/[[$output getMTerm] getName]] slew_max]
+        if {$worst - $driver_slew < 50.0 && [regsub {_ASAP7_75t_(L|R)$} [[$driver getMaster] getName] {_ASAP7_75t_SL} fast]
+            && [llength [get_lib_cells -quiet */$fast]]} {
+            replace_cell [$driver getName] $fast
+            puts [format "NOTE driver %s to %s: %.1f ps at %s" [$driver getName] $fast $worst [$net getName]]
+            incr slew_swaps
+        }
+    }
+    puts "FIGURE eco_vt_slew_swaps $slew_swaps"
+
     # The resizer swaps the cells along a path but not its capture register, whose setup time is 4 ps
     # shorter at SS in SLVT (SDFHx1, 17.2 against 12.9 ps in run 16). Registers at endpoints still inside
     # the margin take the fastest flavour, and the swaps are undone if hold at FF gets worse below zero.
