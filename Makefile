@@ -110,9 +110,13 @@ check-place-cases: $(CHECK_DB)
 count: $(CHECK_DB)
 	nice $(OPENROAD) -exit -no_init -threads $(THREADS) flow/count_cells.tcl 2>&1 | grep "^FIGURE"
 
+# A Tcl error goes to the standard output, not to the log, so both are kept and shown on a failure.
 check-floorplan: $(CHECK_DB)
-	nice $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD_DIR)/logs/check_floorplan.log flow/check_floorplan.tcl > /dev/null \
-	    || { grep -E "^(FAIL|FLOORPLAN)" $(BUILD_DIR)/logs/check_floorplan.log; exit 1; }
+	@mkdir -p $(BUILD_DIR)/logs
+	nice $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD_DIR)/logs/check_floorplan.log flow/check_floorplan.tcl \
+	    > $(BUILD_DIR)/logs/check_floorplan.out 2>&1 \
+	    || { grep -E "^(FAIL|FLOORPLAN)" $(BUILD_DIR)/logs/check_floorplan.log; \
+	         grep -E "^(Error|\[ERROR)" $(BUILD_DIR)/logs/check_floorplan.out; exit 1; }
 	@grep -E "^(FIGURE|scan chain|FLOORPLAN)" $(BUILD_DIR)/logs/check_floorplan.log
 
 # Each case under tests/cases spoils a copy of the checked database, and the check must reject it.
