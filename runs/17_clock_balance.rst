@@ -263,7 +263,10 @@ The controller flops are no longer over the clock slew limit. The six
 pins that are over sit on clock_split_5_net, a leaf of 15 registers behind
 a split buffer that the balance swapped to its slow twin (BUFx16f_ASAP7_75t_L),
 and this net keeps its wire in both databases. The balance judges delay
-alone and not the slew that a slower twin gives, which is open.
+alone and not the slew that a slower twin gives. (Correction: the twin does
+not set these pins' slew. The driver's output is at 14.6 ps at TT, and the
+branch wire to the six pins, 25 um away on M2 to M4, takes them to 75 ps;
+run 18's record, section 2.)
 
 The sign-off run was stopped after power (2,064 s), before macros,
 gatesim, routing, DRC, rtl, IR drop and mutants, since its database was
@@ -290,8 +293,11 @@ before. With size-ups allowed (`ECO_VT_SEQUENCE=sizeup,vt_swap`, the
 spoiled case) the corrected stage stopped on 32 faults, for example
 _094598_ changed from AND2x2_ASAP7_75t_R to AND2x4_ASAP7_75t_SL, and wrote
 no database. Finish, sign-off and the own checks have not run on that database,
-so run 17 has no valid sign-off. The two slew pins remain. Both come out of
-the fix stage's reroute, and the threshold stage does not repair slew.
+so run 17 has no valid sign-off. The two slew pins remain, and the
+threshold stage does not repair slew. (Correction: they do not come out of
+the fix stage's reroute. fanout7785/A read 348.2 ps and commit_reg/D 317.5
+ps on the repair stage's extraction already, and the fix stage's slew
+repair left both; run 18's record, section 2, gives the cause.)
 
 The clock script ran on run 17's final database (func figures at SS,
 extracted parasitics): core skew 52.5 ps (run 16: 89.3 ps) and 55.2 ps at

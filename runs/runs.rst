@@ -234,3 +234,13 @@ is an estimate.
      - 0
      - 0 from the router; sign-off LVS finds 173 open nets
      - 392.96 x 99.90
+   * - 18
+     - run 17's stages to the repair on the routed database, then the fix stage with clock leaf repeaters, wire splits and driver swaps on the extraction, and the threshold stage with its driver swaps (clean clone of commit ed719f0) to sign-off (`make signoff SIGNOFF_FLAGS=--record`): SIGNOFF PASS
+     - 4
+     - 64,539 placed, 74,170 in the final database
+     - -18.0 after the repair (run 17's database), -24.0 after the fix stage, +1.7 after the threshold stage and in sign-off
+     - met
+     - +8.2 ps at FF after the fix stage, +4.3 ps after the threshold stage, +5.1 ps in sign-off
+     - 0
+     - 0 from the router; sign-off DRC, LVS and routing pass
+     - 392.96 x 99.90
