@@ -506,17 +506,19 @@ for each 128 x 64.
 
 The planned size of the block is its measured count at LANES = 4: 64,539
 instances as placed (standard cells after placement and repair, taps
-included, fill excluded) and 22 SRAM macros, in the placement of runs 16 and
-17 (commit 0a28c22). In run 12 the clock trees and hold repair brought its
-63,815 placed instances to 69,091. These counts replace the plan's estimate
+included, fill excluded) and 22 SRAM macros, in the placement of runs 16 to
+18 (commit 0a28c22). The clock trees and the repairs on the routed database
+bring them to 74,170 in run 18's final database (fill excluded); in run 12
+the clock trees and hold repair brought its 63,815 placed instances to
+69,091. These counts replace the plan's estimate
 of about 50,000 instances as placed, which assumed about 38,000 synthesized
 cells. LANES = 4 is the lowest lane count that the design accepts, and a
 lane is worth only about 300 placed cells, so the sizing parameter has
 nothing left to give. The estimate also did not count the hold cells or the
 clock tree cells, and 11,616 of the 11,680 flops of the units are scan flops
-in runs 16 and 17. The count is neither padded nor cut to meet a figure.
+in runs 16 to 18. The count is neither padded nor cut to meet a figure.
 
-The synthesis of runs 16 and 17 (one flat netlist) has 61,977 cells, the 22
+The synthesis of runs 16 to 18 (one flat netlist) has 61,977 cells, the 22
 macros included. The floorplan stage removes the 5,829 buffers that
 synthesis inserted, and placement repair buffers the nets again from the
 placed loads.
@@ -526,7 +528,7 @@ from a synthesis that keeps the hierarchy (`make breakdown`, LANES = 4) of
 the RTL of freeze (commit fe7836a), before design-review row T1. It
 optimizes no logic across unit boundaries and buffers each unit on its own,
 so its total of 71,165 cells (macros included) is above the flat netlist's.
-The placed columns are from the placement of runs 16 and 17 (commit
+The placed columns are from the placement of runs 16 to 18 (commit
 0a28c22, `make count-units` on its place.odb).
 
 ==================================  ===========  ======  ======  ======  ======
@@ -559,7 +561,7 @@ core path's record head and pending configuration, the few cells of the top
 level and the scan-out gates.
 Mapped logic loses its unit's name when the netlist is flattened, so the
 count script gives such a cell the unit of the net that it drives when that
-net kept a unit's name (1,779 cells in the placement of runs 16 and 17), and
+net kept a unit's name (1,779 cells in the placement of runs 16 to 18), and
 otherwise the unit that most of its loads belong to (42,667 cells). A cell
 at a unit boundary can therefore be counted with the unit that it feeds, and
 a register at a unit's output is counted with the unit that drives it.
@@ -601,12 +603,12 @@ start utilization of that commit's synthesis, cells and macros together, and
 has been fixed since. A later synthesis that would fill more than 53.5% of
 the core stops the floorplan stage instead of growing the die, and the check
 of the placed database accepts 52% with 1.5 points either side. The
-synthesis of runs 16 and 17 (commit 0a28c22) fills 51.8% of the core
+synthesis of runs 16 to 18 (commit 0a28c22) fills 51.8% of the core
 (19,769 um2 of cells and macros, by their LEF outlines). On their placed
 database the check reads 51.7% at the start, with the cells counted by
 their Liberty area, and 55.1% as placed.
 
-The floorplan of the placement of runs 16 and 17 (commit 0a28c22) is shown
+The floorplan of the placement of runs 16 to 18 (commit 0a28c22) is shown
 below, north at the top. H are the history banks by stream, P the projection
 RAMs, X the two-clock column-buffer files and S the tile-state files.
 
@@ -673,7 +675,7 @@ register.
 --------
 
 The following table gives the pin sides and their spans in the placement of
-runs 16 and 17 (commit 0a28c22).
+runs 16 to 18 (commit 0a28c22).
 
 ======  =============================================  =====  ======  ======================
 Side    Ports                                          Pins   Layer   Span (um)
@@ -719,7 +721,7 @@ supply pins are the M7 straps.
 Rows fill the core outside the macro keep-outs, and rows shorter than 14 um
 are removed. TAPCELL_ASAP7_75t_L is placed every 25 um along each row and as
 the end cap of every row (1,576 taps and 982 end caps, 2,558 in all, in the
-placement of runs 16 and 17). Global placement runs at a target density of
+placement of runs 16 to 18). Global placement runs at a target density of
 0.62, timing-driven and routability-driven.
 
 9. Clock structure
@@ -757,7 +759,7 @@ run 12), so that the controller flops stay on the raw clock beside their
 gate. The placer pulls the controllers toward the scan_clk pin on the west
 edge, so they are moved to the middle of the core before the tree is built.
 
-scan_clk enters on the west edge, at y = 15.612 um in runs 16 and 17
+scan_clk enters on the west edge, at y = 15.612 um in runs 16 to 18
 (43.7 um in run 12), about 200 um from the three muxes. Its feed is a
 straight line of two BUFx16f repeaters at equal steps from the pin buffer
 towards the mean position of the muxes, on the trunk rule of section 9.3, so
@@ -811,7 +813,13 @@ one stage delay buffers of its own, one a stage and placed beside it, after
 which it stands on a leaf net like the other sinks. In run 16, which had no
 such step, one history register on a level-4 branch net set the core skew
 to 89.3 ps at SS on the routed database. Run 17, with the step, reads
-52.5 ps on its final database.
+52.5 ps on its final database, and run 18 52.8 ps.
+
+A register clock pin whose routed branch wire gives it more than 58 ps of
+slew at SS gets a repeater beside it in the fix stage on the routed
+database, which drives it and its neighbours on that net alone. In run 18
+one repeater took six rx registers, 25 um from the rest of their leaf, from
+76.3 ps at SS to within the 60 ps clock slew limit at TT.
 
 9.5 SRAM clock pins
 -------------------
@@ -853,7 +861,7 @@ tree below the mux, to the farthest sink   210
 ------------------
 
 The following table gives insertion delay and skew per domain and mode on
-the final database of run 17, with extracted parasitics (the project's
+the final database of run 18, with extracted parasitics (the project's
 clock script, make clock-report). Insertion is the latest arrival at a sink
 from the source pin. Capture gives the same figures as func in the core
 and rx domains, and as shift in the apb domain, which capture clocks with
@@ -863,45 +871,45 @@ scan_clk.
 Domain  Mode     Source    Sinks  Insertion SS    Skew SS    Insertion FF    Skew FF
                                   (ps)            (ps)       (ps)            (ps)
 ======  =======  ========  =====  ==============  =========  ==============  =========
-core    func     core_clk  7,727  355.1           52.5       254.3           55.2
-core    shift    scan_clk  6,056  398.5           52.5       287.7           55.2
-rx      func     rx_clk    3,340  315.0           48.6       218.7           46.7
-rx      shift    scan_clk  3,340  344.8           48.6       250.7           46.7
-apb     func     pclk      631    228.0           18.4       161.2           20.0
-apb     shift    scan_clk  631    294.0           18.4       211.9           20.0
+core    func     core_clk  7,727  355.1           52.8       256.2           57.3
+core    shift    scan_clk  6,056  398.3           52.8       289.3           57.3
+rx      func     rx_clk    3,340  312.2           45.5       211.7           39.5
+rx      shift    scan_clk  3,340  341.8           45.5       243.6           39.5
+apb     func     pclk      631    227.4           17.2       161.1           20.6
+apb     shift    scan_clk  631    293.2           17.2       211.6           20.6
 ======  =======  ========  =====  ==============  =========  ==============  =========
 
-The following table splits the insertion delay of run 17 along the clock
+The following table splits the insertion delay of run 18 along the clock
 path of section 9.6.
 
 ======  =======  ==============  ==============  ==============
 Domain  Mode     Feed SS / FF    Mux and gate    Tree SS / FF
                  (ps)            SS / FF (ps)    (ps)
 ======  =======  ==============  ==============  ==============
-core    func                     40.7 / 25.4     270.0 / 198.0
-core    shift    103.1 / 74.5    25.4 / 15.2     270.0 / 198.0
-rx      func                     39.9 / 24.5     215.9 / 160.9
-rx      shift    103.2 / 74.6    25.6 / 15.3     215.9 / 160.9
+core    func                     40.7 / 25.5     269.8 / 199.7
+core    shift    103.1 / 74.4    25.4 / 15.2     269.8 / 199.7
+rx      func                     39.8 / 24.4     213.0 / 153.8
+rx      shift    103.2 / 74.5    25.6 / 15.3     213.0 / 153.8
 ======  =======  ==============  ==============  ==============
 
 Skew is within 80 ps in every domain, mode and corner, the largest being
-55.2 ps in core at FF (52.5 ps at SS). The registers alone have 39.9 ps of
-skew in core (38.4 ps in shift) and 38.5 ps in rx at SS, and 44.0 ps and
-43.5 ps at FF. At FF every figure is within its limit, with at most
-287.7 ps of insertion (core, shift), 198.0 ps of tree, 74.6 ps of feed and
-25.4 ps of mux and gate. The apb domain meets every limit at both corners.
+57.3 ps in core at FF (52.8 ps at SS). The registers alone have 39.4 ps of
+skew in core (38.5 ps in shift) and 35.4 ps in rx at SS, and 45.9 ps and
+35.1 ps at FF. At FF every figure is within its limit, with at most
+289.3 ps of insertion (core, shift), 199.7 ps of tree, 74.5 ps of feed and
+25.5 ps of mux and gate. The apb domain meets every limit at both corners.
 
-At SS the rx domain meets the insertion limit in every mode, with 315.0 ps
-in func and capture and 344.8 ps in shift. The core domain misses it, with
-355.1 ps in func and capture and 398.5 ps in shift against 350 ps. The tree
-below the mux is 215.9 ps in rx and 270.0 ps in core against 210 ps in every
+At SS the rx domain meets the insertion limit in every mode, with 312.2 ps
+in func and capture and 341.8 ps in shift. The core domain misses it, with
+355.1 ps in func and capture and 398.3 ps in shift against 350 ps. The tree
+below the mux is 213.0 ps in rx and 269.8 ps in core against 210 ps in every
 mode, and the scan_clk feed is 103.1 ps to the core mux and 103.2 ps to the
 rx mux against 80 ps. Mux and gate stay within 60 ps. The clock script
 lists 11 items over their limits, all at SS.
 
 In shift, 1,671 core sinks have no clock arrival at either corner, the first
 of them u_core_path.u_correlator.sum[137]_reg, so the core shift figures
-cover 6,056 of 7,727 sinks. The final database of run 17 has exactly 1,671
+cover 6,056 of 7,727 sinks (run 18, as in run 17). The final database of run 17 has exactly 1,671
 registers below the correlator's clock gate and its 56 copies. The gate's
 test enable is held at 1 in shift, and the timer passes no clock edge
 through an ASAP7 clock gate whose enable is held at 1 by case analysis, so

@@ -10,9 +10,9 @@ APB. The block is one flat level, `rocroi_ffd`, in ASAP7 at a 1.125 GHz core
 clock with 22 SRAM macros, implemented with the project's own Yosys and
 OpenROAD scripts.
 
-![Run 17 by unit, with the clock tree](doc/images/units_run17.png)
+![Run 18 by unit, with the clock tree](doc/images/units_run18.png)
 
-The picture is run 17's routed block after its last repair stage, before
+The picture is run 18's routed block after its last repair stage, before
 fill (`make unit-image` on eco_vt.odb; fill would hide the colours):
 standard cells coloured by unit, the SRAM macros hatched in their unit's
 colour (history banks along the north edge, projection RAMs in its middle,
@@ -21,33 +21,26 @@ edge), the clock tree's cells in black and its routed wires in red. Run
 12's picture is doc/images/units_run12.png, its wires alone
 doc/images/route_run12.png.
 
-The design is **not signed off**. Release 1.0 stays run 13's database: run
-12's routed database (the netlist of design-review row T1) through the
-repair, fix and finish stages, and through the whole sign-off command on
-commit 613faab (`signoff run --record`, runs/signoff.csv), against the RTL
-of commit 467e5d0. Setup and hold are met in every mode and corner there
-(worst +5.6 ps of setup at SS, +7.6 ps of hold at FF), no pin is over the
-slew or capacitance limit, and every item of sign-off clocks passes. Its
-verdict is SIGNOFF FAIL only because the slack row of the pending list had
-nothing left under it, and with the row gone `signoff run --only slack` on
-the same database passes all 63 items: 27 checks pass, among them rtl,
-equiv, crossings, gate simulation, electrical, clocks, routing, DRC, LVS,
-IR drop and power. The own clock script finds the insertion delay over 350
-ps at SS (signoff/pending). runs/13_routed_repair.rst holds that run's
-record. The figures below come from run 13 unless they name another run.
+Run 18 is signed off: `make signoff SIGNOFF_FLAGS=--record` in a clean clone
+of commit ed719f0 ends with **SIGNOFF PASS rocroi_ffd** (28 checks passed;
+frozen, antenna, rebuilt, levels, faults and record not applicable, the last
+because `--record` wrote runs/signoff.csv). Setup and hold are met in every
+mode and corner (worst +1.7 ps of setup at SS, +5.1 ps of hold at FF), no
+pin is over the slew or capacitance limit, and every item of sign-off
+clocks passes (clock slew at most 50.6 ps at TT). The build folder of that
+run was a copy of run 17's, and make took over every stage up to the repair
+on the routed database, whose inputs have the same content in both commits
+(runs 16 to 18 each ran in a clean clone; run 16 built its stages from
+synthesis). A run from an empty build folder takes longer than a working
+session and has not been made for this commit.
 
-The current flow has been through `make signoff` from a clean checkout
-twice, and neither run is signed off. Run 16 (commit 0a28c22) failed on
-setup (-18.4 ps at SS), one slew pin and the clock slew of five controller
-flops. Run 17 (commit b1e38a2) fixed the clock skew (core 52.5 ps at SS,
-run 16: 89.3 ps), the controller clock slew and setup (+2.1 ps in the
-flow's extraction), but its last stage left 173 nets without wires, which
-sign-off LVS and parasitics caught, two pins are over the slew limit, and
-six register clock pins are over the clock slew limit at TT.
-That stage is fixed (commit 3269026) and checked on run 17's fix-stage
-database, where it leaves every wire in place, but no sign-off has run on
-its result. runs/15_placement_and_global_route.rst and
-runs/17_clock_balance.rst hold the records of runs 14 to 17.
+One of the project's own checks misses on run 18, and it is listed: the
+clock script finds the core insertion delay over 350 ps at SS (355.1 ps in
+func, signoff/pending). The others pass, the delayed pulse check with 3.1
+ps to spare on the narrowest core_clk low pulse. runs/18_slew_repair.rst holds the run's record, and
+runs/15_placement_and_global_route.rst and runs/17_clock_balance.rst those of
+runs 14 to 17. The figures below come from run 18 unless they name another
+run.
 
 ## RTL freeze
 
@@ -78,28 +71,28 @@ measured value.
 | Stuck event latency (FIFO pop to port) | 8 core cycles | held by an RTL assertion in every bench run; a 4-cycle window fails it | RTL, core path |
 | Stuck event latency at the ports | none | 14 core cycles from the last ingress word | bench run test=workload |
 | Correlation, four streams | about 1,900 cycles at 8 lanes | 2,610 cycles at 4 lanes on a 30 x 2 grid | bench run test=workload |
-| Instances | measured count at LANES = 4, which replaces the first estimate of about 50,000 | 63,815 placed, 69,091 with the tree and its hold cells, 72,200 routed (taps included, 417,744 fill cells apart; run 12, make count-units); 72,439 in run 13's final database; 64,539 placed in runs 16 and 17 (by unit in the specification, section 7.4) | runs 12, 13, 16 |
-| Setup at SS, all modes | no negative slack | met in every mode and corner: worst +5.6 ps in func and capture at SS, +312.0 ps in shift at SS (run 09: -107.7 ps) | run 13, sign-off slack |
-| Hold at FF, all modes | no negative slack | met in every mode and corner: worst +7.6 ps at FF in func, capture and shift, +15.5 ps in shift at TT (run 12: -15.7 ps in shift) | run 13, sign-off slack |
-| Slew | at most 320 ps | no pin over at any corner: worst 304.3 ps at SS, 291.8 ps at TT, 297.6 ps at FF, at a scan enable pin (run 12: 27 pins over at FF, worst 356 ps) | run 13, sign-off electrical |
-| Utilization | 52% at start | 51.7% at start, 54.3% placed | run 12, make check-floorplan |
-| Outline | 4:1, long edges north and south, fixed since freeze | 392.96 x 99.90 um die | run 12 |
-| SLVT share | at most 28% of instances | 5.1% of the 72,200 routed instances (4.7% placed) | run 12, own count script |
-| Scan chains | at most 700 flops, one domain | 24 chains of 311 to 513 flops, 11,616 flops; the shift simulation passes on the final netlist (6,864 bits compared) | run 12, make scan-shift |
-| Clock pulses per trigger | two, one period apart, no runt | pass on the final netlist without delays; with SDF delays at SS and FF, narrowest core pulse 406.9 ps high and 357.4 ps low against the 355.2 ps runt limit, spacing one period | run 12, make pulse-check, make pulse-delay-check |
-| Four-state reset check | no unknown output after reset | pass on the RTL and on the final netlist | run 12, make xcheck, make xcheck-netlist |
-| Clock skew per domain | 80 ps, every mode, SS and FF | core 73.3 ps, rx 53.3 ps, apb 20.4 ps at SS; 61.6, 55.2 and 17.0 ps at FF. Run 17: core 52.5, rx 48.6, apb 18.4 ps at SS; 55.2, 46.7 and 20.0 ps at FF (run 16: core 89.3 ps at SS) | run 13 and run 17, make clock-report |
-| Clock insertion per domain | 350 ps, every mode, SS and FF | core 381.2 ps in func and 425.6 ps in shift, rx 354.1 and 376.4 ps, apb 197.4 and 260.7 ps at SS; all within 350 ps at FF (core 303.3 ps in shift). Run 17: core 355.1 and 398.5 ps, rx 315.0 and 344.8 ps, apb 228.0 and 294.0 ps at SS; within 350 ps at FF | run 13 and run 17, make clock-report |
-| Insertion split at SS (core, shift) | feed 80, mux and gate 60, tree 210 ps | 100.2, 24.9 and 300.5 ps; the core tree is 216.7 ps at FF. Run 17: 103.1, 25.4 and 270.0 ps; core tree 198.0 ps at FF | run 13 and run 17, make clock-report |
-| Port-register skew, clock slew | sign-off limits | rx port-register skew 10.1 ps at SS (limit 83 ps; run 09: 104 ps); clock slew 59.3 ps at TT (limit 60 ps; run 09: 296 ps); every item of sign-off clocks passes | run 13, sign-off clocks |
-| Routing | no violation | 0 violations in sign-off | run 13, sign-off routing |
-| Power on the workload | none | 126.3 mW at TT on run test=workload | run 13, sign-off power |
-| Static IR drop | 3% per rail | 1.26% (8.8 mV), ideal supplies at the M7 pins | run 13, sign-off ir |
-| DRC, LVS | clean | both pass; DRC ran on 80 of the 400 windows | run 13, sign-off lvs and drc |
-| Equivalence, RTL, crossings, gate simulation | pass | equiv, rtl (against the RTL of commit 467e5d0; 1 of 37,379 compare points rests on 20,000 random cycles), crossings, structure and gatesim (seven runs on the synthesized and the final netlist) pass | run 13, sign-off |
-| Line and branch coverage | 90% | 99.2% and 97.8% | run 13, sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30 and 20 of 20; the 2 survivors are proven equivalent | run 13, sign-off mutants, make formal |
-| Bench run time | under 40 s | 60 s in run 13's sign-off, 50 s in the function group on commit d04c540; 39 to 65 s in earlier runs, depending on the load | sign-off bench |
+| Instances | measured count at LANES = 4, which replaces the first estimate of about 50,000 | 64,539 placed (taps included), 74,170 in the final database with the tree, hold and repair cells (404,316 fill cells apart), 56,124 cells in sign-off size (buffers and ties aside); run 12: 63,815 placed, 72,200 routed (by unit in the specification, section 7.4) | run 18, make count; runs 12 and 16 |
+| Setup at SS, all modes | no negative slack | met in every mode and corner: worst +1.7 ps in func and capture at SS, +264.2 ps in shift at SS, +136.9 ps at TT, +206.8 ps at FF (run 09: -107.7 ps) | run 18, sign-off slack |
+| Hold at FF, all modes | no negative slack | met in every mode and corner: worst +5.1 ps at FF in func, capture and shift, +11.8 ps at TT, +19.2 ps at SS (run 12: -15.7 ps in shift) | run 18, sign-off slack |
+| Slew | at most 320 ps | no pin over at any corner: worst 266.9 ps at SS, 250.6 ps at TT, 257.0 ps at FF; capacitance at most 16.1 fF of 23.0 fF (run 17: 2 pins over, worst 375.6 ps) | run 18, sign-off electrical |
+| Utilization | 52% at start | 51.7% at start, 55.1% placed | run 18, make check-floorplan |
+| Outline | 4:1, long edges north and south, fixed since freeze | 392.96 x 99.90 um die | run 18, sign-off goals |
+| SLVT share | at most 28% of instances | 6.5% of the 74,170 instances of the final database (6.0% placed) | run 18, own count script |
+| Scan chains | at most 700 flops, one domain | 24 chains of 311 to 513 flops, 11,616 flops; the shift simulation passes on the final netlist (6,864 bits compared) | run 18, make scan-shift |
+| Clock pulses per trigger | two, one period apart, no runt | pass on the final netlist without delays; with SDF delays at SS and FF, narrowest core pulse 408.1 ps high and 358.3 ps low against the 355.2 ps runt limit, spacing one period (run 16: 353.3 ps low, a fail) | run 18, make pulse-check, make pulse-delay-check |
+| Four-state reset check | no unknown output after reset | pass on the RTL and on the final netlist | run 18, make xcheck, make xcheck-netlist |
+| Clock skew per domain | 80 ps, every mode, SS and FF | core 52.8 ps, rx 45.5 ps, apb 17.2 ps at SS; 57.3, 39.5 and 20.6 ps at FF (run 16: core 89.3 ps at SS) | run 18, make clock-report |
+| Clock insertion per domain | 350 ps, every mode, SS and FF | core 355.1 ps in func and capture and 398.3 ps in shift (over), rx 312.2 and 341.8 ps, apb 227.4 and 293.2 ps at SS; all within 350 ps at FF (core 289.3 ps in shift); run 13: core 381.2 and 425.6 ps | run 18, make clock-report; signoff/pending |
+| Insertion split at SS (core, shift) | feed 80, mux and gate 60, tree 210 ps | 103.1, 25.4 and 269.8 ps (rx tree 213.0 ps); the core tree is 199.7 ps at FF | run 18, make clock-report |
+| Port-register skew, clock slew | sign-off limits | port-register skew 2.3 ps in rx (limit 83 ps; run 09: 104 ps) and 14.7 ps in core (limit 44 ps) at SS; clock slew at most 50.6 ps at TT (limit 60 ps; run 17: 75.8 ps); every item of sign-off clocks passes | run 18, sign-off clocks |
+| Routing | no violation | 0 violations, 0 opens and 0 shorts in sign-off | run 18, sign-off routing |
+| Power on the workload | none | 126.3 mW at TT on run test=workload | run 18, sign-off power |
+| Static IR drop | 3% per rail | 1.26% on VDD (8.8 mV) and 1.17% on VSS, ideal supplies at the M7 pins | run 18, sign-off ir |
+| DRC, LVS | clean | both pass; DRC ran on 80 of the 400 windows | run 18, sign-off lvs and drc |
+| Equivalence, RTL, crossings, gate simulation | pass | equiv and rtl (every output, register, clock, reset and macro input proved equal, with scan_en at 0), crossings, structure and gatesim (seven runs on the synthesized and the final netlist) pass | run 18, sign-off |
+| Line and branch coverage | 90% | 99.2% and 97.8% | run 18, sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30 and 20 of 20; the 2 survivors are proven equivalent | run 18, sign-off mutants, make formal |
+| Bench run time | under 40 s | 68 s in run 18's sign-off (60 s in run 13's); 39 to 65 s in earlier runs, depending on the load | sign-off bench; signoff/pending |
 
 SRAM timing rests on typical-only Liberty, so every slack that involves an
 SRAM is an estimate.
@@ -114,58 +107,54 @@ sign-off SDCs of the three modes, and the flow from RTL to GDS with one
 script per stage (synthesis, floorplan, global placement, placement, clock
 trees, global route, detailed route, repair on the routed database, a last
 fix stage on the repaired database, threshold swaps without a reroute,
-finish). Run 13 meets setup and hold in
-every mode and corner in sign-off, with rtl, electrical and clocks passing
-and 0 routing violations. Clock skew is within 80 ps in every domain, mode and corner, the
-SRAM clock pins included, and the rx port registers sit in one region over
-the south pins. The own checks pass on run 13's final netlist: scan shift
-simulation, pulse check and four-state reset check; run 12's netlist passed
-the pulse check with SDF delays, and run 12's placement the floorplan,
-placement and count checks, each check seen to reject a spoiled input. The
-minimum-length reset sweep (`make reset-sweep`, 510 points, 592 s) and the
-equivalence proofs of the two surviving mutants (`make formal`) pass. Every
-hand-off view of run 12 passes its load check (`make views`), and each
-timing model, placed in a small top, reads the block's port slack within
-0.40 ps at SS, TT and FF. CI passes from a clean clone.
+finish). Run 18 passes the whole sign-off command (SIGNOFF PASS), with
+setup and hold met in every mode and corner, no pin over the slew,
+capacitance or clock slew limits, 0 routing violations and DRC, LVS, IR
+drop, power, equivalence, rtl, crossings and gate simulation passing. Clock
+skew is within 80 ps in every domain, mode and corner, the SRAM clock pins
+included, and the rx port registers sit in one region over the south pins.
+The own checks pass on run 18 but for the clock script: floorplan,
+placement and count checks, scan shift simulation, pulse check with and
+without delays, and four-state reset check on the RTL and the final
+netlist. Each of them was seen to reject a spoiled input in an earlier run
+(their records are in runs/). On the frozen RTL, the minimum-length reset
+sweep (`make reset-sweep`, 510 points, 592 s) and the equivalence proofs of
+the two surviving mutants (`make formal`) pass. Every hand-off
+view of run 18 passes its load check (`make views`), and each timing model,
+placed in a small top, reads the block's port slack within 0.42 ps at SS,
+TT and FF. CI passes from a clean clone.
 
 Open, each with its figure in signoff/pending: the clock trees' insertion
-delay at SS (core 381.2 ps in func and 425.6 ps in shift, rx 354.1 and 376.4
-ps, against 350 ps; feed and tree over the plan's split, and the core tree
-216.7 ps at FF), and the bench run time (60 s in run 13's first sign-off
-against 40 s). Run 17 brings the core to 355.1 ps in func and 398.5 ps in
-shift and the rx tree within 350 ps in every mode, so the core insertion
-at SS is still open.
+delay at SS (core 355.1 ps in func and capture and 398.3 ps in shift
+against 350 ps; core tree 269.8 ps and rx tree 213.0 ps against the plan's
+210 ps, scan_clk feed 103.1 ps against 80 ps), which the clock script
+(`make clock-report`, 11 items over at SS) fails, and the bench run time
+(68 s in run 18's sign-off against 40 s).
 
-Open beyond the pending list, from the sign-off runs of the current flow
-(runs 16 and 17, records in runs/15_placement_and_global_route.rst and
-runs/17_clock_balance.rst):
+Open beyond the pending list:
 
-- No sign-off of the current flow has passed. The corrected threshold stage
-  (commit 3269026) has not been through finish and sign-off. The next run
-  is `make signoff SIGNOFF_FLAGS=--record` in a clean clone, and it can take
-  run 17's build up to the fix stage, whose inputs are unchanged.
-- Six register clock pins of run 17 are at 75.8 ps of clock slew at TT
-  (limit 60 ps), on a leaf whose split buffer the balance swapped to its
-  slow twin; the balance does not judge slew.
-- Two pins of run 17 are over the slew limit at SS (fanout7785/A at 375.6
-  ps, commit_reg/D of column buffer 1 at 321 ps), both left by the fix
-  stage's reroute.
-- The delayed pulse check fails on run 16's final netlist: the narrowest
-  core_clk low pulse at the latest register is 353.3 ps at SS and 349.2 ps
-  at FF against the runt limit of 355.2 ps (run 12: 357.4 ps, a pass). The
-  tree's rise and fall delays differ, so the low pulse narrows along the
-  tree, and run 16's tree is deeper at its latest register. It has not run
-  on run 17.
-- The record check compares a run's figures with runs/signoff.csv, which
-  holds run 13's. Run 16 failed it (cell area 10,398 against 9,987 um2), so
-  every run of the current flow must be recorded with `--record`.
+- The sign-off run of run 18 started from a copy of run 17's build folder,
+  and make took over the stages up to the repair on the routed database,
+  whose inputs have the same content; run 16 built them from synthesis in
+  its own clean clone. No sign-off has run from an empty build folder on
+  commit ed719f0, since synthesis to sign-off takes longer than a working
+  session. The copied folder lacked synthesis's statistics file, which the
+  floorplan check reads, and it was taken from run 16's build, whose
+  netlist and placement are byte for byte those of run 18
+  (runs/18_slew_repair.rst).
+- The setup margin at SS is thin: +1.7 ps at the worst path, after the
+  threshold stage took back the 24.0 ps that the fix stage's reroute lost.
 
 Known weaknesses: every repair on the routed database ends with a full
 reroute, which moved setup by 5 to 35 ps against the repair's own estimate
-in runs 16 and 17; only the threshold stage, which routes nothing, has no
-such loss. The core_clk pin lies 64.6 um from its controller in runs 16 and
-17, so the controller flops need the fix stage's repeater for their clock
-slew. The clock structure meets skew but not insertion at SS.
+in runs 16 to 18; only the threshold stage, which routes nothing, has no
+such loss. The core_clk pin lies 64.6 um from its controller in runs 16 to
+18, so the controller flops need the fix stage's repeater for their clock
+slew. The resizer judges slew on a routed database by wire load models, so
+the fix stage mends pins over 80% of the limit on the extraction by its own
+splits, repeaters and swaps before its reroute; a pin whose wire the
+reroute lengthens can still come out over, and only a driver-limited one
+is then mended by the threshold stage. The clock structure meets skew but not insertion at SS.
 The hand-built trunks of the plan (scan_clk on an M7 trunk, a core trunk
 under the history banks) are not built: scan_clk is fed by a line of two
 repeaters at computed points, and the trees come from the builder with a
@@ -173,7 +162,8 @@ balancing of their subtrees on placement parasitics, which could not run on
 global routes (runs/11_clock_trees.rst). In shift the timer passes no clock
 through the correlator's gate copies, so 1,671 core sinks are not in the
 clock script's shift figures. The narrowest core_clk low pulse of the
-delayed pulse check is 357.4 ps at SS against its 355.2 ps runt limit. At
+delayed pulse check is 358.3 ps at SS against its 355.2 ps runt limit in
+run 18, and run 16's deeper tree failed it at 353.3 ps. At
 LANES = 4 the specification's worst-case correlation bound fails for grids
 of 8 x 22 to 8 x 24 and 9 x 24, and with the measured overhead of 87 cycles a
 job also for 8 x 17 to 8 x 21, 9 x 19 to 9 x 23, 10 x 22 to 10 x 24 and
@@ -190,9 +180,10 @@ die's windows. The scan shift simulation has no cell delays, so shift
 timing rests on STA in shift mode. The south pin order follows the pin
 placer and is not yet agreed with the aggregator. The repair on the routed
 database sizes cells and adds hold buffers, and a full reroute follows it.
-Its slew repair judges global-route estimates, so nets of many loads are
-split only where the extraction shows them slow. The sign-off setup slack
-read up to 11 ps below the repair's own extracted figure. Each full reroute
+Its slew repair judges wire load models, so nets of many loads are split
+only where the extraction shows them slow. The sign-off setup slack
+read up to 11 ps below the repair's own extracted figure in run 13, and
+equal to it in runs 16 and 18. Each full reroute
 moves the clock wires as well: the core skew at SS grew from 65.1 ps to 73.3
 ps over run 13's two reroutes, and the clock slew at TT is 59.3 ps against
 60 ps. Keeping the clock nets' wires in a reroute gained only 1 ps, since the
@@ -202,27 +193,27 @@ run 16's placement, which two more repair rounds win back.
 
 ## Release 1.0
 
-Release 1.0 is the landing commit of this README, with run 13's database.
-It is not signed off: the sign-off verdict of run 13 is SIGNOFF FAIL on
-the stale slack row, and the clock insertion and bench run time stay
-pending. The views (`make views` on run 12's final
-database, whose ports, outline and pins run 13 keeps) are
-the GDS, the abstract LEF (pins on their edges, M1 to M7 blocked, supplies
-on M7), Liberty of the functional mode at SS, TT and FF and of shift and
-capture at SS and FF, the netlist with and without fill and taps, SPEF at
-SS, TT and FF, and the SDCs of func, shift and capture. The controllers' RTL
+Release 1.0 is the landing commit of this README, with run 18's database.
+Its sign-off is `make signoff SIGNOFF_FLAGS=--record` in a clean clone of
+commit ed719f0, whose flow, RTL, constraints and configuration the release
+commit keeps unchanged (the later commits change documents, the records of
+runs, runs/signoff.csv and the floorplan check's error output): **SIGNOFF
+PASS rocroi_ffd**. The build folder of that run reused run 17's stages up
+to the repair on the routed database (section on status). `signoff run
+--release` has not been run. The pending list of the release is
+signoff/pending: the clock insertion delay at SS and the bench run time,
+both project rows that the sign-off command does not judge. The delayed
+pulse check is listed in the section on status.
+
+The views (`make views` on run 18's final database, in the same clone) are
+the GDS, the abstract LEF (242 signal pins on their edges, M1 to M7 blocked,
+36 VDD and 36 VSS straps on M7), Liberty of the functional mode at SS, TT
+and FF and of shift and capture at SS and FF, the netlist with and without
+fill and taps, SPEF at SS, TT and FF, and the SDCs of func, shift and
+capture. Every view loads in its consuming tool. The controllers' RTL
 (rtl/ffd_clk_ctrl.sv, ffd_clk_mux.sv, ffd_icg.sv, ffd_sync.sv,
 ffd_reset_sync.sv) is part of the hand-over. doc/integration.rst gives the
-abutment, clocks, resets, test sequence, supplies and views. Every view
-loads in its consuming tool.
-The pending list of the release is signoff/pending.
-
-Note that the pin tables and clock figures of doc/integration.rst are now
-those of the current flow (the placement of runs 16 and 17 and run 17's
-final database), which places the pins differently from run 12: the views
-and run 13's database carry run 12's pin positions, and their clock figures
-are those of run 13 in the table above. A release of the current flow needs
-a passing sign-off first (section on status).
+abutment, clocks, resets, test sequence, supplies and views of run 18.
 
 ## Building
 
@@ -289,7 +280,9 @@ correlator's word count change and single-pass timing-driven placement) in
 flow run of 4, and commit 0a28c22 (the placement's density reference) in
 1,589 s at `CI_THREADS=4` beside a flow run of 8 threads and a global route
 of 4, and commit 25dd364 (the clock balance and the threshold stage) in
-1,499 s at `CI_THREADS=4` beside two flow runs of 8 threads. The run of the table took 29.4
+1,499 s at `CI_THREADS=4` beside two flow runs of 8 threads, and commit
+ed719f0 (run 18's flow) in 1,745 s at `CI_THREADS=4` beside run 18's fix
+stage of 8 threads. The run of the table took 29.4
 minutes. The mutant check is the longest path, and the
 flow with its checks ended after 20.6 minutes. Run alone on the same six
 cores, the function group took 18.5 minutes, and most of the difference
