@@ -63,7 +63,9 @@ registers and left the RTL's copy without a partner.
 ## Targets and results
 
 The following table compares each target of the specification with its
-measured value.
+measured value. Run 18's figures come from its sign-off and own checks in a
+clean clone of commit ed719f0 (the bench figures from the same sign-off),
+run 16's from commit 0a28c22 and run 12's from the records in runs/.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
@@ -282,7 +284,9 @@ flow run of 4, and commit 0a28c22 (the placement's density reference) in
 of 4, and commit 25dd364 (the clock balance and the threshold stage) in
 1,499 s at `CI_THREADS=4` beside two flow runs of 8 threads, and commit
 ed719f0 (run 18's flow) in 1,745 s at `CI_THREADS=4` beside run 18's fix
-stage of 8 threads. The run of the table took 29.4
+stage of 8 threads, and commit 5a9cb70 (the floorplan check's error output)
+in 1,007 s (16.8 minutes) at the default eight threads with no other job on
+the machine, within the 20-minute aim. The run of the table took 29.4
 minutes. The mutant check is the longest path, and the
 flow with its checks ended after 20.6 minutes. Run alone on the same six
 cores, the function group took 18.5 minutes, and most of the difference
