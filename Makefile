@@ -2,8 +2,12 @@
 # Makefile : Rocroi-FFD implementation flow
 # ----------------------------------------------------------------------------
 
+# Thread counts are pinned, since a stage repeats exactly only at the same count: THREADS for synthesis,
+# placement and the checks, BACKEND_THREADS (flow/backend.mk) for the clock tree, routing, the repairs
+# and sign-off. Each recipe passes its own count, so a back-end target does not hand its count to the
+# front stages that it needs.
+THREADS     ?= 4
 # Four correlator lanes, the lowest count that the design accepts
-THREADS     ?= 6
 LANES       ?= 4
 DESIGN_JSON ?= design.json
 BUILD_DIR   ?= build/rocroi_ffd
@@ -40,13 +44,13 @@ $(BUILD_DIR)/synth.inputs: FORCE
 	$(call fingerprint,$(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl flow/settings.tcl,LANES=$(LANES))
 
 $(BUILD_DIR)/floorplan.inputs: FORCE
-	$(call fingerprint,$(SETTINGS) flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl,)
+	$(call fingerprint,$(SETTINGS) flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl,THREADS=$(THREADS))
 
 $(BUILD_DIR)/global_place.inputs: FORCE
-	$(call fingerprint,$(SETTINGS) flow/global_place.tcl flow/pins.tcl flow/scan_stitch.tcl,)
+	$(call fingerprint,$(SETTINGS) flow/global_place.tcl flow/pins.tcl flow/scan_stitch.tcl,THREADS=$(THREADS))
 
 $(BUILD_DIR)/place.inputs: FORCE
-	$(call fingerprint,$(SETTINGS) flow/place.tcl flow/report_timing.tcl flow/count_cells.tcl,)
+	$(call fingerprint,$(SETTINGS) flow/place.tcl flow/report_timing.tcl flow/count_cells.tcl,THREADS=$(THREADS))
 
 # ----------------------------------------------------------------------------
 # Stages

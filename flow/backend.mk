@@ -13,7 +13,7 @@ PIN_CPUS        ?=
 PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/asap7
 
 PINNED      := $(if $(PIN_CPUS),taskset -c $(PIN_CPUS))
-BACKEND_RUN  = $(PINNED) nice $(OPENROAD) -exit -no_init -threads $(BACKEND_THREADS)
+BACKEND_RUN  = $(PINNED) env THREADS=$(BACKEND_THREADS) nice $(OPENROAD) -exit -no_init -threads $(BACKEND_THREADS)
 
 # Detailed routing starts only with setup within 15 ps at global route. A pass that is routed only to be
 # measured can lower the floor; an empty value gives the script's floor of 10% of the core period.
@@ -22,8 +22,8 @@ ROUTE_SETUP_FLOOR_PS ?= -15
 export PLACE_ODB
 export ROUTE_SETUP_FLOOR_PS
 
-# The stage scripts read the thread count from the environment.
-$(BUILD_DIR)/cts_tree.odb $(BUILD_DIR)/cts.odb $(BUILD_DIR)/global_route.odb $(BUILD_DIR)/route.odb $(BUILD_DIR)/eco.odb $(BUILD_DIR)/eco_fix.odb $(BUILD_DIR)/eco_vt.odb $(BUILD_DIR)/final.odb: export THREADS = $(BACKEND_THREADS)
+# The stage scripts read the thread count from the environment, which BACKEND_RUN sets for each recipe
+# alone: a target-specific variable would reach the front stages too, as make hands it to prerequisites.
 
 .PHONY: cts route eco eco-fix eco-vt finish clock-report signoff wire-rc wire-rc-cases
 
@@ -39,22 +39,22 @@ finish: $(BUILD_DIR)/final.gds $(BUILD_DIR)/route.png
 # ----------------------------------------------------------------------------
 
 $(BUILD_DIR)/cts.inputs: FORCE
-	$(call fingerprint,$(SETTINGS) flow/cts.tcl flow/clock_balance.tcl,)
+	$(call fingerprint,$(SETTINGS) flow/cts.tcl flow/clock_balance.tcl,BACKEND_THREADS=$(BACKEND_THREADS))
 
 $(BUILD_DIR)/cts_repair.inputs: FORCE
-	$(call fingerprint,$(SETTINGS) flow/open_corners.tcl flow/cts_repair.tcl,)
+	$(call fingerprint,$(SETTINGS) flow/open_corners.tcl flow/cts_repair.tcl,BACKEND_THREADS=$(BACKEND_THREADS))
 
 $(BUILD_DIR)/global_route.inputs: FORCE
-	$(call fingerprint,$(SETTINGS) flow/open_corners.tcl flow/global_route.tcl,$(ROUTE_SETUP_FLOOR_PS))
+	$(call fingerprint,$(SETTINGS) flow/open_corners.tcl flow/global_route.tcl,$(ROUTE_SETUP_FLOOR_PS) BACKEND_THREADS=$(BACKEND_THREADS))
 
 $(BUILD_DIR)/route.inputs: FORCE
-	$(call fingerprint,$(SETTINGS) flow/open_corners.tcl flow/route.tcl,)
+	$(call fingerprint,$(SETTINGS) flow/open_corners.tcl flow/route.tcl,BACKEND_THREADS=$(BACKEND_THREADS))
 
 $(BUILD_DIR)/eco.inputs: FORCE
-	$(call fingerprint,$(SETTINGS) flow/open_corners.tcl flow/eco.tcl constraints/flow_shift_ports.sdc,)
+	$(call fingerprint,$(SETTINGS) flow/open_corners.tcl flow/eco.tcl constraints/flow_shift_ports.sdc,BACKEND_THREADS=$(BACKEND_THREADS))
 
 $(BUILD_DIR)/finish.inputs: FORCE
-	$(call fingerprint,$(SETTINGS) flow/finish.tcl,)
+	$(call fingerprint,$(SETTINGS) flow/finish.tcl,BACKEND_THREADS=$(BACKEND_THREADS))
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -85,7 +85,7 @@ $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb $(BUILD_DIR)/eco.inputs
 	@grep -E "^FIGURE" $(BUILD_DIR)/logs/eco.log
 
 $(BUILD_DIR)/eco_fix.inputs: FORCE
-	$(call fingerprint,$(SETTINGS) flow/open_corners.tcl flow/eco_fix.tcl constraints/flow_shift_ports.sdc,)
+	$(call fingerprint,$(SETTINGS) flow/open_corners.tcl flow/eco_fix.tcl constraints/flow_shift_ports.sdc,BACKEND_THREADS=$(BACKEND_THREADS))
 
 $(BUILD_DIR)/eco_fix.odb: $(BUILD_DIR)/eco.odb $(BUILD_DIR)/eco_fix.inputs
 	$(BACKEND_RUN) -log $(BUILD_DIR)/logs/eco_fix.log flow/eco_fix.tcl > /dev/null
@@ -93,7 +93,7 @@ $(BUILD_DIR)/eco_fix.odb: $(BUILD_DIR)/eco.odb $(BUILD_DIR)/eco_fix.inputs
 
 # Threshold swaps only, on the last extraction; nothing is routed again.
 $(BUILD_DIR)/eco_vt.inputs: FORCE
-	$(call fingerprint,$(SETTINGS) flow/open_corners.tcl flow/eco_vt.tcl constraints/flow_shift_ports.sdc,)
+	$(call fingerprint,$(SETTINGS) flow/open_corners.tcl flow/eco_vt.tcl constraints/flow_shift_ports.sdc,BACKEND_THREADS=$(BACKEND_THREADS))
 
 $(BUILD_DIR)/eco_vt.odb: $(BUILD_DIR)/eco_fix.odb $(BUILD_DIR)/eco_vt.inputs
 	$(BACKEND_RUN) -log $(BUILD_DIR)/logs/eco_vt.log flow/eco_vt.tcl > /dev/null \

@@ -5,7 +5,7 @@
 set design_name  rocroi_ffd
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set build_dir    [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/rocroi_ffd"}]
-set threads      [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 6}]
+set threads      [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 # ----------------------------------------------------------------------------
 # Libraries
