@@ -149,8 +149,21 @@ PULSE_NETLIST ?= $(if $(wildcard $(BUILD_DIR)/final.v),$(BUILD_DIR)/final.v,$(BU
 pulse-check: $(BUILD_DIR)/synth.v
 	tests/pulse/run.sh $(PULSE_NETLIST) $(BUILD_DIR)/pulse
 
-# Both checks must reject their spoiled inputs.
-own-check-cases: $(BUILD_DIR)/synth.v
+# The timer's clock edge through an ASAP7 clock gate under the shift mode's case analysis, at SS and FF,
+# and the same case with the gate's test enable left held, which it must reject.
+.PHONY: icg-shift-case
+icg-shift-case:
+	@mkdir -p $(BUILD_DIR)/cases
+	for corner in SS FF; do \
+	    ICG_CORNER=$$corner nice sta -no_init -exit tests/cases/icg_shift/icg_shift.tcl > $(BUILD_DIR)/cases/icg_shift_$$corner.log 2>&1 \
+	        || { grep -E "^(FIGURE|ICG|Error)" $(BUILD_DIR)/cases/icg_shift_$$corner.log; exit 1; }; \
+	    grep -E "^FIGURE icg_shift|^ICG" $(BUILD_DIR)/cases/icg_shift_$$corner.log; \
+	done
+	! ICG_SHIFT_SPOIL=1 nice sta -no_init -exit tests/cases/icg_shift/icg_shift.tcl > $(BUILD_DIR)/cases/icg_shift_spoiled.log 2>&1
+	@grep "^ICG SHIFT CASE FAILED" $(BUILD_DIR)/cases/icg_shift_spoiled.log
+
+# Both checks must reject their spoiled inputs, and the clock-gate case its own.
+own-check-cases: $(BUILD_DIR)/synth.v icg-shift-case
 	@mkdir -p $(BUILD_DIR)/cases
 	tests/cases/pulse_gate_open.sh $(BUILD_DIR)/synth.v $(BUILD_DIR)/cases/gate_open.v
 	! tests/pulse/run.sh $(BUILD_DIR)/cases/gate_open.v $(BUILD_DIR)/cases/pulse > $(BUILD_DIR)/cases/pulse.log 2>&1

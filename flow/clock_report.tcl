@@ -142,6 +142,15 @@ if {$mode eq "extract"} {
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 
+# OpenSTA passes no rising edge through an ASAP7 clock gate whose test enable is held at 1, as scan_en
+# is in shift (tests/cases/icg_shift). The case analysis is moved off the gates' test enables, so that
+# the registers behind the correlator's gate are clocked through the gate as on silicon and counted.
+# CLOCK_KEEP_SHIFT_CASE=1 keeps the case analysis on the gates, a spoiled input that must fail.
+if {$mode eq "shift" && ![setting CLOCK_KEEP_SHIFT_CASE 0]} {
+    source constraints/shift_gate_enables.tcl
+    free_gate_test_enables scan_en 1
+}
+
 set_timing_derate -early [expr {1.0 - $ocv_derate}] -cell_delay
 set_timing_derate -late  [expr {1.0 + $ocv_derate}] -cell_delay
 set_timing_derate -early [expr {1.0 - $ocv_derate}] -net_delay
@@ -216,10 +225,10 @@ foreach {domain mux_name gate_name sources} $domains {
         }
     }
 
-    # OpenSTA passes no edge through an ICG whose SE is held at 1, as scan_en is in shift, so the registers
-    # behind a unit gate show no clock there. They are counted and left out, and the other modes time them.
+    # Every domain is clocked in every mode, so a sink without a rising clock arrival fails.
+    puts [format "FIGURE clock_sinks_%s_%s_%s %d" $domain $mode $corner [expr {[llength $arrivals] + [llength $unclocked]}]]
     if {[llength $unclocked]} {
-        puts [format "NOTE    %s %s %s: %d sinks without a clock arrival, first %s" $domain $mode $corner \
+        puts [format "FAIL %s %s %s: %d sinks without a clock arrival, first %s" $domain $mode $corner \
             [llength $unclocked] [lindex $unclocked 0]]
     }
     if {[llength $arrivals] == 0} {

@@ -102,6 +102,8 @@ proc split_slow_nets {} {
 foreach inst [$block getInsts] {
     set before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
+source flow/eco_routes.tcl
+eco_routes_snapshot $block
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -159,16 +161,18 @@ foreach inst [$block getInsts] {
 }
 puts "FIGURE eco_changed_instances $changed_insts"
 
-global_route -end_incremental -congestion_report_file $build_dir/congestion_eco.rpt
-
-# Routing only the changed nets stopped the router on a broken connection of an untouched net
-# (checkConnectivity, apb_psel). Every signal wire is therefore taken off and routed again from the
-# updated guides, which costs one full detailed route.
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
+# The repair's own estimate: extracted parasitics on the nets that it left, its estimates on the rest.
+foreach corner {SS FF} {
+    puts [format "FIGURE eco_repaired_setup_wns_%s_ps %.1f" $corner [sta::worst_slack -corner $corner -max]]
+    puts [format "FIGURE eco_repaired_hold_wns_%s_ps %.1f"  $corner [sta::worst_slack -corner $corner -min]]
 }
+
+global_route -end_incremental -congestion_report_file $build_dir/congestion_eco.rpt
+# The guides after the incremental global route, beside the first route's in route.guide.
+write_guides $build_dir/eco.guide
+
+# Only the routes that the repair broke are taken off (flow/eco_routes.tcl); the router keeps the rest.
+eco_routes_take_off $block eco $build_dir/eco_rerouted_nets.tsv
 
 # ----------------------------------------------------------------------------
 # Detailed route
@@ -185,6 +189,10 @@ set drc_report [open $build_dir/eco_drc.rpt r]
 set markers [regexp -all -line {^\s*violation type:} [read $drc_report]]
 close $drc_report
 puts "FIGURE eco_router_violations $markers"
+set lost [eco_routes_unrouted $block eco]
+if {[llength $lost]} {
+    error "eco: [llength $lost] nets without a wire after the detailed route, first [lindex $lost 0]"
+}
 
 # The database is written ahead of the extraction, which drops the router's patches. Written after it,
 # run 08's database showed 35,264 routing markers in sign-off, mostly corner spacing.

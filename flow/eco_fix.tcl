@@ -27,6 +27,8 @@ foreach corner {SS FF} {
 foreach inst [$block getInsts] {
     set before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
+source flow/eco_routes.tcl
+eco_routes_snapshot $block
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -245,14 +247,13 @@ puts "FIGURE eco_fix_changed_instances $changed_insts"
 # Routes
 # ----------------------------------------------------------------------------
 
-# As in the first repair, every signal wire is taken off and routed again from the updated guides.
+# As in the first repair, only the routes that the fixes broke are taken off and routed again.
+foreach corner {SS FF} {
+    puts [format "FIGURE eco_fix_repaired_setup_wns_%s_ps %.1f" $corner [sta::worst_slack -corner $corner -max]]
+    puts [format "FIGURE eco_fix_repaired_hold_wns_%s_ps %.1f"  $corner [sta::worst_slack -corner $corner -min]]
+}
 global_route -end_incremental -congestion_report_file $build_dir/congestion_eco_fix.rpt
-if {$changed_insts > 0} {
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
+if {[eco_routes_take_off $block eco_fix $build_dir/eco_fix_rerouted_nets.tsv] > 0} {
     set stage_start [clock seconds]
     detailed_route \
         -output_drc      $build_dir/eco_fix_drc.rpt \
@@ -264,6 +265,10 @@ if {$changed_insts > 0} {
     set markers [regexp -all -line {^\s*violation type:} [read $drc_report]]
     close $drc_report
     puts "FIGURE eco_fix_router_violations $markers"
+}
+set lost [eco_routes_unrouted $block eco_fix]
+if {[llength $lost]} {
+    error "eco_fix: [llength $lost] nets without a wire after the detailed route, first [lindex $lost 0]"
 }
 write_db $build_dir/eco_fix.odb
 
