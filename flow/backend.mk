@@ -165,6 +165,16 @@ clock-report: $(BUILD_DIR)/final.odb
 	CLOCK_DB=$(BUILD_DIR)/final.odb $(PINNED) nice $(OPENROAD) -exit -no_init flow/clock_report.tcl \
 	    > $(BUILD_DIR)/clock_report.txt; status=$$?; grep -v "^FIGURE" $(BUILD_DIR)/clock_report.txt; exit $$status
 
+# Spoiled input: with shift's case analysis left on the clock gates' test enables, the registers behind
+# them have no clock, and the script must fail on them.
+CLOCK_CASE_DB ?= $(BUILD_DIR)/final.odb
+.PHONY: clock-report-case
+clock-report-case:
+	@mkdir -p $(BUILD_DIR)/cases
+	! CLOCK_KEEP_SHIFT_CASE=1 CLOCK_DB=$(CLOCK_CASE_DB) $(PINNED) nice $(OPENROAD) -exit -no_init flow/clock_report.tcl \
+	    > $(BUILD_DIR)/cases/clock_report_kept_case.txt
+	grep -E "^FAIL .* sinks without a clock arrival" $(BUILD_DIR)/cases/clock_report_kept_case.txt
+
 # The sign-off command, then the project's own checks of the targets that it does not measure. Every
 # check runs even when one before it fails, and the target fails if any did.
 signoff: $(BUILD_DIR)/synth.v $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds

@@ -1,0 +1,70 @@
+.. ----------------------------------------------------------------------------
+.. ci.rst : run times of the continuous-integration checks
+.. ----------------------------------------------------------------------------
+
+===================
+CI run times
+===================
+
+Every landing runs `bash .ci/run` in a clean checkout. The script takes the
+flow through global placement, checks global_place.odb and its netlist, and
+runs the function group of the sign-off command beside the flow. CI aims at
+20 minutes.
+
+1. Parts of one run
+===================
+
+The following table lists the parts with their times in one run from a
+clean clone. That run used `CI_THREADS=6` on six cores while other jobs
+loaded the machine (load average 15 to 22 on 15 cores), and took 29.4
+minutes.
+
+================================== ============================================================ ==============
+Part                               Runs                                                         Time (s)
+================================== ============================================================ ==============
+function                           `signoff run --only lock,design,bench,coverage,mutants`       1,760
+                                   (mutants 1,759 s)
+model                              reference-model tests                                        1
+xcheck, pulse-check,               four-state reset check, pulse check on synth.v, both         1, 15, 26
+own-check-cases                    checks on their spoiled inputs
+synth, floorplan,                  the flow to global_place.odb and its netlist                 126, 32,
+global_place, netlist                                                                           606, 2
+check-place, check-place-cases     unconstrained endpoints, constraint names that match         104, 188
+                                   nothing, illegal macros, unconnected supplies
+check-floorplan,                   utilization, outline, keep-outs, pin sides, macro            53, 169
+check-floorplan-cases              orientation, routing layers, scan chains
+count                              instance count and SLVT share before repair                  4
+scan-shift, scan-shift-cases       scan shift simulation of the global-placement netlist and    366, 368
+                                   of its two spoiled copies
+early                              `signoff run --early` on global_place.odb                    469
+================================== ============================================================ ==============
+
+The mutant check is the longest path, and the flow with its checks ended
+after 20.6 minutes. Run alone on the same six cores, the function group took
+18.5 minutes, and most of the difference comes from the flow and the mutant
+check sharing six cores. The mutant check repeats the bench runs for each
+mutant, so its time follows the bench's run time (44 s for all runs in that
+run, against a budget of 40 s).
+
+2. Later runs
+=============
+
+Each of the following runs was from a clean clone with an empty HOME, and
+passed all 17 parts.
+
+========= ================================================ ============ ==========================================
+Commit    Change                                           Time (s)     Threads and load
+========= ================================================ ============ ==========================================
+3d9024a                                                    1,278        `CI_THREADS=6`, a 12-thread detailed route beside it
+4da802f                                                    1,219        `CI_THREADS=4`, run 12's sign-off beside it
+ee3ae60   correlator word count, single-pass placement      1,857        `CI_THREADS=3`, a repair of 8 threads and a flow of 4
+0a28c22   placement density reference                      1,589        `CI_THREADS=4`, a flow of 8 threads and a global route of 4
+25dd364   clock balance, threshold stage                   1,499        `CI_THREADS=4`, two flow runs of 8 threads
+ed719f0   run 18's flow                                    1,745        `CI_THREADS=4`, run 18's fix stage of 8 threads
+5a9cb70   floorplan check's error output                   1,007        eight threads, no other job
+494e299   release 1.0 documents                            996          the landing's own CI run
+========= ================================================ ============ ==========================================
+
+From commit 7edc7f0 on, the flow parts of CI run at the flow's pinned thread
+counts (four for synthesis and placement), and `CI_THREADS` sets only the
+sign-off command's jobs.
