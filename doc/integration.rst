@@ -413,26 +413,65 @@ database.
 ==================================
 
 The open items of the release, each with its figure, are in the pending
-list (signoff/pending). The following weaknesses are known besides.
+list (signoff/pending). The following weaknesses are known besides, each
+with the run that showed it.
+
+Interface and function
 
 * The south pin order is the pin placer's, not a fixed order agreed with the
   aggregator, and it can change between runs.
 * At LANES = 4 the worst-case correlation bound fails for grids of 8 x 22 to
   8 x 24 and 9 x 24, where a frame can overrun if one stream sends at the
-  full link rate while all four end their frames together.
-* At SS the clock trees of run 12 are over the specification's insertion
-  delay in the rx and core domains, by 2.3 ps in rx and 23.6 ps in core in
-  func mode and by up to 67.4 ps in shift (section 3.2). Skew is within its
-  limit everywhere.
-* In shift, the 1,671 core registers below the correlator's clock gate
-  copies have no clock arrival in the clock report, because the timer
-  passes no clock edge through a clock gate whose enable is held at 1, so
-  their shift insertion and skew are not measured.
+  full link rate while all four end their frames together. With the measured
+  overhead of 87 cycles a job, it also fails for 8 x 17 to 8 x 21, 9 x 19 to
+  9 x 23, 10 x 22 to 10 x 24 and 11 x 24 (design-review finding T1b).
+* An rx reset that discards the last column line of a frame with tag 1 lets
+  that frame take the shift of the first frame after the reset.
+
+Verification
+
+* Two of the 30 mutants survive the bench (the correlator clock-gate enable
+  and a lane-valid term that LANES = 4 never reaches). Each is proven
+  equivalent to the RTL, but the sign-off command still counts them.
+* Every cycle of five crossing transfers is stepped only by the reset sweep
+  (make reset-sweep), outside CI and for one seed, and resets that overlap
+  with different edges are not swept.
+* The scan shift simulation has no cell delays, so shift timing rests on STA
+  in shift mode.
+* Sign-off does not time the shift paths of the 1,671 registers below the
+  correlator's clock gates, because the timer passes no rising edge through
+  a gate whose test enable is held at 1 (specification, section 2.3). The
+  project's shift timing check stands in for it.
+* In the sign-off runs so far, DRC ran on 80 of the die's 400 windows.
+
+Timing and clocks
+
+* The core insertion delay at SS is over 350 ps (pending list). The
+  hand-built trunks of the plan are not part of the release flow.
+* The core_clk pin lies about 65 um from its controller, so the controller
+  flops need the fix stage's repeater for their clock slew (runs 16 to 18).
+* The narrowest core_clk low pulse of the delayed pulse check has a few ps to
+  spare at SS (358.3 ps against the 355.2 ps runt limit in run 18), and run
+  16's deeper tree failed it at 353.3 ps.
 * The timing models carry no on-chip variation, and their output hold is
   optimistic, by up to 34.2 ps in the SS models of run 18 (section 8).
 * The SDCs source the sign-off tool's clock-arrival helper, so they load
   only where that helper is installed.
-* In the sign-off runs so far, DRC ran on 80 of the die's 400 windows.
-* Two of the 30 mutants survive the bench (the correlator clock-gate enable
-  and a lane-valid term that LANES = 4 never reaches). Each is proven
-  equivalent to the RTL, but the sign-off command still counts them.
+
+Repair on the routed database
+
+* The resizer judges slew on a routed database by wire load models, so the
+  fix stage mends pins over 80% of the limit on the extraction by its own
+  splits, repeaters and swaps before its reroute. A pin whose wire the
+  reroute lengthens can still come out over, and only a driver-limited one
+  is then mended by the threshold stage.
+* Up to run 18 every repair on the routed database ended with a full
+  reroute, which moved setup by 5 to 35 ps against the repair's own estimate
+  and moved the clock wires too (core skew at SS from 65.1 to 73.3 ps over
+  run 13's two reroutes). Keeping the clock nets' wires then gained only
+  1 ps, since the router moved them anyway.
+* The sign-off setup slack read up to 11 ps below the repair's own extracted
+  figure in run 13, and equal to it in runs 16 and 18.
+* At global route, the legalizer's moves after the first repair and the
+  incremental reroute cost about 150 ps of setup on run 16's placement,
+  which two more repair rounds win back.
