@@ -19,8 +19,13 @@ BACKEND_RUN  = $(PINNED) env THREADS=$(BACKEND_THREADS) nice $(OPENROAD) -exit -
 # measured can lower the floor; an empty value gives the script's floor of 10% of the core period.
 ROUTE_SETUP_FLOOR_PS ?= -15
 
+# The repairs on the routed database route again only the nets that they changed; ECO_REROUTE=all
+# takes off every signal wire, as up to run 18.
+ECO_REROUTE ?= changed
+
 export PLACE_ODB
 export ROUTE_SETUP_FLOOR_PS
+export ECO_REROUTE
 
 # The stage scripts read the thread count from the environment, which BACKEND_RUN sets for each recipe
 # alone: a target-specific variable would reach the front stages too, as make hands it to prerequisites.
@@ -51,7 +56,7 @@ $(BUILD_DIR)/route.inputs: FORCE
 	$(call fingerprint,$(SETTINGS) flow/open_corners.tcl flow/route.tcl,BACKEND_THREADS=$(BACKEND_THREADS))
 
 $(BUILD_DIR)/eco.inputs: FORCE
-	$(call fingerprint,$(SETTINGS) flow/open_corners.tcl flow/eco.tcl flow/eco_routes.tcl constraints/flow_shift_ports.sdc,BACKEND_THREADS=$(BACKEND_THREADS))
+	$(call fingerprint,$(SETTINGS) flow/open_corners.tcl flow/eco.tcl flow/eco_routes.tcl flow/extract.tcl constraints/flow_shift_ports.sdc,BACKEND_THREADS=$(BACKEND_THREADS) ECO_REROUTE=$(ECO_REROUTE))
 
 $(BUILD_DIR)/finish.inputs: FORCE
 	$(call fingerprint,$(SETTINGS) flow/finish.tcl,BACKEND_THREADS=$(BACKEND_THREADS))
@@ -85,7 +90,7 @@ $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb $(BUILD_DIR)/eco.inputs
 	@grep -E "^FIGURE" $(BUILD_DIR)/logs/eco.log
 
 $(BUILD_DIR)/eco_fix.inputs: FORCE
-	$(call fingerprint,$(SETTINGS) flow/open_corners.tcl flow/eco_fix.tcl flow/eco_routes.tcl constraints/flow_shift_ports.sdc,BACKEND_THREADS=$(BACKEND_THREADS))
+	$(call fingerprint,$(SETTINGS) flow/open_corners.tcl flow/eco_fix.tcl flow/eco_routes.tcl constraints/flow_shift_ports.sdc,BACKEND_THREADS=$(BACKEND_THREADS) ECO_REROUTE=$(ECO_REROUTE))
 
 $(BUILD_DIR)/eco_fix.odb: $(BUILD_DIR)/eco.odb $(BUILD_DIR)/eco_fix.inputs
 	$(BACKEND_RUN) -log $(BUILD_DIR)/logs/eco_fix.log flow/eco_fix.tcl > /dev/null

@@ -15,9 +15,15 @@ set_global_routing_layer_adjustment M4-M7 0.20
 # Extracted timing
 # ----------------------------------------------------------------------------
 
-# The timer reads extracted parasitics only from SPEF, so the extraction goes out and back in.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco_before.spef
+# The extraction drops the detailed router's patches from the wires in memory, and the routes that
+# this stage keeps must stay whole, so it runs in a session of its own.
+set ::env(EXTRACT_DB)   $checkpoint
+set ::env(EXTRACT_SPEF) $build_dir/eco_before.spef
+file delete $build_dir/eco_before.spef
+if {[catch {exec openroad -exit -no_init -threads $threads -log $build_dir/logs/eco_extract.log flow/extract.tcl 2>@1} message]
+        || ![file exists $build_dir/eco_before.spef]} {
+    error "eco: the extraction of $checkpoint failed: $message"
+}
 read_spef $build_dir/eco_before.spef
 
 # The shift budgets take their reference pin from the clock arrivals when they are read, so they are
@@ -173,6 +179,7 @@ write_guides $build_dir/eco.guide
 
 # Only the routes that the repair broke are taken off (flow/eco_routes.tcl); the router keeps the rest.
 eco_routes_take_off $block eco $build_dir/eco_rerouted_nets.tsv
+write_db $build_dir/eco_unrouted.odb
 
 # ----------------------------------------------------------------------------
 # Detailed route

@@ -254,6 +254,7 @@ foreach corner {SS FF} {
 }
 global_route -end_incremental -congestion_report_file $build_dir/congestion_eco_fix.rpt
 if {[eco_routes_take_off $block eco_fix $build_dir/eco_fix_rerouted_nets.tsv] > 0} {
+    write_db $build_dir/eco_fix_unrouted.odb
     set stage_start [clock seconds]
     detailed_route \
         -output_drc      $build_dir/eco_fix_drc.rpt \

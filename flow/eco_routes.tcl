@@ -45,9 +45,13 @@ proc eco_routes_snapshot {block} {
 }
 
 # Takes off the wires of the nets that need a new route, writes them with their reason to a file, and
-# returns their count. Nets without a wire that have two pins or more are counted too.
+# returns their count. Nets without a wire that have two pins or more are counted too. The kept nets
+# lose their guides, since the detailed router routes every net that has guides again, wires or not.
+# ECO_REROUTE=all takes off every signal wire instead and keeps all guides, as the repairs did up to
+# run 18.
 proc eco_routes_take_off {block stage list_file} {
     global eco_inst_before eco_net_before
+    set take_all [expr {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "all"}]
     set changed_insts {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -88,8 +92,14 @@ proc eco_routes_take_off {block stage list_file} {
                 && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
             set reason "no wire"
         }
+        if {$reason eq "" && $take_all && [$net getWire] ne "NULL"} {
+            set reason "all wires"
+        }
         if {$reason eq ""} {
             incr kept
+            if {[$net getWire] ne "NULL"} {
+                $net clearGuides
+            }
         } else {
             lappend reasons [list $name $reason]
             if {[$net getWire] ne "NULL"} {
