@@ -185,12 +185,7 @@ write_db $build_dir/eco_unrouted.odb
 # Detailed route
 # ----------------------------------------------------------------------------
 
-set stage_start [clock seconds]
-detailed_route \
-    -output_drc      $build_dir/eco_drc.rpt \
-    -droute_end_iter 64 \
-    -verbose         1
-puts "FIGURE eco_detailed_route_s [expr {[clock seconds] - $stage_start}]"
+eco_routes_detailed_route $block eco $build_dir/eco_rerouted_nets.tsv
 
 set drc_report [open $build_dir/eco_drc.rpt r]
 set markers [regexp -all -line {^\s*violation type:} [read $drc_report]]

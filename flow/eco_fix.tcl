@@ -255,12 +255,7 @@ foreach corner {SS FF} {
 global_route -end_incremental -congestion_report_file $build_dir/congestion_eco_fix.rpt
 if {[eco_routes_take_off $block eco_fix $build_dir/eco_fix_rerouted_nets.tsv] > 0} {
     write_db $build_dir/eco_fix_unrouted.odb
-    set stage_start [clock seconds]
-    detailed_route \
-        -output_drc      $build_dir/eco_fix_drc.rpt \
-        -droute_end_iter 64 \
-        -verbose         1
-    puts "FIGURE eco_fix_detailed_route_s [expr {[clock seconds] - $stage_start}]"
+    eco_routes_detailed_route $block eco_fix $build_dir/eco_fix_rerouted_nets.tsv
 
     set drc_report [open $build_dir/eco_fix_drc.rpt r]
     set markers [regexp -all -line {^\s*violation type:} [read $drc_report]]

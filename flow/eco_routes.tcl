@@ -45,10 +45,9 @@ proc eco_routes_snapshot {block} {
 }
 
 # Takes off the wires of the nets that need a new route, writes them with their reason to a file, and
-# returns their count. Nets without a wire that have two pins or more are counted too. The kept nets
-# lose their guides, since the detailed router routes every net that has guides again, wires or not.
-# ECO_REROUTE=all takes off every signal wire instead and keeps all guides, as the repairs did up to
-# run 18.
+# returns their count. Nets without a wire that have two pins or more are counted too. Every net keeps
+# its guides: a kept net that the router rips up in its repair passes needs them. ECO_REROUTE=all takes
+# off every signal wire instead, as the repairs did up to run 18.
 proc eco_routes_take_off {block stage list_file} {
     global eco_inst_before eco_net_before
     set take_all [expr {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "all"}]
@@ -97,9 +96,6 @@ proc eco_routes_take_off {block stage list_file} {
         }
         if {$reason eq ""} {
             incr kept
-            if {[$net getWire] ne "NULL"} {
-                $net clearGuides
-            }
         } else {
             lappend reasons [list $name $reason]
             if {[$net getWire] ne "NULL"} {
@@ -140,4 +136,51 @@ proc eco_routes_unrouted {block stage} {
     }
     puts "FIGURE ${stage}_nets_without_wire [llength $lost]"
     return $lost
+}
+
+# Detailed route of the nets taken off. The router can stop on a kept net whose pin has lost its access
+# point to a new neighbour (DRT-1231); that net's wire is then taken off too and the route run again.
+proc eco_routes_detailed_route {block stage list_file} {
+    global build_dir
+    for {set attempt 1} {$attempt <= 3} {incr attempt} {
+        set start [clock seconds]
+        set failed [catch {detailed_route \
+            -output_drc      $build_dir/${stage}_drc.rpt \
+            -droute_end_iter 64 \
+            -verbose         1} message]
+        puts "FIGURE ${stage}_detailed_route_s [expr {[clock seconds] - $start}]"
+        if {!$failed} {
+            puts "FIGURE ${stage}_detailed_route_attempts $attempt"
+            return
+        }
+        set text $message
+        if {[file exists $build_dir/logs/$stage.log]} {
+            set log [open $build_dir/logs/$stage.log r]
+            append text "\n" [read $log]
+            close $log
+        }
+        set nets {}
+        foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+            set slash [string last / $pin]
+            set inst  [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+            if {$inst eq "NULL"} continue
+            set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+            dict set nets [[$iterm getNet] getName] $pin
+        }
+        if {[dict size $nets] == 0} {
+            error "$stage: detailed route failed: $message"
+        }
+        set file [open $list_file a]
+        dict for {name pin} $nets {
+            set net [$block findNet $name]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            puts $file "$name\tDRT-1231 at $pin, attempt $attempt"
+            puts "NOTE $stage: route of $name taken off after DRT-1231 at $pin"
+        }
+        close $file
+    }
+    error "$stage: detailed route failed after [expr {$attempt - 1}] attempts"
 }
