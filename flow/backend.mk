@@ -39,7 +39,7 @@ finish: $(BUILD_DIR)/final.gds $(BUILD_DIR)/route.png
 # ----------------------------------------------------------------------------
 
 $(BUILD_DIR)/cts.inputs: FORCE
-	$(call fingerprint,$(SETTINGS) flow/cts.tcl flow/clock_balance.tcl,BACKEND_THREADS=$(BACKEND_THREADS))
+	$(call fingerprint,$(SETTINGS) flow/cts.tcl flow/clock_trunks.tcl flow/clock_balance.tcl,BACKEND_THREADS=$(BACKEND_THREADS))
 
 $(BUILD_DIR)/cts_repair.inputs: FORCE
 	$(call fingerprint,$(SETTINGS) flow/open_corners.tcl flow/cts_repair.tcl,BACKEND_THREADS=$(BACKEND_THREADS))

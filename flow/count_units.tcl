@@ -116,7 +116,7 @@ set class_rules {
     fill        {master {FILLER* DECAP*}}
     taps        {master {TAPCELL*}      name {TAP_* PHY_EDGE_*}}
     clock_tree  {name {clkbuf* clkload* delaybuf* clock_balance* clock_split* macro_clock_buffer*
-                       *_pin_buffer* *_root* scan_clk_feed* raw_clock_repeater* clock_leaf_repeater*}}
+                       *_pin_buffer* *_root* scan_clk_feed* core_clk_trunk* core_clk_tap* raw_clock_repeater* clock_leaf_repeater*}}
     hold        {master {HB*}           name {hold*}}
     repair      {name {place* rebuffer* split* slew_split* fanout* wire* input* output* load_slew* clone* max_length*}}
     anonymous   {name {_[0-9]*}}

@@ -20,8 +20,6 @@ set balance_levels [cts_setting CTS_BALANCE_LEVELS 1]
 set cluster_size   [cts_setting CTS_CLUSTER_SIZE 32]
 set cluster_um     [cts_setting CTS_CLUSTER_DIAMETER 30]
 set buffer_um      [cts_setting CTS_BUFFER_DISTANCE 60]
-set strip_feeds    [cts_setting CTS_STRIP_FEEDS 1]
-set feed_repeaters [cts_setting CTS_FEED_REPEATERS 2]
 
 # ----------------------------------------------------------------------------
 # Views at both corners
@@ -178,8 +176,8 @@ if {$gate_clones} {
 }
 
 # The builder roots each tree at its sinks' centre, which the mux reached over up to 60 um of wire. A
-# root buffer beside each mux drives that wire.
-foreach mux_name {u_core_ctrl.u_mux.u_cell u_rx_ctrl.u_mux.u_cell u_apb_mux.u_cell} {
+# root buffer beside each mux drives that wire. The core mux drives its east and west trunks instead.
+foreach mux_name {u_rx_ctrl.u_mux.u_cell u_apb_mux.u_cell} {
     set mux [$block findInst $mux_name]
     lassign [$mux getLocation] x y
     insert_buffer -buffer_cell BUFx24_ASAP7_75t_$clock_vt -net [get_nets -of_objects [get_pins $mux_name/Y]] \
@@ -220,6 +218,12 @@ foreach inst [$block getInsts] {
 puts "FIGURE sram_clock_pins_moved [llength $macro_clock_pins]"
 
 # ----------------------------------------------------------------------------
+# Trunks
+# ----------------------------------------------------------------------------
+
+source flow/clock_trunks.tcl
+
+# ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
 
@@ -235,6 +239,7 @@ set cts_args [list \
     -sink_clustering_max_diameter $cluster_um \
     -distance_between_buffers     $buffer_um \
     -apply_ndr                    none \
+    -clk_nets                     [join $clock_tree_nets] \
     -repair_clock_nets]
 if {$balance_levels} {
     lappend cts_args -balance_levels
@@ -246,6 +251,9 @@ if {$balance_levels} {
 lappend cts_args -clustering_unbalance_ratio [cts_setting CTS_UNBALANCE_RATIO 0.85]
 lappend cts_args {*}[cts_setting CTS_EXTRA {}]
 clock_tree_synthesis {*}$cts_args
+foreach inst $tree_roots {
+    $inst setPlacementStatus PLACED
+}
 puts "FIGURE cts_build_s [expr {[clock seconds] - $cts_start}]"
 
 # ----------------------------------------------------------------------------
@@ -317,85 +325,6 @@ if {$split_buffers} {
 }
 
 # ----------------------------------------------------------------------------
-# Feeds above the muxes
-# ----------------------------------------------------------------------------
-
-# The builder also buffers the nets from the pin buffers to the controllers, which hold only a root gate,
-# a mux input and a few controller flops beside them, and delays those flops by a chain of eight buffers
-# to the depth of the tree. The controller flops belong on the raw clock beside the gate, and the other
-# buffers add stages to every sink, so all of them are taken out again.
-proc pin_net {port} {
-    set block [ord::get_db_block]
-    foreach sink [[[$block findBTerm $port] getNet] getITerms] {
-        if {[$sink isInputSignal]} {
-            return [[[$sink getInst] findITerm Y] getNet]
-        }
-    }
-    error "no pin buffer on $port"
-}
-
-proc feed_buffers {net} {
-    set found {}
-    foreach sink [$net getITerms] {
-        if {[$sink isOutputSignal]} continue
-        set inst [$sink getInst]
-        if {![string match BUF* [[$inst getMaster] getName]]} continue
-        lappend found [$inst getName]
-        lappend found {*}[feed_buffers [[$inst findITerm Y] getNet]]
-    }
-    return $found
-}
-
-if {$strip_feeds} {
-    set stripped {}
-    foreach port {core_clk rx_clk pclk scan_clk} {
-        lappend stripped {*}[feed_buffers [pin_net $port]]
-    }
-    if {[llength $stripped]} {
-        remove_buffers {*}$stripped
-    }
-    puts "FIGURE feed_buffers_removed [llength $stripped]"
-}
-
-# scan_clk enters on the west edge, about 200 um from the three muxes in the middle. Its feed is a
-# straight line of repeaters at equal steps on the trunk rule, so that its delay does not depend on the
-# builder.
-set scan_net  [pin_net scan_clk]
-set mux_x 0
-set mux_y 0
-set mux_count 0
-foreach sink [$scan_net getITerms] {
-    if {[$sink isOutputSignal]} continue
-    lassign [[$sink getInst] getLocation] x y
-    set mux_x [expr {$mux_x + $x}]
-    set mux_y [expr {$mux_y + $y}]
-    incr mux_count
-}
-set mux_x [expr {$mux_x / double($mux_count) / $dbu}]
-set mux_y [expr {$mux_y / double($mux_count) / $dbu}]
-lassign [[[$scan_net getFirstOutput] getInst] getLocation] start_x start_y
-set start_x [expr {$start_x / double($dbu)}]
-set start_y [expr {$start_y / double($dbu)}]
-set feed_net $scan_net
-for {set step 1} {$step <= $feed_repeaters} {incr step} {
-    set fraction [expr {double($step) / ($feed_repeaters + 1)}]
-    set x [expr {$start_x + $fraction * ($mux_x - $start_x)}]
-    set y [expr {$start_y + $fraction * ($mux_y - $start_y)}]
-    set loads {}
-    foreach sink [$feed_net getITerms] {
-        if {![$sink isOutputSignal]} {
-            lappend loads [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]]
-            set last_load $sink
-        }
-    }
-    estimate_parasitics -placement
-    insert_buffer -buffer_cell $root_buffer -load_pins $loads -location [list $x $y] \
-        -buffer_name scan_clk_feed_$step -net_name scan_clk_feed_${step}_net
-    set feed_net [$last_load getNet]
-    puts [format "NOTE scan_clk feed repeater %d at (%.1f, %.1f)" $step $x $y]
-}
-
-# ----------------------------------------------------------------------------
 # SRAM clock pins onto the register tree
 # ----------------------------------------------------------------------------
 
@@ -426,18 +355,7 @@ foreach entry $macro_clock_pins {
 # Trunk rule
 # ----------------------------------------------------------------------------
 
-# Nets of the tree that drive only other clock cells carry the trunks: double spacing there. Wires of
-# double width on M5 gave 18 of run 04's 28 router violations (Rect Only), so the width stays single.
-set widths   {}
-set spacings {}
-foreach layer_name {M4 M5 M6 M7} {
-    set layer [$tech findLayer $layer_name]
-    lappend widths   $layer_name [expr {1.0 * [$layer getWidth] / $dbu}]
-    lappend spacings $layer_name [expr {2.0 * [$layer getSpacing] / $dbu}]
-}
-create_ndr -name clock_trunk -width $widths -spacing $spacings
-set trunk_rule [$block findNonDefaultRule clock_trunk]
-
+# Nets of the tree that drive only other clock cells take the trunks' rule as well.
 set trunk_nets 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
@@ -449,7 +367,7 @@ foreach net [$block getNets] {
             break
         }
     }
-    if {!$leaf} {
+    if {!$leaf && [$net getNonDefaultRule] eq "NULL"} {
         $net setNonDefaultRule $trunk_rule
         incr trunk_nets
     }
@@ -484,11 +402,28 @@ proc upper_net {net} {
     return [expr {$upper eq "NULL" ? $net : $upper}]
 }
 
+# The slice trees under the core taps are shallower than a tree of the whole domain, and a history
+# bank fed two levels above its leaf was clocked after every register of its slice in a trial. Macros
+# under a tap are fed one level higher.
+proc under_tap {net} {
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            return 0
+        }
+        if {[string match core_clk_tap* [[$driver getInst] getName]]} {
+            return 1
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+}
+
 set pin_feeds {}
 foreach entry $macro_clock_pins {
     set iterm [lindex $entry 0]
     set feed  [$iterm getNet]
-    for {set level 0} {$level < $macro_feed_levels} {incr level} {
+    set levels [expr {$macro_feed_levels + [under_tap $feed]}]
+    for {set level 0} {$level < $levels} {incr level} {
         set feed [upper_net $feed]
     }
     $iterm disconnect
