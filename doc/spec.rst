@@ -753,17 +753,18 @@ A BUFx16f buffer stands inside the core at each of the four clock pins, so
 that the port's driver does not see the long wire to the controllers. The
 controllers' root gates (ICGx2), their muxes and the APB mux (AO22x2) are
 SLVT cells, which take over 100 ps off gate and mux at SS compared with the
-RVT cells of the wrappers. The tree builder also buffers the nets from the pin
-buffers to the controllers. Those buffers are removed after the build (19 in
-run 12), so that the controller flops stay on the raw clock beside their
-gate. The placer pulls the controllers toward the scan_clk pin on the west
-edge, so they are moved to the middle of the core before the tree is built.
+RVT cells of the wrappers. The tree builder is given only the nets below the
+muxes (section 9.3), so the nets from the pin buffers to the controllers keep
+no buffer and the controller flops stay on the raw clock beside their gate.
+The placer pulls the controllers toward the scan_clk pin on the west edge, so
+they are moved to the middle of the core before the tree is built.
 
-scan_clk enters on the west edge, at y = 15.612 um in runs 16 to 18
-(43.7 um in run 12), about 200 um from the three muxes. Its feed is a
-straight line of two BUFx16f repeaters at equal steps from the pin buffer
-towards the mean position of the muxes, on the trunk rule of section 9.3, so
-that its delay does not depend on the tree builder.
+scan_clk enters on the west edge level with the controllers, at the core's
+middle height (y = 49.02 um in run 20b, 15.612 um in runs 16 to 19), 196 um from the
+three muxes. Its feed runs along that row from the pin buffer to the muxes,
+cut by repeaters into equal steps of at most 100 um (one repeater), on the
+trunk rule of section 9.3. The pin buffer and the repeaters are BUFx12f,
+which gave a faster feed than BUFx16f or BUFx24 on run 19's placement.
 
 9.3 Tree
 --------
@@ -773,9 +774,21 @@ copied once for each group of up to 32 of its registers, and each copy
 stands at its group, one level above the leaves. A single gate far from the
 mux would start its branch late, and the builder then delays the whole
 domain to match. The copies share the gate's enable, which comes from a
-register and has a whole cycle to reach them. A BUFx24 root
-buffer beside each mux drives the wire, up to 60 um long, to the root that
-the builder places at its sinks' centre.
+register and has a whole cycle to reach them. In the rx and apb domains a
+BUFx24 root buffer beside the mux drives the wire, up to 60 um long, to the
+root that the builder places at its sinks' centre.
+
+The core domain is fed by two trunks that run east and west from drivers
+beside controller A's mux along the strip under the history banks, with a
+BUFx16f at equal steps of at most 100 um up to the farthest tap. The core
+registers are cut into six slices of 65 um across the core. Each slice has
+one tap for its registers and one for its gate copies, a BUFx16f on the
+trunk at the mean x of its sinks, and the builder grows a tree from each
+tap. On a tap shared by gates and registers the builder would put the
+registers behind a buffer of its own, one stage more for the whole slice.
+The builder is given the tap nets, the gate copies' nets and the rx and apb
+roots only, and their drivers are held in place while it runs, because it
+moves the driver of each net that it is given to the middle of its sinks.
 
 The trees are built of SLVT buffers (BUFx4, BUFx8, BUFx12 and BUFx16f, with
 a BUFx16f at the root), which are about a quarter faster per stage at SS
@@ -788,8 +801,11 @@ cluster widths is therefore cut into strips of 30 um, and every strip except
 the driver's own gets a copy of the leaf driver on the leaf's parent net, so
 that it stays at the leaf's depth (5 leaves and 9 buffers in run 12).
 
-Clock nets route on M4 to M7. Nets of the tree that drive only clock cells
-carry the trunks and get double spacing at single width (175 nets in run 12).
+Nets of the tree that drive only clock cells, the trunks among them, route on
+M5 to M7 with double spacing at single width. ASAP7's width tables hold no
+double width on M4 to M7 (0.024 then 0.120 um on M4 and M5, 0.032 then
+0.160 um on M6 and M7), and wires of double width on M5 gave 18 of run 04's
+28 router violations.
 
 9.4 Balancing
 -------------
@@ -827,9 +843,11 @@ one repeater took six rx registers, 25 um from the rest of their leaf, from
 The tree builder would put the 28 SRAM clock pins on a tree of their own,
 clocked well ahead of their registers. They are taken off before the build,
 and afterwards each gets a BUFx4 buffer of its own beside the pin, fed from
-the tree net two levels above the leaf nearest the pin. The buffer is needed
-because an SRAM clock pin takes 25 fF, which slowed the other branches of a
-tree net by up to 90 ps when hung on it directly.
+the tree net two levels above the leaf nearest the pin, or three levels
+under a core tap, whose trees are shallower. The buffer is needed because an
+SRAM clock pin takes 25 fF, which slowed the other branches of a tree net by
+up to 90 ps when hung on it directly. The buffer and its pin take about
+85 ps at SS.
 
 Every SRAM input needs 50 ps of hold at every corner. The SRAM clock pins
 lead their registers by 30 ps, inside the domain's skew window, which adds

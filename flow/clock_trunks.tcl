@@ -6,6 +6,7 @@
 # It leaves in clock_tree_nets the nets that the tree builder is to build: the core taps and the rx and
 # apb roots. Nothing above them is handed to the builder, which would buffer the trunks again.
 
+set feed_buffer    [cts_setting CTS_FEED_BUFFER BUFx12f]_ASAP7_75t_$clock_vt
 set trunk_buffer   [cts_setting CTS_TRUNK_BUFFER BUFx16f]_ASAP7_75t_$clock_vt
 set tap_buffer     BUFx16f_ASAP7_75t_$clock_vt
 set feed_step_um   [cts_setting CTS_FEED_STEP 100]
@@ -57,12 +58,15 @@ set trunk_segments {}
 # ----------------------------------------------------------------------------
 
 # The feed runs from the pin buffer along the pin's row to the muxes' column and up to them, cut by
-# repeaters into equal steps of at most feed_step_um.
+# repeaters into equal steps of at most feed_step_um. Its stages are BUFx12f: on run 19's placement
+# the feed read 112.4 ps at SS with them, 118.5 ps with BUFx16f and 131.5 ps with BUFx24, whose larger
+# stages cost more delay than their drive saves on 76 um of wire.
 foreach iterm [[[$block findBTerm scan_clk] getNet] getITerms] {
     if {[$iterm isInputSignal]} {
         set scan_buffer [$iterm getInst]
     }
 }
+$scan_buffer swapMaster [[ord::get_db] findMaster $feed_buffer]
 set scan_net  [[$scan_buffer findITerm Y] getNet]
 set mux_loads   {}
 set mux_x 0.0
@@ -94,7 +98,7 @@ for {set stage 1} {$stage < $feed_steps} {incr stage} {
         set x $mux_x
         set y [expr {$start_y + ($mux_y > $start_y ? 1 : -1) * ($along - $run_x)}]
     }
-    set feed_net [trunk_stage $trunk_buffer scan_clk_feed_$stage $feed_net $x $y]
+    set feed_net [trunk_stage $feed_buffer scan_clk_feed_$stage $feed_net $x $y]
     puts [format "NOTE scan_clk feed stage %d at (%.1f, %.1f)" $stage $x $y]
 }
 move_loads $mux_loads $feed_net

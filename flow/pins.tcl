@@ -58,6 +58,8 @@ foreach bterm [$block getBTerms] {
         lappend south_ports $name
     } elseif {[regexp {^(evt_|apb_|core_clk$|core_rst_n$|pclk$|presetn$)} $name]} {
         lappend north_ports $name
+    } elseif {$name eq "scan_clk"} {
+        continue
     } elseif {[regexp {^(scan_|test_)} $name]} {
         lappend west_ports $name
     } else {
@@ -77,5 +79,11 @@ set_io_pin_constraint -pin_names $north_ports -region [format "top:%.3f-%.3f" $n
 set_io_pin_constraint -pin_names $south_ports -region [format "bottom:%.3f-%.3f" $south_low $south_high]
 set_io_pin_constraint -pin_names $west_ports  -region [format "left:%.3f-%.3f" \
     [expr {$west_middle - $west_half}] [expr {$west_middle + $west_half}]]
+
+# scan_clk enters level with the clock controllers, which stand at the core's middle height, so that its
+# feed to their muxes runs straight along one row: 196 um against 228 um from the middle of the span.
+set core_middle [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
+set scan_clk_y  [expr {min($core_middle, $west_high - 1.0)}]
+set_io_pin_constraint -pin_names scan_clk -region [format "left:%.3f-%.3f" [expr {$scan_clk_y - 1.0}] [expr {$scan_clk_y + 1.0}]]
 
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks

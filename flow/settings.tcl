@@ -107,7 +107,9 @@ set repair_dont_use        {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFASRH
 set repair_slew_margin     20
 set repair_cap_margin      20
 set signal_layers          M2-M7
-set clock_layers           M4-M7
+# The router's clock range holds the nets that drive only clock cells, the trunks among them, whose runs
+# along the strip then take M6 and not M4 (run 20).
+set clock_layers           M5-M7
 
 # ----------------------------------------------------------------------------
 # Timing
