@@ -112,7 +112,8 @@ puts "FIGURE scan_clk_feed_repeaters [expr {$feed_steps - 1}]"
 # The core sinks are cut into slices of tap_width_um across the core. Each slice gets a tap buffer on
 # the trunk at its sinks' mean x, and the builder grows that slice's tree from the tap. The east and
 # west trunks start beside the core mux, each with a driver of its own, and run along the strip under
-# the history banks with a trunk buffer every trunk_step_um at most.
+# the history banks with a trunk buffer every trunk_step_um at most. The drivers are BUFx12f like the
+# feed, whose smaller input and stages took 1.5 ps off the core's shift insertion in run 20b.
 set core_mux [$block findInst u_core_ctrl.u_mux.u_cell]
 set core_root_net [[$core_mux findITerm Y] getNet]
 lassign [$core_mux getLocation] root_x root_y
@@ -176,7 +177,8 @@ foreach side {west east} {
     for {set step 0} {$step < $steps} {incr step} {
         set x   [expr {$root_x + $direction * $step * $step_um}]
         set y   [expr {$step == 0 ? $root_y : $trunk_y}]
-        set net [trunk_stage $trunk_buffer core_clk_trunk_${side}_$step $net $x $y]
+        set master [expr {$step == 0 ? $feed_buffer : $trunk_buffer}]
+        set net [trunk_stage $master core_clk_trunk_${side}_$step $net $x $y]
         lappend step_nets $net
         incr trunk_buffers
     }

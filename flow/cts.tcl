@@ -177,10 +177,12 @@ if {$gate_clones} {
 
 # The builder roots each tree at its sinks' centre, which the mux reached over up to 60 um of wire. A
 # root buffer beside each mux drives that wire. The core mux drives its east and west trunks instead.
+# The root buffers are BUFx12f: with BUFx24, whose larger stages are slower, rx read 350.5 ps in
+# shift at SS on run 20b's tree, and 343.1 ps with BUFx12f.
 foreach mux_name {u_rx_ctrl.u_mux.u_cell u_apb_mux.u_cell} {
     set mux [$block findInst $mux_name]
     lassign [$mux getLocation] x y
-    insert_buffer -buffer_cell BUFx24_ASAP7_75t_$clock_vt -net [get_nets -of_objects [get_pins $mux_name/Y]] \
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_$clock_vt -net [get_nets -of_objects [get_pins $mux_name/Y]] \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
         -buffer_name [string map {.u_cell {} . _} $mux_name]_root -net_name [string map {.u_cell {} . _} $mux_name]_root_net
 }
