@@ -775,12 +775,13 @@ stands at its group, one level above the leaves. A single gate far from the
 mux would start its branch late, and the builder then delays the whole
 domain to match. The copies share the gate's enable, which comes from a
 register and has a whole cycle to reach them. In the rx and apb domains a
-BUFx24 root buffer beside the mux drives the wire, up to 60 um long, to the
-root that the builder places at its sinks' centre.
+BUFx12f root buffer beside the mux drives the wire, up to 60 um long, to the
+root that the builder places at its sinks' centre. BUFx12f passes the clock
+faster than BUFx16f or BUFx24 here, whose larger stages are slower.
 
-The core domain is fed by two trunks that run east and west from drivers
-beside controller A's mux along the strip under the history banks, with a
-BUFx16f at equal steps of at most 100 um up to the farthest tap. The core
+The core domain is fed by two trunks that run east and west from BUFx12f
+drivers beside controller A's mux along the strip under the history banks,
+with a BUFx16f at equal steps of at most 100 um up to the farthest tap. The core
 registers are cut into six slices of 65 um across the core. Each slice has
 one tap for its registers and one for its gate copies, a BUFx16f on the
 trunk at the mean x of its sinks, and the builder grows a tree from each
