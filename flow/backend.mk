@@ -161,8 +161,11 @@ $(BUILD_DIR)/route.png: $(BUILD_DIR)/final.def $(BUILD_DIR)/klayout.lyt
 # Checks and sign-off
 # ----------------------------------------------------------------------------
 
-clock-report: $(BUILD_DIR)/final.odb
-	CLOCK_DB=$(BUILD_DIR)/final.odb $(PINNED) nice $(OPENROAD) -exit -no_init flow/clock_report.tcl \
+# CLOCK_DB names an earlier stage's database (the tree's, for one) to read the trees there.
+CLOCK_DB ?= $(BUILD_DIR)/final.odb
+
+clock-report: $(CLOCK_DB)
+	CLOCK_DB=$(CLOCK_DB) $(PINNED) nice $(OPENROAD) -exit -no_init flow/clock_report.tcl \
 	    > $(BUILD_DIR)/clock_report.txt; status=$$?; grep -v "^FIGURE" $(BUILD_DIR)/clock_report.txt; exit $$status
 
 # The sign-off command, then the project's own checks of the targets that it does not measure. Every

@@ -2,9 +2,10 @@
 # clock_trunks.tcl : scan_clk feed and core_clk trunks with taps
 # ----------------------------------------------------------------------------
 
-# Sourced by cts.tcl once the muxes have their root buffers and the SRAM clock pins are off the tree.
-# It leaves in clock_tree_nets the nets that the tree builder is to build: the core taps and the rx and
-# apb roots. Nothing above them is handed to the builder, which would buffer the trunks again.
+# Sourced by cts.tcl once the rx and apb muxes have their root buffers and the SRAM clock pins are off
+# the tree. It leaves in clock_tree_nets the nets that the tree builder is to build: the core taps, the
+# gate copies behind them and the rx and apb roots. Nothing above them is handed to the builder, which
+# would buffer the trunks again.
 
 set feed_buffer    [cts_setting CTS_FEED_BUFFER BUFx12f]_ASAP7_75t_$clock_vt
 set trunk_buffer   [cts_setting CTS_TRUNK_BUFFER BUFx16f]_ASAP7_75t_$clock_vt
@@ -112,8 +113,8 @@ puts "FIGURE scan_clk_feed_repeaters [expr {$feed_steps - 1}]"
 # The core sinks are cut into slices of tap_width_um across the core. Each slice gets a tap buffer on
 # the trunk at its sinks' mean x, and the builder grows that slice's tree from the tap. The east and
 # west trunks start beside the core mux, each with a driver of its own, and run along the strip under
-# the history banks with a trunk buffer every trunk_step_um at most. The drivers are BUFx12f like the
-# feed, whose smaller input and stages took 1.5 ps off the core's shift insertion in run 20b.
+# the history banks with a trunk buffer every trunk_step_um at most. The drivers are BUFx12f, as in the
+# feed: with their smaller input and stages the core's shift insertion read 1.5 ps less in run 20b.
 set core_mux [$block findInst u_core_ctrl.u_mux.u_cell]
 set core_root_net [[$core_mux findITerm Y] getNet]
 lassign [$core_mux getLocation] root_x root_y
