@@ -44,7 +44,7 @@ finish: $(BUILD_DIR)/final.gds $(BUILD_DIR)/route.png
 # ----------------------------------------------------------------------------
 
 $(BUILD_DIR)/cts.inputs: FORCE
-	$(call fingerprint,$(SETTINGS) flow/cts.tcl flow/clock_balance.tcl,BACKEND_THREADS=$(BACKEND_THREADS))
+	$(call fingerprint,$(SETTINGS) flow/cts.tcl flow/clock_trunks.tcl flow/clock_balance.tcl,BACKEND_THREADS=$(BACKEND_THREADS))
 
 $(BUILD_DIR)/cts_repair.inputs: FORCE
 	$(call fingerprint,$(SETTINGS) flow/open_corners.tcl flow/cts_repair.tcl,BACKEND_THREADS=$(BACKEND_THREADS))
@@ -166,8 +166,11 @@ $(BUILD_DIR)/route.png: $(BUILD_DIR)/final.def $(BUILD_DIR)/klayout.lyt
 # Checks and sign-off
 # ----------------------------------------------------------------------------
 
-clock-report: $(BUILD_DIR)/final.odb
-	CLOCK_DB=$(BUILD_DIR)/final.odb $(PINNED) nice $(OPENROAD) -exit -no_init flow/clock_report.tcl \
+# CLOCK_DB names an earlier stage's database (the tree's, for one) to read the trees there.
+CLOCK_DB ?= $(BUILD_DIR)/final.odb
+
+clock-report: $(CLOCK_DB)
+	CLOCK_DB=$(CLOCK_DB) $(PINNED) nice $(OPENROAD) -exit -no_init flow/clock_report.tcl \
 	    > $(BUILD_DIR)/clock_report.txt; status=$$?; grep -v "^FIGURE" $(BUILD_DIR)/clock_report.txt; exit $$status
 
 # Spoiled input: with shift's case analysis left on the clock gates' test enables, the registers behind
