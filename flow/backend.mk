@@ -19,9 +19,10 @@ BACKEND_RUN  = $(PINNED) env THREADS=$(BACKEND_THREADS) nice $(OPENROAD) -exit -
 # measured can lower the floor; an empty value gives the script's floor of 10% of the core period.
 ROUTE_SETUP_FLOOR_PS ?= -15
 
-# The repairs on the routed database route again only the nets that they changed; ECO_REROUTE=all
-# takes off every signal wire, as up to run 18.
-ECO_REROUTE ?= changed
+# The repairs on the routed database take off every signal wire and route the block again. With
+# ECO_REROUTE=changed they take off only the routes that they broke, which the router has not yet
+# finished: in run 19 it stopped on DRT-1231 at two kept nets in its second pass (runs/19_release_1_1.rst).
+ECO_REROUTE ?= all
 
 export PLACE_ODB
 export ROUTE_SETUP_FLOOR_PS

@@ -160,7 +160,7 @@ proc eco_routes_detailed_route {block stage list_file} {
             close $log
         }
         set nets {}
-        foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+        foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
             set slash [string last / $pin]
             set inst  [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
             if {$inst eq "NULL"} continue
