@@ -5,7 +5,8 @@
 # Thread counts are pinned, since a stage repeats exactly only at the same count: THREADS for synthesis,
 # placement and the checks, BACKEND_THREADS (flow/backend.mk) for the clock tree, routing, the repairs
 # and sign-off. Each recipe passes its own count, so a back-end target does not hand its count to the
-# front stages that it needs.
+# front stages that it needs. The counts are not part of a stage's fingerprint, so that a check run with
+# fewer threads does not make the stages before it out of date.
 THREADS     ?= 4
 # Four correlator lanes, the lowest count that the design accepts
 LANES       ?= 4
@@ -44,13 +45,13 @@ $(BUILD_DIR)/synth.inputs: FORCE
 	$(call fingerprint,$(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl flow/settings.tcl,LANES=$(LANES))
 
 $(BUILD_DIR)/floorplan.inputs: FORCE
-	$(call fingerprint,$(SETTINGS) flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl,THREADS=$(THREADS))
+	$(call fingerprint,$(SETTINGS) flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl,)
 
 $(BUILD_DIR)/global_place.inputs: FORCE
-	$(call fingerprint,$(SETTINGS) flow/global_place.tcl flow/pins.tcl flow/scan_stitch.tcl,THREADS=$(THREADS))
+	$(call fingerprint,$(SETTINGS) flow/global_place.tcl flow/pins.tcl flow/scan_stitch.tcl,)
 
 $(BUILD_DIR)/place.inputs: FORCE
-	$(call fingerprint,$(SETTINGS) flow/place.tcl flow/report_timing.tcl flow/count_cells.tcl,THREADS=$(THREADS))
+	$(call fingerprint,$(SETTINGS) flow/place.tcl flow/report_timing.tcl flow/count_cells.tcl,)
 
 # ----------------------------------------------------------------------------
 # Stages

@@ -45,22 +45,22 @@ finish: $(BUILD_DIR)/final.gds $(BUILD_DIR)/route.png
 # ----------------------------------------------------------------------------
 
 $(BUILD_DIR)/cts.inputs: FORCE
-	$(call fingerprint,$(SETTINGS) flow/cts.tcl flow/clock_trunks.tcl flow/clock_balance.tcl,BACKEND_THREADS=$(BACKEND_THREADS))
+	$(call fingerprint,$(SETTINGS) flow/cts.tcl flow/clock_trunks.tcl flow/clock_balance.tcl,)
 
 $(BUILD_DIR)/cts_repair.inputs: FORCE
-	$(call fingerprint,$(SETTINGS) flow/open_corners.tcl flow/cts_repair.tcl,BACKEND_THREADS=$(BACKEND_THREADS))
+	$(call fingerprint,$(SETTINGS) flow/open_corners.tcl flow/cts_repair.tcl,)
 
 $(BUILD_DIR)/global_route.inputs: FORCE
-	$(call fingerprint,$(SETTINGS) flow/open_corners.tcl flow/global_route.tcl,$(ROUTE_SETUP_FLOOR_PS) BACKEND_THREADS=$(BACKEND_THREADS))
+	$(call fingerprint,$(SETTINGS) flow/open_corners.tcl flow/global_route.tcl,$(ROUTE_SETUP_FLOOR_PS))
 
 $(BUILD_DIR)/route.inputs: FORCE
-	$(call fingerprint,$(SETTINGS) flow/open_corners.tcl flow/route.tcl,BACKEND_THREADS=$(BACKEND_THREADS))
+	$(call fingerprint,$(SETTINGS) flow/open_corners.tcl flow/route.tcl,)
 
 $(BUILD_DIR)/eco.inputs: FORCE
-	$(call fingerprint,$(SETTINGS) flow/open_corners.tcl flow/eco.tcl flow/eco_routes.tcl flow/extract.tcl constraints/flow_shift_ports.sdc,BACKEND_THREADS=$(BACKEND_THREADS) ECO_REROUTE=$(ECO_REROUTE))
+	$(call fingerprint,$(SETTINGS) flow/open_corners.tcl flow/eco.tcl flow/eco_routes.tcl flow/extract.tcl constraints/flow_shift_ports.sdc,ECO_REROUTE=$(ECO_REROUTE))
 
 $(BUILD_DIR)/finish.inputs: FORCE
-	$(call fingerprint,$(SETTINGS) flow/finish.tcl,BACKEND_THREADS=$(BACKEND_THREADS))
+	$(call fingerprint,$(SETTINGS) flow/finish.tcl,)
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -91,7 +91,7 @@ $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb $(BUILD_DIR)/eco.inputs
 	@grep -E "^FIGURE" $(BUILD_DIR)/logs/eco.log
 
 $(BUILD_DIR)/eco_fix.inputs: FORCE
-	$(call fingerprint,$(SETTINGS) flow/open_corners.tcl flow/eco_fix.tcl flow/eco_routes.tcl constraints/flow_shift_ports.sdc,BACKEND_THREADS=$(BACKEND_THREADS) ECO_REROUTE=$(ECO_REROUTE))
+	$(call fingerprint,$(SETTINGS) flow/open_corners.tcl flow/eco_fix.tcl flow/eco_routes.tcl constraints/flow_shift_ports.sdc,ECO_REROUTE=$(ECO_REROUTE))
 
 $(BUILD_DIR)/eco_fix.odb: $(BUILD_DIR)/eco.odb $(BUILD_DIR)/eco_fix.inputs
 	$(BACKEND_RUN) -log $(BUILD_DIR)/logs/eco_fix.log flow/eco_fix.tcl > /dev/null
@@ -99,7 +99,7 @@ $(BUILD_DIR)/eco_fix.odb: $(BUILD_DIR)/eco.odb $(BUILD_DIR)/eco_fix.inputs
 
 # Threshold swaps only, on the last extraction; nothing is routed again.
 $(BUILD_DIR)/eco_vt.inputs: FORCE
-	$(call fingerprint,$(SETTINGS) flow/open_corners.tcl flow/eco_vt.tcl constraints/flow_shift_ports.sdc,BACKEND_THREADS=$(BACKEND_THREADS))
+	$(call fingerprint,$(SETTINGS) flow/open_corners.tcl flow/eco_vt.tcl constraints/flow_shift_ports.sdc,)
 
 $(BUILD_DIR)/eco_vt.odb: $(BUILD_DIR)/eco_fix.odb $(BUILD_DIR)/eco_vt.inputs
 	$(BACKEND_RUN) -log $(BUILD_DIR)/logs/eco_vt.log flow/eco_vt.tcl > /dev/null \
