@@ -24,10 +24,10 @@ block can be placed and timed at the chip level. Port protocols, registers
 and the event word are specified in the interface document, and the block's
 behaviour in the specification.
 
-The hand-off views are written from the routed database of run 18, the
-last run of the current flow. The pin positions of section 2 are those of
-its placement (shared by runs 16 to 18), the clock figures of section 3 are
-those of runs 17 and 18, and the other figures name their run. The sign-off verdict and the pending list of
+The hand-off views are written from the routed database of run 19, release
+1.1. The pin positions of section 2 are those of
+its placement (shared by runs 16 to 19), the clock figures of section 3 are
+those of run 19, and the other figures name their run. The sign-off verdict and the pending list of
 the release are in the README and signoff/pending.
 
 2. Outline and pins
@@ -148,28 +148,27 @@ the rx domain (315.0 ps in func and capture, 344.8 ps in shift) and in the
 apb domain. The core domain misses it at SS, with 355.1 ps in func and
 capture and 398.5 ps in shift. The following table gives the figures from
 the project's clock report (make clock-report on the final database of run
-18, extracted parasitics), with OCV applied, from the pin of the clock that
+19, extracted parasitics), with OCV applied, from the pin of the clock that
 drives the domain in that mode to the earliest and latest sink.
 
 =======  =======  ========  ==================  ==================  ===========
 Domain   Mode     Source    Insertion SS (ps)   Insertion FF (ps)   Skew SS/FF
 =======  =======  ========  ==================  ==================  ===========
-rx       func     rx_clk    266.7 to 312.2      172.1 to 211.7      45.5/39.5
-core     func     core_clk  302.3 to 355.1      198.9 to 256.2      52.8/57.3
-apb      func     pclk      210.2 to 227.4      140.6 to 161.1      17.2/20.6
-rx       shift    scan_clk  296.3 to 341.8      204.1 to 243.6      45.5/39.5
-core     shift    scan_clk  345.5 to 398.3      232.0 to 289.3      52.8/57.3
-apb      shift    scan_clk  276.0 to 293.2      191.1 to 211.6      17.2/20.6
+rx       func     rx_clk    267.0 to 314.2      172.5 to 212.9      47.2/40.4
+core     func     core_clk  302.8 to 354.4      199.3 to 254.5      51.7/55.2
+apb      func     pclk      209.3 to 227.1      141.5 to 160.9      17.8/19.4
+rx       shift    scan_clk  296.7 to 343.9      204.5 to 244.9      47.2/40.4
+core     shift    scan_clk  346.0 to 397.6      232.4 to 287.6      51.7/55.2
+apb      shift    scan_clk  275.4 to 293.2      192.2 to 211.6      17.8/19.4
 =======  =======  ========  ==================  ==================  ===========
 
 Capture gives the func figures for rx and core, and the shift figures for
-apb. In shift the core figures cover 6,056 of the domain's 7,727 sinks,
-because the 1,671 registers below the correlator's clock gate copies have
-no clock arrival in that mode (the specification, section 9.7). The SRAM
+apb. In shift the script moves the case analysis off the clock gates' test
+enables, so the core figures cover all 7,727 sinks (the specification,
+section 2.3). The SRAM
 clock pins lead the registers by design (each has its own buffer that is
-tapped earlier from the tree), so the registers alone have less skew: 39.4
-ps at SS (38.5 ps in shift) and 45.9 ps at FF in core, 35.4 and 35.1 ps in
-rx. The clock controllers' own flops are not sinks of the trees and are not
+tapped earlier from the tree), so the registers alone have less skew: 38.8
+ps at SS and 43.9 ps at FF in core, 37.4 and 36.9 ps in rx. The clock controllers' own flops are not sinks of the trees and are not
 counted.
 
 The port budgets of section 4 count from the mean clock arrival at the
@@ -181,17 +180,17 @@ mode.
 ========  ============  ============
 Clock     SS (ps)       FF (ps)
 ========  ============  ============
-rx_clk    289.5         191.9
-core_clk  328.7         227.6
-pclk      218.8         150.9
+rx_clk    290.6         192.7
+core_clk  328.6         226.9
+pclk      218.2         151.2
 ========  ============  ============
 
-The aggregator's tree must match the rx_clk arrival at its corner, 289.5 ps
-at SS and 191.9 ps at FF, so that its launch and the block's capture see the
-same clock. The rx sinks then arrive within 45.5 ps at SS (266.7 to 312.2
-ps) and 39.5 ps at FF (172.1 to 211.7 ps), which is the spread the
+The aggregator's tree must match the rx_clk arrival at its corner, 290.6 ps
+at SS and 192.7 ps at FF, so that its launch and the block's capture see the
+same clock. The rx sinks then arrive within 47.2 ps at SS (267.0 to 314.2
+ps) and 40.4 ps at FF (172.5 to 212.9 ps), which is the spread the
 aggregator should expect. The skew among the 37 rx port registers is a check
-of the sign-off: 2.3 ps at SS, 6.1 ps at TT and 8.7 ps at FF in run 18,
+of the sign-off: 2.6 ps at SS, 6.3 ps at TT and 8.9 ps at FF in run 19,
 against 83.3 ps.
 
 4. Port timing
@@ -282,7 +281,7 @@ used.
 1. Set test_mode to 1 with scan_en at 0, and hold it there. The trigger
    synchronizers are held in reset while test_mode is 0.
 2. With scan_clk low, set scan_en to 1, then run scan_clk to shift the 24
-   chains (scan_in to scan_out). Run 18 has 24 chains of 311 to 513 flops,
+   chains (scan_in to scan_out). Run 19 has 24 chains of 311 to 513 flops,
    11,616 flops in all, each within one domain.
 3. Stop scan_clk low and set scan_en to 0. The gates are closed, so no
    functional pulse leaves.
@@ -290,7 +289,7 @@ used.
    clock, one period apart (888 ps for core, 1666 ps for rx). test_trigger
    must stay high until both synchronizers have sampled it, which takes
    more than one rx_clk period, and low as long before the next trigger.
-   The pulse check on the final netlist of run 18 holds it high for 40 ns
+   The pulse check on the final netlist of run 19 holds it high for 40 ns
    and low for at least 20 ns between triggers.
 5. Pulse scan_clk once to capture the apb domain, if it is to be tested.
 6. With scan_clk low, set scan_en to 1 and shift the result out while the
@@ -329,12 +328,12 @@ starts at x = 2.808 um and the first VDD strap at 3.896 um. The IR-drop
 figure below holds every strap at the ideal supply, so the chip grid must
 connect to all of them from M8.
 
-The strap positions above are those of run 18's abstract, the same as in
-run 12. Static IR drop was checked in the sign-off of run 18, with ideal
+The strap positions above are those of run 19's abstract, the same as in
+run 12. Static IR drop was checked in the sign-off of run 19, with ideal
 supplies at the M7 pins, 1.5 mW for each 256 x 64 RAM and 1.0 mW for each
 128 x 64 macro. It read 1.26% (8.82 mV) on VDD and 1.17% (8.16 mV) on VSS
 against the specification's 3% per rail, both at the register file of
-column buffer 1, and power on the sustained workload was 126.3 mW at TT. The drop of the chip grid up to the
+column buffer 1, and power on the sustained workload was 126.4 mW at TT. The drop of the chip grid up to the
 M7 pins adds to these figures, so the chip's share of its own budget must
 allow for them.
 
@@ -346,36 +345,36 @@ the block. The command then loads every view in the tool that reads it: the
 GDS in KLayout, the abstract with each timing model as a macro in a small
 top in OpenROAD, and the netlists with the SPEF of each corner and the mode
 SDCs in OpenSTA and OpenROAD. It stops at the first view that fails. The
-following table lists the views written from run 18's final database
-(`make views` in the clean clone of commit ed719f0) and the result of their
-load check.
+following table lists the views written from run 19's final database
+(`make views ECO_REROUTE=all` in the clean clone of commit a6367b9, on the
+release run's build folder) and the result of their load check.
 
 =========================  ========  ======  =======  ============  ================
 File                       View      Corner  Mode     Size (bytes)  Load check
 =========================  ========  ======  =======  ============  ================
-rocroi_ffd.gds             GDS       -       -        124,434,580   KLayout, ok
+rocroi_ffd.gds             GDS       -       -        124,436,100   KLayout, ok
 rocroi_ffd.lef             abstract  -       -        41,096        OpenROAD, ok
-rocroi_ffd.v               netlist   -       -        9,320,984     OpenSTA, ok
-rocroi_ffd_physical.v      netlist   -       -        37,304,214    OpenROAD, ok
-rocroi_ffd_func_SS.lib     Liberty   SS      func     158,681       OpenROAD, ok
-rocroi_ffd_func_TT.lib     Liberty   TT      func     158,540       OpenROAD, ok
+rocroi_ffd.v               netlist   -       -        9,321,125     OpenSTA, ok
+rocroi_ffd_physical.v      netlist   -       -        37,300,540    OpenROAD, ok
+rocroi_ffd_func_SS.lib     Liberty   SS      func     158,676       OpenROAD, ok
+rocroi_ffd_func_TT.lib     Liberty   TT      func     158,541       OpenROAD, ok
 rocroi_ffd_func_FF.lib     Liberty   FF      func     158,350       OpenROAD, ok
 rocroi_ffd_shift_SS.lib    Liberty   SS      shift    188,612       OpenROAD, ok
 rocroi_ffd_shift_FF.lib    Liberty   FF      shift    188,233       OpenROAD, ok
-rocroi_ffd_capture_SS.lib  Liberty   SS      capture  191,808       OpenROAD, ok
-rocroi_ffd_capture_FF.lib  Liberty   FF      capture  191,415       OpenROAD, ok
-rocroi_ffd_SS.spef         SPEF      SS      -        129,598,887   OpenSTA, ok
-rocroi_ffd_TT.spef         SPEF      TT      -        129,598,887   OpenSTA, ok
-rocroi_ffd_FF.spef         SPEF      FF      -        129,598,887   OpenSTA, ok
+rocroi_ffd_capture_SS.lib  Liberty   SS      capture  191,806       OpenROAD, ok
+rocroi_ffd_capture_FF.lib  Liberty   FF      capture  191,413       OpenROAD, ok
+rocroi_ffd_SS.spef         SPEF      SS      -        129,537,500   OpenSTA, ok
+rocroi_ffd_TT.spef         SPEF      TT      -        129,537,500   OpenSTA, ok
+rocroi_ffd_FF.spef         SPEF      FF      -        129,537,500   OpenSTA, ok
 rocroi_ffd_func.sdc        SDC       SS, FF  func     6,287         OpenSTA, ok
 rocroi_ffd_shift.sdc       SDC       SS, FF  shift    4,079         OpenSTA, ok
 rocroi_ffd_capture.sdc     SDC       SS, FF  capture  7,196         OpenSTA, ok
 =========================  ========  ======  =======  ============  ================
 
-Every view of run 18 passes its load check. The abstract loads with its 242
+Every view of run 19 passes its load check. The abstract loads with its 242
 signal pins, 36 VDD and 36 VSS straps and blockages on M1 to M7. With the
 abstract and a timing model in the small top, the port slacks (336 in func
-and capture, 426 in shift) read the block's within 0.42 ps in every model,
+and capture, 426 in shift) read the block's within 0.47 ps in every model,
 against the check's tolerance of 2 ps. Each SPEF annotates every driver
 that has a load, and the physical netlist links with no supply pin open.
 
@@ -395,8 +394,8 @@ check each model is placed as a macro in a small top and timed there
 against the block's own budgets. Setup and hold at every input and setup
 at every output read the block's slack within the figure given above. A
 model holds one clock-to-output table, taken from the latest path, so hold
-at an output reads more slack at the top than in the block, up to 34.18 ps
-in the SS models of run 18 (run 12: 34.68 ps). The chip's output hold checks at this block
+at an output reads more slack at the top than in the block, up to 33.93 ps
+in the SS models of run 19 (run 12: 34.68 ps). The chip's output hold checks at this block
 must allow for that. Ports
 bounded by exceptions rather than budgets (the resets, test_trigger,
 scan_in, and scan_out in capture) are not compared. SRAM timing rests on
@@ -451,10 +450,15 @@ Timing and clocks
 * The core_clk pin lies about 65 um from its controller, so the controller
   flops need the fix stage's repeater for their clock slew (runs 16 to 18).
 * The narrowest core_clk low pulse of the delayed pulse check has a few ps to
-  spare at SS (358.3 ps against the 355.2 ps runt limit in run 18), and run
+  spare at SS (359.0 ps against the 355.2 ps runt limit in run 19), and run
   16's deeper tree failed it at 353.3 ps.
 * The timing models carry no on-chip variation, and their output hold is
-  optimistic, by up to 34.2 ps in the SS models of run 18 (section 8).
+  optimistic, by up to 33.9 ps in the SS models of run 19 (section 8).
+* The shift-mode timing models are written from the shift SDC as sign-off
+  reads it, in which the registers behind the clock gates have no clock
+  (specification, section 2.3). A port path to or from one of them would be
+  missing from those models. Whether any port has such a path has not been
+  checked.
 * The SDCs source the sign-off tool's clock-arrival helper, so they load
   only where that helper is installed.
 

@@ -523,7 +523,7 @@ The planned size of the block is its measured count at LANES = 4: 64,539
 instances as placed (standard cells after placement and repair, taps
 included, fill excluded) and 22 SRAM macros, in the placement of runs 16 to
 18 (commit 0a28c22). The clock trees and the repairs on the routed database
-bring them to 74,170 in run 18's final database (fill excluded); in run 12
+bring them to 74,167 in run 19's final database (fill excluded); in run 12
 the clock trees and hold repair brought its 63,815 placed instances to
 69,091. These counts replace the plan's estimate
 of about 50,000 instances as placed, which assumed about 38,000 synthesized
@@ -894,57 +894,53 @@ tree below the mux, to the farthest sink   210
 9.7 Measured trees
 ------------------
 
-The following table gives insertion delay and skew per domain and mode on
-the final database of run 18, with extracted parasitics (the project's
-clock script, make clock-report). Insertion is the latest arrival at a sink
-from the source pin. Capture gives the same figures as func in the core
-and rx domains, and as shift in the apb domain, which capture clocks with
-scan_clk.
+Release 1.1 (run 19) was built before the trunks of sections 9.2 and 9.3.
+Its trees come from the builder alone below a BUFx24 root buffer at each
+mux, and scan_clk is fed from its pin at y = 15.612 um by a line of two
+BUFx16f repeaters. The following table gives insertion delay and skew per
+domain and mode on its final database, with extracted parasitics (the
+project's clock script, make clock-report). Insertion is the latest arrival
+at a sink from the source pin. Capture gives the same figures as func in the
+core and rx domains, and as shift in the apb domain, which capture clocks
+with scan_clk. In shift the script moves the case analysis off the clock
+gates' test enables (section 2.3), so every sink is counted.
 
 ======  =======  ========  =====  ==============  =========  ==============  =========
 Domain  Mode     Source    Sinks  Insertion SS    Skew SS    Insertion FF    Skew FF
                                   (ps)            (ps)       (ps)            (ps)
 ======  =======  ========  =====  ==============  =========  ==============  =========
-core    func     core_clk  7,727  355.1           52.8       256.2           57.3
-core    shift    scan_clk  6,056  398.3           52.8       289.3           57.3
-rx      func     rx_clk    3,340  312.2           45.5       211.7           39.5
-rx      shift    scan_clk  3,340  341.8           45.5       243.6           39.5
-apb     func     pclk      631    227.4           17.2       161.1           20.6
-apb     shift    scan_clk  631    293.2           17.2       211.6           20.6
+core    func     core_clk  7,727  354.4           51.7       254.5           55.2
+core    shift    scan_clk  7,727  397.6           51.7       287.6           55.2
+rx      func     rx_clk    3,340  314.2           47.2       212.9           40.4
+rx      shift    scan_clk  3,340  343.9           47.2       244.9           40.4
+apb     func     pclk      631    227.1           17.8       160.9           19.4
+apb     shift    scan_clk  631    293.2           17.8       211.6           19.4
 ======  =======  ========  =====  ==============  =========  ==============  =========
 
-The following table splits the insertion delay of run 18 along the clock
+The following table splits the insertion delay of run 19 along the clock
 path of section 9.6.
 
 ======  =======  ==============  ==============  ==============
 Domain  Mode     Feed SS / FF    Mux and gate    Tree SS / FF
                  (ps)            SS / FF (ps)    (ps)
 ======  =======  ==============  ==============  ==============
-core    func                     40.7 / 25.5     269.8 / 199.7
-core    shift    103.1 / 74.4    25.4 / 15.2     269.8 / 199.7
-rx      func                     39.8 / 24.4     213.0 / 153.8
-rx      shift    103.2 / 74.5    25.6 / 15.3     213.0 / 153.8
+core    func                     40.7 / 25.5     269.1 / 197.9
+core    shift    103.2 / 74.5    25.3 / 15.2     269.1 / 197.9
+rx      func                     39.9 / 24.5     215.1 / 155.1
+rx      shift    103.2 / 74.6    25.6 / 15.3     215.1 / 155.1
 ======  =======  ==============  ==============  ==============
 
 Skew is within 80 ps in every domain, mode and corner, the largest being
-57.3 ps in core at FF (52.8 ps at SS). The registers alone have 39.4 ps of
-skew in core (38.5 ps in shift) and 35.4 ps in rx at SS, and 45.9 ps and
-35.1 ps at FF. At FF every figure is within its limit, with at most
-289.3 ps of insertion (core, shift), 199.7 ps of tree, 74.5 ps of feed and
-25.5 ps of mux and gate. The apb domain meets every limit at both corners.
+55.2 ps in core at FF (51.7 ps at SS). The registers alone have 38.8 ps of
+skew in core and 37.4 ps in rx at SS. At FF every figure is within its
+limit. At SS the rx domain meets the insertion limit in every mode, and the
+core domain misses it, with 354.4 ps in func and capture and 397.6 ps in
+shift against 350 ps. The clock script lists 11 items over their limits,
+all at SS.
 
-At SS the rx domain meets the insertion limit in every mode, with 312.2 ps
-in func and capture and 341.8 ps in shift. The core domain misses it, with
-355.1 ps in func and capture and 398.3 ps in shift against 350 ps. The tree
-below the mux is 213.0 ps in rx and 269.8 ps in core against 210 ps in every
-mode, and the scan_clk feed is 103.1 ps to the core mux and 103.2 ps to the
-rx mux against 80 ps. Mux and gate stay within 60 ps. The clock script
-lists 11 items over their limits, all at SS.
-
-In shift, 1,671 core sinks have no clock arrival at either corner, the first
-of them u_core_path.u_correlator.sum[137]_reg, so the core shift figures
-cover 6,056 of 7,727 sinks (run 18, as in run 17). The final database of run 17 has exactly 1,671
-registers below the correlator's clock gate and its 56 copies. The gate's
-test enable is held at 1 in shift, and the timer passes no clock edge
-through an ASAP7 clock gate whose enable is held at 1 by case analysis, so
-their shift insertion and skew are not measured.
+The trunks were judged at the tree stage on placement parasitics (run 20c),
+where the builder's trees of run 19 give core 364.4 ps in func and 412.7 ps
+in shift at SS. With the trunks every domain is within 350 ps and 80 ps in
+every mode at SS and FF: core 326.2 ps in func and 349.2 ps in shift, rx
+334.3 and 342.5 ps, apb 229.1 and 283.2 ps, skew at most 54.7 ps. The feed
+is 92.5 ps and the core tree 224.2 ps at SS. They have not been routed.

@@ -130,6 +130,7 @@ if {[llength $under_port_case]} {
 }
 
 set failures {}
+set unclocked [lsort -unique $unclocked]
 if {[llength $unclocked]} {
     lappend failures "[llength $unclocked] register clock pins without a rising clock arrival, first [get_full_name [lindex $unclocked 0]]"
 }

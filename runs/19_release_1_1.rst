@@ -77,7 +77,32 @@ sink without a clock (`make clock-report-case` keeps the case on the gates
 and must fail; on run 19's tree database it reported 1,671 core sinks
 without a clock at SS and at FF).
 
-@@SHIFT_RESULTS@@
+On run 19's final database and sign-off extraction, `make shift-timing`
+gives the following figures. With the shift SDC as sign-off reads it,
+1,671 of the 11,718 register and macro clock pins have no rising clock
+arrival (the first u_core_path.job_done_reg/CLK). With the gates' test
+enables free, none is left without a clock.
+
+======  ==================  ==========  =========  ==================  =================
+Corner  Unclocked (port     Unclocked   Setup      Hold (ps)           Hold into the
+        case / gates free)              (ps)                           gated registers
+                                                                       (ps)
+======  ==================  ==========  =========  ==================  =================
+SS      1,671               0           +250.1     +23.7               +23.7
+FF      1,671               0           +469.9     +5.2                +11.1
+======  ==================  ==========  =========  ==================  =================
+
+The worst hold into the gated registers at FF is the scan path from
+u_core_path.u_proj_build.gen_stream[0].u_ram.read_data[50]_reg to
+u_core_path.u_correlator.u_old_feed.word[124]_reg/SI. The worst shift hold
+over the block at FF (+5.2 ps) equals sign-off's own shift figure, so the
+gated registers add no worse path. `make shift-timing-case` on the same
+database fails as it must: with the case analysis left on the gates, the
+registers behind them have no clock. Its message counted each of them
+twice (3,342 for 1,671 registers), since a register without a clock was
+added again when none of its paths was found; the count is now taken over
+distinct pins. `make clock-report-case` fails on 1,671 core sinks without a
+clock at SS and at FF.
 
 3. Routing only what a repair changed
 -------------------------------------
@@ -157,19 +182,139 @@ back with 74 swaps (6 of them registers).
 4. Stage times
 --------------
 
-@@STAGE_TIMES@@
+The following table gives each stage's time from the dates of its output
+files, at four threads for synthesis and placement and eight for the rest.
+The stages up to the detailed route come from the run in the empty build
+folder, the rest from the release run on the copy of that folder. The
+failed attempts of section 3 (16:05 to 16:59 of the run's day, one repair
+stage each) are not counted.
+
+==============================  ===========
+Stage                           Time (min)
+==============================  ===========
+synthesis                       1.7
+floorplan                       0.3
+global placement                8.6
+placement                       5.3
+clock trees                     3.2
+clock-tree repair               6.4
+global route with repair        16.6
+detailed route                  26.8
+first repair, full reroute      30.2
+fix stage, full reroute         29.5
+threshold stage                 4.5
+finish and GDS                  1.8
+sign-off command                44.0
+own checks                      6.5
+total                           185.4
+==============================  ===========
+
+The whole flow from an empty build folder to the sign-off verdict and the
+own checks takes about three hours at the pinned thread counts. Most of the
+gain is in the three detailed routes, 27 to 30 minutes each at eight
+threads. Release 1.0's command gave `THREADS=4` on the command line, which
+make let override the back end's own count, so its stage scripts ran at four
+threads, and its fix stage's route took 4,396 s in run 18. The sign-off command ran
+while CI ran beside it (load average about 20 on
+15 cores), so its time is an upper figure.
 
 5. Sign-off
 -----------
 
-@@SIGNOFF@@
+`make signoff ECO_REROUTE=all SIGNOFF_FLAGS=--record` ends with
+**SIGNOFF PASS rocroi_ffd** (28 checks passed; frozen, antenna, rebuilt,
+levels, faults and record not applicable, the last because `--record` wrote
+runs/signoff.csv). The following table gives its figures against run 18's.
+
+=======================================  =====================  =====================
+Figure                                   Run 18                 Run 19
+=======================================  =====================  =====================
+setup, worst (func and capture, SS)      +1.7 ps                +10.3 ps
+setup in shift at SS, at TT, at FF       +264.2, +136.9,        +266.4, +138.4,
+                                         +206.8 ps              +206.3 ps
+hold, worst (FF)                         +5.1 ps                +5.2 ps (shift),
+                                                                +5.7 ps (func)
+hold at TT, at SS                        +11.8, +19.2 ps        +16.0, +20.1 ps
+slew, worst (SS, TT, FF)                 266.9, 250.6,          267.7, 243.8,
+                                         257.0 ps               233.6 ps
+capacitance, worst (SS, FF)              16.1, 23.0 fF limit    15.8, 17.5 fF
+clock slew at TT                         50.6 ps                50.9 ps
+port-register skew, core and rx (SS)     14.7, 2.3 ps           14.4, 2.6 ps
+static IR drop, VDD and VSS              1.26%, 1.17%           1.26%, 1.17%
+power on test=workload at TT             126.3 mW               126.4 mW
+cell area                                10,403.3 um2           10,405.0 um2
+bench runs on the RTL                    68 s                   38.0 s
+coverage, lines and branches             99.2%, 97.8%           99.2%, 97.8%
+mutants, all and control                 28 of 30, 20 of 20     28 of 30, 20 of 20
+DRC, LVS, routing                        pass                   pass (DRC on 80 of
+                                                                400 windows)
+=======================================  =====================  =====================
+
+Setup at SS has 10.3 ps of margin, against 1.7 ps in run 18, since the
+threshold stage started from -12.0 ps where run 18's started from
+-24.0 ps. The bench runs took 38.0 s in all, within the 40 s aim, while CI
+ran beside the sign-off command; they took 68 s in run 18's sign-off.
+
+`signoff run signoff/rocroi_ffd.toml --release` on the same build folder
+@@RELEASE@@
 
 6. Own checks
 -------------
 
-@@OWN@@
+Every own check of `make signoff` passes but the clock script:
+
+================================  ========  =================================================
+Check                             Result    Figure
+================================  ========  =================================================
+floorplan (make check-floorplan)  pass      51.7% at start, 55.1% placed
+placement (make check-place)      pass
+count                             pass      64,539 placed, SLVT 6.0%; 74,167 in the final
+                                            database
+four-state reset (RTL, netlist)   pass      200 samples known after reset
+pulse check without delays        pass      two pulses, no runt
+pulse check with SDF delays       pass      narrowest core_clk low pulse 359.0 ps at SS
+                                            against 355.2 ps, high 405.4 ps
+scan shift on the final netlist   pass      24 chains, 11,616 flops, 6,864 bits compared
+shift timing (make shift-timing)  pass      section 2
+clock script (make clock-report)  fail      11 items at SS (section 7)
+================================  ========  =================================================
+
+The clock script's figures on the final database:
+
+======  =======  =====  ===============  ========  ===============  ========
+Domain  Mode     Sinks  Insertion SS     Skew SS   Insertion FF     Skew FF
+                        (ps)             (ps)      (ps)             (ps)
+======  =======  =====  ===============  ========  ===============  ========
+core    func     7,727  354.4            51.7      254.5            55.2
+core    shift    7,727  397.6            51.7      287.6            55.2
+rx      func     3,340  314.2            47.2      212.9            40.4
+rx      shift    3,340  343.9            47.2      244.9            40.4
+apb     func     631    227.1            17.8      160.9            19.4
+apb     shift    631    293.2            17.8      211.6            19.4
+======  =======  =====  ===============  ========  ===============  ========
+
+At SS the core feed, mux and gate, and tree are 103.2, 25.3 and 269.1 ps in
+shift (40.7 ps of mux and gate in func), and the rx tree is 215.1 ps. Core
+shift now counts all 7,727 sinks, the 1,671 behind the gates included.
+
+`make views` wrote every view from run 19's final database and checked it
+in its consuming tool: the GDS in KLayout, the abstract (242 signal pins,
+36 VDD and 36 VSS straps) with each of the seven timing models in a small
+top, where the port slacks read the block's within 0.47 ps, and the
+netlists with the SPEF and the mode SDCs. Output hold reads up to 33.93 ps
+more slack at the top than in the block in the SS models.
 
 7. What is open
 ---------------
 
-@@OPEN@@
+* The core insertion delay at SS (354.4 ps in func and capture, 397.6 ps
+  in shift) stays in the pending list. The trunks of run 20 meet it at the
+  tree stage but have not been routed.
+* The repair stages route the whole block again. Routing only the broken
+  routes stops on DRT-1231 in the router's repair passes, and its retry is
+  untested (section 3).
+* The sign-off command does not time the gated registers in shift; the
+  project's shift timing check stands in (pending list, shift_timing).
+* The run started from an empty build folder at commit 7edc7f0, and the
+  repair stages ran at commit a6367b9 on a copy of its build folder at
+  route.odb. No single make from an empty build folder has run at a6367b9.

@@ -63,7 +63,14 @@ ee3ae60   correlator word count, single-pass placement      1,857        `CI_THR
 ed719f0   run 18's flow                                    1,745        `CI_THREADS=4`, run 18's fix stage of 8 threads
 5a9cb70   floorplan check's error output                   1,007        eight threads, no other job
 494e299   release 1.0 documents                            996          the landing's own CI run
+06cec53   thread counts out of the fingerprints            933          `CI_THREADS=4`, run 19's sign-off beside it
 ========= ================================================ ============ ==========================================
+
+Commit 270ce78 failed one part of 17 (1,449 s): its stage fingerprints
+held the thread count, so the five checks that CI starts with `THREADS=1`
+rebuilt the floorplan and global placement side by side in one build
+folder, and scan-shift-cases failed on the global placement that they left.
+Commit 06cec53 takes the counts out of the fingerprints.
 
 From commit 7edc7f0 on, the flow parts of CI run at the flow's pinned thread
 counts (four for synthesis and placement), and `CI_THREADS` sets only the

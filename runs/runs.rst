@@ -244,3 +244,23 @@ is an estimate.
      - 0
      - 0 from the router; sign-off DRC, LVS and routing pass
      - 392.96 x 99.90
+   * - 19
+     - clean clone, empty build folder: `make route` at commit 7edc7f0 (threads pinned at four and eight), then the repair stages at commit a6367b9, whose fingerprints leave every earlier stage as it was; the repairs with only the broken routes taken off stopped (a crash, then DRT-1231), and the release run took the build folder at route.odb through `make signoff ECO_REROUTE=all SIGNOFF_FLAGS=--record`: SIGNOFF PASS, release 1.1
+     - 4
+     - 64,539 placed, 74,167 in the final database
+     - +29.3 placed (ideal clocks), +7.5 after the tree, -182.0 at global route before repair, +5.0 at the end of the stage; -14.8 routed, -20.5 after the repair, -12.0 after the fix stage, +10.3 after the threshold stage, +10.3 in sign-off
+     - met
+     - +2.8 ps at FF after the tree, +4.9 ps at the end of the global route stage, -1.9 ps after the repair, +5.4 ps after the fix stage, +3.1 ps after the threshold stage, +5.2 ps in sign-off
+     - 0
+     - 0 from the router in each route; sign-off DRC, LVS and routing pass
+     - 392.96 x 99.90
+   * - 20
+     - clock trunks ahead of the tree builder (flow/clock_trunks.tcl), judged at the tree stage and global route only: 20a on run 19's placement (commit cfd1b6d), 20b from synthesis with the scan_clk pin level with the controllers (commit cd29d5d), 20c BUFx12f trunk drivers and roots (commit bb35e8f); every domain within 350 ps and 80 ps in every mode at SS and FF on placement parasitics (core 326.2 ps func, 349.2 ps shift)
+     - 4
+     - 20b's placement
+     - +0.5 after the tree (20c), -168.5 at global route before repair, +4.6 at the end of the stage
+     - met
+     - +4.9 ps at FF after the tree, +5.0 ps at the end of the global route stage
+     - 0
+     - not run
+     - 392.96 x 99.90
