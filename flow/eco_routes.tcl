@@ -153,6 +153,7 @@ proc eco_routes_detailed_route {block stage list_file} {
             puts "FIGURE ${stage}_detailed_route_attempts $attempt"
             return
         }
+        puts "NOTE $stage: detailed route stopped: $message"
         set text $message
         if {[file exists $build_dir/logs/$stage.log]} {
             set log [open $build_dir/logs/$stage.log r]

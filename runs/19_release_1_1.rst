@@ -56,8 +56,10 @@ one with a rising and a falling edge, and two conditional ones, for
 makes one condition true, the timer takes that arc and disables the
 unconditional one ("Disabled by constant"), so only the falling edge passes
 and a rising-edge register behind the gate is unclocked. The constraints and
-the netlist are as the design needs them (the gate must be open in shift),
-so the cause is the timer's treatment of the cell's conditional arcs. It is
+the netlist are as the design needs them, since the gate must be open in
+shift and scan_en must be 1 there. The cause lies in the kit's model of the
+gate, whose conditional arcs carry the falling edge alone, and in the
+timer's rule that a true condition disables the unconditional arc. It is
 listed in signoff/pending under shift_timing, with a reason that starts
 with 'tool:'.
 
@@ -255,8 +257,13 @@ threshold stage started from -12.0 ps where run 18's started from
 -24.0 ps. The bench runs took 38.0 s in all, within the 40 s aim, while CI
 ran beside the sign-off command; they took 68 s in run 18's sign-off.
 
-`signoff run signoff/rocroi_ffd.toml --release` on the same build folder
-@@RELEASE@@
+`signoff run signoff/rocroi_ffd.toml --release -j 8` on the same build
+folder, with an output folder of its own, ends with **SIGNOFF PASS
+rocroi_ffd** under the release bars (29 checks passed; frozen, antenna,
+rebuilt, levels and faults not applicable). It names no open item. Its record
+check compares 18 figures with those that the first run wrote to
+runs/signoff.csv, and all 18 pass. The project's own rows of the pending
+list (clock_tree, shift_timing) are not the command's to judge.
 
 6. Own checks
 -------------

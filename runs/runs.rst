@@ -245,7 +245,7 @@ is an estimate.
      - 0 from the router; sign-off DRC, LVS and routing pass
      - 392.96 x 99.90
    * - 19
-     - clean clone, empty build folder: `make route` at commit 7edc7f0 (threads pinned at four and eight), then the repair stages at commit a6367b9, whose fingerprints leave every earlier stage as it was; the repairs with only the broken routes taken off stopped (a crash, then DRT-1231), and the release run took the build folder at route.odb through `make signoff ECO_REROUTE=all SIGNOFF_FLAGS=--record`: SIGNOFF PASS, release 1.1
+     - clean clone, empty build folder: `make route` at commit 7edc7f0 (threads pinned at four and eight), then the repair stages at commit a6367b9, whose fingerprints leave every earlier stage as it was; the repairs with only the broken routes taken off stopped (a crash, then DRT-1231), and the release run took the build folder at route.odb through `make signoff ECO_REROUTE=all SIGNOFF_FLAGS=--record`: SIGNOFF PASS, release 1.1; `signoff run --release` on the same folder also passes
      - 4
      - 64,539 placed, 74,167 in the final database
      - +29.3 placed (ideal clocks), +7.5 after the tree, -182.0 at global route before repair, +5.0 at the end of the stage; -14.8 routed, -20.5 after the repair, -12.0 after the fix stage, +10.3 after the threshold stage, +10.3 in sign-off

@@ -75,6 +75,8 @@ SRAM is an estimate.
 - Shift timing of the registers behind the clock gates: the smallest case in
   tests/cases/icg_shift, a stand-in check in `make signoff`, and a clock
   script that counts every sink in shift and fails on an unclocked one.
+- `signoff run --release` on release 1.1's build folder: SIGNOFF PASS, no
+  open item named.
 - Hand-off views of release 1.1 and their load checks; integration notes.
 - CI from a clean clone (runs/ci.rst).
 
@@ -92,7 +94,6 @@ SRAM is an estimate.
   repair passes; its retry is untested (runs/19_release_1_1.rst, section 3).
 - Setup at SS has 10.3 ps of margin; each full reroute costs about 21 ps
   against the repair's estimate, which the threshold stage wins back.
-- `signoff run --release`: @@RELEASE_SHORT@@
 - The south pin order is the pin placer's, not agreed with the aggregator.
 
 The known weaknesses of the design and its flow are listed one by one in
@@ -103,7 +104,7 @@ the integration notes (doc/integration.rst, section 9).
 | Release | Commit | Command (clean clone) | Verdict | Pending |
 |---|---|---|---|---|
 | 1.0 | ed719f0 (documents to 494e299) | `make signoff THREADS=4 BACKEND_THREADS=8 SIGNOFF_FLAGS=--record` | SIGNOFF PASS (run 18, on a copy of run 17's build folder) | clock insertion at SS, bench run time |
-| 1.1 | a6367b9 | `make signoff ECO_REROUTE=all SIGNOFF_FLAGS=--record` | SIGNOFF PASS (run 19, from an empty build folder) | clock insertion at SS, shift timing of the gated registers (tool) |
+| 1.1 | a6367b9 | `make signoff ECO_REROUTE=all SIGNOFF_FLAGS=--record` | SIGNOFF PASS (run 19, from an empty build folder), and under `signoff run --release` | clock insertion at SS, shift timing of the gated registers (tool) |
 
 Run 19 built the stages up to the detailed route at commit 7edc7f0 in its
 empty build folder, and make's fingerprints show them unchanged at a6367b9,
