@@ -143,23 +143,22 @@ proc eco_routes_unrouted {block stage} {
 proc eco_routes_detailed_route {block stage list_file} {
     global build_dir
     for {set attempt 1} {$attempt <= 3} {incr attempt} {
+        # The router's error carries only its number, and the log file is not yet written out, so the
+        # router's own lines are kept in a string as well.
         set start [clock seconds]
+        utl::teeStringBegin
         set failed [catch {detailed_route \
             -output_drc      $build_dir/${stage}_drc.rpt \
             -droute_end_iter 64 \
             -verbose         1} message]
+        set text [utl::teeStringEnd]
         puts "FIGURE ${stage}_detailed_route_s [expr {[clock seconds] - $start}]"
         if {!$failed} {
             puts "FIGURE ${stage}_detailed_route_attempts $attempt"
             return
         }
         puts "NOTE $stage: detailed route stopped: $message"
-        set text $message
-        if {[file exists $build_dir/logs/$stage.log]} {
-            set log [open $build_dir/logs/$stage.log r]
-            append text "\n" [read $log]
-            close $log
-        }
+        append text "\n" $message
         set nets {}
         foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
             set slash [string last / $pin]
