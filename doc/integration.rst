@@ -469,8 +469,8 @@ Repair on the routed database
   splits, repeaters and swaps before its reroute. A pin whose wire the
   reroute lengthens can still come out over, and only a driver-limited one
   is then mended by the threshold stage.
-* Up to run 18 every repair on the routed database ended with a full
-  reroute, which moved setup by 5 to 35 ps against the repair's own estimate
+* Every repair on the routed database ends with a full reroute (runs 16 to
+  19), which moved setup by 5 to 35 ps against the repair's own estimate
   and moved the clock wires too (core skew at SS from 65.1 to 73.3 ps over
   run 13's two reroutes). Keeping the clock nets' wires then gained only
   1 ps, since the router moved them anyway.

@@ -21,7 +21,8 @@ ROUTE_SETUP_FLOOR_PS ?= -15
 
 # The repairs on the routed database take off every signal wire and route the block again. With
 # ECO_REROUTE=changed they take off only the routes that they broke, which the router has not yet
-# finished: in run 19 it stopped on DRT-1231 at two kept nets in its second pass (runs/19_release_1_1.rst).
+# finished: in run 19 it stopped on DRT-1231 at two kept nets, and after the retry it kept 689
+# violations (runs/19_release_1_1.rst).
 ECO_REROUTE ?= all
 
 export PLACE_ODB

@@ -157,11 +157,21 @@ The detailed router then failed twice on the kept routes:
 The first repair stage now extracts its input in a session of its own
 (flow/extract.tcl), and every net keeps its guides. A route that stops on
 DRT-1231 has that net's wire taken off and runs again, up to three times.
-That retry is untested: in the third attempt the script found no pin in the
-router's message, so it stopped, and its pattern now reads the message in
-any form.
-With every net in track assignment, the incremental route took as long as
-a full one. The release run therefore routed the whole block again in both
+The router's error names no pin and the log file is not yet written out when
+it stops, so the stage keeps the router's own lines in a string
+(`utl::teeStringBegin`) and reads the pins there. A fourth attempt at 8
+threads on the same database took off _034022_ and _013248_ after the first
+route (698 s) and routed again (862 s), but the second route kept 689
+violations from its first repair pass to its 64th (329 shorts, 137
+end-of-line keep-outs, 77 metal spacing, 76 rechecks and others), with no
+net left without a wire. Its extraction read setup -13.7 ps at SS and hold
+-3.2 ps at FF, against -20.5 and -1.9 ps after the full reroute. So the
+router does not yet finish such a route, and the mode is not used. Every
+net still went through track assignment, and the two routes took 1,560 s
+together against 1,513 s for the full reroute. The stage does not stop on
+router violations, which sign-off's routing check reads.
+
+The release run therefore routed the whole block again in both
 repair stages (ECO_REROUTE=all, now the default). The following table gives
 its figures, with the repair's own estimate before the reroute (extracted
 parasitics on the nets that it left, its estimates on the rest).
@@ -318,8 +328,8 @@ more slack at the top than in the block in the SS models.
   in shift) stays in the pending list. The trunks of run 20 meet it at the
   tree stage but have not been routed.
 * The repair stages route the whole block again. Routing only the broken
-  routes stops on DRT-1231 in the router's repair passes, and its retry is
-  untested (section 3).
+  routes stops on DRT-1231 in the router's repair passes, and after the
+  retry the router kept 689 violations (section 3).
 * The sign-off command does not time the gated registers in shift; the
   project's shift timing check stands in (pending list, shift_timing).
 * The run started from an empty build folder at commit 7edc7f0, and the

@@ -90,8 +90,9 @@ SRAM is an estimate.
   the timer does not clock them in sign-off's shift mode (signoff/pending,
   shift_timing, a 'tool:' row).
 - The repair stages route the whole block again. Routing only the broken
-  routes now keeps the routes intact but stops on DRT-1231 in the router's
-  repair passes; its retry is untested (runs/19_release_1_1.rst, section 3).
+  routes (ECO_REROUTE=changed) keeps the other routes intact, but the router
+  stops on DRT-1231 at two kept nets, and after the stage's retry it kept 689
+  violations (runs/19_release_1_1.rst, section 3).
 - Setup at SS has 10.3 ps of margin; each full reroute costs about 21 ps
   against the repair's estimate, which the threshold stage wins back.
 - The south pin order is the pin placer's, not agreed with the aggregator.
