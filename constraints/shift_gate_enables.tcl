@@ -5,13 +5,14 @@
 # ASAP7 clock gate (ICGx*) whose test enable is 1: the cell's only rising arc from CLK to GCLK has no
 # condition, and the timer disables it whenever the conditional arc "ENA + !ENA*SE", which models the
 # falling edge alone, is true (tests/cases/icg_shift). The registers behind the correlator's gate then
-# have no clock in shift. On silicon the gate is open in shift and passes both edges.
+# have no clock in the flow's own shift timing. On silicon the gate is open in shift and passes both
+# edges, and the sign-off command clocks these registers in its shift mode.
 #
 # free_gate_test_enables moves the case analysis from the port to the pins that scan_en reaches through
 # its buffers and inverters: every scan register's scan enable and the clock-mux select logic keep the
 # value 1, and only the gates' test enables are left free, so that the timer takes the gate's
-# unconditional arc and clocks the registers behind it. It is used by the project's own shift checks
-# (flow/shift_timing.tcl, flow/clock_report.tcl), after constraints/shift.sdc has been read. It prints
+# unconditional arc and clocks the registers behind it. It is used by the clock script
+# (flow/clock_report.tcl) after constraints/shift.sdc has been read. It prints
 # one FIGURE line with the counts and returns the number of gate pins left free.
 
 proc free_gate_test_enables {{port scan_en} {value 1}} {

@@ -437,10 +437,6 @@ Verification
   with different edges are not swept.
 * The scan shift simulation has no cell delays, so shift timing rests on STA
   in shift mode.
-* Sign-off does not time the shift paths of the 1,671 registers below the
-  correlator's clock gates, because the timer passes no rising edge through
-  a gate whose test enable is held at 1 (specification, section 2.3). The
-  project's shift timing check stands in for it.
 * In the sign-off runs so far, DRC ran on 80 of the die's 400 windows.
 
 Timing and clocks
@@ -454,8 +450,8 @@ Timing and clocks
   16's deeper tree failed it at 353.3 ps.
 * The timing models carry no on-chip variation, and their output hold is
   optimistic, by up to 33.9 ps in the SS models of run 19 (section 8).
-* The shift-mode timing models are written from the shift SDC as sign-off
-  reads it, in which the registers behind the clock gates have no clock
+* The shift-mode timing models are written by the flow's timer from the
+  shift SDC, in which the registers behind the clock gates have no clock
   (specification, section 2.3). A port path to or from one of them would be
   missing from those models. Whether any port has such a path has not been
   checked.

@@ -82,19 +82,17 @@ Cross-domain paths are not captured at speed. Corners are ASAP7 SS (0.63 V,
 and nets and 10% on the SRAMs, whose Liberty is typical only.
 
 In shift the correlator's clock gate and its copies are open, because their
-test enable is scan_en. The timer, however, passes no rising edge through an
-ASAP7 clock gate whose test or functional enable is held at 1 by case
-analysis. The cell's only rising arc from CLK to GCLK has no condition, and
-the timer disables it whenever the conditional arc ENA + !ENA*SE holds,
-which models the falling edge alone. With the shift SDC as it stands, the
-1,671 registers below the gates therefore have no clock in shift, and
-sign-off does not time their shift paths. The project's shift timing check
-(make shift-timing) reads the same SDC and sign-off's extraction, moves the
-case analysis of scan_en from the port to the pins that it reaches (every
-scan enable and the clock-mux select logic), leaves the gates' test enables
-free, and times setup and hold in shift at SS and FF with every register
-clocked. The clock script measures the shift trees in the same way. The
-smallest case, one gate and one register, is in tests/cases/icg_shift.
+test enable is scan_en. OpenSTA, the timer inside the flow, passes no rising
+edge through an ASAP7 clock gate whose test or functional enable is held at 1
+by case analysis. The cell's only rising arc from CLK to GCLK has no
+condition, and the timer disables it whenever the conditional arc
+ENA + !ENA*SE holds, which models the falling edge alone. The smallest case,
+one gate and one register, is in tests/cases/icg_shift. The sign-off command
+clocks the 1,671 registers below the gates in its shift mode, so their shift
+paths are timed at sign-off. The flow repairs with scan_en free and is not
+affected. The clock script moves the case analysis of scan_en from the port
+to the pins that it reaches (every scan enable and the clock-mux select
+logic), so that it counts all 7,727 core sinks in shift.
 
 2.4 Clock controllers
 ---------------------

@@ -197,28 +197,7 @@ signoff: $(BUILD_DIR)/synth.v $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds
 	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(BUILD_DIR)/final.v || status=1; \
 	$(MAKE) --no-print-directory pulse-delay-check PULSE_SPEF_SS=$(SIGNOFF_DIR)/parasitics/SS.spef \
 	    PULSE_SPEF_FF=$(SIGNOFF_DIR)/parasitics/FF.spef || status=1; \
-	$(MAKE) --no-print-directory shift-timing || status=1; \
 	exit $$status
-
-# Shift setup and hold with the clock gates' test enables left free, on sign-off's extraction, one
-# session a corner; it stands in for the registers that the timer leaves unclocked in shift.
-SHIFT_TIMING_DB ?= $(BUILD_DIR)/final.odb
-SHIFT_TIMING_DIR ?= $(BUILD_DIR)/shift_timing
-.PHONY: shift-timing shift-timing-case
-shift-timing:
-	@mkdir -p $(SHIFT_TIMING_DIR); status=0; \
-	for corner in SS FF; do \
-	    SHIFT_DB=$(SHIFT_TIMING_DB) SHIFT_SPEF=$(SIGNOFF_DIR)/parasitics/$$corner.spef SHIFT_CORNER=$$corner \
-	        $(BACKEND_RUN) -log $(SHIFT_TIMING_DIR)/$$corner.log flow/shift_timing.tcl > /dev/null || status=1; \
-	    grep -E "^(FIGURE|SHIFT TIMING|first|gated)|ERROR" $(SHIFT_TIMING_DIR)/$$corner.log || status=1; \
-	done; exit $$status
-
-# Spoiled input: with the case analysis left on the gates' test enables, the check must fail.
-shift-timing-case:
-	@mkdir -p $(SHIFT_TIMING_DIR)
-	! SHIFT_DB=$(SHIFT_TIMING_DB) SHIFT_SPEF=$(SIGNOFF_DIR)/parasitics/SS.spef SHIFT_CORNER=SS SHIFT_TIMING_KEEP_CASE=1 \
-	    $(BACKEND_RUN) -log $(SHIFT_TIMING_DIR)/spoiled.log flow/shift_timing.tcl > /dev/null
-	grep -E "^SHIFT TIMING FAILED" $(SHIFT_TIMING_DIR)/spoiled.log
 
 # ----------------------------------------------------------------------------
 # Wire RC fit

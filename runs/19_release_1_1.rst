@@ -330,8 +330,29 @@ more slack at the top than in the block in the SS models.
 * The repair stages route the whole block again. Routing only the broken
   routes stops on DRT-1231 in the router's repair passes, and after the
   retry the router kept 689 violations (section 3).
-* The sign-off command does not time the gated registers in shift; the
-  project's shift timing check stands in (pending list, shift_timing).
+* The sign-off command was taken not to time the gated registers in shift
+  (section 2). It does time them (section 8).
 * The run started from an empty build folder at commit 7edc7f0, and the
   repair stages ran at commit a6367b9 on a copy of its build folder at
   route.odb. No single make from an empty build folder has run at a6367b9.
+
+8. Correction: sign-off times the gated registers in shift
+-----------------------------------------------------------
+
+Section 2 took the flow timer's behaviour for sign-off's. The timing checks
+of the sign-off command (signoff 1.6d, the version of run 19's sign-off) were
+run again on run 19's build folder with `signoff run signoff/rocroi_ffd.toml
+--only timing -j 4` into a folder of their own, and their shift mode clocks
+every register. Its timer lists 11,702 clock pins in shift at SS, TT and FF
+(11,680 registers and 22 SRAM clock pins), each with a scan_clk arrival,
+among them the 64 lane_old registers behind the correlator's gate copies
+(lane_old[35] at 331.8 ps at SS). Its worst shift path at SS runs through
+u_cell_copy10/GCLK. The eight timing checks passed with run 19's figures
+(shift setup +266.4 ps SS, hold +20.1 ps SS and +5.2 ps FF).
+
+The 'tool:' row shift_timing is therefore withdrawn from the pending list,
+and the stand-in check (`make shift-timing`) is taken out of `make signoff`,
+since sign-off makes that check itself. The case in tests/cases/icg_shift
+stays, because the flow's own timer (the clock script, the repair stages and
+the timing models) still needs the gates' test enables free to clock those
+registers.

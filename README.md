@@ -42,7 +42,7 @@ runs/19_release_1_1.rst holds the run's record.
 | Instances | measured count at LANES = 4 (replaces the estimate of 50,000) | 64,539 placed, 74,167 in the final database (fill apart) | make count, count-units |
 | Setup, every mode | no negative slack | worst +10.3 ps (func and capture at SS); shift +266.4 ps at SS; +138.4 ps at TT, +206.3 ps at FF | sign-off slack |
 | Hold, every mode | no negative slack | worst +5.2 ps at FF (shift), +16.0 ps at TT, +20.1 ps at SS | sign-off slack |
-| Shift timing of the 1,671 gated registers | no negative slack | every register clocked; setup +250.1 / +469.9 ps, hold +23.7 / +5.2 ps at SS / FF | make shift-timing |
+| Shift timing of the 1,671 gated registers | no negative slack | clocked and timed by sign-off in shift (every one of the 11,680 registers has a scan_clk arrival at SS, TT and FF); within the setup and hold rows above | sign-off slack (run 19's database, timing checks again under signoff 1.6d) |
 | Slew, capacitance | 320 ps, 23.04 fF | 0 pins over; worst 267.7 ps and 17.5 fF | sign-off electrical |
 | Clock slew, port-register skew | 60 ps at TT; 44.4 ps core, 83.3 ps rx | 50.9 ps; 14.4 ps core, 2.6 ps rx at SS | sign-off clocks |
 | Clock skew per domain | 80 ps, every mode, SS and FF | core 51.7 / 55.2 ps, rx 47.2 / 40.4 ps, apb 17.8 / 19.4 ps at SS / FF | make clock-report |
@@ -72,9 +72,10 @@ SRAM is an estimate.
 - Release 1.1 from an empty build folder: SIGNOFF PASS with setup, hold,
   slew, capacitance, clock slew and port skew met, 0 routing and DRC
   violations, LVS, IR drop and power within limits (runs/19_release_1_1.rst).
-- Shift timing of the registers behind the clock gates: the smallest case in
-  tests/cases/icg_shift, a stand-in check in `make signoff`, and a clock
-  script that counts every sink in shift and fails on an unclocked one.
+- Shift timing of the registers behind the clock gates: sign-off clocks
+  and times them in shift. The smallest case of the flow timer's behaviour
+  is in tests/cases/icg_shift, and the clock script counts every sink in
+  shift and fails on an unclocked one.
 - `signoff run --release` on release 1.1's build folder: SIGNOFF PASS, no
   open item named.
 - Hand-off views of release 1.1 and their load checks; integration notes.
@@ -86,9 +87,6 @@ SRAM is an estimate.
   release 1.1 (signoff/pending, clock_tree). The trunks of run 20 bring it
   to 326.2 and 349.2 ps at the tree stage; they have still to be routed and
   signed off.
-- Shift timing of the gated registers rests on the project's check, since
-  the timer does not clock them in sign-off's shift mode (signoff/pending,
-  shift_timing, a 'tool:' row).
 - The repair stages route the whole block again. Routing only the broken
   routes (ECO_REROUTE=changed) keeps the other routes intact, but the router
   stops on DRT-1231 at two kept nets, and after the stage's retry it kept 689
@@ -105,7 +103,7 @@ the integration notes (doc/integration.rst, section 9).
 | Release | Commit | Command (clean clone) | Verdict | Pending |
 |---|---|---|---|---|
 | 1.0 | ed719f0 (documents to 494e299) | `make signoff THREADS=4 BACKEND_THREADS=8 SIGNOFF_FLAGS=--record` | SIGNOFF PASS (run 18, on a copy of run 17's build folder) | clock insertion at SS, bench run time |
-| 1.1 | a6367b9 | `make signoff ECO_REROUTE=all SIGNOFF_FLAGS=--record` | SIGNOFF PASS (run 19, from an empty build folder), and under `signoff run --release` | clock insertion at SS, shift timing of the gated registers (tool) |
+| 1.1 | a6367b9 | `make signoff ECO_REROUTE=all SIGNOFF_FLAGS=--record` | SIGNOFF PASS (run 19, from an empty build folder), and under `signoff run --release` | clock insertion at SS, shift timing of the gated registers (a 'tool:' row, withdrawn since: sign-off times them) |
 
 Run 19 built the stages up to the detailed route at commit 7edc7f0 in its
 empty build folder, and make's fingerprints show them unchanged at a6367b9,
@@ -137,10 +135,10 @@ when the content of its inputs changes.
 | `make cts route eco eco-fix eco-vt finish` | clock trees, global and detailed route, repair on the routed database, the fix stage, threshold swaps without a reroute, fill, GDS and picture |
 | `make signoff`, `make views` | the whole flow, sign-off and own checks on the final database; hand-off views and their load checks |
 | `make check-floorplan`, `make check-place`, `make count` | floorplan, scan, constraint, macro, supply and size checks of the placed design |
-| `make clock-report`, `make shift-timing` | clock skew and insertion per domain and mode; shift setup and hold with the clock gates' test enables free |
+| `make clock-report` | clock skew and insertion per domain and mode |
 | `make scan-shift`, `make xcheck`, `make xcheck-netlist`, `make pulse-check`, `make pulse-delay-check` | scan shift simulation, four-state reset check, clock pulse check without and with delays |
 | `make reset-sweep`, `make formal` | minimum-length resets at every cycle of the crossing transfers, equivalence proofs of the surviving mutants |
-| `make own-check-cases`, `make check-floorplan-cases`, `make check-place-cases`, `make scan-shift-cases`, `make clock-report-case`, `make shift-timing-case`, `make eco-vt-case`, `make views-cases` | each own check on a spoiled input, which it must reject |
+| `make own-check-cases`, `make check-floorplan-cases`, `make check-place-cases`, `make scan-shift-cases`, `make clock-report-case`, `make eco-vt-case`, `make views-cases` | each own check on a spoiled input, which it must reject |
 | `python3 -m pytest -q tests` | reference-model tests |
 | `bash .ci/run` | the continuous-integration checks (runs/ci.rst) |
 
