@@ -20,9 +20,7 @@ BACKEND_RUN  = $(PINNED) env THREADS=$(BACKEND_THREADS) nice $(OPENROAD) -exit -
 ROUTE_SETUP_FLOOR_PS ?= -15
 
 # The repairs on the routed database take off every signal wire and route the block again. With
-# ECO_REROUTE=changed they take off only the routes that they broke, which the router has not yet
-# finished: in run 19 it stopped on DRT-1231 at two kept nets, and after the retry it kept 689
-# violations (runs/19_release_1_1.rst).
+# ECO_REROUTE=changed they take off only the routes that they broke (flow/eco_routes.tcl).
 ECO_REROUTE ?= all
 
 export PLACE_ODB
@@ -58,7 +56,7 @@ $(BUILD_DIR)/route.inputs: FORCE
 	$(call fingerprint,$(SETTINGS) flow/open_corners.tcl flow/route.tcl,)
 
 $(BUILD_DIR)/eco.inputs: FORCE
-	$(call fingerprint,$(SETTINGS) flow/open_corners.tcl flow/eco.tcl flow/eco_routes.tcl flow/extract.tcl constraints/flow_shift_ports.sdc,ECO_REROUTE=$(ECO_REROUTE))
+	$(call fingerprint,$(SETTINGS) flow/open_corners.tcl flow/eco.tcl flow/eco_routes.tcl flow/eco_route.tcl flow/extract.tcl constraints/flow_shift_ports.sdc,ECO_REROUTE=$(ECO_REROUTE))
 
 $(BUILD_DIR)/finish.inputs: FORCE
 	$(call fingerprint,$(SETTINGS) flow/finish.tcl,)
@@ -92,7 +90,7 @@ $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb $(BUILD_DIR)/eco.inputs
 	@grep -E "^FIGURE" $(BUILD_DIR)/logs/eco.log
 
 $(BUILD_DIR)/eco_fix.inputs: FORCE
-	$(call fingerprint,$(SETTINGS) flow/open_corners.tcl flow/eco_fix.tcl flow/eco_routes.tcl constraints/flow_shift_ports.sdc,ECO_REROUTE=$(ECO_REROUTE))
+	$(call fingerprint,$(SETTINGS) flow/open_corners.tcl flow/eco_fix.tcl flow/eco_routes.tcl flow/eco_route.tcl flow/extract.tcl constraints/flow_shift_ports.sdc,ECO_REROUTE=$(ECO_REROUTE))
 
 $(BUILD_DIR)/eco_fix.odb: $(BUILD_DIR)/eco.odb $(BUILD_DIR)/eco_fix.inputs
 	$(BACKEND_RUN) -log $(BUILD_DIR)/logs/eco_fix.log flow/eco_fix.tcl > /dev/null

@@ -179,33 +179,31 @@ write_guides $build_dir/eco.guide
 
 # Only the routes that the repair broke are taken off (flow/eco_routes.tcl); the router keeps the rest.
 eco_routes_take_off $block eco $build_dir/eco_rerouted_nets.tsv
-write_db $build_dir/eco_unrouted.odb
 
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
 
+# The route runs in a session of its own, which reads eco_unrouted.odb and writes eco.odb. This session
+# keeps the block without the new routes, so its parasitics come from the extraction of eco.odb.
 eco_routes_detailed_route $block eco $build_dir/eco_rerouted_nets.tsv
 
 set drc_report [open $build_dir/eco_drc.rpt r]
 set markers [regexp -all -line {^\s*violation type:} [read $drc_report]]
 close $drc_report
 puts "FIGURE eco_router_violations $markers"
-set lost [eco_routes_unrouted $block eco]
-if {[llength $lost]} {
-    error "eco: [llength $lost] nets without a wire after the detailed route, first [lindex $lost 0]"
-}
-
-# The database is written ahead of the extraction, which drops the router's patches. Written after it,
-# run 08's database showed 35,264 routing markers in sign-off, mostly corner spacing.
-write_db $build_dir/eco.odb
 
 # ----------------------------------------------------------------------------
 # Results
 # ----------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco_after.spef
+set ::env(EXTRACT_DB)   $build_dir/eco.odb
+set ::env(EXTRACT_SPEF) $build_dir/eco_after.spef
+file delete $build_dir/eco_after.spef
+if {[catch {exec openroad -exit -no_init -threads $threads -log $build_dir/logs/eco_after_extract.log flow/extract.tcl 2>@1} message]
+        || ![file exists $build_dir/eco_after.spef]} {
+    error "eco: the extraction of $build_dir/eco.odb failed: $message"
+}
 read_spef $build_dir/eco_after.spef
 foreach corner {SS FF} {
     puts [format "FIGURE eco_after_setup_wns_%s_ps %.1f" $corner [sta::worst_slack -corner $corner -max]]

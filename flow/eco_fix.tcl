@@ -253,27 +253,34 @@ foreach corner {SS FF} {
     puts [format "FIGURE eco_fix_repaired_hold_wns_%s_ps %.1f"  $corner [sta::worst_slack -corner $corner -min]]
 }
 global_route -end_incremental -congestion_report_file $build_dir/congestion_eco_fix.rpt
+
+# The route runs in a session of its own, which writes eco_fix.odb (flow/eco_routes.tcl).
 if {[eco_routes_take_off $block eco_fix $build_dir/eco_fix_rerouted_nets.tsv] > 0} {
-    write_db $build_dir/eco_fix_unrouted.odb
     eco_routes_detailed_route $block eco_fix $build_dir/eco_fix_rerouted_nets.tsv
 
     set drc_report [open $build_dir/eco_fix_drc.rpt r]
     set markers [regexp -all -line {^\s*violation type:} [read $drc_report]]
     close $drc_report
     puts "FIGURE eco_fix_router_violations $markers"
+} else {
+    set lost [eco_routes_unrouted $block eco_fix]
+    if {[llength $lost]} {
+        error "eco_fix: [llength $lost] nets without a wire, first [lindex $lost 0]"
+    }
+    write_db $build_dir/eco_fix.odb
 }
-set lost [eco_routes_unrouted $block eco_fix]
-if {[llength $lost]} {
-    error "eco_fix: [llength $lost] nets without a wire after the detailed route, first [lindex $lost 0]"
-}
-write_db $build_dir/eco_fix.odb
 
 # ----------------------------------------------------------------------------
 # Results
 # ----------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco_fix_after.spef
+set ::env(EXTRACT_DB)   $build_dir/eco_fix.odb
+set ::env(EXTRACT_SPEF) $build_dir/eco_fix_after.spef
+file delete $build_dir/eco_fix_after.spef
+if {[catch {exec openroad -exit -no_init -threads $threads -log $build_dir/logs/eco_fix_extract.log flow/extract.tcl 2>@1} message]
+        || ![file exists $build_dir/eco_fix_after.spef]} {
+    error "eco_fix: the extraction of $build_dir/eco_fix.odb failed: $message"
+}
 read_spef $build_dir/eco_fix_after.spef
 foreach corner {SS FF} {
     puts [format "FIGURE eco_fix_after_setup_wns_%s_ps %.1f" $corner [sta::worst_slack -corner $corner -max]]

@@ -44,10 +44,52 @@ proc eco_routes_snapshot {block} {
     }
 }
 
+# Whether a wire has a point on a gcell line inside one of its net's pins. The first router wrote
+# such points where its worker edges crossed a pin (an M2 flop pin reached on M2). A later router
+# whose worker edge falls on that line finds the pin through the point but none of its access
+# points, and stops with DRT-1231 (run 19: _034022_ and _013248_, D pins of SDFHx1).
+proc eco_wire_split_in_pin {net decoder grid_x grid_y} {
+    upvar $grid_x lines_x $grid_y lines_y
+    set pins {}
+    foreach iterm [$net getITerms] {
+        foreach geometry [$iterm getGeometries] {
+            lassign $geometry layer rect
+            lappend pins [list [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                lappend pins [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    $decoder begin [$net getWire]
+    set layer ""
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION
+                || $opcode == $odb::dbWireDecoder_SHORT} {
+            set layer [[$decoder getLayer] getName]
+            continue
+        }
+        if {$opcode != $odb::dbWireDecoder_POINT && $opcode != $odb::dbWireDecoder_POINT_EXT} continue
+        lassign [$decoder getPoint] x y
+        if {![info exists lines_x($x)] && ![info exists lines_y($y)]} continue
+        foreach pin $pins {
+            lassign $pin pin_layer x_min y_min x_max y_max
+            if {$pin_layer eq $layer && $x >= $x_min && $x <= $x_max && $y >= $y_min && $y <= $y_max} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
 # Takes off the wires of the nets that need a new route, writes them with their reason to a file, and
-# returns their count. Nets without a wire that have two pins or more are counted too. Every net keeps
-# its guides: a kept net that the router rips up in its repair passes needs them. ECO_REROUTE=all takes
-# off every signal wire instead, as the repairs did up to run 18.
+# returns their count. Nets without a wire that have two pins or more are counted too, and so are the
+# nets whose wire is split on a gcell line in a pin. Every net keeps its guides: a kept net that the
+# router rips up in its repair passes needs them. ECO_REROUTE=all takes off every signal wire instead,
+# as the repairs did up to run 18.
 proc eco_routes_take_off {block stage list_file} {
     global eco_inst_before eco_net_before
     set take_all [expr {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "all"}]
@@ -67,6 +109,11 @@ proc eco_routes_take_off {block stage list_file} {
             dict set changed_insts $name [join $what ", "]
         }
     }
+
+    set grid [$block getGCellGrid]
+    foreach x [$grid getGridX] { set grid_x($x) 1 }
+    foreach y [$grid getGridY] { set grid_y($y) 1 }
+    set decoder [odb::dbWireDecoder]
 
     set reasons {}
     set kept 0
@@ -93,6 +140,9 @@ proc eco_routes_take_off {block stage list_file} {
         }
         if {$reason eq "" && $take_all && [$net getWire] ne "NULL"} {
             set reason "all wires"
+        }
+        if {$reason eq "" && [$net getWire] ne "NULL" && [eco_wire_split_in_pin $net $decoder grid_x grid_y]} {
+            set reason "split on a gcell line in a pin"
         }
         if {$reason eq ""} {
             incr kept
@@ -138,38 +188,52 @@ proc eco_routes_unrouted {block stage} {
     return $lost
 }
 
-# Detailed route of the nets taken off. The router can stop on a kept net whose pin has lost its access
-# point to a new neighbour (DRT-1231); that net's wire is then taken off too and the route run again.
+# Detailed route of the nets taken off, in a session of its own for each attempt (flow/eco_route.tcl),
+# which reads ${stage}_unrouted.odb and writes ${stage}.odb. The router keeps its design and its markers
+# from one detailed_route to the next in a session: in run 19 the attempt after DRT-1231 ran in the
+# stage's own session and ended with the 689 markers of the first attempt, which no wire matched.
+# A kept net on which the router still stops with DRT-1231 is taken off too, and the route starts again.
 proc eco_routes_detailed_route {block stage list_file} {
-    global build_dir
+    global build_dir threads
+    set ::env(ECO_ROUTE_STAGE) $stage
     for {set attempt 1} {$attempt <= 3} {incr attempt} {
-        # The router's error carries only its number, and the log file is not yet written out, so the
-        # router's own lines are kept in a string as well.
+        write_db $build_dir/${stage}_unrouted.odb
+        file delete $build_dir/${stage}.odb
+        set log $build_dir/logs/${stage}_route_$attempt.log
         set start [clock seconds]
-        utl::teeStringBegin
-        set failed [catch {detailed_route \
-            -output_drc      $build_dir/${stage}_drc.rpt \
-            -droute_end_iter 64 \
-            -verbose         1} message]
-        set text [utl::teeStringEnd]
-        puts "FIGURE ${stage}_detailed_route_s [expr {[clock seconds] - $start}]"
-        if {!$failed} {
+        set failed [catch {exec openroad -exit -no_init -threads $threads -log $log flow/eco_route.tcl > /dev/null 2>@1} message]
+        set file [open $log r]
+        set text [read $file]
+        close $file
+        foreach line [regexp -all -inline -line {^FIGURE .*$} $text] {
+            puts $line
+        }
+        if {!$failed && [file exists $build_dir/${stage}.odb]} {
             puts "FIGURE ${stage}_detailed_route_attempts $attempt"
             return
         }
-        puts "NOTE $stage: detailed route stopped: $message"
-        append text "\n" $message
+
+        puts "NOTE $stage: detailed route attempt $attempt stopped after [expr {[clock seconds] - $start}] s"
+
         set nets {}
         foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
             set slash [string last / $pin]
-            set inst  [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+            set owner [string range $pin 0 [expr {$slash - 1}]]
+            set term  [string range $pin [expr {$slash + 1}] end]
+            if {$owner eq "PIN"} {
+                set bterm [$block findBTerm $term]
+                if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} continue
+                dict set nets [[$bterm getNet] getName] $pin
+                continue
+            }
+            set inst [$block findInst $owner]
             if {$inst eq "NULL"} continue
-            set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+            set iterm [$inst findITerm $term]
             if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
             dict set nets [[$iterm getNet] getName] $pin
         }
         if {[dict size $nets] == 0} {
-            error "$stage: detailed route failed: $message"
+            error "$stage: detailed route failed (see $log): $message"
         }
         set file [open $list_file a]
         dict for {name pin} $nets {
