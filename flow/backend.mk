@@ -19,9 +19,9 @@ BACKEND_RUN  = $(PINNED) env THREADS=$(BACKEND_THREADS) nice $(OPENROAD) -exit -
 # measured can lower the floor; an empty value gives the script's floor of 10% of the core period.
 ROUTE_SETUP_FLOOR_PS ?= -15
 
-# The repairs on the routed database take off every signal wire and route the block again. With
-# ECO_REROUTE=changed they take off only the routes that they broke (flow/eco_routes.tcl).
-ECO_REROUTE ?= all
+# The repairs on the routed database take off only the routes that they broke (flow/eco_routes.tcl).
+# ECO_REROUTE=all takes off every signal wire and routes the block again, as up to release 1.1.
+ECO_REROUTE ?= changed
 
 export PLACE_ODB
 export ROUTE_SETUP_FLOOR_PS
