@@ -30,13 +30,15 @@ export ECO_REROUTE
 # The stage scripts read the thread count from the environment, which BACKEND_RUN sets for each recipe
 # alone: a target-specific variable would reach the front stages too, as make hands it to prerequisites.
 
-.PHONY: cts route eco eco-fix eco-vt finish clock-report signoff wire-rc wire-rc-cases
+.PHONY: cts route eco eco-fix eco-vt eco-skew eco-size finish clock-report signoff wire-rc wire-rc-cases
 
 cts:    $(BUILD_DIR)/cts.odb
 route:  $(BUILD_DIR)/route.odb
 eco:    $(BUILD_DIR)/eco.odb
 eco-fix: $(BUILD_DIR)/eco_fix.odb
 eco-vt:  $(BUILD_DIR)/eco_vt.odb
+eco-skew: $(BUILD_DIR)/eco_skew.odb
+eco-size: $(BUILD_DIR)/eco_size.odb
 finish: $(BUILD_DIR)/final.gds $(BUILD_DIR)/route.png
 
 # ----------------------------------------------------------------------------
@@ -118,7 +120,25 @@ eco-vt-case: $(BUILD_DIR)/eco_fix.odb
 	test ! -e $(ECO_VT_CASE_DIR)/eco_vt.odb
 	@echo "eco-vt-case: the footprint check stopped the stage on size-ups"
 
-$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v &: $(BUILD_DIR)/eco_vt.odb $(BUILD_DIR)/finish.inputs
+# Clock leaf flavours for the last setup misses; nothing is routed again.
+$(BUILD_DIR)/eco_skew.inputs: FORCE
+	$(call fingerprint,$(SETTINGS) flow/open_corners.tcl flow/eco_skew.tcl constraints/flow_shift_ports.sdc,)
+
+$(BUILD_DIR)/eco_skew.odb: $(BUILD_DIR)/eco_vt.odb $(BUILD_DIR)/eco_skew.inputs
+	$(BACKEND_RUN) -log $(BUILD_DIR)/logs/eco_skew.log flow/eco_skew.tcl > /dev/null \
+	    || { grep -E "^(FIGURE|NOTE)|ERROR" $(BUILD_DIR)/logs/eco_skew.log; exit 1; }
+	@grep -E "^(FIGURE|NOTE eco_skew: [^t])" $(BUILD_DIR)/logs/eco_skew.log
+
+# Buffer sizes judged on the extraction, and a reroute of the nets that they broke.
+$(BUILD_DIR)/eco_size.inputs: FORCE
+	$(call fingerprint,$(SETTINGS) flow/open_corners.tcl flow/eco_size.tcl flow/eco_routes.tcl flow/eco_route.tcl flow/extract.tcl constraints/flow_shift_ports.sdc,)
+
+$(BUILD_DIR)/eco_size.odb: $(BUILD_DIR)/eco_skew.odb $(BUILD_DIR)/eco_size.inputs
+	$(BACKEND_RUN) -log $(BUILD_DIR)/logs/eco_size.log flow/eco_size.tcl > /dev/null \
+	    || { grep -E "^(FIGURE|NOTE)|ERROR" $(BUILD_DIR)/logs/eco_size.log; exit 1; }
+	@grep -E "^(FIGURE|NOTE eco_size: [^t])" $(BUILD_DIR)/logs/eco_size.log
+
+$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v &: $(BUILD_DIR)/eco_size.odb $(BUILD_DIR)/finish.inputs
 	@mkdir -p $(BUILD_DIR)/logs
 	$(BACKEND_RUN) -log $(BUILD_DIR)/logs/finish.log flow/finish.tcl > /dev/null
 	@grep -E "^FIGURE" $(BUILD_DIR)/logs/finish.log

@@ -2,7 +2,7 @@
 # finish.tcl : fill, supply connection, final database and DEF
 # ----------------------------------------------------------------------------
 
-set checkpoint [expr {[info exists ::env(FINISH_ODB)] ? $::env(FINISH_ODB) : "$::env(BUILD_DIR)/eco_vt.odb"}]
+set checkpoint [expr {[info exists ::env(FINISH_ODB)] ? $::env(FINISH_ODB) : "$::env(BUILD_DIR)/eco_size.odb"}]
 source flow/open.tcl
 
 set block [ord::get_db_block]
