@@ -25,7 +25,8 @@ and the event word are specified in the interface document, and the block's
 behaviour in the specification.
 
 The hand-off views are written from the routed database of run 19, release
-1.1. The pin positions of section 2 are those of
+1.1. Release 1.2 (run 23), which adds the clock trunks and meets the
+insertion limit, has no views of its own yet. The pin positions of section 2 are those of
 its placement (shared by runs 16 to 19), the clock figures of section 3 are
 those of run 19, and the other figures name their run. The sign-off verdict and the pending list of
 the release are in the README and signoff/pending.
@@ -441,8 +442,9 @@ Verification
 
 Timing and clocks
 
-* The core insertion delay at SS is over 350 ps (pending list). The
-  hand-built trunks of the plan are not part of the release flow.
+* In release 1.1 the core insertion delay at SS is over 350 ps. Release
+  1.2 meets it with the trunks (core 338.5 ps in shift at SS in run 23), but
+  its trees exceed the budget's split at SS (pending list).
 * The core_clk pin lies about 65 um from its controller, so the controller
   flops need the fix stage's repeater for their clock slew (runs 16 to 18).
 * The narrowest core_clk low pulse of the delayed pulse check has a few ps to
@@ -465,8 +467,12 @@ Repair on the routed database
   splits, repeaters and swaps before its reroute. A pin whose wire the
   reroute lengthens can still come out over, and only a driver-limited one
   is then mended by the threshold stage.
-* Every repair on the routed database ends with a full reroute (runs 16 to
-  19), which moved setup by 5 to 35 ps against the repair's own estimate
+* Up to run 21 every repair on the routed database ended with a full
+  reroute. The repairs now route only the broken nets (run 22), but the
+  resizer estimates the nets that it touches from placement, which in run
+  22's fix stage read a path 65 ps better than its extraction. The closing
+  stages judge their changes on the extraction instead (run 23).
+* The full reroutes (runs 16 to 21) moved setup by 5 to 35 ps against the repair's own estimate
   and moved the clock wires too (core skew at SS from 65.1 to 73.3 ps over
   run 13's two reroutes). Keeping the clock nets' wires then gained only
   1 ps, since the router moved them anyway.

@@ -264,3 +264,33 @@ is an estimate.
      - 0
      - not run
      - 392.96 x 99.90
+   * - 21
+     - clean clone, empty build folder, commit f52313a (the trunks of run 20), `make signoff SIGNOFF_FLAGS=--record` at the default thread counts, every repair with a full reroute: SIGNOFF FAIL on setup at SS (4 endpoints from one register, -23.5 ps), in 177 minutes with the own checks; every domain within 350 ps and 80 ps in every mode at SS and FF after routing
+     - 4
+     - 64,534 placed
+     - +0.5 after the tree, +4.6 at the end of the global route stage; -18.5 routed, -17.7 after the repair, -26.6 after the fix stage, -23.5 after the threshold stage and in sign-off
+     - met
+     - +4.9 ps at FF after the tree, +5.0 ps at global route, -2.9 ps after the repair, +8.4 ps after the fix stage and the threshold stage, +8.9 ps in sign-off
+     - 0
+     - 0 from the router in each route; sign-off DRC, LVS and routing pass
+     - 392.96 x 99.90
+   * - 22
+     - run 21's build folder at route.odb through the repair stages of commit e2d730f, which route only the broken nets, each route in a session of its own: 0 violations in each route, stopped in the finish stage
+     - 4
+     - 64,534 placed
+     - -18.6 after the repair, -54.9 after the fix stage (its estimate +10.0), -25.7 after the threshold stage
+     - met
+     - -3.3 ps at FF after the repair, +11.4 ps after the fix stage
+     - 0
+     - 0 from the router in each route
+     - 392.96 x 99.90
+   * - 23
+     - run 21's threshold-stage database through the closing stages of commit 5154242 (eco_skew, eco_size), then `make -o build/rocroi_ffd/eco_size.odb signoff SIGNOFF_FLAGS=--record` in a clone of that commit: SIGNOFF PASS, release 1.2; the own checks' sub-makes, which do not take `-o`, began to rebuild the repair stages and were stopped, and the four checks after them ran as targets of their own
+     - 4
+     - 64,534 placed, 69,987 placed cells in the final database
+     - -23.5 before, -3.6 after the leaf swap, +10.1 after the buffer size and its reroute, +10.1 in sign-off
+     - met
+     - +5.2 ps at FF after the closing stages, +5.5 ps in sign-off
+     - 0
+     - 0 from the router; sign-off DRC, LVS and routing pass
+     - 392.96 x 99.90

@@ -17,45 +17,45 @@ Standard cells are coloured by unit and the SRAM macros hatched in their
 unit's colour; the clock tree's cells are black and its routed wires red
 (`make unit-image` on run 19's eco_vt.odb, before fill).
 
-Release 1.1 is signed off: `make signoff ECO_REROUTE=all
-SIGNOFF_FLAGS=--record` on commit a6367b9 ends with **SIGNOFF PASS
-rocroi_ffd** (run 19; 28 checks passed, frozen, antenna, rebuilt, levels,
-faults and record not applicable). Setup and hold are met in every mode and
-corner, and every own check passes but the clock script, which finds the
-core insertion delay over 350 ps at SS (pending). The run started from an
-empty build folder (section on releases), and the flow takes about three
-hours from synthesis to the verdict and the own checks. The head of the repository adds clock trunks (run 20), which
-meet the insertion limit at the tree stage but have not yet been routed or
-signed off.
+Release 1.2 is signed off: the trunk flow of the specification's clock
+structure, built from an empty build folder through the threshold stage
+(run 21, commit f52313a) and closed by the two closing stages of commit
+5154242 on that database (run 23), ends with **SIGNOFF PASS rocroi_ffd**
+(28 checks passed, frozen, antenna, rebuilt, levels, faults and record not
+applicable). Setup and hold are met in every mode and corner, and every
+domain meets 350 ps of clock insertion and 80 ps of skew in every mode at SS
+and FF. Every own check passes but the clock script, which fails only on
+the split of the insertion budget at SS (pending). The flow takes about
+three hours from synthesis to the verdict and the own checks. Release 1.1 (run 19, commit a6367b9) stays buildable.
 
 ## Targets and results
 
 The following table compares each target of the specification with its
-measured value in run 19, release 1.1, unless a row names another run.
-runs/19_release_1_1.rst holds the run's record.
+measured value in run 23, release 1.2, unless a row names another run.
+runs/21_trunk_flow.rst holds the record of runs 21 to 23.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
 | Ingress throughput | at least 1.2 Gpixel/s | 1.2005 Gpixel/s | bench run test=workload |
 | Stuck event latency (FIFO pop to port) | 8 core cycles | held by an RTL assertion in every bench run | RTL, core path |
 | Correlation, four streams | about 1,900 cycles at 8 lanes | 2,610 cycles at 4 lanes on a 30 x 2 grid | bench run test=workload |
-| Instances | measured count at LANES = 4 (replaces the estimate of 50,000) | 64,539 placed, 74,167 in the final database (fill apart) | make count, count-units |
-| Setup, every mode | no negative slack | worst +10.3 ps (func and capture at SS); shift +266.4 ps at SS; +138.4 ps at TT, +206.3 ps at FF | sign-off slack |
-| Hold, every mode | no negative slack | worst +5.2 ps at FF (shift), +16.0 ps at TT, +20.1 ps at SS | sign-off slack |
-| Shift timing of the 1,671 gated registers | no negative slack | clocked and timed by sign-off in shift (every one of the 11,680 registers has a scan_clk arrival at SS, TT and FF); within the setup and hold rows above | sign-off slack (run 19's database, timing checks again under signoff 1.6d) |
-| Slew, capacitance | 320 ps, 23.04 fF | 0 pins over; worst 267.7 ps and 17.5 fF | sign-off electrical |
-| Clock slew, port-register skew | 60 ps at TT; 44.4 ps core, 83.3 ps rx | 50.9 ps; 14.4 ps core, 2.6 ps rx at SS | sign-off clocks |
-| Clock skew per domain | 80 ps, every mode, SS and FF | core 51.7 / 55.2 ps, rx 47.2 / 40.4 ps, apb 17.8 / 19.4 ps at SS / FF | make clock-report |
-| Clock insertion per domain | 350 ps, every mode, SS and FF | core 354.4 ps in func and 397.6 ps in shift at SS (over); rx 314.2 / 343.9 ps, apb 227.1 / 293.2 ps; all within at FF. Run 20 (trunks, tree stage): core 326.2 / 349.2 ps | make clock-report; signoff/pending |
+| Instances | measured count at LANES = 4 (replaces the estimate of 50,000) | 64,534 placed, 69,987 placed cells in the final database (fill and taps apart) | make count, sign-off size |
+| Setup, every mode | no negative slack | worst +10.1 ps (func and capture at SS); shift +331.1 ps at SS; +137.3 ps at TT, +201.2 ps at FF | sign-off slack |
+| Hold, every mode | no negative slack | worst +5.5 ps at FF, +11.1 ps at TT, +18.6 ps at SS | sign-off slack |
+| Shift timing of the 1,671 gated registers | no negative slack | clocked and timed by sign-off in shift (every one of the 11,680 registers has a scan_clk arrival at SS, TT and FF); within the rows above | sign-off slack |
+| Slew, capacitance | 320 ps, 23.04 fF | 0 pins over; worst 267.1 ps and 17.0 fF | sign-off electrical |
+| Clock slew, port-register skew | 60 ps at TT; 44.4 ps core, 83.3 ps rx | 54.2 ps; 4.6 ps core, 9.4 ps rx at SS | sign-off clocks |
+| Clock skew per domain | 80 ps, every mode, SS and FF | core 54.5 / 48.2 ps, rx 50.8 / 65.8 ps, apb 22.5 / 14.5 ps at SS / FF | make clock-report |
+| Clock insertion per domain | 350 ps, every mode, SS and FF | core 309.6 ps in func and capture, 338.5 ps in shift at SS; rx 330.7 / 344.9 ps, apb 219.4 / 269.0 ps; all within at FF. The script still fails the split of the budget at SS (tree 220.3 and 232.8 ps against 210 ps, feed 85.0 ps against 80 ps) | make clock-report; signoff/pending | make clock-report |
 | Utilization, outline | 52% at start; 4:1 | 51.7% at start, 55.1% placed; 392.96 x 99.90 um | make check-floorplan |
-| SLVT share | at most 28% | 6.0% placed, 6.5% of the 74,167 final instances | make count |
+| SLVT share | at most 28% | 6.0% placed | make count |
 | Scan chains | at most 700 flops, one domain | 24 chains of 311 to 513 flops; shift simulation passes on the final netlist | make scan-shift |
-| Clock pulses per trigger | two, one period apart, no runt | pass without delays; with SDF delays narrowest core pulse 359.0 ps low against 355.2 ps | make pulse-check, pulse-delay-check |
+| Clock pulses per trigger | two, one period apart, no runt | pass without delays; with SDF delays narrowest core pulse 373.6 ps low against 355.2 ps | make pulse-check, pulse-delay-check |
 | Four-state reset | no unknown output after reset | pass on RTL and final netlist | make xcheck, xcheck-netlist |
-| Static IR drop, power | 3% per rail | 1.26% VDD, 1.17% VSS; 126.4 mW at TT on the workload | sign-off ir, power |
+| Static IR drop, power | 3% per rail | 1.46% VDD, 1.17% VSS; 126.2 mW at TT on the workload | sign-off ir, power |
 | DRC, LVS, routing | clean | pass (DRC on 80 of 400 windows) | sign-off |
 | Coverage, mutants | 90%; 85% and 70% | 99.2% lines, 97.8% branches; 28 of 30, 20 of 20 | sign-off |
-| Bench run time | under 40 s | 38.0 s in run 19's sign-off (68 s in run 18's) | sign-off bench |
+| Bench run time | under 40 s | 45 s in run 23's sign-off (over; 38.0 s in run 19's, no note in run 21's) | sign-off bench; signoff/pending |
 
 SRAM timing rests on typical-only Liberty, so every slack that involves an
 SRAM is an estimate.
@@ -68,31 +68,41 @@ SRAM is an estimate.
   bars; the sign-off SDCs of func, shift and capture.
 - The flow from RTL to GDS, one script per stage, thread counts pinned
   where make sets them, and each stage rebuilt when its inputs' content
-  changes.
-- Release 1.1 from an empty build folder: SIGNOFF PASS with setup, hold,
-  slew, capacitance, clock slew and port skew met, 0 routing and DRC
-  violations, LVS, IR drop and power within limits (runs/19_release_1_1.rst).
-- Shift timing of the registers behind the clock gates: sign-off clocks
-  and times them in shift. The smallest case of the flow timer's behaviour
-  is in tests/cases/icg_shift, and the clock script counts every sink in
-  shift and fails on an unclocked one.
-- `signoff run --release` on release 1.1's build folder: SIGNOFF PASS, no
-  open item named.
-- Hand-off views of release 1.1 and their load checks; integration notes.
+  changes. From an empty build folder to the verdict and the own checks it
+  takes about three hours (run 21).
+- Clock insertion and skew: the trunks of the specification's clock
+  structure bring every domain within 350 ps and 80 ps in every mode at SS
+  and FF on the routed database (runs 21 and 23).
+- Release 1.2: SIGNOFF PASS with setup, hold, slew, capacitance, clock slew
+  and port skew met, 0 routing and DRC violations, LVS, IR drop and power
+  within limits.
+- The repair stages take off and route again only the nets that they broke,
+  each route in a session of its own, with 0 router violations (run 22).
+- Shift timing of the registers behind the clock gates: sign-off clocks and
+  times them in shift. The smallest case of the flow timer's behaviour is in
+  tests/cases/icg_shift, and the clock script counts every sink in shift and
+  fails on an unclocked one.
 - CI from a clean clone (runs/ci.rst).
 
 ## Open
 
-- Core insertion delay at SS: 354.4 ps in func and 397.6 ps in shift in
-  release 1.1 (signoff/pending, clock_tree). The trunks of run 20 bring it
-  to 326.2 and 349.2 ps at the tree stage; they have still to be routed and
-  signed off.
-- The repair stages route the whole block again. Routing only the broken
-  routes (ECO_REROUTE=changed) keeps the other routes intact, but the router
-  stops on DRT-1231 at two kept nets, and after the stage's retry it kept 689
-  violations (runs/19_release_1_1.rst, section 3).
-- Setup at SS has 10.3 ps of margin; each full reroute costs about 21 ps
-  against the repair's estimate, which the threshold stage wins back.
+- Release 1.2 was not built by one make from an empty build folder. Run 21
+  built everything to the threshold stage from an empty folder at commit
+  f52313a, and the closing stages, finish, sign-off and own checks ran at
+  commit 5154242 on a copy of that folder. HEAD's repair stages route only
+  the broken nets and differ from run 21's, so HEAD's flow has not been run
+  from an empty folder to sign-off.
+- The clock script lists the split of the insertion budget at SS: the tree
+  below the mux over its 210 ps guide and the scan_clk feed over its 80 ps
+  guide (signoff/pending, clock_tree).
+- Bench run time: 45 s in run 23's sign-off against the 40 s aim
+  (signoff/pending, bench_run_time).
+- Setup at SS has 10.1 ps of margin. Each reroute of a repair stage costs
+  18 to 33 ps against the resizer's estimate, and in run 22 the fix stage's
+  estimate was 65 ps optimistic on one path. The closing stages judge their
+  changes on the extraction instead.
+- The hand-off views and the integration notes are those of release 1.1
+  (run 19). Views of release 1.2 have not been written.
 - The south pin order is the pin placer's, not agreed with the aggregator.
 
 The known weaknesses of the design and its flow are listed one by one in
@@ -103,16 +113,14 @@ the integration notes (doc/integration.rst, section 9).
 | Release | Commit | Command (clean clone) | Verdict | Pending |
 |---|---|---|---|---|
 | 1.0 | ed719f0 (documents to 494e299) | `make signoff THREADS=4 BACKEND_THREADS=8 SIGNOFF_FLAGS=--record` | SIGNOFF PASS (run 18, on a copy of run 17's build folder) | clock insertion at SS, bench run time |
-| 1.1 | a6367b9 | `make signoff ECO_REROUTE=all SIGNOFF_FLAGS=--record` | SIGNOFF PASS (run 19, from an empty build folder), and under `signoff run --release` | clock insertion at SS, shift timing of the gated registers (a 'tool:' row, withdrawn since: sign-off times them) |
+| 1.1 | a6367b9 | `make signoff ECO_REROUTE=all SIGNOFF_FLAGS=--record` | SIGNOFF PASS (run 19, from an empty build folder to the detailed route at 7edc7f0), and under `signoff run --release` | clock insertion at SS, shift timing of the gated registers (a 'tool:' row, withdrawn since: sign-off times them) |
+| 1.2 | 5154242 | `make signoff SIGNOFF_FLAGS=--record` at f52313a from an empty build folder (run 21, to the threshold stage), then at 5154242 on a copy of that folder `make -o build/rocroi_ffd/eco_size.odb signoff SIGNOFF_FLAGS=--record` with the closing stages' outputs (run 23) | SIGNOFF PASS (run 23) | split of the clock insertion budget, bench run time |
 
-Run 19 built the stages up to the detailed route at commit 7edc7f0 in its
-empty build folder, and make's fingerprints show them unchanged at a6367b9,
-where the repair stages, the sign-off command and the own checks ran. Its
-database gives the views of release 1.1. The commits after a6367b9 change
-the default of ECO_REROUTE to `all`, take the thread counts out of the
-stage fingerprints, count the shift timing check's unclocked registers once,
-and add the trunks of run 20, which change every stage from the floorplan
-on. Their flow has not been run to sign-off.
+Release 1.2's closing stages (`make eco-skew eco-size`) ran by hand on run
+21's threshold-stage database (flow/eco_skew.tcl at four threads,
+flow/eco_size.tcl at eight), and their outputs were copied into the release
+folder, whose make then ran from the finish stage on. The `-o` keeps make from rebuilding the repair stages,
+whose fingerprints changed with HEAD's routing code.
 
 ## Building
 
@@ -132,7 +140,7 @@ when the content of its inputs changes.
 | Command | Does |
 |---|---|
 | `make global_place`, `make place` | synthesis, floorplan, power grid, scan swap, global placement and scan stitching; repair and detailed placement |
-| `make cts route eco eco-fix eco-vt finish` | clock trees, global and detailed route, repair on the routed database, the fix stage, threshold swaps without a reroute, fill, GDS and picture |
+| `make cts route eco eco-fix eco-vt eco-skew eco-size finish` | clock trees, global and detailed route, repair on the routed database, the fix stage, threshold swaps without a reroute, clock leaf flavours and buffer sizes for the last setup misses, fill, GDS and picture |
 | `make signoff`, `make views` | the whole flow, sign-off and own checks on the final database; hand-off views and their load checks |
 | `make check-floorplan`, `make check-place`, `make count` | floorplan, scan, constraint, macro, supply and size checks of the placed design |
 | `make clock-report` | clock skew and insertion per domain and mode |
