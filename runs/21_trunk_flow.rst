@@ -223,6 +223,14 @@ power TT (mW)                            126.2               126.2
 bench runs (s)                           under 40            45
 =======================================  ==================  ==================
 
+`signoff run signoff/rocroi_ffd.toml --release` on the same build folder,
+with its own output folder, also ends with SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS rocroi_ffd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 The leaf swap moves the launch of clkbuf_leaf_24's registers about 20 ps
 earlier, which costs hold on the paths that they launch (8.9 to 5.5 ps at
 FF). The bench runs took 45 s in run 23's sign-off against the 40 s aim,
@@ -265,6 +273,8 @@ pulse check with delays           pass      narrowest core_clk low pulse 373.6 p
   clean, but in run 22's fix stage the resizer's estimate was 65 ps
   optimistic on the long wire of section 2, and the flow with both the
   incremental repairs and the closing stages has not been run through.
-* eco_skew has no case on a spoiled input of its own. Its footprint check
-  is the threshold stage's, which `make eco-vt-case` shows failing.
+* eco_skew and eco_size have no case on a spoiled input of their own.
+  eco_skew's footprint check is written as the threshold stage's, which
+  `make eco-vt-case` shows failing, and eco_size's check for nets without a
+  wire is the repair stages' (flow/eco_route.tcl), which no case exercises.
 * The split of the insertion budget and the bench run time stay pending.

@@ -75,7 +75,8 @@ SRAM is an estimate.
   and FF on the routed database (runs 21 and 23).
 - Release 1.2: SIGNOFF PASS with setup, hold, slew, capacitance, clock slew
   and port skew met, 0 routing and DRC violations, LVS, IR drop and power
-  within limits.
+  within limits. `signoff run --release` on the same build folder also
+  passes, with no open item named.
 - The repair stages take off and route again only the nets that they broke,
   each route in a session of its own, with 0 router violations (run 22).
 - Shift timing of the registers behind the clock gates: sign-off clocks and
@@ -114,7 +115,7 @@ the integration notes (doc/integration.rst, section 9).
 |---|---|---|---|---|
 | 1.0 | ed719f0 (documents to 494e299) | `make signoff THREADS=4 BACKEND_THREADS=8 SIGNOFF_FLAGS=--record` | SIGNOFF PASS (run 18, on a copy of run 17's build folder) | clock insertion at SS, bench run time |
 | 1.1 | a6367b9 | `make signoff ECO_REROUTE=all SIGNOFF_FLAGS=--record` | SIGNOFF PASS (run 19, from an empty build folder to the detailed route at 7edc7f0), and under `signoff run --release` | clock insertion at SS, shift timing of the gated registers (a 'tool:' row, withdrawn since: sign-off times them) |
-| 1.2 | 5154242 | `make signoff SIGNOFF_FLAGS=--record` at f52313a from an empty build folder (run 21, to the threshold stage), then at 5154242 on a copy of that folder `make -o build/rocroi_ffd/eco_size.odb signoff SIGNOFF_FLAGS=--record` with the closing stages' outputs (run 23) | SIGNOFF PASS (run 23) | split of the clock insertion budget, bench run time |
+| 1.2 | 5154242 | `make signoff SIGNOFF_FLAGS=--record` at f52313a from an empty build folder (run 21, to the threshold stage), then at 5154242 on a copy of that folder `make -o build/rocroi_ffd/eco_size.odb signoff SIGNOFF_FLAGS=--record` with the closing stages' outputs (run 23) | SIGNOFF PASS (run 23), and under `signoff run --release` (29 passed, record 18 of 18) | split of the clock insertion budget, bench run time |
 
 Release 1.2's closing stages (`make eco-skew eco-size`) ran by hand on run
 21's threshold-stage database (flow/eco_skew.tcl at four threads,
