@@ -11,11 +11,13 @@ clock with 22 SRAM macros and four clocks, signed off in three modes (func,
 shift, capture) at SS and FF, and implemented with the project's own Yosys
 and OpenROAD scripts.
 
-![Run 19 by unit, with the clock tree](doc/images/units_run19.png)
+![Run 23 by unit, with the clock tree](doc/images/units_run23.png)
 
 Standard cells are coloured by unit and the SRAM macros hatched in their
-unit's colour; the clock tree's cells are black and its routed wires red
-(`make unit-image` on run 19's eco_vt.odb, before fill).
+unit's colour; the clock tree's cells are black and its routed wires red,
+the two core_clk trunks running east and west under the history banks
+(`make unit-image UNIT_IMAGE_DB=build/rocroi_ffd/eco_size.odb` on run 23's
+database before fill).
 
 Release 1.2 is signed off: the trunk flow of the specification's clock
 structure, built from an empty build folder through the threshold stage
