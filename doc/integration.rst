@@ -24,11 +24,12 @@ block can be placed and timed at the chip level. Port protocols, registers
 and the event word are specified in the interface document, and the block's
 behaviour in the specification.
 
-The hand-off views are written from the routed database of run 19, release
-1.1. Release 1.2 (run 23), which adds the clock trunks and meets the
-insertion limit, has no views of its own yet. The pin positions of section 2 are those of
-its placement (shared by runs 16 to 19), the clock figures of section 3 are
-those of run 19, and the other figures name their run. The sign-off verdict and the pending list of
+The hand-off views are written from the routed database of run 23, release
+1.2, which adds the clock trunks and meets the insertion limit. The pin
+positions of section 2 are those of its placement, the same as in runs 16 to
+19 but for scan_clk, which moved to the controllers' row (y = 49.02 um) with
+the trunks. The clock figures of section 3 are those of run 23, and the
+other figures name their run. The sign-off verdict and the pending list of
 the release are in the README and signoff/pending.
 
 2. Outline and pins
@@ -132,7 +133,7 @@ Pin       Edge   Position (um)  Period    Drives
 core_clk  north  x = 212.796    888 ps    controller A, core domain in func and capture
 rx_clk    south  x = 201.372    1666 ps   controller B, rx domain in func and capture
 pclk      north  x = 206.844    10 ns     APB mux, apb domain in func
-scan_clk  west   y = 15.612     10 ns     both controllers and the APB mux in shift,
+scan_clk  west   y = 49.020     10 ns     both controllers and the APB mux in shift,
                                           and the apb domain in capture
 ========  =====  =============  ========  ===============================================
 
@@ -142,25 +143,22 @@ scan_clk  west   y = 15.612     10 ns     both controllers and the APB mux in sh
 The specification gives each domain at most 350 ps of insertion delay from
 its pin to a flop or macro and 80 ps of skew, in every mode at SS and FF, so
 that the aggregator's tree and the chip's trees can be matched to the block.
-The figures of this section are from run 17's final database. Run 17 meets
-the skew limit in every domain, mode and corner, with at most 52.5 ps at SS
-and 55.2 ps at FF in core. It meets the insertion limit at FF, and at SS in
-the rx domain (315.0 ps in func and capture, 344.8 ps in shift) and in the
-apb domain. The core domain misses it at SS, with 355.1 ps in func and
-capture and 398.5 ps in shift. The following table gives the figures from
+Release 1.2 (run 23) meets both limits in every domain, mode and corner. The
+core domain is fed by two trunks with six taps under the history banks
+(specification, section 9.3). The following table gives the figures from
 the project's clock report (make clock-report on the final database of run
-19, extracted parasitics), with OCV applied, from the pin of the clock that
+23, extracted parasitics), with OCV applied, from the pin of the clock that
 drives the domain in that mode to the earliest and latest sink.
 
 =======  =======  ========  ==================  ==================  ===========
 Domain   Mode     Source    Insertion SS (ps)   Insertion FF (ps)   Skew SS/FF
 =======  =======  ========  ==================  ==================  ===========
-rx       func     rx_clk    267.0 to 314.2      172.5 to 212.9      47.2/40.4
-core     func     core_clk  302.8 to 354.4      199.3 to 254.5      51.7/55.2
-apb      func     pclk      209.3 to 227.1      141.5 to 160.9      17.8/19.4
-rx       shift    scan_clk  296.7 to 343.9      204.5 to 244.9      47.2/40.4
-core     shift    scan_clk  346.0 to 397.6      232.4 to 287.6      51.7/55.2
-apb      shift    scan_clk  275.4 to 293.2      192.2 to 211.6      17.8/19.4
+rx       func     rx_clk    279.9 to 330.7      169.2 to 235.0      50.8/65.8
+core     func     core_clk  255.1 to 309.6      163.5 to 211.7      54.5/48.2
+apb      func     pclk      197.0 to 219.4      131.0 to 145.5      22.5/14.5
+rx       shift    scan_clk  294.1 to 344.9      190.3 to 256.0      50.8/65.8
+core     shift    scan_clk  284.0 to 338.5      188.5 to 236.6      54.5/48.2
+apb      shift    scan_clk  246.5 to 269.0      170.2 to 184.7      22.5/14.5
 =======  =======  ========  ==================  ==================  ===========
 
 Capture gives the func figures for rx and core, and the shift figures for
@@ -168,8 +166,9 @@ apb. In shift the script moves the case analysis off the clock gates' test
 enables, so the core figures cover all 7,727 sinks (the specification,
 section 2.3). The SRAM
 clock pins lead the registers by design (each has its own buffer that is
-tapped earlier from the tree), so the registers alone have less skew: 38.8
-ps at SS and 43.9 ps at FF in core, 37.4 and 36.9 ps in rx. The clock controllers' own flops are not sinks of the trees and are not
+tapped earlier from the tree), so the registers alone have less skew in
+core: 36.0 ps at SS and 36.1 ps at FF. In rx the registers alone have
+50.8 ps at SS and 58.7 ps at FF. The clock controllers' own flops are not sinks of the trees and are not
 counted.
 
 The port budgets of section 4 count from the mean clock arrival at the
@@ -346,42 +345,43 @@ the block. The command then loads every view in the tool that reads it: the
 GDS in KLayout, the abstract with each timing model as a macro in a small
 top in OpenROAD, and the netlists with the SPEF of each corner and the mode
 SDCs in OpenSTA and OpenROAD. It stops at the first view that fails. The
-following table lists the views written from run 19's final database
-(`make views ECO_REROUTE=all` in the clean clone of commit a6367b9, on the
-release run's build folder) and the result of their load check.
+following table lists the views written from run 23's final database,
+release 1.2 (`make -o build/rocroi_ffd/final.odb -o build/rocroi_ffd/final.gds
+views` in the clone of commit 5154242, on the release folder), and the
+result of their load check.
 
 =========================  ========  ======  =======  ============  ================
 File                       View      Corner  Mode     Size (bytes)  Load check
 =========================  ========  ======  =======  ============  ================
-rocroi_ffd.gds             GDS       -       -        124,436,100   KLayout, ok
-rocroi_ffd.lef             abstract  -       -        41,096        OpenROAD, ok
-rocroi_ffd.v               netlist   -       -        9,321,125     OpenSTA, ok
-rocroi_ffd_physical.v      netlist   -       -        37,300,540    OpenROAD, ok
-rocroi_ffd_func_SS.lib     Liberty   SS      func     158,676       OpenROAD, ok
-rocroi_ffd_func_TT.lib     Liberty   TT      func     158,541       OpenROAD, ok
-rocroi_ffd_func_FF.lib     Liberty   FF      func     158,350       OpenROAD, ok
-rocroi_ffd_shift_SS.lib    Liberty   SS      shift    188,612       OpenROAD, ok
-rocroi_ffd_shift_FF.lib    Liberty   FF      shift    188,233       OpenROAD, ok
-rocroi_ffd_capture_SS.lib  Liberty   SS      capture  191,806       OpenROAD, ok
-rocroi_ffd_capture_FF.lib  Liberty   FF      capture  191,413       OpenROAD, ok
-rocroi_ffd_SS.spef         SPEF      SS      -        129,537,500   OpenSTA, ok
-rocroi_ffd_TT.spef         SPEF      TT      -        129,537,500   OpenSTA, ok
-rocroi_ffd_FF.spef         SPEF      FF      -        129,537,500   OpenSTA, ok
+rocroi_ffd.gds             GDS       -       -        125,564,866   KLayout, ok
+rocroi_ffd.lef             abstract  -       -        41,098        OpenROAD, ok
+rocroi_ffd.v               netlist   -       -        9,165,391     OpenSTA, ok
+rocroi_ffd_physical.v      netlist   -       -        37,260,743    OpenROAD, ok
+rocroi_ffd_func_SS.lib     Liberty   SS      func     158,597       OpenROAD, ok
+rocroi_ffd_func_TT.lib     Liberty   TT      func     158,459       OpenROAD, ok
+rocroi_ffd_func_FF.lib     Liberty   FF      func     158,258       OpenROAD, ok
+rocroi_ffd_shift_SS.lib    Liberty   SS      shift    188,080       OpenROAD, ok
+rocroi_ffd_shift_FF.lib    Liberty   FF      shift    187,661       OpenROAD, ok
+rocroi_ffd_capture_SS.lib  Liberty   SS      capture  191,690       OpenROAD, ok
+rocroi_ffd_capture_FF.lib  Liberty   FF      capture  191,252       OpenROAD, ok
+rocroi_ffd_SS.spef         SPEF      SS      -        132,180,718   OpenSTA, ok
+rocroi_ffd_TT.spef         SPEF      TT      -        132,180,718   OpenSTA, ok
+rocroi_ffd_FF.spef         SPEF      FF      -        132,180,718   OpenSTA, ok
 rocroi_ffd_func.sdc        SDC       SS, FF  func     6,287         OpenSTA, ok
 rocroi_ffd_shift.sdc       SDC       SS, FF  shift    4,079         OpenSTA, ok
 rocroi_ffd_capture.sdc     SDC       SS, FF  capture  7,196         OpenSTA, ok
 =========================  ========  ======  =======  ============  ================
 
-Every view of run 19 passes its load check. The abstract loads with its 242
+Every view of run 23 passes its load check. The abstract loads with its 242
 signal pins, 36 VDD and 36 VSS straps and blockages on M1 to M7. With the
 abstract and a timing model in the small top, the port slacks (336 in func
-and capture, 426 in shift) read the block's within 0.47 ps in every model,
+and capture, 424 in shift) read the block's within 0.47 ps in every model,
 against the check's tolerance of 2 ps. Each SPEF annotates every driver
 that has a load, and the physical netlist links with no supply pin open.
 
 SS is 0.63 V and 100 C, TT 0.70 V and 25 C, FF 0.77 V and 0 C. The GDS is
 the filled, streamed layout that the sign-off DRC and LVS read. The netlist
-rocroi_ffd.v leaves out the fill and tap cells and is the one for
+rocroi_ffd.v leaves out the 9,165,391and tap cells and is the one for
 simulation and timing. rocroi_ffd_physical.v keeps them, with the supply
 connections, for LVS. The test modes are modelled at the corners where they
 are signed off, because their port timing differs from the func mode (every
@@ -395,8 +395,8 @@ check each model is placed as a macro in a small top and timed there
 against the block's own budgets. Setup and hold at every input and setup
 at every output read the block's slack within the figure given above. A
 model holds one clock-to-output table, taken from the latest path, so hold
-at an output reads more slack at the top than in the block, up to 33.93 ps
-in the SS models of run 19 (run 12: 34.68 ps). The chip's output hold checks at this block
+at an output reads more slack at the top than in the block, up to 33.51 ps
+in the SS models of run 23 (run 19: 33.93 ps). The chip's output hold checks at this block
 must allow for that. Ports
 bounded by exceptions rather than budgets (the resets, test_trigger,
 scan_in, and scan_out in capture) are not compared. SRAM timing rests on
@@ -447,11 +447,11 @@ Timing and clocks
   its trees exceed the budget's split at SS (pending list).
 * The core_clk pin lies about 65 um from its controller, so the controller
   flops need the fix stage's repeater for their clock slew (runs 16 to 18).
-* The narrowest core_clk low pulse of the delayed pulse check has a few ps to
-  spare at SS (359.0 ps against the 355.2 ps runt limit in run 19), and run
-  16's deeper tree failed it at 353.3 ps.
+* The narrowest core_clk low pulse of the delayed pulse check has 18 ps to
+  spare at SS in run 23 (373.6 ps against the 355.2 ps runt limit; 359.0 ps
+  in run 19), and run 16's deeper tree failed it at 353.3 ps.
 * The timing models carry no on-chip variation, and their output hold is
-  optimistic, by up to 33.9 ps in the SS models of run 19 (section 8).
+  optimistic, by up to 33.5 ps in the SS models of run 23 (section 8).
 * The shift-mode timing models are written by the flow's timer from the
   shift SDC, in which the registers behind the clock gates have no clock
   (specification, section 2.3). A port path to or from one of them would be

@@ -278,3 +278,15 @@ pulse check with delays           pass      narrowest core_clk low pulse 373.6 p
   `make eco-vt-case` shows failing, and eco_size's check for nets without a
   wire is the repair stages' (flow/eco_route.tcl), which no case exercises.
 * The split of the insertion budget and the bench run time stay pending.
+
+8. Views
+--------
+
+The views of release 1.2 were written from run 23's final database with
+`make -o build/rocroi_ffd/final.odb -o build/rocroi_ffd/final.gds views`,
+whose load check (views-check) has no prerequisites. Every view loads: the
+port slacks of the seven timing models in a small top read the block's
+within 0.47 ps (336 ports in func and capture, 424 in shift), and output
+hold reads up to 33.51 ps more slack at the top in the SS models. The GDS
+holds 479,437 instances and 242 port labels, and the physical netlist links
+with no supply pin open.

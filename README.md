@@ -75,6 +75,8 @@ SRAM is an estimate.
 - Clock insertion and skew: the trunks of the specification's clock
   structure bring every domain within 350 ps and 80 ps in every mode at SS
   and FF on the routed database (runs 21 and 23).
+- Hand-off views of release 1.2 and their load checks (port slack gap at
+  most 0.47 ps); integration notes on release 1.2.
 - Release 1.2: SIGNOFF PASS with setup, hold, slew, capacitance, clock slew
   and port skew met, 0 routing and DRC violations, LVS, IR drop and power
   within limits. `signoff run --release` on the same build folder also
@@ -104,8 +106,6 @@ SRAM is an estimate.
   18 to 33 ps against the resizer's estimate, and in run 22 the fix stage's
   estimate was 65 ps optimistic on one path. The closing stages judge their
   changes on the extraction instead.
-- The hand-off views and the integration notes are those of release 1.1
-  (run 19). Views of release 1.2 have not been written.
 - The south pin order is the pin placer's, not agreed with the aggregator.
 
 The known weaknesses of the design and its flow are listed one by one in
