@@ -28,7 +28,8 @@ applicable). Setup and hold are met in every mode and corner, and every
 domain meets 350 ps of clock insertion and 80 ps of skew in every mode at SS
 and FF. Every own check passes but the clock script, which fails only on
 the split of the insertion budget at SS (pending). The flow takes about
-three hours from synthesis to the verdict and the own checks. Release 1.1 (run 19, commit a6367b9) stays buildable.
+three hours from synthesis to the verdict and the own checks. Release 1.1
+(run 19, commit a6367b9) stays buildable.
 
 ## Targets and results
 
@@ -122,8 +123,13 @@ the integration notes (doc/integration.rst, section 9).
 Release 1.2's closing stages (`make eco-skew eco-size`) ran by hand on run
 21's threshold-stage database (flow/eco_skew.tcl at four threads,
 flow/eco_size.tcl at eight), and their outputs were copied into the release
-folder, whose make then ran from the finish stage on. The `-o` keeps make from rebuilding the repair stages,
-whose fingerprints changed with HEAD's routing code.
+folder, whose make then ran from the finish stage on. The `-o` keeps that
+make from rebuilding the repair stages, whose fingerprints changed with
+HEAD's routing code, but it does not reach the sub-makes of the own checks:
+the clock report's began to rebuild them and was stopped, and the clock
+report, scan shift, netlist four-state and delayed pulse checks then ran as
+targets of their own (runs/21_trunk_flow.rst, section 6). The views were
+written from the same folder.
 
 ## Building
 
