@@ -20,7 +20,7 @@ BACKEND_RUN  = $(PINNED) env THREADS=$(BACKEND_THREADS) nice $(OPENROAD) -exit -
 ROUTE_SETUP_FLOOR_PS ?= -15
 
 # The repairs on the routed database take off only the routes that they broke (flow/eco_routes.tcl).
-# ECO_REROUTE=all takes off every signal wire and routes the block again, as up to release 1.1.
+# ECO_REROUTE=all takes off every signal wire and routes the block again, as up to run 21.
 ECO_REROUTE ?= changed
 
 export PLACE_ODB
