@@ -65,6 +65,7 @@ ed719f0   run 18's flow                                    1,745        `CI_THRE
 494e299   release 1.0 documents                            996          the landing's own CI run
 06cec53   thread counts out of the fingerprints            933          `CI_THREADS=4`, run 19's sign-off beside it
 96a80a4   run 19's documents                               899          `CI_THREADS=4`, the release run beside it
+d22bf96   release 1.2 documents                            514          `CI_THREADS=8`, no other job
 ========= ================================================ ============ ==========================================
 
 Commit 270ce78 failed one part of 17 (1,449 s): its stage fingerprints
