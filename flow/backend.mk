@@ -120,6 +120,23 @@ eco-vt-case: $(BUILD_DIR)/eco_fix.odb
 	test ! -e $(ECO_VT_CASE_DIR)/eco_vt.odb
 	@echo "eco-vt-case: the footprint check stopped the stage on size-ups"
 
+# Spoiled input: one routed net has lost its wire. The route check of the repair stages must name it,
+# and the skew stage, which routes nothing, must stop on it and write nothing.
+ECO_SKEW_CASE_DIR ?= $(BUILD_DIR)/cases/eco_skew
+.PHONY: eco-skew-case
+eco-skew-case: $(BUILD_DIR)/eco_vt.odb
+	@rm -rf $(ECO_SKEW_CASE_DIR); mkdir -p $(ECO_SKEW_CASE_DIR)/logs
+	ln -sfn $(abspath $(BUILD_DIR))/eco_fix_after.spef $(ECO_SKEW_CASE_DIR)/eco_fix_after.spef
+	ECO_CASE_IN=$(BUILD_DIR)/eco_vt.odb ECO_CASE_OUT=$(ECO_SKEW_CASE_DIR)/eco_vt.odb \
+	    $(BACKEND_RUN) -log $(ECO_SKEW_CASE_DIR)/logs/eco_wire_lost.log tests/cases/eco_wire_lost.tcl > /dev/null
+	grep -m 1 "^NOTE eco_wire_lost: the route check names" $(ECO_SKEW_CASE_DIR)/logs/eco_wire_lost.log
+	! BUILD_DIR=$(ECO_SKEW_CASE_DIR) ECO_SKEW_SETUP_PS=-1000 \
+	    $(BACKEND_RUN) -log $(ECO_SKEW_CASE_DIR)/logs/eco_skew.log flow/eco_skew.tcl \
+	    > $(ECO_SKEW_CASE_DIR)/logs/eco_skew.out 2>&1
+	grep -m 1 -E "eco_skew: .* has no wire" $(ECO_SKEW_CASE_DIR)/logs/eco_skew.out
+	test ! -e $(ECO_SKEW_CASE_DIR)/eco_skew.odb
+	@echo "eco-skew-case: the route check and the skew stage both stopped on the lost wire"
+
 # Clock leaf flavours for the last setup misses; nothing is routed again.
 $(BUILD_DIR)/eco_skew.inputs: FORCE
 	$(call fingerprint,$(SETTINGS) flow/open_corners.tcl flow/eco_skew.tcl constraints/flow_shift_ports.sdc,)

@@ -155,7 +155,7 @@ when the content of its inputs changes.
 | `make clock-report` | clock skew and insertion per domain and mode |
 | `make scan-shift`, `make xcheck`, `make xcheck-netlist`, `make pulse-check`, `make pulse-delay-check` | scan shift simulation, four-state reset check, clock pulse check without and with delays |
 | `make reset-sweep`, `make formal` | minimum-length resets at every cycle of the crossing transfers, equivalence proofs of the surviving mutants |
-| `make own-check-cases`, `make check-floorplan-cases`, `make check-place-cases`, `make scan-shift-cases`, `make clock-report-case`, `make eco-vt-case`, `make views-cases` | each own check on a spoiled input, which it must reject |
+| `make own-check-cases`, `make check-floorplan-cases`, `make check-place-cases`, `make scan-shift-cases`, `make clock-report-case`, `make eco-vt-case`, `make eco-skew-case`, `make views-cases` | each own check on a spoiled input, which it must reject |
 | `python3 -m pytest -q tests` | reference-model tests |
 | `bash .ci/run` | the continuous-integration checks (runs/ci.rst) |
 
