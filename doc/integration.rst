@@ -24,11 +24,12 @@ block can be placed and timed at the chip level. Port protocols, registers
 and the event word are specified in the interface document, and the block's
 behaviour in the specification.
 
-The hand-off views are written from the routed database of run 23, release
-1.2, which adds the clock trunks and meets the insertion limit. The pin
+The hand-off views are written from the routed database of run 24, release
+1.2 built by one make from an empty build folder, which has the clock trunks
+and meets the insertion limit. The pin
 positions of section 2 are those of its placement, the same as in runs 16 to
 19 but for scan_clk, which moved to the controllers' row (y = 49.02 um) with
-the trunks. The clock figures of section 3 are those of run 23, and the
+the trunks. The clock figures of section 3 are those of run 24, and the
 other figures name their run. The sign-off verdict and the pending list of
 the release are in the README and signoff/pending.
 
@@ -143,22 +144,22 @@ scan_clk  west   y = 49.020     10 ns     both controllers and the APB mux in sh
 The specification gives each domain at most 350 ps of insertion delay from
 its pin to a flop or macro and 80 ps of skew, in every mode at SS and FF, so
 that the aggregator's tree and the chip's trees can be matched to the block.
-Release 1.2 (run 23) meets both limits in every domain, mode and corner. The
+Release 1.2 (run 24) meets both limits in every domain, mode and corner. The
 core domain is fed by two trunks with six taps under the history banks
 (specification, section 9.3). The following table gives the figures from
 the project's clock report (make clock-report on the final database of run
-23, extracted parasitics), with OCV applied, from the pin of the clock that
+24, extracted parasitics), with OCV applied, from the pin of the clock that
 drives the domain in that mode to the earliest and latest sink.
 
 =======  =======  ========  ==================  ==================  ===========
 Domain   Mode     Source    Insertion SS (ps)   Insertion FF (ps)   Skew SS/FF
 =======  =======  ========  ==================  ==================  ===========
-rx       func     rx_clk    279.9 to 330.7      169.2 to 235.0      50.8/65.8
-core     func     core_clk  255.1 to 309.6      163.5 to 211.7      54.5/48.2
-apb      func     pclk      197.0 to 219.4      131.0 to 145.5      22.5/14.5
-rx       shift    scan_clk  294.1 to 344.9      190.3 to 256.0      50.8/65.8
-core     shift    scan_clk  284.0 to 338.5      188.5 to 236.6      54.5/48.2
-apb      shift    scan_clk  246.5 to 269.0      170.2 to 184.7      22.5/14.5
+rx       func     rx_clk    279.5 to 329.9      169.6 to 234.6      50.4/65.0
+core     func     core_clk  255.2 to 308.8      163.5 to 211.2      53.7/47.6
+apb      func     pclk      196.5 to 219.9      130.7 to 145.1      23.4/14.5
+rx       shift    scan_clk  293.6 to 344.0      190.6 to 255.6      50.4/65.0
+core     shift    scan_clk  283.6 to 337.2      188.0 to 235.6      53.7/47.6
+apb      shift    scan_clk  246.2 to 269.6      170.0 to 184.5      23.4/14.5
 =======  =======  ========  ==================  ==================  ===========
 
 Capture gives the func figures for rx and core, and the shift figures for
@@ -167,30 +168,28 @@ enables, so the core figures cover all 7,727 sinks (the specification,
 section 2.3). The SRAM
 clock pins lead the registers by design (each has its own buffer that is
 tapped earlier from the tree), so the registers alone have less skew in
-core: 36.0 ps at SS and 36.1 ps at FF. In rx the registers alone have
-50.8 ps at SS and 58.7 ps at FF. The clock controllers' own flops are not sinks of the trees and are not
-counted.
+core: 38.0 ps at SS and 35.6 ps at FF. In rx the registers alone have
+50.4 ps at SS and 58.5 ps at FF. The clock controllers' own flops are not
+sinks of the trees and are not counted.
 
 The port budgets of section 4 count from the mean clock arrival at the
-domain's registers. The clock report gives the registers' skew but not
-their earliest and latest arrival, so the mean arrival below is taken as
-midway between the earliest and latest sink of the table above, in func
-mode.
+domain's port registers. The following table gives that mean in func mode,
+as the sign-off clocks check of run 24 reports it.
 
-========  ============  ============
-Clock     SS (ps)       FF (ps)
-========  ============  ============
-rx_clk    290.6         192.7
-core_clk  328.6         226.9
-pclk      218.2         151.2
-========  ============  ============
+========  ============  ============  ============
+Clock     SS (ps)       TT (ps)       FF (ps)
+========  ============  ============  ============
+rx_clk    274.7         212.6         180.4
+core_clk  263.0         205.8         176.1
+pclk      190.3         149.9         128.8
+========  ============  ============  ============
 
-The aggregator's tree must match the rx_clk arrival at its corner, 290.6 ps
-at SS and 192.7 ps at FF, so that its launch and the block's capture see the
-same clock. The rx sinks then arrive within 47.2 ps at SS (267.0 to 314.2
-ps) and 40.4 ps at FF (172.5 to 212.9 ps), which is the spread the
+The aggregator's tree must match the rx_clk arrival at its corner, 274.7 ps
+at SS and 180.4 ps at FF, so that its launch and the block's capture see the
+same clock. The rx sinks arrive within 50.4 ps at SS (279.5 to 329.9 ps
+with OCV) and 65.0 ps at FF (169.6 to 234.6 ps), which is the spread the
 aggregator should expect. The skew among the 37 rx port registers is a check
-of the sign-off: 2.6 ps at SS, 6.3 ps at TT and 8.9 ps at FF in run 19,
+of the sign-off: 8.8 ps at SS, 7.7 ps at TT and 7.7 ps at FF in run 24,
 against 83.3 ps.
 
 4. Port timing
@@ -345,34 +344,34 @@ the block. The command then loads every view in the tool that reads it: the
 GDS in KLayout, the abstract with each timing model as a macro in a small
 top in OpenROAD, and the netlists with the SPEF of each corner and the mode
 SDCs in OpenSTA and OpenROAD. It stops at the first view that fails. The
-following table lists the views written from run 23's final database,
+following table lists the views written from run 24's final database,
 release 1.2 (`make -o build/rocroi_ffd/final.odb -o build/rocroi_ffd/final.gds
-views` in the clone of commit 5154242, on the release folder), and the
+views` at commit 0739840, in the build folder of the release run), and the
 result of their load check.
 
 =========================  ========  ======  =======  ============  ================
 File                       View      Corner  Mode     Size (bytes)  Load check
 =========================  ========  ======  =======  ============  ================
-rocroi_ffd.gds             GDS       -       -        125,564,866   KLayout, ok
+rocroi_ffd.gds             GDS       -       -        125,562,322   KLayout, ok
 rocroi_ffd.lef             abstract  -       -        41,098        OpenROAD, ok
-rocroi_ffd.v               netlist   -       -        9,165,391     OpenSTA, ok
-rocroi_ffd_physical.v      netlist   -       -        37,260,743    OpenROAD, ok
-rocroi_ffd_func_SS.lib     Liberty   SS      func     158,597       OpenROAD, ok
-rocroi_ffd_func_TT.lib     Liberty   TT      func     158,459       OpenROAD, ok
-rocroi_ffd_func_FF.lib     Liberty   FF      func     158,258       OpenROAD, ok
-rocroi_ffd_shift_SS.lib    Liberty   SS      shift    188,080       OpenROAD, ok
-rocroi_ffd_shift_FF.lib    Liberty   FF      shift    187,661       OpenROAD, ok
-rocroi_ffd_capture_SS.lib  Liberty   SS      capture  191,690       OpenROAD, ok
-rocroi_ffd_capture_FF.lib  Liberty   FF      capture  191,252       OpenROAD, ok
-rocroi_ffd_SS.spef         SPEF      SS      -        132,180,718   OpenSTA, ok
-rocroi_ffd_TT.spef         SPEF      TT      -        132,180,718   OpenSTA, ok
-rocroi_ffd_FF.spef         SPEF      FF      -        132,180,718   OpenSTA, ok
+rocroi_ffd.v               netlist   -       -        9,148,337     OpenSTA, ok
+rocroi_ffd_physical.v      netlist   -       -        37,273,584    OpenROAD, ok
+rocroi_ffd_func_SS.lib     Liberty   SS      func     158,590       OpenROAD, ok
+rocroi_ffd_func_TT.lib     Liberty   TT      func     158,451       OpenROAD, ok
+rocroi_ffd_func_FF.lib     Liberty   FF      func     158,247       OpenROAD, ok
+rocroi_ffd_shift_SS.lib    Liberty   SS      shift    188,079       OpenROAD, ok
+rocroi_ffd_shift_FF.lib    Liberty   FF      shift    187,654       OpenROAD, ok
+rocroi_ffd_capture_SS.lib  Liberty   SS      capture  191,698       OpenROAD, ok
+rocroi_ffd_capture_FF.lib  Liberty   FF      capture  191,243       OpenROAD, ok
+rocroi_ffd_SS.spef         SPEF      SS      -        132,288,239   OpenSTA, ok
+rocroi_ffd_TT.spef         SPEF      TT      -        132,288,239   OpenSTA, ok
+rocroi_ffd_FF.spef         SPEF      FF      -        132,288,239   OpenSTA, ok
 rocroi_ffd_func.sdc        SDC       SS, FF  func     6,287         OpenSTA, ok
 rocroi_ffd_shift.sdc       SDC       SS, FF  shift    4,079         OpenSTA, ok
 rocroi_ffd_capture.sdc     SDC       SS, FF  capture  7,196         OpenSTA, ok
 =========================  ========  ======  =======  ============  ================
 
-Every view of run 23 passes its load check. The abstract loads with its 242
+Every view of run 24 passes its load check. The abstract loads with its 242
 signal pins, 36 VDD and 36 VSS straps and blockages on M1 to M7. With the
 abstract and a timing model in the small top, the port slacks (336 in func
 and capture, 424 in shift) read the block's within 0.47 ps in every model,
@@ -381,7 +380,7 @@ that has a load, and the physical netlist links with no supply pin open.
 
 SS is 0.63 V and 100 C, TT 0.70 V and 25 C, FF 0.77 V and 0 C. The GDS is
 the filled, streamed layout that the sign-off DRC and LVS read. The netlist
-rocroi_ffd.v leaves out the 9,165,391and tap cells and is the one for
+rocroi_ffd.v leaves out the fill and tap cells and is the one for
 simulation and timing. rocroi_ffd_physical.v keeps them, with the supply
 connections, for LVS. The test modes are modelled at the corners where they
 are signed off, because their port timing differs from the func mode (every
@@ -395,9 +394,9 @@ check each model is placed as a macro in a small top and timed there
 against the block's own budgets. Setup and hold at every input and setup
 at every output read the block's slack within the figure given above. A
 model holds one clock-to-output table, taken from the latest path, so hold
-at an output reads more slack at the top than in the block, up to 33.51 ps
-in the SS models of run 23 (run 19: 33.93 ps). The chip's output hold checks at this block
-must allow for that. Ports
+at an output reads more slack at the top than in the block, up to 33.11 ps
+in the SS models of run 24 (run 23: 33.51 ps). The chip's output hold
+checks at this block must allow for that. Ports
 bounded by exceptions rather than budgets (the resets, test_trigger,
 scan_in, and scan_out in capture) are not compared. SRAM timing rests on
 typical-only Liberty, so every figure that involves an SRAM is an estimate.
@@ -439,19 +438,22 @@ Verification
 * The scan shift simulation has no cell delays, so shift timing rests on STA
   in shift mode.
 * In the sign-off runs so far, DRC ran on 80 of the die's 400 windows.
+* The bench runs' time depends on the machine's load: 36.5 s in run 24's
+  sign-off, 45 s in run 23's, which shared the machine with other runs,
+  against the 40 s that keeps gate simulation and mutants short.
 
 Timing and clocks
 
 * In release 1.1 the core insertion delay at SS is over 350 ps. Release
-  1.2 meets it with the trunks (core 338.5 ps in shift at SS in run 23), but
+  1.2 meets it with the trunks (core 337.2 ps in shift at SS in run 24), but
   its trees exceed the budget's split at SS (pending list).
 * The core_clk pin lies about 65 um from its controller, so the controller
   flops need the fix stage's repeater for their clock slew (runs 16 to 18).
 * The narrowest core_clk low pulse of the delayed pulse check has 18 ps to
-  spare at SS in run 23 (373.6 ps against the 355.2 ps runt limit; 359.0 ps
+  spare at SS in run 24 (373.8 ps against the 355.2 ps runt limit; 359.0 ps
   in run 19), and run 16's deeper tree failed it at 353.3 ps.
 * The timing models carry no on-chip variation, and their output hold is
-  optimistic, by up to 33.5 ps in the SS models of run 23 (section 8).
+  optimistic, by up to 33.1 ps in the SS models of run 24 (section 8).
 * The shift-mode timing models are written by the flow's timer from the
   shift SDC, in which the registers behind the clock gates have no clock
   (specification, section 2.3). A port path to or from one of them would be
@@ -470,14 +472,21 @@ Repair on the routed database
 * Up to run 21 every repair on the routed database ended with a full
   reroute. The repairs now route only the broken nets (run 22), but the
   resizer estimates the nets that it touches from placement, which in run
-  22's fix stage read a path 65 ps better than its extraction. The closing
-  stages judge their changes on the extraction instead (run 23).
+  22's fix stage read a path 65 ps better than its extraction (run 24: the
+  same). The closing stages judge their changes on the extraction instead
+  (runs 23 and 24).
+* The closing stage eco_size has no spoiled case of its own. Its only
+  checks are the repair stages' route checks, which make eco-skew-case shows
+  failing.
 * The full reroutes (runs 16 to 21) moved setup by 5 to 35 ps against the repair's own estimate
   and moved the clock wires too (core skew at SS from 65.1 to 73.3 ps over
   run 13's two reroutes). Keeping the clock nets' wires then gained only
   1 ps, since the router moved them anyway.
 * The sign-off setup slack read up to 11 ps below the repair's own extracted
-  figure in run 13, and equal to it in runs 16 and 18.
+  figure in run 13, and equal to it in runs 16, 18 and 23. In run 24 the
+  worst path in sign-off (+4.3 ps at SS) is the evt_ready input path, which
+  the flow's own timing read at +10.2 ps or more. The difference between
+  the two readings was not traced.
 * At global route, the legalizer's moves after the first repair and the
   incremental reroute cost about 150 ps of setup on run 16's placement,
   which two more repair rounds win back.

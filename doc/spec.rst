@@ -942,23 +942,23 @@ in shift at SS. With the trunks every domain is within 350 ps and 80 ps in
 every mode at SS and FF: core 326.2 ps in func and 349.2 ps in shift, rx
 334.3 and 342.5 ps, apb 229.1 and 283.2 ps, skew at most 54.7 ps. The feed
 is 92.5 ps and the core tree 224.2 ps at SS. Routed and signed off in
-release 1.2 (run 23), the trunks give the following figures on the final
-database, with the same script.
+release 1.2 (run 24, from an empty build folder), the trunks give the
+following figures on the final database, with the same script.
 
 ======  =======  ========  =====  ==============  =========  ==============  =========
 Domain  Mode     Source    Sinks  Insertion SS    Skew SS    Insertion FF    Skew FF
                                   (ps)            (ps)       (ps)            (ps)
 ======  =======  ========  =====  ==============  =========  ==============  =========
-core    func     core_clk  7,727  309.6           54.5       211.7           48.2
-core    shift    scan_clk  7,727  338.5           54.5       236.6           48.2
-rx      func     rx_clk    3,340  330.7           50.8       235.0           65.8
-rx      shift    scan_clk  3,340  344.9           50.8       256.0           65.8
-apb     func     pclk      631    219.4           22.5       145.5           14.5
-apb     shift    scan_clk  631    269.0           22.5       184.7           14.5
+core    func     core_clk  7,727  308.8           53.7       211.2           47.6
+core    shift    scan_clk  7,727  337.2           53.7       235.6           47.6
+rx      func     rx_clk    3,340  329.9           50.4       234.6           65.0
+rx      shift    scan_clk  3,340  344.0           50.4       255.6           65.0
+apb     func     pclk      631    219.9           23.4       145.1           14.5
+apb     shift    scan_clk  631    269.6           23.4       184.5           14.5
 ======  =======  ========  =====  ==============  =========  ==============  =========
 
 Every domain meets 350 ps and 80 ps in every mode at SS and FF. Along the
-path of section 9.6 the scan_clk feed takes 85.0 ps and the trees below the
-muxes 220.3 ps (core) and 232.8 ps (rx) at SS, over their 80 ps and 210 ps
+path of section 9.6 the scan_clk feed takes 85.1 ps and the trees below the
+muxes 218.9 ps (core) and 232.1 ps (rx) at SS, over their 80 ps and 210 ps
 shares, which the insertion limit absorbs in the mux and gate's share
 (33.3 ps of 60 ps in shift).

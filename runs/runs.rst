@@ -294,3 +294,13 @@ is an estimate.
      - 0
      - 0 from the router; sign-off DRC, LVS and routing pass
      - 392.96 x 99.90
+   * - 24
+     - clean clone, empty build folder, commit 0739840 (release 1.2: trunks, repair stages that route only what they broke, closing stages), `make signoff SIGNOFF_FLAGS=--record` at the default thread counts: SIGNOFF PASS in one make, 166 minutes with the own checks, every own check passing but the clock report's split of the budget; `signoff run --release` on the same folder (runs/24_release_rebuild.rst)
+     - 4
+     - 64,534 placed
+     - +4.6 at the end of the global route stage; -18.5 routed, -18.6 after the repair, -54.9 after the fix stage, -25.7 after the threshold stage, -6.1 after eco_skew, +10.2 after eco_size; +4.3 in sign-off (evt_ready input path)
+     - met
+     - +5.0 ps at FF at global route, -3.3 ps after the repair, +11.4 ps after the fix stage, +9.1 ps after the closing stages, +8.9 ps in sign-off
+     - 0
+     - 0 from the router in each route; sign-off DRC, LVS and routing pass
+     - 392.96 x 99.90
