@@ -485,8 +485,10 @@ Repair on the routed database
 * The sign-off setup slack read up to 11 ps below the repair's own extracted
   figure in run 13, and equal to it in runs 16, 18 and 23. In run 24 the
   worst path in sign-off (+4.3 ps at SS) is the evt_ready input path, which
-  the flow's own timing read at +10.2 ps or more. The difference between
-  the two readings was not traced.
+  the flow's own timing read at +11.6 ps. The flow reads its SDC before any
+  parasitics, so the clock-arrival helper picks a reference register for
+  the core_clk port budgets 7.2 ps earlier than sign-off's, and the flow's
+  input budgets are that much optimistic.
 * At global route, the legalizer's moves after the first repair and the
   incremental reroute cost about 150 ps of setup on run 16's placement,
   which two more repair rounds win back.

@@ -128,7 +128,7 @@ eco-skew-case: $(BUILD_DIR)/eco_vt.odb
 	@rm -rf $(ECO_SKEW_CASE_DIR); mkdir -p $(ECO_SKEW_CASE_DIR)/logs
 	ln -sfn $(abspath $(BUILD_DIR))/eco_fix_after.spef $(ECO_SKEW_CASE_DIR)/eco_fix_after.spef
 	ECO_CASE_IN=$(BUILD_DIR)/eco_vt.odb ECO_CASE_OUT=$(ECO_SKEW_CASE_DIR)/eco_vt.odb \
-	    $(BACKEND_RUN) -log $(ECO_SKEW_CASE_DIR)/logs/eco_wire_lost.log tests/cases/eco_wire_lost.tcl > /dev/null
+	    $(BACKEND_RUN) -log $(ECO_SKEW_CASE_DIR)/logs/eco_wire_lost.log tests/cases/eco/wire_lost.tcl > /dev/null
 	grep -m 1 "^NOTE eco_wire_lost: the route check names" $(ECO_SKEW_CASE_DIR)/logs/eco_wire_lost.log
 	! BUILD_DIR=$(ECO_SKEW_CASE_DIR) ECO_SKEW_SETUP_PS=-1000 \
 	    $(BACKEND_RUN) -log $(ECO_SKEW_CASE_DIR)/logs/eco_skew.log flow/eco_skew.tcl \

@@ -150,9 +150,17 @@ evt_ready input to evt_data[29]_reg, +4.3 ps:
 The port budget of 400 ps counts from the clock arrival at a register near
 the mean of the core domain, 286.5 ps late at SS with the derate, and the
 capture register's clock comes 43.5 ps earlier through tap 3 and a balance
-buffer. The flow's own timing read every path at +10.2 ps or more after
-eco_size, so the flow did not see this path as the worst; the difference
-between the two readings of this input path was not traced. The bench runs
+buffer. The flow's own timing of eco_size's database and extraction reads
+the same path at +11.6 ps (report_checks -to evt_data[29]_reg/D after the
+run). Its data arrival is the same, but its budget counts from another
+register, core_status[143]_reg at 279.3 ps, 7.2 ps earlier. Both SDCs take
+the reference from the sign-off tool's clock-arrival helper, which picks the
+register nearest the mean arrival when the SDC is read. Sign-off reads the
+SDC with the extraction loaded, whereas flow/open_corners.tcl reads the
+flow's SDC before any parasitics, so the flow's reference comes from
+arrivals without wires. Every core_clk input budget in the repair stages is
+therefore about 7 ps optimistic. Reading the SDC again after the extraction
+would cure it, and is left for the next release. The bench runs
 took 36.5 s together (Verilator's wall time of the seven runs), and the
 sign-off printed no note on their time.
 
@@ -227,7 +235,8 @@ The pins are those of run 23.
 
 * The split of the insertion budget at SS stays pending (section 7).
 * Setup at SS has 4.3 ps of margin, on an input path that the flow's own
-  timing read at +10.2 ps or more (section 5).
+  timing read at +11.6 ps, because the flow picks its port budgets'
+  reference register before any parasitics are loaded (section 5).
 * The fix stage's estimate is 65 ps optimistic on one path (section 3).
 * eco_size has no spoiled case of its own. Its only checks are the repair
   stages' route checks, which `make eco-skew-case` shows failing.

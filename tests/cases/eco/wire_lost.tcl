@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# eco_wire_lost.tcl : routed database with one signal net's wire taken off
+# wire_lost.tcl : routed database with one signal net's wire taken off
 # ----------------------------------------------------------------------------
 
 # The skew stage must refuse this copy, and the repair stages' check after each detailed route must

@@ -99,8 +99,10 @@ SRAM is an estimate.
   below the mux over its 210 ps guide and the scan_clk feed over its 80 ps
   guide (signoff/pending, clock_tree).
 - Setup at SS has 4.3 ps of margin in sign-off, on the evt_ready input
-  path, which the flow's own timing read at +10.2 ps or more. The cause of
-  the difference was not traced.
+  path, which the flow's own timing read at +11.6 ps. The flow reads its SDC
+  before any parasitics, so the clock-arrival helper picks another reference
+  register for the port budgets, 7.2 ps earlier than sign-off's. Not fixed
+  in release 1.2.
 - The fix stage's resizer estimate was 65 ps optimistic on one path in runs
   22 and 24. The closing stages judge their changes on the extraction
   instead.
