@@ -66,6 +66,7 @@ ed719f0   run 18's flow                                    1,745        `CI_THRE
 06cec53   thread counts out of the fingerprints            933          `CI_THREADS=4`, run 19's sign-off beside it
 96a80a4   run 19's documents                               899          `CI_THREADS=4`, the release run beside it
 d22bf96   release 1.2 documents                            514          `CI_THREADS=8`, no other job
+7ff8394   run 24's documents, eco-skew-case                547          `CI_THREADS=8`, no other job
 ========= ================================================ ============ ==========================================
 
 Commit 270ce78 failed one part of 17 (1,449 s): its stage fingerprints
@@ -73,6 +74,11 @@ held the thread count, so the five checks that CI starts with `THREADS=1`
 rebuilt the floorplan and global placement side by side in one build
 folder, and scan-shift-cases failed on the global placement that they left.
 Commit 06cec53 takes the counts out of the fingerprints.
+
+Commit 8e0afbd failed one part of 17 (543 s): check-floorplan-cases runs
+every script in tests/cases/ as a spoiled floorplan, and took the new
+spoiling script of eco-skew-case, which needs a routed database and stopped
+at once. Commit 7ff8394 moves that script to tests/cases/eco/.
 
 From commit 7edc7f0 on, the flow parts of CI run at the flow's pinned thread
 counts (four for synthesis and placement), and `CI_THREADS` sets only the
