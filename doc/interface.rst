@@ -168,30 +168,30 @@ domains are copies that are at most about 20 pclk cycles old.
 
 The following table gives the outcome wherever requests can meet.
 
-==========================  ===============================================================
-Resource                    Outcome
-==========================  ===============================================================
-tile-state register files   one read and one write port, shared by four streams. One
-                            ingress word arrives per cycle, so at most one stream starts
-                            or ends a segment in a cycle, requests never meet, and each
-                            is served in the cycle it is made. A read never meets a
-                            pending write to the same entry while COLS is at least 8,
-                            and an assertion checks it.
-projection RAM              the correlator wins over column accumulation in the same
-                            cycle. Accumulation of a stream's new frame waits until the
-                            correlator has read that stream's old bank.
-tile FIFO pop               records leave in FIFO order. A record waits at the head until
-                            its stream's engine can take it.
-correlator                  streams are served in the order their last lines reach the
-                            core. A stream that ends another frame before its previous
-                            one was correlated loses the older frame's class event.
-event queue                 stuck before class, then age order. Two events made in the
-                            same cycle enter in stream order, lower first.
-APB and a domain in reset   apb_pslverr, no effect
-APB write during a transfer the latest written value is sent. A domain never applies a
-of the configuration        mix of two writes, because it takes the whole configuration
-                            at one frame start.
-grid change mid-frame       the frame in progress keeps its grid. The new grid applies at
-                            the stream's next rx_sof, and that frame only writes history.
-two streams' classification cannot meet (one correlation at a time)
-==========================  ===============================================================
+=====================================  ===============================================================
+Resource                               Outcome
+=====================================  ===============================================================
+tile-state register files              one read and one write port, shared by four streams. One
+                                       ingress word arrives per cycle, so at most one stream starts
+                                       or ends a segment in a cycle, requests never meet, and each
+                                       is served in the cycle it is made. A read never meets a
+                                       pending write to the same entry while COLS is at least 8,
+                                       and an assertion checks it.
+projection RAM                         the correlator wins over column accumulation in the same
+                                       cycle. Accumulation of a stream's new frame waits until the
+                                       correlator has read that stream's old bank.
+tile FIFO pop                          records leave in FIFO order. A record waits at the head until
+                                       its stream's engine can take it.
+correlator                             streams are served in the order their last lines reach the
+                                       core. A stream that ends another frame before its previous
+                                       one was correlated loses the older frame's class event.
+event queue                            stuck before class, then age order. Two events made in the
+                                       same cycle enter in stream order, lower first.
+APB and a domain in reset              apb_pslverr, no effect
+APB write in a configuration transfer  the latest written value is sent. A domain never applies a
+                                       mix of two writes, because it takes the whole configuration
+                                       at one frame start.
+grid change mid-frame                  the frame in progress keeps its grid. The new grid applies at
+                                       the stream's next rx_sof, and that frame only writes history.
+two streams' classification            cannot meet (one correlation at a time)
+=====================================  ===============================================================

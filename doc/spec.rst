@@ -337,14 +337,14 @@ between the banks.
 The correlator works on one stream at a time, in the order in which the
 streams' last lines reach the core, and compares the frame just finished
 (cur) with the stream's previous complete frame of the same grid (old). For
-each vector of N bins (columns, then rows) and each shift d from -8 to +8,
+each vector of N bins (columns, then rows) and each shift d from -8 to +8::
 
     SAD(d)  = sum of |cur(i) - old(i + d)| over 0 <= i < N, 0 <= i + d < N
     C(d)    = N - |d|
     NORM(d) = floor(SAD(d) x floor(65536 / C(d)) / 65536)
 
 A shift qualifies when 2 x C(d) >= N. The reported shift is the qualifying
-d with the smallest NORM, ties going to the smallest |d| and then to the
+d with the smallest NORM, ties going to the smallest ``|d|`` and then to the
 negative d. It is valid only when the largest and the smallest NORM of the
 qualifying shifts differ by at least SHIFT_MARGIN, so that a featureless
 image, whose sums are all equal, gives no valid shift. The row vector of a
@@ -396,7 +396,7 @@ of margin.
 
 When the correlator result for the frame is known, the frame is classified.
 A stream shows motion in a frame when either vector has a valid shift with
-|d| >= SHIFT_MIN. Its run count increments, saturating at 15, on every
+``|d| >= SHIFT_MIN``. Its run count increments, saturating at 15, on every
 classified frame that shows motion and clears on one that does not. A
 classified frame is
 

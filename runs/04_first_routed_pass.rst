@@ -34,16 +34,16 @@ rule should stay on M6 and M7, or keep only the spacing on M5.
 The clock figures of the routed database, extracted, with 5% derate, are
 given in the following table (insertion and skew in ps, against 350 and 80).
 
-======  ============  ==============  ==============
-Domain  Mode          SS              FF
-======  ============  ==============  ==============
-core    func, capture 640 / 112       391 / 111
-core    shift         617 / 106       400 / 91
-rx      func, capture 632 / 194       400 / 166
-rx      shift         566 / 194       392 / 166
-apb     func          265 / 27        151 / 28
-apb     shift, capture 335 / 27       210 / 28
-======  ============  ==============  ==============
+======  ==============  ==============  ==============
+Domain  Mode            SS              FF
+======  ==============  ==============  ==============
+core    func, capture   640 / 112       391 / 111
+core    shift           617 / 106       400 / 91
+rx      func, capture   632 / 194       400 / 166
+rx      shift           566 / 194       392 / 166
+apb     func            265 / 27        151 / 28
+apb     shift, capture  335 / 27        210 / 28
+======  ==============  ==============  ==============
 
 At SS the insertion split is 163 ps of scan_clk feed (budget 80), 145 to
 170 ps of mux and gate in func (budget 60) and 354 to 368 ps of tree below

@@ -2,9 +2,9 @@
 .. 11_clock_trees.rst : clock trees of the closure flow, on the frozen RTL
 .. ----------------------------------------------------------------------------
 
-=======================================================
+=========================================================
 Run 11: clock structure and placement of the closure flow
-=======================================================
+=========================================================
 
 Run 11 takes the frozen RTL of run 03 (commit fe7836a) through the closure
 flow's placement, clock trees, repair and global route, to judge the clock

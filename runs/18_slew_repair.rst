@@ -2,9 +2,9 @@
 .. 18_slew_repair.rst : run 18, slew on the extraction and the clock leaf repeater
 .. ----------------------------------------------------------------------------
 
-==========================================================
+============================================================
 Run 18: slew mended on the extraction, a clock leaf repeater
-==========================================================
+============================================================
 
 1. Run
 ------

@@ -30,27 +30,27 @@ only on the split of the insertion budget (pending, clock_tree).
 The following table gives each stage's time from the dates of its output
 files, 01:01:04 to 03:47:08 on the run's day.
 
-==============================  ===========  ===========
-Stage                           Run 24 (min) Run 21 (min)
-==============================  ===========  ===========
-synthesis                       1.1          1.2
-floorplan                       0.2          0.2
-global placement                5.4          5.1
-placement                       3.9          3.9
-clock trees with trunks         2.0          2.0
-clock-tree repair               3.2          3.1
-global route with repair        22.9         21.5
-detailed route                  23.9         24.0
-first repair                    19.1         27.5
-fix stage                       15.5         27.3
-threshold stage                 4.6          4.6
-eco_skew                        2.3          -
-eco_size                        12.8         -
-finish and GDS                  2.4          1.8
-sign-off command                36.4         45.5
-own checks                      10.5         10.0
-total                           166.1        177.3
-==============================  ===========  ===========
+========================  ============  ============
+Stage                     Run 24 (min)  Run 21 (min)
+========================  ============  ============
+synthesis                 1.1           1.2
+floorplan                 0.2           0.2
+global placement          5.4           5.1
+placement                 3.9           3.9
+clock trees with trunks   2.0           2.0
+clock-tree repair         3.2           3.1
+global route with repair  22.9          21.5
+detailed route            23.9          24.0
+first repair              19.1          27.5
+fix stage                 15.5          27.3
+threshold stage           4.6           4.6
+eco_skew                  2.3           -
+eco_size                  12.8          -
+finish and GDS            2.4           1.8
+sign-off command          36.4          45.5
+own checks                10.5          10.0
+total                     166.1         177.3
+========================  ============  ============
 
 The whole flow took 2 h 46 min, within the four hours that it is given.
 The two repair stages, which now route only what they broke, took 34.6
