@@ -94,8 +94,9 @@ Ahead of the result, the closing stages of commit 0739840 were run on run
 22's threshold-stage database (`make -o build/rocroi_ffd/eco_vt.odb eco-size
 BACKEND_THREADS=6`). They made the same two changes and gave the same
 figures (-6.1 ps after eco_skew, +10.2 ps after eco_size and its reroute of
-168 nets in 820 s, hold +9.1 ps at FF), so run 24's repair stages repeat run
-22's exactly although run 22's ran at another thread load. The same
+168 nets in 820 s at six threads, hold +9.1 ps at FF) as run 24's own
+closing stages did later, and run 24's repair stages repeat run 22's
+exactly. The same
 database served `make eco-skew-case`: with one routed net's wire taken off
 (_000011_), the repair stages' route check names that net, and eco_skew
 stops on it without writing a database (110 s).
@@ -113,8 +114,8 @@ The sign-off command ended with SIGNOFF PASS:
    SIGNOFF PASS rocroi_ffd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The record flag wrote its 16 figures to runs/signoff.csv, which now holds
-run 24's. The following table gives the main figures of run 24 against run 23, which
-signed off the same flow on a copy of run 21's build folder.
+run 24's. The following table gives the main figures of run 24 against run
+23, which signed off the same flow on a copy of run 21's build folder.
 
 =======================================  ==================  ==================
 Figure                                   Run 23              Run 24
