@@ -45,10 +45,10 @@ $(BUILD_DIR)/synth.inputs: FORCE
 	$(call fingerprint,$(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl flow/settings.tcl,LANES=$(LANES))
 
 $(BUILD_DIR)/floorplan.inputs: FORCE
-	$(call fingerprint,$(SETTINGS) flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl,)
+	$(call fingerprint,$(SETTINGS) flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/pin_order.tcl flow/pdn.tcl,)
 
 $(BUILD_DIR)/global_place.inputs: FORCE
-	$(call fingerprint,$(SETTINGS) flow/global_place.tcl flow/pins.tcl flow/scan_stitch.tcl,)
+	$(call fingerprint,$(SETTINGS) flow/global_place.tcl flow/scan_stitch.tcl,)
 
 $(BUILD_DIR)/place.inputs: FORCE
 	$(call fingerprint,$(SETTINGS) flow/place.tcl flow/report_timing.tcl flow/count_cells.tcl,)
@@ -208,3 +208,13 @@ include tests/pulse/pulse_delay.mk
 include flow/count_units.mk
 include flow/unit_image.mk
 include tests/formal/formal.mk
+
+# ----------------------------------------------------------------------------
+# Pin table
+# ----------------------------------------------------------------------------
+
+# The integration notes' pin table, written from the abstract of the run named by PIN_TABLE_RUN
+.PHONY: pin-table
+pin-table:
+	@test -n "$(PIN_TABLE_RUN)" || { echo "pin-table: name the run with PIN_TABLE_RUN"; exit 1; }
+	python3 flow/pin_table.py $(BUILD_DIR)/views/rocroi_ffd.lef $(PIN_TABLE_RUN) doc/pin_table.rst

@@ -206,6 +206,32 @@ foreach bterm [$block getBTerms] {
 }
 
 # ----------------------------------------------------------------------------
+# Pin order
+# ----------------------------------------------------------------------------
+
+# Within each group the pins follow the group's list, one pin pitch apart, along their edge.
+source flow/pin_order.tcl
+foreach group $pin_groups {
+    set names [pin_group $group]
+    set side [expr {$group eq "test" ? "west" : ($group eq "ingress" ? "south" : "north")}]
+    set layer_name [expr {$side eq "west" ? $pin_layer_horizontal : $pin_layer_vertical}]
+    set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
+    lassign [expr {$side eq "west" ? [$grid getGridPatternY 0] : [$grid getGridPatternX 0]}] origin count step
+    set pitch [expr {$pin_track_pitch * $step}]
+    set previous ""
+    foreach name $names {
+        set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+        set position [expr {$side eq "west" ? ([$box yMin] + [$box yMax]) / 2 : ([$box xMin] + [$box xMax]) / 2}]
+        if {$previous ne "" && $position - [lindex $previous 1] != $pitch} {
+            fail [format "port %s is out of order: %.3f um after %s at %.3f um, pitch %.3f um" $name \
+                [um $position] [lindex $previous 0] [um [lindex $previous 1]] [um $pitch]]
+        }
+        set previous [list $name $position]
+    }
+    puts [format "FIGURE pin_group %s %d pins from %s to %s" $group [llength $names] [lindex $names 0] [lindex $names end]]
+}
+
+# ----------------------------------------------------------------------------
 # Routing layers
 # ----------------------------------------------------------------------------
 

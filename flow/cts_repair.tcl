@@ -6,7 +6,7 @@ source flow/settings.tcl
 set checkpoint $build_dir/cts_tree.odb
 source flow/open_corners.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
-estimate_parasitics -placement
+read_constraints {estimate_parasitics -placement}
 
 report_clock_skew -setup -scenes SS
 report_clock_skew -hold  -scenes FF

@@ -24,13 +24,10 @@ if {[catch {exec openroad -exit -no_init -threads $threads -log $build_dir/logs/
         || ![file exists $build_dir/eco_before.spef]} {
     error "eco: the extraction of $checkpoint failed: $message"
 }
-read_spef $build_dir/eco_before.spef
 
-# The shift budgets take their reference pin from the clock arrivals when they are read, so they are
-# read on the extracted database and the SPEF is read again. Read ahead of the extraction, they left
-# run 12 with -15.7 ps of shift hold at FF from the rx input ports.
-read_sdc constraints/flow_shift_ports.sdc
-read_spef $build_dir/eco_before.spef
+# The shift budgets too are read on the extracted database. Read ahead of the extraction, they left run 12
+# with -15.7 ps of shift hold at FF from the rx input ports.
+read_constraints {read_spef $build_dir/eco_before.spef} constraints/flow_shift_ports.sdc
 foreach corner {SS FF} {
     puts [format "FIGURE eco_before_setup_wns_%s_ps %.1f" $corner [sta::worst_slack -corner $corner -max]]
     puts [format "FIGURE eco_before_hold_wns_%s_ps %.1f"  $corner [sta::worst_slack -corner $corner -min]]

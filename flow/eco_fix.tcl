@@ -16,9 +16,7 @@ set_global_routing_layer_adjustment M4-M7 0.20
 # ----------------------------------------------------------------------------
 
 # The port budgets are read on the extracted database, and the SPEF again after them.
-read_spef $build_dir/eco_after.spef
-read_sdc constraints/flow_shift_ports.sdc
-read_spef $build_dir/eco_after.spef
+read_constraints {read_spef $build_dir/eco_after.spef} constraints/flow_shift_ports.sdc
 foreach corner {SS FF} {
     puts [format "FIGURE eco_fix_before_setup_wns_%s_ps %.1f" $corner [sta::worst_slack -corner $corner -max]]
     puts [format "FIGURE eco_fix_before_hold_wns_%s_ps %.1f"  $corner [sta::worst_slack -corner $corner -min]]

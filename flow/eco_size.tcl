@@ -19,9 +19,7 @@ set_global_routing_layer_adjustment M3    0.35
 set_global_routing_layer_adjustment M4-M7 0.20
 
 set spef $build_dir/eco_fix_after.spef
-read_spef $spef
-read_sdc constraints/flow_shift_ports.sdc
-read_spef $spef
+read_constraints {read_spef $spef} constraints/flow_shift_ports.sdc
 
 set setup_target_ps [expr {[info exists ::env(ECO_SIZE_SETUP_PS)] ? $::env(ECO_SIZE_SETUP_PS) : 5.0}]
 set hold_floor_ps   5.0

@@ -17,9 +17,7 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 
 set spef $build_dir/eco_fix_after.spef
-read_spef $spef
-read_sdc constraints/flow_shift_ports.sdc
-read_spef $spef
+read_constraints {read_spef $spef} constraints/flow_shift_ports.sdc
 
 set setup_target_ps [expr {[info exists ::env(ECO_SKEW_SETUP_PS)] ? $::env(ECO_SKEW_SETUP_PS) : 5.0}]
 set hold_floor_ps   5.0

@@ -40,9 +40,7 @@ set_global_routing_layer_adjustment M4-M7 0.20
 # ----------------------------------------------------------------------------
 
 set spef $build_dir/eco_fix_after.spef
-read_spef $spef
-read_sdc constraints/flow_shift_ports.sdc
-read_spef $spef
+read_constraints {read_spef $spef} constraints/flow_shift_ports.sdc
 if {$plan} {
     foreach corner {SS FF} {
         puts [format "FIGURE eco_vt_before_setup_wns_%s_ps %.1f" $corner [sta::worst_slack -corner $corner -max]]

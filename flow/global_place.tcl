@@ -21,9 +21,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # under a tenth of a percent of the wire length, both passes converge and the spreading stays gradual.
 set reference_hpwl [expr {250 * $dbu}]
 
-# A first pass without the ports lets the pins move to their cells within their edge regions.
+# A first pass without the ports spreads the cells before the rx port registers are held in their region.
 global_placement -skip_io -density $place_density -reference_hpwl $reference_hpwl
-source flow/pins.tcl
 
 # ----------------------------------------------------------------------------
 # rx port registers

@@ -17,6 +17,9 @@ set_global_routing_layer_adjustment M2    0.45
 set_global_routing_layer_adjustment M3    0.35
 set_global_routing_layer_adjustment M4-M7 0.20
 
+# The router takes its critical nets from the timing on placement estimates.
+read_constraints {estimate_parasitics -placement}
+
 # Global route fails with GRT-0116 when overflow remains, and the congestion report then holds its places.
 set stage_start [clock seconds]
 set routed [expr {![catch {

@@ -24,12 +24,11 @@ foreach corner {SS FF} {
 }
 
 # ----------------------------------------------------------------------------
-# Checkpoint and constraints
+# Checkpoint
 # ----------------------------------------------------------------------------
 
 read_db $checkpoint
 set ::clock_tree_built 1
-read_sdc $sdc_file
 
 # ----------------------------------------------------------------------------
 # Parasitics and derates
@@ -49,3 +48,20 @@ foreach macro $macro_names {
 }
 
 set_dont_use $repair_dont_use
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# The port budgets take their reference register from the clock arrivals when the constraints are read,
+# so each stage reads them once its parasitics are annotated. Read ahead of the extraction, they left
+# every core_clk budget of run 24's repair stages 7.2 ps optimistic against sign-off. A load that the
+# constraints set is timed wrongly until the parasitics are annotated again.
+proc read_constraints {annotate args} {
+    uplevel 1 $annotate
+    read_sdc $::sdc_file
+    foreach sdc $args {
+        read_sdc $sdc
+    }
+    uplevel 1 $annotate
+}

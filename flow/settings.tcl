@@ -82,6 +82,8 @@ set tap_distance_um    25
 set row_min_width_um   14
 set pin_layer_vertical   M5
 set pin_layer_horizontal M4
+set pin_track_pitch      2
+set pin_size_um          {0.024 0.084}
 set top_routing_layer    M7
 
 # ----------------------------------------------------------------------------
