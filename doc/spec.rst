@@ -875,19 +875,29 @@ the whole design, against 4,183 in run 07.
 9.6 Budget
 ----------
 
-The limits of section 7.2 hold per domain and mode at SS and FF: 350 ps of
-insertion delay and 80 ps of skew, on the domain's functional registers and
-SRAM clock pins, from the pin of the clock that drives them in that mode.
-The following table splits the insertion delay at SS along the clock path.
-It binds in shift, where scan_clk crosses from the west edge.
+The limits of section 7.2 hold per domain, mode and corner at SS and FF:
+350 ps of insertion delay and 80 ps of skew, on the domain's functional
+registers and SRAM clock pins, from the pin of the clock that drives them in
+that mode. The clock script (make clock-report) fails on every figure over
+either limit, on a sink without a clock arrival, and on a mode or corner
+whose figures it cannot read.
 
-=========================================  ===========
-Part of the clock path                     Budget (ps)
-=========================================  ===========
-scan_clk feed, pin to mux                  80
-mux and root gate                          60
-tree below the mux, to the farthest sink   210
-=========================================  ===========
+Shift binds, because scan_clk crosses from the west edge. The insertion
+delay at SS is allocated along the clock path as the following table shows.
+The allocation is a guide for building the trees and not a limit, so a part
+may take more where another takes less. The clock script prints each part
+beside its allocation for information.
+
+=========================================  ===========  ====================================
+Part of the clock path                     Allocation   Measured
+                                           at SS (ps)
+=========================================  ===========  ====================================
+scan_clk feed, pin to mux                  80           pin to the mux's scan_clk input
+mux and root gate                          60           gate clock input (func, capture) or
+                                                        mux scan_clk input (shift) to the
+                                                        mux output
+tree below the mux, to the farthest sink   210          mux output to the latest sink
+=========================================  ===========  ====================================
 
 9.7 Measured trees
 ------------------

@@ -210,15 +210,23 @@ clock-report: $(CLOCK_DB)
 	CLOCK_DB=$(CLOCK_DB) $(PINNED) nice $(OPENROAD) -exit -no_init flow/clock_report.tcl \
 	    > $(BUILD_DIR)/clock_report.txt; status=$$?; grep -v "^FIGURE" $(BUILD_DIR)/clock_report.txt; exit $$status
 
-# Spoiled input: with shift's case analysis left on the clock gates' test enables, the registers behind
-# them have no clock, and the script must fail on them.
-CLOCK_CASE_DB ?= $(BUILD_DIR)/final.odb
+# Spoiled inputs: with shift's case analysis left on the clock gates' test enables, the registers behind
+# them have no clock; with a delay cell at the rx root, every rx sink arrives over the insertion limit.
+# The script must fail on each, for that reason.
+CLOCK_CASE_DB  ?= $(BUILD_DIR)/final.odb
+CLOCK_CASE_DIR ?= $(BUILD_DIR)/cases/clock
 .PHONY: clock-report-case
 clock-report-case:
-	@mkdir -p $(BUILD_DIR)/cases
+	@mkdir -p $(BUILD_DIR)/cases $(CLOCK_CASE_DIR)
 	! CLOCK_KEEP_SHIFT_CASE=1 CLOCK_DB=$(CLOCK_CASE_DB) $(PINNED) nice $(OPENROAD) -exit -no_init flow/clock_report.tcl \
 	    > $(BUILD_DIR)/cases/clock_report_kept_case.txt
 	grep -E "^FAIL .* sinks without a clock arrival" $(BUILD_DIR)/cases/clock_report_kept_case.txt
+	CLOCK_CASE_IN=$(CLOCK_CASE_DB) CLOCK_CASE_OUT=$(CLOCK_CASE_DIR)/slow_rx_root.odb $(PINNED) nice $(OPENROAD) -exit -no_init \
+	    tests/cases/clock/slow_rx_root.tcl > $(CLOCK_CASE_DIR)/slow_rx_root.log
+	grep "^NOTE slow_rx_root" $(CLOCK_CASE_DIR)/slow_rx_root.log
+	! BUILD_DIR=$(CLOCK_CASE_DIR) CLOCK_DB=$(CLOCK_CASE_DIR)/slow_rx_root.odb $(PINNED) nice $(OPENROAD) -exit -no_init \
+	    flow/clock_report.tcl > $(CLOCK_CASE_DIR)/clock_report_slow_rx_root.txt
+	grep -E "^FAIL rx shift SS: insertion [0-9.]+ ps over 350 ps" $(CLOCK_CASE_DIR)/clock_report_slow_rx_root.txt
 
 # The sign-off command, then the project's own checks of the targets that it does not measure. Every
 # check runs even when one before it fails, and the target fails if any did.

@@ -8,16 +8,18 @@ source flow/settings.tcl
 # Limits and database
 # ----------------------------------------------------------------------------
 
-# Each limit can be tightened from the environment, which is how the check is shown to fail.
 proc setting {name default} {
     return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
 }
 
-set skew_limit      [setting CLOCK_SKEW_PS      80]
-set insertion_limit [setting CLOCK_INSERTION_PS 350]
-set feed_limit      [setting CLOCK_FEED_PS      80]
-set mux_limit       [setting CLOCK_MUX_PS       60]
-set tree_limit      [setting CLOCK_TREE_PS      210]
+set skew_limit      80
+set insertion_limit 350
+
+# The split of the insertion delay at SS is printed against the plan's allocation, a guide for
+# building the trees. Only the two limits above fail the check.
+set feed_guide 80
+set mux_guide  60
+set tree_guide 210
 
 set database ""
 foreach stage {final route cts} {
@@ -36,13 +38,13 @@ set database [setting CLOCK_DB $database]
 # corner at a time, so each pair gets its own openroad session and this one collects their lines.
 if {![info exists ::env(CLOCK_MODE)]} {
     puts "clock report of $database"
-    puts [format "limits: skew %s ps, insertion %s ps, feed %s ps, mux and gate %s ps, tree %s ps" \
-        $skew_limit $insertion_limit $feed_limit $mux_limit $tree_limit]
+    puts [format "limits: skew %s ps, insertion %s ps, per domain, mode and corner" $skew_limit $insertion_limit]
+    puts [format "allocation at SS (guide): feed %s ps, mux and gate %s ps, tree %s ps" $feed_guide $mux_guide $tree_guide]
     # A routed database is extracted once, and every session reads the same parasitics.
     if {![info exists ::env(CLOCK_SPEF)]} {
         set ::env(CLOCK_MODE) extract
         set ::env(CLOCK_DB)   $database
-        set extraction [exec openroad -exit -no_init -threads 8 flow/clock_report.tcl 2>@1]
+        set extraction [exec openroad -exit -no_init -threads $threads flow/clock_report.tcl 2>@1]
         regexp -line {^SPEF (.*)$} $extraction -> ::env(CLOCK_SPEF)
         if {![info exists ::env(CLOCK_SPEF)]} {
             puts "CLOCK REPORT FAILED: the extraction session gave no parasitics"
@@ -51,27 +53,47 @@ if {![info exists ::env(CLOCK_MODE)]} {
     }
     puts "parasitics: [expr {$::env(CLOCK_SPEF) eq "" ? "placement estimate" : $::env(CLOCK_SPEF)}]"
 
-    set sessions {}
+    # At most $threads sessions run at once.
+    set pairs {}
     foreach mode {func shift capture} {
         foreach corner {SS FF} {
-            set ::env(CLOCK_MODE)   $mode
-            set ::env(CLOCK_CORNER) $corner
-            set ::env(CLOCK_DB)     $database
+            lappend pairs [list $mode $corner]
+        }
+    }
+    set lines {}
+    set status 0
+    for {set first 0} {$first < [llength $pairs]} {incr first $threads} {
+        set sessions {}
+        foreach pair [lrange $pairs $first [expr {$first + $threads - 1}]] {
+            lassign $pair ::env(CLOCK_MODE) ::env(CLOCK_CORNER)
+            set ::env(CLOCK_DB) $database
             lappend sessions [open "| openroad -exit -no_init -threads 1 flow/clock_report.tcl 2>@1" r]
+        }
+        foreach session $sessions {
+            foreach line [split [read $session] "\n"] {
+                if {[regexp {^(DOMAIN|REGS|SPLIT|SPREAD|NOTE|FAIL|FIGURE) |^Error|^\[ERROR} $line]} {
+                    lappend lines $line
+                }
+            }
+            if {[catch {close $session}]} {
+                set status 1
+            }
         }
     }
     unset ::env(CLOCK_MODE) ::env(CLOCK_CORNER)
 
-    set lines {}
-    set status 0
-    foreach session $sessions {
-        foreach line [split [read $session] "\n"] {
-            if {[regexp {^(DOMAIN|REGS|SPLIT|SPREAD|NOTE|FAIL|FIGURE) |^Error|^\[ERROR} $line]} {
-                lappend lines $line
+    # Every domain, mode and corner must have given its figures, and the core and rx domains their split.
+    foreach {domain split} {core 1 rx 1 apb 0} {
+        foreach pair $pairs {
+            lassign $pair mode corner
+            set key [format "%-8s %-7s %-3s " $domain $mode $corner]
+            if {![llength [lsearch -all -glob $lines "DOMAIN  $key*"]] &&
+                ![llength [lsearch -all -glob $lines "FAIL $domain $mode $corner: *"]]} {
+                lappend lines "FAIL $domain $mode $corner: no figures from its session"
             }
-        }
-        if {[catch {close $session}]} {
-            set status 1
+            if {$split && ![llength [lsearch -all -glob $lines "SPLIT   $key*"]]} {
+                lappend lines "FAIL $domain $mode $corner: no split of the insertion delay"
+            }
         }
     }
 
@@ -81,7 +103,9 @@ if {![info exists ::env(CLOCK_MODE)]} {
     puts ""
     foreach line [lsort -dictionary [lsearch -all -inline $lines {REGS *}]] { puts $line }
     puts ""
-    puts [format "%-7s %-8s %-7s %-3s %12s %14s %12s %8s" "" domain mode corner "feed (ps)" "mux+gate (ps)" "tree (ps)" result]
+    puts [format "split of the insertion delay (information), allocation at SS: feed %s ps, mux and gate %s ps, tree %s ps" \
+        $feed_guide $mux_guide $tree_guide]
+    puts [format "%-7s %-8s %-7s %-3s %12s %14s %12s  %s" "" domain mode corner "feed (ps)" "mux+gate (ps)" "tree (ps)" "above allocation"]
     foreach line [lsort -dictionary [lsearch -all -inline $lines {SPLIT *}]] { puts $line }
     puts ""
     foreach line [lsort -dictionary [lsearch -all -inline $lines {SPREAD *}]] { puts $line }
@@ -91,8 +115,9 @@ if {![info exists ::env(CLOCK_MODE)]} {
     foreach line [lsort -dictionary [lsearch -all -inline $lines {FIGURE *}]] { puts $line }
 
     set failures [llength [lsearch -all $lines {FAIL *}]]
-    if {$status || $failures} {
-        puts "CLOCK REPORT FAILED: $failures items over their limit"
+    set errors   [llength [lsearch -all -regexp $lines {^(Error|\[ERROR)}]]
+    if {$status || $failures || $errors} {
+        puts "CLOCK REPORT FAILED: $failures items failed, $errors tool errors, session status $status"
         exit 1
     }
     puts "CLOCK REPORT PASSED"
@@ -268,23 +293,32 @@ foreach {domain mux_name gate_name sources} $domains {
         set entry [pin_arrival $gate_name CLK]
         set feed  ""
     }
+    if {$mux_out eq "" || $entry eq ""} {
+        puts "FAIL $domain $mode $corner: no clock arrival at $mux_name for the split"
+        continue
+    }
     set mux_delay  [expr {$mux_out - $entry}]
     set tree_delay [expr {$latest - $mux_out}]
-    set over {}
-    if {$feed ne "" && $feed > $feed_limit} {
-        lappend over [format "feed %.1f ps over %s ps" $feed $feed_limit]
+    set above {}
+    if {$corner eq "SS"} {
+        if {$feed ne "" && $feed > $feed_guide} {
+            lappend above feed
+        }
+        if {$mux_delay > $mux_guide} {
+            lappend above "mux and gate"
+        }
+        if {$tree_delay > $tree_guide} {
+            lappend above tree
+        }
     }
-    if {$mux_delay > $mux_limit} {
-        lappend over [format "mux and gate %.1f ps over %s ps" $mux_delay $mux_limit]
+    puts [format "SPLIT   %-8s %-7s %-3s %12s %14.1f %12.1f  %s" $domain $mode $corner \
+        [expr {$feed eq "" ? "-" : [format %.1f $feed]}] $mux_delay $tree_delay \
+        [expr {[llength $above] ? [join $above ", "] : "-"}]]
+    if {$feed ne ""} {
+        puts [format "FIGURE clock_feed_%s_%s_%s_ps %.1f" $domain $mode $corner $feed]
     }
-    if {$tree_delay > $tree_limit} {
-        lappend over [format "tree %.1f ps over %s ps" $tree_delay $tree_limit]
-    }
-    puts [format "SPLIT   %-8s %-7s %-3s %12s %14.1f %12.1f %8s" $domain $mode $corner \
-        [expr {$feed eq "" ? "-" : [format %.1f $feed]}] $mux_delay $tree_delay [expr {[llength $over] ? "OVER" : "ok"}]]
-    foreach item $over {
-        puts "FAIL $domain $mode $corner: $item"
-    }
+    puts [format "FIGURE clock_mux_gate_%s_%s_%s_ps %.1f" $domain $mode $corner $mux_delay]
+    puts [format "FIGURE clock_tree_%s_%s_%s_ps %.1f" $domain $mode $corner $tree_delay]
 }
 
 # The skew limit is per domain. The spread across domains under one scan_clk is shown for information.
