@@ -3,8 +3,8 @@
 # ----------------------------------------------------------------------------
 
 # Sourced by cts.tcl once the rx and apb muxes have their root buffers and the SRAM clock pins are off
-# the tree. It leaves in clock_tree_nets the nets that the tree builder is to build: the core taps, the
-# gate copies behind them and the rx and apb roots. Nothing above them is handed to the builder, which
+# the tree. It leaves in clock_tree_nets the nets that the tree builder is to build: the core taps and
+# the rx and apb roots. Nothing above them is handed to the builder, which
 # would buffer the trunks again.
 
 set feed_buffer    [cts_setting CTS_FEED_BUFFER BUFx12f]_ASAP7_75t_$clock_vt
@@ -194,13 +194,10 @@ foreach side {west east} {
         puts [format "NOTE core_clk tap %s at (%.1f, %.1f): %d sinks behind %d trunk buffers" \
             $slice $tap_x $trunk_y [llength $members] [expr {$step + 1}]]
 
-        # The correlator's gate copies on the tap get their own trees.
-        foreach member $members {
-            set inst [[lindex $member 0] getInst]
-            if {[string match ICG* [[$inst getMaster] getName]]} {
-                lappend clock_tree_nets [[[$inst findITerm GCLK] getNet] getName]
-            }
-        }
+        # The correlator's gate copies drive their registers directly. A tree of their own put two buffer
+        # stages below each copy, and those registers then set the late edge that every other subtree of
+        # the domain was balanced to (core at 353.2 ps in shift at SS on run 25's placement, 337.3 ps
+        # without them).
     }
 }
 puts "FIGURE core_clk_trunk_buffers $trunk_buffers"

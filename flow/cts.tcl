@@ -67,13 +67,14 @@ set tech  [ord::get_db_tech]
 # ----------------------------------------------------------------------------
 
 # The wrappers instantiate RVT cells. Their twins in the tree's flavour take over 100 ps off the gate
-# and mux at SS.
+# and mux at SS. The correlator's gate and its copies drive their registers without a tree below them,
+# so they are ICGx4.
 set db  [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 foreach {inst_name master_name} {
     u_core_ctrl.u_gate.u_cell            ICGx2
     u_rx_ctrl.u_gate.u_cell              ICGx2
-    u_core_path.u_correlator_gate.u_cell ICGx2
+    u_core_path.u_correlator_gate.u_cell ICGx4
     u_core_ctrl.u_mux.u_cell             AO22x2
     u_rx_ctrl.u_mux.u_cell               AO22x2
     u_apb_mux.u_cell                     AO22x2
@@ -109,8 +110,8 @@ foreach port {core_clk rx_clk pclk scan_clk} {
 
 # A unit clock gate far from its controller starts its branch late, and the builder then delays the whole
 # domain to match: seven delay buffers after the core mux in one trial. With clone_gates set, the gate is
-# copied once for each group of its registers, so that every copy sits one level above its leaf as a
-# sink of the domain's tree; otherwise the gate is moved beside its domain's mux, so that its branch
+# copied once for each group of its registers, and every copy drives its group as a leaf driver of the
+# domain's tree; otherwise the gate is moved beside its domain's mux, so that its branch
 # starts at the root. The enable comes from a register and has a whole cycle to cross.
 set clone_gates [cts_setting CTS_CLONE_GATES 1]
 set gate_clones 0
