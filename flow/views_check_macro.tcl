@@ -6,6 +6,7 @@ source flow/settings.tcl
 
 set lef_file     $::env(VIEW_LEF)
 set lib_file     $::env(VIEW_LIB)
+set min_lib_file $::env(VIEW_LIB_MIN)
 set sdc_file     $::env(VIEW_SDC)
 set pins_file    $::env(VIEW_PINS)
 set ports_file   $::env(VIEW_PORTS)
@@ -50,6 +51,8 @@ close $channel
 set block_figures {}
 set references {}
 set delays {}
+set gated_ports {}
+set gated_registers ""
 set channel [open $ports_file r]
 while {[gets $channel line] >= 0} {
     switch [lindex [split $line] 0] {
@@ -64,9 +67,53 @@ while {[gets $channel line] >= 0} {
             lassign [lrange $line 1 end] name side clock slack
             dict set block_figures $name,$side [list $clock $slack]
         }
+        gates {
+            if {![regexp {^gates (\d+) registers (\d+) unclocked (\d+) ?(\S*)$} $line -> gates registers unclocked first]} {
+                fail "liberty: unreadable line in $ports_file: $line"
+                continue
+            }
+            set gated_registers [list $gates $registers $unclocked $first]
+        }
+        gated {
+            lassign [lrange $line 1 end] name direction clock count setup hold first
+            dict set gated_ports $name [list $direction $clock $count $setup $hold $first]
+        }
     }
 }
 close $channel
+
+# The budgets of the hand-off SDC, as the model's session read them, must be those that the mode's
+# own SDC set with the clock-arrival helper on the same database and corner.
+proc delay_lines {file} {
+    set lines {}
+    if {![file readable $file]} {
+        fail "sdc: $file cannot be read"
+        return $lines
+    }
+    set channel [open $file r]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^set_(input|output)_delay } $line]} {
+            lappend lines $line
+        }
+    }
+    close $channel
+    return [lsort $lines]
+}
+set handoff_delays [delay_lines [file rootname $ports_file].written.sdc]
+set helper_delays  [delay_lines [file rootname $ports_file].helper.written.sdc]
+if {![llength $handoff_delays]} {
+    fail "sdc: no port delay in [file rootname $ports_file].written.sdc"
+} elseif {$handoff_delays ne $helper_delays} {
+    set differing 0
+    foreach line $handoff_delays {
+        if {$line ni $helper_delays} {
+            incr differing
+        }
+    }
+    fail "sdc: $differing of [llength $handoff_delays] port delays of the hand-off SDC differ from the helper's ([llength $helper_delays])"
+} else {
+    puts "sdc: [llength $handoff_delays] port delays equal to the helper's"
+}
 
 # ----------------------------------------------------------------------------
 # Views
@@ -77,7 +124,8 @@ foreach lef $cell_lefs {
     read_lef $lef
 }
 read_lef $lef_file
-read_liberty $lib_file
+read_liberty -max $lib_file
+read_liberty -min $min_lib_file
 foreach lib $macro_libs {
     read_liberty $lib
 }
@@ -255,12 +303,21 @@ foreach declaration $declarations {
     }
 }
 
-# The top reads the mode's SDC with the clocks propagated, so that the model's arcs count from its own
-# clock pins. The arcs carry no on-chip variation, and the block's figures were taken without it, so
+# The top reads the hand-off SDC with the block's reference pins taken out, since the model has no
+# registers. The arcs carry no on-chip variation, and the block's figures were taken without it, so
 # the derates go. Each budget counted from a register's clock pin in the block, so it is moved by that
 # pin's arrival there.
-set ::clock_tree_built 1
-read_sdc $sdc_file
+set channel [open $sdc_file r]
+set handoff [read $channel]
+close $channel
+regsub -all {\s*-reference_pin \[get_pins \{[^\}]*\}\]} $handoff {} handoff
+set top_constraints [file rootname $top_file].handoff.sdc
+set channel [open $top_constraints w]
+puts -nonewline $channel $handoff
+close $channel
+if {[catch {read_sdc $top_constraints} message]} {
+    fail "sdc: $sdc_file does not load at the top: $message"
+}
 unset_timing_derate
 source flow/views_ports.tcl
 top_delays $delays $references
@@ -300,8 +357,8 @@ foreach line [port_slacks [port_delays $top_sdc_file]] {
     dict set top_figures $name,$side [list $clock $slack]
 }
 
-# The model holds one clock-to-output table, taken from the latest path, so hold at an output reads
-# more slack at the top than in the block. That gap is reported, and only a smaller slack fails there.
+# Hold at an output is timed on the min model's clock-to-output tables, and is held to the same
+# tolerance as every other slack.
 set compared 0
 set worst_gap 0.0
 set output_hold_gap 0.0
@@ -315,18 +372,71 @@ dict for {key figure} $block_figures {
     lassign [dict get $top_figures $key] top_clock top_slack
     set gap [expr {$top_slack - $slack}]
     incr compared
-    if {$side eq "min" && [get_property [get_ports $name] direction] eq "output"} {
-        set output_hold_gap [expr {max($output_hold_gap, $gap)}]
-        set gap [expr {min($gap, 0.0)}]
+    set output_hold [expr {$side eq "min" && [get_property [get_ports $name] direction] eq "output"}]
+    if {$output_hold && abs($gap) > abs($output_hold_gap)} {
+        set output_hold_gap $gap
     }
     set worst_gap [expr {max($worst_gap, abs($gap))}]
     if {$top_clock ne $clock || abs($gap) > $slack_tolerance_ps} {
-        fail [format "liberty: %s %s slack %.2f ps against %s at the top, %.2f ps against %s in the block" \
-            $name $side $top_slack $top_clock $slack $clock]
+        fail [format "liberty: %s%s %s slack %.2f ps against %s at the top, %.2f ps against %s in the block" \
+            [expr {$output_hold ? "output hold " : ""}] $name $side $top_slack $top_clock $slack $clock]
     }
 }
 puts [format "liberty: %d port slacks compared with the block, largest gap %.2f ps" $compared $worst_gap]
-puts [format "liberty: output hold reads up to %.2f ps more slack at the top than in the block" $output_hold_gap]
+puts [format "liberty: output hold at the top less the block's, largest %+.2f ps" $output_hold_gap]
+
+# ----------------------------------------------------------------------------
+# Registers behind the clock gates in shift
+# ----------------------------------------------------------------------------
+
+# The model's session lists the registers behind the gates and every port with a path to or from one
+# of them. Each must be clocked there, and each such port must keep its arc in the model. A port with
+# a budget is compared by slack above, and one bounded by an exception keeps only its arc.
+if {$gated_registers eq "" && [string match *_shift_* [file tail $ports_file]]} {
+    fail "liberty: [file tail $ports_file] does not count the registers behind the clock gates"
+}
+if {$gated_registers ne ""} {
+    lassign $gated_registers gate_count register_count unclocked_count first_unclocked
+    if {$gate_count == 0 || $register_count == 0} {
+        fail "liberty: no registers found behind the clock gates ($gate_count gates, $register_count registers)"
+    }
+    if {$unclocked_count > 0} {
+        fail "liberty: $unclocked_count of $register_count registers behind the clock gates have no clock in the model's session, first $first_unclocked"
+    }
+    puts "liberty: $register_count registers behind $gate_count clock gates, $unclocked_count unclocked"
+    dict for {name figure} $gated_ports {
+        lassign $figure direction clock count setup hold first
+        set arcs {}
+        if {$clock ne "-"} {
+            set arcs [get_timing_edges -from [get_pins u_block/$clock] -to [get_pins u_block/$name]]
+        }
+        set compared_figures {}
+        foreach side {max min} {
+            if {[dict exists $block_figures $name,$side] && [dict exists $top_figures $name,$side]} {
+                lappend compared_figures [format "%s %.2f / %.2f ps" $side \
+                    [lindex [dict get $block_figures $name,$side] 1] [lindex [dict get $top_figures $name,$side] 1]]
+            }
+        }
+        if {![llength $arcs]} {
+            fail "liberty: gated port $name has no arc against $clock in the model, and reaches $count gated registers in the block"
+        }
+        if {$name ni $excluded && ![dict exists $block_figures $name,max] && ![dict exists $block_figures $name,min]} {
+            fail "liberty: gated port $name has a budget but no slack in the block, so its paths to the gated registers are untimed"
+        }
+        if {[llength $compared_figures]} {
+            set outcome "port slack block / top [join $compared_figures {, }]"
+        } elseif {$name in $excluded} {
+            set outcome "bounded by an exception, [expr {[llength $arcs] ? {arc present} : {no arc}}]"
+        } else {
+            set outcome "not timed"
+        }
+        puts [format "liberty: gated port %s (%s) reaches %d gated registers, first %s, paths %s / %s ps, %s" \
+            $name $direction $count $first $setup $hold $outcome]
+    }
+    if {![dict size $gated_ports]} {
+        puts "liberty: no port has a path to or from the registers behind the clock gates"
+    }
+}
 
 if {$failures} {
     puts "VIEW CHECK FAIL: $failures items in [file tail $lef_file] and [file tail $lib_file]"

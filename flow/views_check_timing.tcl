@@ -20,7 +20,7 @@ proc finish {} {
         puts "VIEW CHECK FAIL: $::failures items in [file tail $::netlist] and [file tail $::spef]"
         exit 1
     }
-    puts "VIEW CHECK ok: [file tail $::netlist], [file tail $::spef] and the mode SDCs load in OpenSTA"
+    puts "VIEW CHECK ok: [file tail $::netlist], [file tail $::spef] and the mode SDCs at $::corner load in OpenSTA"
     exit 0
 }
 
@@ -83,15 +83,38 @@ puts "spef: $count drivers unannotated, [llength $loaded] of them with a load"
 # Constraints
 # ----------------------------------------------------------------------------
 
-# The SDCs measure the clock arrival at the port registers, which needs the propagated tree.
-set ::clock_tree_built 1
+# The hand-off SDCs must load where the sign-off tool is not installed, so the session refuses to
+# source any file while they are read, and a command that only the tool defines stays unknown.
+foreach command {at_mean_arrival mean_clock_arrival} {
+    if {[info commands $command] ne ""} {
+        fail "sdc: $command is defined before the SDCs are read"
+    }
+}
+rename source ::views_source
+proc source {args} {
+    error "sources [lindex $args end]"
+}
+
 foreach sdc $::env(VIEW_SDCS) {
-    set mode [lindex [split [file rootname [file tail $sdc]] _] end]
+    if {![regexp {_([a-z]+)_([A-Z]+)\.sdc$} $sdc -> mode sdc_corner] || $sdc_corner ne $corner} {
+        fail "sdc: $sdc is not named for a mode at $corner"
+        continue
+    }
+    set channel [open $sdc r]
+    set number 0
+    while {[gets $channel line] >= 0} {
+        incr number
+        if {[regexp {^(\s*|[^#]*[;\[\{]\s*)source\s+(\S+)} $line -> before file]} {
+            fail "sdc: $mode: line $number sources $file"
+        }
+    }
+    close $channel
+
     sta::redirect_string_begin
     set status [catch {read_sdc -mode $mode $sdc} message]
     set said [sta::redirect_string_end]
     if {$status} {
-        fail "sdc: $sdc: $message"
+        fail "sdc: $mode: $message"
         continue
     }
     foreach line [split $said "\n"] {
@@ -104,7 +127,9 @@ foreach sdc $::env(VIEW_SDCS) {
     if {![llength $clocks]} {
         fail "sdc: $sdc defines no clock"
     }
-    puts "sdc: $mode with [join $clocks {, }]"
+    puts "sdc: $mode at $corner with [join $clocks {, }]"
 }
+rename source {}
+rename ::views_source source
 
 finish

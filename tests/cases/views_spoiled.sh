@@ -3,8 +3,9 @@
 # views_spoiled.sh : spoiled copies of the hand-off views
 # ----------------------------------------------------------------------------
 # Each load check must reject its copy: a cut GDS, an abstract with rx_clk
-# moved off the south edge, a SPEF without its first net and the fast functional
-# model standing in for the slow one.
+# moved off the south edge, a SPEF without its first net, the fast functional
+# model standing in for the slow one, a min model that is the max model, and
+# hand-off SDCs that source the sign-off helper or call it.
 set -euo pipefail
 
 views="${1:?usage: views_spoiled.sh VIEWS_DIR CASE_DIR}"
@@ -55,3 +56,13 @@ PY
 
 # Fast model under the slow one's name
 cp "$views/rocroi_ffd_func_FF.lib" "$cases/rocroi_ffd_func_SS.lib"
+
+# Hand-off SDCs that need the sign-off tool: the mode's own SDC, and the same without its source line
+mkdir -p "$cases/sourced" "$cases/unresolved"
+cp constraints/func.sdc "$cases/sourced/rocroi_ffd_func_SS.sdc"
+sed '/^source /d' constraints/func.sdc > "$cases/unresolved/rocroi_ffd_func_SS.sdc"
+
+# Min model with the max model's clock-to-output tables
+sed '1s/^library (rocroi_ffd_shift_SS)/library (rocroi_ffd_shift_SS_min)/' \
+    "$views/rocroi_ffd_shift_SS.lib" > "$cases/rocroi_ffd_shift_SS_min.lib"
+grep -q "^library (rocroi_ffd_shift_SS_min)" "$cases/rocroi_ffd_shift_SS_min.lib"
