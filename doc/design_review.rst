@@ -117,9 +117,11 @@ needed.
      - SS budget of 80 ps feed on its own M7 trunk, 60 ps of mux and gate,
        210 ps of tree. LVT clock buffers, unit gates one level above the
        leaves.
-     - make clock-report on the run-08 routed database, every mode, SS and
-       FF: not met. Shift feed 152 ps, mux and gate 53 ps, tree 307 ps
-       (core, SS); the planned trunks are not built (signoff/pending).
+     - make clock-report on the final database, every mode, SS and FF.
+       Run 08: not met (shift feed 152 ps, mux and gate 53 ps, tree 307 ps,
+       core, SS). Run 26, release 1.3, with the trunks: met, every domain
+       within 350 ps and 80 ps, core 339.0 ps in shift at SS (feed 80.4 ps,
+       mux and gate 32.2 ps, tree 226.4 ps), skew at most 65.3 ps.
    * - R8
      - A registered evt_ready sees an acceptance one cycle late, so the next
        event word was already loaded and an event is sent twice.

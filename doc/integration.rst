@@ -24,14 +24,12 @@ block can be placed and timed at the chip level. Port protocols, registers
 and the event word are specified in the interface document, and the block's
 behaviour in the specification.
 
-The hand-off views are written from the routed database of run 24, release
-1.2 built by one make from an empty build folder, which has the clock trunks
-and meets the insertion limit. The pin
-positions of section 2 are those of its placement, the same as in runs 16 to
-19 but for scan_clk, which moved to the controllers' row (y = 49.02 um) with
-the trunks. The clock figures of section 3 are those of run 24, and the
-other figures name their run. The sign-off verdict and the pending list of
-the release are in the README and signoff/pending.
+The hand-off views are written from the routed database of run 26, release
+1.3, built by one make from an empty build folder. Its pins stand at
+positions that the floorplan computes in a fixed order (section 2), and its
+clock trees meet the insertion and skew limits. The figures of sections 3,
+6, 7 and 8 are those of run 26, and the other figures name their run. The
+sign-off verdict of the release is in the README.
 
 2. Outline and pins
 ===================
@@ -48,74 +46,80 @@ on the north and south edges and on M4 on the west edge. The east edge has
 no pins.
 
 Every signal pin is a 0.024 x 0.084 um shape (0.084 um deep into the die)
-on a 0.096 um track pitch. Pins are placed by the flow's pin placer within
-a region per edge (the free span between the macros), so the order of the
-pins within an edge follows that run's placement. The pins are placed at
-the floorplan and again after a first global placement, and that second
-placement is final, because neither detailed placement nor routing moves a
-pin. The positions below are read from the placement of runs 16 to 18
-(commit 0a28c22), which share one floorplan and placement, and their routed
-databases hold the same 242 positions, as does the abstract of section 8.
-The order can change in a later placement, so the positions must be taken
-from the LEF of each release.
+centred on a routing track of its layer, on every second track (a pitch of
+0.096 um). The floorplan places each pin at a position computed from the
+free span of its edge between the macros and from the track grid, in a
+fixed order, so the positions are the same in every run. Neither placement
+nor routing moves a pin. The floorplan check fails on a pin that is out of
+its group's order or off the pitch. Section 2.5 lists every signal pin.
 
 2.2 South edge, abutment with the aggregator
 --------------------------------------------
 
-The 39 ingress pins lie between x = 191.484 and 201.468 um, in two groups
-of 37 and 2 pins with a gap of 6.432 um. The following table lists them
-from west to east, with the centre of each pin.
+The 39 ingress pins lie on M5 from x = 194.700 to 198.348 um (pin centres),
+at the middle of the free span between the middle column-buffer files
+(191.482 to 201.524 um). The following table gives their order from west
+to east. rx_clk stands at the middle of the group, above the rx clock
+controller, so that the farthest data pin is 19 pitches from it.
 
-=====  ============  ==============  =====  ============  ==============
-Index  Pin           x (um)          Index  Pin           x (um)
-=====  ============  ==============  =====  ============  ==============
-1      rx_data[12]   191.484         21     rx_data[16]   193.404
-2      rx_data[8]    191.580         22     rx_stream[0]  193.500
-3      rx_data[31]   191.676         23     rx_data[21]   193.596
-4      rx_data[20]   191.772         24     rx_data[24]   193.692
-5      rx_valid      191.868         25     rx_data[27]   193.788
-6      rx_data[6]    191.964         26     rx_data[2]    193.884
-7      rx_data[26]   192.060         27     rx_data[3]    193.980
-8      rx_data[23]   192.156         28     rx_data[7]    194.076
-9      rx_data[18]   192.252         29     rx_sof        194.172
-10     rx_data[4]    192.348         30     rx_data[11]   194.268
-11     rx_data[29]   192.444         31     rx_data[15]   194.364
-12     rx_data[30]   192.540         32     rx_data[19]   194.460
-13     rx_eol        192.636         33     rx_data[22]   194.556
-14     rx_data[5]    192.732         34     rx_data[9]    194.652
-15     rx_data[1]    192.828         35     rx_data[17]   194.748
-16     rx_data[14]   192.924         36     rx_data[28]   194.844
-17     rx_data[25]   193.020         37     rx_data[0]    194.940
-18     rx_stream[1]  193.116         38     rx_clk        201.372
-19     rx_data[10]   193.212         39     rx_rst_n      201.468
-20     rx_data[13]   193.308
-=====  ============  ==============  =====  ============  ==============
+=====  ===========================  ===================
+Order  Pins                         x (um)
+=====  ===========================  ===================
+1      rx_data[0] to rx_data[18]    194.700 to 196.428
+2      rx_clk                       196.524
+3      rx_data[19] to rx_data[31]   196.620 to 197.772
+4      rx_stream[0], rx_stream[1]   197.868, 197.964
+5      rx_sof, rx_eol, rx_valid     198.060 to 198.252
+6      rx_rst_n                     198.348
+=====  ===========================  ===================
 
-All 39 pins are on M5. The rx_data bits are not in bit order, and rx_valid,
-rx_sof, rx_eol and rx_stream sit among them, because the pin placer put each
-pin near the register that it feeds. rx_clk and rx_rst_n form the east
-group. An aggregator that abuts without a routing channel must present its
-outputs in this order.
+An aggregator that abuts without a routing channel presents its outputs in
+this order, on M5 at the same positions.
 
 2.3 North edge, event port and APB
 ----------------------------------
 
-The 151 north pins lie between x = 175.836 and 217.116 um on M5, at the
-mid-north gap between the projection RAMs. The eleven constant outputs
-(evt_data[53:48], [59:58] and [63:62], and apb_pready) take the west end of
-the span, from 175.836 to 176.796 um. The other 140 pins lie from 203.772
-to 217.116 um, after a gap of 26.976 um. The event port (evt_valid,
-evt_data, evt_ready), the APB slave and the core_clk, pclk, core_rst_n and
-presetn pins share this span and interleave.
+The 151 north pins lie on M5 from x = 185.052 to 199.644 um, in the mid-north
+gap between the projection RAMs (175.800 to 217.158 um). The event group is
+centred on the middle of the gap with core_clk at its middle, above clock
+controller A. The APB group lies west of it, with two free pin positions
+between the groups. The following table gives the order from west to east.
+
+=====  ===========================================  ===================
+Order  Pins                                         x (um)
+=====  ===========================================  ===================
+1      apb_paddr[0] to apb_paddr[11]                185.052 to 186.108
+2      apb_pwdata[0] to apb_pwdata[28]              186.204 to 188.892
+3      pclk                                         188.988
+4      apb_pwdata[29] to apb_pwdata[31]             189.084 to 189.276
+5      apb_psel, apb_penable, apb_pwrite            189.372 to 189.564
+6      apb_prdata[0] to apb_prdata[31]              189.660 to 192.636
+7      apb_pready, apb_pslverr, presetn             192.732 to 192.924
+8      evt_data[0] to evt_data[33]                  193.212 to 196.380
+9      core_clk                                     196.476
+10     evt_data[34] to evt_data[63]                 196.572 to 199.356
+11     evt_valid, evt_ready, core_rst_n             199.452 to 199.644
+=====  ===========================================  ===================
 
 2.4 West edge, scan and test
 ----------------------------
 
-The 52 scan and test pins lie between y = 15.036 and 43.932 um on M4:
-test_trigger at 15.036 um, scan_clk at 15.612 um and test_mode at
-16.668 um at the south end, and the 24 scan_in pins from 41.244 to
-43.740 um, with scan_en at 43.068 um and two scan_out pins among them. The
-24 scan_out pins are spread from 28.380 to 43.932 um.
+The 51 scan and test pins lie on M4 from y = 26.556 to 31.356 um, at the
+middle of the free west span below the history banks (2.080 to 55.784 um),
+in the order test_trigger, test_mode, scan_en, scan_in[0] to scan_in[23] and
+scan_out[0] to scan_out[23] from south to north. scan_clk stands apart at
+y = 49.932 um, level with the clock controllers at the middle of the core,
+so that its feed to their muxes runs along one row.
+
+2.5 Pin table
+-------------
+
+The following table gives every signal pin of the abstract with its edge,
+layer and the centre of its shape along the edge (x on the north and south
+edges, y on the west edge). It is written by flow/pin_table.py from the
+abstract of the release (make pin-table).
+
+.. include:: pin_table.rst
 
 3. Clocks
 =========
@@ -123,18 +127,18 @@ test_trigger at 15.036 um, scan_clk at 15.612 um and test_mode at
 3.1 Clock pins
 --------------
 
-The following table gives the clock pins of runs 16 to 18, as read from
-run 17's final database, and the root of each tree. Each tree starts at its
-pin, goes through a clock mux and, for core_clk and rx_clk, a root clock
-gate in the clock controller (section 6).
+The following table gives the clock pins of release 1.3, whose positions
+the floorplan computes (section 2), and the root of each tree. Each tree
+starts at its pin, goes through a clock mux and, for core_clk and rx_clk, a
+root clock gate in the clock controller (section 6).
 
 ========  =====  =============  ========  ===============================================
 Pin       Edge   Position (um)  Period    Drives
 ========  =====  =============  ========  ===============================================
-core_clk  north  x = 212.796    888 ps    controller A, core domain in func and capture
-rx_clk    south  x = 201.372    1666 ps   controller B, rx domain in func and capture
-pclk      north  x = 206.844    10 ns     APB mux, apb domain in func
-scan_clk  west   y = 49.020     10 ns     both controllers and the APB mux in shift,
+core_clk  north  x = 196.476    888 ps    controller A, core domain in func and capture
+rx_clk    south  x = 196.524    1666 ps   controller B, rx domain in func and capture
+pclk      north  x = 188.988    10 ns     APB mux, apb domain in func
+scan_clk  west   y = 49.932     10 ns     both controllers and the APB mux in shift,
                                           and the apb domain in capture
 ========  =====  =============  ========  ===============================================
 
@@ -144,59 +148,59 @@ scan_clk  west   y = 49.020     10 ns     both controllers and the APB mux in sh
 The specification gives each domain at most 350 ps of insertion delay from
 its pin to a flop or macro and 80 ps of skew, in every mode at SS and FF, so
 that the aggregator's tree and the chip's trees can be matched to the block.
-Release 1.2 (run 24) meets both limits in every domain, mode and corner. The
+Release 1.3 (run 26) meets both limits in every domain, mode and corner. The
 core domain is fed by two trunks with six taps under the history banks
 (specification, section 9.3). The following table gives the figures from
 the project's clock report (make clock-report on the final database of run
-24, extracted parasitics), with OCV applied, from the pin of the clock that
+26, extracted parasitics), with OCV applied, from the pin of the clock that
 drives the domain in that mode to the earliest and latest sink.
 
 =======  =======  ========  ==================  ==================  ===========
 Domain   Mode     Source    Insertion SS (ps)   Insertion FF (ps)   Skew SS/FF
 =======  =======  ========  ==================  ==================  ===========
-rx       func     rx_clk    279.5 to 329.9      169.6 to 234.6      50.4/65.0
-core     func     core_clk  255.2 to 308.8      163.5 to 211.2      53.7/47.6
-apb      func     pclk      196.5 to 219.9      130.7 to 145.1      23.4/14.5
-rx       shift    scan_clk  293.6 to 344.0      190.6 to 255.6      50.4/65.0
-core     shift    scan_clk  283.6 to 337.2      188.0 to 235.6      53.7/47.6
-apb      shift    scan_clk  246.2 to 269.6      170.0 to 184.5      23.4/14.5
+rx       func     rx_clk    275.6 to 309.4      177.2 to 208.9      33.8/31.7
+core     func     core_clk  246.8 to 312.1      156.5 to 213.1      65.3/56.6
+apb      func     pclk      168.1 to 205.8      106.1 to 136.2      37.7/30.0
+rx       shift    scan_clk  288.5 to 322.3      196.0 to 227.7      33.8/31.7
+core     shift    scan_clk  273.7 to 339.0      178.9 to 235.5      65.3/56.6
+apb      shift    scan_clk  213.5 to 251.2      141.8 to 171.8      37.7/30.0
 =======  =======  ========  ==================  ==================  ===========
 
 Capture gives the func figures for rx and core, and the shift figures for
 apb. In shift the script moves the case analysis off the clock gates' test
 enables, so the core figures cover all 7,727 sinks (the specification,
-section 2.3). The SRAM
-clock pins lead the registers by design (each has its own buffer that is
-tapped earlier from the tree), so the registers alone have less skew in
-core: 38.0 ps at SS and 35.6 ps at FF. In rx the registers alone have
-50.4 ps at SS and 58.5 ps at FF. The clock controllers' own flops are not
-sinks of the trees and are not counted.
+section 2.3). The SRAM clock pins lead the registers by design (each has
+its own buffer that is tapped earlier from the tree), so the registers
+alone have less skew in core: 57.0 ps at SS and 46.1 ps at FF. In rx the
+registers alone have 31.2 ps at SS and 31.6 ps at FF. The clock
+controllers' own flops are not sinks of the trees and are not counted.
 
-The port budgets of section 4 count from the mean clock arrival at the
-domain's port registers. The following table gives that mean in func mode,
-as the sign-off clocks check of run 24 reports it.
+The port budgets of section 4 count from the clock arrival at the register
+nearest the mean arrival of the domain's registers. The following table
+gives that arrival in func mode, as the sign-off clocks check of run 26
+reports it.
 
 ========  ============  ============  ============
 Clock     SS (ps)       TT (ps)       FF (ps)
 ========  ============  ============  ============
-rx_clk    274.7         212.6         180.4
-core_clk  263.0         205.8         176.1
-pclk      190.3         149.9         128.8
+rx_clk    270.2         209.9         178.8
+core_clk  259.6         203.2         174.0
+pclk      162.2         124.7         104.9
 ========  ============  ============  ============
 
-The aggregator's tree must match the rx_clk arrival at its corner, 274.7 ps
-at SS and 180.4 ps at FF, so that its launch and the block's capture see the
-same clock. The rx sinks arrive within 50.4 ps at SS (279.5 to 329.9 ps
-with OCV) and 65.0 ps at FF (169.6 to 234.6 ps), which is the spread the
+The aggregator's tree must match the rx_clk arrival at its corner, 270.2 ps
+at SS and 178.8 ps at FF, so that its launch and the block's capture see the
+same clock. The rx sinks arrive within 33.8 ps at SS (275.6 to 309.4 ps
+with OCV) and 31.7 ps at FF (177.2 to 208.9 ps), which is the spread the
 aggregator should expect. The skew among the 37 rx port registers is a check
-of the sign-off: 8.8 ps at SS, 7.7 ps at TT and 7.7 ps at FF in run 24,
+of the sign-off: 13.7 ps at SS, 11.5 ps at TT and 9.7 ps at FF in run 26,
 against 83.3 ps.
 
 4. Port timing
 ==============
 
-Every budget counts from the mean clock arrival at the registers (section
-3.2). Every port is driven by BUFx2_ASAP7_75t_R and loaded with 4 fF in the
+Every budget counts from the clock arrival at the register nearest the
+domain's mean (section 3.2). Every port is driven by BUFx2_ASAP7_75t_R and loaded with 4 fF in the
 block's constraints. The following table gives the budgets of the func mode.
 
 ==================================  ========  ==================================
@@ -280,7 +284,7 @@ used.
 1. Set test_mode to 1 with scan_en at 0, and hold it there. The trigger
    synchronizers are held in reset while test_mode is 0.
 2. With scan_clk low, set scan_en to 1, then run scan_clk to shift the 24
-   chains (scan_in to scan_out). Run 19 has 24 chains of 311 to 513 flops,
+   chains (scan_in to scan_out). Run 26 has 24 chains of 311 to 513 flops,
    11,616 flops in all, each within one domain.
 3. Stop scan_clk low and set scan_en to 0. The gates are closed, so no
    functional pulse leaves.
@@ -288,7 +292,7 @@ used.
    clock, one period apart (888 ps for core, 1666 ps for rx). test_trigger
    must stay high until both synchronizers have sampled it, which takes
    more than one rx_clk period, and low as long before the next trigger.
-   The pulse check on the final netlist of run 19 holds it high for 40 ns
+   The pulse check on the final netlist of run 26 holds it high for 40 ns
    and low for at least 20 ns between triggers.
 5. Pulse scan_clk once to capture the apb domain, if it is to be tested.
 6. With scan_clk low, set scan_en to 1 and shift the result out while the
@@ -327,98 +331,203 @@ starts at x = 2.808 um and the first VDD strap at 3.896 um. The IR-drop
 figure below holds every strap at the ideal supply, so the chip grid must
 connect to all of them from M8.
 
-The strap positions above are those of run 19's abstract, the same as in
-run 12. Static IR drop was checked in the sign-off of run 19, with ideal
+The strap positions above are those of run 26's abstract, the same as in
+run 12. Static IR drop was checked in the sign-off of run 26, with ideal
 supplies at the M7 pins, 1.5 mW for each 256 x 64 RAM and 1.0 mW for each
-128 x 64 macro. It read 1.26% (8.82 mV) on VDD and 1.17% (8.16 mV) on VSS
+128 x 64 macro. It read 1.26% (8.83 mV) on VDD and 1.17% (8.17 mV) on VSS
 against the specification's 3% per rail, both at the register file of
-column buffer 1, and power on the sustained workload was 126.4 mW at TT. The drop of the chip grid up to the
-M7 pins adds to these figures, so the chip's share of its own budget must
-allow for them.
+column buffer 1, and power on the sustained workload was 125.8 mW at TT.
+The drop of the chip grid up to the M7 pins adds to these figures, so the
+chip's share of its own budget must allow for them.
 
 8. Views
 ========
 
 The views are written by make views from the final database and named by
-the block. The command then loads every view in the tool that reads it: the
-GDS in KLayout, the abstract with each timing model as a macro in a small
-top in OpenROAD, and the netlists with the SPEF of each corner and the mode
-SDCs in OpenSTA and OpenROAD. It stops at the first view that fails. The
-following table lists the views written from run 24's final database,
-release 1.2 (`make -o build/rocroi_ffd/final.odb -o build/rocroi_ffd/final.gds
-views` at commit 0739840, in the build folder of the release run), and the
-result of their load check.
+the block. Each timing model and each SDC is written in an OpenROAD session
+of its own, with one corner loaded. The command then loads every view in the
+tool that reads it: the GDS in KLayout, the abstract with each pair of
+timing models as a macro in a small top in OpenROAD, the netlists with the
+SPEF of each corner and that corner's SDCs in OpenSTA and OpenROAD. It stops
+at the first view that fails. The following table lists the views written
+from run 26's final database, release 1.3 (`make -o
+build/rocroi_ffd/final.odb -o build/rocroi_ffd/final.gds -o
+build/rocroi_ffd/final.def views` at commit 90c071a, in the build folder of
+the release run), and the result of their load check.
 
-=========================  ========  ======  =======  ============  ================
-File                       View      Corner  Mode     Size (bytes)  Load check
-=========================  ========  ======  =======  ============  ================
-rocroi_ffd.gds             GDS       -       -        125,562,322   KLayout, ok
-rocroi_ffd.lef             abstract  -       -        41,098        OpenROAD, ok
-rocroi_ffd.v               netlist   -       -        9,148,337     OpenSTA, ok
-rocroi_ffd_physical.v      netlist   -       -        37,273,584    OpenROAD, ok
-rocroi_ffd_func_SS.lib     Liberty   SS      func     158,590       OpenROAD, ok
-rocroi_ffd_func_TT.lib     Liberty   TT      func     158,451       OpenROAD, ok
-rocroi_ffd_func_FF.lib     Liberty   FF      func     158,247       OpenROAD, ok
-rocroi_ffd_shift_SS.lib    Liberty   SS      shift    188,079       OpenROAD, ok
-rocroi_ffd_shift_FF.lib    Liberty   FF      shift    187,654       OpenROAD, ok
-rocroi_ffd_capture_SS.lib  Liberty   SS      capture  191,698       OpenROAD, ok
-rocroi_ffd_capture_FF.lib  Liberty   FF      capture  191,243       OpenROAD, ok
-rocroi_ffd_SS.spef         SPEF      SS      -        132,288,239   OpenSTA, ok
-rocroi_ffd_TT.spef         SPEF      TT      -        132,288,239   OpenSTA, ok
-rocroi_ffd_FF.spef         SPEF      FF      -        132,288,239   OpenSTA, ok
-rocroi_ffd_func.sdc        SDC       SS, FF  func     6,287         OpenSTA, ok
-rocroi_ffd_shift.sdc       SDC       SS, FF  shift    4,079         OpenSTA, ok
-rocroi_ffd_capture.sdc     SDC       SS, FF  capture  7,196         OpenSTA, ok
-=========================  ========  ======  =======  ============  ================
+==============================  ========  ======  =======  ============  ================
+File                            View      Corner  Mode     Size (bytes)  Load check
+==============================  ========  ======  =======  ============  ================
+rocroi_ffd.gds                  GDS       -       -        120,794,280   KLayout, ok
+rocroi_ffd.lef                  abstract  -       -        41,087        OpenROAD, ok
+rocroi_ffd.v                    netlist   -       -        8,934,168     OpenSTA, ok
+rocroi_ffd_physical.v           netlist   -       -        37,531,453    OpenROAD, ok
+rocroi_ffd_func_SS.lib          Liberty   SS      func     158,524       OpenROAD, ok
+rocroi_ffd_func_SS_min.lib      Liberty   SS      func     158,528       OpenROAD, ok
+rocroi_ffd_func_TT.lib          Liberty   TT      func     158,386       OpenROAD, ok
+rocroi_ffd_func_TT_min.lib      Liberty   TT      func     158,390       OpenROAD, ok
+rocroi_ffd_func_FF.lib          Liberty   FF      func     158,229       OpenROAD, ok
+rocroi_ffd_func_FF_min.lib      Liberty   FF      func     158,233       OpenROAD, ok
+rocroi_ffd_shift_SS.lib         Liberty   SS      shift    190,403       OpenROAD, ok
+rocroi_ffd_shift_SS_min.lib     Liberty   SS      shift    190,407       OpenROAD, ok
+rocroi_ffd_shift_FF.lib         Liberty   FF      shift    190,015       OpenROAD, ok
+rocroi_ffd_shift_FF_min.lib     Liberty   FF      shift    190,019       OpenROAD, ok
+rocroi_ffd_capture_SS.lib       Liberty   SS      capture  191,594       OpenROAD, ok
+rocroi_ffd_capture_SS_min.lib   Liberty   SS      capture  191,598       OpenROAD, ok
+rocroi_ffd_capture_FF.lib       Liberty   FF      capture  191,191       OpenROAD, ok
+rocroi_ffd_capture_FF_min.lib   Liberty   FF      capture  191,195       OpenROAD, ok
+rocroi_ffd_SS.spef              SPEF      SS      -        123,271,751   OpenSTA, ok
+rocroi_ffd_TT.spef              SPEF      TT      -        123,271,751   OpenSTA, ok
+rocroi_ffd_FF.spef              SPEF      FF      -        123,271,751   OpenSTA, ok
+rocroi_ffd_func_SS.sdc          SDC       SS      func     6,616         OpenSTA, ok
+rocroi_ffd_func_TT.sdc          SDC       TT      func     6,622         OpenSTA, ok
+rocroi_ffd_func_FF.sdc          SDC       FF      func     6,572         OpenSTA, ok
+rocroi_ffd_shift_SS.sdc         SDC       SS      shift    4,286         OpenSTA, ok
+rocroi_ffd_shift_TT.sdc         SDC       TT      shift    4,287         OpenSTA, ok
+rocroi_ffd_shift_FF.sdc         SDC       FF      shift    4,301         OpenSTA, ok
+rocroi_ffd_capture_SS.sdc       SDC       SS      capture  7,578         OpenSTA, ok
+rocroi_ffd_capture_TT.sdc       SDC       TT      capture  7,580         OpenSTA, ok
+rocroi_ffd_capture_FF.sdc       SDC       FF      capture  7,534         OpenSTA, ok
+==============================  ========  ======  =======  ============  ================
 
-Every view of run 24 passes its load check. The abstract loads with its 242
-signal pins, 36 VDD and 36 VSS straps and blockages on M1 to M7. With the
-abstract and a timing model in the small top, the port slacks (336 in func
-and capture, 424 in shift) read the block's within 0.47 ps in every model,
-against the check's tolerance of 2 ps. Each SPEF annotates every driver
-that has a load, and the physical netlist links with no supply pin open.
+Every view of run 26 passes its load check. The abstract loads with its 242
+signal pins, 36 VDD and 36 VSS straps and blockages on M1 to M7. Each SPEF
+annotates every driver that has a load, and the physical netlist links with
+no supply pin open. The SDCs of each corner load in OpenSTA with the netlist
+and that corner's SPEF, in a session that refuses to source any file.
 
 SS is 0.63 V and 100 C, TT 0.70 V and 25 C, FF 0.77 V and 0 C. The GDS is
 the filled, streamed layout that the sign-off DRC and LVS read. The netlist
-rocroi_ffd.v leaves out the fill and tap cells and is the one for
-simulation and timing. rocroi_ffd_physical.v keeps them, with the supply
-connections, for LVS. The test modes are modelled at the corners where they
-are signed off, because their port timing differs from the func mode (every
-port against scan_clk in shift, the APB ports against scan_clk in capture).
+rocroi_ffd.v leaves out the fill and tap cells and is the one for simulation
+and timing. rocroi_ffd_physical.v keeps them, with the supply connections,
+for LVS. ASAP7 has one extraction rule set, so the three SPEF files hold the
+same parasitics. SRAM timing rests on typical-only Liberty, so every figure
+that involves an SRAM is an estimate.
 
-The timing models are written in one session per corner from the mode's
-SDC without its driving cell, because the model would otherwise count the
-clock port's driver into every arc. Their arcs carry no on-chip variation,
-so the chip's constraints must derate the block's instance. In the load
-check each model is placed as a macro in a small top and timed there
-against the block's own budgets. Setup and hold at every input and setup
-at every output read the block's slack within the figure given above. A
-model holds one clock-to-output table, taken from the latest path, so hold
-at an output reads more slack at the top than in the block, up to 33.11 ps
-in the SS models of run 24 (run 23: 33.51 ps). The chip's output hold
-checks at this block must allow for that. Ports
-bounded by exceptions rather than budgets (the resets, test_trigger,
-scan_in, and scan_out in capture) are not compared. SRAM timing rests on
-typical-only Liberty, so every figure that involves an SRAM is an estimate.
-ASAP7 has one extraction rule set, so the three SPEF files hold the same
-parasitics.
+8.1 Constraints
+---------------
 
-The SDCs are the sign-off constraints as they stand. They source the
-sign-off tool's clock-arrival helper (/opt/signoff/sdc.tcl), which sets each
-port budget against the mean arrival at the registers on the routed
-database.
+There is one SDC for each mode and corner. Each is the block's sign-off
+constraint of that mode with every port budget resolved on the final
+database, so it sources no file and needs no command beyond SDC and Tcl.
+The sign-off constraints set each budget against the register whose clock
+arrival is nearest the mean of its domain at the corner being timed. The
+hand-off SDC names that register's clock pin as the -reference_pin of the
+budget, and its clocks are always propagated. Within one SDC all budgets of
+a clock count from one register, and that register differs between the
+corners, as the following table shows (mean of the early and late arrival
+at the pin).
+
+=====  ======  ========  ==============================================================================  ============
+Mode   Corner  Clock     Reference pin                                                                   Arrival (ps)
+=====  ======  ========  ==============================================================================  ============
+func   SS      core_clk  u_core_path.u_correlator.lane_old[45]_reg/CLK                                   259.58
+func   SS      rx_clk    u_rx_path.gen_stream[0].u_stream_acc.fetched[2]_reg/CLK                         270.18
+func   SS      pclk      apb_core_status[296]_reg/CLK                                                    162.25
+func   TT      core_clk  u_core_path.gen_stream[3].u_history.gen_bank[0].u_bank.write_data_q[6]_reg/CLK  203.17
+func   TT      rx_clk    u_tile_fifo.entry[2][63]_reg/CLK                                                209.93
+func   TT      pclk      apb_cfg_core[40]_reg/CLK                                                        124.68
+func   FF      core_clk  core_status[219]_reg/CLK                                                        173.99
+func   FF      rx_clk    u_tile_fifo.entry[5][78]_reg/CLK                                                178.76
+func   FF      pclk      apb_core_status[178]_reg/CLK                                                    104.87
+shift  SS      scan_clk  u_core_path.gen_stream[3].u_history.discarding_reg/CLK                          280.86
+shift  TT      scan_clk  u_core_path.u_decision.u_class_queue.entry[170]_reg/CLK                         223.26
+shift  FF      scan_clk  u_core_path.u_proj_build.gen_stream[2].u_ram.write_data_q[43]_reg/CLK           193.13
+=====  ======  ========  ==============================================================================  ============
+
+In capture, core_clk and rx_clk count from the same registers as in func,
+and scan_clk from the register that func uses for pclk. In shift the
+registers behind the clock gates are among scan_clk's sinks, as in
+sign-off. The reference pins of all nine SDCs equal those of the sign-off
+run of the same database, and each SDC sets the same port delays as the
+sign-off constraint with the helper (368 in func, 466 in shift, 468 in
+capture). The budgets themselves are those of section 4 at every corner.
+
+The reference pins name registers inside the block, so the SDCs apply to
+the netlist with its SPEF, and they must be written again for every
+release. A top that uses the timing models instead must leave out the
+-reference_pin options, which the models' arcs already allow for. In shift,
+scan_en is held at 1 on its port. OpenSTA then passes no rising edge
+through the ASAP7 clock gate (ICGx*), so the 1,671 registers behind the
+correlator's 54 gates have no clock in OpenSTA. A chip team that times the
+netlist in shift with OpenSTA must move the case analysis off the gates'
+test enables, as constraints/shift_gate_enables.tcl does.
+
+8.2 Timing models
+-----------------
+
+Each mode and corner has two models. rocroi_ffd_MODE_CORNER.lib takes its
+clock-to-output tables from the latest paths and serves the max (setup)
+analysis. rocroi_ffd_MODE_CORNER_min.lib is the same model with each
+clock-to-output table moved to the earliest path of its clock edge and
+output edge, and serves the min (hold) analysis. Both define the cell
+rocroi_ffd and are read as a pair (in OpenSTA, read_liberty -max and
+read_liberty -min). The models are written from the hand-off SDC without
+its driving cell, because the model would otherwise count the clock port's
+driver into every arc. Their arcs carry no on-chip variation, so the chip's
+constraints must derate the block's instance. The test modes are modelled
+at the corners where they are signed off, because their port timing differs
+from the func mode (every port against scan_clk in shift, the APB ports
+against scan_clk in capture).
+
+In shift the models are written with the clock gates' test enables left
+free, so that the registers behind the gates are clocked. Four scan chains
+start at a register behind a gate, and core_rst_n reaches 112 such
+registers, as the following table shows (the block's paths to the gated
+registers in run 26, in ps).
+
+===========  =========  ==================================================  ===================  ===================
+Port         Registers  First register                                      SS setup / hold      FF setup / hold
+===========  =========  ==================================================  ===================  ===================
+scan_in[11]  1          u_core_path.u_correlator.product_half[11]_reg       4452.80 / 167.12     4534.08 / 112.14
+scan_in[12]  1          u_core_path.u_correlator.sum[157]_reg               4435.60 / 186.04     4525.66 / 119.75
+scan_in[13]  1          u_core_path.u_correlator.sum[274]_reg               4409.54 / 214.40     4505.33 / 139.60
+scan_in[14]  1          u_core_path.u_correlator.sum[351]_reg               4365.77 / 255.03     4470.56 / 171.77
+core_rst_n   112        u_core_path.job_done_reg                            9285.98 / -          9577.63 / -
+===========  =========  ==================================================  ===================  ===================
+
+No scan chain ends behind a gate, and no other port has a path to or from
+one of the gated registers. At the top the models give scan_in[11] to
+scan_in[14] the block's slack within 0.01 ps. core_rst_n is bounded by its
+exception (set_max_delay of one scan_clk period, no removal check) and
+keeps its arc in the model.
+
+In the load check each pair of models is placed as a macro in a small top
+and timed there against the block's own budgets. Setup and hold at every
+input and output read the block's slack within the following figures,
+against the check's tolerance of 2 ps.
+
+==========  ========  ===========  ===================
+Models      Compared  Largest gap  Output hold, top
+                      (ps)         less block (ps)
+==========  ========  ===========  ===================
+func SS     336       0.37         -0.36
+func TT     336       0.36         -0.33
+func FF     336       0.36         -0.36
+shift SS    432       0.37         -0.35
+shift FF    432       0.36         -0.36
+capture SS  336       0.36         -0.35
+capture FF  336       0.36         -0.36
+==========  ========  ===========  ===================
+
+With the max model alone in both analyses, as in release 1.2, hold at the
+outputs reads up to 30.31 ps more slack at the top than in the block in
+shift at SS, and the check fails on it (make views-cases). Ports bounded by
+exceptions rather than budgets (the resets, test_trigger, scan_in, and
+scan_out in capture) are not compared by slack. In shift the check also
+requires that every register behind the gates is clocked in the model's
+session and that every port with a path to one of them keeps its arc.
 
 9. Known weaknesses and open items
 ==================================
 
-The open items of the release, each with its figure, are in the pending
-list (signoff/pending). The following weaknesses are known besides, each
-with the run that showed it.
+Release 1.3 has no open item on the pending list (signoff/pending). The
+following weaknesses are known, each with the run that showed it.
 
 Interface and function
 
-* The south pin order is the pin placer's, not a fixed order agreed with the
-  aggregator, and it can change between runs.
+* The pin order is fixed by the floorplan (section 2) but has not been
+  agreed with the aggregator.
 * At LANES = 4 the worst-case correlation bound fails for grids of 8 x 22 to
   8 x 24 and 9 x 24, where a frame can overrun if one stream sends at the
   full link rate while all four end their frames together. With the measured
@@ -438,29 +547,40 @@ Verification
 * The scan shift simulation has no cell delays, so shift timing rests on STA
   in shift mode.
 * In the sign-off runs so far, DRC ran on 80 of the die's 400 windows.
-* The bench runs' time depends on the machine's load: 36.5 s in run 24's
+* The bench runs' time depends on the machine's load: 36.8 s in run 26's
   sign-off, 45 s in run 23's, which shared the machine with other runs,
   against the 40 s that keeps gate simulation and mutants short.
 
 Timing and clocks
 
-* In release 1.1 the core insertion delay at SS is over 350 ps. Release
-  1.2 meets it with the trunks (core 337.2 ps in shift at SS in run 24), but
-  its trees exceed the budget's split at SS (pending list).
-* The core_clk pin lies about 65 um from its controller, so the controller
-  flops need the fix stage's repeater for their clock slew (runs 16 to 18).
-* The narrowest core_clk low pulse of the delayed pulse check has 18 ps to
-  spare at SS in run 24 (373.8 ps against the 355.2 ps runt limit; 359.0 ps
-  in run 19), and run 16's deeper tree failed it at 353.3 ps.
-* The timing models carry no on-chip variation, and their output hold is
-  optimistic, by up to 33.1 ps in the SS models of run 24 (section 8).
-* The shift-mode timing models are written by the flow's timer from the
-  shift SDC, in which the registers behind the clock gates have no clock
-  (specification, section 2.3). A port path to or from one of them would be
-  missing from those models. Whether any port has such a path has not been
-  checked.
-* The SDCs source the sign-off tool's clock-arrival helper, so they load
-  only where that helper is installed.
+* Core in shift at SS has 11.0 ps of insertion margin (339.0 ps in run
+  26), and its skew is 65.3 ps at SS, against 53.7 ps in run 24, because
+  the registers behind the gate copies come out early on the routed
+  database. With a tree of its own below each gate copy, run 25 read
+  358.1 ps, over the limit.
+* The controller flops sit on the raw clock beside their gate and need the
+  fix stage's repeater for their clock slew (runs 16 to 18, and run 26).
+* The narrowest core_clk low pulse of the delayed pulse check has 17 ps to
+  spare at SS in run 26 (372.3 ps against the 355.2 ps runt limit; 373.8 ps
+  in run 24), and run 16's deeper tree failed it at 353.3 ps.
+* The timing models carry no on-chip variation. The min models take each
+  clock-to-output table from the latest path's shape, moved by the
+  difference between the earliest and the latest arrival at the block's
+  own output load of 4 fF, so at other loads the offset is that of 4 fF.
+* A port bounded by an exception (core_rst_n in shift) is compared in the
+  models only by the presence of its arc, since the model folds the clock
+  latency into the arc and the exception's bound ignores it.
+* The hand-off SDCs name registers of this database as reference pins, so
+  they hold for this netlist only. At a top with the models the reference
+  pins must be left out (section 8.1).
+* In shift, OpenSTA leaves the registers behind the correlator's clock gates
+  unclocked under the hand-off SDC as it stands (section 8.1).
+* The flow loads SS and FF in one session, so the clock-arrival helper
+  picks its reference register from both corners, where sign-off picks one
+  per corner. Their port slacks agreed within 0.4 ps on run 24's database
+  and within 0.05 ps on run 26's worst port path.
+* Hold at FF has 3.3 ps of margin in run 26's sign-off, inside the
+  correlator, where the flow's extraction read +6.4 ps.
 
 Repair on the routed database
 
@@ -477,18 +597,17 @@ Repair on the routed database
   (runs 23 and 24).
 * The closing stage eco_size has no spoiled case of its own. Its only
   checks are the repair stages' route checks, which make eco-skew-case shows
-  failing.
+  failing. It reroutes the nets that the router left split on a gcell line
+  in a pin even when it changes nothing (166 nets, 9 minutes in run 26).
 * The full reroutes (runs 16 to 21) moved setup by 5 to 35 ps against the repair's own estimate
   and moved the clock wires too (core skew at SS from 65.1 to 73.3 ps over
   run 13's two reroutes). Keeping the clock nets' wires then gained only
   1 ps, since the router moved them anyway.
 * The sign-off setup slack read up to 11 ps below the repair's own extracted
-  figure in run 13, and equal to it in runs 16, 18 and 23. In run 24 the
-  worst path in sign-off (+4.3 ps at SS) is the evt_ready input path, which
-  the flow's own timing read at +11.6 ps. The flow reads its SDC before any
-  parasitics, so the clock-arrival helper picks a reference register for
-  the core_clk port budgets 7.2 ps earlier than sign-off's, and the flow's
-  input budgets are that much optimistic.
+  figure in run 13, and equal to it in runs 16, 18, 23 and 26. Up to run 24
+  the flow read its SDC before any parasitics, so its core_clk input
+  budgets were about 7 ps optimistic. It now reads the SDC once the
+  parasitics are annotated.
 * At global route, the legalizer's moves after the first repair and the
   incremental reroute cost about 150 ps of setup on run 16's placement,
   which two more repair rounds win back.

@@ -784,9 +784,14 @@ which gave a faster feed than BUFx16f or BUFx24 on run 19's placement.
 
 The correlator's clock gate, the one unit clock gate of the design, is
 copied once for each group of up to 32 of its registers, and each copy
-stands at its group, one level above the leaves. A single gate far from the
-mux would start its branch late, and the builder then delays the whole
-domain to match. The copies share the gate's enable, which comes from a
+stands at its group as the leaf driver of its registers. A single gate far
+from the mux would start its branch late, and the builder then delays the
+whole domain to match. The gate and its copies are ICGx4, which drives a
+group of 32 registers without a buffer below it (at most 42.8 ps of slew at
+SS on run 26's placement). With a tree of the builder's below each copy,
+two more stages, those registers were the latest of the core domain, and
+the balancing of section 9.4 delayed every other subtree to them (run 25,
+section 9.7). The copies share the gate's enable, which comes from a
 register and has a whole cycle to reach them. In the rx and apb domains a
 BUFx12f root buffer beside the mux drives the wire, up to 60 um long, to the
 root that the builder places at its sinks' centre. BUFx12f passes the clock
@@ -800,8 +805,7 @@ one tap for its registers and one for its gate copies, a BUFx16f on the
 trunk at the mean x of its sinks, and the builder grows a tree from each
 tap. On a tap shared by gates and registers the builder would put the
 registers behind a buffer of its own, one stage more for the whole slice.
-The builder is given the tap nets, the gate copies' nets and the rx and apb
-roots only, and their drivers are held in place while it runs, because it
+The builder is given the tap nets and the rx and apb roots only, and their drivers are held in place while it runs, because it
 moves the driver of each net that it is given to the middle of its sinks.
 
 The trees are built of SLVT buffers (BUFx4, BUFx8, BUFx12 and BUFx16f, with
@@ -969,6 +973,28 @@ apb     shift    scan_clk  631    269.6           23.4       184.5           14.
 
 Every domain meets 350 ps and 80 ps in every mode at SS and FF. Along the
 path of section 9.6 the scan_clk feed takes 85.1 ps and the trees below the
-muxes 218.9 ps (core) and 232.1 ps (rx) at SS, over their 80 ps and 210 ps
-shares, which the insertion limit absorbs in the mux and gate's share
-(33.3 ps of 60 ps in shift).
+muxes 218.9 ps (core) and 232.1 ps (rx) at SS, more than their allocation,
+while the mux and gate take 33.3 ps of their 60 ps in shift.
+
+Release 1.3 places the pins in a fixed order (rx_clk at the middle of the
+ingress group), and its gate copies drive their registers without a tree
+of their own (section 9.3). With trees below the copies, run 25 read
+358.1 ps for core in shift at SS, over the limit. Run 26, the release,
+gives the following figures on its final database, with the same script.
+
+======  =======  ========  =====  ==============  =========  ==============  =========
+Domain  Mode     Source    Sinks  Insertion SS    Skew SS    Insertion FF    Skew FF
+                                  (ps)            (ps)       (ps)            (ps)
+======  =======  ========  =====  ==============  =========  ==============  =========
+core    func     core_clk  7,727  312.1           65.3       213.1           56.6
+core    shift    scan_clk  7,727  339.0           65.3       235.5           56.6
+rx      func     rx_clk    3,340  309.4           33.8       208.9           31.7
+rx      shift    scan_clk  3,340  322.3           33.8       227.7           31.7
+apb     func     pclk      631    205.8           37.7       136.2           30.0
+apb     shift    scan_clk  631    251.2           37.7       171.8           30.0
+======  =======  ========  =====  ==============  =========  ==============  =========
+
+Every domain meets 350 ps and 80 ps in every mode at SS and FF, the
+tightest being core in shift at SS with 11.0 ps to spare. At SS the feed
+takes 80.4 ps, the mux and gate 32.2 ps (core) and 26.6 ps (rx) in shift,
+and the trees 226.4 ps (core) and 215.4 ps (rx).

@@ -304,3 +304,33 @@ is an estimate.
      - 0
      - 0 from the router in each route; sign-off DRC, LVS and routing pass
      - 392.96 x 99.90
+   * - trial
+     - commit 17fc545 without its constraint reading (pins at computed positions in a fixed order), to global route: placement +31.2 ps, global route 69 s and its repair 298 s against 373 s and 930 s in run 24 (runs/26_release_1_3.rst, section 2)
+     - 4
+     - 64,384 placed
+     - +2.0 at the end of the global route stage
+     - met
+     - +4.7 ps at FF at global route
+     - 0
+     - not routed
+     - 392.96 x 99.90
+   * - 25
+     - clean clone, empty build folder, commit 17fc545 taken to 3bd998a during global placement (ordered pins, constraints read after the parasitics, clock script on the specification's limits), `make signoff SIGNOFF_FLAGS=--record`: SIGNOFF PASS, but the clock report fails core in shift at SS, 358.1 ps against 350 ps (runs/26_release_1_3.rst, section 4)
+     - 4
+     - 64,384 placed
+     - +5.1 at the end of the global route stage; -7.8 routed, -0.2 after the repair, +7.4 after the fix stage, +10.1 after the threshold stage and in sign-off
+     - met
+     - -0.2 ps at FF at global route, +1.0 ps after the repair, +10.9 ps after the fix stage, +5.9 ps in sign-off
+     - 0
+     - 0 from the router in each route; sign-off DRC, LVS and routing pass
+     - 392.96 x 99.90
+   * - 26
+     - clean clone, empty build folder, commit ea0bb56 (release 1.3: run 25 with the gate copies driving their registers without a tree), `make signoff SIGNOFF_FLAGS=--record`: SIGNOFF PASS and every own check passing, clock report included (core 339.0 ps in shift at SS), 133 minutes; views of commit 90c071a; `signoff run --release` on the same folder (runs/26_release_1_3.rst)
+     - 4
+     - 64,384 placed
+     - +5.5 at the end of the global route stage; -11.7 routed, +1.2 after the repair, +10.8 after the fix stage and the closing stages, which changed nothing; +10.8 in sign-off
+     - met
+     - +4.2 ps at FF at global route, -3.3 ps after the repair, +6.4 ps after the fix stage, +3.3 ps in sign-off
+     - 0
+     - 0 from the router in each route; sign-off DRC, LVS and routing pass
+     - 392.96 x 99.90
