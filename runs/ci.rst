@@ -67,6 +67,7 @@ ed719f0   run 18's flow                                    1,745        `CI_THRE
 96a80a4   run 19's documents                               899          `CI_THREADS=4`, the release run beside it
 d22bf96   release 1.2 documents                            514          `CI_THREADS=8`, no other job
 7ff8394   run 24's documents, eco-skew-case                547          `CI_THREADS=8`, no other job
+6093054   release 1.3 flow, views and documents            628          `CI_THREADS=8`, run 26's release run beside it
 ========= ================================================ ============ ==========================================
 
 Commit 270ce78 failed one part of 17 (1,449 s): its stage fingerprints

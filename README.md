@@ -11,54 +11,57 @@ clock with 22 SRAM macros and four clocks, signed off in three modes (func,
 shift, capture) at SS and FF, and implemented with the project's own Yosys
 and OpenROAD scripts.
 
-![Run 24 by unit, with the clock tree](doc/images/units_run24.png)
+![Run 26 by unit, with the clock tree](doc/images/units_run26.png)
 
 Standard cells are coloured by unit and the SRAM macros hatched in their
 unit's colour; the clock tree's cells are black and its routed wires red,
 the two core_clk trunks running east and west under the history banks
-(`make unit-image UNIT_IMAGE_DB=build/rocroi_ffd/eco_size.odb` on run 24's
+(`make unit-image UNIT_IMAGE_DB=build/rocroi_ffd/eco_size.odb` on run 26's
 database before fill).
 
-Release 1.2 is signed off from one `make signoff SIGNOFF_FLAGS=--record` in
-a clean clone with an empty build folder (run 24, commit 0739840): the trunk
-flow of the specification's clock structure, with repair stages that route
-only what they broke and two closing stages, ends with **SIGNOFF PASS
-rocroi_ffd** (28 checks passed, frozen, antenna, rebuilt, levels, faults
-and record not applicable) in 2 h 46 min with the own checks. Setup and
-hold are met in every mode and corner, and every domain meets 350 ps of
-clock insertion and 80 ps of skew in every mode at SS and FF. Every own
-check passes but the clock script, which fails only on the split of the
-insertion budget at SS (pending). Releases 1.0 and 1.1 stay buildable.
+Release 1.3 is signed off from one `make signoff SIGNOFF_FLAGS=--record` in
+a clean clone with an empty build folder (run 26, commit ea0bb56, views of
+commit 90c071a): the pins stand at computed positions in a fixed order, the
+flow reads its constraints once the parasitics are loaded, and the gate
+copies of the correlator drive their registers without a tree of their
+own. It ends with **SIGNOFF PASS rocroi_ffd** (28 checks passed, frozen,
+antenna, rebuilt, levels, faults and record not applicable) in 2 h 13 min
+with the own checks, and every own check passes, the clock report
+included. Setup and hold are met in every mode and corner, and every
+domain meets 350 ps of clock insertion and 80 ps of skew in every mode at
+SS and FF. The hand-off views load without the sign-off tool. Releases 1.0
+to 1.2 stay buildable.
 
 ## Targets and results
 
 The following table compares each target of the specification with its
-measured value in run 24, release 1.2, unless a row names another run.
-runs/24_release_rebuild.rst holds its record, and runs/21_trunk_flow.rst
-that of runs 21 to 23.
+measured value in run 26, release 1.3, unless a row names another run.
+runs/26_release_1_3.rst holds its record, with that of run 25.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
 | Ingress throughput | at least 1.2 Gpixel/s | 1.2005 Gpixel/s | bench run test=workload |
 | Stuck event latency (FIFO pop to port) | 8 core cycles | held by an RTL assertion in every bench run | RTL, core path |
 | Correlation, four streams | about 1,900 cycles at 8 lanes | 2,610 cycles at 4 lanes on a 30 x 2 grid | bench run test=workload |
-| Instances | measured count at LANES = 4 (replaces the estimate of 50,000) | 64,534 placed; 56,124 logic cells in sign-off (buffers and ties apart) | make count, sign-off size |
-| Setup, every mode | no negative slack | worst +4.3 ps (func and capture at SS, evt_ready input); shift +341.5 ps at SS; +133.1 ps at TT, +202.8 ps at FF | sign-off slack |
-| Hold, every mode | no negative slack | worst +8.9 ps at FF, +17.3 ps at TT, +27.2 ps at SS | sign-off slack |
-| Shift timing of the 1,671 gated registers | no negative slack | clocked and timed by sign-off in shift (every one of the 11,680 registers has a scan_clk arrival at SS, TT and FF); within the rows above | sign-off slack |
-| Slew, capacitance | 320 ps, 23.04 fF | 0 pins over; worst 265.1 ps and 16.5 fF | sign-off electrical |
-| Clock slew, port-register skew | 60 ps at TT; 44.4 ps core, 83.3 ps rx | 50.5 ps; 6.2 ps core, 8.8 ps rx at SS (11.1 ps core at FF) | sign-off clocks |
-| Clock skew per domain | 80 ps, every mode, SS and FF | core 53.7 / 47.6 ps, rx 50.4 / 65.0 ps, apb 23.4 / 14.5 ps at SS / FF | make clock-report |
-| Clock insertion per domain | 350 ps, every mode, SS and FF | core 308.8 ps in func and capture, 337.2 ps in shift at SS; rx 329.9 / 344.0 ps, apb 219.9 / 269.6 ps; all within at FF. The script still fails the split of the budget at SS (tree 218.9 and 232.1 ps against 210 ps, feed 85.1 ps against 80 ps) | make clock-report; signoff/pending |
-| Utilization, outline | 52% at start; 4:1 | 51.7% at start, 55.1% placed; 392.96 x 99.90 um | make check-floorplan |
-| SLVT share | at most 28% | 6.0% placed | make count |
+| Instances | measured count at LANES = 4 (replaces the estimate of 50,000) | 64,384 placed; 61,955 cells after synthesis | make count, sign-off size |
+| Setup, every mode | no negative slack | worst +10.8 ps (func and capture at SS, inside the correlator; evt_ready input +13.4 ps); shift +369.6 ps at SS; +137.4 ps at TT, +199.0 ps at FF | sign-off slack |
+| Hold, every mode | no negative slack | worst +3.3 ps at FF, +13.3 ps at TT, +27.9 ps at SS | sign-off slack |
+| Shift timing of the 1,671 gated registers | no negative slack | clocked and timed by sign-off in shift; within the rows above | sign-off slack |
+| Slew, capacitance | 320 ps, 23.04 fF | 0 pins over; worst 256.4 ps and 18.3 fF | sign-off electrical |
+| Clock slew, port-register skew | 60 ps at TT; 44.4 ps core, 83.3 ps rx | 46.7 ps; 9.9 ps core, 13.7 ps rx at SS (14.0 ps core at FF) | sign-off clocks |
+| Clock skew per domain | 80 ps, every mode, SS and FF | core 65.3 / 56.6 ps, rx 33.8 / 31.7 ps, apb 37.7 / 30.0 ps at SS / FF | make clock-report |
+| Clock insertion per domain | 350 ps, every mode, SS and FF | core 312.1 ps in func and capture, 339.0 ps in shift at SS; rx 309.4 / 322.3 ps, apb 205.8 / 251.2 ps; all within at FF | make clock-report |
+| Utilization, outline | 52% at start; 4:1 | 51.7% at start, 55.0% placed; 392.96 x 99.90 um | make check-floorplan |
+| Pin order | fixed, ingress in bit order on the south edge | every signal pin at a computed position, in its group's order (doc/pin_table.rst) | make check-floorplan |
+| SLVT share | at most 28% | 5.6% placed | make count |
 | Scan chains | at most 700 flops, one domain | 24 chains of 311 to 513 flops; shift simulation passes on the final netlist | make scan-shift |
-| Clock pulses per trigger | two, one period apart, no runt | pass without delays; with SDF delays narrowest core pulse 373.8 ps low against 355.2 ps | make pulse-check, pulse-delay-check |
+| Clock pulses per trigger | two, one period apart, no runt | pass without delays; with SDF delays narrowest core pulse 372.3 ps low against 355.2 ps | make pulse-check, pulse-delay-check |
 | Four-state reset | no unknown output after reset | pass on RTL and final netlist | make xcheck, xcheck-netlist |
-| Static IR drop, power | 3% per rail | 1.46% VDD, 1.17% VSS; 126.2 mW at TT on the workload | sign-off ir, power |
+| Static IR drop, power | 3% per rail | 1.26% VDD, 1.17% VSS; 125.8 mW at TT on the workload | sign-off ir, power |
 | DRC, LVS, routing | clean | pass (DRC on 80 of 400 windows) | sign-off |
 | Coverage, mutants | 90%; 85% and 70% | 99.2% lines, 97.8% branches; 28 of 30, 20 of 20 | sign-off |
-| Bench run time | under 40 s | 36.5 s in run 24's sign-off (45 s in run 23's, on a shared machine) | sign-off bench |
+| Bench run time | under 40 s | 36.8 s in run 26's sign-off | sign-off bench |
+| Views | load as handed over | 9 SDCs without source, max and min models per mode and corner, port slacks within 0.37 ps, output hold within 0.36 ps | make views |
 
 SRAM timing rests on typical-only Liberty, so every slack that involves an
 SRAM is an estimate.
@@ -72,21 +75,32 @@ SRAM is an estimate.
 - The flow from RTL to GDS, one script per stage, thread counts pinned
   where make sets them, and each stage rebuilt when its inputs' content
   changes. From an empty build folder to the verdict and the own checks it
-  takes 2 h 46 min (run 24).
-- Clock insertion and skew: the trunks of the specification's clock
-  structure bring every domain within 350 ps and 80 ps in every mode at SS
-  and FF on the routed database (runs 21, 23 and 24).
-- Hand-off views of release 1.2 written from run 24 and their load checks
-  (port slack gap at most 0.47 ps); integration notes on release 1.2.
-- Release 1.2: one make from an empty build folder gives SIGNOFF PASS with
+  takes 2 h 13 min on the 15-core build machine (run 26).
+- Pin order: every signal pin at a position computed from the track grid
+  and the free edge spans, in a fixed order per group; the floorplan check
+  fails on a pin out of order (tests/cases/swapped_rx_pins.tcl). The pin
+  table of the integration notes is generated from the abstract.
+- Port budgets: the flow reads its constraints once the parasitics are
+  annotated, so its port budgets count from the same arrivals as
+  sign-off's (evt_ready path +4.70 ps in the flow against +4.31 ps in
+  sign-off on run 24's database; +13.3 against +13.4 ps in run 26).
+- Clock insertion and skew: every domain within 350 ps and 80 ps in every
+  mode at SS and FF on the routed database (run 26). The clock script fails
+  only on those limits and prints the split of the insertion delay as
+  figures (make clock-report-case shows it failing on a spoiled rx root).
+- Hand-off views of release 1.3 written from run 26 and their load checks:
+  SDCs with every port budget resolved, which source nothing; min models
+  for hold, output hold within 0.36 ps of the block; shift models with the
+  gated registers clocked; integration notes on release 1.3.
+- Release 1.3: one make from an empty build folder gives SIGNOFF PASS with
   setup, hold, slew, capacitance, clock slew and port skew met, 0 routing
-  and DRC violations, LVS, IR drop and power within limits (run 24).
-  `signoff run --release` on the same build folder also passes (29 passed,
-  record 18 of 18), with no open item named.
+  and DRC violations, LVS, IR drop and power within limits, and every own
+  check passing (run 26). `signoff run --release` on the same build
+  folder also passes (29 passed, record 18 of 18), with no open item
+  named.
 - The repair stages take off and route again only the nets that they broke,
-  each route in a session of its own, with 0 router violations (runs 22 and
-  24).
-- The bench runs took 36.5 s in run 24's sign-off, within the 40 s aim.
+  each route in a session of its own, with 0 router violations (runs 22,
+  24 and 26).
 - Shift timing of the registers behind the clock gates: sign-off clocks and
   times them in shift. The smallest case of the flow timer's behaviour is in
   tests/cases/icg_shift, and the clock script counts every sink in shift and
@@ -95,22 +109,19 @@ SRAM is an estimate.
 
 ## Open
 
-- The clock script lists the split of the insertion budget at SS: the tree
-  below the mux over its 210 ps guide and the scan_clk feed over its 80 ps
-  guide (signoff/pending, clock_tree).
-- Setup at SS has 4.3 ps of margin in sign-off, on the evt_ready input
-  path, which the flow's own timing read at +11.6 ps. The flow reads its SDC
-  before any parasitics, so the clock-arrival helper picks another reference
-  register for the port budgets, 7.2 ps earlier than sign-off's. Not fixed
-  in release 1.2.
-- The fix stage's resizer estimate was 65 ps optimistic on one path in runs
-  22 and 24. The closing stages judge their changes on the extraction
-  instead.
-- eco_size has no spoiled case of its own. Its only checks are the repair
-  stages' route checks, which `make eco-skew-case` shows failing.
-- The bench run time depends on the machine's load (45 s in run 23's
-  sign-off on a shared machine).
-- The south pin order is the pin placer's, not agreed with the aggregator.
+- Core in shift at SS has 11.0 ps of insertion margin (339.0 ps), and the
+  core skew is 65.3 ps at SS, because the registers behind the gate copies
+  come out early on the routed database, for a reason not traced yet.
+- Hold at FF has 3.3 ps of margin in sign-off.
+- The flow loads SS and FF in one session, so its reference register for
+  the port budgets is picked from both corners, not one per corner as in
+  sign-off. The slacks agree within 0.4 ps.
+- eco_size reroutes the nets left split on a gcell line in a pin even when
+  it changes nothing (9 minutes in run 26), and has no spoiled case of its
+  own.
+- The bench run time depends on the machine's load (36.8 s in run 26's
+  sign-off, 45 s in run 23's on a shared machine).
+- The pin order has not been agreed with the aggregator.
 
 The known weaknesses of the design and its flow are listed one by one in
 the integration notes (doc/integration.rst, section 9).
@@ -122,11 +133,15 @@ the integration notes (doc/integration.rst, section 9).
 | 1.0 | ed719f0 (documents to 494e299) | `make signoff THREADS=4 BACKEND_THREADS=8 SIGNOFF_FLAGS=--record` | SIGNOFF PASS (run 18, on a copy of run 17's build folder) | clock insertion at SS, bench run time |
 | 1.1 | a6367b9 | `make signoff ECO_REROUTE=all SIGNOFF_FLAGS=--record` | SIGNOFF PASS (run 19, from an empty build folder to the detailed route at 7edc7f0), and under `signoff run --release` | clock insertion at SS, shift timing of the gated registers (a 'tool:' row, withdrawn since: sign-off times them) |
 | 1.2 | 0739840 (flow of 5154242) | `make signoff SIGNOFF_FLAGS=--record` from an empty build folder | SIGNOFF PASS (run 24, one make), and under `signoff run --release` (29 passed, record 18 of 18) | split of the clock insertion budget, bench run time (met in run 24) |
+| 1.3 | ea0bb56 (views of 90c071a) | `make signoff SIGNOFF_FLAGS=--record` from an empty build folder, then `make views` | SIGNOFF PASS (run 26, one make, every own check passing), and under `signoff run --release` (29 passed, record 18 of 18) | none |
 
 Release 1.2 was first signed off at commit 5154242 on a copy of run 21's
 build folder (run 23, runs/21_trunk_flow.rst). Run 24 then built commit
 0739840, whose flow files equal 5154242's, with the one make of the table
 in a clean clone, and the views were written from its build folder.
+Release 1.3's make ran at commit ea0bb56. Commit 90c071a changes only the
+view scripts, and the views were written with them from run 26's build
+folder.
 
 ## Building
 
@@ -148,6 +163,7 @@ when the content of its inputs changes.
 | `make global_place`, `make place` | synthesis, floorplan, power grid, scan swap, global placement and scan stitching; repair and detailed placement |
 | `make cts route eco eco-fix eco-vt eco-skew eco-size finish` | clock trees, global and detailed route, repair on the routed database, the fix stage, threshold swaps without a reroute, clock leaf flavours and buffer sizes for the last setup misses, fill, GDS and picture |
 | `make signoff`, `make views` | the whole flow, sign-off and own checks on the final database; hand-off views and their load checks |
+| `make pin-table PIN_TABLE_RUN=N` | the pin table of the integration notes from the abstract of the views |
 | `make check-floorplan`, `make check-place`, `make count` | floorplan, scan, constraint, macro, supply and size checks of the placed design |
 | `make clock-report` | clock skew and insertion per domain and mode |
 | `make scan-shift`, `make xcheck`, `make xcheck-netlist`, `make pulse-check`, `make pulse-delay-check` | scan shift simulation, four-state reset check, clock pulse check without and with delays |
