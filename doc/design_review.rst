@@ -296,6 +296,29 @@ needed.
      - None in the RTL, as for R11. The list of grids in section 7.1 must
        include the overhead.
      - Open: no run reaches the worst case at these grids.
+   * - T2
+     - Section 3.3 says that nothing pushed before a reset reaches a history
+       engine or a projection after it. An rx reset 5 to 26 ns after the
+       last word of a decided frame lets its tile records through and
+       discards its last column line, so the frame waits at the decision
+       for a shift that never comes. Tags restart behind the reset, and the
+       first frame after it carries tag 1. When the cut frame's tag is also
+       1, the new frame's shift is taken for it, and its class event goes
+       out with x = -2 in place of 0 (bench test reset_cut, release 1.3's
+       RTL).
+     - Serious
+     - Release 1.4: while the synchronized rx reset is high in the core
+       domain, the decision drops every frame that waits for its shift
+       (ffd_decision, four await_valid registers). The cut frame's stuck
+       event has gone out, and its class event is lost, which section 3.3
+       allows. Carried into release 1.3's routed layout by a functional ECO
+       of four cells.
+     - Bench test reset_cut: rx resets that cut the last column line of
+       frames with tags 0 to 3, one that cuts the last tile record, and a
+       core reset at the column-line point. On release 1.3's RTL the tag 1
+       case fails and the five others pass (make eco-bench-release-1.3). On
+       the fixed RTL all six pass. Equivalence of the ECO's layout with the
+       fixed RTL's synthesis (sign-off, equiv and rtl).
 
 3. Review of row T1
 ===================

@@ -187,6 +187,15 @@ the default grid, so a stream whose grid was not the default starts a fresh
 frame by the grid rule of section 4.1. Nothing pushed before a reset reaches a history engine or a projection
 after it.
 
+A frame that the history engine has decided waits at the decision for its
+shift. An rx reset discards the column lines of such a frame, and the frame
+tags restart behind it, so while the synchronized rx reset is high in the
+core domain the decision drops every frame that waits for its shift. The
+stuck event of such a frame has already gone out, and its class event is
+lost. Release 1.3 kept the waiting frame, and a later shift of the same tag
+was taken for it: the bench test reset_cut fails there when the cut frame's
+tag is 1 (design-review finding T2). Release 1.4 adds this rule.
+
 4. Data path
 ============
 
