@@ -24,8 +24,10 @@ block can be placed and timed at the chip level. Port protocols, registers
 and the event word are specified in the interface document, and the block's
 behaviour in the specification.
 
-The hand-off views are written from the routed database of run 26, release
-1.3, built by one make from an empty build folder. Its pins stand at
+The hand-off views of release 1.4 are written from the ECO's routed
+database (run 28, whose layout equals run 27's), which is release 1.3's
+layout of run 26 with a functional ECO of four cells (section 10). Release
+1.3 was built by one make from an empty build folder. Its pins stand at
 positions that the floorplan computes in a fixed order (section 2), and its
 clock trees meet the insertion and skew limits. The figures of sections 3,
 6, 7 and 8 are those of run 26, and the other figures name their run. The
@@ -255,6 +257,14 @@ few pclk cycles after presetn rises, completes with apb_pslverr. Software can po
 RESET_STATUS (0x018) before it writes the configuration. A domain that
 leaves reset takes the whole configuration again and stays idle until its
 next frame start, so ingress traffic may run through every reset.
+
+An rx reset also drops every frame that waits at the decision for its
+shift, because it discards the column lines that the shift needs. A frame
+cut so has sent its stuck event, and its class event is lost. Release 1.3
+kept such a frame, so that the shift of the first frame after the reset,
+whose tag is again 1, could be taken for it (specification, section 3.3;
+design-review finding T2). Release 1.4 mends this by a functional ECO on
+release 1.3's layout (section 10).
 
 In test mode the synchronizers are bypassed to the ports, and the tester
 holds the resets during capture.
@@ -521,8 +531,9 @@ session and that every port with a path to one of them keeps its arc.
 9. Known weaknesses and open items
 ==================================
 
-Release 1.3 has no open item on the pending list (signoff/pending). The
-following weaknesses are known, each with the run that showed it.
+Releases 1.3 and 1.4 have no open item on the pending list
+(signoff/pending). The following weaknesses are known, each with the run
+that showed it.
 
 Interface and function
 
@@ -533,8 +544,6 @@ Interface and function
   full link rate while all four end their frames together. With the measured
   overhead of 87 cycles a job, it also fails for 8 x 17 to 8 x 21, 9 x 19 to
   9 x 23, 10 x 22 to 10 x 24 and 11 x 24 (design-review finding T1b).
-* An rx reset that discards the last column line of a frame with tag 1 lets
-  that frame take the shift of the first frame after the reset.
 
 Verification
 
@@ -549,7 +558,15 @@ Verification
 * In the sign-off runs so far, DRC ran on 80 of the die's 400 windows.
 * The bench runs' time depends on the machine's load: 36.8 s in run 26's
   sign-off, 45 s in run 23's, which shared the machine with other runs,
-  against the 40 s that keeps gate simulation and mutants short.
+  against the 40 s that keeps gate simulation and mutants short. With the
+  reset-cut test of release 1.4 the runs take 54 to 66 s under load
+  (runs 27 and 28).
+* The reset-cut test finds its windows by simulation (5 to 26 ns for the
+  last column line, 1.0 to 4.5 ns for the last tile record at seed 1). A
+  change of latency that moves a window makes the test fail, not pass.
+* Four start cells that drove the ECO's D pins (_077414_, _077417_,
+  _077420_ and _109376_) drive nothing since release 1.4 and stay in place,
+  so that no start cell is removed.
 
 Timing and clocks
 
@@ -575,12 +592,15 @@ Timing and clocks
   pins must be left out (section 8.1).
 * In shift, OpenSTA leaves the registers behind the correlator's clock gates
   unclocked under the hand-off SDC as it stands (section 8.1).
-* The flow loads SS and FF in one session, so the clock-arrival helper
-  picks its reference register from both corners, where sign-off picks one
-  per corner. Their port slacks agreed within 0.4 ps on run 24's database
-  and within 0.05 ps on run 26's worst port path.
-* Hold at FF has 3.3 ps of margin in run 26's sign-off, inside the
-  correlator, where the flow's extraction read +6.4 ps.
+* The flow's stages of release 1.3 read the SPEF once for both corners, so
+  the FF corner kept the SS pin loads, its hold read +6.4 ps where sign-off
+  read +3.3 ps (run 26), and the clock-arrival helper picked its reference
+  register on FF arrivals up to 9.3 ps early. The ECO's stages read the
+  SPEF once per corner and equal sign-off. A two-corner session still picks
+  one reference register for both corners, where sign-off picks one per
+  corner (at most 0.47 ps, for pclk).
+* Hold at FF has 3.3 ps of margin in sign-off (runs 26 and 28), inside the
+  correlator.
 
 Repair on the routed database
 
@@ -611,3 +631,41 @@ Repair on the routed database
 * At global route, the legalizer's moves after the first repair and the
   incremental reroute cost about 150 ps of setup on run 16's placement,
   which two more repair rounds win back.
+
+10. ECO history
+===============
+
+Release 1.4 is release 1.3's layout with one functional ECO. Its RTL and
+bench are those of release 1.3 with the patches of eco/ applied, and its
+flow is release 1.3's, which rebuilds the start.
+
+The following table gives the ECO from its start to its proof.
+
+============  ==============================================================
+Item          Release 1.4
+============  ==============================================================
+Cause         An rx reset 5 to 26 ns after the last word of a decided frame
+              discards its last column line, and the frame kept waiting at
+              the decision, where a later shift of the same tag was taken
+              for it (specification, section 3.3; design-review finding
+              T2). The bench test reset_cut fails on release 1.3's RTL.
+RTL change    ffd_decision drops every frame that waits for its shift while
+              the synchronized rx reset is high in the core domain
+              (eco/decision_rx_reset.patch).
+Start         Release 1.3's final database, rebuilt by release 1.3's make
+              at commit ea0bb56 from the repository's history. Two rebuilds
+              gave identical DEFs, with every stage figure equal to run 26's.
+Patch         Four cells, eco_fix_cell_0 to eco_fix_cell_3 (three AOI21x1
+              and one AND2x2), each driving the D pin of one of
+              u_core_path.u_decision.await_valid[0] to [3]. The four start
+              cells that drove those pins now drive nothing and stay in
+              place. Written by eco/netlist_patch.py from the two
+              syntheses and the start's netlist.
+Layout        New cells in free sites beside their logic, no start cell
+              moved, 19 fill cells removed and 7 added in the gaps, 17 nets
+              routed again, 0 router violations.
+Proof         Sign-off's equivalence check passes on the patched database
+              against the fixed RTL's synthesis before routing, and fails
+              on the start for the four await_valid registers. The final
+              layout passes equiv and rtl in sign-off (run 28).
+============  ==============================================================

@@ -21,7 +21,7 @@ ECO_RUN           = $(PINNED) env THREADS=$(ECO_THREADS) BUILD_DIR=$(ECO_DIR) ni
 ECO_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) DESIGN_JSON=$(ECO_SRC)/design.json
 
 .PHONY: eco-start eco-source eco-synth eco-patch eco-route eco-repair eco-finish eco-equiv eco-signoff \
-        eco-signoff-layout eco-bench-release-1.3 eco-reset-sweep
+        eco-signoff-layout eco-bench-release-1.3 eco-reset-sweep eco-views
 
 # ----------------------------------------------------------------------------
 # Start
@@ -155,3 +155,9 @@ eco-signoff-layout: $(ECO_DIR)/synth.v $(ECO_FINISH)/final.odb $(ECO_FINISH)/fin
 # The reset sweep on the fixed RTL, outside CI as the flow's own (about ten minutes on two cores)
 eco-reset-sweep: $(ECO_SRC)/design.json
 	nice tests/reset_sweep/run.sh $(ECO_DIR)/reset_sweep/sweep $(ECO_SRC)
+
+# Hand-off views of the ECO's layout. The flow's final.* rules would rebuild the layout from the flow's
+# stages, so make is told not to remake the ECO's final files (-o).
+eco-views:
+	$(MAKE) --no-print-directory views BUILD_DIR=$(ECO_FINISH) VIEWS_DIR=$(ECO_FINISH)/views VIEWS_CHECK_DIR=$(ECO_FINISH)/views_check -o $(ECO_FINISH)/final.odb -o $(ECO_FINISH)/final.gds \
+	    -o $(ECO_FINISH)/final.def -o $(ECO_FINISH)/final.v

@@ -68,6 +68,7 @@ ed719f0   run 18's flow                                    1,745        `CI_THRE
 d22bf96   release 1.2 documents                            514          `CI_THREADS=8`, no other job
 7ff8394   run 24's documents, eco-skew-case                547          `CI_THREADS=8`, no other job
 6093054   release 1.3 flow, views and documents            628          `CI_THREADS=8`, run 26's release run beside it
+0e47684   release 1.4 ECO, fixed RTL's function group      1,125        `CI_THREADS=6`, run 28's sign-off beside it
 ========= ================================================ ============ ==========================================
 
 Commit 270ce78 failed one part of 17 (1,449 s): its stage fingerprints

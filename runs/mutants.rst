@@ -249,12 +249,17 @@ beside the proofs for their first 20 s.
 6. Open points
 ==============
 
-Mutant 30 of section 1 shows a weakness of the RTL that the bench does not
+Mutant 30 of section 1 showed a weakness of the RTL that the bench did not
 test. A frame whose tag is 1 (the fifth, ninth and so on after an rx reset)
 and whose last column line an rx reset discards would take the shift of the
 first frame after the reset, because that frame also carries tag 1. The
-bench cuts a frame of tag 3, where the RTL is right. The RTL is not changed
-to kill a mutant, so this is listed.
+bench cut a frame of tag 3, where the RTL is right. The RTL was not changed
+to kill a mutant, so this was listed. Release 1.4 adds the bench test
+reset_cut from the specification, section 3.3, which fails on release 1.3's
+RTL in the tag 1 case, and mends the decision by an ECO
+(runs/27_release_1_4.rst). On the fixed RTL the draw has the same two
+survivors, and its mutant 30 (the correlator's '!old_exhausted') is caught
+by every run that was tried with it, test=resets among them.
 
 The proof harnesses restate parts of the design around the mutated module:
 the correlator's gate enable as the core path drives it, the parameter

@@ -334,3 +334,23 @@ is an estimate.
      - 0
      - 0 from the router in each route; sign-off DRC, LVS and routing pass
      - 392.96 x 99.90
+   * - 27
+     - development build folder, commit 0e47684: release 1.3's final database rebuilt at ea0bb56 (identical to run 28's), the ECO's stages one by one, equivalence on the patched database, sign-off stopped after its layout and timing checks had passed (runs/27_release_1_4.rst)
+     - 4
+     - 64,384 placed and 4 ECO cells
+     - +10.8 in the ECO's repair stage, as in the start; touched paths +89.0
+     - met
+     - +3.3 ps at FF in the ECO's repair stage (SPEF read per corner), equal to sign-off; touched paths +57.9 ps
+     - 0
+     - 0 from the router
+     - 392.96 x 99.90
+   * - 28
+     - clean clone, build folder empty at the start, release 1.3's final database rebuilt at ea0bb56, then `make eco-signoff SIGNOFF_FLAGS=--record` at commit 0e47684: functional ECO of four cells, 17 nets routed again, no start cell moved, 23 minutes from the start database to the GDS (runs/27_release_1_4.rst)
+     - 4
+     - 64,384 placed and 4 ECO cells
+     - +10.8 in sign-off (func and capture at SS), +370.3 in shift
+     - met
+     - +3.3 ps at FF, +13.3 ps at TT, +27.9 ps at SS in sign-off
+     - 0
+     - 0 from the router; sign-off DRC, LVS and routing pass
+     - 392.96 x 99.90

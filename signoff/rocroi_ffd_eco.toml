@@ -35,6 +35,20 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# The patch adds four cells and removes none; it changes the pins of 17 nets, and the router may move
+# a few wires beside them.
+[[goal]]
+figure = "cells_added"
+max = 4
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 25
+
 # ---------------------------------------------------------------- macros
 
 [[macro]]

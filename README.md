@@ -30,7 +30,24 @@ with the own checks, and every own check passes, the clock report
 included. Setup and hold are met in every mode and corner, and every
 domain meets 350 ps of clock insertion and 80 ps of skew in every mode at
 SS and FF. The hand-off views load without the sign-off tool. Releases 1.0
-to 1.2 stay buildable.
+to 1.3 stay buildable.
+
+Release 1.4 mends a fault found after release 1.3 was signed off: an rx
+reset that discarded the last column line of a frame with tag 1 let that
+frame take the shift of the first frame after the reset (specification,
+section 3.3). The fix is a patch of the RTL in eco/, applied by make to a
+copy of rtl/, so that rtl/ and the flow stay those of release 1.3. It is
+carried into release 1.3's routed layout by a scripted functional ECO of four
+cells: `make eco-signoff SIGNOFF_FLAGS=--record` rebuilds release 1.3's
+final database with its own make at commit ea0bb56 from the repository's
+history, patches, places, routes and checks it, and runs the sign-off command
+on the ECO's configuration (signoff/rocroi_ffd_eco.toml, with [frozen]) and
+the own checks (run 28, runs/27_release_1_4.rst). It ends with **SIGNOFF PASS rocroi_ffd_eco**
+(29 checks passed, frozen and equiv among them; antenna, rebuilt, levels,
+faults and record not applicable), and every own check passes on the ECO's
+layout and the fixed RTL. No start cell moved; the ECO added four cells and
+rerouted 22 nets, and took 23 minutes from the start database to its GDS.
+Setup (+10.8 ps at SS) and hold (+3.3 ps at FF) equal release 1.3's.
 
 ## Targets and results
 
@@ -62,6 +79,12 @@ runs/26_release_1_3.rst holds its record, with that of run 25.
 | Coverage, mutants | 90%; 85% and 70% | 99.2% lines, 97.8% branches; 28 of 30, 20 of 20 | sign-off |
 | Bench run time | under 40 s | 36.8 s in run 26's sign-off | sign-off bench |
 | Views | load as handed over | 9 SDCs without source, max and min models per mode and corner, port slacks within 0.37 ps, output hold within 0.36 ps | make views |
+
+Run 28, release 1.4, gives the same figures as run 26 in every row but
+these: setup in shift +370.3 ps and at FF +199.2 ps, wire length 570,268 um,
+coverage 99.17% of lines (1,191 of 1,201) with the new test, 61,984 cells
+after synthesis, and bench runs of 56.0 s (runs/27_release_1_4.rst,
+section 8).
 
 SRAM timing rests on typical-only Liberty, so every slack that involves an
 SRAM is an estimate.
@@ -106,6 +129,18 @@ SRAM is an estimate.
   tests/cases/icg_shift, and the clock script counts every sink in shift and
   fails on an unclocked one.
 - CI from a clean clone (runs/ci.rst).
+- Release 1.4's fix: the bench test reset_cut fails on release 1.3's RTL in
+  the tag 1 case alone (make eco-bench-release-1.3, in CI) and passes on the
+  fixed RTL, with the whole bench, coverage, mutants, the four-state check
+  and the reset sweep passing there (runs/27_release_1_4.rst, section 3).
+- The ECO: release 1.3's layout rebuilt from its commit equals run 26's
+  (two rebuilds with identical DEFs), the patch of four cells is proved by
+  sign-off's equivalence check before routing, no start cell moves, 17 nets
+  are routed again, and the ECO takes 23 minutes from the start database to
+  its GDS.
+- Hold correlation: the flow read its SPEF once for both corners, which put
+  the FF corner on SS pin loads. The ECO's stages read it once per corner,
+  and their worst hold at FF equals sign-off's (+3.3 ps).
 
 ## Open
 
@@ -113,9 +148,22 @@ SRAM is an estimate.
   core skew is 65.3 ps at SS, because the registers behind the gate copies
   come out early on the routed database, for a reason not traced yet.
 - Hold at FF has 3.3 ps of margin in sign-off.
-- The flow loads SS and FF in one session, so its reference register for
-  the port budgets is picked from both corners, not one per corner as in
-  sign-off. The slacks agree within 0.4 ps.
+- The flow's stages of release 1.3 read the SPEF once for both corners, so
+  their hold at FF reads up to 3.1 ps optimistic, and their reference
+  register for the port budgets is picked on early FF arrivals. They are
+  frozen with release 1.3; the ECO's stages read it per corner. A
+  two-corner session still picks one reference register for both corners,
+  where sign-off picks one per corner (at most 0.47 ps).
+- Release 1.4 was not built by one make command from an empty build
+  folder: run 28's start was built by the commands of make eco-start
+  before they were committed, and make eco-signoff then found it up to
+  date (runs/27_release_1_4.rst, section 1).
+- `signoff run --release` on release 1.4's build folder has not been run
+  to its end (runs/27_release_1_4.rst, section 12).
+- The bench takes over 40 s with the reset-cut test (54 to 66 s under
+  load in runs 27 and 28), which slows gate simulation and mutants.
+- Four start cells that drove the patched D pins drive nothing since the
+  ECO, and stay in place so that no start cell is removed.
 - eco_size reroutes the nets left split on a gcell line in a pin even when
   it changes nothing (9 minutes in run 26), and has no spoiled case of its
   own.
@@ -134,6 +182,7 @@ the integration notes (doc/integration.rst, section 9).
 | 1.1 | a6367b9 | `make signoff ECO_REROUTE=all SIGNOFF_FLAGS=--record` | SIGNOFF PASS (run 19, from an empty build folder to the detailed route at 7edc7f0), and under `signoff run --release` | clock insertion at SS, shift timing of the gated registers (a 'tool:' row, withdrawn since: sign-off times them) |
 | 1.2 | 0739840 (flow of 5154242) | `make signoff SIGNOFF_FLAGS=--record` from an empty build folder | SIGNOFF PASS (run 24, one make), and under `signoff run --release` (29 passed, record 18 of 18) | split of the clock insertion budget, bench run time (met in run 24) |
 | 1.3 | ea0bb56 (views of 90c071a) | `make signoff SIGNOFF_FLAGS=--record` from an empty build folder, then `make views` | SIGNOFF PASS (run 26, one make, every own check passing), and under `signoff run --release` (29 passed, record 18 of 18) | none |
+| 1.4 | 0e47684 (views target and goals of the following commit) (ECO of release 1.3 at ea0bb56) | `make eco-signoff SIGNOFF_FLAGS=--record`, then `make eco-views` | SIGNOFF PASS rocroi_ffd_eco (run 28, every own check passing); `signoff run --release` not run to its end | none |
 
 Release 1.2 was first signed off at commit 5154242 on a copy of run 21's
 build folder (run 23, runs/21_trunk_flow.rst). Run 24 then built commit
@@ -142,6 +191,12 @@ in a clean clone, and the views were written from its build folder.
 Release 1.3's make ran at commit ea0bb56. Commit 90c071a changes only the
 view scripts, and the views were written with them from run 26's build
 folder.
+
+Release 1.4's layout is built only by the ECO. The full flow from the
+fixed RTL would run the flow's stages on the ECO's design file
+(`make eco-source`, then `make finish DESIGN_JSON=build/eco/src/design.json
+BUILD_DIR=build/fixed`), and its sign-off would need a configuration of its
+own. Neither has been run or written.
 
 ## Building
 
@@ -169,6 +224,8 @@ when the content of its inputs changes.
 | `make scan-shift`, `make xcheck`, `make xcheck-netlist`, `make pulse-check`, `make pulse-delay-check` | scan shift simulation, four-state reset check, clock pulse check without and with delays |
 | `make reset-sweep`, `make formal` | minimum-length resets at every cycle of the crossing transfers, equivalence proofs of the surviving mutants |
 | `make own-check-cases`, `make check-floorplan-cases`, `make check-place-cases`, `make scan-shift-cases`, `make clock-report-case`, `make eco-vt-case`, `make eco-skew-case`, `make views-cases` | each own check on a spoiled input, which it must reject |
+| `make eco-signoff`, `make eco-views` | release 1.4: release 1.3's layout rebuilt at ea0bb56 (`make eco-start`), the fixed RTL's copy and synthesis (`make eco-source eco-synth`), patch, route, repair check and finish (`make eco-patch eco-route eco-repair eco-finish`), the sign-off command on signoff/rocroi_ffd_eco.toml and the own checks; hand-off views of the ECO's layout |
+| `make eco-equiv`, `make eco-bench-release-1.3`, `make eco-reset-sweep` | the equivalence check on the patched database before routing; the reset-cut test on release 1.3's RTL, which must fail; the reset sweep on the fixed RTL |
 | `python3 -m pytest -q tests` | reference-model tests |
 | `bash .ci/run` | the continuous-integration checks (runs/ci.rst) |
 
@@ -177,12 +234,13 @@ when the content of its inputs changes.
 | Folder | Holds |
 |---|---|
 | doc/ | specification, interface, design-review record, integration notes |
-| rtl/ | SystemVerilog RTL, one module per file |
+| rtl/ | SystemVerilog RTL of release 1.3, one module per file |
+| eco/ | release 1.4's ECO: the RTL and bench patches, the netlist patch generator, the ECO's stage scripts and make rules |
 | sim/ | simulation models of the three SRAM macros |
 | tb/ | self-checking top-level testbench |
 | model/ | Python reference model |
 | constraints/ | sign-off SDCs by mode and the flow's own SDC |
 | flow/ | one Tcl script per stage, settings, checks |
-| signoff/ | sign-off configuration, locked limits, pending items |
+| signoff/ | sign-off configurations of the flow and of the ECO, locked limits, pending items |
 | runs/ | table of runs, a record of each run that decided something, CI run times |
 | tests/ | model tests, the own checks and their spoiled inputs |
