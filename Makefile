@@ -202,7 +202,6 @@ clean-flow:
 # ----------------------------------------------------------------------------
 
 -include flow/backend.mk
-include eco/eco.mk
 include tests/scan_shift/scan_shift.mk
 include tests/reset_sweep/reset_sweep.mk
 include tests/pulse/pulse_delay.mk

@@ -53,7 +53,8 @@
       "+test=config",
       "+test=malformed",
       "+test=resets",
-      "+test=reset_phase"
+      "+test=reset_phase",
+      "+test=reset_cut"
     ]
   },
   "spec": "doc/spec.rst",

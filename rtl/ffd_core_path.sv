@@ -204,6 +204,7 @@ module ffd_core_path
   ffd_decision u_decision (
     .clk             (clk),
     .reset           (reset),
+    .rx_reset        (rx_reset),
     .frame_done      (frame_done),
     .frame_decided   (frame_decided),
     .frame_stuck     (frame_stuck),

@@ -7,6 +7,7 @@ module ffd_decision
 (
   input  logic                      clk,
   input  logic                      reset,
+  input  logic                      rx_reset,
 
   input  logic [STREAMS-1:0]        frame_done,
   input  logic [STREAMS-1:0]        frame_decided,
@@ -127,6 +128,12 @@ module ffd_decision
         if (result_valid && (result_stream == 2'(s))) begin
           shift_valid[s] <= 1'b1;
         end
+      end
+
+      // An rx reset discards the lines of a frame that waits for its shift, and tags
+      // restart behind it, so a later shift of the same tag must not find that frame.
+      if (rx_reset) begin
+        await_valid <= '0;
       end
     end
   end
