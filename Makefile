@@ -21,7 +21,7 @@ export THREADS LANES DESIGN_JSON BUILD_DIR
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 SETTINGS  := flow/settings.tcl flow/open.tcl flow/wire_rc.tcl constraints/flow.sdc
 
-.PHONY: synth floorplan global_place place count check-floorplan check-floorplan-cases check-place check-place-cases xcheck pulse-check own-check-cases breakdown image clean-flow FORCE
+.PHONY: synth floorplan global_place place count count-cases check-floorplan check-floorplan-cases check-place check-place-cases xcheck pulse-check own-check-cases breakdown image clean-flow FORCE
 
 synth:           $(BUILD_DIR)/synth.v
 floorplan:       $(BUILD_DIR)/floorplan.odb
@@ -112,8 +112,21 @@ check-place-cases: $(CHECK_DB)
 	! FLOW_SDC=tests/cases/place/unmatched_name.sdc $(MAKE) --no-print-directory check-place CHECK_LOG=$(BUILD_DIR)/cases/unmatched_name.check.log
 	@grep "WARNING STA-[0-9]*.*rx_missing.* not found" $(BUILD_DIR)/cases/unmatched_name.check.log
 
+COUNT_LOG ?= $(BUILD_DIR)/logs/count_$(CHECK_STAGE).log
+
 count: $(CHECK_DB)
-	nice $(OPENROAD) -exit -no_init -threads $(THREADS) flow/count_cells.tcl 2>&1 | grep "^FIGURE"
+	@mkdir -p $(dir $(COUNT_LOG))
+	nice $(OPENROAD) -exit -no_init -threads $(THREADS) flow/count_cells.tcl > $(COUNT_LOG) 2>&1 \
+	    || { grep -E "^(FIGURE|FAIL|Error|\[ERROR)" $(COUNT_LOG); exit 1; }
+	@grep -E "^(FIGURE|ok)" $(COUNT_LOG)
+
+# The count must reject a copy of the checked database with every cell swapped to its SLVT twin.
+count-cases: $(CHECK_DB)
+	@mkdir -p $(BUILD_DIR)/cases
+	SCRATCH_DB=$(BUILD_DIR)/cases/all_slvt.odb nice $(OPENROAD) -exit -no_init tests/cases/count/all_slvt.tcl \
+	    > $(BUILD_DIR)/cases/all_slvt.log 2>&1
+	! $(MAKE) --no-print-directory count CHECK_DB=$(BUILD_DIR)/cases/all_slvt.odb COUNT_LOG=$(BUILD_DIR)/cases/all_slvt.count.log
+	@grep "^FAIL SLVT share" $(BUILD_DIR)/cases/all_slvt.count.log
 
 # A Tcl error goes to the standard output, not to the log, so both are kept and shown on a failure.
 check-floorplan: $(CHECK_DB)

@@ -9,6 +9,7 @@ if {[[ord::get_db] getChip] eq "NULL"} {
     set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "place"}]
     read_db [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$::env(BUILD_DIR)/$stage.odb"}]
     if {$stage eq "global_place"} { set stage_suffix _before_repair }
+    if {$stage eq "final"} { set stage_suffix _final }
 }
 
 # Taps count as placed cells, fill and decap do not.
@@ -41,4 +42,18 @@ puts "FIGURE placed_instances$stage_suffix $cells"
 puts "FIGURE placed_taps $taps"
 puts "FIGURE placed_macros $macros"
 puts "FIGURE placed_fill_excluded $fill"
-puts [format "FIGURE slvt_pct$stage_suffix %.1f" [expr {100.0 * $slvt / max(1, $cells)}]]
+
+# ----------------------------------------------------------------------------
+# SLVT share
+# ----------------------------------------------------------------------------
+
+# The limit holds for the database that is handed over, so make signoff also runs this on final.odb.
+set slvt_limit 28.0
+set slvt_share [expr {100.0 * $slvt / max(1, $cells)}]
+puts "FIGURE slvt_cells$stage_suffix $slvt"
+puts [format "FIGURE slvt_pct$stage_suffix %.2f" $slvt_share]
+if {$cells == 0 || $slvt_share > $slvt_limit} {
+    puts [format "FAIL SLVT share %.2f%% (%d of %d cells) over %.0f%%" $slvt_share $slvt $cells $slvt_limit]
+    exit 1
+}
+puts [format "ok SLVT share %.2f%% (%d of %d cells), limit %.0f%%" $slvt_share $slvt $cells $slvt_limit]
