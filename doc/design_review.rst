@@ -157,8 +157,8 @@ needed.
        flagged and that frame gets no decision.
      - Bench run test=scenes (four streams ending frames together at 8 x 2,
        no overrun, shifts as the bench's own model expects). At LANES = 4 the
-       worst-case bound fails for 8 x 22 to 8 x 24 and 9 x 24, which the
-       specification states (section 7.1).
+       worst-case bound fails for the grids that the specification lists
+       (section 7.1).
    * - R12
      - The controllers' raw-clock flops arrive about 300 ps before the
        leaves and would spoil the skew figure.
@@ -284,18 +284,19 @@ needed.
        mutation check of the function group on commit d04c540 ("Mutants:
        better tests and equivalence proofs", section 5).
    * - T1b
-     - Section 7.1 and row R11 give 8 x 22 to 8 x 24 and 9 x 24 as the grids
-       at which the worst-case correlation queue of four jobs exceeds the
-       four-line slack of 240 x COLS + 60 core cycles at LANES = 4, from a
-       bound taken before overhead. In the bench a job takes
-       17 x (COLS + ROWS) + 87 cycles. With the 87 cycles the queue also
-       exceeds the slack at 8 x 17 to 8 x 21, 9 x 19 to 9 x 23, 10 x 22 to
-       10 x 24 and 11 x 24 (2,048 cycles against 1,980 at 8 x 17). The
-       change of row T1 leaves these figures as they were.
+     - Section 7.1 gave the grids at which the worst-case correlation queue
+       of four jobs exceeds the four-line slack of 240 x COLS + 60 core
+       cycles at LANES = 4 from a bound without overhead and start delay.
+       A job takes 17 x (COLS + ROWS) + 87 or 88 cycles, and the first job
+       starts about 40 cycles after the frame's last word. At 8 x 16 the
+       four jobs end 535, 1,033, 1,527 and 2,025 cycles after the last word
+       against 1,980 cycles of slack, and at 9 x 18 the last ends at 2,231
+       against 2,220. The next frame of the stream that sends on loses a
+       line, OVERRUN is set and that frame gets no decision.
      - Minor
-     - None in the RTL, as for R11. The list of grids in section 7.1 must
-       include the overhead.
-     - Open: no run reaches the worst case at these grids.
+     - None in the RTL, as for R11. Section 7.1 gives the bound with its
+       start delay and overhead, and the grids at which it fails.
+     - Open: no bench run reaches the worst case at these grids.
    * - T2
      - Section 3.3 says that nothing pushed before a reset reaches a history
        engine or a projection after it. An rx reset 5 to 26 ns after the

@@ -260,11 +260,7 @@ next frame start, so ingress traffic may run through every reset.
 
 An rx reset also drops every frame that waits at the decision for its
 shift, because it discards the column lines that the shift needs. A frame
-cut so has sent its stuck event, and its class event is lost. Release 1.3
-kept such a frame, so that the shift of the first frame after the reset,
-whose tag is again 1, could be taken for it (specification, section 3.3;
-design-review finding T2). Release 1.4 mends this by a functional ECO on
-release 1.3's layout (section 10).
+cut so has sent its stuck event, and its class event is lost.
 
 In test mode the synchronizers are bypassed to the ports, and the tester
 holds the resets during capture.
@@ -539,11 +535,10 @@ Interface and function
 
 * The pin order is fixed by the floorplan (section 2) but has not been
   agreed with the aggregator.
-* At LANES = 4 the worst-case correlation bound fails for grids of 8 x 22 to
-  8 x 24 and 9 x 24, where a frame can overrun if one stream sends at the
-  full link rate while all four end their frames together. With the measured
-  overhead of 87 cycles a job, it also fails for 8 x 17 to 8 x 21, 9 x 19 to
-  9 x 23, 10 x 22 to 10 x 24 and 11 x 24 (design-review finding T1b).
+* At LANES = 4 the worst-case correlation bound fails for the grids that
+  the specification lists (section 7.1), where a frame can overrun if one
+  stream sends at the full link rate right after all four end their frames
+  together (design-review finding T1b).
 
 Verification
 

@@ -96,8 +96,9 @@ same frame number. A frame that is not decided sends no event.
 3.2 Event queue
 ---------------
 
-Stuck events and class events wait in two queues of four entries. A stuck
-event leaves ahead of any class event. Within a queue events leave in the
+Stuck events and class events wait in two queues of four entries. The event
+output register holds one event besides the two queues. A stuck event
+leaves ahead of any class event. Within a queue events leave in the
 order they were made. An event that finds its queue full is dropped and
 counted in EVENTS.DROPPED, and ERROR.EVT_OVERFLOW is set.
 
@@ -107,7 +108,8 @@ counted in EVENTS.DROPPED, and ERROR.EVT_OVERFLOW is set.
 The APB slave follows AMBA APB with 32-bit registers. apb_pready is high in
 every access phase, so there are no wait states. apb_paddr[1:0] are ignored.
 An address without a register reads 0, ignores writes and does not raise
-apb_pslverr.
+apb_pslverr. A write to a read-only register is ignored and completes
+without apb_pslverr. Reserved bits read 0 and ignore writes.
 
 Each register belongs to a domain. An access to a register of the rx or
 core domain while that domain is in reset (RESET_STATUS) completes with
@@ -146,7 +148,9 @@ Offset   Register        Type   Domain  Fields
                                         [9] xv; [15:11] y; [16] yv; [23:20] run count
 0x024    STREAM0_TILES   RO     core    [9:0] rep; [25:16] mov, of the last decided frame
 0x028    STREAM0_FRAMES  RO     core    [15:0] decided frames; [31:16] complete frames
-0x02C    STREAM0_RX      RO     rx      [15:0] frames started; [31:16] frame errors
+0x02C    STREAM0_RX      RO     rx      [15:0] frames started; [31:16] frame errors,
+                                        a run of words after a complete frame
+                                        counting one frame error
 0x030    STREAM1_STATE   ...            stream 1 at 0x030 to 0x03C, stream 2 at 0x040
                                         to 0x04C, stream 3 at 0x050 to 0x05C
 0x060    EVENTS          RO     core    [15:0] SENT events accepted; [31:16] DROPPED
@@ -159,8 +163,8 @@ ERROR bits are set by their causes in the rx and core domains and cleared by
 writing 1. A cause and a clearing write in the same cycle leave the bit set.
 FRAME_ERR is raised by the errors of the specification's section 4.1,
 OVERRUN by a dropped column-buffer line, INCOMPLETE by a frame that the core
-found incomplete (a missing record or line, or a frame lost to a reset of
-the other domain). Counters wrap. Status registers of the rx and core
+found incomplete (a missing record or line, or a frame lost to an rx
+reset). A core reset raises no INCOMPLETE. Counters wrap. Status registers of the rx and core
 domains are copies that are at most about 20 pclk cycles old.
 
 5. Shared resources

@@ -158,18 +158,25 @@ Gray pointer or toggle must never move more than one step at a time.
 =================  ==========================================================
 Reset              Effect
 =================  ==========================================================
-rx_rst_n alone     The rx domain stops and drops ingress words. The core
-                   sees the synchronized request, discards every FIFO record
-                   and column-buffer line up to the synchronized write
-                   pointer, and marks every frame in progress incomplete.
-                   When rx leaves reset it asks for the configuration again
-                   and stays idle until each stream's next rx_sof.
+rx_rst_n alone     The rx domain stops, drops ingress words and clears
+                   STREAMn_RX. The core sees the synchronized request,
+                   discards every FIFO record and column-buffer line up to
+                   the synchronized write pointer, and marks every frame in
+                   progress incomplete. When rx leaves reset it asks for the
+                   configuration again and stays idle until each stream's
+                   next rx_sof. Ingress words are taken from the fifth
+                   rising rx_clk edge after rx_rst_n rises.
 core_rst_n alone   The core domain clears history validity, engines,
-                   projections, correlator, decision and event queue.
-                   evt_valid is low. The rx domain sees the request, ends
-                   every frame in progress (no more records or lines for
-                   it), and marks its next frames fresh. When the core
-                   leaves reset it discards everything up to the
+                   projections, correlator, decision, event queue and
+                   STREAMn_STATE, TILES, FRAMES and EVENTS. evt_valid is
+                   low. The rx domain sees the request, ends every frame in
+                   progress (no more records or lines for it), and marks its
+                   next frames fresh. It drops every ingress word while it
+                   sees the core in reset, so a frame that starts then is
+                   lost whole and not counted in STREAMn_RX. A frame start
+                   up to about 2 rx_clk cycles after core_rst_n rises is
+                   lost, and one from about 3 cycles on is taken. When the
+                   core leaves reset it discards everything up to the
                    synchronized write pointers, asks for the configuration
                    again, and waits for each stream's next frame start.
 presetn alone      The registers return to their reset values, and on leaving
@@ -192,9 +199,7 @@ shift. An rx reset discards the column lines of such a frame, and the frame
 tags restart behind it, so while the synchronized rx reset is high in the
 core domain the decision drops every frame that waits for its shift. The
 stuck event of such a frame has already gone out, and its class event is
-lost. Release 1.3 kept the waiting frame, and a later shift of the same tag
-was taken for it: the bench test reset_cut fails there when the cut frame's
-tag is 1 (design-review finding T2). Release 1.4 adds this rule.
+lost.
 
 4. Data path
 ============
@@ -226,8 +231,8 @@ long line         the line's last word without rx_eol
 early frame       rx_sof before the frame's last line has ended
 ================  =============================================================
 
-Words of a stream outside a frame (before its first rx_sof, after an error
-or after its last line) are dropped. Words after the last line of a complete
+Words of a stream outside a frame (before its first rx_sof, after an error,
+after its last line, or after a core reset ended its frame) are dropped. Words after the last line of a complete
 frame also raise the error flag and make the next frame fresh, but do not
 undo the decision on the complete frame.
 
@@ -488,14 +493,17 @@ Correlation       about 1,900 cycles at 8 lanes               4-line buffer, 240
 ================  ==========================================  ==================================
 
 The four-line column buffer gives (128 x COLS + 32) rx words of slack, which
-is 240 x COLS + 60 core cycles (2,000 at 8 columns), against at most
-4 x 17 x (4 x COLS + 4 x ROWS) / LANES cycles plus overhead for the queue.
-The bound assumes that one stream sends at the full link rate while all
-four streams end their frames together. At 4 lanes it fails, before
-overhead, for 8 columns with 22 to 24 rows and for 9 columns with 24 rows,
-where a frame can overrun in that worst case. At the
-cameras' own rate each stream sends about a sixth of the link's words, which
-gives six times the slack.
+is 240 x COLS + 60 core cycles (1,980 at 8 columns). The worst case is that
+all four streams end their frames together and one of them then sends at
+the full link rate. The queue of four correlation jobs then ends at most
+40 + 4 x (17 x (4 x COLS + 4 x ROWS) / LANES + 88) core cycles after the
+last word, where 40 cycles are the last line's crossing and accumulation
+before the first job starts and 88 are each job's overhead. At 4 lanes
+this exceeds the slack for 8 x 16 to 8 x 24, 9 x 18 to 9 x 24, 10 x 21 to
+10 x 24 and 11 x 23 to 11 x 24 (COLS x ROWS), where a frame can then lose a
+line to an overrun. At 16 lanes every grid holds. At the cameras' own rate
+each stream sends about a sixth of the link's words, which gives six times
+the slack.
 
 7.2 Timing
 ----------
