@@ -408,6 +408,12 @@ prefetched word (2), the result registered at the decision (3), the decision
 (4) and the load of the event output register (5), which leaves three cycles
 of margin.
 
+At the ports, the stuck event is presented at most 3 rx_clk cycles plus 10
+core_clk cycles after the rx_clk edge that takes the frame's last ingress
+word (13.9 ns), with evt_ready high and no stuck event waiting ahead of it.
+One core_clk cycle of this is the uncertainty of the pointer synchronizer,
+and each stuck event waiting ahead adds one core_clk cycle.
+
 When the correlator result for the frame is known, the frame is classified.
 A stream shows motion in a frame when either vector has a valid shift with
 ``|d| >= SHIFT_MIN``. Its run count increments, saturating at 15, on every
