@@ -217,6 +217,7 @@ clean-flow:
 -include flow/backend.mk
 include tests/scan_shift/scan_shift.mk
 include tests/reset_sweep/reset_sweep.mk
+include tests/stuck_budget/stuck_budget.mk
 include tests/pulse/pulse_delay.mk
 include flow/count_units.mk
 include flow/unit_image.mk

@@ -230,19 +230,38 @@ module ffd_core_path
   );
 
   // ------------------------------------------------------------- stuck latency budget
-  // A stuck event that finds the port idle must follow the pop of its frame's
-  // last record by at most 8 cycles.
-  logic [7:0] last_popped;
+  // A stuck event that leaves the port with evt_ready high at every edge since the last
+  // record of its stream left the FIFO must carry that record's frame number and leave at
+  // most 8 cycles after it. An event that waited through a low evt_ready is not timed. The
+  // frame number a last record completes is its engine's frame count plus one.
+  logic [STREAMS-1:0][3:0]  budget_cycles;
+  logic [STREAMS-1:0][15:0] budget_frame;
+  logic [STREAMS-1:0]       budget_ready;
+  logic [1:0]               event_stream;
+  logic                     stuck_leaves;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      last_popped <= '0;
-    end else begin
-      last_popped <= {last_popped[6:0], fifo_pop && fifo_record.last};
+    for (int s = 0; s < STREAMS; s++) begin
+      if (reset) begin
+        budget_cycles[s] <= 4'd15;
+        budget_frame[s]  <= 16'd0;
+        budget_ready[s]  <= 1'b0;
+      end else if (fifo_pop && fifo_record.last && (fifo_record.stream == 2'(s))) begin
+        budget_cycles[s] <= 4'd1;
+        budget_frame[s]  <= frame_number[s] + 16'd1;
+        budget_ready[s]  <= evt_ready;
+      end else begin
+        budget_cycles[s] <= (budget_cycles[s] == 4'd15) ? 4'd15 : budget_cycles[s] + 4'd1;
+        budget_ready[s]  <= budget_ready[s] && evt_ready;
+      end
     end
   end
 
+  assign event_stream = evt_data[57:56];
+  assign stuck_leaves = evt_valid && evt_ready && (evt_data[63:60] == EVENT_STUCK);
+
   stuck_within_budget: assert property (@(posedge clk) disable iff (reset)
-    !(evt_valid && !$past(evt_valid) && (evt_data[63:60] == EVENT_STUCK)) || (last_popped != 8'd0));
+    !(stuck_leaves && budget_ready[event_stream]) ||
+    ((evt_data[47:32] == budget_frame[event_stream]) && (budget_cycles[event_stream] <= 4'd8)));
 
 endmodule
