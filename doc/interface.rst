@@ -123,8 +123,11 @@ The following table lists the registers. Offsets are byte addresses.
 Configuration written to GRID applies at each stream's next rx_sof, and
 configuration written to CTRL, STATIC, SHIFT and FROZEN to each stream's
 frame whose first tile record reaches the core after the write (the
-specification, section 6.3). For a few pclk cycles after presetn rises,
-accesses to rx and core registers also complete with apb_pslverr.
+specification, section 6.3). An access to an rx or core register whose
+setup phase falls in one of the first 6 pclk cycles after presetn rises
+(counted from the first rising edge of pclk after it) also completes with
+apb_pslverr, and so may one in the 7th cycle. These figures hold while four
+periods of rx_clk and of core_clk fit in one pclk period.
 
 =======  ==============  =====  ======  ================================================
 Offset   Register        Type   Domain  Fields

@@ -220,8 +220,9 @@ the line and the line in the frame. From these it gives the tile column
 
 A frame error ends the stream's frame in progress, which gets no decision.
 Its remaining words are dropped until the next rx_sof, and the next frame is
-fresh. The rx_sof of an early frame starts that next frame. The core also
-raises INCOMPLETE for a frame that an error ended. The errors are:
+fresh. The rx_sof of an early frame starts that next frame. INCOMPLETE is
+raised for a frame that an error ended, together with the error's FRAME_ERR.
+The errors are:
 
 ================  =============================================================
 Error             Condition

@@ -39,7 +39,7 @@ set unit_prefixes {
 
 # Top-level nets by the unit that drives them
 set unit_nets {
-    unpacker           {rx_status rx_frame_error rx_overrun}
+    unpacker           {rx_status rx_frame_error rx_incomplete rx_overrun}
     stream_accumulators {line_write line_word line_data line_commit}
     record_merge       {push_record fifo_push}
     tile_fifo          {pop_record fifo_valid fifo_full}
@@ -49,8 +49,8 @@ set unit_nets {
     top_glue           {fifo_pop core_incomplete scan_out_gate_*}
     apb                {apb_cfg_rx apb_cfg_rx_write apb_cfg_core apb_cfg_core_write apb_prdata apb_pready
                         apb_pslverr}
-    crossings          {apb_rx_status apb_rx_flag apb_core_status apb_core_flag rx_cfg rx_cfg_load core_cfg
-                        core_cfg_load}
+    crossings          {apb_rx_status apb_rx_flag apb_rx_current apb_core_status apb_core_flag apb_core_current
+                        rx_cfg rx_cfg_load core_cfg core_cfg_load}
     reset_synchronizers {rx_reset core_reset apb_reset *_reset_in_*}
     clock_controllers  {core_domain_clk rx_domain_clk apb_domain_clk}
 }

@@ -24,6 +24,10 @@ module ffd_apb
   input  logic         rx_in_reset,
   input  logic         core_in_reset,
 
+  // status copies up to date
+  input  logic         rx_current,
+  input  logic         core_current,
+
   // configuration
   output cfg_rx_t      cfg_rx,
   output logic         cfg_rx_write,
@@ -89,7 +93,8 @@ module ffd_apb
   assign rx_register = (word == WORD_GRID)
                      | (stream_space & (stream_register == 2'd3));
 
-  assign domain_error = (core_register & core_in_reset) | (rx_register & rx_in_reset);
+  assign domain_error = (core_register & (core_in_reset | ~core_current))
+                      | (rx_register & (rx_in_reset | ~rx_current));
 
   // ------------------------------------------------------------- range checks
   logic [4:0] write_cols;

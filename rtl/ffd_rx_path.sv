@@ -34,6 +34,7 @@ module ffd_rx_path
 
   output rx_status_t                status,
   output logic [3:0]                frame_error,
+  output logic [3:0]                incomplete,
   output logic [3:0]                overrun
 );
 
@@ -77,6 +78,7 @@ module ffd_rx_path
     .word_tag        (word_tag),
     .status          (status),
     .frame_error     (frame_error),
+    .incomplete      (incomplete),
     .overrun         (overrun)
   );
 

@@ -18,6 +18,7 @@ module ffd_status_cross #(
   input  logic             dst_reset,
   input  logic             dst_peer_reset,
   output logic [WIDTH-1:0] dst_status,
+  output logic             dst_current,
   output logic [FLAGS-1:0] dst_flag
 );
 
@@ -30,6 +31,7 @@ module ffd_status_cross #(
   logic             acknowledge_seen;
   logic             start;
   logic             capture;
+  logic             stale;
   logic [WIDTH-1:0] held_status;
   logic [FLAGS-1:0] held_flag;
   logic [FLAGS-1:0] flag_collect;
@@ -100,6 +102,23 @@ module ffd_status_cross #(
       dst_status <= '0;
     end else if (capture) begin
       dst_status <= held_status;
+    end
+  end
+
+  // ------------------------------------------------------------- copy freshness
+  // A request still pending when the apb reset ends carries a snapshot from
+  // before the reset, so the copy is current only from the capture after it,
+  // or while it holds the source's reset state.
+  always_ff @(posedge dst_clk) begin
+    if (dst_reset) begin
+      stale       <= request_seen != acknowledge_toggle;
+      dst_current <= 1'b0;
+    end else if (dst_peer_reset) begin
+      stale       <= 1'b0;
+      dst_current <= 1'b1;
+    end else if (capture) begin
+      stale       <= 1'b0;
+      dst_current <= dst_current | ~stale;
     end
   end
 

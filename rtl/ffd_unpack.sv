@@ -34,6 +34,7 @@ module ffd_unpack
 
   output rx_status_t   status,
   output logic [3:0]   frame_error,
+  output logic [3:0]   incomplete,
   output logic [3:0]   overrun
 );
 
@@ -101,6 +102,7 @@ module ffd_unpack
   logic        drop;
   logic        accept;
   logic        error;
+  logic        cut;
   logic        fresh_now;
   logic [1:0]  tag_now;
   logic [3:0]  stream_select;
@@ -121,6 +123,7 @@ module ffd_unpack
     drop         = open && line_full[port_stream];
     accept       = in_frame && !length_error && !drop;
     error        = early || beyond || (in_frame && length_error);
+    cut          = early || (in_frame && length_error);
   end
 
   always_comb begin
@@ -218,9 +221,11 @@ module ffd_unpack
   always_ff @(posedge clk) begin
     if (reset) begin
       frame_error <= 4'd0;
+      incomplete  <= 4'd0;
       overrun     <= 4'd0;
     end else begin
       frame_error <= error ? stream_select : 4'd0;
+      incomplete  <= cut ? stream_select : 4'd0;
       overrun     <= (in_frame && !length_error && drop) ? stream_select : 4'd0;
     end
   end

@@ -167,6 +167,7 @@ module rocroi_ffd
   logic [3:0]             line_full;
   rx_status_t             rx_status;
   logic [3:0]             rx_frame_error;
+  logic [3:0]             rx_incomplete;
   logic [3:0]             rx_overrun;
 
   ffd_rx_path u_rx_path (
@@ -191,6 +192,7 @@ module rocroi_ffd
     .line_full   (line_full),
     .status      (rx_status),
     .frame_error (rx_frame_error),
+    .incomplete  (rx_incomplete),
     .overrun     (rx_overrun)
   );
 
@@ -279,8 +281,14 @@ module rocroi_ffd
   logic                   apb_cfg_core_write;
   rx_status_t             apb_rx_status;
   core_status_t           apb_core_status;
-  logic [7:0]             apb_rx_flag;
+  logic                   apb_rx_current;
+  logic                   apb_core_current;
+  logic [11:0]            apb_rx_flag;
   logic [4:0]             apb_core_flag;
+  logic [3:0]             apb_incomplete;
+
+  // Frames that an ingress error ended are reported by rx, the others by the core.
+  assign apb_incomplete = apb_rx_flag[11:8] | apb_core_flag[3:0];
 
   ffd_apb u_apb (
     .clk            (apb_domain_clk),
@@ -295,6 +303,8 @@ module rocroi_ffd
     .pslverr        (apb_pslverr),
     .rx_in_reset    (rx_reset_in_apb),
     .core_in_reset  (core_reset_in_apb),
+    .rx_current     (apb_rx_current),
+    .core_current   (apb_core_current),
     .cfg_rx         (apb_cfg_rx),
     .cfg_rx_write   (apb_cfg_rx_write),
     .cfg_core       (apb_cfg_core),
@@ -303,7 +313,7 @@ module rocroi_ffd
     .core_status    (apb_core_status),
     .frame_error    (apb_rx_flag[3:0]),
     .overrun        (apb_rx_flag[7:4]),
-    .incomplete     (apb_core_flag[3:0]),
+    .incomplete     (apb_incomplete),
     .evt_overflow   (apb_core_flag[4])
   );
 
@@ -343,17 +353,18 @@ module rocroi_ffd
   // ------------------------------------------------------------- status crossings
   ffd_status_cross #(
     .WIDTH ($bits(rx_status_t)),
-    .FLAGS (8)
+    .FLAGS (12)
   ) u_rx_status (
     .src_clk        (rx_domain_clk),
     .src_reset      (rx_reset),
     .src_peer_reset (apb_reset_in_rx),
     .src_status     (rx_status),
-    .src_flag       ({rx_overrun, rx_frame_error}),
+    .src_flag       ({rx_incomplete, rx_overrun, rx_frame_error}),
     .dst_clk        (apb_domain_clk),
     .dst_reset      (apb_reset),
     .dst_peer_reset (rx_reset_in_apb),
     .dst_status     (apb_rx_status),
+    .dst_current    (apb_rx_current),
     .dst_flag       (apb_rx_flag)
   );
 
@@ -370,6 +381,7 @@ module rocroi_ffd
     .dst_reset      (apb_reset),
     .dst_peer_reset (core_reset_in_apb),
     .dst_status     (apb_core_status),
+    .dst_current    (apb_core_current),
     .dst_flag       (apb_core_flag)
   );
 
