@@ -252,8 +252,9 @@ together with the others, in mid-traffic, and the specification (section
 3.3) gives what each does. At power-up all three must be asserted together,
 because the crossing state (FIFO pointers, line pointers, handshake toggles)
 is cleared only while both of its domains are in reset. An APB access to a
-register of the rx or core domain while that domain is in reset, and for a
-few pclk cycles after presetn rises, completes with apb_pslverr. Software can poll
+register of the rx or core domain while that domain is in reset, and in
+the first 6 or 7 pclk cycles after presetn rises (interface, section 4.1),
+completes with apb_pslverr. Software can poll
 RESET_STATUS (0x018) before it writes the configuration. A domain that
 leaves reset takes the whole configuration again and stays idle until its
 next frame start, so ingress traffic may run through every reset.

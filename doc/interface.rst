@@ -124,10 +124,11 @@ Configuration written to GRID applies at each stream's next rx_sof, and
 configuration written to CTRL, STATIC, SHIFT and FROZEN to each stream's
 frame whose first tile record reaches the core after the write (the
 specification, section 6.3). An access to an rx or core register whose
-setup phase falls in one of the first 6 pclk cycles after presetn rises
-(counted from the first rising edge of pclk after it) also completes with
-apb_pslverr, and so may one in the 7th cycle. These figures hold while four
-periods of rx_clk and of core_clk fit in one pclk period.
+setup phase falls in the first 6 pclk cycles after presetn rises (counted
+from the first rising edge of pclk after it) also completes with
+apb_pslverr, as does one in the 7th cycle when a status transfer was
+pending at the reset. These figures hold while four periods of rx_clk and
+of core_clk fit in one pclk period.
 
 =======  ==============  =====  ======  ================================================
 Offset   Register        Type   Domain  Fields
@@ -165,10 +166,11 @@ ACT_THRESH of 0 makes every tile moving.
 ERROR bits are set by their causes in the rx and core domains and cleared by
 writing 1. A cause and a clearing write in the same cycle leave the bit set.
 FRAME_ERR is raised by the errors of the specification's section 4.1,
-OVERRUN by a dropped column-buffer line, INCOMPLETE by a frame that the core
-found incomplete (a missing record or line, or a frame lost to an rx
-reset). A core reset raises no INCOMPLETE. Counters wrap. Status registers of the rx and core
-domains are copies that are at most about 20 pclk cycles old.
+OVERRUN by a dropped column-buffer line, INCOMPLETE by a frame that an error
+or a dropped line ended (with its FRAME_ERR or OVERRUN), that missed a record
+or line, or that an rx reset cut. Each such frame raises INCOMPLETE once,
+and a core reset raises none. Counters wrap. Status registers of the rx and
+core domains are copies that are at most about 20 pclk cycles old.
 
 5. Shared resources
 ===================

@@ -320,7 +320,7 @@ tag         2      frame tag
 A line slot is handed to the core by a Gray-coded line pointer once all its
 words are written. If no slot is free when a stream starts a line, the line
 is dropped, the stream's frame in progress ends (it gets no decision), the
-next frame is fresh and the overrun flag is raised.
+next frame is fresh, and OVERRUN and INCOMPLETE are raised together.
 
 4.5 Projections
 ---------------

@@ -146,8 +146,9 @@ module ffd_history
       incomplete       <= 1'b0;
     end else begin
       // A record without its frame's tile 0 marks that frame incomplete once, and the rest
-      // of its records go quietly.
-      incomplete <= abort || orphan;
+      // of its records go quietly. A fresh frame that cuts one short follows an error, which
+      // rx has already reported.
+      incomplete <= (abort && !(restart && record.fresh)) || orphan;
       if (abort || orphan) begin
         discarding <= 1'b1;
       end else if (take && position_zero) begin

@@ -302,8 +302,9 @@ module ffd_proj_build
                 bank       <= meta_start ? !done_bank[stream] : frame_bank[stream];
                 row_end    <= (meta.line[3:0] == 4'hf);
                 write_end  <= {meta.cols, 1'b0} + ((meta.line[5:4] == 2'd0) ? 7'd3 : 7'd6);
+                // A fresh frame follows an error, which rx has already reported.
                 if (meta_start) begin
-                  incomplete[stream]   <= frame_active[stream];
+                  incomplete[stream]   <= frame_active[stream] && !meta.fresh;
                   frame_active[stream] <= 1'b1;
                   frame_bank[stream]   <= !done_bank[stream];
                   row_sum[stream]      <= '0;

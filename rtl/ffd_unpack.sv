@@ -123,7 +123,7 @@ module ffd_unpack
     drop         = open && line_full[port_stream];
     accept       = in_frame && !length_error && !drop;
     error        = early || beyond || (in_frame && length_error);
-    cut          = early || (in_frame && length_error);
+    cut          = early || (in_frame && (length_error || drop));
   end
 
   always_comb begin
