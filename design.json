@@ -54,7 +54,9 @@
       "+test=malformed",
       "+test=resets",
       "+test=reset_phase",
-      "+test=reset_cut"
+      "+test=reset_cut",
+      "+test=error_incomplete",
+      "+test=apb_reset_read"
     ]
   },
   "spec": "doc/spec.rst",

@@ -303,7 +303,8 @@ module rocroi_ffd_tb;
     m_in_frame[s]      = 1'b0;
     m_pending_fresh[s] = 1'b1;
     m_after_complete[s] = 1'b0;
-    // Whether the core also counts the cut frame as incomplete is not defined.
+    // INCOMPLETE for the ended frame is left open here, because test
+    // error_incomplete checks it together with its timing.
     err_mask[8 + s] = 1'b1;
   endfunction
 
@@ -2451,6 +2452,283 @@ module rocroi_ffd_tb;
     reset_cut_case(CUT_LINE,   1, line_delay,   last);
   endtask
 
+  // ================================================================ frame errors and INCOMPLETE
+  // Ingress stops after the word that shows each error, so the flags cannot
+  // wait for later traffic. ERROR is then polled for 2 us, ten times the age
+  // of a status copy, which is long enough for every path into INCOMPLETE.
+  localparam int  ERROR_STREAM   = 1;
+  localparam real ERROR_QUIET_NS = 2000.0;
+
+  function automatic frame_t faulty(int pattern, int fault, int line, int word = 0);
+    frame_t f;
+    f            = texture(pattern);
+    f.fault      = fault;
+    f.fault_line = line;
+    f.fault_word = word;
+    return f;
+  endfunction
+
+  // Holds ingress while ERROR is read, which must still be 0 before the
+  // error. A bit here was raised again by the traffic after an earlier error,
+  // which was already reported and cleared. It is cleared once more, so that
+  // this error's own flags are judged.
+  task automatic check_error_clear(int s, string what);
+    logic [31:0] data;
+    g_gap_percent = 100;
+    reg_read(REG_ERROR, data);
+    check(data == 32'd0, $sformatf("%s on stream %0d: ERROR reads %h before the error, with no error since it was cleared",
+                                   what, s, data));
+    if (data != 32'd0) begin
+      clear_errors();
+    end
+    g_gap_percent = 0;
+  endtask
+
+  // Runs stream s up to its error word at error_line and error_word, then
+  // stops ingress once the stream has reached stop_line and stop_word, and
+  // also ends its frame when cut is set.
+  task automatic run_past_error(int s, int error_line, int error_word, int stop_line, int stop_word, bit cut,
+                                string what);
+    wait_position(s, error_line, error_word);
+    check_error_clear(s, what);
+    wait_position(s, stop_line, stop_word);
+    g_gap_percent = 100;
+    if (cut) begin
+      cut_frames();
+    end
+    repeat (2) @(negedge rx_clk);
+  endtask
+
+  // FRAME_ERR of stream s must show, and INCOMPLETE of s within 20 pclk
+  // cycles of it (or never, when incomplete is 0). No other bit may rise.
+  // Ingress resumes afterwards.
+  task automatic check_error_flags(int s, bit incomplete, string what);
+    logic [31:0] data;
+    logic [31:0] own;
+    realtime     start;
+    realtime     frame_time;
+    realtime     incomplete_time;
+    real         delay;
+
+    own             = (32'h1 << s) | (32'h100 << s);
+    start           = $realtime;
+    frame_time      = -1;
+    incomplete_time = -1;
+    while ((frame_time < 0) ? ($realtime - start < 1000.0) : ($realtime - frame_time < ERROR_QUIET_NS)) begin
+      reg_read(REG_ERROR, data);
+      check((data & ~own) == 32'd0, $sformatf("%s on stream %0d: ERROR reads %h", what, s, data));
+      if (data[s] && frame_time < 0) begin
+        frame_time = $realtime;
+      end
+      if (data[8 + s] && incomplete_time < 0) begin
+        incomplete_time = $realtime;
+      end
+    end
+    delay = incomplete_time - frame_time;
+
+    $display("CHECK %s on stream %0d: FRAME_ERR read %0.0f ns after the error, INCOMPLETE %s",
+             what, s, frame_time - start,
+             (incomplete_time < 0) ? "not set" : $sformatf("read %0.0f ns after FRAME_ERR", delay));
+    check(frame_time >= 0, $sformatf("%s on stream %0d: FRAME_ERR not set within 1000 ns", what, s));
+    if (incomplete) begin
+      check(incomplete_time >= 0,
+            $sformatf("%s on stream %0d: INCOMPLETE not set within %0.0f ns of FRAME_ERR", what, s, ERROR_QUIET_NS));
+      check(incomplete_time < 0 || delay <= 20.0 * pclk_period,
+            $sformatf("%s on stream %0d: INCOMPLETE read %0.0f ns after FRAME_ERR", what, s, delay));
+    end else begin
+      check(incomplete_time < 0, $sformatf("%s on stream %0d: INCOMPLETE set", what, s));
+    end
+
+    err_bits[8 + s] = incomplete;
+    err_mask[8 + s] = 1'b0;
+    check_registers();
+    clear_errors();
+    g_gap_percent = 0;
+  endtask
+
+  // Errors in line 0 and in later lines, of each kind, at 8 x 2. The early
+  // rx_sof cases start a frame that stops after its first word.
+  task automatic test_error_incomplete();
+    int s;
+
+    s = ERROR_STREAM;
+    bring_up();
+    reg_write(REG_GRID, 32'h0000_0208);
+    #1000;
+
+    // complete frame and one word after it
+    push(s, faulty(120, FAULT_EXTRA, 0));
+    wait_position(s, 128, 0);
+    check_error_clear(s, "word after a complete frame");
+    wait_idle();
+    check_error_flags(s, 1'b0, "word after a complete frame");
+
+    // error in line 0
+    push(s, faulty(121, FAULT_SHORT, 0, 100));
+    run_past_error(s, 0, 100, 1, 0, 1'b1, "short line in line 0");
+    check_error_flags(s, 1'b1, "short line in line 0");
+
+    push(s, faulty(122, FAULT_LONG, 0));
+    run_past_error(s, 0, 255, 1, 0, 1'b1, "long line in line 0");
+    check_error_flags(s, 1'b1, "long line in line 0");
+
+    push(s, faulty(123, FAULT_EARLY, 0, 150));
+    push(s, faulty(124, FAULT_SHORT, 1, 37));
+    run_past_error(s, 0, 150, 0, 1, 1'b0, "early rx_sof in line 0");
+    check_error_flags(s, 1'b1, "early rx_sof in line 0");
+
+    // error after the first line
+    run_past_error(s, 1, 37, 2, 0, 1'b1, "short line in line 1");
+    check_error_flags(s, 1'b1, "short line in line 1");
+
+    push(s, faulty(125, FAULT_LONG, 64));
+    run_past_error(s, 64, 255, 65, 0, 1'b1, "long line in line 64");
+    check_error_flags(s, 1'b1, "long line in line 64");
+
+    push(s, faulty(126, FAULT_EARLY, 126, 200));
+    push(s, texture(127));
+    run_past_error(s, 126, 200, 0, 1, 1'b1, "early rx_sof in line 126");
+    check_error_flags(s, 1'b1, "early rx_sof in line 126");
+  endtask
+
+  // ================================================================ reads after an APB reset
+  // A read of an rx or core status register in the first cycles after
+  // presetn rises either fails with pslverr and reads 0, or returns a value
+  // that the register held at most 20 pclk cycles earlier. From cycle 20 on
+  // pslverr is an error.
+  localparam int READ_LAST_EARLY = 12;
+  localparam int READ_SETTLED    = 20;
+
+  realtime     rx_history_time  [$];
+  logic [31:0] rx_history_value [$];
+
+  // STREAMn_RX of stream s as the model saw it change
+  task automatic record_rx_history(int s);
+    logic [31:0] value;
+    forever begin
+      @(negedge rx_clk);
+      #0.01;
+      value = {c_errors[s][15:0], c_started[s][15:0]};
+      if (rx_history_value.size() == 0 || value != rx_history_value[rx_history_value.size() - 1]) begin
+        rx_history_time.push_back($realtime);
+        rx_history_value.push_back(value);
+      end
+    end
+  endtask
+
+  function automatic bit rx_value_recent(logic [31:0] value, real age);
+    for (int i = rx_history_value.size() - 1; i >= 0; i--) begin
+      if (rx_history_value[i] == value) begin
+        return 1'b1;
+      end
+      if (rx_history_time[i] <= $realtime - age) begin
+        return 1'b0;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // presetn low for about periods pclk cycles, released 0.1 ns before a
+  // rising edge. Cycle k is the k-th edge after it, whose setup phase the
+  // read ends (k = 0 is the first edge that sees presetn high).
+  task automatic read_after_presetn(int periods, int k, logic [11:0] address, output logic [31:0] data,
+                                    output bit error);
+    @(posedge pclk);
+    #(0.5 + 0.001 * random_below(9000));
+    assert_resets(1'b0, 1'b0, 1'b1);
+    repeat (periods - 1) @(posedge pclk);
+    #(pclk_period - 0.1);
+    release_resets(1'b0, 1'b0, 1'b1);
+    repeat (k) @(posedge pclk);
+    if (k > 0) begin
+      #0.1;
+    end
+    apb_access(1'b0, address, 32'd0, data, error, 1'b1);
+  endtask
+
+  function automatic string outcome_letter(bit error, bit good);
+    return error ? "e" : good ? "v" : "x";
+  endfunction
+
+  task automatic test_apb_reset_read();
+    logic [11:0] frames_address;
+    logic [11:0] rx_address;
+    logic [11:0] address;
+    logic [31:0] expected;
+    logic [31:0] data;
+    bit          error;
+    bit          good;
+    string       name;
+    string       pattern [2];
+
+    frames_address = REG_STREAM + 12'h28;
+    rx_address     = REG_STREAM + 12'h2C;
+    bring_up();
+    reg_write(REG_GRID, 32'h0000_0208);
+    #1000;
+
+    // stream 2: two frames, then no traffic
+    push(2, texture(130));
+    push(2, texture(130));
+    wait_idle();
+    drain(100000.0);
+    check(c_complete[2] == 2 && c_decided[2] == 1 && c_started[2] == 2 && c_errors[2] == 0,
+          "model: stream 2 has not two complete frames, one of them decided");
+    check_registers();
+
+    pattern = '{"", ""};
+    for (int k = 0; k <= READ_SETTLED; k++) begin
+      if (k > READ_LAST_EARLY && k < READ_SETTLED) continue;
+      for (int r = 0; r < 2; r++) begin
+        address  = (r == 0) ? frames_address : rx_address;
+        expected = (r == 0) ? {c_complete[2][15:0], c_decided[2][15:0]} : {c_errors[2][15:0], c_started[2][15:0]};
+        name     = (r == 0) ? "STREAM2_FRAMES" : "STREAM2_RX";
+        read_after_presetn(9, k, address, data, error);
+        good = error ? (data == 32'd0) : (data == expected);
+        pattern[r] = {pattern[r], outcome_letter(error, good)};
+        check(good, $sformatf("%s read on cycle %0d after presetn: %h with pslverr %0d, expected %h or pslverr",
+                              name, k, data, error, expected));
+        check(k < READ_SETTLED || !error, $sformatf("%s read on cycle %0d after presetn: pslverr", name, k));
+        repeat (40) @(posedge pclk);
+      end
+    end
+    $display("CHECK presetn low 80 to 90 ns, reads on cycles 0 to %0d and %0d (e pslverr, v value, x wrong): FRAMES %s, RX %s",
+             READ_LAST_EARLY, READ_SETTLED, pattern[0], pattern[1]);
+
+    // stream 3: an rx_sof every 20 words, each after the first an early frame
+    g_repeat[3]  = faulty(131, FAULT_EARLY, 0, 20);
+    g_endless[3] = 1'b1;
+    fork
+      record_rx_history(3);
+    join_none
+    while (c_started[3] < 10) @(negedge rx_clk);
+    for (int i = 0; i < 4; i++) begin
+      reg_read(REG_STREAM + 12'h3C, data);
+      check(rx_value_recent(data, READ_SETTLED * pclk_period),
+            $sformatf("STREAM3_RX reads %h in steady traffic, the counter stood at %h", data,
+                      rx_history_value[rx_history_value.size() - 1]));
+    end
+
+    pattern[0] = "";
+    for (int k = 0; k <= READ_SETTLED; k++) begin
+      if (k > READ_LAST_EARLY && k < READ_SETTLED) continue;
+      read_after_presetn(200 + random_below(300), k, REG_STREAM + 12'h3C, data, error);
+      good = error ? (data == 32'd0) : rx_value_recent(data, READ_SETTLED * pclk_period);
+      pattern[0] = {pattern[0], outcome_letter(error, good)};
+      check(good, $sformatf("STREAM3_RX read on cycle %0d after presetn: %h with pslverr %0d, the counter stood at %h",
+                            k, data, error, rx_history_value[rx_history_value.size() - 1]));
+      check(k < READ_SETTLED || !error, $sformatf("STREAM3_RX read on cycle %0d after presetn: pslverr", k));
+      repeat (20) @(posedge pclk);
+    end
+    $display("CHECK presetn low 2 to 5 us in traffic, STREAM3_RX on cycles 0 to %0d and %0d: %s",
+             READ_LAST_EARLY, READ_SETTLED, pattern[0]);
+
+    g_endless[3] = 1'b0;
+    cut_frames();
+    repeat (2) @(negedge rx_clk);
+    check_registers();
+  endtask
+
   // ================================================================ main
   initial begin
     realtime timeout;
@@ -2488,16 +2766,18 @@ module rocroi_ffd_tb;
     join_none
 
     case (test_name)
-      "workload":    test_workload();
-      "stuck":       test_stuck();
-      "scenes":      test_scenes();
-      "config":      test_config();
-      "malformed":   test_malformed();
-      "resets":      test_resets();
-      "reset_phase": test_reset_phase();
-      "reset_cut":   test_reset_cut();
-      "reset_sweep": wait (sweep_done);
-      default:       fail($sformatf("unknown test %s", test_name));
+      "workload":         test_workload();
+      "stuck":            test_stuck();
+      "scenes":           test_scenes();
+      "config":           test_config();
+      "malformed":        test_malformed();
+      "resets":           test_resets();
+      "reset_phase":      test_reset_phase();
+      "reset_cut":        test_reset_cut();
+      "error_incomplete": test_error_incomplete();
+      "apb_reset_read":   test_apb_reset_read();
+      "reset_sweep":      wait (sweep_done);
+      default:            fail($sformatf("unknown test %s", test_name));
     endcase
 
     $display("CHECK %0d checks, %0d errors, %0.0f ns simulated", checks, errors, $realtime);
