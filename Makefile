@@ -218,6 +218,7 @@ clean-flow:
 include tests/scan_shift/scan_shift.mk
 include tests/reset_sweep/reset_sweep.mk
 include tests/stuck_budget/stuck_budget.mk
+include tests/release/release.mk
 include tests/pulse/pulse_delay.mk
 include flow/count_units.mk
 include flow/unit_image.mk
