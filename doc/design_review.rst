@@ -359,9 +359,10 @@ The following table gives each check, its method and its result.
        with evt_ready high, before and after the change, which matches the
        budget of section 4.8 (event register loaded in cycle 5). The six
        other events waited behind words held by evt_ready low. The change
-       touches no unit on this path. Note that the assertion accepts the
-       pop of any stream's last record, so a late event of one stream can
-       pass while another stream's frame ends.
+       touches no unit on this path. Since release 1.5 the assertion times
+       every stuck event that leaves with evt_ready high since its own
+       stream's last record left the FIFO, against that record's frame
+       (make stuck-budget-case shows it failing on a late event).
    * - Correlation budget
      - Cycles of each job from the trace, against COLS and ROWS, and the
        A/B comparison of every correlator cycle.

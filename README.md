@@ -19,46 +19,36 @@ the two core_clk trunks running east and west under the history banks
 (`make unit-image UNIT_IMAGE_DB=build/rocroi_ffd/eco_size.odb` on run 26's
 database before fill).
 
-Release 1.3 is signed off from one `make signoff SIGNOFF_FLAGS=--record` in
-a clean clone with an empty build folder (run 26, commit ea0bb56, views of
-commit 90c071a): the pins stand at computed positions in a fixed order, the
-flow reads its constraints once the parasitics are loaded, and the gate
-copies of the correlator drive their registers without a tree of their
-own. It ends with **SIGNOFF PASS rocroi_ffd** (28 checks passed, frozen,
-antenna, rebuilt, levels, faults and record not applicable) in 2 h 13 min
-with the own checks, and every own check passes, the clock report
-included. Setup and hold are met in every mode and corner, and every
-domain meets 350 ps of clock insertion and 80 ps of skew in every mode at
-SS and FF. The hand-off views load without the sign-off tool. Releases 1.0
-to 1.3 stay buildable.
+Release 1.5 is the current RTL and flow. It mends two faults of release 1.4
+at the ports (INCOMPLETE for a frame that an ingress error or a dropped line
+ends, and status reads right after an APB reset), checks the SLVT share on
+the final database against its limit, and checks every stuck event against
+its own stream's last tile record. Its function group passes (bench,
+coverage, mutants, four-state check and reset sweep on commit 6e72828). Its
+layout comes from a new run of the whole flow from rtl/, `make signoff
+SIGNOFF_FLAGS=--record` in a clean clone with an empty build folder (run 29,
+commit 6e72828, runs/29_release_1_5.rst). Run 29 had not ended when this
+README was written, so **release 1.5 is not signed off**: its sign-off
+command, own checks and hand-off views have no result yet, and the figures
+of release 1.5 below stop at the stages that it had reached.
 
-Release 1.4 mends a fault found after release 1.3 was signed off: an rx
-reset that discarded the last column line of a frame with tag 1 let that
-frame take the shift of the first frame after the reset (specification,
-section 3.3). The fix is a patch of the RTL in eco/, applied by make to a
-copy of rtl/, so that rtl/ and the flow stay those of release 1.3. It is
-carried into release 1.3's routed layout by a scripted functional ECO of four
-cells: `make eco-signoff SIGNOFF_FLAGS=--record` rebuilds release 1.3's
-final database with its own make at commit ea0bb56 from the repository's
-history, patches, places, routes and checks it, and runs the sign-off command
-on the ECO's configuration (signoff/rocroi_ffd_eco.toml, with [frozen]) and
-the own checks (run 28, runs/27_release_1_4.rst). It ends with **SIGNOFF PASS rocroi_ffd_eco**
-(29 checks passed, frozen and equiv among them; antenna, rebuilt, levels,
-faults and record not applicable), and every own check passes on the ECO's
-layout and the fixed RTL. No start cell moved; the ECO added four cells and
-rerouted 22 nets, and took 23 minutes from the start database to its GDS.
-Setup (+10.8 ps at SS) and hold (+3.3 ps at FF) equal release 1.3's.
+Release 1.3 (run 26, commit ea0bb56) and release 1.4 (run 28, release 1.3's
+layout with a functional ECO of four cells, commit 0e47684) are signed off
+with **SIGNOFF PASS**, every own check passing, and stay buildable at their
+commits (table of releases below). Release 1.4's ECO scripts and patches
+(eco/, signoff/rocroi_ffd_eco.toml, tests/eco/) are not used by release 1.5.
+They stay in the tree, outside make and CI, and run at commit db9f736.
 
 ## Targets and results
 
 The following table compares each target of the specification with its
-measured value in run 26, release 1.3, unless a row names another run.
-runs/26_release_1_3.rst holds its record, with that of run 25.
+measured value in run 26, release 1.3, the last signed-off run from RTL,
+unless a row names another run. runs/26_release_1_3.rst holds its record.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
 | Ingress throughput | at least 1.2 Gpixel/s | 1.2005 Gpixel/s | bench run test=workload |
-| Stuck event latency (FIFO pop to port) | 8 core cycles | held by an RTL assertion in every bench run | RTL, core path |
+| Stuck event latency (FIFO pop to port) | 8 core cycles | every stuck event that leaves the port with evt_ready high since its stream's last tile record left the FIFO carries that record's frame and leaves at most 8 cycles after it (RTL assertion stuck_within_budget in every bench run, release 1.5; make stuck-budget-case) | RTL, core path |
 | Correlation, four streams | about 1,900 cycles at 8 lanes | 2,610 cycles at 4 lanes on a 30 x 2 grid | bench run test=workload |
 | Instances | measured count at LANES = 4 (replaces the estimate of 50,000) | 64,384 placed; 61,955 cells after synthesis | make count, sign-off size |
 | Setup, every mode | no negative slack | worst +10.8 ps (func and capture at SS, inside the correlator; evt_ready input +13.4 ps); shift +369.6 ps at SS; +137.4 ps at TT, +199.0 ps at FF | sign-off slack |
@@ -70,7 +60,7 @@ runs/26_release_1_3.rst holds its record, with that of run 25.
 | Clock insertion per domain | 350 ps, every mode, SS and FF | core 312.1 ps in func and capture, 339.0 ps in shift at SS; rx 309.4 / 322.3 ps, apb 205.8 / 251.2 ps; all within at FF | make clock-report |
 | Utilization, outline | 52% at start; 4:1 | 51.7% at start, 55.0% placed; 392.96 x 99.90 um | make check-floorplan |
 | Pin order | fixed, ingress in bit order on the south edge | every signal pin at a computed position, in its group's order (doc/pin_table.rst) | make check-floorplan |
-| SLVT share | at most 28% | 5.6% placed | make count |
+| SLVT share | at most 28% | 5.6% placed in run 26; release 1.5 checks final.odb and fails above 28% (run 29: 4.93% placed, final figure not yet measured) | make count, make count CHECK_STAGE=final |
 | Scan chains | at most 700 flops, one domain | 24 chains of 311 to 513 flops; shift simulation passes on the final netlist | make scan-shift |
 | Clock pulses per trigger | two, one period apart, no runt | pass without delays; with SDF delays narrowest core pulse 372.3 ps low against 355.2 ps | make pulse-check, pulse-delay-check |
 | Four-state reset | no unknown output after reset | pass on RTL and final netlist | make xcheck, xcheck-netlist |
@@ -130,8 +120,8 @@ SRAM is an estimate.
   fails on an unclocked one.
 - CI from a clean clone (runs/ci.rst).
 - Release 1.4's fix: the bench test reset_cut fails on release 1.3's RTL in
-  the tag 1 case alone (make eco-bench-release-1.3, in CI) and passes on the
-  fixed RTL, with the whole bench, coverage, mutants, the four-state check
+  the tag 1 case alone (make eco-bench-release-1.3 at db9f736) and passes
+  on the fixed RTL, with the whole bench, coverage, mutants, the four-state check
   and the reset sweep passing there (runs/27_release_1_4.rst, section 3).
 - The ECO: release 1.3's layout rebuilt from its commit equals run 26's
   (two rebuilds with identical DEFs), the patch of four cells is proved by
@@ -141,17 +131,43 @@ SRAM is an estimate.
 - Hold correlation: the flow read its SPEF once for both corners, which put
   the FF corner on SS pin loads. The ECO's stages read it once per corner,
   and their worst hold at FF equals sign-off's (+3.3 ps).
+- Release 1.5's RTL: INCOMPLETE comes with the FRAME_ERR or OVERRUN of a
+  frame that an ingress error or a dropped line ends, once per frame, and rx
+  and core registers are refused for the first 6 or 7 pclk cycles after
+  presetn rises, until their copy is fresh (specification 4.1, interface
+  4.1). The bench runs error_incomplete and apb_reset_read fail on release
+  1.4's RTL, each on its own fault (make bench-release-1.4, in CI), and
+  pass on release 1.5's with the whole bench, coverage, mutants over their
+  bars, the four-state check and the reset sweep (runs/29_release_1_5.rst,
+  section 4).
+- The SLVT share is checked against 28% on the final database by make
+  signoff (make count CHECK_STAGE=final), and make count-cases shows the
+  count failing on a copy swapped to SLVT.
+- The stuck-event assertion times every stuck event against its own
+  stream's last record and frame (make stuck-budget-case shows it failing
+  on a late event that the old form passed).
 
 ## Open
 
+- Release 1.5 is not signed off. Run 29 (commit 6e72828) had not ended
+  when this README was written, so the sign-off command, the own checks on
+  its final database (the final SLVT share among them) and its hand-off
+  views have no result. `signoff run --release` has not been run on it.
+- Mutants 15 and 100 of release 1.5's draw survive the bench: the top bit
+  of stream 0's tile row at the history engine, which only a grid of 17 or
+  more tile rows reaches, and stream 2's history abort on an rx reset or a
+  dropped record, whose INCOMPLETE the projection builder also raises. The
+  bars are met (27 of 30, 19 of 20), and no better test has landed yet.
+- The bench runs take 122 s in all on release 1.5 under load, against the
+  40 s that keeps gate simulation and mutants short.
 - Core in shift at SS has 11.0 ps of insertion margin (339.0 ps), and the
   core skew is 65.3 ps at SS, because the registers behind the gate copies
   come out early on the routed database, for a reason not traced yet.
 - Hold at FF has 3.3 ps of margin in sign-off.
-- The flow's stages of release 1.3 read the SPEF once for both corners, so
-  their hold at FF reads up to 3.1 ps optimistic, and their reference
-  register for the port budgets is picked on early FF arrivals. They are
-  frozen with release 1.3; the ECO's stages read it per corner. A
+- The flow's stages read the SPEF once for both corners, so their hold at
+  FF reads up to 3.1 ps optimistic, and their reference register for the
+  port budgets is picked on early FF arrivals. Release 1.5 runs them as
+  release 1.3 did; only the ECO's stages read it per corner. A
   two-corner session still picks one reference register for both corners,
   where sign-off picks one per corner (at most 0.47 ps).
 - Release 1.4 was not built by one make command from an empty build
@@ -160,10 +176,9 @@ SRAM is an estimate.
   date (runs/27_release_1_4.rst, section 1).
 - `signoff run --release` on release 1.4's build folder has not been run
   to its end (runs/27_release_1_4.rst, section 12).
-- The bench takes over 40 s with the reset-cut test (54 to 66 s under
-  load in runs 27 and 28), which slows gate simulation and mutants.
-- Four start cells that drove the patched D pins drive nothing since the
-  ECO, and stay in place so that no start cell is removed.
+- In release 1.4's layout, four start cells that drove the patched D pins
+  drive nothing since the ECO, and stay in place so that no start cell is
+  removed.
 - eco_size reroutes the nets left split on a gcell line in a pin even when
   it changes nothing (9 minutes in run 26), and has no spoiled case of its
   own.
@@ -182,7 +197,8 @@ the integration notes (doc/integration.rst, section 9).
 | 1.1 | a6367b9 | `make signoff ECO_REROUTE=all SIGNOFF_FLAGS=--record` | SIGNOFF PASS (run 19, from an empty build folder to the detailed route at 7edc7f0), and under `signoff run --release` | clock insertion at SS, shift timing of the gated registers (a 'tool:' row, withdrawn since: sign-off times them) |
 | 1.2 | 0739840 (flow of 5154242) | `make signoff SIGNOFF_FLAGS=--record` from an empty build folder | SIGNOFF PASS (run 24, one make), and under `signoff run --release` (29 passed, record 18 of 18) | split of the clock insertion budget, bench run time (met in run 24) |
 | 1.3 | ea0bb56 (views of 90c071a) | `make signoff SIGNOFF_FLAGS=--record` from an empty build folder, then `make views` | SIGNOFF PASS (run 26, one make, every own check passing), and under `signoff run --release` (29 passed, record 18 of 18) | none |
-| 1.4 | 0e47684 (views target and goals of the following commit) (ECO of release 1.3 at ea0bb56) | `make eco-signoff SIGNOFF_FLAGS=--record`, then `make eco-views` | SIGNOFF PASS rocroi_ffd_eco (run 28, every own check passing); `signoff run --release` not run to its end | none |
+| 1.4 | 0e47684 (views target and goals of db9f736) (ECO of release 1.3 at ea0bb56) | `make eco-signoff SIGNOFF_FLAGS=--record`, then `make eco-views`, at db9f736 | SIGNOFF PASS rocroi_ffd_eco (run 28, every own check passing); `signoff run --release` not run to its end | none |
+| 1.5 | 6e72828 | `make signoff SIGNOFF_FLAGS=--record` from an empty build folder, then `make views` | not signed off: run 29 not ended when this table was written | sign-off, own checks and views of run 29 |
 
 Release 1.2 was first signed off at commit 5154242 on a copy of run 21's
 build folder (run 23, runs/21_trunk_flow.rst). Run 24 then built commit
@@ -192,11 +208,9 @@ Release 1.3's make ran at commit ea0bb56. Commit 90c071a changes only the
 view scripts, and the views were written with them from run 26's build
 folder.
 
-Release 1.4's layout is built only by the ECO. The full flow from the
-fixed RTL would run the flow's stages on the ECO's design file
-(`make eco-source`, then `make finish DESIGN_JSON=build/eco/src/design.json
-BUILD_DIR=build/fixed`), and its sign-off would need a configuration of its
-own. Neither has been run or written.
+Release 1.4's layout is built only by the ECO, whose make rules
+(eco/eco.mk) are included by the Makefile at db9f736 and not since. Release
+1.5 builds its layout from rtl/ with the flow's own make.
 
 ## Building
 
@@ -224,8 +238,8 @@ when the content of its inputs changes.
 | `make scan-shift`, `make xcheck`, `make xcheck-netlist`, `make pulse-check`, `make pulse-delay-check` | scan shift simulation, four-state reset check, clock pulse check without and with delays |
 | `make reset-sweep`, `make formal` | minimum-length resets at every cycle of the crossing transfers, equivalence proofs of the surviving mutants |
 | `make own-check-cases`, `make check-floorplan-cases`, `make check-place-cases`, `make scan-shift-cases`, `make clock-report-case`, `make eco-vt-case`, `make eco-skew-case`, `make views-cases` | each own check on a spoiled input, which it must reject |
-| `make eco-signoff`, `make eco-views` | release 1.4: release 1.3's layout rebuilt at ea0bb56 (`make eco-start`), the fixed RTL's copy and synthesis (`make eco-source eco-synth`), patch, route, repair check and finish (`make eco-patch eco-route eco-repair eco-finish`), the sign-off command on signoff/rocroi_ffd_eco.toml and the own checks; hand-off views of the ECO's layout |
-| `make eco-equiv`, `make eco-bench-release-1.3`, `make eco-reset-sweep` | the equivalence check on the patched database before routing; the reset-cut test on release 1.3's RTL, which must fail; the reset sweep on the fixed RTL |
+| `make bench-release-1.4`, `make release-1.4-patch` | the runs error_incomplete and apb_reset_read on release 1.4's RTL, which must fail them; the generated patch that rebuilds that RTL from rtl/ |
+| `make count-cases`, `make stuck-budget-case` | the count on a copy swapped to SLVT, the bench on a copy with a late stuck event, each of which must fail |
 | `python3 -m pytest -q tests` | reference-model tests |
 | `bash .ci/run` | the continuous-integration checks (runs/ci.rst) |
 
@@ -234,8 +248,8 @@ when the content of its inputs changes.
 | Folder | Holds |
 |---|---|
 | doc/ | specification, interface, design-review record, integration notes |
-| rtl/ | SystemVerilog RTL of release 1.3, one module per file |
-| eco/ | release 1.4's ECO: the RTL and bench patches, the netlist patch generator, the ECO's stage scripts and make rules |
+| rtl/ | SystemVerilog RTL of release 1.5, one module per file |
+| eco/ | release 1.4's ECO (run at db9f736, outside make and CI since): the RTL and bench patches, the netlist patch generator, the ECO's stage scripts and make rules |
 | sim/ | simulation models of the three SRAM macros |
 | tb/ | self-checking top-level testbench |
 | model/ | Python reference model |
