@@ -139,3 +139,82 @@ bench run time         56.0 s                          122 s in all, under load
 
 The edits of ffd_core_path.sv and ffd_history.sv moved the draw in those
 files, so survivors 15 and 100 are new.
+Mutants 19 and 30 are the correlator clock-gate enable and the lane-valid
+term cur1_ok at LANES = 4, the survivors of earlier draws. `make formal` on
+commit c43e5ee proves both equivalent (lane-valid proof 191 s, correlator
+gate proof 129 s). Mutant 15 is the top bit of the tile row in the record
+register at the head of the history engines, which shows only on a second,
+non-fresh frame of 17 or more tile rows. Mutant 100 drops stream 2's history
+abort on an rx reset or a dropped record. The projection builder raises the
+same INCOMPLETE on an rx reset, so only a record lost at a full FIFO shows
+it. Better tests for both have not landed.
+
+5. Layout
+---------
+
+Run 29 reached its final database and GDS. The following table gives the
+flow's own figures at each stage (setup at SS, hold at FF, from the stage
+logs), beside run 26's.
+
+=========================  ====================  ====================
+Stage                      Run 26                Run 29
+=========================  ====================  ====================
+placed instances           64,384                64,085
+global route, SS / FF      +5.5 / +4.2 ps        +5.1 / +5.2 ps
+first repair               +1.2 / -3.3 ps        +0.4 / +1.1 ps
+fix and closing stages     +10.8 / +6.4 ps       +11.2 / +1.5 ps
+router violations          0                     0 in every route
+=========================  ====================  ====================
+
+The flow reads its SPEF once for both corners, so its hold at FF is not
+sign-off's (runs/27_release_1_4.rst, section 7). On final.odb the count
+gives 70,606 cells (fill and decap left out), of which 3,828 are SLVT:
+
+::
+
+    FIGURE slvt_pct_final 5.42
+    ok SLVT share 5.42% (3828 of 70606 cells), limit 28%
+
+The run took 3 h 32 min from synthesis to final.odb (21:27 to 00:59 on the
+run's day), against 1 h 28 min in run 26, because it shared the machine with
+the function group, the reset sweep, a CI run and test work for most of
+that time.
+
+6. Sign-off
+-----------
+
+The sign-off command started on final.odb at 00:59. When this record was
+written it had passed these checks, and mutants and the record had not
+ended:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 162 s
+   PASS  lvs          7 of 7 items passed, 400 s
+   PASS  bench        16 of 16 items passed, 829 s
+   PASS  crossings    15 of 15 items passed, 1119 s
+   PASS  electrical   19 of 19 items passed, 1378 s
+   PASS  slack        63 of 63 items passed, 1382 s
+   PASS  clocks       27 of 27 items passed, 2273 s
+   PASS  power        5 of 5 items passed, 2538 s
+   PASS  routing      6 of 6 items passed, 2547 s
+   PASS  ir           2 of 2 items passed, 3210 s
+   PASS  gatesim      20 of 20 items passed, 3658 s
+   PASS  drc          3 of 3 items passed, 3667 s
+   PASS  rtl          6 of 6 items passed, 3925 s
+
+lock, size, placement, structure, design, grid, coverage, parasitics,
+corners, constrained, sdc, exceptions and macros passed too. Setup and hold
+are therefore met in every mode and corner, but release 1.5 has no verdict,
+and the own checks after the command (floorplan, placement, count, clock
+report, scan shift, four-state and pulse checks) had not run.
+
+7. What is open
+---------------
+
+* The verdict of the sign-off command and the own checks on run 29's
+  database.
+* Hand-off views of release 1.5 (`make views`) and `signoff run --release`.
+* Better tests for mutants 15 and 100.
+* The bench runs take 122 s in all under load (829 s for the bench check in
+  run 29's sign-off, beside other work), against the 40 s aim.

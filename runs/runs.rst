@@ -354,3 +354,13 @@ is an estimate.
      - 0
      - 0 from the router; sign-off DRC, LVS and routing pass
      - 392.96 x 99.90
+   * - 29
+     - clean clone, empty build folder, commit 6e72828 (release 1.5: fixed RTL, SLVT check on the final database), `make signoff SIGNOFF_FLAGS=--record`: final database and GDS; the sign-off command had passed slack, clocks, equiv, lvs, crossings, routing, ir, gatesim, drc and rtl, with mutants and record not ended, when the landing was made (runs/29_release_1_5.rst)
+     - 4
+     - 64,085 placed; 70,606 in the final database
+     - +5.1 at global route, +0.4 after the repair, +11.2 after the fix and closing stages; sign-off slack check passed
+     - met
+     - +5.2 ps at FF at global route, +1.5 ps after the fix stage (flow, SPEF read once); sign-off hold met
+     - 0
+     - 0 from the router in each route; sign-off DRC, LVS and routing pass
+     - 392.96 x 99.90

@@ -76,6 +76,13 @@ coverage 99.17% of lines (1,191 of 1,201) with the new test, 61,984 cells
 after synthesis, and bench runs of 56.0 s (runs/27_release_1_4.rst,
 section 8).
 
+Run 29, release 1.5, had passed these checks of the sign-off command when
+this README was written: equiv, lvs, bench, crossings, electrical, slack
+(setup and hold in every mode and corner), clocks, power, routing, ir and
+gatesim, drc and rtl, with mutants and record still running. Its final database
+has 70,606 cells, 5.42% of them SLVT (runs/29_release_1_5.rst, sections 5
+and 6).
+
 SRAM timing rests on typical-only Liberty, so every slack that involves an
 SRAM is an estimate.
 
