@@ -29,7 +29,8 @@ layout comes from a new run of the whole flow from rtl/, `make signoff
 SIGNOFF_FLAGS=--record` in a clean clone with an empty build folder (run 29,
 commit 6e72828, runs/29_release_1_5.rst). Run 29 had not ended when this
 README was written, so **release 1.5 is not signed off**: its sign-off
-command, own checks and hand-off views have no result yet, and the figures
+command has no verdict yet, its own checks and hand-off views have no
+result, and the figures
 of release 1.5 below stop at the stages that it had reached.
 
 Release 1.3 (run 26, commit ea0bb56) and release 1.4 (run 28, release 1.3's
@@ -157,9 +158,9 @@ SRAM is an estimate.
 ## Open
 
 - Release 1.5 is not signed off. Run 29 (commit 6e72828) had not ended
-  when this README was written, so the sign-off command, the own checks on
-  its final database (the final SLVT share among them) and its hand-off
-  views have no result. `signoff run --release` has not been run on it.
+  when this README was written, so the sign-off command has no verdict
+  (mutants and record had not ended), and the own checks on its final
+  database and its hand-off views have no result. `signoff run --release` has not been run on it.
 - Mutants 15 and 100 of release 1.5's draw survive the bench: the top bit
   of stream 0's tile row at the history engine, which only a grid of 17 or
   more tile rows reaches, and stream 2's history abort on an rx reset or a
