@@ -72,6 +72,7 @@ module rocroi_ffd_tb;
   int      errors      = 0;
   bit      verbose     = 1'b0;
   int      checks      = 0;
+  bit      core_hold   = 1'b0;
   logic [31:0] random_state;
 
   // The reset sweep top drives test=reset_sweep through the tasks below and
@@ -761,7 +762,7 @@ module rocroi_ffd_tb;
       begin
         phase = 0.001 * random_below(int'(core_period * 1000.0));
         #(phase);
-        forever #(core_period / 2.0) core_clk = ~core_clk;
+        forever #(core_period / 2.0) core_clk = !core_clk && !core_hold;
       end
       begin
         #(0.001 * random_below(int'(rx_period * 1000.0)));
@@ -1686,7 +1687,8 @@ module rocroi_ffd_tb;
 
     // Grid A, then B between the two streams' frame starts, then C, with
     // class events off. B has 17 rows, so its last tile row needs bit 4 of
-    // the row fields, and C changes COLS.
+    // the row fields. Stream 0 sends B twice, and the repeat must be decided
+    // stuck over all 136 tiles. C changes COLS.
     reg_write(REG_GRID, 32'h0000_0208);
     reg_write(REG_CTRL, 32'd0);
     #1000;
@@ -1696,8 +1698,9 @@ module rocroi_ffd_tb;
     g_gate[1] = 1'b0;
     reg_write(REG_GRID, 32'h0000_1108);
     #1000;
-    push(0, texture(51));
+    push(0, texture(51)); push(0, texture(51));
     push(1, texture(52)); push(1, texture(52));
+    wait_frames(0, g_frames_done[0] + 1);
     wait_position(0, 20, 0);
     reg_write(REG_GRID, 32'h0000_020A);
     #1000;
@@ -1706,9 +1709,10 @@ module rocroi_ffd_tb;
     wait_idle();
     drain(100000.0);
     $display("CHECK grid A 8 x 2, B 8 x 17, C 10 x 2 between two streams' frame starts");
-    check(seen_stuck[0] == 0, $sformatf("stream 0 (A B C): %0d stuck events, expected 0", seen_stuck[0]));
+    check(seen_stuck[0] == 1, $sformatf("stream 0 (A B B C): %0d stuck events, expected 1", seen_stuck[0]));
+    check(st_rep[0] == 136, $sformatf("model: stream 0 B B has %0d repeating tiles, expected 136", st_rep[0]));
     check(seen_stuck[1] == 1, $sformatf("stream 1 (A C C): %0d stuck events, expected 1", seen_stuck[1]));
-    check(c_complete[0] == 3 && c_decided[0] == 0, "model: stream 0 frames were decided across grids");
+    check(c_complete[0] == 4 && c_decided[0] == 1, "model: stream 0 frames were decided across grids");
     $display("CHECK CTRL.CLASS_EN 0: stuck events only");
     check(seen_class[1][CLASS_STUCK] == 0, "class event with CLASS_EN 0");
     check_registers();
@@ -2589,6 +2593,48 @@ module rocroi_ffd_tb;
     push(s, texture(127));
     run_past_error(s, 126, 200, 0, 1, 1'b1, "early rx_sof in line 126");
     check_error_flags(s, 1'b1, "early rx_sof in line 126");
+
+    records_lost();
+  endtask
+
+  // Records lost at a full FIFO. core_clk is held low while streams 0, 2 and
+  // 3 send line 63, so their 24 tile records of tile row 0 meet a FIFO of 16.
+  // The hold lasts about one line, within the four column-buffer slots. Each
+  // engine then finds a record of tile row 1 where it expects one of row 0,
+  // and must end that frame as incomplete, without FRAME_ERR. No frame
+  // follows, so INCOMPLETE cannot come from a later tile 0 instead.
+  // At the specified clocks the FIFO never fills (specification 7.1), so
+  // this stop of core_clk lies outside the interface's clock. It is the only
+  // stimulus that reaches the missed-record cause of INCOMPLETE that
+  // interface 4.1 defines.
+  task automatic records_lost();
+    logic [31:0] data;
+    int          streams [3] = '{0, 2, 3};
+
+    foreach (streams[k]) begin
+      push(streams[k], texture(128 + k));
+    end
+    wait_position(0, 63, 0);
+    core_hold = 1'b1;
+    wait_position(0, 64, 32);
+    core_hold = 1'b0;
+    foreach (streams[k]) begin
+      m_lost[streams[k]] = 1'b1;
+    end
+    wait_idle();
+    repeat (40) @(posedge pclk);
+    reg_read(REG_ERROR, data);
+    $display("CHECK records lost at a full FIFO on streams 0, 2 and 3: ERROR reads %h", data);
+    foreach (streams[k]) begin
+      check(data[8 + streams[k]], $sformatf("records lost on stream %0d: INCOMPLETE not set", streams[k]));
+    end
+    check(data[7:0] == 8'd0, $sformatf("records lost: FRAME_ERR or OVERRUN set, ERROR reads %h", data));
+    drain(100000.0);
+    foreach (streams[k]) begin
+      err_bits[8 + streams[k]] = 1'b1;
+    end
+    check_registers();
+    clear_errors();
   endtask
 
   // ================================================================ reads after an APB reset
