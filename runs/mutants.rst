@@ -246,7 +246,52 @@ formal-cases` pass on the RTL of commit d04c540 (section 3). The proof
 times were taken after the sign-off run had ended, with the cases running
 beside the proofs for their first 20 s.
 
-6. Open points
+6. Release 1.5
+==============
+
+Release 1.5 edited ffd_core_path.sv, ffd_history.sv and ffd_unpack.sv, which
+moved the draw in those files. On commit 6e72828 the bench caught 27 of 30
+and 19 of 20. Mutants 19 and 30 of this draw are the clock-gate enable and
+the lane-valid term of section 5 (their proofs pass in `make formal` on
+commit c43e5ee). The two new survivors and their checks are given in the
+following table.
+
+=====  ==============================  ========================================  ==================================
+No.    Place                           Mutation                                  Check that kills it
+=====  ==============================  ========================================  ==================================
+15     ``rtl/ffd_core_path.sv:71``     top bit of the tile row in the record     test=config: stream 0 sends the
+                                       register at the head of stream 0's        8 x 17 frame twice, and the
+                                       history engine stuck at 0                 repeat must be decided stuck over
+                                                                                 all 136 tiles
+100    ``rtl/ffd_history.sv:80``       ``rx_reset || drop`` stuck at 0 in        test=error_incomplete: records
+                                       stream 2's abort                          lost at a full FIFO on streams 0,
+                                                                                 2 and 3 must each raise INCOMPLETE
+                                                                                 without FRAME_ERR
+=====  ==============================  ========================================  ==================================
+
+Tile row 16 is the first that needs bit 4, and only a second, non-fresh
+frame of that grid compares its tiles with stored history. test=config
+sent the 17-row frame once on stream 0, so no tile of row 16 was decided.
+With the mutant, the engine finds tile (0, 0) where it expects (0, 16),
+and the repeat frame gets no stuck event.
+
+An rx reset raises INCOMPLETE in the unpacker as well, so mutant 100
+shows only when a record is lost at a full tile FIFO and the engine meets
+a record of the next tile row. At the specified clocks the FIFO never fills
+(specification, section 7.1). The new case in test=error_incomplete holds
+core_clk low for about one line while three streams send the last line of
+tile row 0, so 24 records meet 16 entries. The stopped clock is outside the
+interface's clock, and it is the only stimulus found that reaches the
+missed-record cause of INCOMPLETE (interface, section 4.1).
+
+The checks were run on the sign-off command's own mutated netlists of this
+draw. The mutant bench of mutant 15 fails test=config ("stream 0 frame 3:
+stuck event never arrived") and that of mutant 100 fails
+test=error_incomplete ("records lost on stream 2: INCOMPLETE not set").
+The unmutated bench passes both runs. The sign-off command's result with
+these checks is in run 29's record.
+
+7. Open points
 ==============
 
 Mutant 30 of section 1 showed a weakness of the RTL that the bench did not
