@@ -118,6 +118,7 @@ count: $(CHECK_DB)
 	@mkdir -p $(dir $(COUNT_LOG))
 	nice $(OPENROAD) -exit -no_init -threads $(THREADS) flow/count_cells.tcl > $(COUNT_LOG) 2>&1 \
 	    || { grep -E "^(FIGURE|FAIL|Error|\[ERROR)" $(COUNT_LOG); exit 1; }
+	@echo "DATABASE $(CHECK_DB)"
 	@grep -E "^(FIGURE|ok)" $(COUNT_LOG)
 
 # The count must reject a copy of the checked database with every cell swapped to its SLVT twin.

@@ -234,7 +234,7 @@ signoff: $(BUILD_DIR)/synth.v $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds
 	@status=0; \
 	$(PINNED) nice $(SIGNOFF) run signoff/rocroi_ffd.toml --out $(SIGNOFF_DIR) -j $(BACKEND_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan check-place count xcheck || status=1; \
-	$(MAKE) --no-print-directory count CHECK_STAGE=final || status=1; \
+	$(MAKE) --no-print-directory count CHECK_STAGE=final CHECK_DB=$(BUILD_DIR)/final.odb || status=1; \
 	$(MAKE) --no-print-directory pulse-check PULSE_NETLIST=$(BUILD_DIR)/final.v || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BUILD_DIR)/final.v || status=1; \
