@@ -24,14 +24,14 @@ block can be placed and timed at the chip level. Port protocols, registers
 and the event word are specified in the interface document, and the block's
 behaviour in the specification.
 
-The hand-off views of release 1.4 are written from the ECO's routed
-database (run 28, whose layout equals run 27's), which is release 1.3's
-layout of run 26 with a functional ECO of four cells (section 10). Release
-1.3 was built by one make from an empty build folder. Its pins stand at
-positions that the floorplan computes in a fixed order (section 2), and its
-clock trees meet the insertion and skew limits. The figures of sections 3,
-6, 7 and 8 are those of run 26, and the other figures name their run. The
-sign-off verdict of the release is in the README.
+The hand-off views of release 1.5 are written from the final database of
+run 29, which the flow built from rtl/ from an empty build folder. Its pins
+stand at the positions that the floorplan computes in a fixed order
+(section 2), the same as in releases 1.3 and 1.4, and its clock trees meet
+the insertion and skew limits. The figures of sections 3, 7 and 8 are those
+of run 29, and the other figures name their run. Release 1.4 was release
+1.3's layout with a functional ECO of four cells (section 10). The sign-off
+verdict of each release is in the README.
 
 2. Outline and pins
 ===================
@@ -129,7 +129,7 @@ abstract of the release (make pin-table).
 3.1 Clock pins
 --------------
 
-The following table gives the clock pins of release 1.3, whose positions
+The following table gives the clock pins of release 1.5, whose positions
 the floorplan computes (section 2), and the root of each tree. Each tree
 starts at its pin, goes through a clock mux and, for core_clk and rx_clk, a
 root clock gate in the clock controller (section 6).
@@ -150,52 +150,53 @@ scan_clk  west   y = 49.932     10 ns     both controllers and the APB mux in sh
 The specification gives each domain at most 350 ps of insertion delay from
 its pin to a flop or macro and 80 ps of skew, in every mode at SS and FF, so
 that the aggregator's tree and the chip's trees can be matched to the block.
-Release 1.3 (run 26) meets both limits in every domain, mode and corner. The
+Release 1.5 (run 29) meets both limits in every domain, mode and corner. The
 core domain is fed by two trunks with six taps under the history banks
 (specification, section 9.3). The following table gives the figures from
 the project's clock report (make clock-report on the final database of run
-26, extracted parasitics), with OCV applied, from the pin of the clock that
+29, extracted parasitics), with OCV applied, from the pin of the clock that
 drives the domain in that mode to the earliest and latest sink.
 
 =======  =======  ========  ==================  ==================  ===========
 Domain   Mode     Source    Insertion SS (ps)   Insertion FF (ps)   Skew SS/FF
 =======  =======  ========  ==================  ==================  ===========
-rx       func     rx_clk    275.6 to 309.4      177.2 to 208.9      33.8/31.7
-core     func     core_clk  246.8 to 312.1      156.5 to 213.1      65.3/56.6
-apb      func     pclk      168.1 to 205.8      106.1 to 136.2      37.7/30.0
-rx       shift    scan_clk  288.5 to 322.3      196.0 to 227.7      33.8/31.7
-core     shift    scan_clk  273.7 to 339.0      178.9 to 235.5      65.3/56.6
-apb      shift    scan_clk  213.5 to 251.2      141.8 to 171.8      37.7/30.0
+rx       func     rx_clk    258.1 to 308.1      158.4 to 201.9      50.0/43.4
+core     func     core_clk  247.3 to 302.0      156.8 to 204.7      54.6/47.9
+apb      func     pclk      174.0 to 186.0      108.4 to 121.4      12.0/13.0
+rx       shift    scan_clk  262.2 to 312.2      171.8 to 215.3      50.0/43.4
+core     shift    scan_clk  272.7 to 327.4      177.6 to 225.5      54.6/47.9
+apb      shift    scan_clk  215.8 to 227.8      140.6 to 153.6      12.0/13.0
 =======  =======  ========  ==================  ==================  ===========
 
 Capture gives the func figures for rx and core, and the shift figures for
 apb. In shift the script moves the case analysis off the clock gates' test
-enables, so the core figures cover all 7,727 sinks (the specification,
-section 2.3). The SRAM clock pins lead the registers by design (each has
-its own buffer that is tapped earlier from the tree), so the registers
-alone have less skew in core: 57.0 ps at SS and 46.1 ps at FF. In rx the
-registers alone have 31.2 ps at SS and 31.6 ps at FF. The clock
-controllers' own flops are not sinks of the trees and are not counted.
+enables, so the core figures cover all 7,731 sinks of run 29 (the
+specification, section 2.3). The SRAM clock pins lead the registers by
+design (each has its own buffer that is tapped earlier from the tree), so
+the registers alone have less skew in core: 49.3 ps at SS and 38.6 ps at
+FF. In rx the registers alone have 41.8 ps at SS and 36.2 ps at FF. The
+clock controllers' own flops are not sinks of the trees and are not
+counted.
 
 The port budgets of section 4 count from the clock arrival at the register
 nearest the mean arrival of the domain's registers. The following table
-gives that arrival in func mode, as the sign-off clocks check of run 26
+gives that arrival in func mode, as the sign-off clocks check of run 29
 reports it.
 
 ========  ============  ============  ============
 Clock     SS (ps)       TT (ps)       FF (ps)
 ========  ============  ============  ============
-rx_clk    270.2         209.9         178.8
-core_clk  259.6         203.2         174.0
-pclk      162.2         124.7         104.9
+rx_clk    259.5         198.6         167.1
+core_clk  256.7         199.7         170.2
+pclk      164.4         126.8         107.0
 ========  ============  ============  ============
 
-The aggregator's tree must match the rx_clk arrival at its corner, 270.2 ps
-at SS and 178.8 ps at FF, so that its launch and the block's capture see the
-same clock. The rx sinks arrive within 33.8 ps at SS (275.6 to 309.4 ps
-with OCV) and 31.7 ps at FF (177.2 to 208.9 ps), which is the spread the
+The aggregator's tree must match the rx_clk arrival at its corner, 259.5 ps
+at SS and 167.1 ps at FF, so that its launch and the block's capture see the
+same clock. The rx sinks arrive within 50.0 ps at SS (258.1 to 308.1 ps
+with OCV) and 43.4 ps at FF (158.4 to 201.9 ps), which is the spread the
 aggregator should expect. The skew among the 37 rx port registers is a check
-of the sign-off: 13.7 ps at SS, 11.5 ps at TT and 9.7 ps at FF in run 26,
+of the sign-off: 3.9 ps at SS, 2.9 ps at TT and 4.0 ps at FF in run 29,
 against 83.3 ps.
 
 4. Port timing
@@ -291,15 +292,15 @@ used.
 1. Set test_mode to 1 with scan_en at 0, and hold it there. The trigger
    synchronizers are held in reset while test_mode is 0.
 2. With scan_clk low, set scan_en to 1, then run scan_clk to shift the 24
-   chains (scan_in to scan_out). Run 26 has 24 chains of 311 to 513 flops,
-   11,616 flops in all, each within one domain.
+   chains (scan_in to scan_out). Run 29 has 24 chains of 315 to 513 flops,
+   11,640 flops in all, each within one domain.
 3. Stop scan_clk low and set scan_en to 0. The gates are closed, so no
    functional pulse leaves.
 4. Raise test_trigger. Each controller passes two pulses of its functional
    clock, one period apart (888 ps for core, 1666 ps for rx). test_trigger
    must stay high until both synchronizers have sampled it, which takes
    more than one rx_clk period, and low as long before the next trigger.
-   The pulse check on the final netlist of run 26 holds it high for 40 ns
+   The pulse check on the final netlist of run 29 holds it high for 40 ns
    and low for at least 20 ns between triggers.
 5. Pulse scan_clk once to capture the apb domain, if it is to be tested.
 6. With scan_clk low, set scan_en to 1 and shift the result out while the
@@ -338,8 +339,8 @@ starts at x = 2.808 um and the first VDD strap at 3.896 um. The IR-drop
 figure below holds every strap at the ideal supply, so the chip grid must
 connect to all of them from M8.
 
-The strap positions above are those of run 26's abstract, the same as in
-run 12. Static IR drop was checked in the sign-off of run 26, with ideal
+The strap positions above are those of run 29's abstract, the same as in
+run 12. Static IR drop was checked in the sign-off of run 29, with ideal
 supplies at the M7 pins, 1.5 mW for each 256 x 64 RAM and 1.0 mW for each
 128 x 64 macro. It read 1.26% (8.83 mV) on VDD and 1.17% (8.17 mV) on VSS
 against the specification's 3% per rail, both at the register file of
@@ -357,47 +358,46 @@ tool that reads it: the GDS in KLayout, the abstract with each pair of
 timing models as a macro in a small top in OpenROAD, the netlists with the
 SPEF of each corner and that corner's SDCs in OpenSTA and OpenROAD. It stops
 at the first view that fails. The following table lists the views written
-from run 26's final database, release 1.3 (`make -o
-build/rocroi_ffd/final.odb -o build/rocroi_ffd/final.gds -o
-build/rocroi_ffd/final.def views` at commit 90c071a, in the build folder of
-the release run), and the result of their load check.
+from run 29's final database, release 1.5 (`make views` at commit 71f40e2
+in the build folder of run 29, whose RTL, constraints and flow equal those
+of commit 6e72828), and the result of their load check.
 
 ==============================  ========  ======  =======  ============  ================
 File                            View      Corner  Mode     Size (bytes)  Load check
 ==============================  ========  ======  =======  ============  ================
-rocroi_ffd.gds                  GDS       -       -        120,794,280   KLayout, ok
+rocroi_ffd.gds                  GDS       -       -        120,998,686   KLayout, ok
 rocroi_ffd.lef                  abstract  -       -        41,087        OpenROAD, ok
-rocroi_ffd.v                    netlist   -       -        8,934,168     OpenSTA, ok
-rocroi_ffd_physical.v           netlist   -       -        37,531,453    OpenROAD, ok
-rocroi_ffd_func_SS.lib          Liberty   SS      func     158,524       OpenROAD, ok
-rocroi_ffd_func_SS_min.lib      Liberty   SS      func     158,528       OpenROAD, ok
-rocroi_ffd_func_TT.lib          Liberty   TT      func     158,386       OpenROAD, ok
-rocroi_ffd_func_TT_min.lib      Liberty   TT      func     158,390       OpenROAD, ok
-rocroi_ffd_func_FF.lib          Liberty   FF      func     158,229       OpenROAD, ok
-rocroi_ffd_func_FF_min.lib      Liberty   FF      func     158,233       OpenROAD, ok
-rocroi_ffd_shift_SS.lib         Liberty   SS      shift    190,403       OpenROAD, ok
-rocroi_ffd_shift_SS_min.lib     Liberty   SS      shift    190,407       OpenROAD, ok
-rocroi_ffd_shift_FF.lib         Liberty   FF      shift    190,015       OpenROAD, ok
-rocroi_ffd_shift_FF_min.lib     Liberty   FF      shift    190,019       OpenROAD, ok
-rocroi_ffd_capture_SS.lib       Liberty   SS      capture  191,594       OpenROAD, ok
-rocroi_ffd_capture_SS_min.lib   Liberty   SS      capture  191,598       OpenROAD, ok
-rocroi_ffd_capture_FF.lib       Liberty   FF      capture  191,191       OpenROAD, ok
-rocroi_ffd_capture_FF_min.lib   Liberty   FF      capture  191,195       OpenROAD, ok
-rocroi_ffd_SS.spef              SPEF      SS      -        123,271,751   OpenSTA, ok
-rocroi_ffd_TT.spef              SPEF      TT      -        123,271,751   OpenSTA, ok
-rocroi_ffd_FF.spef              SPEF      FF      -        123,271,751   OpenSTA, ok
-rocroi_ffd_func_SS.sdc          SDC       SS      func     6,616         OpenSTA, ok
-rocroi_ffd_func_TT.sdc          SDC       TT      func     6,622         OpenSTA, ok
-rocroi_ffd_func_FF.sdc          SDC       FF      func     6,572         OpenSTA, ok
-rocroi_ffd_shift_SS.sdc         SDC       SS      shift    4,286         OpenSTA, ok
-rocroi_ffd_shift_TT.sdc         SDC       TT      shift    4,287         OpenSTA, ok
-rocroi_ffd_shift_FF.sdc         SDC       FF      shift    4,301         OpenSTA, ok
-rocroi_ffd_capture_SS.sdc       SDC       SS      capture  7,578         OpenSTA, ok
-rocroi_ffd_capture_TT.sdc       SDC       TT      capture  7,580         OpenSTA, ok
-rocroi_ffd_capture_FF.sdc       SDC       FF      capture  7,534         OpenSTA, ok
+rocroi_ffd.v                    netlist   -       -        8,915,898     OpenSTA, ok
+rocroi_ffd_physical.v           netlist   -       -        37,523,935    OpenROAD, ok
+rocroi_ffd_func_SS.lib          Liberty   SS      func     158,568       OpenROAD, ok
+rocroi_ffd_func_SS_min.lib      Liberty   SS      func     158,572       OpenROAD, ok
+rocroi_ffd_func_TT.lib          Liberty   TT      func     158,426       OpenROAD, ok
+rocroi_ffd_func_TT_min.lib      Liberty   TT      func     158,430       OpenROAD, ok
+rocroi_ffd_func_FF.lib          Liberty   FF      func     158,228       OpenROAD, ok
+rocroi_ffd_func_FF_min.lib      Liberty   FF      func     158,232       OpenROAD, ok
+rocroi_ffd_shift_SS.lib         Liberty   SS      shift    190,454       OpenROAD, ok
+rocroi_ffd_shift_SS_min.lib     Liberty   SS      shift    190,458       OpenROAD, ok
+rocroi_ffd_shift_FF.lib         Liberty   FF      shift    190,017       OpenROAD, ok
+rocroi_ffd_shift_FF_min.lib     Liberty   FF      shift    190,021       OpenROAD, ok
+rocroi_ffd_capture_SS.lib       Liberty   SS      capture  191,641       OpenROAD, ok
+rocroi_ffd_capture_SS_min.lib   Liberty   SS      capture  191,645       OpenROAD, ok
+rocroi_ffd_capture_FF.lib       Liberty   FF      capture  191,185       OpenROAD, ok
+rocroi_ffd_capture_FF_min.lib   Liberty   FF      capture  191,189       OpenROAD, ok
+rocroi_ffd_SS.spef              SPEF      SS      -        123,786,937   OpenSTA, ok
+rocroi_ffd_TT.spef              SPEF      TT      -        123,786,937   OpenSTA, ok
+rocroi_ffd_FF.spef              SPEF      FF      -        123,786,937   OpenSTA, ok
+rocroi_ffd_func_SS.sdc          SDC       SS      func     6,591         OpenSTA, ok
+rocroi_ffd_func_TT.sdc          SDC       TT      func     6,600         OpenSTA, ok
+rocroi_ffd_func_FF.sdc          SDC       FF      func     6,581         OpenSTA, ok
+rocroi_ffd_shift_SS.sdc         SDC       SS      shift    4,311         OpenSTA, ok
+rocroi_ffd_shift_TT.sdc         SDC       TT      shift    4,311         OpenSTA, ok
+rocroi_ffd_shift_FF.sdc         SDC       FF      shift    4,311         OpenSTA, ok
+rocroi_ffd_capture_SS.sdc       SDC       SS      capture  7,552         OpenSTA, ok
+rocroi_ffd_capture_TT.sdc       SDC       TT      capture  7,569         OpenSTA, ok
+rocroi_ffd_capture_FF.sdc       SDC       FF      capture  7,539         OpenSTA, ok
 ==============================  ========  ======  =======  ============  ================
 
-Every view of run 26 passes its load check. The abstract loads with its 242
+Every view of run 29 passes its load check. The abstract loads with its 242
 signal pins, 36 VDD and 36 VSS straps and blockages on M1 to M7. Each SPEF
 annotates every driver that has a load, and the physical netlist links with
 no supply pin open. The SDCs of each corner load in OpenSTA with the netlist
@@ -425,22 +425,22 @@ a clock count from one register, and that register differs between the
 corners, as the following table shows (mean of the early and late arrival
 at the pin).
 
-=====  ======  ========  ==============================================================================  ============
-Mode   Corner  Clock     Reference pin                                                                   Arrival (ps)
-=====  ======  ========  ==============================================================================  ============
-func   SS      core_clk  u_core_path.u_correlator.lane_old[45]_reg/CLK                                   259.58
-func   SS      rx_clk    u_rx_path.gen_stream[0].u_stream_acc.fetched[2]_reg/CLK                         270.18
-func   SS      pclk      apb_core_status[296]_reg/CLK                                                    162.25
-func   TT      core_clk  u_core_path.gen_stream[3].u_history.gen_bank[0].u_bank.write_data_q[6]_reg/CLK  203.17
-func   TT      rx_clk    u_tile_fifo.entry[2][63]_reg/CLK                                                209.93
-func   TT      pclk      apb_cfg_core[40]_reg/CLK                                                        124.68
-func   FF      core_clk  core_status[219]_reg/CLK                                                        173.99
-func   FF      rx_clk    u_tile_fifo.entry[5][78]_reg/CLK                                                178.76
-func   FF      pclk      apb_core_status[178]_reg/CLK                                                    104.87
-shift  SS      scan_clk  u_core_path.gen_stream[3].u_history.discarding_reg/CLK                          280.86
-shift  TT      scan_clk  u_core_path.u_decision.u_class_queue.entry[170]_reg/CLK                         223.26
-shift  FF      scan_clk  u_core_path.u_proj_build.gen_stream[2].u_ram.write_data_q[43]_reg/CLK           193.13
-=====  ======  ========  ==============================================================================  ============
+=====  ======  ========  ===============================================================================  ============
+Mode   Corner  Clock     Reference pin                                                                    Arrival (ps)
+=====  ======  ========  ===============================================================================  ============
+func   SS      core_clk  u_core_path.u_decision.picked_cfg[8]_reg/CLK                                     256.66
+func   SS      rx_clk    u_tile_fifo.entry[0][48]_reg/CLK                                                 259.46
+func   SS      pclk      apb_core_status[12]_reg/CLK                                                      164.45
+func   TT      core_clk  u_core_path.u_decision.await_cfg[68]_reg/CLK                                     199.72
+func   TT      rx_clk    u_tile_fifo.entry[11][16]_reg/CLK                                                198.61
+func   TT      pclk      u_core_config.held_data[14]_reg/CLK                                              126.76
+func   FF      core_clk  u_core_status.held_status[91]_reg/CLK                                            170.15
+func   FF      rx_clk    u_tile_fifo.entry[0][79]_reg/CLK                                                 167.11
+func   FF      pclk      apb_cfg_core[14]_reg/CLK                                                         106.99
+shift  SS      scan_clk  u_core_path.gen_stream[0].u_history.gen_bank[0].u_bank.write_data_q[12]_reg/CLK  272.43
+shift  TT      scan_clk  u_core_path.gen_stream[0].u_history.gen_bank[1].u_bank.write_data_q[48]_reg/CLK  214.84
+shift  FF      scan_clk  u_core_path.gen_stream[1].u_history.gen_bank[0].u_bank.write_data_q[29]_reg/CLK  184.69
+=====  ======  ========  ===============================================================================  ============
 
 In capture, core_clk and rx_clk count from the same registers as in func,
 and scan_clk from the register that func uses for pclk. In shift the
@@ -450,15 +450,15 @@ run of the same database, and each SDC sets the same port delays as the
 sign-off constraint with the helper (368 in func, 466 in shift, 468 in
 capture). The budgets themselves are those of section 4 at every corner.
 
-The reference pins name registers inside the block, so the SDCs apply to
-the netlist with its SPEF, and they must be written again for every
-release. A top that uses the timing models instead must leave out the
--reference_pin options, which the models' arcs already allow for. In shift,
-scan_en is held at 1 on its port. OpenSTA then passes no rising edge
-through the ASAP7 clock gate (ICGx*), so the 1,671 registers behind the
-correlator's 54 gates have no clock in OpenSTA. A chip team that times the
-netlist in shift with OpenSTA must move the case analysis off the gates'
-test enables, as constraints/shift_gate_enables.tcl does.
+The reference pins name registers inside the block, so the SDCs apply to the
+netlist with its SPEF, and they must be written again for every release. A
+top that uses the timing models instead must leave out the -reference_pin
+options, which the models' arcs already allow for. In shift, scan_en is held
+at 1 on its port. OpenSTA then passes no rising edge through the ASAP7 clock
+gate (ICGx*), so the 1,671 registers behind the correlator's 55 gates (the
+gate and its 54 copies in run 29) have no clock in OpenSTA. A chip team that
+times the netlist in shift with OpenSTA must move the case analysis off the
+gates' test enables, as constraints/shift_gate_enables.tcl does.
 
 8.2 Timing models
 -----------------
@@ -478,24 +478,22 @@ from the func mode (every port against scan_clk in shift, the APB ports
 against scan_clk in capture).
 
 In shift the models are written with the clock gates' test enables left
-free, so that the registers behind the gates are clocked. Four scan chains
+free, so that the registers behind the gates are clocked. Two scan chains
 start at a register behind a gate, and core_rst_n reaches 112 such
 registers, as the following table shows (the block's paths to the gated
-registers in run 26, in ps).
+registers in run 29, in ps).
 
 ===========  =========  ==================================================  ===================  ===================
 Port         Registers  First register                                      SS setup / hold      FF setup / hold
 ===========  =========  ==================================================  ===================  ===================
-scan_in[11]  1          u_core_path.u_correlator.product_half[11]_reg       4452.80 / 167.12     4534.08 / 112.14
-scan_in[12]  1          u_core_path.u_correlator.sum[157]_reg               4435.60 / 186.04     4525.66 / 119.75
-scan_in[13]  1          u_core_path.u_correlator.sum[274]_reg               4409.54 / 214.40     4505.33 / 139.60
-scan_in[14]  1          u_core_path.u_correlator.sum[351]_reg               4365.77 / 255.03     4470.56 / 171.77
-core_rst_n   112        u_core_path.job_done_reg                            9285.98 / -          9577.63 / -
+scan_in[12]  1          u_core_path.u_correlator.sum[344]_reg               4450.41 / 173.57     4541.26 / 106.13
+scan_in[13]  1          u_core_path.u_correlator.sum[42]_reg                4442.70 / 182.24     4534.90 / 112.45
+core_rst_n   112        u_core_path.job_done_reg                            9282.61 / -          9571.83 / -
 ===========  =========  ==================================================  ===================  ===================
 
 No scan chain ends behind a gate, and no other port has a path to or from
-one of the gated registers. At the top the models give scan_in[11] to
-scan_in[14] the block's slack within 0.01 ps. core_rst_n is bounded by its
+one of the gated registers. At the top the models give scan_in[12] and
+scan_in[13] the block's slack within 0.01 ps. core_rst_n is bounded by its
 exception (set_max_delay of one scan_clk period, no removal check) and
 keeps its arc in the model.
 
@@ -508,13 +506,13 @@ against the check's tolerance of 2 ps.
 Models      Compared  Largest gap  Output hold, top
                       (ps)         less block (ps)
 ==========  ========  ===========  ===================
-func SS     336       0.37         -0.36
-func TT     336       0.36         -0.33
-func FF     336       0.36         -0.36
-shift SS    432       0.37         -0.35
+func SS     336       0.34         -0.32
+func TT     336       0.33         -0.30
+func FF     336       0.34         -0.34
+shift SS    432       0.36         -0.36
 shift FF    432       0.36         -0.36
-capture SS  336       0.36         -0.35
-capture FF  336       0.36         -0.36
+capture SS  336       0.34         -0.32
+capture FF  336       0.34         -0.34
 ==========  ========  ===========  ===================
 
 With the max model alone in both analyses, as in release 1.2, hold at the
@@ -528,7 +526,7 @@ session and that every port with a path to one of them keeps its arc.
 9. Known weaknesses and open items
 ==================================
 
-Releases 1.3 and 1.4 have no open item on the pending list
+Releases 1.3, 1.4 and 1.5 have no open item on the pending list
 (signoff/pending). The following weaknesses are known, each with the run
 that showed it.
 
@@ -546,6 +544,9 @@ Verification
 * Two of the 30 mutants survive the bench (the correlator clock-gate enable
   and a lane-valid term that LANES = 4 never reaches). Each is proven
   equivalent to the RTL, but the sign-off command still counts them.
+* A record lost at a full tile FIFO is reached only by stopping core_clk for
+  about one line (test=error_incomplete), because the specified clocks never
+  fill the FIFO. The run is the only check of that cause of INCOMPLETE.
 * Every cycle of five crossing transfers is stepped only by the reset sweep
   (make reset-sweep), outside CI and for one seed, and resets that overlap
   with different edges are not swept.
@@ -556,26 +557,27 @@ Verification
   sign-off, 45 s in run 23's, which shared the machine with other runs,
   against the 40 s that keeps gate simulation and mutants short. With the
   reset-cut test of release 1.4 the runs take 54 to 66 s under load
-  (runs 27 and 28).
+  (runs 27 and 28), and release 1.5's ten runs 98 s in run 29's sign-off.
 * The reset-cut test finds its windows by simulation (5 to 26 ns for the
   last column line, 1.0 to 4.5 ns for the last tile record at seed 1). A
   change of latency that moves a window makes the test fail, not pass.
-* Four start cells that drove the ECO's D pins (_077414_, _077417_,
-  _077420_ and _109376_) drive nothing since release 1.4 and stay in place,
-  so that no start cell is removed.
+* In release 1.4's layout, four start cells that drove the ECO's D pins
+  (_077414_, _077417_, _077420_ and _109376_) drive nothing and stay in
+  place, so that no start cell is removed. Release 1.5 is laid out afresh
+  and has no such cells.
 
 Timing and clocks
 
-* Core in shift at SS has 11.0 ps of insertion margin (339.0 ps in run
-  26), and its skew is 65.3 ps at SS, against 53.7 ps in run 24, because
-  the registers behind the gate copies come out early on the routed
-  database. With a tree of its own below each gate copy, run 25 read
-  358.1 ps, over the limit.
+* Core in shift at SS has 22.6 ps of insertion margin (327.4 ps in run
+  29, 339.0 ps in run 26), and its skew is 54.6 ps at SS (65.3 ps in run
+  26). The registers behind the gate copies come out early on the routed
+  database, for a reason not traced. With a tree of its own below each
+  gate copy, run 25 read 358.1 ps, over the limit.
 * The controller flops sit on the raw clock beside their gate and need the
   fix stage's repeater for their clock slew (runs 16 to 18, and run 26).
-* The narrowest core_clk low pulse of the delayed pulse check has 17 ps to
-  spare at SS in run 26 (372.3 ps against the 355.2 ps runt limit; 373.8 ps
-  in run 24), and run 16's deeper tree failed it at 353.3 ps.
+* The narrowest core_clk low pulse of the delayed pulse check has 20.8 ps
+  to spare at SS in run 29 (376.0 ps against the 355.2 ps runt limit;
+  372.3 ps in run 26), and run 16's deeper tree failed it at 353.3 ps.
 * The timing models carry no on-chip variation. The min models take each
   clock-to-output table from the latest path's shape, moved by the
   difference between the earliest and the latest arrival at the block's
@@ -588,15 +590,17 @@ Timing and clocks
   pins must be left out (section 8.1).
 * In shift, OpenSTA leaves the registers behind the correlator's clock gates
   unclocked under the hand-off SDC as it stands (section 8.1).
-* The flow's stages of release 1.3 read the SPEF once for both corners, so
-  the FF corner kept the SS pin loads, its hold read +6.4 ps where sign-off
-  read +3.3 ps (run 26), and the clock-arrival helper picked its reference
-  register on FF arrivals up to 9.3 ps early. The ECO's stages read the
-  SPEF once per corner and equal sign-off. A two-corner session still picks
-  one reference register for both corners, where sign-off picks one per
-  corner (at most 0.47 ps, for pclk).
-* Hold at FF has 3.3 ps of margin in sign-off (runs 26 and 28), inside the
-  correlator.
+* The flow's stages of releases 1.3 and 1.5 read the SPEF once for both
+  corners, so the FF corner keeps the SS pin loads. Their hold at FF read
+  +6.4 ps where sign-off read +3.3 ps (run 26), and +1.5 ps where sign-off
+  read +2.1 ps (run 29), and the clock-arrival helper picks its reference
+  register on FF arrivals up to 9.3 ps early. Release 1.4's ECO stages read
+  the SPEF once per corner and equal sign-off. A two-corner session still
+  picks one reference register for both corners, where sign-off picks one
+  per corner (at most 0.47 ps, for pclk).
+* Hold at FF has 2.1 ps of margin in sign-off (run 29), on a scan path
+  between two synchronizer stages of stream 2's column buffer, and had
+  3.3 ps in runs 26 and 28, inside the correlator.
 
 Repair on the routed database
 

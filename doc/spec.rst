@@ -92,7 +92,7 @@ clocks the 1,671 registers below the gates in its shift mode, so their shift
 paths are timed at sign-off. The flow repairs with scan_en free and is not
 affected. The clock script moves the case analysis of scan_en from the port
 to the pins that it reaches (every scan enable and the clock-mux select
-logic), so that it counts all 7,727 core sinks in shift.
+logic), so that it counts every core sink in shift (7,731 in run 29).
 
 2.4 Clock controllers
 ---------------------

@@ -147,7 +147,11 @@ register at the head of the history engines, which shows only on a second,
 non-fresh frame of 17 or more tile rows. Mutant 100 drops stream 2's history
 abort on an rx reset or a dropped record. The projection builder raises the
 same INCOMPLETE on an rx reset, so only a record lost at a full FIFO shows
-it. Better tests for both have not landed.
+it. Commit 71f40e2 adds a check for each (runs/mutants.rst, section 6):
+test=config sends the 17-row frame twice on stream 0, and
+test=error_incomplete loses records at a full tile FIFO by holding core_clk
+low for about one line, outside the specified clock. With them the
+sign-off command's draw leaves only 19 and 30 (section 6).
 
 5. Layout
 ---------
@@ -183,38 +187,144 @@ that time.
 6. Sign-off
 -----------
 
-The sign-off command started on final.odb at 00:59. When this record was
-written it had passed these checks, and mutants and the record had not
-ended:
+The session that started run 29 ended while its sign-off command ran the
+mutants, which stopped the run. The build folder was kept. The same make,
+`make signoff SIGNOFF_FLAGS=--record`, was run again in the clone at commit
+71f40e2, whose RTL, constraints and flow equal those of 6e72828 (it adds
+the two bench checks of section 4 and documents). Every stage fingerprint
+matched, so no stage was rebuilt, and the command and the own checks ran on
+run 29's final database from 02:35 to 04:24. The verdict:
 
 .. code-block:: text
 
-   PASS  equiv        6 of 6 items passed, 162 s
-   PASS  lvs          7 of 7 items passed, 400 s
-   PASS  bench        16 of 16 items passed, 829 s
-   PASS  crossings    15 of 15 items passed, 1119 s
-   PASS  electrical   19 of 19 items passed, 1378 s
-   PASS  slack        63 of 63 items passed, 1382 s
-   PASS  clocks       27 of 27 items passed, 2273 s
-   PASS  power        5 of 5 items passed, 2538 s
-   PASS  routing      6 of 6 items passed, 2547 s
-   PASS  ir           2 of 2 items passed, 3210 s
-   PASS  gatesim      20 of 20 items passed, 3658 s
-   PASS  drc          3 of 3 items passed, 3667 s
-   PASS  rtl          6 of 6 items passed, 3925 s
+   PASS  equiv        6 of 6 items passed, 147 s
+   PASS  lvs          7 of 7 items passed, 427 s
+   PASS  slack        63 of 63 items passed, 586 s
+   PASS  bench        16 of 16 items passed, 897 s
+           note: the runs took 98 s in all; over 40 s makes gatesim and mutants slow
+   PASS  clocks       27 of 27 items passed, 1853 s
+   PASS  gatesim      20 of 20 items passed, 4127 s
+   PASS  drc          3 of 3 items passed, 4214 s
+   PASS  power        5 of 5 items passed, 4223 s
+   PASS  rtl          6 of 6 items passed, 4375 s
+   PASS  ir           2 of 2 items passed, 4419 s
+   PASS  mutants      2 of 2 items passed, 5107 s
+           note: survivor 19 (all): rtl/ffd_icg.sv:12: u_core_path.u_correlator_gate.enable stuck at 1 ...
+           note: survivor 30 (all): rtl/ffd_correlator.sv:255: u_core_path.u_correlator.cur1_ok stuck at 1 ...
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS rocroi_ffd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-lock, size, placement, structure, design, grid, coverage, parasitics,
-corners, constrained, sdc, exceptions and macros passed too. Setup and hold
-are therefore met in every mode and corner, but release 1.5 has no verdict,
-and the own checks after the command (floorplan, placement, count, clock
-report, scan shift, four-state and pulse checks) had not run.
+The following table gives the main figures beside run 26's (release 1.3).
 
-7. What is open
----------------
+=============================  ======================  ======================
+Figure                         Run 26                  Run 29
+=============================  ======================  ======================
+cells after synthesis          61,955                  61,639
+setup, func and capture at SS  +10.8 ps                +11.2 ps
+setup, shift at SS             +369.6 ps               +378.2 ps
+hold at FF, TT, SS             +3.3, +13.3, +27.9 ps   +2.1, +11.9, +20.4 ps
+worst slew, capacitance        256.4 ps, 18.3 fF       258.5 ps, 13.8 fF
+clock slew at TT               46.7 ps                 46.2 ps
+port skew at SS, core and rx   9.9 ps, 13.7 ps         8.7 ps, 3.9 ps
+wire length                    569,963 um              573,730 um
+power at TT on the workload    125.8 mW                125.8 mW
+static IR drop                 1.26% VDD               1.26%
+line and branch coverage       99.2%, 97.8%            99.2%, 97.9%
+mutants, all and control       28 of 30, 20 of 20      28 of 30, 20 of 20
+=============================  ======================  ======================
 
-* The verdict of the sign-off command and the own checks on run 29's
-  database.
-* Hand-off views of release 1.5 (`make views`) and `signoff run --release`.
-* Better tests for mutants 15 and 100.
-* The bench runs take 122 s in all under load (829 s for the bench check in
-  run 29's sign-off, beside other work), against the 40 s aim.
+The worst setup path runs from stream 1's column-buffer read data to the
+projection builder's partial sum. The worst hold path at FF, +2.1 ps, is
+a scan path between the second stages of two read-pointer synchronizers of
+stream 2's column buffer (SI pin), in every mode. DRC ran on 80 of the
+die's 400 windows, as in every sign-off run, with 37,305 markers in the 17
+rules that stock blocks break too.
+
+7. Own checks
+-------------
+
+make signoff ran the project's own checks after the command, and each
+passed:
+
+=====================  ============================================================
+Check                  Result on run 29's database
+=====================  ============================================================
+floorplan              51.7% at start, 54.9% final, 392.96 x 99.90 um, pins in order
+placement              no unconstrained endpoint, 22 macros legal, supplies joined
+count, placed          64,085 cells, 4.93% SLVT (3,159)
+count, final           70,606 cells, 5.42% SLVT (3,828), see below
+four-state check       pass on RTL and on the final netlist
+pulse check            pass without delays; narrowest core low pulse 376.0 ps at SS
+clock report           every domain within 350 ps and 80 ps in every mode
+scan shift             24 chains of 315 to 513 flops, 6,840 bits compared, pass
+=====================  ============================================================
+
+The count that make signoff runs on final.odb read place.odb instead. The
+recursive make inherited the exported CHECK_DB of place.odb, which the
+command line's CHECK_STAGE=final did not replace, so it printed the placed
+figures under the final names:
+
+::
+
+    FIGURE slvt_pct_final 4.93
+    ok SLVT share 4.93% (3159 of 64085 cells), limit 28%
+
+Commit d55a1e2 names final.odb on that command line, and make count now
+prints the database that it read. Run with the environment of make signoff
+on run 29's build folder, it reads the final database:
+
+::
+
+    FIGURE placed_instances_final 70606
+    FIGURE slvt_pct_final 5.42
+    ok SLVT share 5.42% (3828 of 70606 cells), limit 28%
+
+The clock report gives the following figures (extracted parasitics, from
+the pin of the clock that drives the domain in that mode to the earliest
+and latest sink).
+
+=======  =======  ==================  ==================  ===========
+Domain   Mode     Insertion SS (ps)   Insertion FF (ps)   Skew SS/FF
+=======  =======  ==================  ==================  ===========
+rx       func     258.1 to 308.1      158.4 to 201.9      50.0/43.4
+core     func     247.3 to 302.0      156.8 to 204.7      54.6/47.9
+apb      func     174.0 to 186.0      108.4 to 121.4      12.0/13.0
+rx       shift    262.2 to 312.2      171.8 to 215.3      50.0/43.4
+core     shift    272.7 to 327.4      177.6 to 225.5      54.6/47.9
+apb      shift    215.8 to 227.8      140.6 to 153.6      12.0/13.0
+=======  =======  ==================  ==================  ===========
+
+Core in shift at SS has 22.6 ps of insertion margin (339.0 ps in run 26),
+and the core skew at SS is 54.6 ps (65.3 ps in run 26). The rx skew rose
+from 33.8 to 50.0 ps at SS, within the 80 ps limit.
+
+8. Views
+--------
+
+`make views` at commit 71f40e2 in the same build folder wrote every
+hand-off view, and each passed its load check (integration notes, section
+8). The models read the block's port slacks within 0.36 ps, and output hold
+at the top within 0.36 ps of the block's.
+
+9. Release run
+--------------
+
+`signoff run signoff/rocroi_ffd.toml --release --out build/so_release -j 8`
+ran on the same build folder at commit fa8fb0b, which holds the figures of
+section 6 in runs/signoff.csv. RELEASE_RESULT
+
+10. What is open
+----------------
+
+* Mutants 19 and 30 are counted as survivors by the command, and proved
+  equivalent by `make formal` (commit c43e5ee).
+* Mutant 100's check stops core_clk, outside the specified clock, because
+  the specified clocks never fill the tile FIFO.
+* The bench runs take 98 s in all in this sign-off run, against the 40 s
+  aim.
+* Hold at FF has 2.1 ps of margin in sign-off.
+* The flow's stages read the SPEF once for both corners, so their hold at
+  FF is not sign-off's.
+* Run 29 was not built by one uninterrupted make: the stop of the session
+  ended its first make in the sign-off command, and the second make found
+  every stage up to date.

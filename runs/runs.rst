@@ -355,12 +355,12 @@ is an estimate.
      - 0 from the router; sign-off DRC, LVS and routing pass
      - 392.96 x 99.90
    * - 29
-     - clean clone, empty build folder, commit 6e72828 (release 1.5: fixed RTL, SLVT check on the final database), `make signoff SIGNOFF_FLAGS=--record`: final database and GDS; the sign-off command had passed slack, clocks, equiv, lvs, crossings, routing, ir, gatesim, drc and rtl, with mutants and record not ended, when the landing was made (runs/29_release_1_5.rst)
+     - clean clone, empty build folder, commit 6e72828 (release 1.5: fixed RTL, SLVT check on the final database), `make signoff SIGNOFF_FLAGS=--record`: final database and GDS; the run was stopped while the sign-off command ran its mutants. `make signoff SIGNOFF_FLAGS=--record` again in the same build folder at commit 71f40e2 (same RTL, constraints and flow, two more bench checks), every stage found up to date: SIGNOFF PASS (28 passed) and every own check passing, then `make views` (runs/29_release_1_5.rst)
      - 4
      - 64,085 placed; 70,606 in the final database
-     - +5.1 at global route, +0.4 after the repair, +11.2 after the fix and closing stages; sign-off slack check passed
+     - +5.1 at global route, +0.4 after the repair, +11.2 after the fix and closing stages; +11.2 in sign-off (func and capture at SS), +378.2 in shift
      - met
-     - +5.2 ps at FF at global route, +1.5 ps after the fix stage (flow, SPEF read once); sign-off hold met
+     - +5.2 ps at FF at global route, +1.5 ps after the fix stage (flow, SPEF read once); +2.1 ps at FF, +11.9 ps at TT, +20.4 ps at SS in sign-off
      - 0
      - 0 from the router in each route; sign-off DRC, LVS and routing pass
      - 392.96 x 99.90
