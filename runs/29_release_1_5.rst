@@ -311,7 +311,14 @@ at the top within 0.36 ps of the block's.
 
 `signoff run signoff/rocroi_ffd.toml --release --out build/so_release -j 8`
 ran on the same build folder at commit fa8fb0b, which holds the figures of
-section 6 in runs/signoff.csv. RELEASE_RESULT
+section 6 in runs/signoff.csv, from 04:01 to 05:30, beside the own checks,
+the views and a CI run. It passed with nothing open:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 5246 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS rocroi_ffd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 10. What is open
 ----------------

@@ -11,78 +11,70 @@ clock with 22 SRAM macros and four clocks, signed off in three modes (func,
 shift, capture) at SS and FF, and implemented with the project's own Yosys
 and OpenROAD scripts.
 
-![Run 26 by unit, with the clock tree](doc/images/units_run26.png)
+![Run 29 by unit, with the clock tree](doc/images/units_run29.png)
 
 Standard cells are coloured by unit and the SRAM macros hatched in their
 unit's colour; the clock tree's cells are black and its routed wires red,
 the two core_clk trunks running east and west under the history banks
-(`make unit-image UNIT_IMAGE_DB=build/rocroi_ffd/eco_size.odb` on run 26's
+(`make unit-image UNIT_IMAGE_DB=build/rocroi_ffd/eco_size.odb` on run 29's
 database before fill).
 
-Release 1.5 is the current RTL and flow. It mends two faults of release 1.4
-at the ports (INCOMPLETE for a frame that an ingress error or a dropped line
+Release 1.5 is the current RTL and flow, and is signed off with **SIGNOFF
+PASS** and every own check passing. It mends two faults of release 1.4 at
+the ports (INCOMPLETE for a frame that an ingress error or a dropped line
 ends, and status reads right after an APB reset), checks the SLVT share on
 the final database against its limit, and checks every stuck event against
-its own stream's last tile record. Its function group passes (bench,
-coverage, mutants, four-state check and reset sweep on commit 6e72828). Its
-layout comes from a new run of the whole flow from rtl/, `make signoff
-SIGNOFF_FLAGS=--record` in a clean clone with an empty build folder (run 29,
-commit 6e72828, runs/29_release_1_5.rst). Run 29 had not ended when this
-README was written, so **release 1.5 is not signed off**: its sign-off
-command has no verdict yet, its own checks and hand-off views have no
-result, and the figures
-of release 1.5 below stop at the stages that it had reached.
+its own stream's last tile record. Its layout is run 29, built by `make
+signoff SIGNOFF_FLAGS=--record` from rtl/ in a clean clone with an empty
+build folder at commit 6e72828. That make was stopped in the sign-off
+command's mutants, and the same make at commit 71f40e2, whose RTL,
+constraints and flow are the same, found every stage up to date and gave
+SIGNOFF PASS (28 checks) with every own check passing, and `signoff run
+--release` on the same build folder passes too (29 passed, record 18 of
+18). The hand-off views
+come from the same build folder (runs/29_release_1_5.rst).
 
-Release 1.3 (run 26, commit ea0bb56) and release 1.4 (run 28, release 1.3's
+Releases 1.3 (run 26, commit ea0bb56) and 1.4 (run 28, release 1.3's
 layout with a functional ECO of four cells, commit 0e47684) are signed off
-with **SIGNOFF PASS**, every own check passing, and stay buildable at their
-commits (table of releases below). Release 1.4's ECO scripts and patches
-(eco/, signoff/rocroi_ffd_eco.toml, tests/eco/) are not used by release 1.5.
-They stay in the tree, outside make and CI, and run at commit db9f736.
+too, and stay buildable at their commits (table of releases below).
+Release 1.4's ECO scripts and patches (eco/, signoff/rocroi_ffd_eco.toml,
+tests/eco/) are not used by release 1.5. They stay in the tree, outside
+make and CI, and run at commit db9f736.
 
 ## Targets and results
 
 The following table compares each target of the specification with its
-measured value in run 26, release 1.3, the last signed-off run from RTL,
-unless a row names another run. runs/26_release_1_3.rst holds its record.
+measured value in run 29, release 1.5, on its sign-off at commit 71f40e2,
+unless a row names another run. runs/29_release_1_5.rst holds its record.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
 | Ingress throughput | at least 1.2 Gpixel/s | 1.2005 Gpixel/s | bench run test=workload |
-| Stuck event latency (FIFO pop to port) | 8 core cycles | every stuck event that leaves the port with evt_ready high since its stream's last tile record left the FIFO carries that record's frame and leaves at most 8 cycles after it (RTL assertion stuck_within_budget in every bench run, release 1.5; make stuck-budget-case) | RTL, core path |
+| Stuck event latency (FIFO pop to port) | 8 core cycles | every stuck event that leaves the port with evt_ready high since its stream's last tile record left the FIFO carries that record's frame and leaves at most 8 cycles after it (RTL assertion stuck_within_budget in every bench run; make stuck-budget-case) | RTL, core path |
 | Correlation, four streams | about 1,900 cycles at 8 lanes | 2,610 cycles at 4 lanes on a 30 x 2 grid | bench run test=workload |
-| Instances | measured count at LANES = 4 (replaces the estimate of 50,000) | 64,384 placed; 61,955 cells after synthesis | make count, sign-off size |
-| Setup, every mode | no negative slack | worst +10.8 ps (func and capture at SS, inside the correlator; evt_ready input +13.4 ps); shift +369.6 ps at SS; +137.4 ps at TT, +199.0 ps at FF | sign-off slack |
-| Hold, every mode | no negative slack | worst +3.3 ps at FF, +13.3 ps at TT, +27.9 ps at SS | sign-off slack |
+| Instances | measured count at LANES = 4 (replaces the estimate of 50,000) | 64,085 placed, 70,606 in the final database; 61,639 cells after synthesis | make count, sign-off size |
+| Setup, every mode | no negative slack | worst +11.2 ps (func and capture at SS, column buffer to projection builder); shift +378.2 ps at SS; +119.1 ps at TT, +172.6 ps at FF | sign-off slack |
+| Hold, every mode | no negative slack | worst +2.1 ps at FF, +11.9 ps at TT, +20.4 ps at SS | sign-off slack |
 | Shift timing of the 1,671 gated registers | no negative slack | clocked and timed by sign-off in shift; within the rows above | sign-off slack |
-| Slew, capacitance | 320 ps, 23.04 fF | 0 pins over; worst 256.4 ps and 18.3 fF | sign-off electrical |
-| Clock slew, port-register skew | 60 ps at TT; 44.4 ps core, 83.3 ps rx | 46.7 ps; 9.9 ps core, 13.7 ps rx at SS (14.0 ps core at FF) | sign-off clocks |
-| Clock skew per domain | 80 ps, every mode, SS and FF | core 65.3 / 56.6 ps, rx 33.8 / 31.7 ps, apb 37.7 / 30.0 ps at SS / FF | make clock-report |
-| Clock insertion per domain | 350 ps, every mode, SS and FF | core 312.1 ps in func and capture, 339.0 ps in shift at SS; rx 309.4 / 322.3 ps, apb 205.8 / 251.2 ps; all within at FF | make clock-report |
-| Utilization, outline | 52% at start; 4:1 | 51.7% at start, 55.0% placed; 392.96 x 99.90 um | make check-floorplan |
+| Slew, capacitance | 320 ps, 23.04 fF | 0 pins over; worst 258.5 ps and 13.8 fF | sign-off electrical |
+| Clock slew, port-register skew | 60 ps at TT; 44.4 ps core, 83.3 ps rx | 46.2 ps; 8.7 ps core, 3.9 ps rx at SS (11.8 ps core at FF) | sign-off clocks |
+| Clock skew per domain | 80 ps, every mode, SS and FF | core 54.6 / 47.9 ps, rx 50.0 / 43.4 ps, apb 12.0 / 13.0 ps at SS / FF | make clock-report |
+| Clock insertion per domain | 350 ps, every mode, SS and FF | core 302.0 ps in func and capture, 327.4 ps in shift at SS; rx 308.1 / 312.2 ps, apb 186.0 / 227.8 ps; all within at FF | make clock-report |
+| Utilization, outline | 52% at start; 4:1 | 51.7% at start, 54.9% final; 392.96 x 99.90 um | make check-floorplan |
 | Pin order | fixed, ingress in bit order on the south edge | every signal pin at a computed position, in its group's order (doc/pin_table.rst) | make check-floorplan |
-| SLVT share | at most 28% | 5.6% placed in run 26; release 1.5 checks final.odb and fails above 28% (run 29: 4.93% placed, final figure not yet measured) | make count, make count CHECK_STAGE=final |
-| Scan chains | at most 700 flops, one domain | 24 chains of 311 to 513 flops; shift simulation passes on the final netlist | make scan-shift |
-| Clock pulses per trigger | two, one period apart, no runt | pass without delays; with SDF delays narrowest core pulse 372.3 ps low against 355.2 ps | make pulse-check, pulse-delay-check |
+| SLVT share | at most 28% | 5.42% of the final database (3,828 of 70,606 cells), 4.93% placed | make count CHECK_STAGE=final, make count |
+| Scan chains | at most 700 flops, one domain | 24 chains of 315 to 513 flops; shift simulation passes on the final netlist | make scan-shift |
+| Clock pulses per trigger | two, one period apart, no runt | pass without delays; with SDF delays narrowest core pulse 376.0 ps low against 355.2 ps | make pulse-check, pulse-delay-check |
 | Four-state reset | no unknown output after reset | pass on RTL and final netlist | make xcheck, xcheck-netlist |
 | Static IR drop, power | 3% per rail | 1.26% VDD, 1.17% VSS; 125.8 mW at TT on the workload | sign-off ir, power |
 | DRC, LVS, routing | clean | pass (DRC on 80 of 400 windows) | sign-off |
-| Coverage, mutants | 90%; 85% and 70% | 99.2% lines, 97.8% branches; 28 of 30, 20 of 20 | sign-off |
-| Bench run time | under 40 s | 36.8 s in run 26's sign-off | sign-off bench |
-| Views | load as handed over | 9 SDCs without source, max and min models per mode and corner, port slacks within 0.37 ps, output hold within 0.36 ps | make views |
+| Coverage, mutants | 90%; 85% and 70% | 99.2% lines, 97.9% branches; 28 of 30, 20 of 20 | sign-off |
+| Bench run time | under 40 s | 98 s in run 29's sign-off (not met) | sign-off bench |
+| Views | load as handed over | 9 SDCs without source, max and min models per mode and corner, port slacks within 0.36 ps, output hold within 0.36 ps | make views |
 
-Run 28, release 1.4, gives the same figures as run 26 in every row but
-these: setup in shift +370.3 ps and at FF +199.2 ps, wire length 570,268 um,
-coverage 99.17% of lines (1,191 of 1,201) with the new test, 61,984 cells
-after synthesis, and bench runs of 56.0 s (runs/27_release_1_4.rst,
-section 8).
-
-Run 29, release 1.5, had passed these checks of the sign-off command when
-this README was written: equiv, lvs, bench, crossings, electrical, slack
-(setup and hold in every mode and corner), clocks, power, routing, ir and
-gatesim, drc and rtl, with mutants and record still running. Its final database
-has 70,606 cells, 5.42% of them SLVT (runs/29_release_1_5.rst, sections 5
-and 6).
+Release 1.3 (run 26) and release 1.4 (run 28) met the same targets with the
+figures of their records (runs/26_release_1_3.rst, runs/27_release_1_4.rst),
+with bench runs of 36.8 s and 56.0 s.
 
 SRAM timing rests on typical-only Liberty, so every slack that involves an
 SRAM is an estimate.
@@ -96,7 +88,7 @@ SRAM is an estimate.
 - The flow from RTL to GDS, one script per stage, thread counts pinned
   where make sets them, and each stage rebuilt when its inputs' content
   changes. From an empty build folder to the verdict and the own checks it
-  takes 2 h 13 min on the 15-core build machine (run 26).
+  takes 2 h 13 min on the 15-core build machine (run 26, alone on it).
 - Pin order: every signal pin at a position computed from the track grid
   and the free edge spans, in a fixed order per group; the floorplan check
   fails on a pin out of order (tests/cases/swapped_rx_pins.tcl). The pin
@@ -106,13 +98,14 @@ SRAM is an estimate.
   sign-off's (evt_ready path +4.70 ps in the flow against +4.31 ps in
   sign-off on run 24's database; +13.3 against +13.4 ps in run 26).
 - Clock insertion and skew: every domain within 350 ps and 80 ps in every
-  mode at SS and FF on the routed database (run 26). The clock script fails
-  only on those limits and prints the split of the insertion delay as
-  figures (make clock-report-case shows it failing on a spoiled rx root).
-- Hand-off views of release 1.3 written from run 26 and their load checks:
+  mode at SS and FF on the routed database (runs 26 and 29). The clock
+  script fails only on those limits and prints the split of the insertion
+  delay as figures (make clock-report-case shows it failing on a spoiled
+  rx root).
+- Hand-off views of release 1.5 written from run 29 and their load checks:
   SDCs with every port budget resolved, which source nothing; min models
   for hold, output hold within 0.36 ps of the block; shift models with the
-  gated registers clocked; integration notes on release 1.3.
+  gated registers clocked; integration notes on release 1.5.
 - Release 1.3: one make from an empty build folder gives SIGNOFF PASS with
   setup, hold, slew, capacitance, clock slew and port skew met, 0 routing
   and DRC violations, LVS, IR drop and power within limits, and every own
@@ -148,50 +141,54 @@ SRAM is an estimate.
   pass on release 1.5's with the whole bench, coverage, mutants over their
   bars, the four-state check and the reset sweep (runs/29_release_1_5.rst,
   section 4).
+- Release 1.5: SIGNOFF PASS on run 29's final database (28 checks passed,
+  none pending; under `--release` 29 passed, record 18 of 18), with the floorplan, placement, count, four-state, pulse,
+  clock, scan shift and delayed pulse checks passing, and the views written
+  and loaded (runs/29_release_1_5.rst).
 - The SLVT share is checked against 28% on the final database by make
   signoff (make count CHECK_STAGE=final), and make count-cases shows the
-  count failing on a copy swapped to SLVT.
+  count failing on a copy swapped to SLVT. In run 29's make signoff that
+  count read place.odb, because the recursive make kept the exported
+  database name; commit d55a1e2 names final.odb, which reads 5.42%.
+- Mutants 15 and 100 of release 1.5's draw are caught by test=config (a
+  repeat at 8 x 17) and test=error_incomplete (records lost at a full tile
+  FIFO), so the command's survivors are 19 and 30, which `make formal`
+  proves equivalent (runs/mutants.rst, section 6).
 - The stuck-event assertion times every stuck event against its own
   stream's last record and frame (make stuck-budget-case shows it failing
   on a late event that the old form passed).
 
 ## Open
 
-- Release 1.5 is not signed off. Run 29 (commit 6e72828) had not ended
-  when this README was written, so the sign-off command has no verdict
-  (mutants and record had not ended), and the own checks on its final
-  database and its hand-off views have no result. `signoff run --release` has not been run on it.
-- Mutants 15 and 100 of release 1.5's draw survive the bench: the top bit
-  of stream 0's tile row at the history engine, which only a grid of 17 or
-  more tile rows reaches, and stream 2's history abort on an rx reset or a
-  dropped record, whose INCOMPLETE the projection builder also raises. The
-  bars are met (27 of 30, 19 of 20), and no better test has landed yet.
-- The bench runs take 122 s in all on release 1.5 under load, against the
-  40 s that keeps gate simulation and mutants short.
-- Core in shift at SS has 11.0 ps of insertion margin (339.0 ps), and the
-  core skew is 65.3 ps at SS, because the registers behind the gate copies
-  come out early on the routed database, for a reason not traced yet.
-- Hold at FF has 3.3 ps of margin in sign-off.
+- The bench runs take 98 s in all in run 29's sign-off, against the 40 s
+  that keeps gate simulation and mutants short, and the time depends on the
+  machine's load (36.8 s in run 26's sign-off).
+- Mutant 100's check stops core_clk for about one line, outside the
+  specified clock, because the specified clocks never fill the tile FIFO.
+  It is the only check of a record lost at a full FIFO.
+- Run 29 was not built by one uninterrupted make: the end of a session
+  stopped its first make in the sign-off command's mutants, and the second
+  make, at a commit with the same RTL, constraints and flow, found every
+  stage up to date by its fingerprint.
+- Hold at FF has 2.1 ps of margin in sign-off (run 29), on a scan path
+  between two synchronizer stages.
+- Core in shift at SS has 22.6 ps of insertion margin (327.4 ps), because
+  the registers behind the gate copies come out early on the routed
+  database, for a reason not traced yet.
 - The flow's stages read the SPEF once for both corners, so their hold at
-  FF reads up to 3.1 ps optimistic, and their reference register for the
-  port budgets is picked on early FF arrivals. Release 1.5 runs them as
-  release 1.3 did; only the ECO's stages read it per corner. A
-  two-corner session still picks one reference register for both corners,
-  where sign-off picks one per corner (at most 0.47 ps).
+  FF is not sign-off's (+1.5 ps against +2.1 ps in run 29), and their
+  reference register for the port budgets is picked on early FF arrivals.
+  Only release 1.4's ECO stages read it per corner. A two-corner session
+  still picks one reference register for both corners, where sign-off
+  picks one per corner (at most 0.47 ps).
 - Release 1.4 was not built by one make command from an empty build
   folder: run 28's start was built by the commands of make eco-start
   before they were committed, and make eco-signoff then found it up to
-  date (runs/27_release_1_4.rst, section 1).
-- `signoff run --release` on release 1.4's build folder has not been run
-  to its end (runs/27_release_1_4.rst, section 12).
-- In release 1.4's layout, four start cells that drove the patched D pins
-  drive nothing since the ECO, and stay in place so that no start cell is
-  removed.
+  date (runs/27_release_1_4.rst, section 1). `signoff run --release` on
+  its build folder has not been run to its end.
 - eco_size reroutes the nets left split on a gcell line in a pin even when
   it changes nothing (9 minutes in run 26), and has no spoiled case of its
   own.
-- The bench run time depends on the machine's load (36.8 s in run 26's
-  sign-off, 45 s in run 23's on a shared machine).
 - The pin order has not been agreed with the aggregator.
 
 The known weaknesses of the design and its flow are listed one by one in
@@ -206,7 +203,7 @@ the integration notes (doc/integration.rst, section 9).
 | 1.2 | 0739840 (flow of 5154242) | `make signoff SIGNOFF_FLAGS=--record` from an empty build folder | SIGNOFF PASS (run 24, one make), and under `signoff run --release` (29 passed, record 18 of 18) | split of the clock insertion budget, bench run time (met in run 24) |
 | 1.3 | ea0bb56 (views of 90c071a) | `make signoff SIGNOFF_FLAGS=--record` from an empty build folder, then `make views` | SIGNOFF PASS (run 26, one make, every own check passing), and under `signoff run --release` (29 passed, record 18 of 18) | none |
 | 1.4 | 0e47684 (views target and goals of db9f736) (ECO of release 1.3 at ea0bb56) | `make eco-signoff SIGNOFF_FLAGS=--record`, then `make eco-views`, at db9f736 | SIGNOFF PASS rocroi_ffd_eco (run 28, every own check passing); `signoff run --release` not run to its end | none |
-| 1.5 | 6e72828 | `make signoff SIGNOFF_FLAGS=--record` from an empty build folder, then `make views` | not signed off: run 29 not ended when this table was written | sign-off, own checks and views of run 29 |
+| 1.5 | 6e72828 (bench checks and sign-off of 71f40e2) | `make signoff SIGNOFF_FLAGS=--record` from an empty build folder at 6e72828, stopped in sign-off; the same make at 71f40e2, every stage up to date; then `make views` | SIGNOFF PASS (run 29, every own check passing; the final count by d55a1e2's command), and under `signoff run --release` (29 passed, record 18 of 18) | none |
 
 Release 1.2 was first signed off at commit 5154242 on a copy of run 21's
 build folder (run 23, runs/21_trunk_flow.rst). Run 24 then built commit
