@@ -56,7 +56,8 @@
       "+test=reset_phase",
       "+test=reset_cut",
       "+test=error_incomplete",
-      "+test=apb_reset_read"
+      "+test=apb_reset_read",
+      "+test=error_rx_reset"
     ]
   },
   "spec": "doc/spec.rst",

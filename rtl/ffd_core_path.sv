@@ -10,6 +10,7 @@ module ffd_core_path
   input  logic                      clk,
   input  logic                      reset,
   input  logic                      rx_reset,
+  input  logic [STREAMS-1:0]        rx_ended,
   input  logic                      scan_enable,
 
   input  cfg_core_t                 cfg,
@@ -42,6 +43,24 @@ module ffd_core_path
       cfg_pending <= CFG_CORE_RESET;
     end else if (cfg_load) begin
       cfg_pending <= cfg;
+    end
+  end
+
+  // ------------------------------------------------------------- frames that rx ended
+  // At an rx reset the engines read each stream's frame-ended bit from two cycles
+  // before the reset was seen. The bit falls one rx_clk cycle after the rx reset
+  // rises, and its synchronizer may resolve one cycle earlier than the reset's, so
+  // the delayed copy still holds the value from before the reset.
+  logic [STREAMS-1:0] ended_q;
+  logic [STREAMS-1:0] ended_before_reset;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ended_q            <= '0;
+      ended_before_reset <= '0;
+    end else begin
+      ended_q            <= rx_ended;
+      ended_before_reset <= ended_q;
     end
   end
 
@@ -92,6 +111,7 @@ module ffd_core_path
       .clk            (clk),
       .reset          (reset),
       .rx_reset       (rx_reset),
+      .rx_ended       (ended_before_reset[s]),
       .cfg            (cfg_pending),
       .record_valid   (head_valid && (head.stream == 2'(s))),
       .record         (head),
@@ -130,6 +150,7 @@ module ffd_core_path
     .clk            (clk),
     .reset          (reset),
     .rx_reset       (rx_reset),
+    .rx_ended       (ended_before_reset),
     .line_valid     (line_valid),
     .line_read      (line_read),
     .line_read_word (line_read_word),

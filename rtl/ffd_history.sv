@@ -8,6 +8,7 @@ module ffd_history
   input  logic         clk,
   input  logic         reset,
   input  logic         rx_reset,
+  input  logic         rx_ended,
   input  cfg_core_t    cfg,
   input  logic         record_valid,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -146,9 +147,9 @@ module ffd_history
       incomplete       <= 1'b0;
     end else begin
       // A record without its frame's tile 0 marks that frame incomplete once, and the rest
-      // of its records go quietly. A fresh frame that cuts one short follows an error, which
-      // rx has already reported.
-      incomplete <= (abort && !(restart && record.fresh)) || orphan;
+      // of its records go quietly. A fresh frame that cuts one short follows an error that rx
+      // has already reported, and so does an rx reset while the frame-ended bit from rx is set.
+      incomplete <= (abort && !(restart && record.fresh) && !(rx_reset && rx_ended)) || orphan;
       if (abort || orphan) begin
         discarding <= 1'b1;
       end else if (take && position_zero) begin

@@ -35,7 +35,8 @@ module ffd_rx_path
   output rx_status_t                status,
   output logic [3:0]                frame_error,
   output logic [3:0]                incomplete,
-  output logic [3:0]                overrun
+  output logic [3:0]                overrun,
+  output logic [3:0]                ended
 );
 
   // ------------------------------------------------------------- unpacker
@@ -79,7 +80,8 @@ module ffd_rx_path
     .status          (status),
     .frame_error     (frame_error),
     .incomplete      (incomplete),
-    .overrun         (overrun)
+    .overrun         (overrun),
+    .ended           (ended)
   );
 
   // ------------------------------------------------------------- stream accumulators

@@ -35,7 +35,8 @@ module ffd_unpack
   output rx_status_t   status,
   output logic [3:0]   frame_error,
   output logic [3:0]   incomplete,
-  output logic [3:0]   overrun
+  output logic [3:0]   overrun,
+  output logic [3:0]   ended
 );
 
   // The previous line's commit reaches line_full three cycles after its last
@@ -227,6 +228,24 @@ module ffd_unpack
       frame_error <= error ? stream_select : 4'd0;
       incomplete  <= cut ? stream_select : 4'd0;
       overrun     <= (in_frame && !length_error && drop) ? stream_select : 4'd0;
+    end
+  end
+
+  // ------------------------------------------------------------- frames that rx ended
+  // A stream's bit is set when an error or a dropped line ends its frame, which
+  // rx reports with INCOMPLETE, and cleared when the stream's next frame opens.
+  // The core reads it at an rx reset and does not report such a frame again.
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < STREAMS; s++) begin
+      if (reset || core_reset) begin
+        ended[s] <= 1'b0;
+      end else if (live && stream_select[s]) begin
+        if (start && accept) begin
+          ended[s] <= 1'b0;
+        end else if (cut) begin
+          ended[s] <= 1'b1;
+        end
+      end
     end
   end
 

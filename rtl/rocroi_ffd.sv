@@ -169,6 +169,7 @@ module rocroi_ffd
   logic [3:0]             rx_frame_error;
   logic [3:0]             rx_incomplete;
   logic [3:0]             rx_overrun;
+  logic [3:0]             rx_ended;
 
   ffd_rx_path u_rx_path (
     .clk         (rx_domain_clk),
@@ -193,7 +194,8 @@ module rocroi_ffd
     .status      (rx_status),
     .frame_error (rx_frame_error),
     .incomplete  (rx_incomplete),
-    .overrun     (rx_overrun)
+    .overrun     (rx_overrun),
+    .ended       (rx_ended)
   );
 
   // ============================================================= rx to core crossings
@@ -242,6 +244,18 @@ module rocroi_ffd
     );
   end
 
+  // Each stream's frame-ended bit is a level that changes at most once a frame.
+  logic [3:0]             rx_ended_in_core;
+
+  for (genvar s = 0; s < STREAMS; s++) begin : gen_ended_sync
+    ffd_sync u_sync (
+      .clk      (core_domain_clk),
+      .reset    (core_reset),
+      .async_in (rx_ended[s]),
+      .sync_out (rx_ended_in_core[s])
+    );
+  end
+
   // ============================================================= core domain
   cfg_core_t              core_cfg;
   logic                   core_cfg_load;
@@ -255,6 +269,7 @@ module rocroi_ffd
     .clk            (core_domain_clk),
     .reset          (core_reset),
     .rx_reset       (rx_reset_in_core),
+    .rx_ended       (rx_ended_in_core),
     .scan_enable    (scan_en),
     .cfg            (core_cfg),
     .cfg_load       (core_cfg_load),
