@@ -244,7 +244,8 @@ module rocroi_ffd
     );
   end
 
-  // Each stream's frame-ended bit is a level that changes at most once a frame.
+  // Each stream's frame-ended bit is a level, set when rx ends a frame and
+  // cleared when the next frame opens.
   logic [3:0]             rx_ended_in_core;
 
   for (genvar s = 0; s < STREAMS; s++) begin : gen_ended_sync

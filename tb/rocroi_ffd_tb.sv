@@ -2775,6 +2775,167 @@ module rocroi_ffd_tb;
     check_registers();
   endtask
 
+  // ================================================================ rx reset after a frame error
+  // Stream 0 sends a clean frame and then one that an error ends, in tile row
+  // 0 or after it. Once its flags are read and cleared, an rx reset with every
+  // stream idle cuts no frame, so ERROR must stay 0. The controls cut a frame
+  // in progress, which must raise INCOMPLETE once.
+  // The early rx_sof cases break the frame they open on its line 0, because
+  // a frame that stopped after its rx_sof would still be in progress, and
+  // whether a reset that cuts a frame before any of its lines has crossed
+  // raises INCOMPLETE is not defined.
+  localparam int RX_RESET_STREAM = 0;
+
+  // rx_rst_n low for 80 to 120 ns
+  task automatic pulse_rx_reset(output real length);
+    length = 80.0 + 0.001 * random_below(40000);
+    assert_resets(1'b1, 1'b0, 1'b0);
+    #(length);
+    release_resets(1'b1, 1'b0, 1'b0);
+    cut_frames();
+    repeat (2) @(negedge rx_clk);
+  endtask
+
+  // ERROR polled for ERROR_QUIET_NS. odd is the first read with a bit outside
+  // allowed (0 if none), last the final read, and incomplete_ns the time of
+  // the first read with INCOMPLETE of stream s (-1 if none).
+  task automatic watch_error(int s, logic [31:0] allowed, output logic [31:0] odd, output logic [31:0] last,
+                             output real incomplete_ns);
+    logic [31:0] data;
+    realtime     start;
+
+    start         = $realtime;
+    odd           = '0;
+    incomplete_ns = -1.0;
+    while ($realtime - start < ERROR_QUIET_NS) begin
+      reg_read(REG_ERROR, data);
+      if ((data & ~allowed) != 32'd0 && odd == 32'd0) begin
+        odd = data;
+      end
+      if (data[8 + s] && incomplete_ns < 0.0) begin
+        incomplete_ns = $realtime - start;
+      end
+    end
+    last = data;
+  endtask
+
+  function automatic string fault_text(int fault);
+    case (fault)
+      FAULT_SHORT: return "short line";
+      FAULT_LONG:  return "long line";
+      default:     return "early rx_sof";
+    endcase
+  endfunction
+
+  task automatic error_rx_reset_case(int fault, int line, int word, int pattern);
+    int          s;
+    int          done;
+    string       what;
+    real         length;
+    logic [31:0] odd;
+    logic [31:0] last;
+    real         incomplete_ns;
+
+    s    = RX_RESET_STREAM;
+    what = $sformatf("%s in line %0d", fault_text(fault), line);
+    done = g_frames_done[s];
+
+    // clean frame, then the broken one
+    push(s, texture(pattern));
+    push(s, faulty(pattern + 1, fault, line, word));
+    if (fault == FAULT_EARLY) begin
+      push(s, faulty(pattern + 2, FAULT_SHORT, 0, 1));
+    end
+    wait_frames(s, done + 1);
+    case (fault)
+      FAULT_SHORT: run_past_error(s, line, word, line + 1, 0, 1'b1, what);
+      FAULT_LONG:  run_past_error(s, line, 255, line + 1, 0, 1'b1, what);
+      default:     run_past_error(s, line, word, 1, 0, 1'b1, what);
+    endcase
+    check_error_flags(s, 1'b1, what);
+
+    // rx reset with every stream idle
+    check(!generator_busy(), $sformatf("rx reset after %s: ingress not idle", what));
+    pulse_rx_reset(length);
+    watch_error(s, 32'd0, odd, last, incomplete_ns);
+    $display("CHECK rx reset after %s on stream %0d, rx_rst_n low %0.1f ns with ingress idle: ERROR reads %h over %0.0f ns",
+             what, s, length, (odd != 32'd0) ? odd : last, ERROR_QUIET_NS);
+    check(!odd[8 + s], $sformatf("rx reset after %s on stream %0d: ERROR reads %h, INCOMPLETE raised a second time",
+                                 what, s, odd));
+    check((odd & ~(32'h100 << s)) == 32'd0, $sformatf("rx reset after %s on stream %0d: ERROR reads %h, expected 0",
+                                                     what, s, odd));
+    if (odd != 32'd0) begin
+      clear_errors();
+    end
+    check_registers();
+  endtask
+
+  // An rx reset in traffic that cuts the frame of stream s at line.
+  task automatic rx_reset_cut_control(int s, int line, string what);
+    real         length;
+    logic [31:0] own;
+    logic [31:0] odd;
+    logic [31:0] last;
+    real         incomplete_ns;
+
+    own = 32'h100 << s;
+    wait_position(s, line, 0);
+    pulse_rx_reset(length);
+    check(err_bits[8 + s], $sformatf("model: rx reset in %s without INCOMPLETE", what));
+    watch_error(s, own, odd, last, incomplete_ns);
+    $display("CHECK rx reset in %s on stream %0d, rx_rst_n low %0.1f ns: INCOMPLETE %s, ERROR reads %h",
+             what, s, length,
+             (incomplete_ns < 0.0) ? "not set" : $sformatf("read %0.0f ns after release", incomplete_ns), last);
+    check(incomplete_ns >= 0.0, $sformatf("rx reset in %s on stream %0d: INCOMPLETE not set within %0.0f ns",
+                                          what, s, ERROR_QUIET_NS));
+    check(odd == 32'd0, $sformatf("rx reset in %s on stream %0d: ERROR reads %h, expected INCOMPLETE alone",
+                                  what, s, odd));
+    check_registers();
+    clear_errors();
+
+    // nothing more once cleared
+    watch_error(s, 32'd0, odd, last, incomplete_ns);
+    check(odd == 32'd0, $sformatf("rx reset in %s on stream %0d: ERROR reads %h after clearing, INCOMPLETE raised a second time",
+                                  what, s, odd));
+  endtask
+
+  task automatic test_error_rx_reset();
+    int s;
+
+    s = RX_RESET_STREAM;
+    bring_up();
+    reg_write(REG_GRID, 32'h0000_0208);
+    #1000;
+
+    // errors in tile row 0
+    error_rx_reset_case(FAULT_SHORT, 1,   100, 140);
+    error_rx_reset_case(FAULT_LONG,  63,  0,   143);
+    error_rx_reset_case(FAULT_EARLY, 40,  150, 146);
+
+    // errors after tile row 0
+    error_rx_reset_case(FAULT_SHORT, 100, 37,  149);
+    error_rx_reset_case(FAULT_LONG,  64,  0,   152);
+    error_rx_reset_case(FAULT_EARLY, 126, 200, 155);
+
+    // clean frame cut after a tile row
+    push(s, texture(160));
+    rx_reset_cut_control(s, 90, "a clean frame at line 90");
+
+    // frame opened by an early rx_sof, cut in tile row 0
+    push(s, faulty(161, FAULT_EARLY, 100, 60));
+    push(s, texture(162));
+    run_past_error(s, 100, 60, 0, 1, 1'b0, "early rx_sof in line 100");
+    check_error_flags(s, 1'b1, "early rx_sof in line 100");
+    rx_reset_cut_control(s, 30, "the frame that an early rx_sof opened, at line 30");
+
+    // next frame after a short line, cut after a tile row
+    push(s, faulty(163, FAULT_SHORT, 20, 90));
+    push(s, texture(164));
+    run_past_error(s, 20, 90, 21, 0, 1'b1, "short line in line 20");
+    check_error_flags(s, 1'b1, "short line in line 20");
+    rx_reset_cut_control(s, 70, "the frame after a short line, at line 70");
+  endtask
+
   // ================================================================ main
   initial begin
     realtime timeout;
@@ -2822,6 +2983,7 @@ module rocroi_ffd_tb;
       "reset_cut":        test_reset_cut();
       "error_incomplete": test_error_incomplete();
       "apb_reset_read":   test_apb_reset_read();
+      "error_rx_reset":   test_error_rx_reset();
       "reset_sweep":      wait (sweep_done);
       default:            fail($sformatf("unknown test %s", test_name));
     endcase
