@@ -161,8 +161,15 @@ Reset              Effect
 rx_rst_n alone     The rx domain stops, drops ingress words and clears
                    STREAMn_RX. The core sees the synchronized request,
                    discards every FIFO record and column-buffer line up to
-                   the synchronized write pointer, and marks every frame in
-                   progress incomplete. When rx leaves reset it asks for the
+                   the synchronized write pointer, and raises INCOMPLETE for
+                   each stream whose frame it holds in progress (from the
+                   frame's first line or tile record at the core to its
+                   last). A stream whose latest frame rx has ended with an
+                   error or a dropped line is left out, because that frame
+                   raised INCOMPLETE then. The core takes this rx state from
+                   before the reset when rx_rst_n falls at least one rx_clk
+                   cycle after the rising edge that takes the word that ends
+                   or opens the frame. When rx leaves reset it asks for the
                    configuration again and stays idle until each stream's
                    next rx_sof. Ingress words are taken from the fifth
                    rising rx_clk edge after rx_rst_n rises.
@@ -459,11 +466,13 @@ Both carry data from rx to core with Gray-coded write pointers synchronized
 by two flops. The data is written before the pointer moves, so the read side
 sees it stable. The read pointers return the same way.
 
-6.2 Reset requests
-------------------
+6.2 Reset requests and frame-ended state
+----------------------------------------
 
 Each domain's reset state crosses to the other domains through two-flop
-synchronizers. The rx side of a crossing stops writing while the core is in
+synchronizers. Each stream's frame-ended state (section 3.3)
+crosses from rx to core the same way, as a level that rises when rx ends a
+frame and falls when the stream's next frame opens. The rx side of a crossing stops writing while the core is in
 reset, and the core side discards up to the synchronized pointer while the
 rx domain is in reset.
 
