@@ -24,14 +24,13 @@ block can be placed and timed at the chip level. Port protocols, registers
 and the event word are specified in the interface document, and the block's
 behaviour in the specification.
 
-The hand-off views of release 1.5 are written from the final database of
-run 29, which the flow built from rtl/ from an empty build folder. Its pins
-stand at the positions that the floorplan computes in a fixed order
-(section 2), the same as in releases 1.3 and 1.4, and its clock trees meet
-the insertion and skew limits. The figures of sections 3, 7 and 8 are those
-of run 29, and the other figures name their run. Release 1.4 was release
-1.3's layout with a functional ECO of four cells (section 10). The sign-off
-verdict of each release is in the README.
+The hand-off views of release 1.6 are written from the final database of
+run 30, which the flow built from rtl/ from an empty build folder at commit
+a7f9b35. Its pins stand at the positions that the floorplan computes in a
+fixed order (section 2), and its clock trees meet the insertion and skew
+limits. The figures of sections 3, 7 and 8 are those of run 30, and the
+other figures name their run. The sign-off verdict of each release is in
+the README.
 
 2. Outline and pins
 ===================
@@ -150,53 +149,53 @@ scan_clk  west   y = 49.932     10 ns     both controllers and the APB mux in sh
 The specification gives each domain at most 350 ps of insertion delay from
 its pin to a flop or macro and 80 ps of skew, in every mode at SS and FF, so
 that the aggregator's tree and the chip's trees can be matched to the block.
-Release 1.5 (run 29) meets both limits in every domain, mode and corner. The
+Release 1.6 (run 30) meets both limits in every domain, mode and corner. The
 core domain is fed by two trunks with six taps under the history banks
 (specification, section 9.3). The following table gives the figures from
 the project's clock report (make clock-report on the final database of run
-29, extracted parasitics), with OCV applied, from the pin of the clock that
+30, extracted parasitics), with OCV applied, from the pin of the clock that
 drives the domain in that mode to the earliest and latest sink.
 
 =======  =======  ========  ==================  ==================  ===========
 Domain   Mode     Source    Insertion SS (ps)   Insertion FF (ps)   Skew SS/FF
 =======  =======  ========  ==================  ==================  ===========
-rx       func     rx_clk    258.1 to 308.1      158.4 to 201.9      50.0/43.4
-core     func     core_clk  247.3 to 302.0      156.8 to 204.7      54.6/47.9
-apb      func     pclk      174.0 to 186.0      108.4 to 121.4      12.0/13.0
-rx       shift    scan_clk  262.2 to 312.2      171.8 to 215.3      50.0/43.4
-core     shift    scan_clk  272.7 to 327.4      177.6 to 225.5      54.6/47.9
-apb      shift    scan_clk  215.8 to 227.8      140.6 to 153.6      12.0/13.0
+rx       func     rx_clk    257.8 to 311.5      158.0 to 208.1      53.7/50.2
+core     func     core_clk  252.4 to 309.7      161.0 to 209.3      57.3/48.3
+apb      func     pclk      168.3 to 186.2      106.9 to 122.2      17.9/15.3
+rx       shift    scan_clk  265.4 to 319.2      174.0 to 224.1      53.7/50.2
+core     shift    scan_clk  278.1 to 335.4      182.9 to 231.2      57.3/48.3
+apb      shift    scan_clk  211.7 to 229.6      140.8 to 156.1      17.9/15.3
 =======  =======  ========  ==================  ==================  ===========
 
 Capture gives the func figures for rx and core, and the shift figures for
 apb. In shift the script moves the case analysis off the clock gates' test
-enables, so the core figures cover all 7,731 sinks of run 29 (the
+enables, so the core figures cover all 7,747 sinks of run 30 (the
 specification, section 2.3). The SRAM clock pins lead the registers by
 design (each has its own buffer that is tapped earlier from the tree), so
-the registers alone have less skew in core: 49.3 ps at SS and 38.6 ps at
-FF. In rx the registers alone have 41.8 ps at SS and 36.2 ps at FF. The
+the registers alone have less skew in core: 51.2 ps at SS and 39.2 ps at
+FF. In rx the registers alone have 40.1 ps at SS and 42.1 ps at FF. The
 clock controllers' own flops are not sinks of the trees and are not
 counted.
 
 The port budgets of section 4 count from the clock arrival at the register
 nearest the mean arrival of the domain's registers. The following table
-gives that arrival in func mode, as the sign-off clocks check of run 29
+gives that arrival in func mode, as the sign-off clocks check of run 30
 reports it.
 
 ========  ============  ============  ============
 Clock     SS (ps)       TT (ps)       FF (ps)
 ========  ============  ============  ============
-rx_clk    259.5         198.6         167.1
-core_clk  256.7         199.7         170.2
-pclk      164.4         126.8         107.0
+rx_clk    259.2         198.9         167.7
+core_clk  263.3         204.9         174.6
+pclk      164.0         126.6         107.1
 ========  ============  ============  ============
 
-The aggregator's tree must match the rx_clk arrival at its corner, 259.5 ps
-at SS and 167.1 ps at FF, so that its launch and the block's capture see the
-same clock. The rx sinks arrive within 50.0 ps at SS (258.1 to 308.1 ps
-with OCV) and 43.4 ps at FF (158.4 to 201.9 ps), which is the spread the
+The aggregator's tree must match the rx_clk arrival at its corner, 259.2 ps
+at SS and 167.7 ps at FF, so that its launch and the block's capture see the
+same clock. The rx sinks arrive within 53.7 ps at SS (257.8 to 311.5 ps
+with OCV) and 50.2 ps at FF (158.0 to 208.1 ps), which is the spread the
 aggregator should expect. The skew among the 37 rx port registers is a check
-of the sign-off: 3.9 ps at SS, 2.9 ps at TT and 4.0 ps at FF in run 29,
+of the sign-off: 3.1 ps at SS, 1.7 ps at TT and 3.3 ps at FF in run 30,
 against 83.3 ps.
 
 4. Port timing
@@ -292,15 +291,15 @@ used.
 1. Set test_mode to 1 with scan_en at 0, and hold it there. The trigger
    synchronizers are held in reset while test_mode is 0.
 2. With scan_clk low, set scan_en to 1, then run scan_clk to shift the 24
-   chains (scan_in to scan_out). Run 29 has 24 chains of 315 to 513 flops,
-   11,640 flops in all, each within one domain.
+   chains (scan_in to scan_out). Run 30 has 24 chains of 315 to 514 flops,
+   11,656 flops in all, each within one domain.
 3. Stop scan_clk low and set scan_en to 0. The gates are closed, so no
    functional pulse leaves.
 4. Raise test_trigger. Each controller passes two pulses of its functional
    clock, one period apart (888 ps for core, 1666 ps for rx). test_trigger
    must stay high until both synchronizers have sampled it, which takes
    more than one rx_clk period, and low as long before the next trigger.
-   The pulse check on the final netlist of run 29 holds it high for 40 ns
+   The pulse check on the final netlist of run 30 holds it high for 40 ns
    and low for at least 20 ns between triggers.
 5. Pulse scan_clk once to capture the apb domain, if it is to be tested.
 6. With scan_clk low, set scan_en to 1 and shift the result out while the
@@ -339,12 +338,12 @@ starts at x = 2.808 um and the first VDD strap at 3.896 um. The IR-drop
 figure below holds every strap at the ideal supply, so the chip grid must
 connect to all of them from M8.
 
-The strap positions above are those of run 29's abstract, the same as in
-run 12. Static IR drop was checked in the sign-off of run 29, with ideal
+The strap positions above are those of run 30's abstract, the same as in
+run 12. Static IR drop was checked in the sign-off of run 30, with ideal
 supplies at the M7 pins, 1.5 mW for each 256 x 64 RAM and 1.0 mW for each
 128 x 64 macro. It read 1.26% (8.83 mV) on VDD and 1.17% (8.17 mV) on VSS
 against the specification's 3% per rail, both at the register file of
-column buffer 1, and power on the sustained workload was 125.8 mW at TT.
+column buffer 1, and power on the sustained workload was 125.6 mW at TT.
 The drop of the chip grid up to the M7 pins adds to these figures, so the
 chip's share of its own budget must allow for them.
 
@@ -358,46 +357,45 @@ tool that reads it: the GDS in KLayout, the abstract with each pair of
 timing models as a macro in a small top in OpenROAD, the netlists with the
 SPEF of each corner and that corner's SDCs in OpenSTA and OpenROAD. It stops
 at the first view that fails. The following table lists the views written
-from run 29's final database, release 1.5 (`make views` at commit 71f40e2
-in the build folder of run 29, whose RTL, constraints and flow equal those
-of commit 6e72828), and the result of their load check.
+from run 30's final database, release 1.6 (`make views` at commit a7f9b35
+in the build folder of run 30), and the result of their load check.
 
 ==============================  ========  ======  =======  ============  ================
 File                            View      Corner  Mode     Size (bytes)  Load check
 ==============================  ========  ======  =======  ============  ================
-rocroi_ffd.gds                  GDS       -       -        120,998,686   KLayout, ok
+rocroi_ffd.gds                  GDS       -       -        121,210,088   KLayout, ok
 rocroi_ffd.lef                  abstract  -       -        41,087        OpenROAD, ok
-rocroi_ffd.v                    netlist   -       -        8,915,898     OpenSTA, ok
-rocroi_ffd_physical.v           netlist   -       -        37,523,935    OpenROAD, ok
+rocroi_ffd.v                    netlist   -       -        8,929,523     OpenSTA, ok
+rocroi_ffd_physical.v           netlist   -       -        37,563,551    OpenROAD, ok
 rocroi_ffd_func_SS.lib          Liberty   SS      func     158,568       OpenROAD, ok
 rocroi_ffd_func_SS_min.lib      Liberty   SS      func     158,572       OpenROAD, ok
-rocroi_ffd_func_TT.lib          Liberty   TT      func     158,426       OpenROAD, ok
-rocroi_ffd_func_TT_min.lib      Liberty   TT      func     158,430       OpenROAD, ok
-rocroi_ffd_func_FF.lib          Liberty   FF      func     158,228       OpenROAD, ok
-rocroi_ffd_func_FF_min.lib      Liberty   FF      func     158,232       OpenROAD, ok
-rocroi_ffd_shift_SS.lib         Liberty   SS      shift    190,454       OpenROAD, ok
-rocroi_ffd_shift_SS_min.lib     Liberty   SS      shift    190,458       OpenROAD, ok
-rocroi_ffd_shift_FF.lib         Liberty   FF      shift    190,017       OpenROAD, ok
-rocroi_ffd_shift_FF_min.lib     Liberty   FF      shift    190,021       OpenROAD, ok
-rocroi_ffd_capture_SS.lib       Liberty   SS      capture  191,641       OpenROAD, ok
-rocroi_ffd_capture_SS_min.lib   Liberty   SS      capture  191,645       OpenROAD, ok
-rocroi_ffd_capture_FF.lib       Liberty   FF      capture  191,185       OpenROAD, ok
-rocroi_ffd_capture_FF_min.lib   Liberty   FF      capture  191,189       OpenROAD, ok
-rocroi_ffd_SS.spef              SPEF      SS      -        123,786,937   OpenSTA, ok
-rocroi_ffd_TT.spef              SPEF      TT      -        123,786,937   OpenSTA, ok
-rocroi_ffd_FF.spef              SPEF      FF      -        123,786,937   OpenSTA, ok
-rocroi_ffd_func_SS.sdc          SDC       SS      func     6,591         OpenSTA, ok
-rocroi_ffd_func_TT.sdc          SDC       TT      func     6,600         OpenSTA, ok
-rocroi_ffd_func_FF.sdc          SDC       FF      func     6,581         OpenSTA, ok
-rocroi_ffd_shift_SS.sdc         SDC       SS      shift    4,311         OpenSTA, ok
-rocroi_ffd_shift_TT.sdc         SDC       TT      shift    4,311         OpenSTA, ok
-rocroi_ffd_shift_FF.sdc         SDC       FF      shift    4,311         OpenSTA, ok
-rocroi_ffd_capture_SS.sdc       SDC       SS      capture  7,552         OpenSTA, ok
-rocroi_ffd_capture_TT.sdc       SDC       TT      capture  7,569         OpenSTA, ok
-rocroi_ffd_capture_FF.sdc       SDC       FF      capture  7,539         OpenSTA, ok
+rocroi_ffd_func_TT.lib          Liberty   TT      func     158,410       OpenROAD, ok
+rocroi_ffd_func_TT_min.lib      Liberty   TT      func     158,414       OpenROAD, ok
+rocroi_ffd_func_FF.lib          Liberty   FF      func     158,222       OpenROAD, ok
+rocroi_ffd_func_FF_min.lib      Liberty   FF      func     158,226       OpenROAD, ok
+rocroi_ffd_shift_SS.lib         Liberty   SS      shift    190,448       OpenROAD, ok
+rocroi_ffd_shift_SS_min.lib     Liberty   SS      shift    190,452       OpenROAD, ok
+rocroi_ffd_shift_FF.lib         Liberty   FF      shift    190,018       OpenROAD, ok
+rocroi_ffd_shift_FF_min.lib     Liberty   FF      shift    190,022       OpenROAD, ok
+rocroi_ffd_capture_SS.lib       Liberty   SS      capture  191,655       OpenROAD, ok
+rocroi_ffd_capture_SS_min.lib   Liberty   SS      capture  191,659       OpenROAD, ok
+rocroi_ffd_capture_FF.lib       Liberty   FF      capture  191,187       OpenROAD, ok
+rocroi_ffd_capture_FF_min.lib   Liberty   FF      capture  191,191       OpenROAD, ok
+rocroi_ffd_SS.spef              SPEF      SS      -        123,904,404   OpenSTA, ok
+rocroi_ffd_TT.spef              SPEF      TT      -        123,904,404   OpenSTA, ok
+rocroi_ffd_FF.spef              SPEF      FF      -        123,904,404   OpenSTA, ok
+rocroi_ffd_func_SS.sdc          SDC       SS      func     6,613         OpenSTA, ok
+rocroi_ffd_func_TT.sdc          SDC       TT      func     6,637         OpenSTA, ok
+rocroi_ffd_func_FF.sdc          SDC       FF      func     6,593         OpenSTA, ok
+rocroi_ffd_shift_SS.sdc         SDC       SS      shift    4,294         OpenSTA, ok
+rocroi_ffd_shift_TT.sdc         SDC       TT      shift    4,268         OpenSTA, ok
+rocroi_ffd_shift_FF.sdc         SDC       FF      shift    4,289         OpenSTA, ok
+rocroi_ffd_capture_SS.sdc       SDC       SS      capture  7,575         OpenSTA, ok
+rocroi_ffd_capture_TT.sdc       SDC       TT      capture  7,596         OpenSTA, ok
+rocroi_ffd_capture_FF.sdc       SDC       FF      capture  7,554         OpenSTA, ok
 ==============================  ========  ======  =======  ============  ================
 
-Every view of run 29 passes its load check. The abstract loads with its 242
+Every view of run 30 passes its load check. The abstract loads with its 242
 signal pins, 36 VDD and 36 VSS straps and blockages on M1 to M7. Each SPEF
 annotates every driver that has a load, and the physical netlist links with
 no supply pin open. The SDCs of each corner load in OpenSTA with the netlist
@@ -456,7 +454,7 @@ top that uses the timing models instead must leave out the -reference_pin
 options, which the models' arcs already allow for. In shift, scan_en is held
 at 1 on its port. OpenSTA then passes no rising edge through the ASAP7 clock
 gate (ICGx*), so the 1,671 registers behind the correlator's 55 gates (the
-gate and its 54 copies in run 29) have no clock in OpenSTA. A chip team that
+gate and its 54 copies in run 30) have no clock in OpenSTA. A chip team that
 times the netlist in shift with OpenSTA must move the case analysis off the
 gates' test enables, as constraints/shift_gate_enables.tcl does.
 
@@ -478,21 +476,22 @@ from the func mode (every port against scan_clk in shift, the APB ports
 against scan_clk in capture).
 
 In shift the models are written with the clock gates' test enables left
-free, so that the registers behind the gates are clocked. Two scan chains
+free, so that the registers behind the gates are clocked. Three scan chains
 start at a register behind a gate, and core_rst_n reaches 112 such
 registers, as the following table shows (the block's paths to the gated
-registers in run 29, in ps).
+registers in run 30, in ps).
 
 ===========  =========  ==================================================  ===================  ===================
 Port         Registers  First register                                      SS setup / hold      FF setup / hold
 ===========  =========  ==================================================  ===================  ===================
-scan_in[12]  1          u_core_path.u_correlator.sum[344]_reg               4450.41 / 173.57     4541.26 / 106.13
-scan_in[13]  1          u_core_path.u_correlator.sum[42]_reg                4442.70 / 182.24     4534.90 / 112.45
-core_rst_n   112        u_core_path.job_done_reg                            9282.61 / -          9571.83 / -
+scan_in[11]  1          u_core_path.u_correlator.product_quarter[48]_reg    4409.92 / 206.60     4495.09 / 146.83
+scan_in[12]  1          u_core_path.u_correlator.product_quarter[22]_reg    4410.59 / 209.10     4502.29 / 141.62
+scan_in[13]  1          u_core_path.u_correlator.product_quarter[11]_reg    4429.16 / 197.25     4520.45 / 125.43
+core_rst_n   112        u_core_path.job_done_reg                            9365.87 / -          9604.31 / -
 ===========  =========  ==================================================  ===================  ===================
 
 No scan chain ends behind a gate, and no other port has a path to or from
-one of the gated registers. At the top the models give scan_in[12] and
+one of the gated registers. At the top the models give scan_in[11] to
 scan_in[13] the block's slack within 0.01 ps. core_rst_n is bounded by its
 exception (set_max_delay of one scan_clk period, no removal check) and
 keeps its arc in the model.
@@ -506,13 +505,13 @@ against the check's tolerance of 2 ps.
 Models      Compared  Largest gap  Output hold, top
                       (ps)         less block (ps)
 ==========  ========  ===========  ===================
-func SS     336       0.34         -0.32
-func TT     336       0.33         -0.30
-func FF     336       0.34         -0.34
-shift SS    432       0.36         -0.36
-shift FF    432       0.36         -0.36
-capture SS  336       0.34         -0.32
-capture FF  336       0.34         -0.34
+func SS     336       0.32         -0.30
+func TT     336       0.32         -0.29
+func FF     336       0.33         -0.33
+shift SS    432       0.37         -0.37
+shift FF    432       0.38         -0.38
+capture SS  336       0.32         -0.30
+capture FF  336       0.32         -0.32
 ==========  ========  ===========  ===================
 
 With the max model alone in both analyses, as in release 1.2, hold at the
@@ -526,9 +525,8 @@ session and that every port with a path to one of them keeps its arc.
 9. Known weaknesses and open items
 ==================================
 
-Releases 1.3, 1.4 and 1.5 have no open item on the pending list
-(signoff/pending). The following weaknesses are known, each with the run
-that showed it.
+Release 1.6 has no open item on the pending list (signoff/pending). The
+following weaknesses are known, each with the run or probe that showed it.
 
 Interface and function
 
@@ -538,6 +536,19 @@ Interface and function
   the specification lists (section 7.1), where a frame can overrun if one
   stream sends at the full link rate right after all four end their frames
   together (design-review finding T1b).
+* An rx reset whose rx_rst_n falls within one rx_clk cycle after the word
+  that ends a frame with an error can raise INCOMPLETE for that frame a
+  second time (specification, section 3.3). No bench run reaches that
+  window.
+* A frame that an rx reset cuts before its first line reaches the core
+  raises INCOMPLETE only when the core still holds the stream's previous
+  frame, and none after a complete one, although the interface (section
+  4.1) lists every frame that an rx reset cut. This is read from the RTL
+  and not simulated.
+* A frame that the core has marked incomplete for missed tile records, and
+  that an rx reset then cuts, raises INCOMPLETE a second time. A probe
+  bench showed it with core_clk stopped, outside the specified clock, which
+  is the only way to lose records.
 
 Verification
 
@@ -553,31 +564,24 @@ Verification
 * The scan shift simulation has no cell delays, so shift timing rests on STA
   in shift mode.
 * In the sign-off runs so far, DRC ran on 80 of the die's 400 windows.
-* The bench runs' time depends on the machine's load: 36.8 s in run 26's
-  sign-off, 45 s in run 23's, which shared the machine with other runs,
-  against the 40 s that keeps gate simulation and mutants short. With the
-  reset-cut test of release 1.4 the runs take 54 to 66 s under load
-  (runs 27 and 28), and release 1.5's ten runs 98 s in run 29's sign-off.
+* The bench runs take 106 s in all in run 30's sign-off, against the
+  40 s that keeps gate simulation and mutants short, and their time depends
+  on the machine's load.
 * The reset-cut test finds its windows by simulation (5 to 26 ns for the
   last column line, 1.0 to 4.5 ns for the last tile record at seed 1). A
   change of latency that moves a window makes the test fail, not pass.
-* In release 1.4's layout, four start cells that drove the ECO's D pins
-  (_077414_, _077417_, _077420_ and _109376_) drive nothing and stay in
-  place, so that no start cell is removed. Release 1.5 is laid out afresh
-  and has no such cells.
 
 Timing and clocks
 
-* Core in shift at SS has 22.6 ps of insertion margin (327.4 ps in run
-  29, 339.0 ps in run 26), and its skew is 54.6 ps at SS (65.3 ps in run
-  26). The registers behind the gate copies come out early on the routed
+* Core in shift at SS has 14.6 ps of insertion margin (335.4 ps in run
+  30), and its skew is 57.3 ps at SS. The registers behind the gate copies come out early on the routed
   database, for a reason not traced. With a tree of its own below each
   gate copy, run 25 read 358.1 ps, over the limit.
 * The controller flops sit on the raw clock beside their gate and need the
   fix stage's repeater for their clock slew (runs 16 to 18, and run 26).
-* The narrowest core_clk low pulse of the delayed pulse check has 20.8 ps
-  to spare at SS in run 29 (376.0 ps against the 355.2 ps runt limit;
-  372.3 ps in run 26), and run 16's deeper tree failed it at 353.3 ps.
+* The narrowest core_clk low pulse of the delayed pulse check has 19.7 ps
+  to spare at SS in run 30 (374.9 ps against the 355.2 ps runt limit), and
+  run 16's deeper tree failed it at 353.3 ps.
 * The timing models carry no on-chip variation. The min models take each
   clock-to-output table from the latest path's shape, moved by the
   difference between the earliest and the latest arrival at the block's
@@ -590,17 +594,13 @@ Timing and clocks
   pins must be left out (section 8.1).
 * In shift, OpenSTA leaves the registers behind the correlator's clock gates
   unclocked under the hand-off SDC as it stands (section 8.1).
-* The flow's stages of releases 1.3 and 1.5 read the SPEF once for both
-  corners, so the FF corner keeps the SS pin loads. Their hold at FF read
-  +6.4 ps where sign-off read +3.3 ps (run 26), and +1.5 ps where sign-off
-  read +2.1 ps (run 29), and the clock-arrival helper picks its reference
-  register on FF arrivals up to 9.3 ps early. Release 1.4's ECO stages read
-  the SPEF once per corner and equal sign-off. A two-corner session still
-  picks one reference register for both corners, where sign-off picks one
-  per corner (at most 0.47 ps, for pclk).
-* Hold at FF has 2.1 ps of margin in sign-off (run 29), on a scan path
-  between two synchronizer stages of stream 2's column buffer, and had
-  3.3 ps in runs 26 and 28, inside the correlator.
+* The flow's stages read the SPEF once for both corners, so the FF corner
+  keeps the SS pin loads. Their hold at FF read +5.5 ps where sign-off read
+  +6.2 ps (run 30), and the clock-arrival helper picks its reference
+  register on FF arrivals. A two-corner session still picks one reference
+  register for both corners, where sign-off picks one per corner (at most
+  0.47 ps, for pclk).
+* Hold at FF has 6.2 ps of margin in sign-off (run 30).
 
 Repair on the routed database
 
@@ -631,41 +631,3 @@ Repair on the routed database
 * At global route, the legalizer's moves after the first repair and the
   incremental reroute cost about 150 ps of setup on run 16's placement,
   which two more repair rounds win back.
-
-10. ECO history
-===============
-
-Release 1.4 is release 1.3's layout with one functional ECO. Its RTL and
-bench are those of release 1.3 with the patches of eco/ applied, and its
-flow is release 1.3's, which rebuilds the start.
-
-The following table gives the ECO from its start to its proof.
-
-============  ==============================================================
-Item          Release 1.4
-============  ==============================================================
-Cause         An rx reset 5 to 26 ns after the last word of a decided frame
-              discards its last column line, and the frame kept waiting at
-              the decision, where a later shift of the same tag was taken
-              for it (specification, section 3.3; design-review finding
-              T2). The bench test reset_cut fails on release 1.3's RTL.
-RTL change    ffd_decision drops every frame that waits for its shift while
-              the synchronized rx reset is high in the core domain
-              (eco/decision_rx_reset.patch).
-Start         Release 1.3's final database, rebuilt by release 1.3's make
-              at commit ea0bb56 from the repository's history. Two rebuilds
-              gave identical DEFs, with every stage figure equal to run 26's.
-Patch         Four cells, eco_fix_cell_0 to eco_fix_cell_3 (three AOI21x1
-              and one AND2x2), each driving the D pin of one of
-              u_core_path.u_decision.await_valid[0] to [3]. The four start
-              cells that drove those pins now drive nothing and stay in
-              place. Written by eco/netlist_patch.py from the two
-              syntheses and the start's netlist.
-Layout        New cells in free sites beside their logic, no start cell
-              moved, 19 fill cells removed and 7 added in the gaps, 17 nets
-              routed again, 0 router violations.
-Proof         Sign-off's equivalence check passes on the patched database
-              against the fixed RTL's synthesis before routing, and fails
-              on the start for the four await_valid registers. The final
-              layout passes equiv and rtl in sign-off (run 28).
-============  ==============================================================

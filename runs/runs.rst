@@ -364,3 +364,13 @@ is an estimate.
      - 0
      - 0 from the router in each route; sign-off DRC, LVS and routing pass
      - 392.96 x 99.90
+   * - 30
+     - clean clone, empty build folder, commit a7f9b35 (release 1.6: INCOMPLETE once across an rx reset), `make signoff SIGNOFF_FLAGS=--record`: SIGNOFF PASS (28 passed) and every own check passing, in one make; then `make views` (runs/30_release_1_6.rst)
+     - 4
+     - 64,194 placed; 70,574 in the final database
+     - +6.5 at global route, -18.0 after the repair, -4.0 after the fix stage, +10.2 after the threshold stage; +10.2 in sign-off (func and capture at SS), +396.9 in shift
+     - met
+     - +5.0 ps at FF at global route, +5.5 ps after the fix stage (flow, SPEF read once); +6.2 ps at FF, +14.9 ps at TT, +22.9 ps at SS in sign-off
+     - 0
+     - 0 from the router in each route; sign-off DRC, LVS and routing pass
+     - 392.96 x 99.90

@@ -11,70 +11,55 @@ clock with 22 SRAM macros and four clocks, signed off in three modes (func,
 shift, capture) at SS and FF, and implemented with the project's own Yosys
 and OpenROAD scripts.
 
-![Run 29 by unit, with the clock tree](doc/images/units_run29.png)
+![Run 30 by unit, with the clock tree](doc/images/units_run30.png)
 
 Standard cells are coloured by unit and the SRAM macros hatched in their
 unit's colour; the clock tree's cells are black and its routed wires red,
 the two core_clk trunks running east and west under the history banks
-(`make unit-image UNIT_IMAGE_DB=build/rocroi_ffd/eco_size.odb` on run 29's
+(`make unit-image UNIT_IMAGE_DB=build/rocroi_ffd/eco_size.odb` on run 30's
 database before fill).
 
-Release 1.5 is the current RTL and flow, and is signed off with **SIGNOFF
-PASS** and every own check passing. It mends two faults of release 1.4 at
-the ports (INCOMPLETE for a frame that an ingress error or a dropped line
-ends, and status reads right after an APB reset), checks the SLVT share on
-the final database against its limit, and checks every stuck event against
-its own stream's last tile record. Its layout is run 29, built by `make
+Release 1.6 is the current RTL and flow, and is signed off with **SIGNOFF
+PASS** and every own check passing. Its layout is run 30, built by `make
 signoff SIGNOFF_FLAGS=--record` from rtl/ in a clean clone with an empty
-build folder at commit 6e72828. That make was stopped in the sign-off
-command's mutants, and the same make at commit 71f40e2, whose RTL,
-constraints and flow are the same, found every stage up to date and gave
-SIGNOFF PASS (28 checks) with every own check passing, and `signoff run
---release` on the same build folder passes too (29 passed, record 18 of
-18). The hand-off views
-come from the same build folder (runs/29_release_1_5.rst).
+build folder at commit a7f9b35. `signoff run --release` has not been run
+on this build folder. The hand-off views come from the same build folder
+(runs/30_release_1_6.rst).
 
-Releases 1.3 (run 26, commit ea0bb56) and 1.4 (run 28, release 1.3's
-layout with a functional ECO of four cells, commit 0e47684) are signed off
-too, and stay buildable at their commits (table of releases below).
 Release 1.4's ECO scripts and patches (eco/, signoff/rocroi_ffd_eco.toml,
-tests/eco/) are not used by release 1.5. They stay in the tree, outside
+tests/eco/) are not used by this layout. They stay in the tree, outside
 make and CI, and run at commit db9f736.
 
 ## Targets and results
 
 The following table compares each target of the specification with its
-measured value in run 29, release 1.5, on its sign-off at commit 71f40e2,
-unless a row names another run. runs/29_release_1_5.rst holds its record.
+measured value in run 30, release 1.6, at commit a7f9b35, unless a row
+names another run. runs/30_release_1_6.rst holds its record.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
 | Ingress throughput | at least 1.2 Gpixel/s | 1.2005 Gpixel/s | bench run test=workload |
 | Stuck event latency (FIFO pop to port) | 8 core cycles | every stuck event that leaves the port with evt_ready high since its stream's last tile record left the FIFO carries that record's frame and leaves at most 8 cycles after it (RTL assertion stuck_within_budget in every bench run; make stuck-budget-case) | RTL, core path |
 | Correlation, four streams | about 1,900 cycles at 8 lanes | 2,610 cycles at 4 lanes on a 30 x 2 grid | bench run test=workload |
-| Instances | measured count at LANES = 4 (replaces the estimate of 50,000) | 64,085 placed, 70,606 in the final database; 61,639 cells after synthesis | make count, sign-off size |
-| Setup, every mode | no negative slack | worst +11.2 ps (func and capture at SS, column buffer to projection builder); shift +378.2 ps at SS; +119.1 ps at TT, +172.6 ps at FF | sign-off slack |
-| Hold, every mode | no negative slack | worst +2.1 ps at FF, +11.9 ps at TT, +20.4 ps at SS | sign-off slack |
+| Instances | measured count at LANES = 4 (replaces the estimate of 50,000) | 64,194 placed, 70,574 in the final database; 61,975 cells after synthesis | make count, sign-off size |
+| Setup, every mode | no negative slack | worst +10.2 ps (func and capture at SS); shift +396.9 ps at SS; +140.3 ps at TT, +211.7 ps at FF | sign-off slack |
+| Hold, every mode | no negative slack | worst +6.2 ps at FF, +14.9 ps at TT, +22.9 ps at SS | sign-off slack |
 | Shift timing of the 1,671 gated registers | no negative slack | clocked and timed by sign-off in shift; within the rows above | sign-off slack |
-| Slew, capacitance | 320 ps, 23.04 fF | 0 pins over; worst 258.5 ps and 13.8 fF | sign-off electrical |
-| Clock slew, port-register skew | 60 ps at TT; 44.4 ps core, 83.3 ps rx | 46.2 ps; 8.7 ps core, 3.9 ps rx at SS (11.8 ps core at FF) | sign-off clocks |
-| Clock skew per domain | 80 ps, every mode, SS and FF | core 54.6 / 47.9 ps, rx 50.0 / 43.4 ps, apb 12.0 / 13.0 ps at SS / FF | make clock-report |
-| Clock insertion per domain | 350 ps, every mode, SS and FF | core 302.0 ps in func and capture, 327.4 ps in shift at SS; rx 308.1 / 312.2 ps, apb 186.0 / 227.8 ps; all within at FF | make clock-report |
-| Utilization, outline | 52% at start; 4:1 | 51.7% at start, 54.9% final; 392.96 x 99.90 um | make check-floorplan |
+| Slew, capacitance | 320 ps, 23.04 fF | 0 pins over; worst 255.7 ps and 16.6 fF | sign-off electrical |
+| Clock slew, port-register skew | 60 ps at TT; 44.4 ps core, 83.3 ps rx | 50.1 ps; 9.4 ps core, 3.1 ps rx at SS (8.2 ps core at FF) | sign-off clocks |
+| Clock skew per domain | 80 ps, every mode, SS and FF | core 57.3 / 48.3 ps, rx 53.7 / 50.2 ps, apb 17.9 / 15.3 ps at SS / FF | make clock-report |
+| Clock insertion per domain | 350 ps, every mode, SS and FF | core 309.7 ps in func and capture, 335.4 ps in shift at SS; rx 311.5 / 319.2 ps, apb 186.2 / 229.6 ps; all within at FF | make clock-report |
+| Utilization, outline | 52% at start; 4:1 | 51.8% at start, 54.9% final; 392.96 x 99.90 um | make check-floorplan |
 | Pin order | fixed, ingress in bit order on the south edge | every signal pin at a computed position, in its group's order (doc/pin_table.rst) | make check-floorplan |
-| SLVT share | at most 28% | 5.42% of the final database (3,828 of 70,606 cells), 4.93% placed | make count CHECK_STAGE=final, make count |
-| Scan chains | at most 700 flops, one domain | 24 chains of 315 to 513 flops; shift simulation passes on the final netlist | make scan-shift |
-| Clock pulses per trigger | two, one period apart, no runt | pass without delays; with SDF delays narrowest core pulse 376.0 ps low against 355.2 ps | make pulse-check, pulse-delay-check |
+| SLVT share | at most 28% | 6.18% of the final database (4,358 of 70,574 cells), 5.71% placed | make count CHECK_STAGE=final, make count |
+| Scan chains | at most 700 flops, one domain | 24 chains of 315 to 514 flops; shift simulation passes on the final netlist | make scan-shift |
+| Clock pulses per trigger | two, one period apart, no runt | pass without delays; with SDF delays narrowest core pulse 374.9 ps low against 355.2 ps | make pulse-check, pulse-delay-check |
 | Four-state reset | no unknown output after reset | pass on RTL and final netlist | make xcheck, xcheck-netlist |
-| Static IR drop, power | 3% per rail | 1.26% VDD, 1.17% VSS; 125.8 mW at TT on the workload | sign-off ir, power |
+| Static IR drop, power | 3% per rail | 1.26% VDD, 1.17% VSS; 125.6 mW at TT on the workload | sign-off ir, power |
 | DRC, LVS, routing | clean | pass (DRC on 80 of 400 windows) | sign-off |
 | Coverage, mutants | 90%; 85% and 70% | 99.2% lines, 97.9% branches; 28 of 30, 20 of 20 | sign-off |
-| Bench run time | under 40 s | 98 s in run 29's sign-off (not met) | sign-off bench |
-| Views | load as handed over | 9 SDCs without source, max and min models per mode and corner, port slacks within 0.36 ps, output hold within 0.36 ps | make views |
-
-Release 1.3 (run 26) and release 1.4 (run 28) met the same targets with the
-figures of their records (runs/26_release_1_3.rst, runs/27_release_1_4.rst),
-with bench runs of 36.8 s and 56.0 s.
+| Bench run time | under 40 s | 106 s in run 30's sign-off (not met) | sign-off bench |
+| Views | load as handed over | 9 SDCs without source, max and min models per mode and corner, port slacks within 0.38 ps, output hold within 0.38 ps | make views |
 
 SRAM timing rests on typical-only Liberty, so every slack that involves an
 SRAM is an estimate.
@@ -88,107 +73,78 @@ SRAM is an estimate.
 - The flow from RTL to GDS, one script per stage, thread counts pinned
   where make sets them, and each stage rebuilt when its inputs' content
   changes. From an empty build folder to the verdict and the own checks it
-  takes 2 h 13 min on the 15-core build machine (run 26, alone on it).
+  takes about 5 h on the 15-core build machine shared with CI (run 30: 3 h
+  19 min to final.odb, 1 h 45 min of sign-off, then the own checks).
+- Release 1.6: SIGNOFF PASS on run 30's final database (28 checks passed, none pending),
+  with the floorplan, placement, count, four-state, pulse, clock, scan
+  shift and delayed pulse checks passing, and the views written and loaded
+  (runs/30_release_1_6.rst).
+- INCOMPLETE: raised with the FRAME_ERR or OVERRUN of a frame that an
+  ingress error or a dropped line ends, and not again by a later fresh
+  frame or rx reset (specification 3.3 and 4.1, interface 4.1). The bench
+  run error_rx_reset fails on release 1.5's RTL (make bench-release-1.5),
+  and error_incomplete on release 1.4's (make bench-release-1.4), both in
+  CI.
+- Status reads after an APB reset: rx and core registers are refused for
+  the first 6 or 7 pclk cycles after presetn rises, until their copy is
+  fresh (interface 4.1, bench run apb_reset_read).
 - Pin order: every signal pin at a position computed from the track grid
   and the free edge spans, in a fixed order per group; the floorplan check
   fails on a pin out of order (tests/cases/swapped_rx_pins.tcl). The pin
   table of the integration notes is generated from the abstract.
 - Port budgets: the flow reads its constraints once the parasitics are
   annotated, so its port budgets count from the same arrivals as
-  sign-off's (evt_ready path +4.70 ps in the flow against +4.31 ps in
-  sign-off on run 24's database; +13.3 against +13.4 ps in run 26).
+  sign-off's.
 - Clock insertion and skew: every domain within 350 ps and 80 ps in every
-  mode at SS and FF on the routed database (runs 26 and 29). The clock
-  script fails only on those limits and prints the split of the insertion
-  delay as figures (make clock-report-case shows it failing on a spoiled
-  rx root).
-- Hand-off views of release 1.5 written from run 29 and their load checks:
-  SDCs with every port budget resolved, which source nothing; min models
-  for hold, output hold within 0.36 ps of the block; shift models with the
-  gated registers clocked; integration notes on release 1.5.
-- Release 1.3: one make from an empty build folder gives SIGNOFF PASS with
-  setup, hold, slew, capacitance, clock slew and port skew met, 0 routing
-  and DRC violations, LVS, IR drop and power within limits, and every own
-  check passing (run 26). `signoff run --release` on the same build
-  folder also passes (29 passed, record 18 of 18), with no open item
-  named.
+  mode at SS and FF on the routed database. The clock script fails only on
+  those limits and prints the split of the insertion delay as figures (make
+  clock-report-case shows it failing on a spoiled rx root).
+- Hand-off views and their load checks: SDCs with every port budget
+  resolved, which source nothing; min models for hold; shift models with
+  the gated registers clocked.
 - The repair stages take off and route again only the nets that they broke,
-  each route in a session of its own, with 0 router violations (runs 22,
-  24 and 26).
+  each route in a session of its own, with 0 router violations.
 - Shift timing of the registers behind the clock gates: sign-off clocks and
   times them in shift. The smallest case of the flow timer's behaviour is in
   tests/cases/icg_shift, and the clock script counts every sink in shift and
   fails on an unclocked one.
-- CI from a clean clone (runs/ci.rst).
-- Release 1.4's fix: the bench test reset_cut fails on release 1.3's RTL in
-  the tag 1 case alone (make eco-bench-release-1.3 at db9f736) and passes
-  on the fixed RTL, with the whole bench, coverage, mutants, the four-state check
-  and the reset sweep passing there (runs/27_release_1_4.rst, section 3).
-- The ECO: release 1.3's layout rebuilt from its commit equals run 26's
-  (two rebuilds with identical DEFs), the patch of four cells is proved by
-  sign-off's equivalence check before routing, no start cell moves, 17 nets
-  are routed again, and the ECO takes 23 minutes from the start database to
-  its GDS.
-- Hold correlation: the flow read its SPEF once for both corners, which put
-  the FF corner on SS pin loads. The ECO's stages read it once per corner,
-  and their worst hold at FF equals sign-off's (+3.3 ps).
-- Release 1.5's RTL: INCOMPLETE comes with the FRAME_ERR or OVERRUN of a
-  frame that an ingress error or a dropped line ends, once per frame, and rx
-  and core registers are refused for the first 6 or 7 pclk cycles after
-  presetn rises, until their copy is fresh (specification 4.1, interface
-  4.1). The bench runs error_incomplete and apb_reset_read fail on release
-  1.4's RTL, each on its own fault (make bench-release-1.4, in CI), and
-  pass on release 1.5's with the whole bench, coverage, mutants over their
-  bars, the four-state check and the reset sweep (runs/29_release_1_5.rst,
-  section 4).
-- Release 1.5: SIGNOFF PASS on run 29's final database (28 checks passed,
-  none pending; under `--release` 29 passed, record 18 of 18), with the floorplan, placement, count, four-state, pulse,
-  clock, scan shift and delayed pulse checks passing, and the views written
-  and loaded (runs/29_release_1_5.rst).
 - The SLVT share is checked against 28% on the final database by make
   signoff (make count CHECK_STAGE=final), and make count-cases shows the
-  count failing on a copy swapped to SLVT. In run 29's make signoff that
-  count read place.odb, because the recursive make kept the exported
-  database name; commit d55a1e2 names final.odb, which reads 5.42%.
-- Mutants 15 and 100 of release 1.5's draw are caught by test=config (a
-  repeat at 8 x 17) and test=error_incomplete (records lost at a full tile
-  FIFO), so the command's survivors are 19 and 30, which `make formal`
-  proves equivalent (runs/mutants.rst, section 6).
+  count failing on a copy swapped to SLVT.
 - The stuck-event assertion times every stuck event against its own
   stream's last record and frame (make stuck-budget-case shows it failing
-  on a late event that the old form passed).
+  on a late event).
+- CI from a clean clone (runs/ci.rst).
 
 ## Open
 
-- The bench runs take 98 s in all in run 29's sign-off, against the 40 s
-  that keeps gate simulation and mutants short, and the time depends on the
-  machine's load (36.8 s in run 26's sign-off).
-- Mutant 100's check stops core_clk for about one line, outside the
-  specified clock, because the specified clocks never fill the tile FIFO.
-  It is the only check of a record lost at a full FIFO.
-- Run 29 was not built by one uninterrupted make: the end of a session
-  stopped its first make in the sign-off command's mutants, and the second
-  make, at a commit with the same RTL, constraints and flow, found every
-  stage up to date by its fingerprint.
-- Hold at FF has 2.1 ps of margin in sign-off (run 29), on a scan path
-  between two synchronizer stages.
-- Core in shift at SS has 22.6 ps of insertion margin (327.4 ps), because
-  the registers behind the gate copies come out early on the routed
-  database, for a reason not traced yet.
+- The bench runs take 106 s in all in run 30's sign-off, against the
+  40 s that keeps gate simulation and mutants short.
+- Mutant 100's check of release 1.5's draw stops core_clk for about one
+  line, outside the specified clock, because the specified clocks never
+  fill the tile FIFO. It is the only check of a record lost at a full FIFO.
+- An rx reset whose rx_rst_n falls within one rx_clk cycle after the word
+  that ends a frame with an error can raise INCOMPLETE for that frame a
+  second time (specification 3.3). No bench run reaches that window.
+- A frame that an rx reset cuts before its first line reaches the core
+  raises INCOMPLETE only when the core still holds the stream's previous
+  frame, and none after a complete frame, although interface 4.1 lists
+  every frame that an rx reset cut (read from the RTL, not simulated).
+- A frame that the core has marked incomplete for missed tile records, and
+  that an rx reset then cuts, raises INCOMPLETE again. A probe bench showed
+  it on release 1.6's RTL with core_clk stopped, outside the specified
+  clock, which is the only way to lose records.
+- Hold at FF has 6.2 ps of margin in sign-off (run 30).
+- Core in shift at SS has 14.6 ps of insertion margin (335.4 ps in run 30), because the
+  registers behind the gate copies come out early on the routed database,
+  for a reason not traced yet.
 - The flow's stages read the SPEF once for both corners, so their hold at
-  FF is not sign-off's (+1.5 ps against +2.1 ps in run 29), and their
-  reference register for the port budgets is picked on early FF arrivals.
-  Only release 1.4's ECO stages read it per corner. A two-corner session
-  still picks one reference register for both corners, where sign-off
-  picks one per corner (at most 0.47 ps).
-- Release 1.4 was not built by one make command from an empty build
-  folder: run 28's start was built by the commands of make eco-start
-  before they were committed, and make eco-signoff then found it up to
-  date (runs/27_release_1_4.rst, section 1). `signoff run --release` on
-  its build folder has not been run to its end.
+  FF is not sign-off's (+5.5 ps against +6.2 ps in run 30), and their reference register for the
+  port budgets is picked on early FF arrivals. A two-corner session still
+  picks one reference register for both corners, where sign-off picks one
+  per corner (at most 0.47 ps).
 - eco_size reroutes the nets left split on a gcell line in a pin even when
-  it changes nothing (9 minutes in run 26), and has no spoiled case of its
-  own.
+  it changes nothing, and has no spoiled case of its own.
 - The pin order has not been agreed with the aggregator.
 
 The known weaknesses of the design and its flow are listed one by one in
@@ -204,18 +160,11 @@ the integration notes (doc/integration.rst, section 9).
 | 1.3 | ea0bb56 (views of 90c071a) | `make signoff SIGNOFF_FLAGS=--record` from an empty build folder, then `make views` | SIGNOFF PASS (run 26, one make, every own check passing), and under `signoff run --release` (29 passed, record 18 of 18) | none |
 | 1.4 | 0e47684 (views target and goals of db9f736) (ECO of release 1.3 at ea0bb56) | `make eco-signoff SIGNOFF_FLAGS=--record`, then `make eco-views`, at db9f736 | SIGNOFF PASS rocroi_ffd_eco (run 28, every own check passing); `signoff run --release` not run to its end | none |
 | 1.5 | 6e72828 (bench checks and sign-off of 71f40e2) | `make signoff SIGNOFF_FLAGS=--record` from an empty build folder at 6e72828, stopped in sign-off; the same make at 71f40e2, every stage up to date; then `make views` | SIGNOFF PASS (run 29, every own check passing; the final count by d55a1e2's command), and under `signoff run --release` (29 passed, record 18 of 18) | none |
+| 1.6 | a7f9b35 | `make signoff SIGNOFF_FLAGS=--record` from an empty build folder, then `make views` | SIGNOFF PASS (run 30, one make, every own check passing); `signoff run --release` not run | none |
 
-Release 1.2 was first signed off at commit 5154242 on a copy of run 21's
-build folder (run 23, runs/21_trunk_flow.rst). Run 24 then built commit
-0739840, whose flow files equal 5154242's, with the one make of the table
-in a clean clone, and the views were written from its build folder.
-Release 1.3's make ran at commit ea0bb56. Commit 90c071a changes only the
-view scripts, and the views were written with them from run 26's build
-folder.
-
-Release 1.4's layout is built only by the ECO, whose make rules
-(eco/eco.mk) are included by the Makefile at db9f736 and not since. Release
-1.5 builds its layout from rtl/ with the flow's own make.
+Each release's record in runs/ tells how its layout was built. Release
+1.4's layout is built only by the ECO, whose make rules (eco/eco.mk) are
+included by the Makefile at db9f736 and not since.
 
 ## Building
 
@@ -244,6 +193,7 @@ when the content of its inputs changes.
 | `make reset-sweep`, `make formal` | minimum-length resets at every cycle of the crossing transfers, equivalence proofs of the surviving mutants |
 | `make own-check-cases`, `make check-floorplan-cases`, `make check-place-cases`, `make scan-shift-cases`, `make clock-report-case`, `make eco-vt-case`, `make eco-skew-case`, `make views-cases` | each own check on a spoiled input, which it must reject |
 | `make bench-release-1.4`, `make release-1.4-patch` | the runs error_incomplete and apb_reset_read on release 1.4's RTL, which must fail them; the generated patch that rebuilds that RTL from rtl/ |
+| `make bench-release-1.5`, `make release-1.5-patch` | the run error_rx_reset on release 1.5's RTL, which must fail it; the generated patch that rebuilds that RTL from rtl/ |
 | `make count-cases`, `make stuck-budget-case` | the count on a copy swapped to SLVT, the bench on a copy with a late stuck event, each of which must fail |
 | `python3 -m pytest -q tests` | reference-model tests |
 | `bash .ci/run` | the continuous-integration checks (runs/ci.rst) |
@@ -253,7 +203,7 @@ when the content of its inputs changes.
 | Folder | Holds |
 |---|---|
 | doc/ | specification, interface, design-review record, integration notes |
-| rtl/ | SystemVerilog RTL of release 1.5, one module per file |
+| rtl/ | SystemVerilog RTL of release 1.6, one module per file |
 | eco/ | release 1.4's ECO (run at db9f736, outside make and CI since): the RTL and bench patches, the netlist patch generator, the ECO's stage scripts and make rules |
 | sim/ | simulation models of the three SRAM macros |
 | tb/ | self-checking top-level testbench |
