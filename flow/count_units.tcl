@@ -25,7 +25,7 @@ set unit_prefixes {
     history             {u_core_path.gen_stream[*].u_history. u_core_path.frame_ u_core_path.decided_frames
                          u_core_path.history_incomplete u_core_path.accept}
     top_glue            {u_core_path.}
-    unpacker            {u_rx_path.u_unpack. gen_ended_sync[*].}
+    unpacker            {u_rx_path.u_unpack. gen_unfinished_sync[*].}
     stream_accumulators {u_rx_path.gen_stream[*].u_stream_acc.}
     tile_state          {u_rx_path.u_tile_state.}
     record_merge        {u_rx_path.}
@@ -39,7 +39,7 @@ set unit_prefixes {
 
 # Top-level nets by the unit that drives them
 set unit_nets {
-    unpacker           {rx_status rx_frame_error rx_incomplete rx_overrun rx_ended rx_ended_in_core}
+    unpacker           {rx_status rx_frame_error rx_incomplete rx_overrun rx_unfinished rx_unfinished_in_core}
     stream_accumulators {line_write line_word line_data line_commit}
     record_merge       {push_record fifo_push}
     tile_fifo          {pop_record fifo_valid fifo_full}

@@ -10,7 +10,7 @@ module ffd_core_path
   input  logic                      clk,
   input  logic                      reset,
   input  logic                      rx_reset,
-  input  logic [STREAMS-1:0]        rx_ended,
+  input  logic [STREAMS-1:0]        rx_unfinished,
   input  logic                      scan_enable,
 
   input  cfg_core_t                 cfg,
@@ -46,21 +46,29 @@ module ffd_core_path
     end
   end
 
-  // ------------------------------------------------------------- frames that rx ended
-  // At an rx reset the engines read each stream's frame-ended bit from two cycles
-  // before the reset was seen. The bit falls one rx_clk cycle after the rx reset
-  // rises, and its synchronizer may resolve one cycle earlier than the reset's, so
-  // the delayed copy still holds the value from before the reset.
-  logic [STREAMS-1:0] ended_q;
-  logic [STREAMS-1:0] ended_before_reset;
+  // ------------------------------------------------------------- frames that an rx reset cuts
+  // At an rx reset the engines name each stream whose frame they hold. rx reports
+  // the frame that it holds open at its reset, and has reported the frame that an
+  // error or a dropped line ended, so a stream is left out here when its latest
+  // frame at rx is unfinished: one raise per stream, whichever of its frames the
+  // reset cuts. The unfinished bit can change with the last word that rx takes, on
+  // the edge where its reset rises, and crosses by a synchronizer of its own that
+  // may resolve one cycle after the reset's, so it is read two cycles after the
+  // engines' pulse. An rx reset does not change the bit.
+  logic                rx_reset_q;
+  logic [STREAMS-1:0]  engine_incomplete;
+  logic [STREAMS-1:0]  cut_q;
+  logic [STREAMS-1:0]  cut_qq;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      ended_q            <= '0;
-      ended_before_reset <= '0;
+      rx_reset_q <= 1'b0;
+      cut_q      <= '0;
+      cut_qq     <= '0;
     end else begin
-      ended_q            <= rx_ended;
-      ended_before_reset <= ended_q;
+      rx_reset_q <= rx_reset;
+      cut_q      <= rx_reset_q ? engine_incomplete : '0;
+      cut_qq     <= cut_q;
     end
   end
 
@@ -111,7 +119,6 @@ module ffd_core_path
       .clk            (clk),
       .reset          (reset),
       .rx_reset       (rx_reset),
-      .rx_ended       (ended_before_reset[s]),
       .cfg            (cfg_pending),
       .record_valid   (head_valid && (head.stream == 2'(s))),
       .record         (head),
@@ -130,7 +137,9 @@ module ffd_core_path
     );
   end
 
-  assign incomplete = history_incomplete | projection_incomplete;
+  // The engines' pulse in a cycle after an rx reset cycle is that reset's cut.
+  assign engine_incomplete = history_incomplete | projection_incomplete;
+  assign incomplete        = (rx_reset_q ? '0 : engine_incomplete) | (cut_qq & ~rx_unfinished);
 
   // ------------------------------------------------------------- projections
   logic        job_valid;
@@ -150,7 +159,6 @@ module ffd_core_path
     .clk            (clk),
     .reset          (reset),
     .rx_reset       (rx_reset),
-    .rx_ended       (ended_before_reset),
     .line_valid     (line_valid),
     .line_read      (line_read),
     .line_read_word (line_read_word),

@@ -8,7 +8,6 @@ module ffd_history
   input  logic         clk,
   input  logic         reset,
   input  logic         rx_reset,
-  input  logic         rx_ended,
   input  cfg_core_t    cfg,
   input  logic         record_valid,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -148,8 +147,9 @@ module ffd_history
     end else begin
       // A record without its frame's tile 0 marks that frame incomplete once, and the rest
       // of its records go quietly. A fresh frame that cuts one short follows an error that rx
-      // has already reported, and so does an rx reset while the frame-ended bit from rx is set.
-      incomplete <= (abort && !(restart && record.fresh) && !(rx_reset && rx_ended)) || orphan;
+      // has already reported. At an rx reset the pulse names the frame held here, and the core
+      // path decides whether rx reports it instead.
+      incomplete <= (abort && !(restart && record.fresh)) || orphan;
       if (abort || orphan) begin
         discarding <= 1'b1;
       end else if (take && position_zero) begin

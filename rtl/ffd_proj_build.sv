@@ -8,7 +8,6 @@ module ffd_proj_build
   input  logic                      clk,
   input  logic                      reset,
   input  logic                      rx_reset,
-  input  logic [STREAMS-1:0]        rx_ended,
 
   input  logic [STREAMS-1:0]        line_valid,
   output logic [STREAMS-1:0]        line_read,
@@ -277,10 +276,11 @@ module ffd_proj_build
         correlation_pending[correlator_stream] <= 1'b0;
       end
 
-      // A frame that rx ended has been reported with its FRAME_ERR or OVERRUN.
+      // At an rx reset the pulse names the frames held here, and the core path
+      // leaves out those that rx reports itself.
       if (rx_reset) begin
         state        <= IDLE;
-        incomplete   <= frame_active & ~rx_ended;
+        incomplete   <= frame_active;
         frame_active <= '0;
       end else begin
         case (state)

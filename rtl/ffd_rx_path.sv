@@ -36,7 +36,7 @@ module ffd_rx_path
   output logic [3:0]                frame_error,
   output logic [3:0]                incomplete,
   output logic [3:0]                overrun,
-  output logic [3:0]                ended
+  output logic [3:0]                unfinished
 );
 
   // ------------------------------------------------------------- unpacker
@@ -81,7 +81,7 @@ module ffd_rx_path
     .frame_error     (frame_error),
     .incomplete      (incomplete),
     .overrun         (overrun),
-    .ended           (ended)
+    .unfinished      (unfinished)
   );
 
   // ------------------------------------------------------------- stream accumulators

@@ -67,9 +67,11 @@ module ffd_status_cross #(
 
   // ------------------------------------------------------------- flag collection
   // Error pulses are gathered between snapshots, so none is lost however
-  // short it is.
+  // short it is. The collection is kept through a reset of the source, which
+  // takes no snapshot, so the pulses of the cycles before that reset and of
+  // its first cycle go with the first snapshot after it.
   always_ff @(posedge src_clk) begin
-    if (src_reset || src_peer_reset || start) begin
+    if (src_peer_reset || start) begin
       flag_collect <= '0;
     end else begin
       flag_collect <= flag_collect | src_flag;

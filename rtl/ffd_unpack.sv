@@ -36,7 +36,7 @@ module ffd_unpack
   output logic [3:0]   frame_error,
   output logic [3:0]   incomplete,
   output logic [3:0]   overrun,
-  output logic [3:0]   ended
+  output logic [3:0]   unfinished
 );
 
   // The previous line's commit reaches line_full three cycles after its last
@@ -219,10 +219,14 @@ module ffd_unpack
   assign status = counters;
 
   // ------------------------------------------------------------- error pulses
+  // In the first cycle of an rx reset, which the frame state still holds from
+  // the cycle before, each stream with a frame open raises INCOMPLETE for the
+  // frame that the reset cuts. The frame state is cleared then, so the pulse
+  // comes once.
   always_ff @(posedge clk) begin
     if (reset) begin
       frame_error <= 4'd0;
-      incomplete  <= 4'd0;
+      incomplete  <= active;
       overrun     <= 4'd0;
     end else begin
       frame_error <= error ? stream_select : 4'd0;
@@ -231,19 +235,22 @@ module ffd_unpack
     end
   end
 
-  // ------------------------------------------------------------- frames that rx ended
-  // A stream's bit is set when an error or a dropped line ends its frame, which
-  // rx reports with INCOMPLETE, and cleared when the stream's next frame opens.
-  // The core reads it at an rx reset and does not report such a frame again.
+  // ------------------------------------------------------------- frames that rx did not finish
+  // A stream's bit is set when rx opens a frame and cleared when rx takes the
+  // frame's last word, so it stays set for a frame that an error or a dropped
+  // line ended, or that is still open. rx reports those frames itself, and the
+  // core reads the bit at an rx reset to leave them out. An rx reset leaves the
+  // bit as it is, so the core reads the value from before the reset at any time
+  // during it; a core reset clears it with the frames.
   always_ff @(posedge clk) begin
     for (int s = 0; s < STREAMS; s++) begin
-      if (reset || core_reset) begin
-        ended[s] <= 1'b0;
-      end else if (live && stream_select[s]) begin
+      if (core_reset) begin
+        unfinished[s] <= 1'b0;
+      end else if (live && stream_select[s] && !reset) begin
         if (start && accept) begin
-          ended[s] <= 1'b0;
-        end else if (cut) begin
-          ended[s] <= 1'b1;
+          unfinished[s] <= 1'b1;
+        end else if (accept && line_end && frame_end) begin
+          unfinished[s] <= 1'b0;
         end
       end
     end

@@ -169,7 +169,7 @@ module rocroi_ffd
   logic [3:0]             rx_frame_error;
   logic [3:0]             rx_incomplete;
   logic [3:0]             rx_overrun;
-  logic [3:0]             rx_ended;
+  logic [3:0]             rx_unfinished;
 
   ffd_rx_path u_rx_path (
     .clk         (rx_domain_clk),
@@ -195,7 +195,7 @@ module rocroi_ffd
     .frame_error (rx_frame_error),
     .incomplete  (rx_incomplete),
     .overrun     (rx_overrun),
-    .ended       (rx_ended)
+    .unfinished  (rx_unfinished)
   );
 
   // ============================================================= rx to core crossings
@@ -244,16 +244,16 @@ module rocroi_ffd
     );
   end
 
-  // Each stream's frame-ended bit is a level, set when rx ends a frame and
-  // cleared when the next frame opens.
-  logic [3:0]             rx_ended_in_core;
+  // Each stream's unfinished bit is a level, set when rx opens a frame and
+  // cleared when rx takes the frame's last word.
+  logic [3:0]             rx_unfinished_in_core;
 
-  for (genvar s = 0; s < STREAMS; s++) begin : gen_ended_sync
+  for (genvar s = 0; s < STREAMS; s++) begin : gen_unfinished_sync
     ffd_sync u_sync (
       .clk      (core_domain_clk),
       .reset    (core_reset),
-      .async_in (rx_ended[s]),
-      .sync_out (rx_ended_in_core[s])
+      .async_in (rx_unfinished[s]),
+      .sync_out (rx_unfinished_in_core[s])
     );
   end
 
@@ -270,7 +270,7 @@ module rocroi_ffd
     .clk            (core_domain_clk),
     .reset          (core_reset),
     .rx_reset       (rx_reset_in_core),
-    .rx_ended       (rx_ended_in_core),
+    .rx_unfinished  (rx_unfinished_in_core),
     .scan_enable    (scan_en),
     .cfg            (core_cfg),
     .cfg_load       (core_cfg_load),
@@ -303,7 +303,8 @@ module rocroi_ffd
   logic [4:0]             apb_core_flag;
   logic [3:0]             apb_incomplete;
 
-  // Frames that an ingress error ended are reported by rx, the others by the core.
+  // Frames that an ingress error ended, and those that an rx reset cut while rx
+  // held them open, are reported by rx, the others by the core.
   assign apb_incomplete = apb_rx_flag[11:8] | apb_core_flag[3:0];
 
   ffd_apb u_apb (

@@ -108,8 +108,8 @@ from   = ["gen_stream[*].u_col_buffer.gen_rd_sync[*].u_sync.async_in_reg", "gen_
           "u_core_status.acknowledge_toggle_reg", "u_core_status.request_toggle_reg",
           "u_rx_config.acknowledge_toggle_reg", "u_rx_config.request_toggle_reg",
           "u_rx_status.acknowledge_toggle_reg", "u_rx_status.request_toggle_reg",
-          "gen_ended_sync[*].u_sync.async_in_reg"]
-reason = "Gray-coded FIFO and line pointers, handshake toggles and each stream's frame-ended level, each bit through two flops"
+          "gen_unfinished_sync[*].u_sync.async_in_reg"]
+reason = "Gray-coded FIFO and line pointers, handshake toggles and each stream's unfinished-frame level, each bit through two flops"
 
 [[crossing]]
 scheme = "qualified"
