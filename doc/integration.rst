@@ -536,15 +536,10 @@ Interface and function
   the specification lists (section 7.1), where a frame can overrun if one
   stream sends at the full link rate right after all four end their frames
   together (design-review finding T1b).
-* An rx reset whose rx_rst_n falls within one rx_clk cycle after the word
-  that ends a frame with an error can raise INCOMPLETE for that frame a
-  second time (specification, section 3.3). No bench run reaches that
-  window.
-* A frame that an rx reset cuts before its first line reaches the core
-  raises INCOMPLETE only when the core still holds the stream's previous
-  frame, and none after a complete one, although the interface (section
-  4.1) lists every frame that an rx reset cut. This is read from the RTL
-  and not simulated.
+* An rx reset that cuts two frames of one stream, one that rx has taken
+  whole and the core still holds and the next one, open at rx, raises
+  INCOMPLETE once for both (specification, section 3.3). This follows from
+  the RTL, and no bench run reaches it.
 * A frame that the core has marked incomplete for missed tile records, and
   that an rx reset then cuts, raises INCOMPLETE a second time. A probe
   bench showed it with core_clk stopped, outside the specified clock, which

@@ -168,9 +168,8 @@ writing 1. A cause and a clearing write in the same cycle leave the bit set.
 FRAME_ERR is raised by the errors of the specification's section 4.1,
 OVERRUN by a dropped column-buffer line, INCOMPLETE by a frame that an error
 or a dropped line ended (with its FRAME_ERR or OVERRUN), that missed a record
-or line, or that an rx reset cut. Each such frame raises INCOMPLETE once
-(across an rx reset, for the rx_rst_n timing of the specification's section
-3.3), and a core reset raises none. Counters wrap. Status registers of the rx and
+or line, or that an rx reset cut. Each such frame raises INCOMPLETE once,
+and a core reset raises none. Counters wrap. Status registers of the rx and
 core domains are copies that are at most about 20 pclk cycles old.
 
 5. Shared resources

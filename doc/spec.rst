@@ -159,20 +159,24 @@ Gray pointer or toggle must never move more than one step at a time.
 Reset              Effect
 =================  ==========================================================
 rx_rst_n alone     The rx domain stops, drops ingress words and clears
-                   STREAMn_RX. The core sees the synchronized request,
-                   discards every FIFO record and column-buffer line up to
-                   the synchronized write pointer, and raises INCOMPLETE for
-                   each stream whose frame it holds in progress (from the
-                   frame's first line or tile record at the core to its
-                   last). A stream whose latest frame rx has ended with an
-                   error or a dropped line is left out, because that frame
-                   raised INCOMPLETE then. The core takes this rx state from
-                   before the reset when rx_rst_n falls at least one rx_clk
-                   cycle after the rising edge that takes the word that ends
-                   or opens the frame. When rx leaves reset it asks for the
-                   configuration again and stays idle until each stream's
-                   next rx_sof. Ingress words are taken from the fifth
-                   rising rx_clk edge after rx_rst_n rises.
+                   STREAMn_RX. In the first cycle of its reset it raises
+                   INCOMPLETE for each stream with a frame open at rx. The
+                   core sees the synchronized request, discards every FIFO
+                   record and column-buffer line up to the synchronized
+                   write pointer, and raises INCOMPLETE for each stream
+                   whose frame it holds in progress (from the frame's first
+                   line or tile record at the core to its last) and whose
+                   latest frame rx has taken whole. A stream whose latest
+                   frame at rx is open, or was ended by an error or a
+                   dropped line, is left out by the core, because rx
+                   reports that frame. Each stream that the reset cuts
+                   therefore raises INCOMPLETE once, for any timing of
+                   rx_rst_n, and once also when the reset cuts two of its
+                   frames. Error flags raised before the reset reach ERROR
+                   after it (section 6.3). When rx leaves reset it asks for
+                   the configuration again and stays idle until each
+                   stream's next rx_sof. Ingress words are taken from the
+                   fifth rising rx_clk edge after rx_rst_n rises.
 core_rst_n alone   The core domain clears history validity, engines,
                    projections, correlator, decision, event queue and
                    STREAMn_STATE, TILES, FRAMES and EVENTS. evt_valid is
@@ -466,15 +470,17 @@ Both carry data from rx to core with Gray-coded write pointers synchronized
 by two flops. The data is written before the pointer moves, so the read side
 sees it stable. The read pointers return the same way.
 
-6.2 Reset requests and frame-ended state
+6.2 Reset requests and unfinished frames
 ----------------------------------------
 
 Each domain's reset state crosses to the other domains through two-flop
-synchronizers. Each stream's frame-ended state (section 3.3)
-crosses from rx to core the same way, as a level that rises when rx ends a
-frame and falls when the stream's next frame opens. The rx side of a crossing stops writing while the core is in
-reset, and the core side discards up to the synchronized pointer while the
-rx domain is in reset.
+synchronizers. Each stream's unfinished-frame state (section 3.3) crosses
+from rx to core the same way, as a level that rises when rx opens a frame
+and falls when rx takes the frame's last word. An rx reset leaves the
+level as it is, and the core reads it two cycles after its own response to
+the reset, which covers the skew between the two synchronizers. The rx side
+of a crossing stops writing while the core is in reset, and the core side
+discards up to the synchronized pointer while the rx domain is in reset.
 
 6.3 Configuration and status
 ----------------------------
@@ -488,7 +494,9 @@ frame's first tile row, and the frame keeps them until it is classified. The han
 every write, when a domain leaves reset and asks for it, and when the apb
 domain leaves reset. Status and counters of the rx and core domains return
 by the same kind of handshake and are at most about 20 pclk cycles old when
-read.
+read. Error pulses are collected between snapshots, and the collection is
+kept through a reset of its source domain, so the pulses of the cycles
+before that reset go with the first snapshot after it.
 
 7. Budgets
 ==========

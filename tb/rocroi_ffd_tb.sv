@@ -2936,6 +2936,209 @@ module rocroi_ffd_tb;
     rx_reset_cut_control(s, 70, "the frame after a short line, at line 70");
   endtask
 
+  // ================================================================ ERROR raises around an rx reset
+  // ERROR is polled every 3 pclk cycles and each read is written back, so
+  // that every raise of a bit is counted once. Ingress stops after the word
+  // that the reset follows, so no later word can raise a flag instead.
+  localparam real RAISE_WINDOW_NS = 3000.0;
+  localparam int  ERROR_BITS      = 13;
+
+  task automatic count_error_raises(real window_ns, output int raises [ERROR_BITS]);
+    logic [31:0] data;
+    logic [31:0] unused;
+    bit          error;
+    realtime     start;
+
+    foreach (raises[b]) raises[b] = 0;
+    start = $realtime;
+    while ($realtime - start < window_ns) begin
+      reg_read(REG_ERROR, data);
+      for (int b = 0; b < ERROR_BITS; b++) begin
+        raises[b] += data[b];
+      end
+      if (data[ERROR_BITS-1:0] != '0) begin
+        apb_access(1'b1, REG_ERROR, data, unused, error);
+        check(!error, $sformatf("write %h to ERROR: unexpected pslverr", data));
+      end else begin
+        @(posedge pclk);
+      end
+    end
+    err_bits = '0;
+    err_mask = '0;
+  endtask
+
+  function automatic string raises_text(int raises [ERROR_BITS]);
+    return $sformatf("FRAME_ERR %0d %0d %0d %0d, OVERRUN %0d %0d %0d %0d, INCOMPLETE %0d %0d %0d %0d, EVT_OVERFLOW %0d",
+                     raises[0], raises[1], raises[2], raises[3], raises[4], raises[5], raises[6], raises[7],
+                     raises[8], raises[9], raises[10], raises[11], raises[12]);
+  endfunction
+
+  // expected holds one bit per ERROR bit that must be raised exactly once
+  task automatic check_raises(string what, logic [12:0] expected, int raises [ERROR_BITS]);
+    int wanted [ERROR_BITS];
+    bit good;
+    good = 1'b1;
+    for (int b = 0; b < ERROR_BITS; b++) begin
+      wanted[b] = int'(expected[b]);
+      good &= (raises[b] == wanted[b]);
+    end
+    $display("CHECK %s: %s", what, raises_text(raises));
+    check(good, $sformatf("%s: raises %s, expected %s", what, raises_text(raises), raises_text(wanted)));
+  endtask
+
+  function automatic string delay_text(real delay);
+    return $sformatf("d %0.2f rx_clk cycles (%0.3f ns)", delay / rx_period, delay);
+  endfunction
+
+  // ERROR must read 0 before a case starts.
+  task automatic expect_error_clear(string what);
+    logic [31:0] data;
+    reg_read(REG_ERROR, data);
+    check(data == 32'd0, $sformatf("%s: ERROR reads %h before the case", what, data));
+    if (data != 32'd0) begin
+      clear_errors();
+    end
+  endtask
+
+  // Ingress stops after the word now driven. rx_rst_n falls delay after the
+  // rising edge that takes it, and ERROR is counted after the release.
+  task automatic reset_after_word(real delay, output int raises [ERROR_BITS]);
+    real length;
+    g_gap_percent = 100;
+    @(posedge rx_clk);
+    #(delay);
+    pulse_rx_reset(length);
+    count_error_raises(RAISE_WINDOW_NS, raises);
+    g_gap_percent = 0;
+  endtask
+
+  // ================================================================ frame error just before an rx reset
+  // The error word raises FRAME_ERR and INCOMPLETE in the cycle after it,
+  // and the status handshake may not have taken them when the reset stops
+  // the rx domain. Both must still arrive, and INCOMPLETE only once.
+  localparam int WINDOW_DELAYS = 7;
+
+  task automatic error_window_case(int s, int fault, int line, int word, real delay, int pattern);
+    string what;
+    int    raises [ERROR_BITS];
+
+    what = $sformatf("case A, %s in line %0d of stream %0d", fault_text(fault), line, s);
+    if (fault == FAULT_SHORT) begin
+      what = $sformatf("%s at word %0d", what, word);
+    end
+    expect_error_clear(what);
+    push(s, faulty(pattern, fault, line, word));
+    wait_position(s, line + 1, 0);
+    reset_after_word(delay, raises);
+    check_raises({what, ", ", delay_text(delay)}, 13'h101 << s, raises);
+  endtask
+
+  task automatic error_reset_window_cases();
+    real delays [WINDOW_DELAYS] = '{0.1, 0.5, 0.88, 2.3, 5.5, 9.1, 13.7};
+    int  fault;
+    int  word;
+
+    foreach (delays[i]) begin
+      for (int s = 0; s < 4; s++) begin
+        fault = ((s + i) % 2 == 0) ? FAULT_SHORT : FAULT_LONG;
+        word  = (fault == FAULT_SHORT) ? random_below(255) : 0;
+        error_window_case(s, fault, 2 + (s + i) % 3, word, delays[i] * rx_period, 170 + 4 * i + s);
+      end
+    end
+  endtask
+
+  task automatic test_error_reset_window();
+    bring_up();
+    reg_write(REG_GRID, 32'h0000_0208);
+    #1000;
+    error_reset_window_cases();
+    check_registers();
+  endtask
+
+  // ================================================================ rx reset in an open frame
+  // A frame cut by an rx reset raises INCOMPLETE once, whether or not its
+  // first column line has reached the core. The reset falls within the
+  // cycle after word k of the frame (rx_sof is word 0).
+  localparam int OPEN_CASES = 7;
+
+  task automatic open_frame_cut(int s, int k, real delay, int pattern, string what);
+    int raises [ERROR_BITS];
+    what = $sformatf("%s, stream %0d cut after word %0d", what, s, k);
+    expect_error_clear(what);
+    push(s, texture(pattern));
+    wait_position(s, (k + 1) / 256, (k + 1) % 256);
+    reset_after_word(delay, raises);
+    check_raises({what, ", ", delay_text(delay)}, 13'h100 << s, raises);
+  endtask
+
+  // complete frame, its processing, then the cut frame
+  task automatic open_after_complete(int s, int k, real delay, int pattern);
+    int done;
+    done = g_frames_done[s];
+    push(s, texture(pattern));
+    wait_frames(s, done + 1);
+    #3000;
+    reg_expect(REG_ERROR, 32'd0, '1, $sformatf("ERROR after a complete frame of stream %0d", s));
+    clear_errors();
+    open_frame_cut(s, k, delay, pattern + 1, "case B1, after a complete frame");
+  endtask
+
+  // short line on line 2, its flags counted, then the cut frame
+  task automatic open_after_error(int s, int k, real delay, int pattern);
+    int    raises [ERROR_BITS];
+    string what;
+    what = $sformatf("case B2, short line in line 2 of stream %0d", s);
+    expect_error_clear(what);
+    push(s, faulty(pattern, FAULT_SHORT, 2, 30 + random_below(200)));
+    wait_position(s, 3, 0);
+    g_gap_percent = 100;
+    cut_frames();
+    count_error_raises(RAISE_WINDOW_NS / 2.0, raises);
+    check_raises(what, 13'h101 << s, raises);
+    g_gap_percent = 0;
+    open_frame_cut(s, k, delay, pattern + 1, "case B2, after a short line");
+  endtask
+
+  // An idle rx reset after a complete frame whose processing has finished.
+  task automatic idle_reset_control(int s, int pattern);
+    int    raises [ERROR_BITS];
+    int    done;
+    real   length;
+    string what;
+    what = $sformatf("case C, idle rx reset after a complete frame of stream %0d", s);
+    done = g_frames_done[s];
+    push(s, texture(pattern));
+    wait_frames(s, done + 1);
+    #3000;
+    expect_error_clear(what);
+    pulse_rx_reset(length);
+    count_error_raises(RAISE_WINDOW_NS, raises);
+    check_raises(what, 13'h000, raises);
+  endtask
+
+  task automatic reset_open_frame_cases();
+    int  streams   [OPEN_CASES] = '{2, 0, 1, 3, 2, 0, 1};
+    int  positions [OPEN_CASES] = '{5, 40, 200, 251, 255, 300, 383};
+    real delays    [3]          = '{0.1, 0.5, 0.88};
+
+    foreach (positions[i]) begin
+      open_after_complete(streams[i], positions[i], delays[i % 3] * rx_period, 200 + 2 * i);
+    end
+    open_after_error(2, 5,   delays[0] * rx_period, 220);
+    open_after_error(1, 200, delays[1] * rx_period, 222);
+    open_after_error(3, 251, delays[2] * rx_period, 224);
+    open_after_error(0, 300, delays[0] * rx_period, 226);
+    idle_reset_control(2, 230);
+  endtask
+
+  task automatic test_reset_open_frame();
+    bring_up();
+    reg_write(REG_GRID, 32'h0000_0208);
+    #1000;
+    reset_open_frame_cases();
+    check_registers();
+  endtask
+
   // ================================================================ main
   initial begin
     realtime timeout;
@@ -2973,19 +3176,26 @@ module rocroi_ffd_tb;
     join_none
 
     case (test_name)
-      "workload":         test_workload();
-      "stuck":            test_stuck();
-      "scenes":           test_scenes();
-      "config":           test_config();
-      "malformed":        test_malformed();
-      "resets":           test_resets();
-      "reset_phase":      test_reset_phase();
-      "reset_cut":        test_reset_cut();
-      "error_incomplete": test_error_incomplete();
-      "apb_reset_read":   test_apb_reset_read();
-      "error_rx_reset":   test_error_rx_reset();
-      "reset_sweep":      wait (sweep_done);
-      default:            fail($sformatf("unknown test %s", test_name));
+      "workload":           test_workload();
+      "stuck":              test_stuck();
+      "scenes":             test_scenes();
+      "config":             test_config();
+      "malformed":          test_malformed();
+      "resets":             test_resets();
+      "reset_phase":        test_reset_phase();
+      "reset_cut":          test_reset_cut();
+      "error_incomplete":   test_error_incomplete();
+      "apb_reset_read":     test_apb_reset_read();
+      "error_rx_reset":     begin
+                              test_error_rx_reset();
+                              error_reset_window_cases();
+                              reset_open_frame_cases();
+                              check_registers();
+                            end
+      "error_reset_window": test_error_reset_window();
+      "reset_open_frame":   test_reset_open_frame();
+      "reset_sweep":        wait (sweep_done);
+      default:              fail($sformatf("unknown test %s", test_name));
     endcase
 
     $display("CHECK %0d checks, %0d errors, %0.0f ns simulated", checks, errors, $realtime);

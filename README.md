@@ -123,13 +123,10 @@ SRAM is an estimate.
 - Mutant 100's check of release 1.5's draw stops core_clk for about one
   line, outside the specified clock, because the specified clocks never
   fill the tile FIFO. It is the only check of a record lost at a full FIFO.
-- An rx reset whose rx_rst_n falls within one rx_clk cycle after the word
-  that ends a frame with an error can raise INCOMPLETE for that frame a
-  second time (specification 3.3). No bench run reaches that window.
-- A frame that an rx reset cuts before its first line reaches the core
-  raises INCOMPLETE only when the core still holds the stream's previous
-  frame, and none after a complete frame, although interface 4.1 lists
-  every frame that an rx reset cut (read from the RTL, not simulated).
+- An rx reset that cuts two frames of one stream, one that rx has taken
+  whole and the core still holds and the next one, open at rx, raises
+  INCOMPLETE once for both (specification 3.3, read from the RTL, not
+  simulated).
 - A frame that the core has marked incomplete for missed tile records, and
   that an rx reset then cuts, raises INCOMPLETE again. A probe bench showed
   it on release 1.6's RTL with core_clk stopped, outside the specified
