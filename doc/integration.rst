@@ -263,6 +263,13 @@ An rx reset also drops every frame that waits at the decision for its
 shift, because it discards the column lines that the shift needs. A frame
 cut so has sent its stuck event, and its class event is lost.
 
+The error flags that rx raises in the cycles before its reset, and the
+INCOMPLETE of the frames that it holds open when the reset comes, reach
+ERROR only after the rx domain leaves reset, within about 20 pclk cycles.
+The same holds for the core's flags at a core reset. Software that counts
+the frames cut by a reset should therefore read ERROR once RESET_STATUS
+shows the domain out of reset.
+
 In test mode the synchronizers are bypassed to the ports, and the tester
 holds the resets during capture.
 

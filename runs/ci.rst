@@ -74,6 +74,7 @@ c43e5ee   release 1.5 RTL, bench and checks                2,481        `CI_THRE
 566ec92   run 29's documents, final count's database       2,458        `CI_THREADS=4`, run 29's release run beside it
 2884901   release 1.5 documents                            1,598        `CI_THREADS=8`, no other job
 a7f9b35   release 1.6 RTL, bench run error_rx_reset        2,566        `CI_THREADS=4`, run 30's flow beside it
+b7fab32   release 1.7 RTL and bench, bench-release-1.6     3,764        `CI_THREADS=4`, run 31's closing stages beside it
 ========= ================================================ ============ ==========================================
 
 Commit 270ce78 failed one part of 17 (1,449 s): its stage fingerprints

@@ -3131,6 +3131,82 @@ module rocroi_ffd_tb;
     idle_reset_control(2, 230);
   endtask
 
+  // ================================================================ rx reset at the end of a frame
+  // Case D cuts a frame that rx took whole while the core still holds its
+  // last tile record (END_RECORD_NS) or its last column line alone
+  // (END_LINE_NS), so only the core can report it. Case E drops the
+  // last word by an rx reset that falls shortly before the edge that takes
+  // it, so only rx can report the frame. Each raises INCOMPLETE once.
+  // Every frame here follows an rx reset, so it is fresh and sends no event.
+  localparam real END_RECORD_NS = 2.0;
+  localparam real END_LINE_NS   = 12.0;
+  localparam int  END_WHOLE     = 5;
+
+  task automatic whole_frame_cut(int s, bit record_lost, int pattern);
+    int    raises [ERROR_BITS];
+    int    done;
+    int    k;
+    real   delay;
+    string what;
+
+    delay = record_lost ? END_RECORD_NS : END_LINE_NS;
+    what  = $sformatf("case D, stream %0d frame taken whole, %s in the core", s,
+                      record_lost ? string'("last tile record") : string'("last column line"));
+    expect_error_clear(what);
+    done = g_frames_done[s];
+    push(s, texture(pattern));
+    while (g_frames_done[s] <= done) @(frame_event);
+    reset_after_word(delay, raises);
+    check_raises($sformatf("%s, rx_rst_n %0.3f ns after the edge that takes the last word", what, delay),
+                 13'h100 << s, raises);
+
+    // The core does not count a frame whose last tile record the reset discarded.
+    k = outcomes[s].size() - 1;
+    check(k >= 0 && !outcomes[s][k].decided, $sformatf("model: %s, cut frame missing or decided", what));
+    if (record_lost && k >= 0) begin
+      c_complete[s]--;
+      outcomes[s].delete(k);
+    end
+    check_registers();
+  endtask
+
+  // rx_rst_n falls lead before the rising edge that takes the last word.
+  task automatic last_word_cut(int s, real lead, int pattern);
+    int    raises [ERROR_BITS];
+    int    last_line;
+    int    last_word;
+    real   length;
+    string what;
+
+    what      = $sformatf("case E, stream %0d, rx_rst_n %0.2f rx_clk cycles before the edge that takes the last word",
+                          s, lead / rx_period);
+    last_line = 64 * r_rows - 1;
+    last_word = 32 * r_cols - 1;
+    expect_error_clear(what);
+    push(s, texture(pattern));
+
+    // Word last_word - 2 is driven now, and the last word two rx_clk periods
+    // later, so it is taken 2.5 periods from now.
+    wait_position(s, last_line, last_word - 1);
+    #(2.5 * rx_period - lead);
+    pulse_rx_reset(length);
+    count_error_raises(RAISE_WINDOW_NS, raises);
+    check_raises(what, 13'h100 << s, raises);
+  endtask
+
+  task automatic frame_end_reset_cases();
+    int  streams [END_WHOLE] = '{0, 1, 1, 2, 3};
+    bit  records [END_WHOLE] = '{1, 1, 0, 0, 1};
+    real leads   [4]         = '{1.2, 1.5, 1.8, 1.5};
+
+    foreach (streams[i]) begin
+      whole_frame_cut(streams[i], records[i], 240 + i);
+    end
+    foreach (leads[s]) begin
+      last_word_cut(s, leads[s] * rx_period, 250 + s);
+    end
+  endtask
+
   task automatic test_reset_open_frame();
     bring_up();
     reg_write(REG_GRID, 32'h0000_0208);
@@ -3190,6 +3266,7 @@ module rocroi_ffd_tb;
                               test_error_rx_reset();
                               error_reset_window_cases();
                               reset_open_frame_cases();
+                              frame_end_reset_cases();
                               check_registers();
                             end
       "error_reset_window": test_error_reset_window();
