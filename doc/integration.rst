@@ -24,13 +24,14 @@ block can be placed and timed at the chip level. Port protocols, registers
 and the event word are specified in the interface document, and the block's
 behaviour in the specification.
 
-The hand-off views of release 1.6 are written from the final database of
-run 30, which the flow built from rtl/ from an empty build folder at commit
-a7f9b35. Its pins stand at the positions that the floorplan computes in a
+The hand-off views of release 1.7 are written from the final database of
+run 31, which the flow built from rtl/ from an empty build folder at commit
+4d83a6d. Its pins stand at the positions that the floorplan computes in a
 fixed order (section 2), and its clock trees meet the insertion and skew
-limits. The figures of sections 3, 7 and 8 are those of run 30, and the
-other figures name their run. The sign-off verdict of each release is in
-the README.
+limits (project clock report of run 31). The figures of sections 3, 7 and 8
+are those of run 30 (release 1.6) and have not been redrawn from run 31,
+and the other figures name their run. Release 1.7 is not signed off, and
+the sign-off verdict of each release is in the README.
 
 2. Outline and pins
 ===================
@@ -532,8 +533,8 @@ session and that every port with a path to one of them keeps its arc.
 9. Known weaknesses and open items
 ==================================
 
-Release 1.6 has no open item on the pending list (signoff/pending). The
-following weaknesses are known, each with the run or probe that showed it.
+Release 1.7 is not signed off (README). The following weaknesses are
+known, each with the run or probe that showed it.
 
 Interface and function
 
@@ -566,7 +567,7 @@ Verification
 * The scan shift simulation has no cell delays, so shift timing rests on STA
   in shift mode.
 * In the sign-off runs so far, DRC ran on 80 of the die's 400 windows.
-* The bench runs take 106 s in all in run 30's sign-off, against the
+* The bench runs take 157 s in all in run 31's sign-off, against the
   40 s that keeps gate simulation and mutants short, and their time depends
   on the machine's load.
 * The reset-cut test finds its windows by simulation (5 to 26 ns for the
@@ -602,7 +603,7 @@ Timing and clocks
   register on FF arrivals. A two-corner session still picks one reference
   register for both corners, where sign-off picks one per corner (at most
   0.47 ps, for pclk).
-* Hold at FF has 6.2 ps of margin in sign-off (run 30).
+* Hold at FF has 3.8 ps of margin in sign-off (run 31).
 
 Repair on the routed database
 

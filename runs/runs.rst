@@ -374,3 +374,13 @@ is an estimate.
      - 0
      - 0 from the router in each route; sign-off DRC, LVS and routing pass
      - 392.96 x 99.90
+   * - 31
+     - clean clone, empty build folder, commit 4d83a6d (release 1.7: error flags kept through a reset, INCOMPLETE once for each stream that an rx reset cuts), `make finish THREADS=8 BACKEND_THREADS=12`; then at 989d44e `make signoff SIGNOFF_FLAGS=--record` (SIGNOFF FAIL: rtl, 27 passed; every own check passing) beside `signoff run --release` (SIGNOFF FAIL: record, 28 passed), and `make views` (runs/31_release_1_7.rst)
+     - 4
+     - 64,360 placed; 68,648 placed cells in sign-off
+     - +5.0 at global route, -3.1 after the repair, +10.8 after the fix stage, +11.1 after the closing stages; +11.1 in sign-off (func and capture at SS), +378.9 in shift
+     - met
+     - +4.9 ps at FF at global route, +6.3 ps after the fix stage (flow, SPEF read once); +3.8 ps at FF, +12.2 ps at TT, +26.5 ps at SS in sign-off
+     - 0
+     - 0 from the router in each route; sign-off DRC, LVS and routing pass
+     - 392.96 x 99.90

@@ -2,19 +2,19 @@ name,figure,value
 rocroi_ffd,bench_correlation_cycles,2610
 rocroi_ffd,bench_ingress_gpix_s,1.2005
 rocroi_ffd,bench_stuck_latency_cycles,14
-rocroi_ffd,cell_area_um2,10049.1
+rocroi_ffd,cell_area_um2,10117
 rocroi_ffd,core_area_um2,38196.6
 rocroi_ffd,die_area_um2,39256.5
-rocroi_ffd,excepted_endpoints,20568
+rocroi_ffd,excepted_endpoints,20572
 rocroi_ffd,exceptions,47
-rocroi_ffd,hold_slack_ns,0.006215
+rocroi_ffd,hold_slack_ns,0.003824
 rocroi_ffd,max_delays_ns,25.108
 rocroi_ffd,period_ns,0.888
-rocroi_ffd,power_mw,125.61
-rocroi_ffd,setup_slack_ns,0.010225
-rocroi_ffd,synth_cells,61975
-rocroi_ffd,timed_endpoints,75317
-rocroi_ffd,wire_length_um,574321
+rocroi_ffd,power_mw,125.777
+rocroi_ffd,setup_slack_ns,0.011052
+rocroi_ffd,synth_cells,62090
+rocroi_ffd,timed_endpoints,75323
+rocroi_ffd,wire_length_um,578037
 rocroi_ffd_eco,bench_correlation_cycles,2610
 rocroi_ffd_eco,bench_ingress_gpix_s,1.2005
 rocroi_ffd_eco,bench_stuck_latency_cycles,14

@@ -11,20 +11,24 @@ clock with 22 SRAM macros and four clocks, signed off in three modes (func,
 shift, capture) at SS and FF, and implemented with the project's own Yosys
 and OpenROAD scripts.
 
-![Run 30 by unit, with the clock tree](doc/images/units_run30.png)
+![Run 31 by unit, with the clock tree](doc/images/units_run31.png)
 
 Standard cells are coloured by unit and the SRAM macros hatched in their
 unit's colour; the clock tree's cells are black and its routed wires red,
 the two core_clk trunks running east and west under the history banks
-(`make unit-image UNIT_IMAGE_DB=build/rocroi_ffd/eco_size.odb` on run 30's
+(`make unit-image UNIT_IMAGE_DB=build/rocroi_ffd/eco_size.odb` on run 31's
 database before fill).
 
-Release 1.6 is the current RTL and flow, and is signed off with **SIGNOFF
-PASS** and every own check passing. Its layout is run 30, built by `make
-signoff SIGNOFF_FLAGS=--record` from rtl/ in a clean clone with an empty
-build folder at commit a7f9b35. `signoff run --release` has not been run
-on this build folder. The hand-off views come from the same build folder
-(runs/30_release_1_6.rst).
+Release 1.7 is the current RTL and flow, and is **not signed off**. Its
+layout is run 31, built by `make finish THREADS=8 BACKEND_THREADS=12` from
+rtl/ in a clean clone with an empty build folder at commit 4d83a6d. Two
+sign-off runs on it at commit 989d44e, side by side, each missed one check:
+`make signoff SIGNOFF_FLAGS=--record` failed the rtl check (1,109 registers
+differ in its comparison, which the other run passed on the same netlist),
+and `signoff run --release` failed only the record, which held run 30's
+count of excepted endpoints (20,568 against 20,572). Every own check passed
+and the hand-off views were written and loaded (runs/31_release_1_7.rst).
+Release 1.6 (run 30, commit a7f9b35) is the last signed-off release.
 
 Release 1.4's ECO scripts and patches (eco/, signoff/rocroi_ffd_eco.toml,
 tests/eco/) are not used by this layout. They stay in the tree, outside
@@ -33,33 +37,34 @@ make and CI, and run at commit db9f736.
 ## Targets and results
 
 The following table compares each target of the specification with its
-measured value in run 30, release 1.6, at commit a7f9b35, unless a row
-names another run. runs/30_release_1_6.rst holds its record.
+measured value in run 31, release 1.7, at commit 989d44e, unless a row
+names another run. runs/31_release_1_7.rst holds its record, and the rows
+that name run 30 were not measured again.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
 | Ingress throughput | at least 1.2 Gpixel/s | 1.2005 Gpixel/s | bench run test=workload |
 | Stuck event latency (FIFO pop to port) | 8 core cycles | every stuck event that leaves the port with evt_ready high since its stream's last tile record left the FIFO carries that record's frame and leaves at most 8 cycles after it (RTL assertion stuck_within_budget in every bench run; make stuck-budget-case) | RTL, core path |
 | Correlation, four streams | about 1,900 cycles at 8 lanes | 2,610 cycles at 4 lanes on a 30 x 2 grid | bench run test=workload |
-| Instances | measured count at LANES = 4 (replaces the estimate of 50,000) | 64,194 placed, 70,574 in the final database; 61,975 cells after synthesis | make count, sign-off size |
-| Setup, every mode | no negative slack | worst +10.2 ps (func and capture at SS); shift +396.9 ps at SS; +140.3 ps at TT, +211.7 ps at FF | sign-off slack |
-| Hold, every mode | no negative slack | worst +6.2 ps at FF, +14.9 ps at TT, +22.9 ps at SS | sign-off slack |
+| Instances | measured count at LANES = 4 (replaces the estimate of 50,000) | 64,360 placed, 68,648 placed cells in sign-off; 62,090 cells after synthesis | make count, sign-off size |
+| Setup, every mode | no negative slack | worst +11.1 ps (func and capture at SS); shift +378.9 ps at SS | sign-off slack |
+| Hold, every mode | no negative slack | worst +3.8 ps at FF, +12.2 ps at TT, +26.5 ps at SS | sign-off slack |
 | Shift timing of the 1,671 gated registers | no negative slack | clocked and timed by sign-off in shift; within the rows above | sign-off slack |
-| Slew, capacitance | 320 ps, 23.04 fF | 0 pins over; worst 255.7 ps and 16.6 fF | sign-off electrical |
-| Clock slew, port-register skew | 60 ps at TT; 44.4 ps core, 83.3 ps rx | 50.1 ps; 9.4 ps core, 3.1 ps rx at SS (8.2 ps core at FF) | sign-off clocks |
-| Clock skew per domain | 80 ps, every mode, SS and FF | core 57.3 / 48.3 ps, rx 53.7 / 50.2 ps, apb 17.9 / 15.3 ps at SS / FF | make clock-report |
-| Clock insertion per domain | 350 ps, every mode, SS and FF | core 309.7 ps in func and capture, 335.4 ps in shift at SS; rx 311.5 / 319.2 ps, apb 186.2 / 229.6 ps; all within at FF | make clock-report |
-| Utilization, outline | 52% at start; 4:1 | 51.8% at start, 54.9% final; 392.96 x 99.90 um | make check-floorplan |
+| Slew, capacitance | 320 ps, 23.04 fF | 0 pins over (run 31); worst 255.7 ps and 16.6 fF in run 30 | sign-off electrical |
+| Clock slew, port-register skew | 60 ps at TT; 44.4 ps core, 83.3 ps rx | 49.7 ps; port skew within the limits (run 31); 9.4 ps core, 3.1 ps rx at SS in run 30 | sign-off clocks |
+| Clock skew per domain | 80 ps, every mode, SS and FF | every domain within the limit (run 31); core 57.3 / 48.3 ps, rx 53.7 / 50.2 ps, apb 17.9 / 15.3 ps at SS / FF in run 30 | make clock-report |
+| Clock insertion per domain | 350 ps, every mode, SS and FF | every domain within the limit (run 31); core 309.7 ps in func and capture, 335.4 ps in shift at SS in run 30 | make clock-report |
+| Utilization, outline | 52% at start; 4:1 | pass (run 31); 51.8% at start, 54.9% final in run 30; 392.96 x 99.90 um | make check-floorplan |
 | Pin order | fixed, ingress in bit order on the south edge | every signal pin at a computed position, in its group's order (doc/pin_table.rst) | make check-floorplan |
-| SLVT share | at most 28% | 6.18% of the final database (4,358 of 70,574 cells), 5.71% placed | make count CHECK_STAGE=final, make count |
-| Scan chains | at most 700 flops, one domain | 24 chains of 315 to 514 flops; shift simulation passes on the final netlist | make scan-shift |
-| Clock pulses per trigger | two, one period apart, no runt | pass without delays; with SDF delays narrowest core pulse 374.9 ps low against 355.2 ps | make pulse-check, pulse-delay-check |
+| SLVT share | at most 28% | 6.49% of the final database (4,620 cells), 6.13% placed | make count CHECK_STAGE=final, make count |
+| Scan chains | at most 700 flops, one domain | 24 chains of 315 to 514 flops, 11,657 flops; shift simulation passes on the final netlist | make scan-shift |
+| Clock pulses per trigger | two, one period apart, no runt | pass without delays and with SDF delays (narrowest core pulse 374.9 ps low against 355.2 ps in run 30) | make pulse-check, pulse-delay-check |
 | Four-state reset | no unknown output after reset | pass on RTL and final netlist | make xcheck, xcheck-netlist |
-| Static IR drop, power | 3% per rail | 1.26% VDD, 1.17% VSS; 125.6 mW at TT on the workload | sign-off ir, power |
+| Static IR drop, power | 3% per rail | 1.26% VDD; 125.8 mW at TT on the workload | sign-off ir, power |
 | DRC, LVS, routing | clean | pass (DRC on 80 of 400 windows) | sign-off |
 | Coverage, mutants | 90%; 85% and 70% | 99.2% lines, 97.9% branches; 28 of 30, 20 of 20 | sign-off |
-| Bench run time | under 40 s | 106 s in run 30's sign-off (not met) | sign-off bench |
-| Views | load as handed over | 9 SDCs without source, max and min models per mode and corner, port slacks within 0.38 ps, output hold within 0.38 ps | make views |
+| Bench run time | under 40 s | 157 s in run 31's sign-off (not met) | sign-off bench |
+| Views | load as handed over | written and loaded (run 31); port slacks within 0.38 ps, output hold within 0.38 ps in run 30 | make views |
 
 SRAM timing rests on typical-only Liberty, so every slack that involves an
 SRAM is an estimate.
@@ -79,12 +84,16 @@ SRAM is an estimate.
   with the floorplan, placement, count, four-state, pulse, clock, scan
   shift and delayed pulse checks passing, and the views written and loaded
   (runs/30_release_1_6.rst).
-- INCOMPLETE: raised with the FRAME_ERR or OVERRUN of a frame that an
-  ingress error or a dropped line ends, and not again by a later fresh
-  frame or rx reset (specification 3.3 and 4.1, interface 4.1). The bench
-  run error_rx_reset fails on release 1.5's RTL (make bench-release-1.5),
-  and error_incomplete on release 1.4's (make bench-release-1.4), both in
-  CI.
+- INCOMPLETE and the error flags around a reset: FRAME_ERR, OVERRUN and
+  INCOMPLETE raised just before an rx reset reach ERROR after it, and each
+  stream that an rx reset cuts raises INCOMPLETE once for any timing of
+  rx_rst_n, also when its frame's first line has not reached the core; a
+  frame that an error ended raises INCOMPLETE with its FRAME_ERR and not
+  again (specification 3.3, 4.1 and 6.3, interface 4.1). The bench run
+  error_rx_reset fails on release 1.6's RTL, and on that RTL with only the
+  status crossing mended (make bench-release-1.6), and on release 1.5's
+  (make bench-release-1.5); error_incomplete fails on release 1.4's (make
+  bench-release-1.4). All three are in CI.
 - Status reads after an APB reset: rx and core registers are refused for
   the first 6 or 7 pclk cycles after presetn rises, until their copy is
   fresh (interface 4.1, bench run apb_reset_read).
@@ -118,7 +127,18 @@ SRAM is an estimate.
 
 ## Open
 
-- The bench runs take 106 s in all in run 30's sign-off, against the
+- Release 1.7 is not signed off. On run 31's final database the --record
+  sign-off failed its rtl check (1,109 registers' next states differ from
+  the RTL in its comparison), while the release run passed the same check
+  on the same netlist; the cause is not traced. The release run failed
+  only on the record (excepted endpoints 20,572 against run 30's 20,568),
+  which runs/signoff.csv now holds from the --record run. A release run
+  after the record, and a --record run whose rtl check passes, are the
+  next steps (runs/31_release_1_7.rst, section 6).
+- The integration notes' figures of clock insertion, port timing and the
+  views' load checks (sections 3, 7 and 8) are run 30's, not yet redrawn
+  from run 31.
+- The bench runs take 157 s in all in run 31's sign-off, against the
   40 s that keeps gate simulation and mutants short.
 - Mutant 100's check of release 1.5's draw stops core_clk for about one
   line, outside the specified clock, because the specified clocks never
@@ -131,7 +151,7 @@ SRAM is an estimate.
   that an rx reset then cuts, raises INCOMPLETE again. A probe bench showed
   it on release 1.6's RTL with core_clk stopped, outside the specified
   clock, which is the only way to lose records.
-- Hold at FF has 6.2 ps of margin in sign-off (run 30).
+- Hold at FF has 3.8 ps of margin in sign-off (run 31).
 - Core in shift at SS has 14.6 ps of insertion margin (335.4 ps in run 30), because the
   registers behind the gate copies come out early on the routed database,
   for a reason not traced yet.
@@ -158,6 +178,7 @@ the integration notes (doc/integration.rst, section 9).
 | 1.4 | 0e47684 (views target and goals of db9f736) (ECO of release 1.3 at ea0bb56) | `make eco-signoff SIGNOFF_FLAGS=--record`, then `make eco-views`, at db9f736 | SIGNOFF PASS rocroi_ffd_eco (run 28, every own check passing); `signoff run --release` not run to its end | none |
 | 1.5 | 6e72828 (bench checks and sign-off of 71f40e2) | `make signoff SIGNOFF_FLAGS=--record` from an empty build folder at 6e72828, stopped in sign-off; the same make at 71f40e2, every stage up to date; then `make views` | SIGNOFF PASS (run 29, every own check passing; the final count by d55a1e2's command), and under `signoff run --release` (29 passed, record 18 of 18) | none |
 | 1.6 | a7f9b35 | `make signoff SIGNOFF_FLAGS=--record` from an empty build folder, then `make views` | SIGNOFF PASS (run 30, one make, every own check passing); `signoff run --release` not run | none |
+| 1.7 | 4d83a6d (bench and documents of 989d44e) | `make finish THREADS=8 BACKEND_THREADS=12` from an empty build folder, then at 989d44e `make signoff SIGNOFF_FLAGS=--record BACKEND_THREADS=7` beside `signoff run --release -j 7`, then `make views` | not signed off: SIGNOFF FAIL on rtl in the --record run (27 passed), SIGNOFF FAIL on record in the release run (28 passed); every own check passing | rtl check of the --record run, release run after the record |
 
 Each release's record in runs/ tells how its layout was built. Release
 1.4's layout is built only by the ECO, whose make rules (eco/eco.mk) are
@@ -191,6 +212,7 @@ when the content of its inputs changes.
 | `make own-check-cases`, `make check-floorplan-cases`, `make check-place-cases`, `make scan-shift-cases`, `make clock-report-case`, `make eco-vt-case`, `make eco-skew-case`, `make views-cases` | each own check on a spoiled input, which it must reject |
 | `make bench-release-1.4`, `make release-1.4-patch` | the runs error_incomplete and apb_reset_read on release 1.4's RTL, which must fail them; the generated patch that rebuilds that RTL from rtl/ |
 | `make bench-release-1.5`, `make release-1.5-patch` | the run error_rx_reset on release 1.5's RTL, which must fail it; the generated patch that rebuilds that RTL from rtl/ |
+| `make bench-release-1.6`, `make release-1.6-patch` | the run error_rx_reset on release 1.6's RTL and on that RTL with the current status crossing, which must fail it, each on its own fault; the generated patch that rebuilds that RTL from rtl/ |
 | `make count-cases`, `make stuck-budget-case` | the count on a copy swapped to SLVT, the bench on a copy with a late stuck event, each of which must fail |
 | `python3 -m pytest -q tests` | reference-model tests |
 | `bash .ci/run` | the continuous-integration checks (runs/ci.rst) |
@@ -200,7 +222,7 @@ when the content of its inputs changes.
 | Folder | Holds |
 |---|---|
 | doc/ | specification, interface, design-review record, integration notes |
-| rtl/ | SystemVerilog RTL of release 1.6, one module per file |
+| rtl/ | SystemVerilog RTL of release 1.7, one module per file |
 | eco/ | release 1.4's ECO (run at db9f736, outside make and CI since): the RTL and bench patches, the netlist patch generator, the ECO's stage scripts and make rules |
 | sim/ | simulation models of the three SRAM macros |
 | tb/ | self-checking top-level testbench |
