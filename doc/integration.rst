@@ -25,13 +25,15 @@ and the event word are specified in the interface document, and the block's
 behaviour in the specification.
 
 The hand-off views of release 1.7 are written from the final database of
-run 31, which the flow built from rtl/ from an empty build folder at commit
-4d83a6d. Its pins stand at the positions that the floorplan computes in a
+run 32, which the flow built from rtl/ from an empty build folder at commit
+0193966 (the RTL and flow of 4d83a6d) and which repeats run 31 figure for
+figure. Its pins stand at the positions that the floorplan computes in a
 fixed order (section 2), and its clock trees meet the insertion and skew
-limits (project clock report of run 31). The figures of sections 3, 7 and 8
-are those of run 30 (release 1.6) and have not been redrawn from run 31,
-and the other figures name their run. Release 1.7 is not signed off, and
-the sign-off verdict of each release is in the README.
+limits (project clock report of run 32). The figures of sections 3, 7 and 8
+are those of run 32, and the other figures name their run. Release 1.7 is
+not signed off: the sign-off's rtl check fails in whole runs on this
+database and passes alone on it (section 9). The sign-off verdict of each
+release is in the README.
 
 2. Outline and pins
 ===================
@@ -150,53 +152,53 @@ scan_clk  west   y = 49.932     10 ns     both controllers and the APB mux in sh
 The specification gives each domain at most 350 ps of insertion delay from
 its pin to a flop or macro and 80 ps of skew, in every mode at SS and FF, so
 that the aggregator's tree and the chip's trees can be matched to the block.
-Release 1.6 (run 30) meets both limits in every domain, mode and corner. The
+Release 1.7 (run 32) meets both limits in every domain, mode and corner. The
 core domain is fed by two trunks with six taps under the history banks
 (specification, section 9.3). The following table gives the figures from
 the project's clock report (make clock-report on the final database of run
-30, extracted parasitics), with OCV applied, from the pin of the clock that
+32, extracted parasitics), with OCV applied, from the pin of the clock that
 drives the domain in that mode to the earliest and latest sink.
 
 =======  =======  ========  ==================  ==================  ===========
 Domain   Mode     Source    Insertion SS (ps)   Insertion FF (ps)   Skew SS/FF
 =======  =======  ========  ==================  ==================  ===========
-rx       func     rx_clk    257.8 to 311.5      158.0 to 208.1      53.7/50.2
-core     func     core_clk  252.4 to 309.7      161.0 to 209.3      57.3/48.3
-apb      func     pclk      168.3 to 186.2      106.9 to 122.2      17.9/15.3
-rx       shift    scan_clk  265.4 to 319.2      174.0 to 224.1      53.7/50.2
-core     shift    scan_clk  278.1 to 335.4      182.9 to 231.2      57.3/48.3
-apb      shift    scan_clk  211.7 to 229.6      140.8 to 156.1      17.9/15.3
+rx       func     rx_clk    272.4 to 322.2      169.2 to 218.3      49.8/49.1
+core     func     core_clk  248.1 to 310.3      158.2 to 214.3      62.2/56.1
+apb      func     pclk      169.0 to 181.0      105.7 to 123.0      12.0/17.2
+rx       shift    scan_clk  274.2 to 324.0      181.0 to 230.1      49.8/49.1
+core     shift    scan_clk  273.0 to 335.2      178.2 to 234.3      62.2/56.1
+apb      shift    scan_clk  210.0 to 222.0      137.0 to 154.2      12.0/17.2
 =======  =======  ========  ==================  ==================  ===========
 
 Capture gives the func figures for rx and core, and the shift figures for
 apb. In shift the script moves the case analysis off the clock gates' test
-enables, so the core figures cover all 7,747 sinks of run 30 (the
+enables, so the core figures cover all 7,748 sinks of run 32 (the
 specification, section 2.3). The SRAM clock pins lead the registers by
 design (each has its own buffer that is tapped earlier from the tree), so
-the registers alone have less skew in core: 51.2 ps at SS and 39.2 ps at
-FF. In rx the registers alone have 40.1 ps at SS and 42.1 ps at FF. The
+the registers alone have less skew in core: 39.4 ps at SS and 40.2 ps at
+FF. In rx the registers alone have 46.9 ps at SS and 49.1 ps at FF. The
 clock controllers' own flops are not sinks of the trees and are not
 counted.
 
 The port budgets of section 4 count from the clock arrival at the register
 nearest the mean arrival of the domain's registers. The following table
-gives that arrival in func mode, as the sign-off clocks check of run 30
+gives that arrival in func mode, as the sign-off clocks check of run 32
 reports it.
 
 ========  ============  ============  ============
 Clock     SS (ps)       TT (ps)       FF (ps)
 ========  ============  ============  ============
-rx_clk    259.2         198.9         167.7
-core_clk  263.3         204.9         174.6
-pclk      164.0         126.6         107.1
+rx_clk    270.4         208.7         177.0
+core_clk  259.8         202.7         173.0
+pclk      161.4         124.7         105.4
 ========  ============  ============  ============
 
-The aggregator's tree must match the rx_clk arrival at its corner, 259.2 ps
-at SS and 167.7 ps at FF, so that its launch and the block's capture see the
-same clock. The rx sinks arrive within 53.7 ps at SS (257.8 to 311.5 ps
-with OCV) and 50.2 ps at FF (158.0 to 208.1 ps), which is the spread the
+The aggregator's tree must match the rx_clk arrival at its corner, 270.4 ps
+at SS and 177.0 ps at FF, so that its launch and the block's capture see the
+same clock. The rx sinks arrive within 49.8 ps at SS (272.4 to 322.2 ps
+with OCV) and 49.1 ps at FF (169.2 to 218.3 ps), which is the spread the
 aggregator should expect. The skew among the 37 rx port registers is a check
-of the sign-off: 3.1 ps at SS, 1.7 ps at TT and 3.3 ps at FF in run 30,
+of the sign-off: 7.4 ps at SS, 4.3 ps at TT and 3.1 ps at FF in run 32,
 against 83.3 ps.
 
 4. Port timing
@@ -346,12 +348,12 @@ starts at x = 2.808 um and the first VDD strap at 3.896 um. The IR-drop
 figure below holds every strap at the ideal supply, so the chip grid must
 connect to all of them from M8.
 
-The strap positions above are those of run 30's abstract, the same as in
-run 12. Static IR drop was checked in the sign-off of run 30, with ideal
+The strap positions above are those of run 32's abstract, the same as in
+run 12. Static IR drop was checked in the sign-off of run 32, with ideal
 supplies at the M7 pins, 1.5 mW for each 256 x 64 RAM and 1.0 mW for each
 128 x 64 macro. It read 1.26% (8.83 mV) on VDD and 1.17% (8.17 mV) on VSS
 against the specification's 3% per rail, both at the register file of
-column buffer 1, and power on the sustained workload was 125.6 mW at TT.
+column buffer 1, and power on the sustained workload was 125.8 mW at TT.
 The drop of the chip grid up to the M7 pins adds to these figures, so the
 chip's share of its own budget must allow for them.
 
@@ -365,45 +367,45 @@ tool that reads it: the GDS in KLayout, the abstract with each pair of
 timing models as a macro in a small top in OpenROAD, the netlists with the
 SPEF of each corner and that corner's SDCs in OpenSTA and OpenROAD. It stops
 at the first view that fails. The following table lists the views written
-from run 30's final database, release 1.6 (`make views` at commit a7f9b35
-in the build folder of run 30), and the result of their load check.
+from run 32's final database, release 1.7 (`make views` at commit 0193966
+in the build folder of run 32), and the result of their load check.
 
 ==============================  ========  ======  =======  ============  ================
 File                            View      Corner  Mode     Size (bytes)  Load check
 ==============================  ========  ======  =======  ============  ================
-rocroi_ffd.gds                  GDS       -       -        121,210,088   KLayout, ok
+rocroi_ffd.gds                  GDS       -       -        121,645,840   KLayout, ok
 rocroi_ffd.lef                  abstract  -       -        41,087        OpenROAD, ok
-rocroi_ffd.v                    netlist   -       -        8,929,523     OpenSTA, ok
-rocroi_ffd_physical.v           netlist   -       -        37,563,551    OpenROAD, ok
-rocroi_ffd_func_SS.lib          Liberty   SS      func     158,568       OpenROAD, ok
-rocroi_ffd_func_SS_min.lib      Liberty   SS      func     158,572       OpenROAD, ok
-rocroi_ffd_func_TT.lib          Liberty   TT      func     158,410       OpenROAD, ok
-rocroi_ffd_func_TT_min.lib      Liberty   TT      func     158,414       OpenROAD, ok
-rocroi_ffd_func_FF.lib          Liberty   FF      func     158,222       OpenROAD, ok
-rocroi_ffd_func_FF_min.lib      Liberty   FF      func     158,226       OpenROAD, ok
-rocroi_ffd_shift_SS.lib         Liberty   SS      shift    190,448       OpenROAD, ok
-rocroi_ffd_shift_SS_min.lib     Liberty   SS      shift    190,452       OpenROAD, ok
-rocroi_ffd_shift_FF.lib         Liberty   FF      shift    190,018       OpenROAD, ok
-rocroi_ffd_shift_FF_min.lib     Liberty   FF      shift    190,022       OpenROAD, ok
-rocroi_ffd_capture_SS.lib       Liberty   SS      capture  191,655       OpenROAD, ok
-rocroi_ffd_capture_SS_min.lib   Liberty   SS      capture  191,659       OpenROAD, ok
-rocroi_ffd_capture_FF.lib       Liberty   FF      capture  191,187       OpenROAD, ok
-rocroi_ffd_capture_FF_min.lib   Liberty   FF      capture  191,191       OpenROAD, ok
-rocroi_ffd_SS.spef              SPEF      SS      -        123,904,404   OpenSTA, ok
-rocroi_ffd_TT.spef              SPEF      TT      -        123,904,404   OpenSTA, ok
-rocroi_ffd_FF.spef              SPEF      FF      -        123,904,404   OpenSTA, ok
-rocroi_ffd_func_SS.sdc          SDC       SS      func     6,613         OpenSTA, ok
-rocroi_ffd_func_TT.sdc          SDC       TT      func     6,637         OpenSTA, ok
-rocroi_ffd_func_FF.sdc          SDC       FF      func     6,593         OpenSTA, ok
-rocroi_ffd_shift_SS.sdc         SDC       SS      shift    4,294         OpenSTA, ok
-rocroi_ffd_shift_TT.sdc         SDC       TT      shift    4,268         OpenSTA, ok
-rocroi_ffd_shift_FF.sdc         SDC       FF      shift    4,289         OpenSTA, ok
-rocroi_ffd_capture_SS.sdc       SDC       SS      capture  7,575         OpenSTA, ok
-rocroi_ffd_capture_TT.sdc       SDC       TT      capture  7,596         OpenSTA, ok
-rocroi_ffd_capture_FF.sdc       SDC       FF      capture  7,554         OpenSTA, ok
+rocroi_ffd.v                    netlist   -       -        8,968,675     OpenSTA, ok
+rocroi_ffd_physical.v           netlist   -       -        37,477,268    OpenROAD, ok
+rocroi_ffd_func_SS.lib          Liberty   SS      func     158,563       OpenROAD, ok
+rocroi_ffd_func_SS_min.lib      Liberty   SS      func     158,567       OpenROAD, ok
+rocroi_ffd_func_TT.lib          Liberty   TT      func     158,418       OpenROAD, ok
+rocroi_ffd_func_TT_min.lib      Liberty   TT      func     158,422       OpenROAD, ok
+rocroi_ffd_func_FF.lib          Liberty   FF      func     158,251       OpenROAD, ok
+rocroi_ffd_func_FF_min.lib      Liberty   FF      func     158,255       OpenROAD, ok
+rocroi_ffd_shift_SS.lib         Liberty   SS      shift    190,436       OpenROAD, ok
+rocroi_ffd_shift_SS_min.lib     Liberty   SS      shift    190,440       OpenROAD, ok
+rocroi_ffd_shift_FF.lib         Liberty   FF      shift    190,015       OpenROAD, ok
+rocroi_ffd_shift_FF_min.lib     Liberty   FF      shift    190,019       OpenROAD, ok
+rocroi_ffd_capture_SS.lib       Liberty   SS      capture  191,638       OpenROAD, ok
+rocroi_ffd_capture_SS_min.lib   Liberty   SS      capture  191,642       OpenROAD, ok
+rocroi_ffd_capture_FF.lib       Liberty   FF      capture  191,203       OpenROAD, ok
+rocroi_ffd_capture_FF_min.lib   Liberty   FF      capture  191,207       OpenROAD, ok
+rocroi_ffd_SS.spef              SPEF      SS      -        125,017,876   OpenSTA, ok
+rocroi_ffd_TT.spef              SPEF      TT      -        125,017,876   OpenSTA, ok
+rocroi_ffd_FF.spef              SPEF      FF      -        125,017,876   OpenSTA, ok
+rocroi_ffd_func_SS.sdc          SDC       SS      func     6,631         OpenSTA, ok
+rocroi_ffd_func_TT.sdc          SDC       TT      func     6,640         OpenSTA, ok
+rocroi_ffd_func_FF.sdc          SDC       FF      func     6,631         OpenSTA, ok
+rocroi_ffd_shift_SS.sdc         SDC       SS      shift    4,311         OpenSTA, ok
+rocroi_ffd_shift_TT.sdc         SDC       TT      shift    4,298         OpenSTA, ok
+rocroi_ffd_shift_FF.sdc         SDC       FF      shift    4,281         OpenSTA, ok
+rocroi_ffd_capture_SS.sdc       SDC       SS      capture  7,597         OpenSTA, ok
+rocroi_ffd_capture_TT.sdc       SDC       TT      capture  7,602         OpenSTA, ok
+rocroi_ffd_capture_FF.sdc       SDC       FF      capture  7,592         OpenSTA, ok
 ==============================  ========  ======  =======  ============  ================
 
-Every view of run 30 passes its load check. The abstract loads with its 242
+Every view of run 32 passes its load check. The abstract loads with its 242
 signal pins, 36 VDD and 36 VSS straps and blockages on M1 to M7. Each SPEF
 annotates every driver that has a load, and the physical netlist links with
 no supply pin open. The SDCs of each corner load in OpenSTA with the netlist
@@ -434,18 +436,18 @@ at the pin).
 =====  ======  ========  ===============================================================================  ============
 Mode   Corner  Clock     Reference pin                                                                    Arrival (ps)
 =====  ======  ========  ===============================================================================  ============
-func   SS      core_clk  u_core_path.u_decision.picked_cfg[8]_reg/CLK                                     256.66
-func   SS      rx_clk    u_tile_fifo.entry[0][48]_reg/CLK                                                 259.46
-func   SS      pclk      apb_core_status[12]_reg/CLK                                                      164.45
-func   TT      core_clk  u_core_path.u_decision.await_cfg[68]_reg/CLK                                     199.72
-func   TT      rx_clk    u_tile_fifo.entry[11][16]_reg/CLK                                                198.61
-func   TT      pclk      u_core_config.held_data[14]_reg/CLK                                              126.76
-func   FF      core_clk  u_core_status.held_status[91]_reg/CLK                                            170.15
-func   FF      rx_clk    u_tile_fifo.entry[0][79]_reg/CLK                                                 167.11
-func   FF      pclk      apb_cfg_core[14]_reg/CLK                                                         106.99
-shift  SS      scan_clk  u_core_path.gen_stream[0].u_history.gen_bank[0].u_bank.write_data_q[12]_reg/CLK  272.43
-shift  TT      scan_clk  u_core_path.gen_stream[0].u_history.gen_bank[1].u_bank.write_data_q[48]_reg/CLK  214.84
-shift  FF      scan_clk  u_core_path.gen_stream[1].u_history.gen_bank[0].u_bank.write_data_q[29]_reg/CLK  184.69
+func   SS      core_clk  u_core_path.u_correlator.u_cur_feed.word[38]_reg/CLK                             259.80
+func   SS      rx_clk    u_rx_path.gen_stream[3].u_stream_acc.prefetched[13]_reg/CLK                      270.36
+func   SS      pclk      u_rx_config.held_data[8]_reg/CLK                                                 161.37
+func   TT      core_clk  u_core_path.gen_stream[2].u_history.compare_difference[0]_reg/CLK                202.74
+func   TT      rx_clk    u_rx_path.gen_stream[3].u_stream_acc.prefetched[73]_reg/CLK                      208.66
+func   TT      pclk      apb_core_status[153]_reg/CLK                                                     124.65
+func   FF      core_clk  u_core_path.gen_stream[3].u_history.compare_crc[2]_reg/CLK                       173.05
+func   FF      rx_clk    u_rx_path.gen_stream[0].u_stream_acc.word_data[29]_reg/CLK                       176.99
+func   FF      pclk      apb_core_status[70]_reg/CLK                                                      105.44
+shift  SS      scan_clk  u_core_path.gen_stream[0].u_history.gen_bank[1].u_bank.write_data_q[30]_reg/CLK  276.52
+shift  TT      scan_clk  u_core_path.u_proj_build.gen_stream[3].u_ram.read_data[59]_reg/CLK               218.66
+shift  FF      scan_clk  u_core_path.u_decision.picked_y_spread[3]_reg/CLK                                188.40
 =====  ======  ========  ===============================================================================  ============
 
 In capture, core_clk and rx_clk count from the same registers as in func,
@@ -462,7 +464,7 @@ top that uses the timing models instead must leave out the -reference_pin
 options, which the models' arcs already allow for. In shift, scan_en is held
 at 1 on its port. OpenSTA then passes no rising edge through the ASAP7 clock
 gate (ICGx*), so the 1,671 registers behind the correlator's 55 gates (the
-gate and its 54 copies in run 30) have no clock in OpenSTA. A chip team that
+gate and its 54 copies in run 32) have no clock in OpenSTA. A chip team that
 times the netlist in shift with OpenSTA must move the case analysis off the
 gates' test enables, as constraints/shift_gate_enables.tcl does.
 
@@ -484,23 +486,24 @@ from the func mode (every port against scan_clk in shift, the APB ports
 against scan_clk in capture).
 
 In shift the models are written with the clock gates' test enables left
-free, so that the registers behind the gates are clocked. Three scan chains
+free, so that the registers behind the gates are clocked. Four scan chains
 start at a register behind a gate, and core_rst_n reaches 112 such
 registers, as the following table shows (the block's paths to the gated
-registers in run 30, in ps).
+registers in run 32, in ps).
 
 ===========  =========  ==================================================  ===================  ===================
 Port         Registers  First register                                      SS setup / hold      FF setup / hold
 ===========  =========  ==================================================  ===================  ===================
-scan_in[11]  1          u_core_path.u_correlator.product_quarter[48]_reg    4409.92 / 206.60     4495.09 / 146.83
-scan_in[12]  1          u_core_path.u_correlator.product_quarter[22]_reg    4410.59 / 209.10     4502.29 / 141.62
-scan_in[13]  1          u_core_path.u_correlator.product_quarter[11]_reg    4429.16 / 197.25     4520.45 / 125.43
-core_rst_n   112        u_core_path.job_done_reg                            9365.87 / -          9604.31 / -
+scan_in[11]  1          u_core_path.u_correlator.sum[134]_reg               4437.40 / 183.11     4520.13 / 124.89
+scan_in[12]  1          u_core_path.u_correlator.multiplier[10]_reg         4445.67 / 178.17     4535.43 / 110.68
+scan_in[13]  1          u_core_path.u_correlator.product_quarter[32]_reg    4426.95 / 196.21     4519.86 / 125.88
+scan_in[14]  1          u_core_path.u_correlator.product_quarter[84]_reg    4374.29 / 247.82     4488.65 / 158.14
+core_rst_n   112        u_core_path.job_done_reg                            9456.10 / -          9678.54 / -
 ===========  =========  ==================================================  ===================  ===================
 
 No scan chain ends behind a gate, and no other port has a path to or from
 one of the gated registers. At the top the models give scan_in[11] to
-scan_in[13] the block's slack within 0.01 ps. core_rst_n is bounded by its
+scan_in[14] the block's slack within 0.01 ps. core_rst_n is bounded by its
 exception (set_max_delay of one scan_clk period, no removal check) and
 keeps its arc in the model.
 
@@ -513,13 +516,13 @@ against the check's tolerance of 2 ps.
 Models      Compared  Largest gap  Output hold, top
                       (ps)         less block (ps)
 ==========  ========  ===========  ===================
-func SS     336       0.32         -0.30
-func TT     336       0.32         -0.29
-func FF     336       0.33         -0.33
-shift SS    432       0.37         -0.37
-shift FF    432       0.38         -0.38
-capture SS  336       0.32         -0.30
-capture FF  336       0.32         -0.32
+func SS     336       0.29         -0.28
+func TT     336       0.28         -0.26
+func FF     336       0.29         -0.29
+shift SS    432       0.33         -0.33
+shift FF    432       0.33         -0.33
+capture SS  336       0.29         -0.28
+capture FF  336       0.30         -0.30
 ==========  ========  ===========  ===================
 
 With the max model alone in both analyses, as in release 1.2, hold at the
@@ -566,24 +569,30 @@ Verification
   with different edges are not swept.
 * The scan shift simulation has no cell delays, so shift timing rests on STA
   in shift mode.
+* The sign-off's rtl check passes on run 32's final database when it runs
+  alone or with the equiv check, and failed in three of four whole runs
+  (run 31's --record run, run 32's --record and release runs). There it
+  leaves 114 registers that synthesis re-encoded or merged without a
+  partner, and reports about 1,110 registers that read them as differing
+  (runs/32_release_1_7.rst, section 3).
 * In the sign-off runs so far, DRC ran on 80 of the die's 400 windows.
-* The bench runs take 157 s in all in run 31's sign-off, against the
+* The bench runs take 126 s in all in run 32's sign-off, against the
   40 s that keeps gate simulation and mutants short, and their time depends
-  on the machine's load.
+  on the machine's load (157 s in run 31's, beside a second sign-off run).
 * The reset-cut test finds its windows by simulation (5 to 26 ns for the
   last column line, 1.0 to 4.5 ns for the last tile record at seed 1). A
   change of latency that moves a window makes the test fail, not pass.
 
 Timing and clocks
 
-* Core in shift at SS has 14.6 ps of insertion margin (335.4 ps in run
-  30), and its skew is 57.3 ps at SS. The registers behind the gate copies come out early on the routed
+* Core in shift at SS has 14.8 ps of insertion margin (335.2 ps in run
+  32), and its skew is 62.2 ps at SS. The registers behind the gate copies come out early on the routed
   database, for a reason not traced. With a tree of its own below each
   gate copy, run 25 read 358.1 ps, over the limit.
 * The controller flops sit on the raw clock beside their gate and need the
   fix stage's repeater for their clock slew (runs 16 to 18, and run 26).
-* The narrowest core_clk low pulse of the delayed pulse check has 19.7 ps
-  to spare at SS in run 30 (374.9 ps against the 355.2 ps runt limit), and
+* The narrowest core_clk low pulse of the delayed pulse check has 16.9 ps
+  to spare at SS in run 32 (372.1 ps against the 355.2 ps runt limit), and
   run 16's deeper tree failed it at 353.3 ps.
 * The timing models carry no on-chip variation. The min models take each
   clock-to-output table from the latest path's shape, moved by the
@@ -598,12 +607,12 @@ Timing and clocks
 * In shift, OpenSTA leaves the registers behind the correlator's clock gates
   unclocked under the hand-off SDC as it stands (section 8.1).
 * The flow's stages read the SPEF once for both corners, so the FF corner
-  keeps the SS pin loads. Their hold at FF read +5.5 ps where sign-off read
-  +6.2 ps (run 30), and the clock-arrival helper picks its reference
+  keeps the SS pin loads. Their hold at FF read +6.3 ps where sign-off read
+  +3.8 ps (run 32), and the clock-arrival helper picks its reference
   register on FF arrivals. A two-corner session still picks one reference
   register for both corners, where sign-off picks one per corner (at most
   0.47 ps, for pclk).
-* Hold at FF has 3.8 ps of margin in sign-off (run 31).
+* Hold at FF has 3.8 ps of margin in sign-off (runs 31 and 32).
 
 Repair on the routed database
 

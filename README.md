@@ -11,24 +11,27 @@ clock with 22 SRAM macros and four clocks, signed off in three modes (func,
 shift, capture) at SS and FF, and implemented with the project's own Yosys
 and OpenROAD scripts.
 
-![Run 31 by unit, with the clock tree](doc/images/units_run31.png)
+![Run 32 by unit, with the clock tree](doc/images/units_run32.png)
 
 Standard cells are coloured by unit and the SRAM macros hatched in their
 unit's colour; the clock tree's cells are black and its routed wires red,
 the two core_clk trunks running east and west under the history banks
-(`make unit-image UNIT_IMAGE_DB=build/rocroi_ffd/eco_size.odb` on run 31's
-database before fill).
+(`make unit-image UNIT_IMAGE_DB=build/rocroi_ffd/eco_size.odb` on run 32's
+database before fill; run 31's database gives the same file).
 
 Release 1.7 is the current RTL and flow, and is **not signed off**. Its
-layout is run 31, built by `make finish THREADS=8 BACKEND_THREADS=12` from
-rtl/ in a clean clone with an empty build folder at commit 4d83a6d. Two
-sign-off runs on it at commit 989d44e, side by side, each missed one check:
-`make signoff SIGNOFF_FLAGS=--record` failed the rtl check (1,109 registers
-differ in its comparison, which the other run passed on the same netlist),
-and `signoff run --release` failed only the record, which held run 30's
-count of excepted endpoints (20,568 against 20,572). Every own check passed
-and the hand-off views were written and loaded (runs/31_release_1_7.rst).
-Release 1.6 (run 30, commit a7f9b35) is the last signed-off release.
+layout is run 32, built by `make finish THREADS=8 BACKEND_THREADS=12` from
+rtl/ in a clean clone with an empty build folder at commit 0193966 (the
+RTL and flow of 4d83a6d). It repeats run 31, whose build folder was lost
+with its machine, figure for figure. On it, `make signoff
+SIGNOFF_FLAGS=--record` (with no other sign-off run) and then `signoff run
+--release` each gave SIGNOFF FAIL on the rtl check (in the --record run 27
+checks passed and rtl alone failed, and every own check passed). In a
+whole sign-off run the check leaves 114 registers that synthesis
+re-encoded or merged without a partner, and reports about 1,110 registers
+that read them as differing; run alone, or with the equiv check, on the
+same final database it passes 7 of 7 (runs/32_release_1_7.rst, section 3). The hand-off views were written and loaded. Release 1.6 (run
+30, commit a7f9b35) is the last signed-off release.
 
 Release 1.4's ECO scripts and patches (eco/, signoff/rocroi_ffd_eco.toml,
 tests/eco/) are not used by this layout. They stay in the tree, outside
@@ -37,9 +40,9 @@ make and CI, and run at commit db9f736.
 ## Targets and results
 
 The following table compares each target of the specification with its
-measured value in run 31, release 1.7, at commit 989d44e, unless a row
-names another run. runs/31_release_1_7.rst holds its record, and the rows
-that name run 30 were not measured again.
+measured value in run 32, release 1.7, at commit 0193966, unless a row
+names another run. runs/32_release_1_7.rst holds its record. The sign-off
+figures come from its --record run, which failed only the rtl check.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
@@ -50,21 +53,21 @@ that name run 30 were not measured again.
 | Setup, every mode | no negative slack | worst +11.1 ps (func and capture at SS); shift +378.9 ps at SS | sign-off slack |
 | Hold, every mode | no negative slack | worst +3.8 ps at FF, +12.2 ps at TT, +26.5 ps at SS | sign-off slack |
 | Shift timing of the 1,671 gated registers | no negative slack | clocked and timed by sign-off in shift; within the rows above | sign-off slack |
-| Slew, capacitance | 320 ps, 23.04 fF | 0 pins over (run 31); worst 255.7 ps and 16.6 fF in run 30 | sign-off electrical |
-| Clock slew, port-register skew | 60 ps at TT; 44.4 ps core, 83.3 ps rx | 49.7 ps; port skew within the limits (run 31); 9.4 ps core, 3.1 ps rx at SS in run 30 | sign-off clocks |
-| Clock skew per domain | 80 ps, every mode, SS and FF | every domain within the limit (run 31); core 57.3 / 48.3 ps, rx 53.7 / 50.2 ps, apb 17.9 / 15.3 ps at SS / FF in run 30 | make clock-report |
-| Clock insertion per domain | 350 ps, every mode, SS and FF | every domain within the limit (run 31); core 309.7 ps in func and capture, 335.4 ps in shift at SS in run 30 | make clock-report |
-| Utilization, outline | 52% at start; 4:1 | pass (run 31); 51.8% at start, 54.9% final in run 30; 392.96 x 99.90 um | make check-floorplan |
+| Slew, capacitance | 320 ps, 23.04 fF | 0 pins over; worst 256.7 ps and 15.8 fF | sign-off electrical |
+| Clock slew, port-register skew | 60 ps at TT; 44.4 ps core, 83.3 ps rx | 49.7 ps; 5.0 ps core, 7.4 ps rx at SS | sign-off clocks |
+| Clock skew per domain | 80 ps, every mode, SS and FF | core 62.2 / 56.1 ps, rx 49.8 / 49.1 ps, apb 12.0 / 17.2 ps at SS / FF | make clock-report |
+| Clock insertion per domain | 350 ps, every mode, SS and FF | core 310.3 ps in func and capture, 335.2 ps in shift at SS | make clock-report |
+| Utilization, outline | 52% at start; 4:1 | 51.9% at start, 55.0% final; 392.96 x 99.90 um | make check-floorplan |
 | Pin order | fixed, ingress in bit order on the south edge | every signal pin at a computed position, in its group's order (doc/pin_table.rst) | make check-floorplan |
 | SLVT share | at most 28% | 6.49% of the final database (4,620 cells), 6.13% placed | make count CHECK_STAGE=final, make count |
 | Scan chains | at most 700 flops, one domain | 24 chains of 315 to 514 flops, 11,657 flops; shift simulation passes on the final netlist | make scan-shift |
-| Clock pulses per trigger | two, one period apart, no runt | pass without delays and with SDF delays (narrowest core pulse 374.9 ps low against 355.2 ps in run 30) | make pulse-check, pulse-delay-check |
+| Clock pulses per trigger | two, one period apart, no runt | pass without delays and with SDF delays (narrowest core pulse 372.1 ps low against 355.2 ps) | make pulse-check, pulse-delay-check |
 | Four-state reset | no unknown output after reset | pass on RTL and final netlist | make xcheck, xcheck-netlist |
 | Static IR drop, power | 3% per rail | 1.26% VDD; 125.8 mW at TT on the workload | sign-off ir, power |
 | DRC, LVS, routing | clean | pass (DRC on 80 of 400 windows) | sign-off |
 | Coverage, mutants | 90%; 85% and 70% | 99.2% lines, 97.9% branches; 28 of 30, 20 of 20 | sign-off |
-| Bench run time | under 40 s | 157 s in run 31's sign-off (not met) | sign-off bench |
-| Views | load as handed over | written and loaded (run 31); port slacks within 0.38 ps, output hold within 0.38 ps in run 30 | make views |
+| Bench run time | under 40 s | 126 s in the sign-off (not met) | sign-off bench |
+| Views | load as handed over | written and loaded; port slacks within 0.33 ps, output hold within 0.33 ps | make views |
 
 SRAM timing rests on typical-only Liberty, so every slack that involves an
 SRAM is an estimate.
@@ -78,8 +81,8 @@ SRAM is an estimate.
 - The flow from RTL to GDS, one script per stage, thread counts pinned
   where make sets them, and each stage rebuilt when its inputs' content
   changes. From an empty build folder to the verdict and the own checks it
-  takes about 5 h on the 15-core build machine shared with CI (run 30: 3 h
-  19 min to final.odb, 1 h 45 min of sign-off, then the own checks).
+  takes about 4 h 20 min on the 15-core build machine (run 32: 2 h 44 min to
+  final.odb, 1 h 12 min of sign-off, 21 min of own checks).
 - Release 1.6: SIGNOFF PASS on run 30's final database (28 checks passed, none pending),
   with the floorplan, placement, count, four-state, pulse, clock, scan
   shift and delayed pulse checks passing, and the views written and loaded
@@ -127,18 +130,16 @@ SRAM is an estimate.
 
 ## Open
 
-- Release 1.7 is not signed off. On run 31's final database the --record
-  sign-off failed its rtl check (1,109 registers' next states differ from
-  the RTL in its comparison), while the release run passed the same check
-  on the same netlist; the cause is not traced. The release run failed
-  only on the record (excepted endpoints 20,572 against run 30's 20,568),
-  which runs/signoff.csv now holds from the --record run. A release run
-  after the record, and a --record run whose rtl check passes, are the
-  next steps (runs/31_release_1_7.rst, section 6).
-- The integration notes' figures of clock insertion, port timing and the
-  views' load checks (sections 3, 7 and 8) are run 30's, not yet redrawn
-  from run 31.
-- The bench runs take 157 s in all in run 31's sign-off, against the
+- Release 1.7 is not signed off. The sign-off's rtl check fails in whole
+  runs on run 32's final database (the --record run and the release run
+  after it, as in run 31's --record run) and passes when it runs alone or
+  with equiv on the same database: the final netlist matches the RTL, and
+  the whole run leaves re-encoded and merged registers unpaired. No fault
+  of the RTL, netlist or flow was found. A netlist that keeps its
+  registers' names and encodings (a new synthesis and layout), or a run
+  of the check beside each other check to find the one that changes its
+  pairing, are the next steps (runs/32_release_1_7.rst, sections 3 and 6).
+- The bench runs take 126 s in all in run 32's sign-off, against the
   40 s that keeps gate simulation and mutants short.
 - Mutant 100's check of release 1.5's draw stops core_clk for about one
   line, outside the specified clock, because the specified clocks never
@@ -151,12 +152,12 @@ SRAM is an estimate.
   that an rx reset then cuts, raises INCOMPLETE again. A probe bench showed
   it on release 1.6's RTL with core_clk stopped, outside the specified
   clock, which is the only way to lose records.
-- Hold at FF has 3.8 ps of margin in sign-off (run 31).
-- Core in shift at SS has 14.6 ps of insertion margin (335.4 ps in run 30), because the
+- Hold at FF has 3.8 ps of margin in sign-off (runs 31 and 32).
+- Core in shift at SS has 14.8 ps of insertion margin (335.2 ps in run 32), because the
   registers behind the gate copies come out early on the routed database,
   for a reason not traced yet.
 - The flow's stages read the SPEF once for both corners, so their hold at
-  FF is not sign-off's (+5.5 ps against +6.2 ps in run 30), and their reference register for the
+  FF is not sign-off's (+6.3 ps against +3.8 ps in run 32), and their reference register for the
   port budgets is picked on early FF arrivals. A two-corner session still
   picks one reference register for both corners, where sign-off picks one
   per corner (at most 0.47 ps).
@@ -178,7 +179,7 @@ the integration notes (doc/integration.rst, section 9).
 | 1.4 | 0e47684 (views target and goals of db9f736) (ECO of release 1.3 at ea0bb56) | `make eco-signoff SIGNOFF_FLAGS=--record`, then `make eco-views`, at db9f736 | SIGNOFF PASS rocroi_ffd_eco (run 28, every own check passing); `signoff run --release` not run to its end | none |
 | 1.5 | 6e72828 (bench checks and sign-off of 71f40e2) | `make signoff SIGNOFF_FLAGS=--record` from an empty build folder at 6e72828, stopped in sign-off; the same make at 71f40e2, every stage up to date; then `make views` | SIGNOFF PASS (run 29, every own check passing; the final count by d55a1e2's command), and under `signoff run --release` (29 passed, record 18 of 18) | none |
 | 1.6 | a7f9b35 | `make signoff SIGNOFF_FLAGS=--record` from an empty build folder, then `make views` | SIGNOFF PASS (run 30, one make, every own check passing); `signoff run --release` not run | none |
-| 1.7 | 4d83a6d (bench and documents of 989d44e) | `make finish THREADS=8 BACKEND_THREADS=12` from an empty build folder, then at 989d44e `make signoff SIGNOFF_FLAGS=--record BACKEND_THREADS=7` beside `signoff run --release -j 7`, then `make views` | not signed off: SIGNOFF FAIL on rtl in the --record run (27 passed), SIGNOFF FAIL on record in the release run (28 passed); every own check passing | rtl check of the --record run, release run after the record |
+| 1.7 | 4d83a6d (RTL and flow; run 32 at 0193966) | `make finish THREADS=8 BACKEND_THREADS=12` from an empty build folder, then `make signoff SIGNOFF_FLAGS=--record BACKEND_THREADS=14`, then `signoff run --release -j 12`; `make views` beside the --record run | not signed off: SIGNOFF FAIL on rtl in both runs (27 passed and rtl alone failed in the --record run), every own check passing; the rtl check passes alone on the same database (run 32; run 31 the same) | rtl check in whole runs |
 
 Each release's record in runs/ tells how its layout was built. Release
 1.4's layout is built only by the ECO, whose make rules (eco/eco.mk) are
