@@ -56,7 +56,7 @@ every own check passing:
 
 `signoff run signoff/rocroi_ffd.toml --release --out build/so_release -j 12`
 ran after the --record run's sign-off command, on the same build folder,
-with the record that it wrote (from 02:53; the --record run's own checks
+with the record that it wrote (02:53 to 04:17; the --record run's own checks
 and, to 03:05, the single-check run with equiv of section 3 ran beside its
 start). It failed the same check in the same way:
 
@@ -68,8 +68,15 @@ start). It failed the same check in the same way:
            note: 75 registers of the RTL have no partner: u_core_path.u_decision.shift_valid[2], ... and 70 more
            note: 39 registers of the final netlist have no partner: gen_stream[1].u_col_buffer.rd_bin[0], ... and 34 more
 
-Release 1.7 is therefore not signed off. Every other check that had ended by
-04:10 passed; the mutant check and the record were still running.
+Every other check passed, the record 18 of 18 against the figures that
+the --record run wrote, and the run ended at 04:17:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL rocroi_ffd (not signed off): 28 passed; failed: rtl; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release 1.7 is therefore not signed off.
 
 3. The rtl check
 ----------------

@@ -385,7 +385,7 @@ is an estimate.
      - 0 from the router in each route; sign-off DRC, LVS and routing pass
      - 392.96 x 99.90
    * - 32
-     - clean clone, empty build folder, commit 0193966 (release 1.7, RTL and flow of run 31), `make finish THREADS=8 BACKEND_THREADS=12`, repeating run 31 figure for figure; then `make signoff SIGNOFF_FLAGS=--record BACKEND_THREADS=14` alone (SIGNOFF FAIL: rtl, 27 passed; every own check passing; the rtl check passes alone on the same database), then `signoff run --release -j 12` (SIGNOFF FAIL: rtl, the same 114 registers without a partner), and `make views` (runs/32_release_1_7.rst)
+     - clean clone, empty build folder, commit 0193966 (release 1.7, RTL and flow of run 31), `make finish THREADS=8 BACKEND_THREADS=12`, repeating run 31 figure for figure; then `make signoff SIGNOFF_FLAGS=--record BACKEND_THREADS=14` alone (SIGNOFF FAIL: rtl, 27 passed; every own check passing; the rtl check passes alone on the same database), then `signoff run --release -j 12` (SIGNOFF FAIL: rtl, 28 passed, record 18 of 18; the same 114 registers without a partner), and `make views` (runs/32_release_1_7.rst)
      - 4
      - 64,360 placed; 68,648 placed cells in sign-off
      - +5.0 at global route, -3.1 after the repair, +10.8 after the fix stage, +11.1 after the closing stages; +11.1 in sign-off (func and capture at SS), +378.9 in shift

@@ -25,8 +25,8 @@ rtl/ in a clean clone with an empty build folder at commit 0193966 (the
 RTL and flow of 4d83a6d). It repeats run 31, whose build folder was lost
 with its machine, figure for figure. On it, `make signoff
 SIGNOFF_FLAGS=--record` (with no other sign-off run) and then `signoff run
---release` each gave SIGNOFF FAIL on the rtl check (in the --record run 27
-checks passed and rtl alone failed, and every own check passed). In a
+--release` each gave SIGNOFF FAIL on the rtl check alone (27 and 28 checks
+passed, the release run's record 18 of 18, and every own check passed). In a
 whole sign-off run the check leaves 114 registers that synthesis
 re-encoded or merged without a partner, and reports about 1,110 registers
 that read them as differing; run alone, or with the equiv check, on the
@@ -179,7 +179,7 @@ the integration notes (doc/integration.rst, section 9).
 | 1.4 | 0e47684 (views target and goals of db9f736) (ECO of release 1.3 at ea0bb56) | `make eco-signoff SIGNOFF_FLAGS=--record`, then `make eco-views`, at db9f736 | SIGNOFF PASS rocroi_ffd_eco (run 28, every own check passing); `signoff run --release` not run to its end | none |
 | 1.5 | 6e72828 (bench checks and sign-off of 71f40e2) | `make signoff SIGNOFF_FLAGS=--record` from an empty build folder at 6e72828, stopped in sign-off; the same make at 71f40e2, every stage up to date; then `make views` | SIGNOFF PASS (run 29, every own check passing; the final count by d55a1e2's command), and under `signoff run --release` (29 passed, record 18 of 18) | none |
 | 1.6 | a7f9b35 | `make signoff SIGNOFF_FLAGS=--record` from an empty build folder, then `make views` | SIGNOFF PASS (run 30, one make, every own check passing); `signoff run --release` not run | none |
-| 1.7 | 4d83a6d (RTL and flow; run 32 at 0193966) | `make finish THREADS=8 BACKEND_THREADS=12` from an empty build folder, then `make signoff SIGNOFF_FLAGS=--record BACKEND_THREADS=14`, then `signoff run --release -j 12`; `make views` beside the --record run | not signed off: SIGNOFF FAIL on rtl in both runs (27 passed and rtl alone failed in the --record run), every own check passing; the rtl check passes alone on the same database (run 32) | rtl check in whole runs |
+| 1.7 | 4d83a6d (RTL and flow; run 32 at 0193966) | `make finish THREADS=8 BACKEND_THREADS=12` from an empty build folder, then `make signoff SIGNOFF_FLAGS=--record BACKEND_THREADS=14`, then `signoff run --release -j 12`; `make views` beside the --record run | not signed off: SIGNOFF FAIL on rtl alone in both runs (27 and 28 passed, record 18 of 18), every own check passing; the rtl check passes alone on the same database (run 32) | rtl check in whole runs |
 
 Each release's record in runs/ tells how its layout was built. Release
 1.4's layout is built only by the ECO, whose make rules (eco/eco.mk) are
