@@ -114,8 +114,8 @@ and the first repair (511 s), and together with the equiv check
 In the whole run the check pairs only 11,797 registers. Its list of points
 not proved (points.txt) holds 114 registers without a partner (75 of the
 RTL, 39 of the netlist), 1,096 registers listed as unmatched, 289
-undecided and 11 that differ. The registers without a partner are those
-that synthesis re-encoded or merged: the 16 bits of u_tile_fifo.rd_select
+undecided and 11 that differ. The registers without a partner are, going
+by their names, ones that synthesis re-encoded or merged: the 16 bits of u_tile_fifo.rd_select
 on each side, the state bits of u_proj_build, the binary pointers of the
 column buffers and the tile FIFO, the read and write addresses of one tile
 state file (hence its 16 macro inputs), and u_decision.shift_valid. The 11
