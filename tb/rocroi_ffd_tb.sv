@@ -1421,6 +1421,16 @@ module rocroi_ffd_tb;
     return fallback;
   endfunction
 
+  // class events of stream s that matched a decided frame, of any class
+  function automatic int class_events(int s);
+    int count;
+    count = 0;
+    for (int c = 0; c < 4; c++) begin
+      count += seen_class[s][c];
+    end
+    return count;
+  endfunction
+
   function automatic void snapshot_class(output int copy [4][4]);
     for (int s = 0; s < 4; s++) begin
       for (int c = 0; c < 4; c++) begin
@@ -1661,6 +1671,9 @@ module rocroi_ffd_tb;
   // ================================================================ configuration and grid
   task automatic test_config();
     frame_t f;
+    int     class_before;
+    int     stuck_class_before;
+    int     stuck_before;
 
     bring_up();
     $display("CHECK register defaults after reset");
@@ -1715,6 +1728,40 @@ module rocroi_ffd_tb;
     check(c_complete[0] == 4 && c_decided[0] == 1, "model: stream 0 frames were decided across grids");
     $display("CHECK CTRL.CLASS_EN 0: stuck events only");
     check(seen_class[1][CLASS_STUCK] == 0, "class event with CLASS_EN 0");
+    check_registers();
+
+    // CLASS_EN is bit 0 of CTRL and the other bits are reserved: a write with
+    // every bit but bit 0 set keeps class events off, and a write of bit 0
+    // alone turns them on. Each is read back and seen at the event port on a
+    // repeat of stream 0's last frame, which is decided stuck.
+    reg_write(REG_CTRL, 32'hFFFF_FFFE);
+    $display("CHECK CTRL written FFFFFFFE: CLASS_EN 0, no class event");
+    reg_expect(REG_CTRL, 32'h0000_0000, '1, "CTRL after a write of FFFFFFFE");
+    class_before = class_events(0);
+    stuck_before = seen_stuck[0];
+    #1000;
+    push(0, texture(51));
+    wait_idle();
+    drain(100000.0);
+    check(seen_stuck[0] == stuck_before + 1,
+          $sformatf("stream 0 repeat with CTRL FFFFFFFE: %0d stuck events, expected 1", seen_stuck[0] - stuck_before));
+    check(class_events(0) == class_before,
+          $sformatf("stream 0 repeat with CTRL FFFFFFFE: %0d class events, expected 0", class_events(0) - class_before));
+    reg_write(REG_CTRL, 32'h0000_0001);
+    $display("CHECK CTRL written 00000001: CLASS_EN 1, one class event");
+    reg_expect(REG_CTRL, 32'h0000_0001, '1, "CTRL after a write of 00000001");
+    class_before       = class_events(0);
+    stuck_class_before = seen_class[0][CLASS_STUCK];
+    stuck_before = seen_stuck[0];
+    #1000;
+    push(0, texture(51));
+    wait_idle();
+    drain(100000.0);
+    check(seen_stuck[0] == stuck_before + 1,
+          $sformatf("stream 0 repeat with CTRL 00000001: %0d stuck events, expected 1", seen_stuck[0] - stuck_before));
+    check(class_events(0) == class_before + 1 && seen_class[0][CLASS_STUCK] == stuck_class_before + 1,
+          $sformatf("stream 0 repeat with CTRL 00000001: %0d class events, %0d of class stuck, expected 1 of class stuck",
+                    class_events(0) - class_before, seen_class[0][CLASS_STUCK] - stuck_class_before));
     check_registers();
 
     // an APB reset alone restores the defaults in every domain

@@ -214,6 +214,7 @@ when the content of its inputs changes.
 | `make bench-release-1.4`, `make release-1.4-patch` | the runs error_incomplete and apb_reset_read on release 1.4's RTL, which must fail them; the generated patch that rebuilds that RTL from rtl/ |
 | `make bench-release-1.5`, `make release-1.5-patch` | the run error_rx_reset on release 1.5's RTL, which must fail it; the generated patch that rebuilds that RTL from rtl/ |
 | `make bench-release-1.6`, `make release-1.6-patch` | the run error_rx_reset on release 1.6's RTL and on that RTL with the current status crossing, which must fail it, each on its own fault; the generated patch that rebuilds that RTL from rtl/ |
+| `make fault-cases`, `make fault-cases-spoiled` | the bench on copies of the RTL with each one-line fault of tests/cases/faults/, which its named run must fail with its message (runs/mutants.rst, section 7); the script on a case that changes nothing, which it must report as not caught |
 | `make count-cases`, `make stuck-budget-case` | the count on a copy swapped to SLVT, the bench on a copy with a late stuck event, each of which must fail |
 | `python3 -m pytest -q tests` | reference-model tests |
 | `bash .ci/run` | the continuous-integration checks (runs/ci.rst) |
