@@ -224,7 +224,6 @@ include tests/pulse/pulse_delay.mk
 include flow/count_units.mk
 include flow/unit_image.mk
 include tests/formal/formal.mk
-include tests/faults/faults.mk
 
 # ----------------------------------------------------------------------------
 # Pin table

@@ -295,35 +295,34 @@ these checks is in run 29's record.
 ===================================
 
 The sign-off command draws its mutants at random, so a one-line fault that
-no draw reached can pass every bench run. Each such fault found is kept as a
-case in tests/cases/faults/, with the bench run that must catch it and the
-message that run must print. ``make fault-cases`` (in CI) builds the bench
-on a copy of the RTL with each fault, by ``tests/formal/mutate.py
---keep-name``, and requires each run to end in BENCH FAIL with its message.
-``make fault-cases-spoiled`` (in CI) gives it a case that puts back the text
-it replaces, and requires it to report the case as not caught.
+no draw reached can pass every bench run. Each such fault found is kept as
+a patch in tests/cases/faults/ and named by a fault entry of the sign-off
+configuration, with the bench run that must fail on it. The sign-off
+command's faults check plants each patch in a copy of the project and
+requires that run to pass without it and fail with it. CI runs that check
+in its function group.
 
-=========================  ===============================================  ========================================
-Case                       Fault                                            Check that catches it
-=========================  ===============================================  ========================================
-apb_class_en_bit1          ``rtl/ffd_apb.sv``: ``cfg_core.class_en <=       test=config writes CTRL with every bit
-                           pwdata[0]`` becomes ``pwdata[1]``, so            but bit 0 set, then with bit 0 alone;
-                           CLASS_EN is loaded from a reserved bit           each time CTRL must read back the value
-                                                                            of bit 0 and a stuck repeat on stream 0
-                                                                            must give no class event, then one
-=========================  ===============================================  ========================================
+=====================  =============================================  ============================================
+Fault                  Edit                                           Check that catches it
+=====================  =============================================  ============================================
+class_en_from_bit_1    ``rtl/ffd_apb.sv``: ``cfg_core.class_en <=     test=config writes CTRL with every bit but
+                       pwdata[0]`` becomes ``pwdata[1]``, so          bit 0 set, then with bit 0 alone; each time
+                       CLASS_EN is loaded from a reserved bit         CTRL must read back the value of bit 0, and
+                                                                      a stuck repeat on stream 0 must give no
+                                                                      class event, then one
+=====================  =============================================  ============================================
 
-Before this case, test=config wrote CTRL only with 0 and with 1. A write of
-0 loads 0 from either bit, and the write of 1 was followed at once by an
+Before this check, test=config wrote CTRL only with 0 and with 1. A write
+of 0 loads 0 from either bit, and the write of 1 was followed at once by an
 APB reset, which loads CLASS_EN's default of 1, so neither the read-back
-nor the event port could tell bit 0 from bit 1. On the faulty copy the run
-now prints "CTRL after a write of FFFFFFFE (004) reads 00000001, expected
-00000000", an unexpected class event for stream 0's repeat, and "CTRL after
-a write of 00000001 (004) reads 00000000, expected 00000001", and ends in
-BENCH FAIL. The unchanged RTL passes test=config with seeds 1 to 4 (17 to
-21 s each). These figures come from ``make fault-cases`` and
-``make fault-cases-spoiled`` on the RTL of commit f35816b with the bench of
-the commit that adds the case.
+nor the event port could tell bit 0 from bit 1. With the fault the run
+prints "CTRL after a write of FFFFFFFE (004) reads 00000001, expected
+00000000", an unexpected class event for stream 0's repeat, "CTRL after a
+write of 00000001 (004) reads 00000000, expected 00000001" and "stream 0
+frame 6: class event never arrived", and ends in BENCH FAIL. Without it
+test=config passes with seeds 1 to 4 (17 to 21 s each). These runs were
+made on a bench built by hand on a copy of the RTL with the edit, at the
+commit that adds the check.
 
 8. Open points
 ==============

@@ -148,3 +148,12 @@ from   = ["*"]
 to     = ["scan_out"]
 modes  = ["capture"]
 reason = "scan_out is observed only in shift; in capture the chain tails are not read at speed"
+
+# ---------------------------------------------------------------- faults
+
+# CTRL.CLASS_EN loaded from a reserved bit of the write data: test=config writes CTRL with every
+# bit but bit 0 set and with bit 0 alone, and checks the read-back and the class events.
+[[fault]]
+name  = "class_en_from_bit_1"
+patch = "tests/cases/faults/apb_class_en_bit1.patch"
+fails = "bench:run/test=config"

@@ -2,10 +2,7 @@
 # ----------------------------------------------------------------------------
 # mutate.py : mutated copy of one RTL module for an equivalence proof
 # ----------------------------------------------------------------------------
-# usage: mutate.py [--keep-name] MUTATION OUTPUT
-# --keep-name keeps the module's name, for a bench built on the mutated copy
-# in place of the module; without it the module is renamed NAME_mutant, so
-# that a proof can read both versions together.
+# usage: mutate.py MUTATION OUTPUT
 # The edit is anchored on the text it replaces, which must occur exactly once
 # in the file. A line number would silently point at other code once the RTL
 # moves, and an edit that no longer matches would compare the design with
@@ -33,14 +30,9 @@ def read_mutation(path):
 
 
 def main():
-    args = sys.argv[1:]
-    keep_name = bool(args) and args[0] == "--keep-name"
-    if keep_name:
-        args = args[1:]
-    if len(args) != 2:
-        sys.exit("usage: mutate.py [--keep-name] MUTATION OUTPUT")
-    mutation_path, output = args
-    mutation = read_mutation(mutation_path)
+    if len(sys.argv) != 3:
+        sys.exit("usage: mutate.py MUTATION OUTPUT")
+    mutation = read_mutation(sys.argv[1])
     source, before, after = mutation["file"], mutation["from"], mutation["to"]
 
     with open(source) as handle:
@@ -56,12 +48,11 @@ def main():
     mutated = text.splitlines()[number - 1]
 
     # rename the module so that both versions can be read together
-    if not keep_name:
-        text, renamed = re.subn(r"^module\s+(\w+)", r"module \1_mutant", text, count=1, flags=re.M)
-        if renamed != 1:
-            sys.exit(f"mutate: no module header in {source}")
+    text, renamed = re.subn(r"^module\s+(\w+)", r"module \1_mutant", text, count=1, flags=re.M)
+    if renamed != 1:
+        sys.exit(f"mutate: no module header in {source}")
 
-    with open(output, "w") as handle:
+    with open(sys.argv[2], "w") as handle:
         handle.write(text)
     print(f"mutate: {source}:{number}: {original.strip()}")
     print(f"mutate:   now {mutated.strip()}")

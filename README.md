@@ -66,6 +66,7 @@ figures come from its --record run, which failed only the rtl check.
 | Static IR drop, power | 3% per rail | 1.26% VDD; 125.8 mW at TT on the workload | sign-off ir, power |
 | DRC, LVS, routing | clean | pass (DRC on 80 of 400 windows) | sign-off |
 | Coverage, mutants | 90%; 85% and 70% | 99.2% lines, 97.9% branches; 28 of 30, 20 of 20 | sign-off |
+| Planted faults | each fails the check it names | class_en_from_bit_1 (CLASS_EN loaded from write-data bit 1) fails bench run test=config (runs/mutants.rst, section 7; `signoff run --only faults` at the commit that adds it, 664 s) | sign-off faults |
 | Bench run time | under 40 s | 126 s in the sign-off (not met) | sign-off bench |
 | Views | load as handed over | written and loaded; port slacks within 0.33 ps, output hold within 0.33 ps | make views |
 
@@ -214,7 +215,6 @@ when the content of its inputs changes.
 | `make bench-release-1.4`, `make release-1.4-patch` | the runs error_incomplete and apb_reset_read on release 1.4's RTL, which must fail them; the generated patch that rebuilds that RTL from rtl/ |
 | `make bench-release-1.5`, `make release-1.5-patch` | the run error_rx_reset on release 1.5's RTL, which must fail it; the generated patch that rebuilds that RTL from rtl/ |
 | `make bench-release-1.6`, `make release-1.6-patch` | the run error_rx_reset on release 1.6's RTL and on that RTL with the current status crossing, which must fail it, each on its own fault; the generated patch that rebuilds that RTL from rtl/ |
-| `make fault-cases`, `make fault-cases-spoiled` | the bench on copies of the RTL with each one-line fault of tests/cases/faults/, which its named run must fail with its message (runs/mutants.rst, section 7); the script on a case that changes nothing, which it must report as not caught |
 | `make count-cases`, `make stuck-budget-case` | the count on a copy swapped to SLVT, the bench on a copy with a late stuck event, each of which must fail |
 | `python3 -m pytest -q tests` | reference-model tests |
 | `bash .ci/run` | the continuous-integration checks (runs/ci.rst) |
