@@ -8,8 +8,10 @@ CI run times
 
 Every landing runs `bash .ci/run` in a clean checkout. The script takes the
 flow through global placement, checks global_place.odb and its netlist, and
-runs the function group of the sign-off command beside the flow. CI aims at
-20 minutes.
+runs the function group of the sign-off command beside the flow. Since
+commit 8894c9d it also runs the sign-off command's faults check as a part
+of its own (707 s in that commit's run), beside the flow. CI aims at 20
+minutes.
 
 1. Parts of one run
 ===================
@@ -75,6 +77,8 @@ c43e5ee   release 1.5 RTL, bench and checks                2,481        `CI_THRE
 2884901   release 1.5 documents                            1,598        `CI_THREADS=8`, no other job
 a7f9b35   release 1.6 RTL, bench run error_rx_reset        2,566        `CI_THREADS=4`, run 30's flow beside it
 b7fab32   release 1.7 RTL and bench, bench-release-1.6     3,764        `CI_THREADS=4`, run 31's closing stages beside it
+0660220   CTRL written with reserved bits, own fault cases 2,271        `CI_THREADS=8`, no other job (24 parts)
+8894c9d   sign-off faults check as a CI part               2,301        `CI_THREADS=8`, no other job (23 parts)
 ========= ================================================ ============ ==========================================
 
 Commit 270ce78 failed one part of 17 (1,449 s): its stage fingerprints

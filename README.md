@@ -67,7 +67,7 @@ figures come from its --record run, which failed only the rtl check.
 | DRC, LVS, routing | clean | pass (DRC on 80 of 400 windows) | sign-off |
 | Coverage, mutants | 90%; 85% and 70% | 99.2% lines, 97.9% branches; 28 of 30, 20 of 20 | sign-off |
 | Planted faults | each fails the check it names | class_en_from_bit_1 (CLASS_EN loaded from write-data bit 1) fails bench run test=config (runs/mutants.rst, section 7; `signoff run --only faults` at the commit that adds it, 664 s) | sign-off faults |
-| Bench run time | under 40 s | 126 s in the sign-off (not met) | sign-off bench |
+| Bench run time | under 40 s | 126 s in run 32's sign-off, 158 s in the CI function group of commit 8894c9d under load (not met) | sign-off bench |
 | Views | load as handed over | written and loaded; port slacks within 0.33 ps, output hold within 0.33 ps | make views |
 
 SRAM timing rests on typical-only Liberty, so every slack that involves an
