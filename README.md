@@ -134,12 +134,12 @@ SRAM is an estimate.
 - Release 1.7 is not signed off. The sign-off's rtl check fails in whole
   runs on run 32's final database (the --record run and the release run
   after it, as in run 31's --record run) and passes when it runs alone or
-  with equiv on the same database: the final netlist matches the RTL, and
-  the whole run leaves re-encoded and merged registers unpaired. No fault
-  of the RTL, netlist or flow was found. A netlist that keeps its
-  registers' names and encodings (a new synthesis and layout), or a run
-  of the check beside each other check to find the one that changes its
-  pairing, are the next steps (runs/32_release_1_7.rst, sections 3 and 6).
+  with equiv on the same database. Run 33 shows that its result depends on
+  the load of the machine: on one database it passes alone, also at `-j 14`,
+  and fails beside the bench, mutant and gate-level simulations, with a
+  patience of 4 and of 12 alike (runs/33_release_1_7.rst, section 2). The
+  whole runs that passed it ran at `-j 6` to `-j 8`. It stands in
+  signoff/pending until a whole run passes it.
 - The bench runs take 126 s in all in run 32's sign-off, against the
   40 s that keeps gate simulation and mutants short.
 - Mutant 100's check of release 1.5's draw stops core_clk for about one
