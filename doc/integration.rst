@@ -30,10 +30,11 @@ run 32, which the flow built from rtl/ from an empty build folder at commit
 figure. Its pins stand at the positions that the floorplan computes in a
 fixed order (section 2), and its clock trees meet the insertion and skew
 limits (project clock report of run 32). The figures of sections 3, 7 and 8
-are those of run 32, and the other figures name their run. Release 1.7 is
-not signed off: the sign-off's rtl check fails in whole runs on this
-database and passes alone on it (section 9). The sign-off verdict of each
-release is in the README.
+are those of run 32, and the other figures name their run; run 33 built
+the same layout again and repeats every stage figure. Release 1.7 is not
+signed off: the sign-off's rtl check fails in whole runs on this database
+and passes alone on it (section 9). The last signed-off release is 1.6
+(run 30). The sign-off verdict of each release is in the README.
 
 2. Outline and pins
 ===================
@@ -574,7 +575,11 @@ Verification
   (run 31's --record run, run 32's --record and release runs). There it
   leaves 114 registers that synthesis re-encoded or merged without a
   partner, and reports about 1,110 registers that read them as differing
-  (runs/32_release_1_7.rst, section 3).
+  (runs/32_release_1_7.rst, section 3). On run 33's floorplan database the
+  check passes alone and fails beside the sign-off's bench, mutant and
+  gate-level simulations, with a patience of 4 and of 12 alike, and beside
+  them its solver calls take minutes each (runs/33_release_1_7.rst,
+  sections 2 and 3). It stands in the pending list with a 'tool:' reason.
 * In the sign-off runs so far, DRC ran on 80 of the die's 400 windows.
 * The bench runs take 126 s in all in run 32's sign-off, against the
   40 s that keeps gate simulation and mutants short, and their time depends

@@ -12,8 +12,25 @@ Run 33: release 1.7 and the rtl check
 Run 32's build folder was on a build machine that has since been replaced,
 so release 1.7 was built again. Run 33 is `make finish THREADS=8
 BACKEND_THREADS=12` in a clean clone at commit 4a3966b with an empty build
-folder, started at 12:12. Commit 4a3966b has the RTL and flow of 4d83a6d,
-the commit of runs 31 and 32.
+folder (12:12 to 16:12, 4 h 0 min). Commit 4a3966b has the RTL and flow
+of 4d83a6d, the commit of runs 31 and 32. The flow took 76 minutes longer
+than run 32's, since the single-check runs of section 2 ran beside its
+placement and routing (detailed route 4,721 s against 2,129 s).
+
+Run 33 repeats run 32 in every stage figure:
+
+=========================  ====================  ====================
+Stage                      Run 32                Run 33
+=========================  ====================  ====================
+cells after synthesis      62,112                62,112
+placed instances           64,360                64,360
+SLVT share, placed         6.13%                 6.13%
+global route, SS / FF      +5.0 / +4.9 ps        +5.0 / +4.9 ps
+first repair               -3.1 / -6.5 ps        -3.1 / -6.5 ps
+fix stage                  +10.8 / +6.3 ps       +10.8 / +6.3 ps
+closing stages             +11.1 / +6.3 ps       +11.1 / +6.3 ps
+router violations          0 in every route      0 in every route
+=========================  ====================  ====================
 
 2. The rtl check under load
 ---------------------------
@@ -101,3 +118,55 @@ The check is the sign-off command's own. It is not edited, wrapped,
 skipped, waived or narrowed here, and its patience stays at 4, since 12
 changed nothing. The whole runs of this release are run at `-j 8`, with no
 other run on the machine.
+
+3. The --record run
+-------------------
+
+`make signoff SIGNOFF_FLAGS=--record` ran in the clone of the flow at commit
+3bbd550 (the flow and RTL of 4a3966b, the pending list empty) from 16:12,
+at make's default of eight jobs (`-j 8`) and with no other run on the
+machine. Every stage was up to date, so make went straight to the
+sign-off command. By 17:30 it had passed 21 checks, among them equiv (163 s),
+lvs, grid, parasitics, slack (63 of 63), clocks, power, bench (17 of 17) and
+coverage, while rtl, gatesim, mutants, drc, routing, ir, goals and faults
+were still running.
+
+A poll of the rtl check's folder every 2 s shows how slowly the check's
+solver calls go. Each call's input (abc.aig and its command, with a
+conflict limit of 100) is written when the call starts, and its result
+(abc.log, abc.cases) minutes later. From 16:35 to 17:31 the calls took 4
+to 11 minutes each (started at 16:35, 16:40, 16:46, 16:53, 17:01, 17:05,
+17:11 and 17:23), where alone the whole series of calls takes under 4
+minutes, and their inputs (9,214 to 20,034 bytes) already differ from the
+series that run c of section 2 made. That is the pattern of runs e and f
+of section 2, which failed. A sample of the machine's processes every 15 s
+from 16:38 to 16:48 never found the solver running, while 3 to 8 bench
+simulations of the gatesim and mutants checks ran, and each of the two
+results that came in that time appeared within 11 s of a bench or grid
+process ending: the calls seem to wait for one of the run's job slots.
+
+This run had not ended when the session's time ran out, and it was stopped
+with it, so it gives no verdict. The own checks of make signoff, the
+release run and `make views` were not run on run 33's database.
+
+4. Open
+-------
+
+* Release 1.7 is not signed off. The rtl check fails whenever the sign-off
+  command runs it beside its own simulations at a high enough load (run
+  31's --record run, run 32's two whole runs, runs e and f), and passes
+  alone on the same database. A patience of 12 did not change that, and
+  the --record run at `-j 8`, the thread count of the whole runs that
+  passed it, made the same slow and diverging series of calls and was
+  stopped before its verdict. The check stands in signoff/pending.
+* A synthesis that keeps each register's RTL name and encoding, so that
+  the check needs no search to pair them (the sign-off's guide names
+  splitnets and rename before dfflibmap; flow/synth.tcl already runs both,
+  and the registers left without a partner are, going by their names, ones
+  that synthesis re-encoded or merged), was not tried. It needs a new
+  layout.
+* The pending row's reason starts with 'tool:', since the check's verdict
+  on one database depends on what its run does beside it. No check of the
+  project's own stands in; the stand-in is the same check run alone on the
+  same database, which passed on run 32's final database (runs/32_release_1_7.rst,
+  section 3) and on run 33's floorplan database (section 2).
