@@ -578,8 +578,8 @@ Verification
   (runs/32_release_1_7.rst, section 3). On run 33's floorplan database the
   check passes alone and fails beside the sign-off's bench, mutant and
   gate-level simulations, with a patience of 4 and of 12 alike, and beside
-  them its solver calls take minutes each (runs/33_release_1_7.rst,
-  sections 2 and 3). It stands in the pending list with a 'tool:' reason.
+  them its solver calls take minutes each; run 33's --record run at `-j 8`
+  failed it too (runs/33_release_1_7.rst, sections 2 and 3). It stands in the pending list with a 'tool:' reason.
 * In the sign-off runs so far, DRC ran on 80 of the die's 400 windows.
 * The bench runs take 126 s in all in run 32's sign-off, against the
   40 s that keeps gate simulation and mutants short, and their time depends

@@ -126,10 +126,23 @@ other run on the machine.
 3bbd550 (the flow and RTL of 4a3966b, the pending list empty) from 16:12,
 at make's default of eight jobs (`-j 8`) and with no other run on the
 machine. Every stage was up to date, so make went straight to the
-sign-off command. By 17:30 it had passed 21 checks, among them equiv (163 s),
-lvs, grid, parasitics, slack (63 of 63), clocks, power, bench (17 of 17) and
-coverage, while rtl, gatesim, mutants, drc, routing, ir, goals and faults
-were still running.
+sign-off command. By 17:54 it had passed 25 checks, among them equiv
+(163 s), lvs, grid, parasitics, slack (63 of 63), clocks, power, ir, drc,
+routing, bench (17 of 17), coverage and gatesim (22 of 22, so the bench
+passes on the final netlist with test=config as it now stands), and it had
+failed the rtl check as run 32's whole runs did:
+
+.. code-block:: text
+
+   FAIL  rtl          4 of 6 items passed, 6078 s
+           fail registers: 1110 of 11797 registers' next states differ from the RTL: u_core_path.cut_q[0], u_core_path.cut_q[2], u_core_path.cut_q[3], u_core_status.flag_collect[0], u_core_status.flag_collect[2] and 1105 more
+           fail macros: 16 of 2072 macro inputs differ from the RTL: u_rx_path.u_tile_state.gen_half[1].u_file.u_macro/raddr_in[0], ...
+           note: 75 registers of the RTL have no partner: u_core_path.u_decision.shift_valid[2], ... and 70 more
+           note: 39 registers of the final netlist have no partner: gen_stream[1].u_col_buffer.rd_bin[0], ... and 34 more
+
+Its list of points not proved holds the same 114 registers without a
+partner as run 32's, 286 undecided and 11 that differ. So `-j 8` fails the
+check on this release as `-j 12` and `-j 14` did.
 
 A poll of the rtl check's folder every 2 s shows how slowly the check's
 solver calls go. Each call's input (abc.aig and its command, with a
@@ -145,20 +158,20 @@ simulations of the gatesim and mutants checks ran, and each of the two
 results that came in that time appeared within 11 s of a bench or grid
 process ending: the calls seem to wait for one of the run's job slots.
 
-This run had not ended when the session's time ran out, and it was stopped
-with it, so it gives no verdict. The own checks of make signoff, the
-release run and `make views` were not run on run 33's database.
+With rtl failed the run cannot pass. Its mutants, faults, goals and record
+checks were still running when the session's time ran out, and it was
+stopped with it before its verdict line. The own checks of make signoff,
+the release run and `make views` were not run on run 33's database.
 
 4. Open
 -------
 
 * Release 1.7 is not signed off. The rtl check fails whenever the sign-off
   command runs it beside its own simulations at a high enough load (run
-  31's --record run, run 32's two whole runs, runs e and f), and passes
-  alone on the same database. A patience of 12 did not change that, and
-  the --record run at `-j 8`, the thread count of the whole runs that
-  passed it, made the same slow and diverging series of calls and was
-  stopped before its verdict. The check stands in signoff/pending.
+  31's --record run, run 32's two whole runs, runs e and f, and run 33's
+  --record run at `-j 8`, the thread count of the whole runs that passed
+  it up to release 1.6), and passes alone on the same database. A patience
+  of 12 did not change that. The check stands in signoff/pending.
 * A synthesis that keeps each register's RTL name and encoding, so that
   the check needs no search to pair them (the sign-off's guide names
   splitnets and rename before dfflibmap; flow/synth.tcl already runs both,

@@ -282,7 +282,7 @@ is an estimate.
      - met
      - -3.3 ps at FF after the repair, +11.4 ps after the fix stage
      - 0
-     - 0 from the router in each route; sign-off LVS passes, DRC had not ended
+     - 0 from the router in each route; sign-off DRC, LVS and routing pass
      - 392.96 x 99.90
    * - 23
      - run 21's threshold-stage database through the closing stages of commit 5154242 (eco_skew, eco_size), then `make -o build/rocroi_ffd/eco_size.odb signoff SIGNOFF_FLAGS=--record` in a clone of that commit: SIGNOFF PASS, release 1.2; the own checks' sub-makes, which do not take `-o`, began to rebuild the repair stages and were stopped, and the four checks after them ran as targets of their own
@@ -395,12 +395,12 @@ is an estimate.
      - 0 from the router in each route; sign-off DRC, LVS and routing pass
      - 392.96 x 99.90
    * - 33
-     - clean clone, empty build folder, commit 4a3966b (release 1.7, RTL and flow of runs 31 and 32), `make finish THREADS=8 BACKEND_THREADS=12`, repeating run 32 figure for figure; six single-check runs of the rtl check on copies of its floorplan database beside the flow (passes alone, fails beside the bench, mutant and gate-level simulations, with a patience of 4 and of 12); then `make signoff SIGNOFF_FLAGS=--record` at `-j 8`, stopped by the end of a session before its verdict, the rtl check's solver calls taking 4 to 11 minutes each beside the simulations (runs/33_release_1_7.rst)
+     - clean clone, empty build folder, commit 4a3966b (release 1.7, RTL and flow of runs 31 and 32), `make finish THREADS=8 BACKEND_THREADS=12`, repeating run 32 figure for figure; six single-check runs of the rtl check on copies of its floorplan database beside the flow (passes alone, fails beside the bench, mutant and gate-level simulations, with a patience of 4 and of 12); then `make signoff SIGNOFF_FLAGS=--record` at `-j 8`: rtl FAIL (1,110 registers, 25 checks passed, gatesim 22 of 22), stopped by the end of a session before its verdict line, the rtl check's solver calls taking 4 to 11 minutes each beside the simulations (runs/33_release_1_7.rst)
      - 4
      - 64,360 placed
      - +5.0 at global route, -3.1 after the repair, +10.8 after the fix stage, +11.1 after the closing stages
      - met
      - +4.9 ps at FF at global route, +6.3 ps after the fix stage (flow, SPEF read once)
      - 0
-     - 0 from the router in each route; sign-off LVS passes, DRC had not ended
+     - 0 from the router in each route; sign-off DRC, LVS and routing pass
      - 392.96 x 99.90

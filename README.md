@@ -30,9 +30,9 @@ record 18 of 18, and every own check passed). The check's verdict depends
 on what its run does beside it: alone on the same database it passes 7 of
 7, and beside the sign-off's own bench, mutant and gate-level simulations
 it fails, with a patience of 4 and of 12 alike (runs/33_release_1_7.rst,
-section 2). Run 33's --record run at `-j 8` was stopped by the end of a
-session before its verdict. The check stands in signoff/pending with a
-'tool:' reason. Release 1.6 (run 30, commit a7f9b35) is the last
+section 2). Run 33's --record run at `-j 8` failed it the same way
+(1,110 registers) and was stopped by the end of a session before its
+verdict line. The check stands in signoff/pending with a 'tool:' reason. Release 1.6 (run 30, commit a7f9b35) is the last
 signed-off release.
 
 Release 1.4's ECO scripts and patches (eco/, signoff/rocroi_ffd_eco.toml,
@@ -45,8 +45,8 @@ The following table compares each target of the specification with its
 measured value in run 32, release 1.7, at commit 0193966, unless a row
 names another run. runs/32_release_1_7.rst holds its record. The sign-off
 figures come from its --record run, which failed only the rtl check. Run 33
-(commit 4a3966b) repeats every stage figure of run 32; its sign-off gave
-no verdict.
+(commit 4a3966b) repeats every stage figure of run 32; its --record
+sign-off failed the rtl check and was stopped before its verdict line.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
@@ -144,8 +144,9 @@ SRAM is an estimate.
   with a patience of 4 and of 12 alike; beside them its solver calls take
   4 to 11 minutes each, against under 4 minutes for the whole series
   alone. Run 33's --record run at `-j 8`, the thread count of the whole
-  runs that passed the check up to release 1.6, was stopped before its
-  verdict (runs/33_release_1_7.rst). The check stands in
+  runs that passed the check up to release 1.6, failed it the same way
+  (1,110 of 11,797 registers, the same 114 without a partner), while its
+  gatesim check passed 22 of 22 (runs/33_release_1_7.rst). The check stands in
   signoff/pending with a 'tool:' reason; no own check stands in, only the
   same check run alone. A synthesis that keeps the re-encoded and merged
   registers as the RTL has them, and a new layout, were not tried.
@@ -189,7 +190,7 @@ the integration notes (doc/integration.rst, section 9).
 | 1.4 | 0e47684 (views target and goals of db9f736) (ECO of release 1.3 at ea0bb56) | `make eco-signoff SIGNOFF_FLAGS=--record`, then `make eco-views`, at db9f736 | SIGNOFF PASS rocroi_ffd_eco (run 28, every own check passing); `signoff run --release` not run to its end | none |
 | 1.5 | 6e72828 (bench checks and sign-off of 71f40e2) | `make signoff SIGNOFF_FLAGS=--record` from an empty build folder at 6e72828, stopped in sign-off; the same make at 71f40e2, every stage up to date; then `make views` | SIGNOFF PASS (run 29, every own check passing; the final count by d55a1e2's command), and under `signoff run --release` (29 passed, record 18 of 18) | none |
 | 1.6 | a7f9b35 | `make signoff SIGNOFF_FLAGS=--record` from an empty build folder, then `make views` | SIGNOFF PASS (run 30, one make, every own check passing); `signoff run --release` not run | none |
-| 1.7 | 4d83a6d (RTL and flow; run 32 at 0193966, run 33 at 4a3966b) | `make finish THREADS=8 BACKEND_THREADS=12` from an empty build folder, then `make signoff SIGNOFF_FLAGS=--record BACKEND_THREADS=14`, then `signoff run --release -j 12`; `make views` beside the --record run | not signed off: SIGNOFF FAIL on rtl alone in both runs (27 and 28 passed, record 18 of 18), every own check passing; the rtl check passes alone on the same database (run 32); run 33's `make signoff SIGNOFF_FLAGS=--record` at `-j 8` stopped before its verdict | rtl check in whole runs ('tool:') |
+| 1.7 | 4d83a6d (RTL and flow; run 32 at 0193966, run 33 at 4a3966b) | `make finish THREADS=8 BACKEND_THREADS=12` from an empty build folder, then `make signoff SIGNOFF_FLAGS=--record BACKEND_THREADS=14`, then `signoff run --release -j 12`; `make views` beside the --record run | not signed off: SIGNOFF FAIL on rtl alone in both runs (27 and 28 passed, record 18 of 18), every own check passing; the rtl check passes alone on the same database (run 32); run 33's `make signoff SIGNOFF_FLAGS=--record` at `-j 8` failed rtl too (25 passed when it was stopped) | rtl check in whole runs ('tool:') |
 
 Each release's record in runs/ tells how its layout was built. Release
 1.4's layout is built only by the ECO, whose make rules (eco/eco.mk) are
